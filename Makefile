@@ -1,0 +1,26 @@
+# Elaenia-AOI build and check targets
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/elaenia_aoi.toml
+THREADS ?= 8
+
+.PHONY: all test function model-test cases sim lock-check signoff clean
+
+all: test
+
+# CI entry point
+test: model-test function place early check-floorplan check-floorplan-selftest
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+
+lock-check:
+	signoff lock
+
+-include flow.mk

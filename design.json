@@ -1,0 +1,53 @@
+{
+  "top": "elaenia_aoi",
+  "files": [
+    "rtl/elaenia_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_1p_512x64.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/clk_rst.sv",
+    "rtl/pix_rx.sv",
+    "rtl/live_buf.sv",
+    "rtl/ref_rx.sv",
+    "rtl/ref_ring.sv",
+    "rtl/search_array.sv",
+    "rtl/argmin.sv",
+    "rtl/tracker.sv",
+    "rtl/tile_seq.sv",
+    "rtl/compare.sv",
+    "rtl/labeler.sv",
+    "rtl/blob_table.sv",
+    "rtl/def_tx.sv",
+    "rtl/csr.sv",
+    "rtl/elaenia_aoi.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 9.0909, "target_ns": 9.0909}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ctl_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "elaenia_aoi_tb",
+    "files": ["tb/elaenia_aoi_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/elaenia_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
+  "goal": {"figure": "bench_tile_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it.
+Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the
+testbench run, assertion or flow run that covers it. Testbench runs are named as in the testbench notes (tb/README.rst).
+A row whose cover has not passed yet is marked open in the last column, and the README lists it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The control reset held the divider and was released by a synchronizer on ``clk_ctl``, which never toggles
+       again, so ``csr`` stayed in reset for good.
+     - Both resets are synchronized on ``clk``. The synchronized control reset releases the divider first and ``csr``
+       on the next ``clk_ctl`` edge.
+     - Runs resets_control and resets_both (open)
+   * - R2
+     - serious
+     - Counters on ``clk_ctl`` counted ten drops on ten consecutive ``clk`` cycles as five.
+     - Status bits and counters are kept on ``clk`` and read by ``csr``.
+     - Run drops: counters read back against the status records (open)
+   * - R3
+     - serious
+     - One configuration latch at ``tuser`` served two frames, so the last band of frame N ran with frame N+1's values.
+     - The configuration travels with each band (see also C1).
+     - Run config_change (open)
+   * - R4
+     - serious
+     - Labeler and ``def_tx`` shared one table port, so a dense tile after a 100-blob tile needed 212 reads in 149
+       cycles.
+     - Open blobs stay in registers, each blob is written once when it closes, the labeler writes port A and
+       ``def_tx`` reads port B.
+     - Run dense_runs (open)
+   * - R5
+     - serious
+     - A compare holding the read port made a 120-run tile take 166 cycles, and the search then broke its 8-cycle loop.
+     - The search runs ahead with its own read slots and queues its shifts, and the compare stalls without reads at
+       the labeler's pace.
+     - Run dense_runs, and the loop assertion in ``tile_seq`` (open)
+   * - R6
+     - serious
+     - Ring rows taken as the image row modulo 64 collided at frame boundaries with odd band counts, and the first band
+       of such frames was lost.
+     - The ring row is a line count that runs on across frames, and rows outside the image are never read.
+     - Run odd_even, and the assertion that no ring address is read and written in one cycle (open)
+   * - R7
+     - serious
+     - The drop flag rode on a tile's last record, which was itself dropped, and a tile with no record had none.
+     - Each band ends with a status record kept outside the FIFO, with ``m_def_tlast`` and the sent and dropped counts.
+     - Run drops (open)
+   * - R8
+     - serious
+     - The ``s_ref_`` pins sat over ring bank E1, which blocks Metal1 to Metal4.
+     - ``s_ref_`` pins at x 1460 to 1800, ``m_def_`` pins at x 1850 to 2250.
+     - Floorplan check in CI: pin sides, spans, no pin over a macro (open)
+   * - R9
+     - moderate
+     - A reference source at the camera's pace could not refill the ring between bands.
+     - The reference source must deliver one beat per cycle while ``tready`` is high, and a late band reports its
+       remaining tiles as skipped.
+     - Run slow_ref (open)
+   * - R10
+     - moderate
+     - A base closed only at 9.091 ns leaves lane paths in the 8.70 to 9.09 ns window, about 980 fixes against the
+       1,400 that the ECO may change.
+     - Synthesis and repair keep a margin toward 8.70 ns, and the base's slack at 8.696 ns is recorded.
+     - Placement and sign-off run records (open)
+   * - R11
+     - moderate
+     - Labels used up by merges overflowed a comb-shaped tile.
+     - Table indices are given when a blob closes, so merges use none.
+     - Run comb_corner_border (open)
+   * - R12
+     - moderate
+     - An asynchronous control reset just before the latching edge could give a mix of old values and defaults.
+     - Both resets assert and release on a ``clk`` edge.
+     - Run resets_control, reset in each cycle around a frame start (open)
+   * - R13
+     - moderate
+     - A defect split by a tile border became two blobs under the threshold and was not reported.
+     - A blob that touches a tile edge is reported whatever its area, with edge flags.
+     - Run comb_corner_border (open)
+   * - R14
+     - minor
+     - The window register had seven rows whatever the search range.
+     - The window has 2R + 1 rows.
+     - Synthesis and testbench at R = 2 and R = 4 once (open)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - ``pix_rx`` latched the threshold at ``tuser`` but ``tile_seq`` latched its copy about 5000 cycles later, so a
+       write in between split one frame across two configurations, and a control reset gave ``tile_seq`` the defaults.
+     - The whole configuration is latched at the frame's first beat and stored with each band as it is filled.
+     - Run config_change, with writes inside a frame (open)
+   * - C2
+     - serious
+     - A dense tile kept ``def_tx`` busy while two short tiles let the labeler come back to the same half of the blob
+       table, overwriting unread blobs.
+     - The labeler starts tile *n* only after ``def_tx`` has read tile *n* - 2, and the compare stalls meanwhile. The
+       wait is inside the per-tile budget of 136 cycles.
+     - Run dense_runs (open)
+   * - C3
+     - serious
+     - With search priority on every cycle, the compare got only the gaps between searches, and a band of dense tiles
+       needed about 5060 cycles of the 4800.
+     - Search reads take every other cycle, so a search takes about 84 cycles and the compare has the rest. The budget
+       is now about 4436 cycles.
+     - Run dense_runs at the camera's pace with no skipped tile (open)
+   * - C4
+     - serious
+     - A board shifted at the image border compared live columns with reference columns outside the image, read as
+       bare, and reported false extra copper.
+     - The compare counts pixels outside the image as copper for the dilation and bare for the erosion, so they never
+       make a mark. The model does the same.
+     - Run comb_corner_border (border case) (open)
+   * - C5
+     - serious
+     - A core reset between frames flushed reference lines of the next frame, and nothing brought the reference reader
+       back, so the streams stayed a frame or some rows apart.
+     - After a core reset both receivers discard beats until ``tuser``, and the integration notes require the
+       reference reader to restart at the frame that pairs with the camera's next frame.
+     - Run resets_core (open)
+   * - C6
+     - serious
+     - A defect stream held off for longer than a band had two band statuses waiting and no place to put the second.
+     - While a status waits, later records are dropped and counted, and the statuses of further bands merge into a
+       second status with a band count, sent next.
+     - Run drops, held off for longer than a band (open)
