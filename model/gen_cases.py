@@ -738,6 +738,9 @@ def corner(rng):
     return [frame]
 
 
+BORDER_STRETCH = Steps(1, 2, (200, 500, 800), (20, 50))
+
+
 def border_frame(rng):
     config = FrameConfig(bands=2)
     lines = 2 * BAND_LINES
@@ -746,7 +749,7 @@ def border_frame(rng):
     board.paint(1010, 40, LINE_PIXELS + MARGIN, 44)
     for x, width in ((90, 3), (300, 6), (520, 2), (760, 10), (944, 4)):
         board.trace([(x, lines - 24), (x, lines + MARGIN)], width)
-    plan = Plan(lines, board, Steps(1, 2, (200, 500, 800), (20, 50)))
+    plan = Plan(lines, board, BORDER_STRETCH)
     frame = render(plan, rng, config)
     frame.compute(0)
     return frame
@@ -762,11 +765,18 @@ def border(rng):
     else:
         raise SystemExit("border: no board without records")
 
+    # live copper that shows board beyond the reference, at the right and at the bottom
     lines = frame.config.bands * BAND_LINES
     live = [model.binarize(pixels, frame.config.pixel_threshold) for pixels in frame.pixels]
-    beyond = sum((row >> (LINE_PIXELS - 4)).bit_count() for row in live)
-    beyond += sum(row.bit_count() for row in live[lines - 4:])
-    require(beyond > 100, "border: no copper beyond the reference")
+    right = 0
+    bottom = 0
+    for y, row in enumerate(live):
+        for x in range(LINE_PIXELS):
+            if row >> x & 1:
+                ux, uy = BORDER_STRETCH(x, y)
+                right += x + ux >= LINE_PIXELS
+                bottom += y + uy >= lines
+    require(right > 20 and bottom > 20, "border: no copper beyond the reference")
     return [frame]
 
 
