@@ -47,7 +47,6 @@ package elaenia_pkg;
   localparam logic [7:0] REG_TILES_OVERFLOW = 8'h30;
   localparam logic [7:0] REG_TILES_SKIPPED = 8'h34;
   localparam logic [7:0] REG_LINE_ERRORS = 8'h38;
-  localparam logic [7:0] REG_LAST_SHIFT = 8'h3C;
 
   localparam logic [31:0] ID_VALUE = 32'hAE1A_0100 | 32'(SEARCH_RANGE);
 
@@ -86,5 +85,9 @@ package elaenia_pkg;
 
   // fixed read latency of the live banks and the ring, request to registered data
   localparam int READ_LATENCY = 3;
+
+  // marks and blobs: coordinates within a tile, blob table index {tile parity, blob}
+  localparam int COORDINATE_BITS = $clog2(TILE_SIZE);
+  localparam int BLOB_ADDRESS_BITS = 1 + $clog2(MAX_BLOBS);
 
 endpackage
