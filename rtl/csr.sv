@@ -1,0 +1,275 @@
+// Register file and AXI4-Lite slave.
+// The slave and the configuration registers run on clk_ctl and are reset by the control reset. The event counters
+// run on clk, so that events one clk cycle apart are all counted, and are reset by the core reset. Reads of the
+// counters and of the status bits take the clk registers directly, over a path that is timed in one clk period.
+module csr
+  import elaenia_pkg::*;
+(
+  input  logic          clk,
+  input  logic          clk_ctl,
+  input  logic          core_reset_n,
+  input  logic          csr_reset_n,
+
+  // AXI4-Lite slave
+  // Address bits 1:0, data bits 31:11 and the upper two strobes reach no register.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic          s_csr_awvalid,
+  output logic          s_csr_awready,
+  input  logic [7:0]    s_csr_awaddr,
+  input  logic          s_csr_wvalid,
+  output logic          s_csr_wready,
+  input  logic [31:0]   s_csr_wdata,
+  input  logic [3:0]    s_csr_wstrb,
+  output logic          s_csr_bvalid,
+  input  logic          s_csr_bready,
+  output logic [1:0]    s_csr_bresp,
+  input  logic          s_csr_arvalid,
+  output logic          s_csr_arready,
+  input  logic [7:0]    s_csr_araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic          s_csr_rvalid,
+  input  logic          s_csr_rready,
+  output logic [31:0]   s_csr_rdata,
+  output logic [1:0]    s_csr_rresp,
+
+  // register values
+  output frame_config_t frame_config,
+
+  // counter events, on clk
+  input  logic          frame_event,
+  input  logic          pixel_line_error,
+  input  logic          ref_line_error,
+  input  logic          record_sent,
+  input  logic          record_dropped,
+  input  logic          tile_overflow_event,
+  input  logic          tile_skipped_event,
+  input  logic          band_done,
+
+  // status, on clk
+  input  logic          frame_active,
+  input  logic          band_active,
+  input  logic          status_waiting,
+  input  logic          ref_frame_queued
+);
+
+  localparam logic [1:0] RESPONSE_OKAY = 2'b00;
+  localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
+  localparam logic [1:0] RESPONSE_DECERR = 2'b11;
+
+  // counter order, from FRAMES at 0x20 up to LINE_ERRORS at 0x38
+  localparam int COUNTERS = 7;
+  localparam int COUNT_FRAMES = 0;
+  localparam int COUNT_BANDS_DONE = 1;
+  localparam int COUNT_RECORDS_SENT = 2;
+  localparam int COUNT_RECORDS_DROPPED = 3;
+  localparam int COUNT_TILES_OVERFLOW = 4;
+  localparam int COUNT_TILES_SKIPPED = 5;
+  localparam int COUNT_LINE_ERRORS = 6;
+
+  // configuration registers
+  logic        enable;
+  logic [7:0]  pixel_threshold;
+  logic [5:0]  bands;
+  logic [10:0] area_extra;
+  logic [10:0] area_missing;
+  logic        clear_counters;
+
+  assign frame_config.enable = enable;
+  assign frame_config.pixel_threshold = pixel_threshold;
+  assign frame_config.bands = bands;
+  assign frame_config.area_extra = area_extra;
+  assign frame_config.area_missing = area_missing;
+
+  // write handshake
+  // awready and wready rise together in the cycle after both valids are seen with no response pending.
+  logic write_ready;
+  logic write_fire;
+
+  always_ff @(posedge clk_ctl or negedge csr_reset_n) begin
+    if (!csr_reset_n) begin
+      write_ready <= 1'b0;
+    end else begin
+      write_ready <= s_csr_awvalid & s_csr_wvalid & ~write_ready & ~s_csr_bvalid;
+    end
+  end
+
+  assign s_csr_awready = write_ready;
+  assign s_csr_wready = write_ready;
+  assign write_fire = write_ready & s_csr_awvalid & s_csr_wvalid;
+
+  // write decode
+  logic [5:0] write_word;
+  logic       write_control;
+  logic       write_pixel_threshold;
+  logic       write_bands;
+  logic       write_area_extra;
+  logic       write_area_missing;
+  logic       write_read_only;
+
+  assign write_word = s_csr_awaddr[7:2];
+  assign write_control = write_fire & (write_word == REG_CONTROL[7:2]);
+  assign write_pixel_threshold = write_fire & (write_word == REG_PIXEL_THRESHOLD[7:2]);
+  assign write_bands = write_fire & (write_word == REG_BANDS[7:2]);
+  assign write_area_extra = write_fire & (write_word == REG_AREA_EXTRA[7:2]);
+  assign write_area_missing = write_fire & (write_word == REG_AREA_MISSING[7:2]);
+
+  always_comb begin
+    write_read_only = (write_word == REG_ID[7:2]) | (write_word == REG_STATUS[7:2]);
+    for (int i = 0; i < COUNTERS; i++) begin
+      write_read_only = write_read_only | (write_word == REG_FRAMES[7:2] + 6'(i));
+    end
+  end
+
+  // write response
+  always_ff @(posedge clk_ctl or negedge csr_reset_n) begin
+    if (!csr_reset_n) begin
+      s_csr_bvalid <= 1'b0;
+      s_csr_bresp <= RESPONSE_OKAY;
+    end else if (write_fire) begin
+      s_csr_bvalid <= 1'b1;
+      if (write_control | write_pixel_threshold | write_bands | write_area_extra | write_area_missing) begin
+        s_csr_bresp <= RESPONSE_OKAY;
+      end else if (write_read_only) begin
+        s_csr_bresp <= RESPONSE_SLVERR;
+      end else begin
+        s_csr_bresp <= RESPONSE_DECERR;
+      end
+    end else if (s_csr_bready) begin
+      s_csr_bvalid <= 1'b0;
+    end
+  end
+
+  // configuration writes
+  always_ff @(posedge clk_ctl or negedge csr_reset_n) begin
+    if (!csr_reset_n) begin
+      enable <= 1'b0;
+      pixel_threshold <= DEFAULT_PIXEL_THRESHOLD;
+      bands <= DEFAULT_BANDS;
+      area_extra <= DEFAULT_AREA_EXTRA;
+      area_missing <= DEFAULT_AREA_MISSING;
+    end else begin
+      if (write_control & s_csr_wstrb[0]) begin
+        enable <= s_csr_wdata[0];
+      end
+      if (write_pixel_threshold & s_csr_wstrb[0]) begin
+        pixel_threshold <= s_csr_wdata[7:0];
+      end
+      if (write_bands & s_csr_wstrb[0]) begin
+        bands <= (s_csr_wdata[5:0] == '0) ? 6'd1 : s_csr_wdata[5:0];
+      end
+      if (write_area_extra & s_csr_wstrb[0]) begin
+        area_extra[7:0] <= s_csr_wdata[7:0];
+      end
+      if (write_area_extra & s_csr_wstrb[1]) begin
+        area_extra[10:8] <= s_csr_wdata[10:8];
+      end
+      if (write_area_missing & s_csr_wstrb[0]) begin
+        area_missing[7:0] <= s_csr_wdata[7:0];
+      end
+      if (write_area_missing & s_csr_wstrb[1]) begin
+        area_missing[10:8] <= s_csr_wdata[10:8];
+      end
+    end
+  end
+
+  // counter clear
+  // High for the whole clk_ctl cycle after the write, so the counters on clk are cleared at both of its clk edges.
+  always_ff @(posedge clk_ctl or negedge csr_reset_n) begin
+    if (!csr_reset_n) begin
+      clear_counters <= 1'b0;
+    end else begin
+      clear_counters <= write_control & s_csr_wstrb[0] & s_csr_wdata[1];
+    end
+  end
+
+  // event counters
+  logic [31:0] counter [COUNTERS];
+  logic [1:0]  increment [COUNTERS];
+
+  assign increment[COUNT_FRAMES] = {1'b0, frame_event};
+  assign increment[COUNT_BANDS_DONE] = {1'b0, band_done};
+  assign increment[COUNT_RECORDS_SENT] = {1'b0, record_sent};
+  assign increment[COUNT_RECORDS_DROPPED] = {1'b0, record_dropped};
+  assign increment[COUNT_TILES_OVERFLOW] = {1'b0, tile_overflow_event};
+  assign increment[COUNT_TILES_SKIPPED] = {1'b0, tile_skipped_event};
+  assign increment[COUNT_LINE_ERRORS] = {1'b0, pixel_line_error} + {1'b0, ref_line_error};
+
+  // saturating at all ones
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        counter[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        logic [32:0] sum;
+        sum = {1'b0, counter[i]} + {31'd0, increment[i]};
+        if (clear_counters) begin
+          counter[i] <= '0;
+        end else if (sum[32]) begin
+          counter[i] <= '1;
+        end else begin
+          counter[i] <= sum[31:0];
+        end
+      end
+    end
+  end
+
+  // read handshake
+  // arready is high while no read data waits, so a read is taken in the cycle that arvalid is seen.
+  logic read_fire;
+  logic read_valid_next;
+
+  assign read_fire = s_csr_arvalid & s_csr_arready;
+  assign read_valid_next = read_fire | (s_csr_rvalid & ~s_csr_rready);
+
+  always_ff @(posedge clk_ctl or negedge csr_reset_n) begin
+    if (!csr_reset_n) begin
+      s_csr_arready <= 1'b0;
+      s_csr_rvalid <= 1'b0;
+    end else begin
+      s_csr_arready <= ~read_valid_next;
+      s_csr_rvalid <= read_valid_next;
+    end
+  end
+
+  // read decode
+  logic [5:0]  read_word;
+  logic [31:0] read_data;
+  logic [1:0]  read_response;
+
+  assign read_word = s_csr_araddr[7:2];
+
+  always_comb begin
+    read_data = '0;
+    read_response = RESPONSE_OKAY;
+    case (read_word)
+      REG_ID[7:2]: read_data = ID_VALUE;
+      REG_CONTROL[7:2]: read_data[0] = enable;
+      REG_PIXEL_THRESHOLD[7:2]: read_data[7:0] = pixel_threshold;
+      REG_BANDS[7:2]: read_data[5:0] = bands;
+      REG_AREA_EXTRA[7:2]: read_data[10:0] = area_extra;
+      REG_AREA_MISSING[7:2]: read_data[10:0] = area_missing;
+      REG_STATUS[7:2]: read_data[3:0] = {ref_frame_queued, status_waiting, band_active, frame_active};
+      REG_FRAMES[7:2]: read_data = counter[COUNT_FRAMES];
+      REG_BANDS_DONE[7:2]: read_data = counter[COUNT_BANDS_DONE];
+      REG_RECORDS_SENT[7:2]: read_data = counter[COUNT_RECORDS_SENT];
+      REG_RECORDS_DROPPED[7:2]: read_data = counter[COUNT_RECORDS_DROPPED];
+      REG_TILES_OVERFLOW[7:2]: read_data = counter[COUNT_TILES_OVERFLOW];
+      REG_TILES_SKIPPED[7:2]: read_data = counter[COUNT_TILES_SKIPPED];
+      REG_LINE_ERRORS[7:2]: read_data = counter[COUNT_LINE_ERRORS];
+      default: read_response = RESPONSE_DECERR;
+    endcase
+  end
+
+  always_ff @(posedge clk_ctl or negedge csr_reset_n) begin
+    if (!csr_reset_n) begin
+      s_csr_rdata <= '0;
+      s_csr_rresp <= RESPONSE_OKAY;
+    end else if (read_fire) begin
+      s_csr_rdata <= read_data;
+      s_csr_rresp <= read_response;
+    end
+  end
+
+endmodule
