@@ -1,6 +1,6 @@
 // Live pixel receiver.
-// Beats of the camera stream are binarized against the frame's threshold and packed eight at a time into 64-pixel
-// words, which are written into the live bank of the current band. The receiver tracks beat, line and band within a
+// Beats of the camera stream are registered at the port, binarized against the frame's threshold and packed eight at
+// a time into 64-pixel words, which are written into the live bank of the current band. The receiver tracks beat, line and band within a
 // frame, checks tuser and tlast, and hands each complete band to tile_seq together with the configuration that was
 // latched at the frame's first beat.
 module pix_rx
@@ -62,16 +62,34 @@ module pix_rx
     end
   end
 
+  // port register
+  logic        beat_valid;
+  logic [63:0] beat_data;
+  logic        beat_last;
+  logic        beat_user;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      beat_valid <= 1'b0;
+      beat_data <= '0;
+      beat_last <= 1'b0;
+      beat_user <= 1'b0;
+    end else begin
+      beat_valid <= s_pix_tvalid & s_pix_tready;
+      beat_data <= s_pix_tdata;
+      beat_last <= s_pix_tlast;
+      beat_user <= s_pix_tuser;
+    end
+  end
+
   // beat classification
-  logic accept;
   logic frame_begin;
   logic frame_start;
   logic receiving;
 
-  assign accept = s_pix_tvalid & s_pix_tready;
-  assign frame_begin = accept & s_pix_tuser;
+  assign frame_begin = beat_valid & beat_user;
   assign frame_start = frame_begin & frame_config.enable;
-  assign receiving = frame_start | (accept & ~s_pix_tuser & in_frame & ~discarding);
+  assign receiving = frame_start | (beat_valid & ~beat_user & in_frame & ~discarding);
 
   // position of this beat
   logic [BEAT_BITS-1:0] beat_now;
@@ -92,11 +110,11 @@ module pix_rx
   logic restart_error;
 
   assign beat_final = &beat_now;
-  assign line_end = receiving & (s_pix_tlast | beat_final);
+  assign line_end = receiving & (beat_last | beat_final);
   assign band_first_beat = receiving & (beat_now == '0) & (line_now == '0);
   assign band_end = line_end & (&line_now);
   assign frame_end = band_end & (band_now == frame_settings.bands - 6'd1);
-  assign tlast_error = line_end & (s_pix_tlast ^ beat_final);
+  assign tlast_error = line_end & (beat_last ^ beat_final);
   assign restart_error = frame_begin & in_frame;
 
   // frame state
@@ -106,11 +124,11 @@ module pix_rx
       discarding <= 1'b0;
     end else if (receiving) begin
       in_frame <= ~frame_end;
-      discarding <= line_end & ~s_pix_tlast & ~frame_end;
+      discarding <= line_end & ~beat_last & ~frame_end;
     end else if (frame_begin) begin
       in_frame <= 1'b0;
       discarding <= 1'b0;
-    end else if (accept & discarding & s_pix_tlast) begin
+    end else if (beat_valid & discarding & beat_last) begin
       discarding <= 1'b0;
     end
   end
@@ -156,11 +174,11 @@ module pix_rx
   logic [7:0]                 threshold;
   logic [PIXELS_PER_BEAT-1:0] beat_pixels;
 
-  assign threshold = s_pix_tuser ? frame_config.pixel_threshold : frame_settings.pixel_threshold;
+  assign threshold = beat_user ? frame_config.pixel_threshold : frame_settings.pixel_threshold;
 
   always_comb begin
     for (int i = 0; i < PIXELS_PER_BEAT; i++) begin
-      beat_pixels[i] = s_pix_tdata[8*i +: 8] >= threshold;
+      beat_pixels[i] = beat_data[8*i +: 8] >= threshold;
     end
   end
 
@@ -182,7 +200,7 @@ module pix_rx
     if (!reset_n) begin
       live_write <= 1'b0;
     end else begin
-      live_write <= receiving & ((beat_now[2:0] == 3'(BEATS_PER_WORD - 1)) | s_pix_tlast);
+      live_write <= receiving & ((beat_now[2:0] == 3'(BEATS_PER_WORD - 1)) | beat_last);
     end
   end
 

@@ -113,12 +113,13 @@ module ref_rx
     end
   end
 
+  // address and data load in every cycle, since ring_write qualifies them
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       ring_write_odd <= 1'b0;
       ring_write_address <= '0;
       ring_write_data <= '0;
-    end else if (receiving) begin
+    end else begin
       ring_write_odd <= beat_now[0];
       ring_write_address <= {line[ROW_BITS-1:0], beat_now[BEAT_BITS-1:1]};
       ring_write_data <= s_ref_tdata;

@@ -14,7 +14,6 @@ module csr_tb;
   logic          clk_ctl;
   logic          ctl_phase;
   logic          core_reset_n;
-  logic          control_reset_n;
   logic          csr_reset_n;
 
   logic          s_csr_awvalid = 1'b0;
@@ -57,7 +56,6 @@ module csr_tb;
     .clk_ctl        (clk_ctl),
     .ctl_phase      (ctl_phase),
     .core_reset_n   (core_reset_n),
-    .control_reset_n(control_reset_n),
     .csr_reset_n    (csr_reset_n)
   );
 
