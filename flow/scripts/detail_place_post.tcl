@@ -1,0 +1,2 @@
+# Supplies of the cells added since the power grid
+global_connect

@@ -1,0 +1,2 @@
+# expect: utilization at floorplan
+export CORE_UTILIZATION_TARGET = 60
