@@ -195,6 +195,14 @@ module csr
   assign increment[COUNT_LINE_ERRORS] = {1'b0, pixel_line_error} + {1'b0, ref_line_error};
 
   // saturating at all ones
+  logic [32:0] counter_sum [COUNTERS];
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_sum[i] = {1'b0, counter[i]} + {31'd0, increment[i]};
+    end
+  end
+
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       for (int i = 0; i < COUNTERS; i++) begin
@@ -202,14 +210,12 @@ module csr
       end
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin
-        logic [32:0] sum;
-        sum = {1'b0, counter[i]} + {31'd0, increment[i]};
         if (clear_counters) begin
           counter[i] <= '0;
-        end else if (sum[32]) begin
+        end else if (counter_sum[i][32]) begin
           counter[i] <= '1;
         end else begin
-          counter[i] <= sum[31:0];
+          counter[i] <= counter_sum[i][31:0];
         end
       end
     end
