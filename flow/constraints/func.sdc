@@ -9,7 +9,7 @@ create_clock -name clk -period $clk_period [get_ports clk]
 # The divider is a clock gate whose enable toggles every cycle, so clk_ctl passes every other pulse of clk
 # (high for the first half of every second clk period). Paths between clk and clk_ctl keep the default one
 # clk period, because no multicycle has been proved for them.
-set divider_output [get_pins -hierarchical *u_divider_gate?cell/GCLK]
+set divider_output [get_pins -hierarchical *u_divider_gate?gate_cell/GCLK]
 if {[llength $divider_output] != 1} { error "divider gate output matched [llength $divider_output] pins" }
 create_generated_clock -name clk_ctl -source [get_ports clk] -edges {1 2 5} $divider_output
 
