@@ -155,7 +155,8 @@ The receiver is idle after reset and after the last line of a frame. An idle rec
      - The line ends at beat 127. One line error is counted, the following beats are discarded up to and including the
        next ``tlast``, and the band's input error flag is set
    * - Frame with ``CONTROL.ENABLE`` low at its first beat
-     - The whole frame is discarded. No record is sent and the frame is not counted
+     - The whole frame is discarded. No record is sent and the frame is not counted. The reference source must send no
+       reference frame for it, since reference frames pair with counted live frames in order
 
 Reference stream
 ----------------
@@ -420,6 +421,9 @@ Where requests meet
        events in those two cycles are not counted
    * - A frame-latched register written while a frame runs
      - The running frame keeps the value it latched. The next frame takes the new one
+   * - A frame-latched register written near a frame's first beat
+     - The latch is taken in the ``clk`` cycle after the first beat is accepted, so a write accepted at or before the
+       ``clk_ctl`` edge that takes that beat applies to the frame, and a later one to the next frame
    * - A band status record and a record of a later band at the output
      - The status record goes first, and the later record is dropped while the status waits (see `Records`_)
 

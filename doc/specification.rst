@@ -386,7 +386,11 @@ Reference path
      - Head of the 4-entry queue of reference frame starts, as line numbers. ``tile_seq`` pops one for each live frame
    * - ``ring_free_line[15:0]``
      - tile_seq, ref_rx
-     - Lowest line still needed. Line *L* may be written while (*L* - ``ring_free_line``) mod 2\ :sup:`16` < 64
+     - Lowest line still needed. Line *L* may be written while (*L* - ``ring_free_line``) mod 2\ :sup:`16` < 64.
+       It never passes the next line to be written, or the distance would wrap
+   * - ``band_active``
+     - tile_seq, csr
+     - A band is running or waiting (``STATUS`` bit 1)
    * - ``ring_read_valid``, ``ring_read``, ``ring_read_line[5:0]``, ``ring_read_column[10:0]``
      - tile_seq, ref_ring
      - A window slot. With ``ring_read`` low the row is outside the image and reads as zeros, unknown. The column is the
@@ -448,8 +452,8 @@ Marks, blobs and records
      - tile_seq, compare
      - One for every tile of every band, in order, at the tile's first compare read or, for a skipped tile, alone.
        A tile that is cut at the deadline gets a second ``tile_valid`` with ``skipped`` high, which ends it
-   * - ``mark_valid``, ``mark_ready``, ``mark_extra[31:0]``, ``mark_missing[31:0]``, ``mark_first``, ``mark_last``,
-       ``mark_info`` (``tile_info_t``)
+   * - ``mark_valid``, ``mark_ready``, ``mark_extra[31:0]``, ``mark_missing[31:0]``, ``mark_row[4:0]``,
+       ``mark_first``, ``mark_last``, ``mark_info`` (``tile_info_t``)
      - compare, labeler
      - Rows of marks with valid-ready flow control. A skipped tile is one beat with ``mark_first``, ``mark_last`` and
        ``mark_info.skipped`` high and no marks
