@@ -26,7 +26,8 @@ synth:
 	  cp flow/constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth; fi
 	@if [ $(FLOW_RESULTS)/1_2_yosys.v -nt $(FLOW_REPORTS)/synth_area.txt ]; then \
 	  $(FLOW_PYTHON) flow/scripts/netlist_area.py $(FLOW_RESULTS)/1_2_yosys.v \
-	    $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib | tee -a $(FLOW_REPORTS)/synth_area.txt; fi
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib > $(FLOW_REPORTS)/synth_area.new && \
+	  cat $(FLOW_REPORTS)/synth_area.new >> $(FLOW_REPORTS)/synth_area.txt && cat $(FLOW_REPORTS)/synth_area.new; fi
 
 # floorplan, macros, rows and power grid
 floorplan: synth
@@ -46,6 +47,8 @@ place: floorplan
 	  CHECK_ODB=$(abspath $(FLOW_PLACED)) CHECK_REPORT_DIR=$(abspath $(FLOW_REPORTS))
 	IMAGE_ODB=$(abspath $(FLOW_PLACED)) IMAGE_PNG=$(abspath $(FLOW_REPORTS))/placed.png IMAGE_RESOLUTION=2 \
 	  $(OPENROAD) flow/scripts/layout_image.tcl
+	$(FLOW_PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(FLOW_WORK)/logs/ihp-sg13g2/elaenia_aoi/$(FLOW_VARIANT) \
+	  2>/dev/null | grep -v "No elapsed" > $(FLOW_REPORTS)/stage_times.txt
 
 # sign-off's early checks on the placed database
 early:

@@ -49,5 +49,20 @@ puts [format "Placed timing (%s): WNS %.3f ns, TNS %.3f ns, worst hold %.3f ns" 
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+# size
+set cells 0
+set cell_area 0.0
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    incr cells
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($microns * $microns)}]
+  }
+}
+puts [format "Placed size: %d cells, %.0f um2" $cells $cell_area]
+report_design_area
+
 stop_if_problems "$mode placement" $problems
 utl::info FLW 905 "Placement check ($mode): constraints match, every endpoint constrained, layout legal."
