@@ -1,0 +1,750 @@
+// Streaming labeler: 8-connected blobs of each mark class within a tile, one run per cycle.
+// Runs are cut from each mark row, extra copper first, and looked up against the runs of the row above, whose blob
+// slots are kept in registers. In the next stage a run either opens a slot or merges every slot it touches into one,
+// and the first run of a row also closes the slots that the row above did not continue. A closed slot waits for the
+// writer, which puts one whole blob record per cycle into the blob table at the next index of its tile's half, so the
+// last blobs of a tile are written while the next tile is already being labeled.
+module labeler
+  import elaenia_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         reset_n,
+  input  logic                         test_mode,
+
+  // marks from compare
+  input  logic                         mark_valid,
+  output logic                         mark_ready,
+  input  logic [TILE_SIZE-1:0]         mark_extra,
+  input  logic [TILE_SIZE-1:0]         mark_missing,
+  input  logic [COORDINATE_BITS-1:0]   mark_row,
+  input  logic                         mark_first,
+  input  logic                         mark_last,
+  input  tile_info_t                   mark_info,
+
+  // blob table
+  output logic                         blob_write,
+  output logic [BLOB_ADDRESS_BITS-1:0] blob_write_address,
+  output logic [63:0]                  blob_write_data,
+
+  // finished tiles
+  output logic                         tile_done,
+  output tile_info_t                   tile_done_info,
+  output logic [7:0]                   tile_blobs,
+  output logic                         tile_overflow,
+  input  logic [1:0]                   half_free
+);
+
+  // A row of 32 pixels holds at most 16 runs of a class, and at most 16 blobs of a class touch two neighbouring rows,
+  // so 16 slots and 16 run places per class are enough.
+  localparam int SLOTS = TILE_SIZE / 2;
+  localparam int LABEL_BITS = $clog2(SLOTS);
+  localparam int COUNT_BITS = $clog2(SLOTS + 1);
+  localparam int ROW_RUN_BITS = $clog2(TILE_SIZE + 1);
+  localparam int TILE_RUN_BITS = $clog2(MAX_RUNS + 1);
+  localparam int COORDINATE_MAX = TILE_SIZE - 1;
+  localparam int CLASSES = 2;
+
+  typedef struct packed {
+    logic [COORDINATE_BITS-1:0] start;
+    logic [COORDINATE_BITS-1:0] stop;
+    logic [LABEL_BITS-1:0]      label;
+  } run_t;
+
+  typedef struct packed {
+    logic [AREA_BITS-1:0]       area;
+    logic [COORDINATE_BITS-1:0] x_min;
+    logic [COORDINATE_BITS-1:0] x_max;
+    logic [COORDINATE_BITS-1:0] y_min;
+    logic [COORDINATE_BITS-1:0] y_max;
+  } blob_t;
+
+  typedef enum logic [1:0] {
+    TAIL_IDLE,
+    TAIL_ENDING,
+    TAIL_DRAINING
+  } tail_state_t;
+
+  function automatic logic [COORDINATE_BITS-1:0] column_index(input logic [TILE_SIZE-1:0] one_hot);
+    logic [COORDINATE_BITS-1:0] index;
+    index = '0;
+    for (int i = 0; i < TILE_SIZE; i++) begin
+      if (one_hot[i]) begin
+        index = index | COORDINATE_BITS'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [LABEL_BITS-1:0] slot_index(input logic [SLOTS-1:0] one_hot);
+    logic [LABEL_BITS-1:0] index;
+    index = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (one_hot[i]) begin
+        index = index | LABEL_BITS'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [SLOTS-1:0] lowest_slot(input logic [SLOTS-1:0] slots);
+    return slots & (~slots + 1'b1);
+  endfunction
+
+  // runs in a row of one class: a run starts where a mark follows a bare pixel
+  function automatic logic [ROW_RUN_BITS-1:0] row_runs(input logic [TILE_SIZE-1:0] marks);
+    logic [TILE_SIZE-1:0] starts;
+    logic [1:0]           pairs [16];
+    logic [2:0]           quads [8];
+    logic [3:0]           octets [4];
+    logic [4:0]           halves [2];
+    starts = marks & ~{marks[TILE_SIZE-2:0], 1'b0};
+    for (int i = 0; i < 16; i++) begin
+      pairs[i] = {1'b0, starts[2*i]} + {1'b0, starts[2*i+1]};
+    end
+    for (int i = 0; i < 8; i++) begin
+      quads[i] = {1'b0, pairs[2*i]} + {1'b0, pairs[2*i+1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      octets[i] = {1'b0, quads[2*i]} + {1'b0, quads[2*i+1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      halves[i] = {1'b0, octets[2*i]} + {1'b0, octets[2*i+1]};
+    end
+    return {1'b0, halves[0]} + {1'b0, halves[1]};
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // state shared by the stages
+
+  // row register
+  logic                       row_valid;
+  logic [TILE_SIZE-1:0]       row_marks [CLASSES];
+  logic [COORDINATE_BITS-1:0] row_y;
+  logic                       row_last;
+  logic                       row_start;
+  logic                       row_adjacent;
+  logic [ROW_RUN_BITS-1:0]    runs_left;
+
+  // tile being read
+  tile_info_t                 active_info;
+  logic [TILE_RUN_BITS-1:0]   run_count;
+  logic                       overflowed;
+  logic                       seen_row;
+  logic [COORDINATE_BITS-1:0] seen_y;
+
+  // token register, between cutting and lookup
+  logic                       token_valid;
+  logic                       token_end;
+  logic                       token_class;
+  logic [COORDINATE_BITS-1:0] token_start;
+  logic [COORDINATE_BITS-1:0] token_stop;
+  logic [COORDINATE_BITS-1:0] token_y;
+  logic                       token_row_start;
+  logic                       token_adjacent;
+  logic                       token_parity;
+  logic                       token_stall;
+  logic                       token_ready;
+
+  // commit register, between lookup and update
+  logic                       commit_run;
+  logic                       commit_shift;
+  logic                       commit_end;
+  logic                       commit_class;
+  logic [COORDINATE_BITS-1:0] commit_start;
+  logic [COORDINATE_BITS-1:0] commit_stop;
+  logic [COORDINATE_BITS-1:0] commit_y;
+  logic                       commit_adjacent;
+  logic                       commit_parity;
+  logic                       commit_new;
+  logic [SLOTS-1:0]           commit_mask;
+  logic [SLOTS-1:0]           commit_target;
+
+  // runs of the row above and of the current row, blob slots
+  run_t                       previous_runs [CLASSES][SLOTS];
+  logic [COUNT_BITS-1:0]      previous_count [CLASSES];
+  run_t                       current_runs [CLASSES][SLOTS];
+  logic [COUNT_BITS-1:0]      current_count [CLASSES];
+  blob_t                      slot_blob [CLASSES][SLOTS];
+  logic [SLOTS-1:0]           slot_open [CLASSES];
+  logic [SLOTS-1:0]           slot_pending [CLASSES];
+  logic [SLOTS-1:0]           slot_in_row [CLASSES];
+  logic [SLOTS-1:0]           slot_owner [CLASSES];
+
+  // finished tile
+  tail_state_t                tail_state;
+  tile_info_t                 tail_info;
+  logic                       tail_overflow;
+  logic                       tail_discard;
+  logic                       tail_parity;
+
+  // writer
+  logic                       preferred_class;
+  logic [7:0]                 blob_count [2];
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // clock gate
+
+  logic active;
+  logic gated_clk;
+  logic any_pending;
+
+  assign any_pending = (slot_pending[0] != '0) | (slot_pending[1] != '0);
+  assign active = mark_valid | row_valid | token_valid | commit_run | commit_shift | commit_end | any_pending
+                | (tail_state != TAIL_IDLE) | tile_done | blob_write;
+
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (active),
+    .test_enable(test_mode),
+    .gated_clk  (gated_clk)
+  );
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // run cutting
+
+  logic                       run_class;
+  logic [TILE_SIZE-1:0]       run_source;
+  logic [TILE_SIZE-1:0]       run_lowest;
+  logic [TILE_SIZE:0]         run_sum;
+  logic [TILE_SIZE-1:0]       run_stop_bit;
+  logic [TILE_SIZE-1:0]       run_remaining;
+  logic                       runs_available;
+  logic                       at_limit;
+  logic                       take_run;
+  logic                       hit_limit;
+  logic                       row_empty;
+  logic                       issue_end;
+  logic                       row_finishing;
+  logic                       load_parity;
+  logic                       half_ready;
+  logic                       load;
+
+  // lowest run of the first class that has one: adding its lowest bit carries through the run
+  assign run_class = (row_marks[0] == '0);
+  assign run_source = run_class ? row_marks[1] : row_marks[0];
+  assign run_lowest = run_source & (~run_source + 1'b1);
+  assign run_sum = {1'b0, run_source} + {1'b0, run_lowest};
+  assign run_stop_bit = run_sum[TILE_SIZE:1] & ~{1'b0, run_source[TILE_SIZE-1:1]};
+  assign run_remaining = run_source & run_sum[TILE_SIZE-1:0];
+
+  assign runs_available = row_valid & (runs_left != '0) & ~overflowed;
+  assign at_limit = run_count == TILE_RUN_BITS'(MAX_RUNS);
+  assign take_run = runs_available & ~at_limit & token_ready;
+  assign hit_limit = runs_available & at_limit;
+  assign row_empty = (runs_left == '0) | overflowed;
+  assign issue_end = row_valid & row_last & row_empty & (tail_state == TAIL_IDLE) & token_ready;
+  assign row_finishing = (take_run & (runs_left == ROW_RUN_BITS'(1)) & ~row_last) | issue_end
+                       | (row_valid & ~row_last & row_empty);
+
+  // A tile starts only in a free half. The half of a tile that is finishing is not free yet in the cycle of its
+  // tile_done, because def_tx marks it busy one cycle later.
+  assign load_parity = mark_info.tile[0];
+  assign half_ready = half_free[load_parity] & ~(tile_done & (tile_done_info.tile[0] == load_parity));
+  assign mark_ready = (~row_valid | row_finishing) & (~mark_first | half_ready);
+  assign load = mark_valid & mark_ready;
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      row_valid <= 1'b0;
+      row_marks[0] <= '0;
+      row_marks[1] <= '0;
+      row_y <= '0;
+      row_last <= 1'b0;
+      row_start <= 1'b0;
+      row_adjacent <= 1'b0;
+      runs_left <= '0;
+      active_info <= '0;
+      run_count <= '0;
+      overflowed <= 1'b0;
+      seen_row <= 1'b0;
+      seen_y <= '0;
+    end else begin
+      if (take_run) begin
+        row_marks[run_class] <= run_remaining;
+        runs_left <= runs_left - 1'b1;
+        row_start <= 1'b0;
+      end
+      if (load) begin
+        row_valid <= 1'b1;
+        row_marks[0] <= mark_extra;
+        row_marks[1] <= mark_missing;
+        row_y <= mark_row;
+        row_last <= mark_last;
+        row_start <= 1'b1;
+        row_adjacent <= ~mark_first & seen_row & (mark_row == seen_y + 1'b1);
+        runs_left <= row_runs(mark_extra) + row_runs(mark_missing);
+        active_info <= mark_info;
+      end else if (row_finishing) begin
+        row_valid <= 1'b0;
+      end
+
+      if (load & mark_first) begin
+        run_count <= '0;
+      end else if (take_run) begin
+        run_count <= run_count + 1'b1;
+      end
+
+      if (load & mark_first) begin
+        overflowed <= 1'b0;
+      end else if (hit_limit) begin
+        overflowed <= 1'b1;
+      end
+
+      if (load & ((mark_extra != '0) | (mark_missing != '0))) begin
+        seen_row <= 1'b1;
+        seen_y <= mark_row;
+      end else if (load & mark_first) begin
+        seen_row <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      token_valid <= 1'b0;
+      token_end <= 1'b0;
+      token_class <= 1'b0;
+      token_start <= '0;
+      token_stop <= '0;
+      token_y <= '0;
+      token_row_start <= 1'b0;
+      token_adjacent <= 1'b0;
+      token_parity <= 1'b0;
+    end else begin
+      if (take_run | issue_end) begin
+        token_valid <= 1'b1;
+        token_end <= issue_end;
+        token_class <= run_class;
+        token_start <= column_index(run_lowest);
+        token_stop <= column_index(run_stop_bit);
+        token_y <= row_y;
+        token_row_start <= row_start;
+        token_adjacent <= row_adjacent;
+        token_parity <= active_info.tile[0];
+      end else if (token_ready) begin
+        token_valid <= 1'b0;
+      end else if (token_stall) begin
+        // the row change of a stalled first run goes ahead alone, so that the slots it closes can be written
+        token_row_start <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // lookup against the row above
+
+  // The update stage may still hold the row change or the last run of the row above, and its merge renames slots
+  // that the run arrays still show under their old labels. Both are forwarded here.
+  logic                       lookup_none;
+  logic                       lookup_current;
+  logic [COUNT_BITS-1:0]      lookup_count;
+  run_t                       candidate [SLOTS];
+  logic [SLOTS-1:0]           touch;
+  logic [SLOTS-1:0]           touched_slots;
+  logic                       forward_touch;
+  logic                       same_class_commit;
+  logic [SLOTS-1:0]           lookup_mask;
+  logic [SLOTS-1:0]           committing_new;
+  logic [SLOTS-1:0]           committing_released;
+  logic [SLOTS-1:0]           free_slots;
+  logic [SLOTS-1:0]           closing_slots;
+  logic [SLOTS-1:0]           lookup_target;
+  logic                       lookup_new;
+
+  assign lookup_none = token_row_start & commit_shift;
+  assign lookup_current = token_row_start | commit_shift;
+  assign lookup_count = lookup_current ? current_count[token_class] : previous_count[token_class];
+  assign same_class_commit = commit_run & (commit_class == token_class);
+
+  always_comb begin
+    touched_slots = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      candidate[k] = lookup_current ? current_runs[token_class][k] : previous_runs[token_class][k];
+      touch[k] = token_adjacent & ~lookup_none & (COUNT_BITS'(k) < lookup_count)
+               & ({1'b0, candidate[k].start} <= {1'b0, token_stop} + 1'b1)
+               & ({1'b0, token_start} <= {1'b0, candidate[k].stop} + 1'b1);
+      if (touch[k]) begin
+        touched_slots[candidate[k].label] = 1'b1;
+      end
+    end
+  end
+
+  assign forward_touch = token_row_start & token_adjacent & same_class_commit
+                       & ({1'b0, commit_start} <= {1'b0, token_stop} + 1'b1)
+                       & ({1'b0, token_start} <= {1'b0, commit_stop} + 1'b1);
+
+  always_comb begin
+    lookup_mask = touched_slots;
+    if (same_class_commit & ((touched_slots & commit_mask) != '0)) begin
+      lookup_mask = (touched_slots & ~commit_mask) | commit_target;
+    end
+    if (forward_touch) begin
+      lookup_mask = lookup_mask | commit_target;
+    end
+  end
+
+  // A slot that the update stage releases may be taken again at once, one that it opens may not.
+  assign committing_new = (same_class_commit & commit_new) ? commit_target : '0;
+  assign committing_released = same_class_commit ? (commit_mask & ~commit_target) : '0;
+  assign free_slots = (~slot_open[token_class] & ~slot_pending[token_class] & ~committing_new) | committing_released;
+  assign lookup_new = lookup_mask == '0;
+  assign lookup_target = lookup_new ? lowest_slot(free_slots) : lowest_slot(lookup_mask);
+
+  // With no free slot the run waits only while a slot is closed or closing, which the writer will free. Otherwise all
+  // slots hold blobs of the two rows, and since at most 16 blobs of a class touch two rows, the run joins one of them.
+  always_comb begin
+    closing_slots = '0;
+    if (commit_end) begin
+      closing_slots = slot_open[token_class];
+    end else if (commit_shift) begin
+      closing_slots = slot_open[token_class] & ~(commit_adjacent ? slot_in_row[token_class] : '0);
+    end
+  end
+
+  assign token_stall = token_valid & ~token_end & (free_slots == '0)
+                     & ((slot_pending[token_class] != '0) | (closing_slots != '0) | token_row_start);
+  assign token_ready = ~token_valid | ~token_stall;
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      commit_run <= 1'b0;
+      commit_shift <= 1'b0;
+      commit_end <= 1'b0;
+      commit_class <= 1'b0;
+      commit_start <= '0;
+      commit_stop <= '0;
+      commit_y <= '0;
+      commit_adjacent <= 1'b0;
+      commit_parity <= 1'b0;
+      commit_new <= 1'b0;
+      commit_mask <= '0;
+      commit_target <= '0;
+    end else begin
+      commit_run <= token_valid & ~token_end & ~token_stall;
+      commit_shift <= token_valid & ~token_end & token_row_start;
+      commit_end <= token_valid & token_end;
+      commit_class <= token_class;
+      commit_start <= token_start;
+      commit_stop <= token_stop;
+      commit_y <= token_y;
+      commit_adjacent <= token_adjacent;
+      commit_parity <= token_parity;
+      commit_new <= lookup_new;
+      commit_mask <= lookup_new ? '0 : lookup_mask;
+      commit_target <= lookup_target;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // merge of the touched slots
+
+  blob_t                      merge_source [SLOTS];
+  logic [AREA_BITS-1:0]       area_8 [8];
+  logic [AREA_BITS-1:0]       area_4 [4];
+  logic [AREA_BITS-1:0]       area_2 [2];
+  logic [COORDINATE_BITS-1:0] x_min_8 [8];
+  logic [COORDINATE_BITS-1:0] x_min_4 [4];
+  logic [COORDINATE_BITS-1:0] x_min_2 [2];
+  logic [COORDINATE_BITS-1:0] x_max_8 [8];
+  logic [COORDINATE_BITS-1:0] x_max_4 [4];
+  logic [COORDINATE_BITS-1:0] x_max_2 [2];
+  logic [COORDINATE_BITS-1:0] y_min_8 [8];
+  logic [COORDINATE_BITS-1:0] y_min_4 [4];
+  logic [COORDINATE_BITS-1:0] y_min_2 [2];
+  logic [COORDINATE_BITS-1:0] x_min_all;
+  logic [COORDINATE_BITS-1:0] x_max_all;
+  logic [COORDINATE_BITS-1:0] y_min_all;
+  blob_t                      merged;
+
+  function automatic logic [COORDINATE_BITS-1:0] minimum(input logic [COORDINATE_BITS-1:0] a,
+                                                         input logic [COORDINATE_BITS-1:0] b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic logic [COORDINATE_BITS-1:0] maximum(input logic [COORDINATE_BITS-1:0] a,
+                                                         input logic [COORDINATE_BITS-1:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // slots outside the mask enter the trees as neutral values
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      if (commit_mask[j]) begin
+        merge_source[j] = slot_blob[commit_class][j];
+      end else begin
+        merge_source[j].area = '0;
+        merge_source[j].x_min = COORDINATE_BITS'(COORDINATE_MAX);
+        merge_source[j].x_max = '0;
+        merge_source[j].y_min = COORDINATE_BITS'(COORDINATE_MAX);
+        merge_source[j].y_max = '0;
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      area_8[i] = merge_source[2*i].area + merge_source[2*i+1].area;
+      x_min_8[i] = minimum(merge_source[2*i].x_min, merge_source[2*i+1].x_min);
+      x_max_8[i] = maximum(merge_source[2*i].x_max, merge_source[2*i+1].x_max);
+      y_min_8[i] = minimum(merge_source[2*i].y_min, merge_source[2*i+1].y_min);
+    end
+    for (int i = 0; i < 4; i++) begin
+      area_4[i] = area_8[2*i] + area_8[2*i+1];
+      x_min_4[i] = minimum(x_min_8[2*i], x_min_8[2*i+1]);
+      x_max_4[i] = maximum(x_max_8[2*i], x_max_8[2*i+1]);
+      y_min_4[i] = minimum(y_min_8[2*i], y_min_8[2*i+1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      area_2[i] = area_4[2*i] + area_4[2*i+1];
+      x_min_2[i] = minimum(x_min_4[2*i], x_min_4[2*i+1]);
+      x_max_2[i] = maximum(x_max_4[2*i], x_max_4[2*i+1]);
+      y_min_2[i] = minimum(y_min_4[2*i], y_min_4[2*i+1]);
+    end
+    x_min_all = minimum(x_min_2[0], x_min_2[1]);
+    x_max_all = maximum(x_max_2[0], x_max_2[1]);
+    y_min_all = minimum(y_min_2[0], y_min_2[1]);
+    merged.area = area_2[0] + area_2[1] + AREA_BITS'(commit_stop - commit_start) + 1'b1;
+    merged.x_min = minimum(x_min_all, commit_start);
+    merged.x_max = maximum(x_max_all, commit_stop);
+    merged.y_min = minimum(y_min_all, commit_y);
+    merged.y_max = commit_y;
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // writer
+
+  logic                       write_class;
+  logic [SLOTS-1:0]           write_slot;
+  logic [LABEL_BITS-1:0]      write_index;
+  logic                       write_valid;
+  logic                       write_owner;
+  blob_t                      write_blob;
+  // verilator lint_off UNUSEDSIGNAL
+  tile_info_t                 write_info;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [3:0]                 write_edges;
+
+  // closed slots of the class being labeled go first, since a new run of that class may be waiting for one
+  assign write_class = (slot_pending[preferred_class] != '0) ? preferred_class : ~preferred_class;
+  assign write_slot = lowest_slot(slot_pending[write_class]);
+  assign write_valid = write_slot != '0;
+  assign write_index = slot_index(write_slot);
+  assign write_blob = slot_blob[write_class][write_index];
+  assign write_owner = slot_owner[write_class][write_index];
+  assign write_info = ((tail_state != TAIL_IDLE) & (write_owner == tail_parity)) ? tail_info : active_info;
+  assign write_edges = {write_blob.y_min == '0, write_blob.y_max == COORDINATE_BITS'(COORDINATE_MAX),
+                        write_blob.x_min == '0, write_blob.x_max == COORDINATE_BITS'(COORDINATE_MAX)};
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      blob_write <= 1'b0;
+      blob_write_address <= '0;
+      blob_write_data <= '0;
+      preferred_class <= 1'b0;
+      blob_count[0] <= '0;
+      blob_count[1] <= '0;
+    end else begin
+      blob_write <= write_valid;
+      if (write_valid) begin
+        blob_write_address <= {write_owner, blob_count[write_owner][BLOB_ADDRESS_BITS-2:0]};
+        blob_write_data <= {RECORD_BLOB, write_info.band_info.frame, write_info.band_info.band, write_info.tile,
+                            write_class, write_blob.area, write_blob.x_min, write_blob.x_max, write_blob.y_min,
+                            write_blob.y_max, write_edges, write_info.shift_x, write_info.shift_y, 1'b0};
+        blob_count[write_owner] <= blob_count[write_owner] + 1'b1;
+      end
+      if (load & mark_first) begin
+        blob_count[load_parity] <= '0;
+      end
+      if (token_valid & ~token_end) begin
+        preferred_class <= token_class;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // update of runs and slots
+
+  run_t                       previous_next [CLASSES][SLOTS];
+  logic [COUNT_BITS-1:0]      previous_count_next [CLASSES];
+  run_t                       current_next [CLASSES][SLOTS];
+  logic [COUNT_BITS-1:0]      current_count_next [CLASSES];
+  logic [COUNT_BITS-1:0]      append_index;
+  logic [LABEL_BITS-1:0]      commit_label;
+  blob_t                      slot_blob_next [CLASSES][SLOTS];
+  logic [SLOTS-1:0]           slot_open_next [CLASSES];
+  logic [SLOTS-1:0]           slot_pending_next [CLASSES];
+  logic [SLOTS-1:0]           slot_in_row_next [CLASSES];
+  logic [SLOTS-1:0]           slot_owner_next [CLASSES];
+  logic [SLOTS-1:0]           tail_owned [CLASSES];
+
+  assign commit_label = slot_index(commit_target);
+  assign tail_owned[0] = tail_parity ? slot_owner[0] : ~slot_owner[0];
+  assign tail_owned[1] = tail_parity ? slot_owner[1] : ~slot_owner[1];
+  assign append_index = commit_shift ? '0 : current_count[commit_class];
+
+  // runs: merged slots are renamed, the row change moves the current row up, the run is appended
+  always_comb begin
+    for (int d = 0; d < CLASSES; d++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        previous_next[d][k] = previous_runs[d][k];
+        current_next[d][k] = current_runs[d][k];
+        if (commit_run && commit_class == d[0] && commit_mask[previous_runs[d][k].label]) begin
+          previous_next[d][k].label = commit_label;
+        end
+        if (commit_run && commit_class == d[0] && commit_mask[current_runs[d][k].label]) begin
+          current_next[d][k].label = commit_label;
+        end
+      end
+      previous_count_next[d] = previous_count[d];
+      current_count_next[d] = current_count[d];
+      if (commit_shift) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          previous_next[d][k] = current_next[d][k];
+        end
+        previous_count_next[d] = commit_adjacent ? current_count[d] : '0;
+        current_count_next[d] = '0;
+      end
+      if (commit_run && commit_class == d[0]) begin
+        current_next[d][append_index[LABEL_BITS-1:0]].start = commit_start;
+        current_next[d][append_index[LABEL_BITS-1:0]].stop = commit_stop;
+        current_next[d][append_index[LABEL_BITS-1:0]].label = commit_label;
+        current_count_next[d] = append_index + 1'b1;
+      end
+      if (commit_end) begin
+        previous_count_next[d] = '0;
+        current_count_next[d] = '0;
+      end
+    end
+  end
+
+  // slots: the writer frees one closed slot, the tile end closes or discards all, the row change closes the slots
+  // that the row above did not continue, and the run opens or merges
+  always_comb begin
+    logic [SLOTS-1:0] closing;
+    for (int d = 0; d < CLASSES; d++) begin
+      slot_blob_next[d] = slot_blob[d];
+      slot_open_next[d] = slot_open[d];
+      slot_pending_next[d] = slot_pending[d];
+      slot_in_row_next[d] = slot_in_row[d];
+      slot_owner_next[d] = slot_owner[d];
+      closing = '0;
+
+      if (write_class == d[0]) begin
+        slot_pending_next[d] = slot_pending_next[d] & ~write_slot;
+      end
+
+      if (commit_end) begin
+        if (tail_discard) begin
+          slot_pending_next[d] = slot_pending_next[d] & ~tail_owned[d];
+        end else begin
+          slot_pending_next[d] = slot_pending_next[d] | slot_open[d];
+        end
+        slot_open_next[d] = '0;
+        slot_in_row_next[d] = '0;
+      end
+
+      if (commit_shift) begin
+        closing = slot_open[d] & ~(commit_adjacent ? slot_in_row[d] : '0);
+        slot_open_next[d] = slot_open_next[d] & ~closing;
+        slot_pending_next[d] = slot_pending_next[d] | closing;
+        slot_in_row_next[d] = '0;
+      end
+
+      if (commit_run && commit_class == d[0]) begin
+        slot_open_next[d] = (slot_open_next[d] & ~commit_mask) | commit_target;
+        slot_in_row_next[d] = (slot_in_row_next[d] & ~commit_mask) | commit_target;
+        if (commit_new) begin
+          slot_owner_next[d] = commit_parity ? (slot_owner[d] | commit_target) : (slot_owner[d] & ~commit_target);
+        end
+        for (int j = 0; j < SLOTS; j++) begin
+          if (commit_target[j]) begin
+            slot_blob_next[d][j] = merged;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int d = 0; d < CLASSES; d++) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          previous_runs[d][k] <= '0;
+          current_runs[d][k] <= '0;
+          slot_blob[d][k] <= '0;
+        end
+        previous_count[d] <= '0;
+        current_count[d] <= '0;
+        slot_open[d] <= '0;
+        slot_pending[d] <= '0;
+        slot_in_row[d] <= '0;
+        slot_owner[d] <= '0;
+      end
+    end else begin
+      for (int d = 0; d < CLASSES; d++) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          previous_runs[d][k] <= previous_next[d][k];
+          current_runs[d][k] <= current_next[d][k];
+          slot_blob[d][k] <= slot_blob_next[d][k];
+        end
+        previous_count[d] <= previous_count_next[d];
+        current_count[d] <= current_count_next[d];
+        slot_open[d] <= slot_open_next[d];
+        slot_pending[d] <= slot_pending_next[d];
+        slot_in_row[d] <= slot_in_row_next[d];
+        slot_owner[d] <= slot_owner_next[d];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // tile end and tile_done
+
+  // The end token leaves the row register only when the tile before has been reported, and from then on the tail
+  // registers keep the finishing tile until its last closed blob has been written.
+  logic tail_busy;
+
+  always_comb begin
+    tail_busy = 1'b0;
+    for (int d = 0; d < CLASSES; d++) begin
+      tail_busy = tail_busy | ((slot_pending[d] & tail_owned[d]) != '0);
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tail_state <= TAIL_IDLE;
+      tail_info <= '0;
+      tail_overflow <= 1'b0;
+      tail_discard <= 1'b0;
+      tail_parity <= 1'b0;
+      tile_done <= 1'b0;
+    end else begin
+      tile_done <= 1'b0;
+      case (tail_state)
+        TAIL_IDLE: begin
+          if (issue_end) begin
+            tail_state <= TAIL_ENDING;
+            tail_info <= active_info;
+            tail_overflow <= overflowed;
+            tail_discard <= overflowed | active_info.skipped;
+            tail_parity <= active_info.tile[0];
+          end
+        end
+        TAIL_ENDING: begin
+          if (commit_end) begin
+            tail_state <= TAIL_DRAINING;
+          end
+        end
+        default: begin
+          if (~tail_busy) begin
+            tail_state <= TAIL_IDLE;
+            tile_done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign tile_done_info = tail_info;
+  assign tile_overflow = tail_overflow;
+  assign tile_blobs = blob_count[tail_parity];
+
+endmodule
