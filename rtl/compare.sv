@@ -1,0 +1,274 @@
+// Aligned compare of a tile: 3 x 3 dilate and erode of the shifted reference, extra and missing marks.
+// Every compare read brings one reference window row, and from the third read of a tile on also the live row whose
+// neighbourhood is the last three windows. Rows with marks, and the tile's last row, enter a 4-row FIFO toward the
+// labeler with their row number, and empty rows are dropped there so that the labeler spends no cycle on them. A
+// skipped or cut tile becomes a single end beat, and the tile information travels in a queue beside the FIFO.
+module compare
+  import elaenia_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset_n,
+  input  logic                   test_mode,
+
+  // reads from tile_seq, aligned with the window and the live row
+  output logic                   compare_ready,
+  input  logic                   compare_window_valid,
+  input  logic                   compare_live_valid,
+  input  logic                   compare_first,
+  input  logic                   compare_last,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [WINDOW_BITS-1:0] window_data,
+  input  logic [WINDOW_BITS-1:0] window_known,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [TILE_SIZE-1:0]   live_row,
+  input  logic                   tile_valid,
+  input  tile_info_t             tile_info,
+
+  // marks toward the labeler
+  output logic                   mark_valid,
+  input  logic                   mark_ready,
+  output logic [TILE_SIZE-1:0]   mark_extra,
+  output logic [TILE_SIZE-1:0]   mark_missing,
+  output logic [COORDINATE_BITS-1:0]    mark_row,
+  output logic                   mark_first,
+  output logic                   mark_last,
+  output tile_info_t             mark_info
+);
+
+  localparam int FIFO_DEPTH = 4;
+  localparam int INFO_DEPTH = 3;
+
+  typedef struct packed {
+    logic [TILE_SIZE-1:0] extra;
+    logic [TILE_SIZE-1:0] missing;
+    logic [COORDINATE_BITS-1:0]  row;
+    logic                 first;
+    logic                 last;
+  } mark_entry_t;
+
+  // clock gate
+  logic active;
+  logic gated_clk;
+  logic skip_aligned;
+  logic [2:0] fifo_count;
+
+  assign active = tile_valid | compare_window_valid | compare_live_valid | skip_aligned | (fifo_count != 3'd0);
+
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (active),
+    .test_enable(test_mode),
+    .gated_clk  (gated_clk)
+  );
+
+  // 3 x 3 neighbourhood
+  // Window bit x + 1 is tile column x, so columns x - 1 to x + 1 are window bits x to x + 2. Unknown pixels count as
+  // copper for the dilate and as bare for the erode.
+  logic [TILE_SIZE-1:0] window_any;
+  logic [TILE_SIZE-1:0] window_all;
+  logic [TILE_SIZE-1:0] above_any;
+  logic [TILE_SIZE-1:0] above_all;
+  logic [TILE_SIZE-1:0] middle_any;
+  logic [TILE_SIZE-1:0] middle_all;
+  logic [TILE_SIZE-1:0] dilated;
+  logic [TILE_SIZE-1:0] eroded;
+  logic [TILE_SIZE-1:0] row_extra;
+  logic [TILE_SIZE-1:0] row_missing;
+
+  always_comb begin
+    for (int x = 0; x < TILE_SIZE; x++) begin
+      window_any[x] = |(window_data[x+:3] | ~window_known[x+:3]);
+      window_all[x] = &(window_data[x+:3] & window_known[x+:3]);
+    end
+  end
+
+  assign dilated = above_any | middle_any | window_any;
+  assign eroded = above_all & middle_all & window_all;
+  assign row_extra = live_row & ~dilated;
+  assign row_missing = ~live_row & eroded;
+
+  // rows of the tile
+  logic [COORDINATE_BITS-1:0] row_count;
+  logic                first_pending;
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      above_any <= '0;
+      above_all <= '0;
+      middle_any <= '0;
+      middle_all <= '0;
+    end else if (compare_window_valid) begin
+      above_any <= middle_any;
+      above_all <= middle_all;
+      middle_any <= window_any;
+      middle_all <= window_all;
+    end
+  end
+
+  // skipped and cut tiles
+  // A skipped tile_valid takes a read slot, and its end beat is delayed like the data of a read, so that it follows
+  // the rows of the reads issued before it. A cut names the tile that is still reading, a skipped tile the next one.
+  logic [READ_LATENCY-1:0] skip_delay;
+  logic [READ_LATENCY-1:0] skip_new_delay;
+  logic                    skip_new_aligned;
+  logic                    tile_cut;
+  logic [1:0]              info_count;
+  tile_info_t              info_queue [INFO_DEPTH];
+  logic [4:0]              newest_tile;
+
+  assign newest_tile = info_queue[info_count - 2'd1].tile;
+  assign tile_cut = tile_valid & tile_info.skipped & (info_count != 2'd0) & (newest_tile == tile_info.tile);
+  assign skip_aligned = skip_delay[READ_LATENCY-1];
+  assign skip_new_aligned = skip_new_delay[READ_LATENCY-1];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      skip_delay <= '0;
+      skip_new_delay <= '0;
+    end else begin
+      skip_delay <= {skip_delay[READ_LATENCY-2:0], tile_valid & tile_info.skipped};
+      skip_new_delay <= {skip_new_delay[READ_LATENCY-2:0], ~tile_cut};
+    end
+  end
+
+  // beats into the FIFO
+  logic        row_push;
+  logic        push;
+  logic        pop;
+  mark_entry_t push_entry;
+
+  assign row_push = compare_live_valid & ((|row_extra) | (|row_missing) | compare_last);
+  assign push = row_push | skip_aligned;
+  assign pop = mark_valid & mark_ready;
+
+  always_comb begin
+    push_entry.extra = compare_live_valid ? row_extra : '0;
+    push_entry.missing = compare_live_valid ? row_missing : '0;
+    push_entry.row = row_count;
+    push_entry.first = first_pending | (skip_aligned & skip_new_aligned);
+    push_entry.last = skip_aligned | compare_last;
+  end
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      row_count <= '0;
+      first_pending <= 1'b0;
+    end else begin
+      if (compare_window_valid & compare_first) begin
+        row_count <= '0;
+      end else if (compare_live_valid) begin
+        row_count <= row_count + 1'b1;
+      end
+      if (compare_window_valid & compare_first) begin
+        first_pending <= 1'b1;
+      end else if (push) begin
+        first_pending <= 1'b0;
+      end
+    end
+  end
+
+  // mark FIFO, head at entry 0
+  mark_entry_t fifo [FIFO_DEPTH];
+  mark_entry_t fifo_next [FIFO_DEPTH];
+  logic [2:0]  fifo_count_popped;
+
+  assign fifo_count_popped = fifo_count - {2'b00, pop};
+
+  always_comb begin
+    for (int i = 0; i < FIFO_DEPTH - 1; i++) begin
+      fifo_next[i] = pop ? fifo[i+1] : fifo[i];
+    end
+    fifo_next[FIFO_DEPTH-1] = fifo[FIFO_DEPTH-1];
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      if (push && fifo_count_popped == 3'(i)) begin
+        fifo_next[i] = push_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        fifo[i] <= '0;
+      end
+      fifo_count <= '0;
+    end else begin
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        fifo[i] <= fifo_next[i];
+      end
+      fifo_count <= fifo_count_popped + {2'b00, push};
+    end
+  end
+
+  assign mark_valid = fifo_count != 3'd0;
+  assign mark_extra = fifo[0].extra;
+  assign mark_missing = fifo[0].missing;
+  assign mark_row = fifo[0].row;
+  assign mark_first = fifo[0].first;
+  assign mark_last = fifo[0].last;
+
+  // tile information queue, head at entry 0
+  logic       info_push;
+  logic       info_pop;
+  logic [1:0] info_count_popped;
+  tile_info_t info_next [INFO_DEPTH];
+
+  assign info_push = tile_valid & ~tile_cut;
+  assign info_pop = pop & mark_last;
+  assign info_count_popped = info_count - {1'b0, info_pop};
+
+  always_comb begin
+    for (int i = 0; i < INFO_DEPTH - 1; i++) begin
+      info_next[i] = info_pop ? info_queue[i+1] : info_queue[i];
+    end
+    info_next[INFO_DEPTH-1] = info_queue[INFO_DEPTH-1];
+    for (int i = 0; i < INFO_DEPTH; i++) begin
+      if (info_push && info_count_popped == 2'(i)) begin
+        info_next[i] = tile_info;
+      end
+      if (tile_cut && info_count_popped == 2'(i + 1)) begin
+        info_next[i].skipped = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int i = 0; i < INFO_DEPTH; i++) begin
+        info_queue[i] <= '0;
+      end
+      info_count <= '0;
+    end else begin
+      for (int i = 0; i < INFO_DEPTH; i++) begin
+        info_queue[i] <= info_next[i];
+      end
+      info_count <= info_count_popped + {1'b0, info_push};
+    end
+  end
+
+  assign mark_info = info_queue[0];
+
+  // read pacing
+  // tile_seq gives no strobe when it issues, so every cycle with compare_ready high is counted as a read in flight
+  // until its data has arrived. A row then has a FIFO place whether or not it turns out empty.
+  logic [READ_LATENCY-1:0] ready_history;
+  logic [3:0]              reserved;
+
+  always_comb begin
+    reserved = {1'b0, fifo_count};
+    for (int i = 0; i < READ_LATENCY; i++) begin
+      reserved = reserved + {3'b000, ready_history[i]};
+    end
+  end
+
+  assign compare_ready = (reserved < 4'(FIFO_DEPTH)) & (info_count < 2'(INFO_DEPTH));
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      ready_history <= '0;
+    end else begin
+      ready_history <= {ready_history[READ_LATENCY-2:0], compare_ready};
+    end
+  end
+
+endmodule

@@ -1,0 +1,358 @@
+// Record output: area filter of each finished tile's blobs, overflow and band status records, m_def_ master.
+// Finished tiles are served in order from the two halves of the blob table, one blob read per cycle, and a blob whose
+// area reaches its class threshold, or that touches a tile edge, goes into an 8-record FIFO toward m_def_. A record
+// is dropped when the FIFO is full or while a band status waits outside it. The status is sent once the FIFO is empty,
+// and the statuses of bands that end meanwhile are merged into a second one, so that every band has exactly one.
+module def_tx
+  import elaenia_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         reset_n,
+  input  logic                         test_mode,
+
+  // finished tiles from the labeler
+  input  logic                         tile_done,
+  // verilator lint_off UNUSEDSIGNAL
+  input  tile_info_t                   tile_done_info,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [7:0]                   tile_blobs,
+  input  logic                         tile_overflow,
+  output logic [1:0]                   half_free,
+
+  // blob table reads, data two cycles after the request
+  output logic                         blob_read,
+  output logic [BLOB_ADDRESS_BITS-1:0] blob_read_address,
+  input  logic [63:0]                  blob_read_data,
+
+  // defect records
+  output logic [63:0]                  m_def_tdata,
+  output logic                         m_def_tvalid,
+  output logic                         m_def_tlast,
+  input  logic                         m_def_tready,
+
+  // events and status for csr
+  output logic                         record_sent,
+  output logic                         record_dropped,
+  output logic                         tile_overflow_event,
+  output logic                         tile_skipped_event,
+  output logic                         band_done,
+  output logic                         status_waiting
+);
+
+  localparam int FIFO_DEPTH = 8;
+  localparam int SENT_BITS = 13;
+  localparam int TILE_COUNT_BITS = 7;
+  localparam int BANDS_BITS = 6;
+
+  // what a tile needs after the labeler has moved on
+  typedef struct packed {
+    logic [3:0]            frame;
+    logic [5:0]            band;
+    logic [4:0]            tile;
+    logic [SHIFT_BITS-1:0] shift_x;
+    logic [SHIFT_BITS-1:0] shift_y;
+    logic [AREA_BITS-1:0]  area_extra;
+    logic [AREA_BITS-1:0]  area_missing;
+    logic                  line_error;
+    logic                  skipped;
+    logic                  overflow;
+    logic [7:0]            blobs;
+  } tile_entry_t;
+
+  typedef struct packed {
+    logic [3:0]                 frame;
+    logic [5:0]                 band;
+    logic [BANDS_BITS-1:0]      bands;
+    logic [SENT_BITS-1:0]       sent;
+    logic [SENT_BITS-1:0]       dropped;
+    logic [TILE_COUNT_BITS-1:0] overflow;
+    logic [TILE_COUNT_BITS-1:0] skipped;
+    logic                       input_error;
+  } status_t;
+
+  function automatic logic [SENT_BITS-1:0] add_records(input logic [SENT_BITS-1:0] a, input logic [SENT_BITS-1:0] b);
+    logic [SENT_BITS:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return sum[SENT_BITS] ? '1 : sum[SENT_BITS-1:0];
+  endfunction
+
+  function automatic logic [TILE_COUNT_BITS-1:0] add_tiles(input logic [TILE_COUNT_BITS-1:0] a,
+                                                           input logic [TILE_COUNT_BITS-1:0] b);
+    logic [TILE_COUNT_BITS:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return sum[TILE_COUNT_BITS] ? '1 : sum[TILE_COUNT_BITS-1:0];
+  endfunction
+
+  // clock gate
+  logic        active;
+  logic        gated_clk;
+  tile_entry_t tiles [2];
+  logic [1:0]  tile_waiting;
+  logic [1:0]  read_pipe;
+  logic [3:0]  fifo_count;
+  logic        status_valid;
+
+  assign active = tile_done | (tile_waiting != 2'b00) | (read_pipe != 2'b00) | (fifo_count != 4'd0) | status_valid;
+
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (active),
+    .test_enable(test_mode),
+    .gated_clk  (gated_clk)
+  );
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // finished tiles, one place per half
+
+  logic        serve_parity;
+  tile_entry_t serving;
+  logic        tile_finish;
+
+  assign serving = tiles[serve_parity];
+  assign half_free = ~tile_waiting;
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tiles[0] <= '0;
+      tiles[1] <= '0;
+      tile_waiting <= 2'b00;
+      serve_parity <= 1'b0;
+    end else begin
+      if (tile_finish) begin
+        tile_waiting[serve_parity] <= 1'b0;
+        serve_parity <= ~serve_parity;
+      end
+      if (tile_done) begin
+        tile_waiting[tile_done_info.tile[0]] <= 1'b1;
+        tiles[tile_done_info.tile[0]] <= '{
+          frame: tile_done_info.band_info.frame,
+          band: tile_done_info.band_info.band,
+          tile: tile_done_info.tile,
+          shift_x: tile_done_info.shift_x,
+          shift_y: tile_done_info.shift_y,
+          area_extra: tile_done_info.band_info.config_data.area_extra,
+          area_missing: tile_done_info.band_info.config_data.area_missing,
+          line_error: tile_done_info.band_info.line_error,
+          skipped: tile_done_info.skipped,
+          overflow: tile_overflow,
+          blobs: tile_blobs
+        };
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // blob reads
+
+  // A tile with blobs is read from index 0 on, one request per cycle, and ends when the data of its last request has
+  // been filtered. A skipped tile, an overflow tile and a tile without blobs end in the cycle they are served.
+  logic       serve_ready;
+  logic       reading;
+  logic [7:0] read_index;
+  logic       read_last;
+  logic [1:0] read_last_pipe;
+  logic       start_reading;
+  logic       tile_at_once;
+
+  assign serve_ready = tile_waiting[serve_parity] & ~reading & (read_pipe == 2'b00);
+  assign tile_at_once = serve_ready & (serving.skipped | serving.overflow | (serving.blobs == 8'd0));
+  assign start_reading = serve_ready & ~tile_at_once;
+  assign read_last = read_index == serving.blobs - 1'b1;
+  assign blob_read = reading;
+  assign blob_read_address = {serve_parity, read_index[BLOB_ADDRESS_BITS-2:0]};
+  assign tile_finish = tile_at_once | (read_pipe[1] & read_last_pipe[1]);
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      reading <= 1'b0;
+      read_index <= '0;
+      read_pipe <= 2'b00;
+      read_last_pipe <= 2'b00;
+    end else begin
+      if (start_reading) begin
+        reading <= 1'b1;
+        read_index <= '0;
+      end else if (reading) begin
+        read_index <= read_index + 1'b1;
+        if (read_last) begin
+          reading <= 1'b0;
+        end
+      end
+      read_pipe <= {read_pipe[0], reading};
+      read_last_pipe <= {read_last_pipe[0], reading & read_last};
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // filter and records
+
+  logic                 blob_class;
+  logic [AREA_BITS-1:0] blob_area;
+  logic [3:0]           blob_edges;
+  logic                 blob_passes;
+  logic                 offer;
+  logic [63:0]          offer_data;
+  logic                 fifo_full;
+  logic                 accept;
+  logic                 drop;
+
+  assign blob_class = blob_read_data[46];
+  assign blob_area = blob_read_data[45:35];
+  assign blob_edges = blob_read_data[14:11];
+  assign blob_passes = (blob_edges != 4'd0) | (blob_area >= (blob_class ? serving.area_missing : serving.area_extra));
+
+  assign offer = (read_pipe[1] & blob_passes) | (tile_at_once & serving.overflow & ~serving.skipped);
+  assign offer_data = read_pipe[1] ? blob_read_data
+                    : {RECORD_OVERFLOW, serving.frame, serving.band, serving.tile, 36'd0, serving.shift_x,
+                       serving.shift_y, 1'b0};
+  assign fifo_full = fifo_count == 4'(FIFO_DEPTH);
+  assign accept = offer & ~fifo_full & ~status_valid;
+  assign drop = offer & (fifo_full | status_valid);
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // output FIFO, head at entry 0, and the waiting status behind it
+
+  logic [63:0] fifo [FIFO_DEPTH];
+  logic [63:0] status_record;
+  logic        fifo_pop;
+  logic        status_taken;
+  logic [3:0]  fifo_count_popped;
+  status_t     status_first;
+
+  assign status_record = {RECORD_STATUS, status_first.frame, status_first.band, status_first.bands, status_first.sent,
+                          status_first.dropped, status_first.overflow, status_first.skipped, 5'd0,
+                          status_first.input_error};
+  assign m_def_tvalid = (fifo_count != 4'd0) | status_valid;
+  assign m_def_tdata = (fifo_count != 4'd0) ? fifo[0] : status_record;
+  assign m_def_tlast = (fifo_count == 4'd0) & status_valid;
+  assign fifo_pop = (fifo_count != 4'd0) & m_def_tready;
+  assign status_taken = (fifo_count == 4'd0) & status_valid & m_def_tready;
+  assign fifo_count_popped = fifo_count - {3'd0, fifo_pop};
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        fifo[i] <= '0;
+      end
+      fifo_count <= '0;
+    end else begin
+      for (int i = 0; i < FIFO_DEPTH - 1; i++) begin
+        if (fifo_pop) begin
+          fifo[i] <= fifo[i+1];
+        end
+      end
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        if (accept && fifo_count_popped == 4'(i)) begin
+          fifo[i] <= offer_data;
+        end
+      end
+      fifo_count <= fifo_count_popped + {3'd0, accept};
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // band status
+
+  // A band ends with its tile 31. Its counts go into the first status if none waits, else they are merged into the
+  // second, which becomes the first when the first has been taken.
+  logic [SENT_BITS-1:0]       band_sent;
+  logic [SENT_BITS-1:0]       band_dropped;
+  logic [TILE_COUNT_BITS-1:0] band_overflow;
+  logic [TILE_COUNT_BITS-1:0] band_skipped;
+  logic                       band_end;
+  status_t                    band_status;
+  status_t                    status_second;
+  logic                       second_valid;
+  logic                       first_valid_after;
+  logic                       second_valid_after;
+  logic                       overflow_served;
+  logic                       skip_served;
+
+  assign overflow_served = tile_at_once & serving.overflow & ~serving.skipped;
+  assign skip_served = tile_at_once & serving.skipped;
+  assign band_end = tile_finish & (serving.tile == 5'd31);
+
+  always_comb begin
+    band_status.frame = serving.frame;
+    band_status.band = serving.band;
+    band_status.bands = BANDS_BITS'(1);
+    band_status.sent = band_sent + SENT_BITS'(accept);
+    band_status.dropped = band_dropped + SENT_BITS'(drop);
+    band_status.overflow = band_overflow + TILE_COUNT_BITS'(overflow_served);
+    band_status.skipped = band_skipped + TILE_COUNT_BITS'(skip_served);
+    band_status.input_error = serving.line_error;
+  end
+
+  assign first_valid_after = status_taken ? second_valid : status_valid;
+  assign second_valid_after = status_taken ? 1'b0 : second_valid;
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      band_sent <= '0;
+      band_dropped <= '0;
+      band_overflow <= '0;
+      band_skipped <= '0;
+      status_valid <= 1'b0;
+      status_first <= '0;
+      second_valid <= 1'b0;
+      status_second <= '0;
+    end else begin
+      if (band_end) begin
+        band_sent <= '0;
+        band_dropped <= '0;
+        band_overflow <= '0;
+        band_skipped <= '0;
+        end else begin
+        band_sent <= band_status.sent;
+        band_dropped <= band_status.dropped;
+        band_overflow <= band_status.overflow;
+        band_skipped <= band_status.skipped;
+      end
+
+      if (status_taken) begin
+        status_first <= status_second;
+      end
+      status_valid <= first_valid_after;
+      second_valid <= second_valid_after;
+
+      if (band_end) begin
+        if (!first_valid_after) begin
+          status_first <= band_status;
+          status_valid <= 1'b1;
+        end else if (!second_valid_after) begin
+          status_second <= band_status;
+          second_valid <= 1'b1;
+        end else begin
+          status_second.frame <= band_status.frame;
+          status_second.band <= band_status.band;
+          status_second.bands <= (status_second.bands == '1) ? status_second.bands : status_second.bands + 1'b1;
+          status_second.sent <= add_records(status_second.sent, band_status.sent);
+          status_second.dropped <= add_records(status_second.dropped, band_status.dropped);
+          status_second.overflow <= add_tiles(status_second.overflow, band_status.overflow);
+          status_second.skipped <= add_tiles(status_second.skipped, band_status.skipped);
+          status_second.input_error <= status_second.input_error | band_status.input_error;
+        end
+      end
+    end
+  end
+
+  assign status_waiting = status_valid;
+
+  // events, on the free-running clock so that a pulse ends even when the gate closes behind it
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      record_sent <= 1'b0;
+      record_dropped <= 1'b0;
+      tile_overflow_event <= 1'b0;
+      tile_skipped_event <= 1'b0;
+      band_done <= 1'b0;
+    end else begin
+      record_sent <= accept;
+      record_dropped <= drop;
+      tile_overflow_event <= overflow_served;
+      tile_skipped_event <= skip_served;
+      band_done <= band_end;
+    end
+  end
+
+endmodule
