@@ -13,7 +13,19 @@ TILES_PER_BAND = 32
 BAND_LINES = 32
 CENTER_LIMIT = 6
 MAX_RUNS = 128
-SEARCH_RANGE = 3
+
+
+def package_search_range():
+    """SEARCH_RANGE as the RTL package sets it, so that model and RTL follow one value."""
+    package = Path(__file__).resolve().parent.parent / "rtl" / "elaenia_pkg.sv"
+    for line in package.read_text().splitlines():
+        words = line.replace("=", " = ").replace(";", " ").split()
+        if words[:4] == ["localparam", "int", "SEARCH_RANGE", "="]:
+            return int(words[4])
+    raise RuntimeError(f"no SEARCH_RANGE in {package}")
+
+
+SEARCH_RANGE = package_search_range()
 
 TILE_MASK = (1 << TILE_SIZE) - 1
 BEAT_MASK = (1 << 64) - 1

@@ -2,7 +2,7 @@
 package elaenia_pkg;
 
   // sizing
-  localparam int SEARCH_RANGE = 3;
+  localparam int SEARCH_RANGE = 2;
   localparam int LANES = (2 * SEARCH_RANGE + 1) * (2 * SEARCH_RANGE + 1);
   localparam int WINDOW_ROWS = 2 * SEARCH_RANGE + 1;
   localparam int WINDOW_BITS = 40;

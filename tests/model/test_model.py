@@ -34,9 +34,11 @@ def bits(lines, copper):
     return rows
 
 
-def run(live=(), reference=(), bands=1, **settings):
+# the hand-worked answers below assume a search range of 3, whatever the package sets
+def run(live=(), reference=(), bands=1, search_range=3, **settings):
     lines = 32 * bands
-    return model.process_frame(grey(lines, live), bits(lines, reference), FrameConfig(bands=bands, **settings), 0)
+    config = FrameConfig(bands=bands, **settings)
+    return model.process_frame(grey(lines, live), bits(lines, reference), config, 0, search_range)
 
 
 def marks(band, mark_class):
