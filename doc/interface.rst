@@ -325,7 +325,7 @@ frame and used for that whole frame, so software may write them at any time.
      - ``ID``
      - RO
      - 0xAE1A01\ *RR*
-     - Bits 7:0 give the search range *R* (3)
+     - Bits 7:0 give the search range *R* (2)
    * - 0x04
      - ``CONTROL``
      - RW

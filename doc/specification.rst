@@ -32,13 +32,17 @@ Search
 ~~~~~~
 
 Each tile is searched around a center (*cx*, *cy*). For every shift (*dx*, *dy*) with both components in -R to R
-(R = ``SEARCH_RANGE``, 3), the score is the number of tile pixels where live and reference differ::
+(R = ``SEARCH_RANGE``, 2 in this build), the score is the number of tile pixels where live and reference differ::
 
     score(dx, dy) = sum over x, y in 0..31 of live(32t + x, 32b + y) XOR ref(32t + x + cx + dx, 32b + y + cy + dy)
 
 Reference pixels outside the image read as 0 here. The best shift has the lowest score. Ties go to the smallest
 |dx| + |dy|, then the lowest *dy*, then the lowest *dx*, so a blank tile keeps its center. The tile's shift is
 (*sx*, *sy*) = (*cx* + *dx*, *cy* + *dy*) of the best shift, and lies within -(6 + R) to 6 + R.
+
+The search range is a package parameter of the RTL and of the model, and no instance overrides it. Values from 2 to 4
+keep the throughput. The build uses R = 2, the value whose first synthesis came nearest the planned 32,000 cells
+(runs/search_range.rst), so the largest shift is plus or minus 8.
 
 Tracking
 ~~~~~~~~
@@ -115,7 +119,7 @@ Units and data flow
      - Window register of 2R + 1 rows and (2R + 1)\ :sup:`2` lanes of XOR, popcount and accumulator
      -
    * - ``argmin``
-     - Pipelined minimum of the 49 scores with the fixed tie-break
+     - Pipelined minimum of the 25 scores (81 at R = 4) with the fixed tie-break
      -
    * - ``tracker``
      - Tile shift and next center, clamped
@@ -155,7 +159,7 @@ and any window of up to 40 bits lies within them. The ring cuts a 40-bit window 
 zeros and an unknown flag for columns outside the image.
 
 Band *b* of a frame needs the reference lines from max(0, 32 *b* - D) to min(32 x ``BANDS`` - 1, 32 *b* + 31 + D) of that
-frame, where D = 6 + R + 1 = 10, because the compare reads one row beyond the largest shift. Rows outside the image are
+frame, where D = 6 + R + 1 = 9, because the compare reads one row beyond the largest shift. Rows outside the image are
 never read: the read enable stays low and the window reads as zeros, unknown. A reference line *L* may be written once no
 band that is running or waiting needs line *L* - 64. The two ports therefore never meet on one address, since a line is
 read only after it has been written completely and is overwritten only after its last read.
@@ -164,13 +168,13 @@ Search array
 ~~~~~~~~~~~~
 
 The search is row-parallel. In the search pass of a tile, ``tile_seq`` reads the reference rows *cy* - R to
-*cy* + 31 + R of the band (38 reads), each with a window starting at column 32 *t* + *cx* - R, and shifts them into a
+*cy* + 31 + R of the band (32 + 2R reads, 36 at R = 2), each with a window starting at column 32 *t* + *cx* - R, and shifts them into a
 window register of 2R + 1 rows. The tile's live row *y* is read together with reference row *cy* + *y* + R, so when it
 arrives the window holds the rows *cy* + *y* - R to *cy* + *y* + R. Lane (*dx*, *dy*) then adds
 popcount(live row XOR window row *dy* + R, columns R + *dx* to R + *dx* + 31) to its accumulator, with one register
 stage between the popcount and the 11-bit accumulator.
 
-Search reads use every other cycle of the read ports, so a search pass takes about 76 cycles and the compare keeps the
+Search reads use every other cycle of the read ports, so a search pass takes about 72 cycles and the compare keeps the
 other half of the read cycles while the searches run. After the last accumulation, the argmin, the tracker and the first
 read address of the next tile must reach the ring within 8 cycles. That loop gets no further stages. The search of a
 band runs ahead of its compares and queues each tile's shift in a 32-entry queue.
@@ -206,7 +210,7 @@ Band schedule and deadline
 
 A band starts when its live bank is full, the band before it has issued its last compare read, the reference lines it
 needs are in the ring and its frame's reference frame has arrived. The ring can only take the 2D rows that band *k* + 1
-adds beyond band *k* after band *k*'s last compare read, and writing them takes 32D = 320 cycles (352 at R = 4).
+adds beyond band *k* after band *k*'s last compare read, and writing them takes 32D = 288 cycles (352 at R = 4).
 
 A band must finish before its live bank is refilled. When the live receiver accepts the first beat of band *k* + 2,
 which goes into band *k*'s bank, band *k* stops. Every tile of band *k* whose compare pass has not issued its last read is
@@ -215,11 +219,11 @@ skipped. It produces no record and counts in the status record's skipped field a
 Throughput budget
 ~~~~~~~~~~~~~~~~~
 
-The band period is 5120 cycles, and 320 of them (352 at R = 4) go to the ring refill, which leaves 4800 (4768). A tile
+The band period is 5120 cycles, and 288 of them (352 at R = 4) go to the ring refill, which leaves 4832 (4768). A tile
 needs the larger of its 34 compare reads and its runs (at most 128) plus about 8 cycles of pipeline, so at most 136. The
-first search takes about 84 cycles before the first compare starts, and later searches share the ports with the
-compares. A band of worst-case tiles therefore takes about 84 + 32 x 136 = 4436 cycles, which leaves 364 cycles (7.6%)
-at R = 3 and 332 (7.0%) at R = 4. A tile that needs more (a late reference, say) is skipped at the deadline, never
+first search takes about 80 cycles (88 at R = 4) before the first compare starts, and later searches share the ports with the
+compares. A band of worst-case tiles therefore takes about 80 + 32 x 136 = 4432 cycles, which leaves 400 cycles (8.3%)
+at R = 2 and 328 (6.9%) at R = 4. A tile that needs more (a late reference, say) is skipped at the deadline, never
 stalls the camera.
 
 Memories

@@ -1,7 +1,7 @@
 # Elaenia-AOI
 
 Elaenia-AOI is the reference-compare defect classifier of a bare-board inspection processor. It aligns each 32 x 32
-tile of a line-scan camera's image with the CAD reference of the board within plus or minus 3 pixels, marks extra and
+tile of a line-scan camera's image with the CAD reference of the board within a few pixels (plus or minus 2 around a tracked center), marks extra and
 missing copper, and reports the marks as blobs on an AXI4-Stream. It is one flat block in IHP SG13G2 with eight SRAMs,
 about 32,000 cells, closed at 110 MHz and to be raised to 115 MHz by timing ECO.
 
