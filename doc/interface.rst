@@ -169,7 +169,10 @@ because the ring is refilled between bands at that rate.
 ``s_ref_tready`` is low in reset, while the ring row that the next line needs is still in use, and while four reference
 frames are waiting for their live frames. After a core reset the receiver discards beats until one has ``tuser`` high,
 and the reference source must restart at the first line of the frame that pairs with the camera's next frame. ``tlast``
-errors are handled as on the live stream and counted as line errors.
+errors are handled as on the live stream and counted in ``LINE_ERRORS``. A reference line is not tied to one band
+when it is written, so reference errors do not set the ``input_error`` flag of status records, which reports live line
+errors only. A ``tuser`` inside a reference line abandons that line, counts one line error, and starts the new frame at
+the same line number.
 
 Records
 -------
