@@ -1,0 +1,712 @@
+// The tile sequencer runs every tile of a band through a search pass and a compare pass on the read ports
+// of the ring and the live bank. The searches run ahead through the band, each one centered on the clamped
+// shift of the tile before, and take every other read cycle. The compares follow from a queue of the
+// tiles' shifts in the other cycles as compare_ready allows, and a band is cut when its live bank starts
+// to refill.
+module tile_seq
+  import elaenia_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         reset_n,
+
+  // bands from the live receiver
+  input  logic                         band_start,
+  input  logic                         band_start_bank,
+  input  logic                         band_ready,
+  input  band_info_t                   band_ready_info,
+
+  // reference lines and frames
+  input  logic [LINE_COUNT_BITS-1:0]   ref_lines_written,
+  input  logic                         ref_frame_valid,
+  input  logic [LINE_COUNT_BITS-1:0]   ref_frame_base,
+  output logic                         ref_frame_pop,
+  output logic [LINE_COUNT_BITS-1:0]   ring_free_line,
+
+  // ring read slots
+  output logic                         ring_read_valid,
+  output logic                         ring_read,
+  output logic [5:0]                   ring_read_line,
+  output logic [10:0]                  ring_read_column,
+
+  // live reads
+  output logic                         live_read,
+  output logic                         live_read_bank,
+  output logic [8:0]                   live_read_address,
+  output logic                         live_read_half,
+
+  // search and tracking
+  output logic                         search_window_valid,
+  output logic                         search_live_valid,
+  output logic                         search_first,
+  output logic                         search_last,
+  output logic                         search_active,
+  output logic signed [SHIFT_BITS-1:0] center_x,
+  output logic signed [SHIFT_BITS-1:0] center_y,
+  input  logic                         shift_valid,
+  input  logic signed [SHIFT_BITS-1:0] shift_x,
+  input  logic signed [SHIFT_BITS-1:0] shift_y,
+  input  logic signed [SHIFT_BITS-1:0] next_center_x,
+  input  logic signed [SHIFT_BITS-1:0] next_center_y,
+
+  // compare
+  input  logic                         compare_ready,
+  output logic                         compare_window_valid,
+  output logic                         compare_live_valid,
+  output logic                         compare_first,
+  output logic                         compare_last,
+  output logic                         tile_valid,
+  output tile_info_t                   tile_info,
+
+  // status
+  output logic                         band_active
+);
+
+  localparam int SEARCH_READS = TILE_SIZE + 2 * SEARCH_RANGE;
+  localparam int SEARCH_LIVE_FIRST = 2 * SEARCH_RANGE;
+  localparam int COMPARE_READS = TILE_SIZE + 2;
+  localparam int COMPARE_LIVE_FIRST = 2;
+  localparam int LAST_TILE = TILES_PER_BAND - 1;
+  localparam int TILE_BITS = $clog2(TILES_PER_BAND);
+  localparam int ROW_BITS = 6;
+
+  // rows relative to the band's first row, from -RING_MARGIN to 31 + RING_MARGIN
+  typedef logic signed [ROW_BITS:0] band_row_t;
+  typedef logic signed [10:0]       column_t;
+
+  function automatic logic row_in_image(input band_row_t row, input logic first_band, input logic last_band);
+    return !(first_band && row < 0) && !(last_band && row > band_row_t'(BAND_LINES - 1));
+  endfunction
+
+  // bank slots
+  // Each live bank holds at most one band, so a band is kept with its bank until its last compare read or
+  // its last skipped tile. The older of the two is the one that runs.
+  logic [1:0] bank_valid;
+  logic [1:0] bank_killed;
+  band_info_t bank_info [2];
+  logic       oldest_bank;
+  logic [3:0] oldest_frame;
+  logic [5:0] oldest_band;
+  logic [5:0] oldest_bands;
+  logic       oldest_valid;
+  logic       oldest_killed;
+  logic       band_running;
+  logic       band_done;
+  logic       band_cut;
+
+  assign oldest_frame = bank_info[oldest_bank].frame;
+  assign oldest_band = bank_info[oldest_bank].band;
+  assign oldest_bands = bank_info[oldest_bank].config_data.bands;
+  assign oldest_valid = bank_valid[oldest_bank];
+  assign oldest_killed = bank_killed[oldest_bank];
+  assign band_cut = band_running & oldest_killed;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bank_valid <= '0;
+      bank_killed <= '0;
+      bank_info[0] <= '0;
+      bank_info[1] <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (band_done && oldest_bank == 1'(bank)) begin
+          bank_valid[bank] <= 1'b0;
+          bank_killed[bank] <= 1'b0;
+        end else if (band_ready && band_ready_info.bank == 1'(bank)) begin
+          bank_valid[bank] <= 1'b1;
+          bank_killed[bank] <= 1'b0;
+          bank_info[bank] <= band_ready_info;
+        end else if (band_start && band_start_bank == 1'(bank) && bank_valid[bank]) begin
+          bank_killed[bank] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      oldest_bank <= 1'b0;
+    end else if (band_done) begin
+      oldest_bank <= ~oldest_bank;
+    end else if (band_ready && !bank_valid[~band_ready_info.bank]) begin
+      oldest_bank <= band_ready_info.bank;
+    end
+  end
+
+  // reference frame pairing
+  // Reference frame n pairs with live frame n. Frames that the live side never reached tile_seq with are
+  // popped and dropped on the way to the one that pairs with the oldest band.
+  logic [3:0]                 frames_popped;
+  logic [LINE_COUNT_BITS-1:0] frame_base;
+  logic                       oldest_paired;
+
+  assign oldest_paired = (oldest_frame + 4'd1) == frames_popped;
+  assign ref_frame_pop = oldest_valid & ~oldest_paired & ref_frame_valid;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      frames_popped <= '0;
+      frame_base <= '0;
+    end else if (ref_frame_pop) begin
+      frames_popped <= frames_popped + 4'd1;
+      frame_base <= ref_frame_base;
+    end
+  end
+
+  // reference lines of the oldest band
+  logic                       oldest_last;
+  logic [11:0]                oldest_first_line;
+  logic [11:0]                oldest_end_line;
+  logic [11:0]                following_first_line;
+  logic [LINE_COUNT_BITS-1:0] lines_available;
+  logic                       lines_ready;
+
+  assign oldest_last = ({1'b0, oldest_band} + 7'd1) >= {1'b0, oldest_bands};
+  assign oldest_first_line = (oldest_band == '0) ? '0 : {1'b0, oldest_band, 5'd0} - 12'(RING_MARGIN);
+  assign oldest_end_line = oldest_last ? {1'b0, oldest_bands, 5'd0}
+                                       : {1'b0, oldest_band, 5'd0} + 12'(BAND_LINES + RING_MARGIN);
+  assign following_first_line = oldest_last ? {1'b0, oldest_bands, 5'd0}
+                                            : {1'b0, oldest_band, 5'd0} + 12'(BAND_LINES - RING_MARGIN);
+  assign lines_available = ref_lines_written - frame_base;
+
+  // The count is registered because the band start waits on it anyway. It is valid one cycle after the
+  // oldest band or its pairing changes, and is held low while a band runs.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      lines_ready <= 1'b0;
+    end else begin
+      lines_ready <= ~band_running & oldest_valid & oldest_paired & ~lines_available[LINE_COUNT_BITS-1]
+                   & (lines_available >= LINE_COUNT_BITS'(oldest_end_line));
+    end
+  end
+
+  // ring residency
+  // The free line only moves forward. It moves to the first line of the next band when a band ends, to the
+  // first line of a waiting band, and along with the written lines while the oldest band still waits for
+  // its reference frame, since every line written then belongs to a frame that no band needs any more.
+  logic [LINE_COUNT_BITS-1:0] free_candidate;
+  logic [LINE_COUNT_BITS-1:0] free_advance;
+  logic                       free_update;
+
+  always_comb begin
+    free_candidate = ref_lines_written;
+    free_update = 1'b0;
+    if (band_done) begin
+      free_candidate = frame_base + LINE_COUNT_BITS'(following_first_line);
+      free_update = oldest_paired;
+    end else if (!band_running && oldest_valid && oldest_paired) begin
+      free_candidate = frame_base + LINE_COUNT_BITS'(oldest_first_line);
+      free_update = 1'b1;
+    end else if (oldest_valid && !oldest_paired && !ref_frame_valid) begin
+      free_update = 1'b1;
+    end
+  end
+
+  assign free_advance = free_candidate - ring_free_line;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      ring_free_line <= '0;
+    end else if (free_update && !free_advance[LINE_COUNT_BITS-1]) begin
+      ring_free_line <= free_candidate;
+    end
+  end
+
+  // band start
+  typedef enum logic [1:0] {
+    SEARCH_IDLE,
+    SEARCH_READ,
+    SEARCH_WAIT
+  } search_state_t;
+
+  search_state_t search_state;
+  logic          band_begin;
+  logic          skip_begin;
+
+  assign band_begin = ~band_running & (search_state == SEARCH_IDLE) & oldest_valid & ~oldest_killed & oldest_paired
+                    & lines_ready;
+  assign skip_begin = ~band_running & oldest_valid & oldest_killed;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      band_running <= 1'b0;
+    end else if (band_begin || skip_begin) begin
+      band_running <= 1'b1;
+    end else if (band_done) begin
+      band_running <= 1'b0;
+    end
+  end
+
+  assign band_active = band_running;
+
+  // band geometry
+  logic [5:0] band_line;
+  logic       band_first;
+  logic       band_last;
+  logic [5:0] begin_line;
+
+  assign begin_line = frame_base[5:0] + {oldest_band[0], 5'd0};
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      band_line <= '0;
+      band_first <= 1'b0;
+      band_last <= 1'b0;
+    end else if (band_begin) begin
+      band_line <= begin_line;
+      band_first <= oldest_band == '0;
+      band_last <= oldest_last;
+    end
+  end
+
+  // centers
+  // A band's first tile starts from the clamped shift of the first tile of the band before, which is
+  // committed only once that tile has been compared, so that a skipped tile leaves it unchanged.
+  logic signed [SHIFT_BITS-1:0] begin_center_x;
+  logic signed [SHIFT_BITS-1:0] begin_center_y;
+  logic signed [SHIFT_BITS-1:0] band_center_x;
+  logic signed [SHIFT_BITS-1:0] band_center_y;
+  logic signed [SHIFT_BITS-1:0] first_center_x;
+  logic signed [SHIFT_BITS-1:0] first_center_y;
+  logic                         search_store;
+  logic                         search_continue;
+  logic                         first_tile_compared;
+  logic [TILE_BITS-1:0]         search_tile;
+
+  assign begin_center_x = (oldest_band == '0) ? '0 : band_center_x;
+  assign begin_center_y = (oldest_band == '0) ? '0 : band_center_y;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      center_x <= '0;
+      center_y <= '0;
+    end else if (band_begin) begin
+      center_x <= begin_center_x;
+      center_y <= begin_center_y;
+    end else if (search_continue) begin
+      center_x <= next_center_x;
+      center_y <= next_center_y;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      first_center_x <= '0;
+      first_center_y <= '0;
+    end else if (search_store && search_tile == '0) begin
+      first_center_x <= next_center_x;
+      first_center_y <= next_center_y;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      band_center_x <= '0;
+      band_center_y <= '0;
+    end else if ((band_begin || skip_begin) && oldest_band == '0) begin
+      band_center_x <= '0;
+      band_center_y <= '0;
+    end else if (first_tile_compared) begin
+      band_center_x <= first_center_x;
+      band_center_y <= first_center_y;
+    end
+  end
+
+  // search pass
+  // Rows are issued on every other cycle. The first row of the next tile is issued in the cycle after
+  // shift_valid, straight from the tracker's center, to keep the tracking loop short.
+  logic [ROW_BITS-1:0]  search_row;
+  band_row_t            search_band_row;
+  logic [5:0]           search_line;
+  column_t              search_column;
+  logic                 search_gap;
+  logic [TILE_BITS:0]   tiles_searched;
+  logic                 search_issue;
+  logic                 search_tile_last;
+  band_row_t            begin_band_row;
+  band_row_t            next_band_row;
+  logic [5:0]           next_line;
+  column_t              next_column;
+
+  assign search_issue = (search_state == SEARCH_READ) & ~search_gap & ~band_cut;
+  assign search_tile_last = search_tile == TILE_BITS'(LAST_TILE);
+  assign search_store = (search_state == SEARCH_WAIT) & shift_valid & band_running & ~band_cut;
+  assign search_continue = search_store & ~search_tile_last;
+
+  assign begin_band_row = band_row_t'(begin_center_y) - band_row_t'(SEARCH_RANGE);
+  assign next_band_row = band_row_t'(next_center_y) - band_row_t'(SEARCH_RANGE);
+  assign next_line = band_line + next_band_row[5:0];
+  assign next_column = column_t'({search_tile + TILE_BITS'(1), 5'd0}) + column_t'(next_center_x)
+                     - column_t'(SEARCH_RANGE);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      search_state <= SEARCH_IDLE;
+      search_tile <= '0;
+      search_row <= '0;
+      search_band_row <= '0;
+      search_line <= '0;
+      search_column <= '0;
+      search_gap <= 1'b0;
+    end else if (band_begin) begin
+      search_state <= SEARCH_READ;
+      search_tile <= '0;
+      search_row <= '0;
+      search_band_row <= begin_band_row;
+      search_line <= begin_line + begin_band_row[5:0];
+      search_column <= column_t'(begin_center_x) - column_t'(SEARCH_RANGE);
+      search_gap <= 1'b0;
+    end else begin
+      case (search_state)
+        SEARCH_READ: begin
+          if (band_cut) begin
+            search_state <= SEARCH_IDLE;
+          end else if (search_issue) begin
+            search_row <= search_row + ROW_BITS'(1);
+            search_band_row <= search_band_row + band_row_t'(1);
+            search_line <= search_line + 6'd1;
+            search_gap <= 1'b1;
+            if (search_row == ROW_BITS'(SEARCH_READS - 1)) begin
+              search_state <= SEARCH_WAIT;
+            end
+          end else begin
+            search_gap <= 1'b0;
+          end
+        end
+        SEARCH_WAIT: begin
+          if (search_continue) begin
+            search_state <= SEARCH_READ;
+            search_tile <= search_tile + TILE_BITS'(1);
+            search_row <= ROW_BITS'(1);
+            search_band_row <= next_band_row + band_row_t'(1);
+            search_line <= next_line + 6'd1;
+            search_column <= next_column;
+            search_gap <= 1'b1;
+          end else if (shift_valid) begin
+            search_state <= SEARCH_IDLE;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign search_active = search_state != SEARCH_IDLE;
+
+  // shift queue
+  logic signed [SHIFT_BITS-1:0] queue_shift_x [TILES_PER_BAND];
+  logic signed [SHIFT_BITS-1:0] queue_shift_y [TILES_PER_BAND];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int tile = 0; tile < TILES_PER_BAND; tile++) begin
+        queue_shift_x[tile] <= '0;
+        queue_shift_y[tile] <= '0;
+      end
+    end else if (search_store) begin
+      queue_shift_x[search_tile] <= shift_x;
+      queue_shift_y[search_tile] <= shift_y;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tiles_searched <= '0;
+    end else if (band_begin) begin
+      tiles_searched <= '0;
+    end else if (search_store) begin
+      tiles_searched <= tiles_searched + (TILE_BITS+1)'(1);
+    end
+  end
+
+  // compare pass
+  typedef enum logic [1:0] {
+    COMPARE_IDLE,
+    COMPARE_LOAD,
+    COMPARE_READ,
+    COMPARE_SKIP
+  } compare_state_t;
+
+  compare_state_t               compare_state;
+  logic [TILE_BITS-1:0]         compare_tile;
+  logic [ROW_BITS-1:0]          compare_row;
+  band_row_t                    compare_band_row;
+  logic [5:0]                   compare_line;
+  column_t                      compare_column;
+  logic signed [SHIFT_BITS-1:0] compare_shift_x;
+  logic signed [SHIFT_BITS-1:0] compare_shift_y;
+  logic                         slot_compare;
+  logic                         slot_token;
+  logic                         compare_accept;
+  logic                         token_accept;
+  logic                         compare_tile_complete;
+  logic                         compare_tile_last;
+  logic                         compare_shift_ready;
+  band_row_t                    load_band_row;
+
+  assign compare_accept = slot_compare & compare_ready;
+  assign token_accept = slot_token & compare_ready;
+  assign compare_tile_complete = compare_accept & (compare_row == ROW_BITS'(COMPARE_READS - 1));
+  assign compare_tile_last = compare_tile == TILE_BITS'(LAST_TILE);
+  assign compare_shift_ready = tiles_searched > {1'b0, compare_tile};
+  assign band_done = (compare_tile_complete | token_accept) & compare_tile_last;
+  assign first_tile_compared = compare_tile_complete & (compare_tile == '0);
+  assign load_band_row = band_row_t'(queue_shift_y[compare_tile]) - band_row_t'(1);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      compare_state <= COMPARE_IDLE;
+      compare_tile <= '0;
+      compare_row <= '0;
+      compare_band_row <= '0;
+      compare_line <= '0;
+      compare_column <= '0;
+      compare_shift_x <= '0;
+      compare_shift_y <= '0;
+    end else if (band_begin) begin
+      compare_state <= COMPARE_LOAD;
+      compare_tile <= '0;
+    end else if (skip_begin) begin
+      compare_state <= COMPARE_SKIP;
+      compare_tile <= '0;
+    end else begin
+      case (compare_state)
+        COMPARE_LOAD: begin
+          if (band_cut) begin
+            compare_state <= COMPARE_SKIP;
+          end else if (compare_shift_ready) begin
+            compare_state <= COMPARE_READ;
+            compare_row <= '0;
+            compare_band_row <= load_band_row;
+            compare_line <= band_line + load_band_row[5:0];
+            compare_column <= column_t'({compare_tile, 5'd0}) + column_t'(queue_shift_x[compare_tile]) - column_t'(1);
+            compare_shift_x <= queue_shift_x[compare_tile];
+            compare_shift_y <= queue_shift_y[compare_tile];
+          end
+        end
+        COMPARE_READ: begin
+          if (compare_accept) begin
+            compare_row <= compare_row + ROW_BITS'(1);
+            compare_band_row <= compare_band_row + band_row_t'(1);
+            compare_line <= compare_line + 6'd1;
+          end
+          if (compare_tile_complete) begin
+            if (compare_tile_last) begin
+              compare_state <= COMPARE_IDLE;
+            end else begin
+              compare_state <= COMPARE_LOAD;
+              compare_tile <= compare_tile + TILE_BITS'(1);
+            end
+          end else if (band_cut) begin
+            compare_state <= COMPARE_SKIP;
+          end
+        end
+        COMPARE_SKIP: begin
+          if (token_accept) begin
+            if (compare_tile_last) begin
+              compare_state <= COMPARE_IDLE;
+            end else begin
+              compare_tile <= compare_tile + TILE_BITS'(1);
+            end
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // next read slot
+  // The search has the port whenever it has a row. A compare read or a skipped tile counts only if
+  // compare_ready is high in the cycle in which it is presented. A compare read is offered only after a
+  // cycle with compare_ready high, so that a stalled compare does not keep the banks reading.
+  logic [ROW_BITS-1:0]  compare_row_next;
+  band_row_t            compare_band_row_next;
+  logic [5:0]           compare_line_next;
+  logic [TILE_BITS-1:0] token_tile_next;
+  logic                 prepare_search;
+  logic                 prepare_compare;
+  logic                 prepare_token;
+
+  assign compare_row_next = compare_row + ROW_BITS'(compare_accept);
+  assign compare_band_row_next = compare_band_row + band_row_t'(compare_accept);
+  assign compare_line_next = compare_line + 6'(compare_accept);
+  assign token_tile_next = compare_tile + TILE_BITS'(token_accept);
+
+  assign prepare_search = search_issue | search_continue;
+  assign prepare_compare = (compare_state == COMPARE_READ) & ~compare_tile_complete & ~band_cut & compare_ready
+                         & ~prepare_search;
+  assign prepare_token = (compare_state == COMPARE_SKIP) & ~(token_accept & compare_tile_last);
+
+  logic                 slot_search;
+  logic                 slot_first;
+  logic                 slot_last;
+  logic                 slot_live;
+  logic [TILE_BITS-1:0] slot_tile;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      slot_search <= 1'b0;
+      slot_compare <= 1'b0;
+      slot_token <= 1'b0;
+      ring_read_valid <= 1'b0;
+      ring_read <= 1'b0;
+      live_read <= 1'b0;
+      slot_first <= 1'b0;
+      slot_last <= 1'b0;
+      slot_live <= 1'b0;
+    end else begin
+      slot_search <= prepare_search;
+      slot_compare <= prepare_compare;
+      slot_token <= prepare_token;
+      ring_read_valid <= prepare_search | prepare_compare;
+      if (search_continue) begin
+        ring_read <= row_in_image(next_band_row, band_first, band_last);
+        live_read <= 1'b0;
+        slot_first <= 1'b1;
+        slot_last <= 1'b0;
+        slot_live <= 1'b0;
+      end else if (search_issue) begin
+        ring_read <= row_in_image(search_band_row, band_first, band_last);
+        live_read <= search_row >= ROW_BITS'(SEARCH_LIVE_FIRST);
+        slot_first <= search_row == '0;
+        slot_last <= search_row == ROW_BITS'(SEARCH_READS - 1);
+        slot_live <= search_row >= ROW_BITS'(SEARCH_LIVE_FIRST);
+      end else if (prepare_compare) begin
+        ring_read <= row_in_image(compare_band_row_next, band_first, band_last);
+        live_read <= compare_row_next >= ROW_BITS'(COMPARE_LIVE_FIRST);
+        slot_first <= compare_row_next == '0;
+        slot_last <= compare_row_next == ROW_BITS'(COMPARE_READS - 1);
+        slot_live <= compare_row_next >= ROW_BITS'(COMPARE_LIVE_FIRST);
+      end else begin
+        ring_read <= 1'b0;
+        live_read <= 1'b0;
+        slot_first <= 1'b0;
+        slot_last <= 1'b0;
+        slot_live <= 1'b0;
+      end
+    end
+  end
+
+  // slot addresses, held while no slot is offered
+  logic [4:0] search_live_row;
+  logic [4:0] compare_live_row;
+
+  assign search_live_row = 5'(search_row - ROW_BITS'(SEARCH_LIVE_FIRST));
+  assign compare_live_row = 5'(compare_row_next - ROW_BITS'(COMPARE_LIVE_FIRST));
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      ring_read_line <= '0;
+      ring_read_column <= '0;
+      live_read_bank <= 1'b0;
+      live_read_address <= '0;
+      live_read_half <= 1'b0;
+      slot_tile <= '0;
+    end else if (search_continue) begin
+      ring_read_line <= next_line;
+      ring_read_column <= next_column;
+      live_read_bank <= oldest_bank;
+      slot_tile <= search_tile + TILE_BITS'(1);
+    end else if (search_issue) begin
+      ring_read_line <= search_line;
+      ring_read_column <= search_column;
+      live_read_bank <= oldest_bank;
+      live_read_address <= {search_live_row, search_tile[TILE_BITS-1:1]};
+      live_read_half <= search_tile[0];
+      slot_tile <= search_tile;
+    end else if (prepare_compare) begin
+      ring_read_line <= compare_line_next;
+      ring_read_column <= compare_column;
+      live_read_bank <= oldest_bank;
+      live_read_address <= {compare_live_row, compare_tile[TILE_BITS-1:1]};
+      live_read_half <= compare_tile[0];
+      slot_tile <= compare_tile;
+    end else if (prepare_token) begin
+      live_read_bank <= oldest_bank;
+      slot_tile <= token_tile_next;
+    end
+  end
+
+  // control aligned with the window and the live row
+  typedef struct packed {
+    logic                  search_window;
+    logic                  search_live;
+    logic                  search_first;
+    logic                  search_last;
+    logic                  compare_window;
+    logic                  compare_live;
+    logic                  compare_first;
+    logic                  compare_last;
+    logic                  tile_valid;
+    logic                  bank;
+    logic [TILE_BITS-1:0]  tile;
+    logic [SHIFT_BITS-1:0] shift_x;
+    logic [SHIFT_BITS-1:0] shift_y;
+    logic                  skipped;
+  } aligned_t;
+
+  aligned_t aligned_in;
+  aligned_t aligned [READ_LATENCY];
+
+  always_comb begin
+    aligned_in.search_window = slot_search;
+    aligned_in.search_live = slot_search & slot_live;
+    aligned_in.search_first = slot_search & slot_first;
+    aligned_in.search_last = slot_search & slot_last;
+    aligned_in.compare_window = compare_accept;
+    aligned_in.compare_live = compare_accept & slot_live;
+    aligned_in.compare_first = compare_accept & slot_first;
+    aligned_in.compare_last = compare_accept & slot_last;
+    aligned_in.tile_valid = (compare_accept & slot_first) | token_accept;
+    aligned_in.bank = live_read_bank;
+    aligned_in.tile = slot_tile;
+    aligned_in.shift_x = slot_token ? '0 : compare_shift_x;
+    aligned_in.shift_y = slot_token ? '0 : compare_shift_y;
+    aligned_in.skipped = slot_token;
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int stage = 0; stage < READ_LATENCY; stage++) begin
+        aligned[stage] <= '0;
+      end
+    end else begin
+      aligned[0] <= aligned_in;
+      for (int stage = 1; stage < READ_LATENCY; stage++) begin
+        aligned[stage] <= aligned[stage-1];
+      end
+    end
+  end
+
+  aligned_t aligned_out;
+
+  assign aligned_out = aligned[READ_LATENCY-1];
+  assign search_window_valid = aligned_out.search_window;
+  assign search_live_valid = aligned_out.search_live;
+  assign search_first = aligned_out.search_first;
+  assign search_last = aligned_out.search_last;
+  assign compare_window_valid = aligned_out.compare_window;
+  assign compare_live_valid = aligned_out.compare_live;
+  assign compare_first = aligned_out.compare_first;
+  assign compare_last = aligned_out.compare_last;
+  assign tile_valid = aligned_out.tile_valid;
+  assign tile_info.band_info = bank_info[aligned_out.bank];
+  assign tile_info.tile = aligned_out.tile;
+  assign tile_info.shift_x = aligned_out.shift_x;
+  assign tile_info.shift_y = aligned_out.shift_y;
+  assign tile_info.skipped = aligned_out.skipped;
+
+  // tracking loop
+  // The search array accumulates a row two cycles after it arrives with search_last. The next tile's first
+  // row must be presented within eight cycles of that accumulation, unless the band has been cut.
+  localparam int ACCUMULATE_DELAY = 2;
+  localparam int LOOP_LIMIT = 8;
+
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk) disable iff (!reset_n)
+    $past(search_last && !search_tile_last, ACCUMULATE_DELAY + LOOP_LIMIT)
+      |-> (search_state == SEARCH_READ && search_row != '0) || !band_running || band_cut);
+  // verilator lint_on SYNCASYNCNET
+
+endmodule
