@@ -146,8 +146,9 @@ The receiver is idle after reset and after the last line of a frame. An idle rec
    * - Case
      - Outcome
    * - ``tuser`` on a beat inside a frame
-     - The frame restarts at that beat. The band being filled is dropped without a status record, and one line error
-       is counted
+     - The frame restarts at that beat as a new frame, which is counted and numbered as one. The band being filled
+       is dropped without a status record, and one line error is counted. The cut frame keeps its reference frame,
+       so the reference source must start a new reference frame for the restarted one
    * - ``tlast`` before beat 127
      - The line ends at that beat. One line error is counted. The pixels not received are undefined, and the band's
        status record has its input error flag set
