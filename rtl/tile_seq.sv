@@ -183,7 +183,10 @@ module tile_seq
   // The free line only moves forward. It moves to the first line of the next band when a band ends, to the
   // first line of a waiting band, and along with the written lines while the oldest band still waits for
   // its reference frame, since every line written then belongs to a frame that no band needs any more.
+  // It never passes the written lines, or the receiver's distance to it would wrap and stop the ring.
   logic [LINE_COUNT_BITS-1:0] free_candidate;
+  logic [LINE_COUNT_BITS-1:0] free_beyond;
+  logic [LINE_COUNT_BITS-1:0] free_target;
   logic [LINE_COUNT_BITS-1:0] free_advance;
   logic                       free_update;
 
@@ -201,13 +204,15 @@ module tile_seq
     end
   end
 
-  assign free_advance = free_candidate - ring_free_line;
+  assign free_beyond = free_candidate - ref_lines_written;
+  assign free_target = (free_beyond != '0 && !free_beyond[LINE_COUNT_BITS-1]) ? ref_lines_written : free_candidate;
+  assign free_advance = free_target - ring_free_line;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       ring_free_line <= '0;
     end else if (free_update && !free_advance[LINE_COUNT_BITS-1]) begin
-      ring_free_line <= free_candidate;
+      ring_free_line <= free_target;
     end
   end
 
@@ -236,7 +241,7 @@ module tile_seq
     end
   end
 
-  assign band_active = band_running;
+  assign band_active = |bank_valid;
 
   // band geometry
   logic [5:0] band_line;

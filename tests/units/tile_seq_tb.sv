@@ -91,6 +91,9 @@ module tile_seq_tb;
   logic                         tile_valid;
   tile_info_t                   tile_info;
   logic                         band_active;
+  logic                         band_running;
+
+  assign band_running = dut.band_running;
 
   tile_seq dut (
     .clk                 (clk),
@@ -296,7 +299,7 @@ module tile_seq_tb;
     for (int stage = READ_LATENCY; stage > 0; stage--) begin
       running_history[stage] = running_history[stage-1];
     end
-    running_history[0] = band_active && !dut.bank_killed[dut.oldest_bank];
+    running_history[0] = band_running && !dut.bank_killed[dut.oldest_bank];
     if (scores_valid) begin
       int frame;
       int band;
@@ -367,7 +370,7 @@ module tile_seq_tb;
     if (search_last) begin
       last_search_end = (dut.search_tile == 5'(TILES_PER_BAND - 1)) ? -1 : cycle;
     end
-    if (!band_active) begin
+    if (!band_running) begin
       last_search_end = -1;
     end
   end
@@ -435,7 +438,7 @@ module tile_seq_tb;
       count_pending = 0;
     end
     if (reset_n && cycle >= reference_start && ref_frame < FRAMES
-        && (ref_beat != 0 || LINE_COUNT_BITS'(line_count - int'(ring_free_line)) < LINE_COUNT_BITS'(RING_LINES))) begin
+        && (ref_beat != 0 || (LINE_COUNT_BITS'(line_count) - ring_free_line) < LINE_COUNT_BITS'(RING_LINES))) begin
       if (ref_line == 0 && ref_beat == 0) begin
         frame_queue.push_back(line_count);
       end
@@ -472,12 +475,18 @@ module tile_seq_tb;
     end
   end
 
-  // ring residency: the free line never moves back
+  // ring residency: the free line never moves back and never passes the written lines
   logic [LINE_COUNT_BITS-1:0] free_before = '0;
 
   always @(posedge clk) begin
     if (LINE_COUNT_BITS'(ring_free_line - free_before) >= LINE_COUNT_BITS'(1 << 15)) begin
       fail($sformatf("ring_free_line moved back from %0d to %0d", free_before, ring_free_line));
+    end
+    if (LINE_COUNT_BITS'(ref_lines_written - ring_free_line) >= LINE_COUNT_BITS'(1 << 15)) begin
+      fail($sformatf("ring_free_line %0d passed the %0d lines written", ring_free_line, ref_lines_written));
+    end
+    if (band_running && !band_active) begin
+      fail("band running without band_active");
     end
     free_before <= ring_free_line;
   end
@@ -531,8 +540,8 @@ module tile_seq_tb;
     end
   endtask
 
-  // every band raises band_active once, in order, so its wait since band_ready is known
-  bit band_active_before = 0;
+  // every band raises band_running once, in order, so its wait since band_ready is known
+  bit band_running_before = 0;
   int ready_cycles [$];
   int bands_begun = 0;
   int wait_longest = 0;
@@ -541,7 +550,7 @@ module tile_seq_tb;
     if (band_ready) begin
       ready_cycles.push_back(cycle);
     end
-    if (band_active && !band_active_before) begin
+    if (band_running && !band_running_before) begin
       band_began = cycle;
       if (ready_cycles.size() == 0) begin
         fail("band started before it was ready");
@@ -553,7 +562,7 @@ module tile_seq_tb;
         void'(ready_cycles.pop_front());
       end
     end
-    band_active_before = band_active;
+    band_running_before = band_running;
 
     // rows and skipped tiles leave the model's FIFO
     if (fifo > 0) begin
