@@ -45,12 +45,6 @@ module labeler
   localparam int CLASSES = 2;
 
   typedef struct packed {
-    logic [COORDINATE_BITS-1:0] start;
-    logic [COORDINATE_BITS-1:0] stop;
-    logic [LABEL_BITS-1:0]      label;
-  } run_t;
-
-  typedef struct packed {
     logic [AREA_BITS-1:0]       area;
     logic [COORDINATE_BITS-1:0] x_min;
     logic [COORDINATE_BITS-1:0] x_max;
@@ -90,16 +84,14 @@ module labeler
     return slots & (~slots + 1'b1);
   endfunction
 
-  // runs in a row of one class: a run starts where a mark follows a bare pixel
-  function automatic logic [ROW_RUN_BITS-1:0] row_runs(input logic [TILE_SIZE-1:0] marks);
-    logic [TILE_SIZE-1:0] starts;
+  // balanced adder tree over the 32 columns
+  function automatic logic [ROW_RUN_BITS-1:0] count_columns(input logic [TILE_SIZE-1:0] columns);
     logic [1:0]           pairs [16];
     logic [2:0]           quads [8];
     logic [3:0]           octets [4];
     logic [4:0]           halves [2];
-    starts = marks & ~{marks[TILE_SIZE-2:0], 1'b0};
     for (int i = 0; i < 16; i++) begin
-      pairs[i] = {1'b0, starts[2*i]} + {1'b0, starts[2*i+1]};
+      pairs[i] = {1'b0, columns[2*i]} + {1'b0, columns[2*i+1]};
     end
     for (int i = 0; i < 8; i++) begin
       quads[i] = {1'b0, pairs[2*i]} + {1'b0, pairs[2*i+1]};
@@ -113,6 +105,25 @@ module labeler
     return {1'b0, halves[0]} + {1'b0, halves[1]};
   endfunction
 
+  // a run starts where a mark follows a bare pixel, and ends where a bare pixel follows
+  function automatic logic [TILE_SIZE-1:0] run_starts(input logic [TILE_SIZE-1:0] marks);
+    return marks & ~{marks[TILE_SIZE-2:0], 1'b0};
+  endfunction
+
+  // bit x is set when any of bits 0 to x is
+  function automatic logic [TILE_SIZE-1:0] seen_so_far(input logic [TILE_SIZE-1:0] columns);
+    logic [TILE_SIZE-1:0] seen;
+    seen[0] = columns[0];
+    for (int x = 1; x < TILE_SIZE; x++) begin
+      seen[x] = seen[x-1] | columns[x];
+    end
+    return seen;
+  endfunction
+
+  function automatic logic [TILE_SIZE-1:0] run_ends(input logic [TILE_SIZE-1:0] marks);
+    return marks & ~{1'b0, marks[TILE_SIZE-1:1]};
+  endfunction
+
   // ---------------------------------------------------------------------------------------------------------------
   // state shared by the stages
 
@@ -124,6 +135,8 @@ module labeler
   logic                       row_start;
   logic                       row_adjacent;
   logic [ROW_RUN_BITS-1:0]    runs_left;
+  logic [TILE_SIZE-1:0]       above_marks [CLASSES];
+  logic [TILE_SIZE-1:0]       last_marks [CLASSES];
 
   // tile being read
   tile_info_t                 active_info;
@@ -142,6 +155,8 @@ module labeler
   logic                       token_row_start;
   logic                       token_adjacent;
   logic                       token_parity;
+  logic [ROW_RUN_BITS-1:0]    token_first_touched;
+  logic [ROW_RUN_BITS-1:0]    token_past_touched;
   logic                       token_stall;
   logic                       token_ready;
 
@@ -159,10 +174,9 @@ module labeler
   logic [SLOTS-1:0]           commit_mask;
   logic [SLOTS-1:0]           commit_target;
 
-  // runs of the row above and of the current row, blob slots
-  run_t                       previous_runs [CLASSES][SLOTS];
-  logic [COUNT_BITS-1:0]      previous_count [CLASSES];
-  run_t                       current_runs [CLASSES][SLOTS];
+  // slot labels of the runs of the row above and of the current row, in run order from the left, and blob slots
+  logic [LABEL_BITS-1:0]      previous_labels [CLASSES][SLOTS];
+  logic [LABEL_BITS-1:0]      current_labels [CLASSES][SLOTS];
   logic [COUNT_BITS-1:0]      current_count [CLASSES];
   blob_t                      slot_blob [CLASSES][SLOTS];
   logic [SLOTS-1:0]           slot_open [CLASSES];
@@ -227,6 +241,28 @@ module labeler
   assign run_stop_bit = run_sum[TILE_SIZE:1] & ~{1'b0, run_source[TILE_SIZE-1:1]};
   assign run_remaining = run_source & run_sum[TILE_SIZE-1:0];
 
+  // The runs of the row above that touch columns start - 1 to stop + 1 are those from the first one that does not
+  // end left of these columns to the last one that starts among them, counted in run order from the left.
+  logic [TILE_SIZE-1:0]       source_seen;
+  logic [TILE_SIZE-1:0]       end_seen;
+  logic [TILE_SIZE-1:0]       before_window;
+  logic [TILE_SIZE-1:0]       through_window;
+
+  assign source_seen = seen_so_far(run_source);
+  assign end_seen = seen_so_far(run_ends(run_source));
+
+  always_comb begin
+    for (int x = 0; x < TILE_SIZE - 1; x++) begin
+      before_window[x] = ~source_seen[x+1];
+    end
+    before_window[TILE_SIZE-1] = 1'b0;
+    through_window[0] = 1'b1;
+    through_window[1] = 1'b1;
+    for (int x = 2; x < TILE_SIZE; x++) begin
+      through_window[x] = ~end_seen[x-2];
+    end
+  end
+
   assign runs_available = row_valid & (runs_left != '0) & ~overflowed;
   assign at_limit = run_count == TILE_RUN_BITS'(MAX_RUNS);
   assign take_run = runs_available & ~at_limit & token_ready;
@@ -253,6 +289,10 @@ module labeler
       row_start <= 1'b0;
       row_adjacent <= 1'b0;
       runs_left <= '0;
+      above_marks[0] <= '0;
+      above_marks[1] <= '0;
+      last_marks[0] <= '0;
+      last_marks[1] <= '0;
       active_info <= '0;
       run_count <= '0;
       overflowed <= 1'b0;
@@ -272,8 +312,15 @@ module labeler
         row_last <= mark_last;
         row_start <= 1'b1;
         row_adjacent <= ~mark_first & seen_row & (mark_row == seen_y + 1'b1);
-        runs_left <= row_runs(mark_extra) + row_runs(mark_missing);
+        runs_left <= count_columns(run_starts(mark_extra)) + count_columns(run_starts(mark_missing));
         active_info <= mark_info;
+        for (int d = 0; d < CLASSES; d++) begin
+          above_marks[d] <= (~mark_first & seen_row & (mark_row == seen_y + 1'b1)) ? last_marks[d] : '0;
+        end
+        if ((mark_extra != '0) | (mark_missing != '0)) begin
+          last_marks[0] <= mark_extra;
+          last_marks[1] <= mark_missing;
+        end
       end else if (row_finishing) begin
         row_valid <= 1'b0;
       end
@@ -310,6 +357,8 @@ module labeler
       token_row_start <= 1'b0;
       token_adjacent <= 1'b0;
       token_parity <= 1'b0;
+      token_first_touched <= '0;
+      token_past_touched <= '0;
     end else begin
       if (take_run | issue_end) begin
         token_valid <= 1'b1;
@@ -321,6 +370,8 @@ module labeler
         token_row_start <= row_start;
         token_adjacent <= row_adjacent;
         token_parity <= active_info.tile[0];
+        token_first_touched <= count_columns(run_ends(above_marks[run_class]) & before_window);
+        token_past_touched <= count_columns(run_starts(above_marks[run_class]) & through_window);
       end else if (token_ready) begin
         token_valid <= 1'b0;
       end else if (token_stall) begin
@@ -334,44 +385,39 @@ module labeler
   // lookup against the row above
 
   // The update stage may still hold the row change or the last run of the row above, and its merge renames slots
-  // that the run arrays still show under their old labels. Both are forwarded here.
-  logic                       lookup_none;
+  // that the label arrays still show under their old names. Both are forwarded here.
   logic                       lookup_current;
-  logic [COUNT_BITS-1:0]      lookup_count;
-  run_t                       candidate [SLOTS];
+  logic [LABEL_BITS-1:0]      candidate_label [SLOTS];
   logic [SLOTS-1:0]           touch;
   logic [SLOTS-1:0]           touched_slots;
-  logic                       forward_touch;
   logic                       same_class_commit;
+  logic                       forward_touch;
+  logic [COUNT_BITS-1:0]      append_index;
   logic [SLOTS-1:0]           lookup_mask;
   logic [SLOTS-1:0]           committing_new;
   logic [SLOTS-1:0]           committing_released;
   logic [SLOTS-1:0]           free_slots;
   logic [SLOTS-1:0]           closing_slots;
-  logic [SLOTS-1:0]           lookup_target;
   logic                       lookup_new;
 
-  assign lookup_none = token_row_start & commit_shift;
+  // before the first run of a row has been committed, the row above is still in the current arrays
   assign lookup_current = token_row_start | commit_shift;
-  assign lookup_count = lookup_current ? current_count[token_class] : previous_count[token_class];
   assign same_class_commit = commit_run & (commit_class == token_class);
+  assign append_index = commit_shift ? '0 : current_count[commit_class];
 
   always_comb begin
     touched_slots = '0;
+    forward_touch = 1'b0;
     for (int k = 0; k < SLOTS; k++) begin
-      candidate[k] = lookup_current ? current_runs[token_class][k] : previous_runs[token_class][k];
-      touch[k] = token_adjacent & ~lookup_none & (COUNT_BITS'(k) < lookup_count)
-               & ({1'b0, candidate[k].start} <= {1'b0, token_stop} + 1'b1)
-               & ({1'b0, token_start} <= {1'b0, candidate[k].stop} + 1'b1);
-      if (touch[k]) begin
-        touched_slots[candidate[k].label] = 1'b1;
+      candidate_label[k] = lookup_current ? current_labels[token_class][k] : previous_labels[token_class][k];
+      touch[k] = (ROW_RUN_BITS'(k) >= token_first_touched) & (ROW_RUN_BITS'(k) < token_past_touched);
+      if (token_row_start && same_class_commit && append_index == COUNT_BITS'(k)) begin
+        forward_touch = forward_touch | touch[k];
+      end else if (touch[k]) begin
+        touched_slots[candidate_label[k]] = 1'b1;
       end
     end
   end
-
-  assign forward_touch = token_row_start & token_adjacent & same_class_commit
-                       & ({1'b0, commit_start} <= {1'b0, token_stop} + 1'b1)
-                       & ({1'b0, token_start} <= {1'b0, commit_stop} + 1'b1);
 
   always_comb begin
     lookup_mask = touched_slots;
@@ -387,8 +433,7 @@ module labeler
   assign committing_new = (same_class_commit & commit_new) ? commit_target : '0;
   assign committing_released = same_class_commit ? (commit_mask & ~commit_target) : '0;
   assign free_slots = (~slot_open[token_class] & ~slot_pending[token_class] & ~committing_new) | committing_released;
-  assign lookup_new = lookup_mask == '0;
-  assign lookup_target = lookup_new ? lowest_slot(free_slots) : lowest_slot(lookup_mask);
+  assign lookup_new = token_first_touched >= token_past_touched;
 
   // With no free slot the run waits only while a slot is closed or closing, which the writer will free. Otherwise all
   // slots hold blobs of the two rows, and since at most 16 blobs of a class touch two rows, the run joins one of them.
@@ -418,7 +463,6 @@ module labeler
       commit_parity <= 1'b0;
       commit_new <= 1'b0;
       commit_mask <= '0;
-      commit_target <= '0;
     end else begin
       commit_run <= token_valid & ~token_end & ~token_stall;
       commit_shift <= token_valid & ~token_end & token_row_start;
@@ -431,7 +475,6 @@ module labeler
       commit_parity <= token_parity;
       commit_new <= lookup_new;
       commit_mask <= lookup_new ? '0 : lookup_mask;
-      commit_target <= lookup_target;
     end
   end
 
@@ -561,11 +604,9 @@ module labeler
   // ---------------------------------------------------------------------------------------------------------------
   // update of runs and slots
 
-  run_t                       previous_next [CLASSES][SLOTS];
-  logic [COUNT_BITS-1:0]      previous_count_next [CLASSES];
-  run_t                       current_next [CLASSES][SLOTS];
+  logic [LABEL_BITS-1:0]      previous_labels_next [CLASSES][SLOTS];
+  logic [LABEL_BITS-1:0]      current_labels_next [CLASSES][SLOTS];
   logic [COUNT_BITS-1:0]      current_count_next [CLASSES];
-  logic [COUNT_BITS-1:0]      append_index;
   logic [LABEL_BITS-1:0]      commit_label;
   blob_t                      slot_blob_next [CLASSES][SLOTS];
   logic [SLOTS-1:0]           slot_open_next [CLASSES];
@@ -574,41 +615,39 @@ module labeler
   logic [SLOTS-1:0]           slot_owner_next [CLASSES];
   logic [SLOTS-1:0]           tail_owned [CLASSES];
 
+  // The slot is chosen here rather than in the lookup, which keeps the priority encoders off the lookup path. A new
+  // run takes the lowest free slot, which the lookup has made sure exists.
+  assign commit_target = commit_new ? lowest_slot(~slot_open[commit_class] & ~slot_pending[commit_class])
+                       : lowest_slot(commit_mask);
   assign commit_label = slot_index(commit_target);
   assign tail_owned[0] = tail_parity ? slot_owner[0] : ~slot_owner[0];
   assign tail_owned[1] = tail_parity ? slot_owner[1] : ~slot_owner[1];
-  assign append_index = commit_shift ? '0 : current_count[commit_class];
 
   // runs: merged slots are renamed, the row change moves the current row up, the run is appended
   always_comb begin
     for (int d = 0; d < CLASSES; d++) begin
       for (int k = 0; k < SLOTS; k++) begin
-        previous_next[d][k] = previous_runs[d][k];
-        current_next[d][k] = current_runs[d][k];
-        if (commit_run && commit_class == d[0] && commit_mask[previous_runs[d][k].label]) begin
-          previous_next[d][k].label = commit_label;
+        previous_labels_next[d][k] = previous_labels[d][k];
+        current_labels_next[d][k] = current_labels[d][k];
+        if (commit_run && commit_class == d[0] && commit_mask[previous_labels[d][k]]) begin
+          previous_labels_next[d][k] = commit_label;
         end
-        if (commit_run && commit_class == d[0] && commit_mask[current_runs[d][k].label]) begin
-          current_next[d][k].label = commit_label;
+        if (commit_run && commit_class == d[0] && commit_mask[current_labels[d][k]]) begin
+          current_labels_next[d][k] = commit_label;
         end
       end
-      previous_count_next[d] = previous_count[d];
       current_count_next[d] = current_count[d];
       if (commit_shift) begin
         for (int k = 0; k < SLOTS; k++) begin
-          previous_next[d][k] = current_next[d][k];
+          previous_labels_next[d][k] = current_labels_next[d][k];
         end
-        previous_count_next[d] = commit_adjacent ? current_count[d] : '0;
         current_count_next[d] = '0;
       end
       if (commit_run && commit_class == d[0]) begin
-        current_next[d][append_index[LABEL_BITS-1:0]].start = commit_start;
-        current_next[d][append_index[LABEL_BITS-1:0]].stop = commit_stop;
-        current_next[d][append_index[LABEL_BITS-1:0]].label = commit_label;
+        current_labels_next[d][append_index[LABEL_BITS-1:0]] = commit_label;
         current_count_next[d] = append_index + 1'b1;
       end
       if (commit_end) begin
-        previous_count_next[d] = '0;
         current_count_next[d] = '0;
       end
     end
@@ -666,11 +705,10 @@ module labeler
     if (!reset_n) begin
       for (int d = 0; d < CLASSES; d++) begin
         for (int k = 0; k < SLOTS; k++) begin
-          previous_runs[d][k] <= '0;
-          current_runs[d][k] <= '0;
+          previous_labels[d][k] <= '0;
+          current_labels[d][k] <= '0;
           slot_blob[d][k] <= '0;
         end
-        previous_count[d] <= '0;
         current_count[d] <= '0;
         slot_open[d] <= '0;
         slot_pending[d] <= '0;
@@ -680,11 +718,10 @@ module labeler
     end else begin
       for (int d = 0; d < CLASSES; d++) begin
         for (int k = 0; k < SLOTS; k++) begin
-          previous_runs[d][k] <= previous_next[d][k];
-          current_runs[d][k] <= current_next[d][k];
+          previous_labels[d][k] <= previous_labels_next[d][k];
+          current_labels[d][k] <= current_labels_next[d][k];
           slot_blob[d][k] <= slot_blob_next[d][k];
         end
-        previous_count[d] <= previous_count_next[d];
         current_count[d] <= current_count_next[d];
         slot_open[d] <= slot_open_next[d];
         slot_pending[d] <= slot_pending_next[d];
