@@ -643,12 +643,6 @@ module tile_seq
     logic                  compare_live;
     logic                  compare_first;
     logic                  compare_last;
-    logic                  tile_valid;
-    logic                  bank;
-    logic [TILE_BITS-1:0]  tile;
-    logic [SHIFT_BITS-1:0] shift_x;
-    logic [SHIFT_BITS-1:0] shift_y;
-    logic                  skipped;
   } aligned_t;
 
   aligned_t aligned_in;
@@ -663,12 +657,6 @@ module tile_seq
     aligned_in.compare_live = compare_accept & slot_live;
     aligned_in.compare_first = compare_accept & slot_first;
     aligned_in.compare_last = compare_accept & slot_last;
-    aligned_in.tile_valid = (compare_accept & slot_first) | token_accept;
-    aligned_in.bank = live_read_bank;
-    aligned_in.tile = slot_tile;
-    aligned_in.shift_x = slot_token ? '0 : compare_shift_x;
-    aligned_in.shift_y = slot_token ? '0 : compare_shift_y;
-    aligned_in.skipped = slot_token;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -695,12 +683,16 @@ module tile_seq
   assign compare_live_valid = aligned_out.compare_live;
   assign compare_first = aligned_out.compare_first;
   assign compare_last = aligned_out.compare_last;
-  assign tile_valid = aligned_out.tile_valid;
-  assign tile_info.band_info = bank_info[aligned_out.bank];
-  assign tile_info.tile = aligned_out.tile;
-  assign tile_info.shift_x = aligned_out.shift_x;
-  assign tile_info.shift_y = aligned_out.shift_y;
-  assign tile_info.skipped = aligned_out.skipped;
+
+  // tiles for the compare
+  // A tile goes out with its first compare read, and a skipped tile alone, in the cycle in which it is
+  // presented and taken. The compare delays the end beat of a cut tile behind the rows still in flight.
+  assign tile_valid = (compare_accept & slot_first) | token_accept;
+  assign tile_info.band_info = bank_info[live_read_bank];
+  assign tile_info.tile = slot_tile;
+  assign tile_info.shift_x = slot_token ? '0 : compare_shift_x;
+  assign tile_info.shift_y = slot_token ? '0 : compare_shift_y;
+  assign tile_info.skipped = slot_token;
 
   // tracking loop
   // The search array accumulates a row two cycles after it arrives with search_last. The next tile's first

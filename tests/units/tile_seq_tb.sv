@@ -522,6 +522,11 @@ module tile_seq_tb;
   int  bands_complete = 0;
   bit  band_whole = 1;
 
+  bit         tile_pipe [READ_LATENCY];
+  tile_info_t info_pipe [READ_LATENCY];
+  bit         tile_valid_aligned;
+  tile_info_t tile_info_aligned;
+
   task automatic close_tile(input bit skipped);
     tile_open = 0;
     tiles_done++;
@@ -573,29 +578,43 @@ module tile_seq_tb;
       end
     end
 
-    if ((compare_window_valid || tile_valid) && !ready_history[READ_LATENCY-1]) begin
-      fail("compare read or skipped tile without compare_ready");
+    if (compare_window_valid && !ready_history[READ_LATENCY-1]) begin
+      fail("compare read without compare_ready");
     end
+    if (tile_valid && !compare_ready) begin
+      fail("tile_valid without compare_ready");
+    end
+
+    // tiles come with their first read's slot, and are checked here when that read's window arrives
+    tile_valid_aligned = tile_pipe[READ_LATENCY-1];
+    tile_info_aligned = info_pipe[READ_LATENCY-1];
+    for (int stage = READ_LATENCY - 1; stage > 0; stage--) begin
+      tile_pipe[stage] = tile_pipe[stage-1];
+      info_pipe[stage] = info_pipe[stage-1];
+    end
+    tile_pipe[0] = tile_valid;
+    info_pipe[0] = tile_info;
     for (int stage = READ_LATENCY - 1; stage > 0; stage--) begin
       ready_history[stage] = ready_history[stage-1];
     end
     ready_history[0] = compare_ready;
 
-    if (tile_valid) begin
+    if (tile_valid_aligned) begin
       if (expect_index >= schedule_frame.size()) begin
         fail("tile after the last band");
-      end else if (tile_info.band_info.frame != 4'(schedule_frame[expect_index])
-                   || tile_info.band_info.band != 6'(schedule_band[expect_index])
-                   || tile_info.tile != 5'(expect_tile)) begin
-        fail($sformatf("tile %0d of frame %0d band %0d, expected tile %0d of frame %0d band %0d", tile_info.tile,
-                       tile_info.band_info.frame, tile_info.band_info.band, expect_tile,
+      end else if (tile_info_aligned.band_info.frame != 4'(schedule_frame[expect_index])
+                   || tile_info_aligned.band_info.band != 6'(schedule_band[expect_index])
+                   || tile_info_aligned.tile != 5'(expect_tile)) begin
+        fail($sformatf("tile %0d of frame %0d band %0d, expected tile %0d of frame %0d band %0d",
+                       tile_info_aligned.tile, tile_info_aligned.band_info.frame, tile_info_aligned.band_info.band,
+                       expect_tile,
                        schedule_frame[expect_index], schedule_band[expect_index]));
       end
       if (expect_tile == 0 && schedule_band[expect_index] == 0) begin
         band_center_x = 0;
         band_center_y = 0;
       end
-      if (tile_info.skipped) begin
+      if (tile_info_aligned.skipped) begin
         fifo++;
         if (compare_window_valid) begin
           fail("skipped tile with a compare read");
@@ -610,15 +629,16 @@ module tile_seq_tb;
           fail("tile opened twice");
         end
         if (!compare_first) begin
-          fail("tile_valid without compare_first");
+          fail("tile_valid without compare_first three cycles later");
         end
         tile_open = 1;
         tile_rows = 0;
         tile_shift_x = model_shift_x[frame][band][expect_tile];
         tile_shift_y = model_shift_y[frame][band][expect_tile];
-        if (tile_info.shift_x != SHIFT_BITS'(tile_shift_x) || tile_info.shift_y != SHIFT_BITS'(tile_shift_y)) begin
-          fail($sformatf("tile %0d shift (%0d, %0d), expected (%0d, %0d)", expect_tile, tile_info.shift_x,
-                         tile_info.shift_y, tile_shift_x, tile_shift_y));
+        if (tile_info_aligned.shift_x != SHIFT_BITS'(tile_shift_x)
+            || tile_info_aligned.shift_y != SHIFT_BITS'(tile_shift_y)) begin
+          fail($sformatf("tile %0d shift (%0d, %0d), expected (%0d, %0d)", expect_tile,
+                         tile_info_aligned.shift_x, tile_info_aligned.shift_y, tile_shift_x, tile_shift_y));
         end
       end
     end
