@@ -1,4 +1,3 @@
-#!/usr/bin/env python3
 # expect: FAIL s_csr_bvalid is x
 """Bad input for the reset check: the synthesized netlist with the reset pin of the flop behind one control output
 tied inactive. With bready held low the write response keeps its own value, so the flop stays unknown."""

@@ -1,0 +1,85 @@
+# Gate-level checks that sign-off does not make: scan shift, four-state reset, clock tree figures
+
+FLOW_VARIANT ?= base
+CHECKS_WORK := build/checks
+CHECKS_THREADS ?= 4
+CHECKS_PYTHON ?= python3
+CHECKS_RESULTS = build/flow/results/ihp-sg13g2/elaenia_aoi/$(FLOW_VARIANT)
+CHECKS_OPENROAD = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
+
+# cell and SRAM views
+CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_MACROS := $(shell $(CHECKS_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['macros']))")
+CHECKS_SRAM_LIBERTY = $(foreach macro,$(CHECKS_MACROS),$(CHECKS_KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+CHECKS_SLOW_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(CHECKS_MACROS),$(CHECKS_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+.PHONY: checks check-scan check-reset-x check-clock checks-selftest
+
+checks: check-scan check-reset-x check-clock
+
+# scan shift
+# The netlist comes from the variant's latest database, since the chains are stitched in placement.
+SCAN_ODB ?= $(or $(lastword $(wildcard $(CHECKS_RESULTS)/3_place.odb $(CHECKS_RESULTS)/4_cts.odb \
+  $(CHECKS_RESULTS)/6_final.odb)),$(CHECKS_RESULTS)/3_place.odb)
+SCAN_NETLIST ?= $(CHECKS_WORK)/scan/$(FLOW_VARIANT)/scan_netlist.v
+
+$(CHECKS_WORK)/scan/$(FLOW_VARIANT)/scan_netlist.v: $(SCAN_ODB)
+	@mkdir -p $(@D)
+	NETLIST_ODB=$(abspath $<) NETLIST_OUT=$(abspath $@) $(CHECKS_OPENROAD) scripts/write_netlist.tcl
+
+SCAN_SHIFT = $(CHECKS_PYTHON) scripts/scan_shift.py --chains 8 --threads $(CHECKS_THREADS) \
+  --liberty $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --sram-liberty $(CHECKS_SRAM_LIBERTY) \
+  --sram-models $(CHECKS_KIT)/sg13g2_sram/verilog
+
+check-scan: $(SCAN_NETLIST)
+	$(SCAN_SHIFT) --netlist $< --out $(CHECKS_WORK)/scan/$(FLOW_VARIANT)/sim
+
+# four-state reset
+RESET_NETLIST ?= $(CHECKS_RESULTS)/1_2_yosys.v
+RESET_XCHECK = $(CHECKS_PYTHON) scripts/reset_xcheck.py --cell-models $(CHECKS_KIT)/sg13g2_stdcell/verilog \
+  --sram-models $(CHECKS_KIT)/sg13g2_sram/verilog
+
+check-reset-x: $(RESET_NETLIST)
+	$(RESET_XCHECK) --netlist $< --out $(CHECKS_WORK)/reset_x/$(FLOW_VARIANT)
+
+# clock tree
+# The limits are the specification's. CLOCK_SPEF, when set, replaces the placement estimate of the wires.
+CLOCK_ODB ?= $(or $(lastword $(wildcard $(CHECKS_RESULTS)/4_cts.odb $(CHECKS_RESULTS)/6_final.odb)), \
+  $(CHECKS_RESULTS)/4_cts.odb)
+CLOCK_SDC ?= $(CLOCK_ODB:.odb=.sdc)
+CLOCK_SPEF ?=
+CLOCK_INSERTION_LIMIT := 2.7
+CLOCK_SKEW_LIMIT := 0.6
+CLOCK_TREE = CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_SDC=$(abspath $(CLOCK_SDC)) CLOCK_SPEF=$(CLOCK_SPEF) \
+  CLOCK_LIBERTY="$(CHECKS_SLOW_LIBERTY)" CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)
+
+check-clock: $(CLOCK_ODB) $(CLOCK_SDC)
+	@mkdir -p $(CHECKS_WORK)/clock
+	$(CLOCK_TREE) CLOCK_REPORT=$(abspath $(CHECKS_WORK)/clock/$(FLOW_VARIANT).rpt) $(CHECKS_OPENROAD) \
+	  scripts/clock_tree.tcl > $(CHECKS_WORK)/clock/$(FLOW_VARIANT).log 2>&1 || \
+	  { grep -v STA-1212 $(CHECKS_WORK)/clock/$(FLOW_VARIANT).log; exit 1; }
+	@cat $(CHECKS_WORK)/clock/$(FLOW_VARIANT).rpt
+
+# bad inputs
+# Each case must make its check fail, with the message on the case's first line.
+CHECKS_SELFTEST := $(CHECKS_WORK)/selftest
+define expect_failure
+	@expected="$$(head -1 $(1) | sed 's/^# expect: //')"; \
+	if $(2) > $(CHECKS_SELFTEST)/$(notdir $(1)).log 2>&1; then echo "FAIL $(1): the check passed"; exit 1; fi; \
+	if ! grep -qF "$$expected" $(CHECKS_SELFTEST)/$(notdir $(1)).log; then \
+	  echo "FAIL $(1): no '$$expected' in $(CHECKS_SELFTEST)/$(notdir $(1)).log"; exit 1; fi; \
+	echo "ok $(1): $$expected"
+endef
+
+checks-selftest: $(SCAN_NETLIST) $(RESET_NETLIST) $(CLOCK_ODB) $(CLOCK_SDC)
+	@mkdir -p $(CHECKS_SELFTEST)
+	$(CHECKS_PYTHON) tests/cases/scripts_scan_cut_link.py $(SCAN_NETLIST) $(CHECKS_SELFTEST)/scan_cut_link.v
+	$(call expect_failure,tests/cases/scripts_scan_cut_link.py,\
+	  $(SCAN_SHIFT) --netlist $(CHECKS_SELFTEST)/scan_cut_link.v --out $(CHECKS_SELFTEST)/scan_cut_link)
+	$(CHECKS_PYTHON) tests/cases/scripts_reset_unreset_flop.py $(RESET_NETLIST) $(CHECKS_SELFTEST)/reset_unreset_flop.v
+	$(call expect_failure,tests/cases/scripts_reset_unreset_flop.py,\
+	  $(RESET_XCHECK) --netlist $(CHECKS_SELFTEST)/reset_unreset_flop.v --out $(CHECKS_SELFTEST)/reset_unreset_flop)
+	$(call expect_failure,tests/cases/scripts_clock_tight_limits.env,\
+	  $(CLOCK_TREE) env $$(sed 1d tests/cases/scripts_clock_tight_limits.env) \
+	  CLOCK_REPORT=$(abspath $(CHECKS_SELFTEST))/clock_tight_limits.rpt $(CHECKS_OPENROAD) scripts/clock_tree.tcl)
