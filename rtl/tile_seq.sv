@@ -185,9 +185,6 @@ module tile_seq
   // its reference frame, since every line written then belongs to a frame that no band needs any more.
   // It never passes the written lines, or the receiver's distance to it would wrap and stop the ring.
   logic [LINE_COUNT_BITS-1:0] free_candidate;
-  logic [LINE_COUNT_BITS-1:0] free_beyond;
-  logic [LINE_COUNT_BITS-1:0] free_target;
-  logic [LINE_COUNT_BITS-1:0] free_advance;
   logic                       free_update;
 
   always_comb begin
@@ -204,14 +201,37 @@ module tile_seq
     end
   end
 
-  assign free_beyond = free_candidate - ref_lines_written;
-  assign free_target = (free_beyond != '0 && !free_beyond[LINE_COUNT_BITS-1]) ? ref_lines_written : free_candidate;
+  // The candidate, its limit at the written lines and the step forward take one cycle each, to keep the
+  // 16-bit arithmetic apart. A line that no band needs stays unneeded, so a candidate may arrive late.
+  logic [LINE_COUNT_BITS-1:0] free_candidate_1;
+  logic                       free_update_1;
+  logic [LINE_COUNT_BITS-1:0] free_beyond;
+  logic [LINE_COUNT_BITS-1:0] free_target;
+  logic                       free_update_2;
+  logic [LINE_COUNT_BITS-1:0] free_advance;
+
+  assign free_beyond = free_candidate_1 - ref_lines_written;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      free_candidate_1 <= '0;
+      free_update_1 <= 1'b0;
+      free_target <= '0;
+      free_update_2 <= 1'b0;
+    end else begin
+      free_candidate_1 <= free_candidate;
+      free_update_1 <= free_update;
+      free_target <= (free_beyond != '0 && !free_beyond[LINE_COUNT_BITS-1]) ? ref_lines_written : free_candidate_1;
+      free_update_2 <= free_update_1;
+    end
+  end
+
   assign free_advance = free_target - ring_free_line;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       ring_free_line <= '0;
-    end else if (free_update && !free_advance[LINE_COUNT_BITS-1]) begin
+    end else if (free_update_2 && !free_advance[LINE_COUNT_BITS-1]) begin
       ring_free_line <= free_target;
     end
   end
