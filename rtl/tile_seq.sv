@@ -133,8 +133,8 @@ module tile_seq
   end
 
   // reference frame pairing
-  // Reference frame n pairs with live frame n. Frames that the live side never reached tile_seq with are
-  // popped and dropped on the way to the one that pairs with the oldest band.
+  // Reference frame n pairs with live frame n. Queued frames older than the oldest band's frame are
+  // popped and dropped on the way to its own.
   logic [3:0]                 frames_popped;
   logic [LINE_COUNT_BITS-1:0] frame_base;
   logic                       oldest_paired;
