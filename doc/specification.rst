@@ -478,6 +478,22 @@ Marks, blobs and records
      - def_tx, csr
      - Counter events and status
 
+Handshake timing
+~~~~~~~~~~~~~~~~
+
+A compare read, and the ``tile_valid`` token that goes with a tile's first read or stands alone for a skipped tile,
+count only in a cycle in which ``compare_ready`` is high. ``tile_seq`` offers a compare read only after a cycle with
+``compare_ready`` high. A read offered but not taken still reads the banks, which is harmless because its row is
+resident. ``search_first`` and ``compare_first`` mark the first read of a pass (a window row), and ``search_last`` and
+``compare_last`` its last read, which is also its last live row. The window is already zero where it is unknown, so the
+search array takes no ``window_known``.
+
+The deadline acts one cycle after ``band_start``, so a slot prepared in that cycle still goes out. ``pix_rx`` writes the
+first word of a band at least seven cycles after ``band_start``, which leaves the reads in flight time to finish. A
+band's tile-0 center is committed when tile 0's compare pass completes, so a skipped tile 0 leaves it unchanged.
+``ring_free_line`` moves up to three cycles after the event that frees the lines, and never passes the lines already
+written.
+
 Registers and clocks
 ~~~~~~~~~~~~~~~~~~~~
 
