@@ -60,10 +60,16 @@ set_output_delay {*}$core -max [expr {0.50 * $clk_period}] [get_ports ctl_phase]
 set_output_delay {*}$core -min 0.0 [get_ports ctl_phase]
 
 # scan ports, 50% of clk
-set_input_delay {*}$core -max [expr {0.50 * $clk_period}] [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$core -max [expr {0.50 * $clk_period}] [get_ports {scan_in[*] test_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*] scan_en test_mode}]
 set_output_delay {*}$core -max [expr {0.50 * $clk_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# scan enable
+# Where scan_en switches, in the flow's own constraints, the tester changes it cycles ahead of a shift
+# edge, so it gets no board delay and its tree into every flop gets the whole clk period.
+set scan_enable_budget [expr {[info exists scan_enable_free] ? 0.0 : 0.50 * $clk_period}]
+set_input_delay {*}$core -max $scan_enable_budget [get_ports scan_en]
 
 # AXI4-Lite registers, 50% of clk_ctl
 set control [at_mean_arrival clk_ctl]
