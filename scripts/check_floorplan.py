@@ -402,6 +402,34 @@ def check_scan(design, settings, failures):
     return lengths
 
 
+def check_clock_gates(design, failures):
+    gates = {name for name, entry in design.components.items() if entry["master"].startswith("sg13g2_slgcp")}
+    failures.check(gates, "no clock gates")
+    pin_net = defaultdict(dict)
+    port_net = None
+    for net, connections in design.nets.items():
+        for component, pin in connections:
+            pin_net[component][pin] = net
+            if component == "PIN" and pin == "test_mode":
+                port_net = net
+    if not failures.check(port_net, "no test_mode net"):
+        return 0
+    reached, visited, stack = set(), set(), [port_net]
+    while stack:
+        net = stack.pop()
+        if net in visited:
+            continue
+        visited.add(net)
+        for component, pin in design.nets.get(net, []):
+            if component in gates and pin == "SCE":
+                reached.add(component)
+            elif component != "PIN" and pin == "A" and re.match(r"sg13g2_buf", design.components[component]["master"]):
+                stack.append(pin_net[component].get("X"))
+    missing = sorted(gates - reached)
+    failures.check(not missing, f"{len(missing)} clock gates without test_mode on their test enable, such as {missing[:3]}")
+    return len(gates)
+
+
 def check_layers(design, settings, failures):
     failures.check(settings.get("MIN_ROUTING_LAYER") == "Metal2", "signal routing does not start at Metal2")
     failures.check(settings.get("MAX_ROUTING_LAYER") == "Metal5", "signal routing is not capped at Metal5")
@@ -441,10 +469,11 @@ def main():
     check_cells_clear(placed, settings, sizes, boxes, failures)
     check_pins(placed, boxes, failures)
     lengths = check_scan(placed, settings, failures)
+    gates = check_clock_gates(placed, failures)
     check_layers(placed, settings, failures)
 
     print(f"outline {ratio:.3f}:1, utilization at floorplan {utilization:.1f}%, "
-          f"{len(boxes)} macros, {len(placed.pins)} pins, scan chains {lengths}")
+          f"{len(boxes)} macros, {len(placed.pins)} pins, scan chains {lengths}, {gates} clock gates")
     if failures.items:
         for item in failures.items[:40]:
             print(f"FAIL: {item}")
