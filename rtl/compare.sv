@@ -36,6 +36,8 @@ module compare
 );
 
   localparam int FIFO_DEPTH = 4;
+  localparam int FIFO_COUNT_BITS = $clog2(FIFO_DEPTH + 1);
+  localparam int RESERVED_BITS = $clog2(FIFO_DEPTH + READ_LATENCY + 1);
   localparam int INFO_DEPTH = 3;
 
   typedef struct packed {
@@ -50,9 +52,9 @@ module compare
   logic active;
   logic gated_clk;
   logic skip_aligned;
-  logic [2:0] fifo_count;
+  logic [FIFO_COUNT_BITS-1:0] fifo_count;
 
-  assign active = tile_valid | compare_window_valid | compare_live_valid | skip_aligned | (fifo_count != 3'd0);
+  assign active = tile_valid | compare_window_valid | compare_live_valid | skip_aligned | (fifo_count != '0);
 
   clock_gate u_clock_gate (
     .clk        (clk),
@@ -170,9 +172,9 @@ module compare
   // mark FIFO, head at entry 0
   mark_entry_t fifo [FIFO_DEPTH];
   mark_entry_t fifo_next [FIFO_DEPTH];
-  logic [2:0]  fifo_count_popped;
+  logic [FIFO_COUNT_BITS-1:0] fifo_count_popped;
 
-  assign fifo_count_popped = fifo_count - {2'b00, pop};
+  assign fifo_count_popped = fifo_count - FIFO_COUNT_BITS'(pop);
 
   always_comb begin
     for (int i = 0; i < FIFO_DEPTH - 1; i++) begin
@@ -180,7 +182,7 @@ module compare
     end
     fifo_next[FIFO_DEPTH-1] = fifo[FIFO_DEPTH-1];
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      if (push && fifo_count_popped == 3'(i)) begin
+      if (push && fifo_count_popped == FIFO_COUNT_BITS'(i)) begin
         fifo_next[i] = push_entry;
       end
     end
@@ -196,11 +198,11 @@ module compare
       for (int i = 0; i < FIFO_DEPTH; i++) begin
         fifo[i] <= fifo_next[i];
       end
-      fifo_count <= fifo_count_popped + {2'b00, push};
+      fifo_count <= fifo_count_popped + FIFO_COUNT_BITS'(push);
     end
   end
 
-  assign mark_valid = fifo_count != 3'd0;
+  assign mark_valid = fifo_count != '0;
   assign mark_extra = fifo[0].extra;
   assign mark_missing = fifo[0].missing;
   assign mark_row = fifo[0].row;
@@ -252,16 +254,16 @@ module compare
   // tile_seq gives no strobe when it issues, so every cycle with compare_ready high is counted as a read in flight
   // until its data has arrived. A row then has a FIFO place whether or not it turns out empty.
   logic [READ_LATENCY-1:0] ready_history;
-  logic [3:0]              reserved;
+  logic [RESERVED_BITS-1:0] reserved;
 
   always_comb begin
-    reserved = {1'b0, fifo_count};
+    reserved = RESERVED_BITS'(fifo_count);
     for (int i = 0; i < READ_LATENCY; i++) begin
-      reserved = reserved + {3'b000, ready_history[i]};
+      reserved = reserved + RESERVED_BITS'(ready_history[i]);
     end
   end
 
-  assign compare_ready = (reserved < 4'(FIFO_DEPTH)) & (info_count < 2'(INFO_DEPTH));
+  assign compare_ready = (reserved < RESERVED_BITS'(FIFO_DEPTH)) & (info_count < 2'(INFO_DEPTH));
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

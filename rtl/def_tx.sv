@@ -43,6 +43,7 @@ module def_tx
   localparam int SENT_BITS = 13;
   localparam int TILE_COUNT_BITS = 7;
   localparam int BANDS_BITS = 6;
+  localparam int HOLD_CYCLES = FIFO_DEPTH + 2;
 
   // what a tile needs after the labeler has moved on
   typedef struct packed {
@@ -104,11 +105,23 @@ module def_tx
   // ---------------------------------------------------------------------------------------------------------------
   // finished tiles, one place per half
 
+  // A tile is served once it is waiting and has not been started, the halves in turn. The tile whose data is in the
+  // filter, or that ends at once, is the finishing one.
   logic        serve_parity;
+  logic [1:0]  tile_started;
+  // verilator lint_off UNUSEDSIGNAL
   tile_entry_t serving;
+  tile_entry_t finishing;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        finish_parity;
   logic        tile_finish;
+  logic        start_reading;
+  logic        tile_at_once;
+  logic [1:0]  read_parity_pipe;
 
   assign serving = tiles[serve_parity];
+  assign finish_parity = read_pipe[1] ? read_parity_pipe[1] : serve_parity;
+  assign finishing = tiles[finish_parity];
   assign half_free = ~tile_waiting;
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
@@ -116,11 +129,18 @@ module def_tx
       tiles[0] <= '0;
       tiles[1] <= '0;
       tile_waiting <= 2'b00;
+      tile_started <= 2'b00;
       serve_parity <= 1'b0;
     end else begin
-      if (tile_finish) begin
-        tile_waiting[serve_parity] <= 1'b0;
+      if (start_reading) begin
+        tile_started[serve_parity] <= 1'b1;
+      end
+      if (start_reading | tile_at_once) begin
         serve_parity <= ~serve_parity;
+      end
+      if (tile_finish) begin
+        tile_waiting[finish_parity] <= 1'b0;
+        tile_started[finish_parity] <= 1'b0;
       end
       if (tile_done) begin
         tile_waiting[tile_done_info.tile[0]] <= 1'b1;
@@ -145,33 +165,56 @@ module def_tx
   // blob reads
 
   // A tile with blobs is read from index 0 on, one request per cycle, and ends when the data of its last request has
-  // been filtered. A skipped tile, an overflow tile and a tile without blobs end in the cycle they are served.
+  // been filtered. The next tile with blobs of the band starts right after the last request. A skipped tile, an
+  // overflow tile and a tile without blobs wait until no data is in flight, and end in the cycle they are served.
+  //
+  // The first tile of a band also waits for the band before to end and, for up to HOLD_CYCLES, for its status to
+  // leave. With m_def_tready high that is enough for the FIFO to drain and the status to go, so that no record is
+  // dropped, and with the output held off the tiles still flow and the records are dropped.
+  logic       band_first;
+  logic       status_hold;
+  logic [3:0] hold_count;
   logic       serve_ready;
   logic       reading;
+  logic       read_parity;
   logic [7:0] read_index;
+  logic [7:0] read_blobs;
   logic       read_last;
   logic [1:0] read_last_pipe;
-  logic       start_reading;
-  logic       tile_at_once;
+  logic       at_once;
 
-  assign serve_ready = tile_waiting[serve_parity] & ~reading & (read_pipe == 2'b00);
-  assign tile_at_once = serve_ready & (serving.skipped | serving.overflow | (serving.blobs == 8'd0));
-  assign start_reading = serve_ready & ~tile_at_once;
-  assign read_last = read_index == serving.blobs - 1'b1;
+  assign band_first = serving.tile == 5'd0;
+  assign status_hold = band_first & ((read_pipe != 2'b00) | (status_valid & (hold_count != 4'(HOLD_CYCLES))));
+  assign serve_ready = tile_waiting[serve_parity] & ~tile_started[serve_parity] & ~reading & ~status_hold;
+  assign at_once = serving.skipped | serving.overflow | (serving.blobs == 8'd0);
+  assign tile_at_once = serve_ready & at_once & (read_pipe == 2'b00);
+  assign start_reading = serve_ready & ~at_once;
+  assign read_last = read_index == read_blobs - 1'b1;
   assign blob_read = reading;
-  assign blob_read_address = {serve_parity, read_index[BLOB_ADDRESS_BITS-2:0]};
+  assign blob_read_address = {read_parity, read_index[BLOB_ADDRESS_BITS-2:0]};
   assign tile_finish = tile_at_once | (read_pipe[1] & read_last_pipe[1]);
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       reading <= 1'b0;
+      read_parity <= 1'b0;
       read_index <= '0;
+      read_blobs <= '0;
       read_pipe <= 2'b00;
       read_last_pipe <= 2'b00;
+      read_parity_pipe <= 2'b00;
+      hold_count <= '0;
     end else begin
+      if (start_reading | tile_at_once) begin
+        hold_count <= '0;
+      end else if (tile_waiting[serve_parity] & status_hold & (read_pipe == 2'b00)) begin
+        hold_count <= hold_count + 1'b1;
+      end
       if (start_reading) begin
         reading <= 1'b1;
+        read_parity <= serve_parity;
         read_index <= '0;
+        read_blobs <= serving.blobs;
       end else if (reading) begin
         read_index <= read_index + 1'b1;
         if (read_last) begin
@@ -180,6 +223,7 @@ module def_tx
       end
       read_pipe <= {read_pipe[0], reading};
       read_last_pipe <= {read_last_pipe[0], reading & read_last};
+      read_parity_pipe <= {read_parity_pipe[0], read_parity};
     end
   end
 
@@ -199,12 +243,12 @@ module def_tx
   assign blob_class = blob_read_data[46];
   assign blob_area = blob_read_data[45:35];
   assign blob_edges = blob_read_data[14:11];
-  assign blob_passes = (blob_edges != 4'd0) | (blob_area >= (blob_class ? serving.area_missing : serving.area_extra));
+  assign blob_passes = (blob_edges != 4'd0) | (blob_area >= (blob_class ? finishing.area_missing : finishing.area_extra));
 
-  assign offer = (read_pipe[1] & blob_passes) | (tile_at_once & serving.overflow & ~serving.skipped);
+  assign offer = (read_pipe[1] & blob_passes) | (tile_at_once & finishing.overflow & ~finishing.skipped);
   assign offer_data = read_pipe[1] ? blob_read_data
-                    : {RECORD_OVERFLOW, serving.frame, serving.band, serving.tile, 36'd0, serving.shift_x,
-                       serving.shift_y, 1'b0};
+                    : {RECORD_OVERFLOW, finishing.frame, finishing.band, finishing.tile, 36'd0, finishing.shift_x,
+                       finishing.shift_y, 1'b0};
   assign fifo_full = fifo_count == 4'(FIFO_DEPTH);
   assign accept = offer & ~fifo_full & ~status_valid;
   assign drop = offer & (fifo_full | status_valid);
@@ -268,19 +312,19 @@ module def_tx
   logic                       overflow_served;
   logic                       skip_served;
 
-  assign overflow_served = tile_at_once & serving.overflow & ~serving.skipped;
-  assign skip_served = tile_at_once & serving.skipped;
-  assign band_end = tile_finish & (serving.tile == 5'd31);
+  assign overflow_served = tile_at_once & finishing.overflow & ~finishing.skipped;
+  assign skip_served = tile_at_once & finishing.skipped;
+  assign band_end = tile_finish & (finishing.tile == 5'd31);
 
   always_comb begin
-    band_status.frame = serving.frame;
-    band_status.band = serving.band;
+    band_status.frame = finishing.frame;
+    band_status.band = finishing.band;
     band_status.bands = BANDS_BITS'(1);
     band_status.sent = band_sent + SENT_BITS'(accept);
     band_status.dropped = band_dropped + SENT_BITS'(drop);
     band_status.overflow = band_overflow + TILE_COUNT_BITS'(overflow_served);
     band_status.skipped = band_skipped + TILE_COUNT_BITS'(skip_served);
-    band_status.input_error = serving.line_error;
+    band_status.input_error = finishing.line_error;
   end
 
   assign first_valid_after = status_taken ? second_valid : status_valid;

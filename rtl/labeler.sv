@@ -192,8 +192,9 @@ module labeler
   logic                       tail_parity;
 
   // writer
-  logic                       preferred_class;
   logic [7:0]                 blob_count [2];
+  logic                       write_class;
+  logic [SLOTS-1:0]           write_slot;
 
   // ---------------------------------------------------------------------------------------------------------------
   // clock gate
@@ -429,10 +430,12 @@ module labeler
     end
   end
 
-  // A slot that the update stage releases may be taken again at once, one that it opens may not.
+  // A slot that the update stage releases, or that the writer writes, may be taken again at once, one that the update
+  // stage opens may not.
   assign committing_new = (same_class_commit & commit_new) ? commit_target : '0;
   assign committing_released = same_class_commit ? (commit_mask & ~commit_target) : '0;
-  assign free_slots = (~slot_open[token_class] & ~slot_pending[token_class] & ~committing_new) | committing_released;
+  assign free_slots = (~slot_open[token_class] & ~slot_pending[token_class] & ~committing_new) | committing_released
+                    | ((write_class == token_class) ? write_slot : '0);
   assign lookup_new = token_first_touched >= token_past_touched;
 
   // With no free slot the run waits only while a slot is closed or closing, which the writer will free. Otherwise all
@@ -553,8 +556,6 @@ module labeler
   // ---------------------------------------------------------------------------------------------------------------
   // writer
 
-  logic                       write_class;
-  logic [SLOTS-1:0]           write_slot;
   logic [LABEL_BITS-1:0]      write_index;
   logic                       write_valid;
   logic                       write_owner;
@@ -564,9 +565,25 @@ module labeler
   // verilator lint_on UNUSEDSIGNAL
   logic [3:0]                 write_edges;
 
-  // closed slots of the class being labeled go first, since a new run of that class may be waiting for one
-  assign write_class = (slot_pending[preferred_class] != '0) ? preferred_class : ~preferred_class;
-  assign write_slot = lowest_slot(slot_pending[write_class]);
+  // The writer takes closed slots and the slots that the update stage closes in this cycle. Those of the class being
+  // labeled go first, since a new run of that class may be waiting for one.
+  logic [SLOTS-1:0]           closing_now [CLASSES];
+  logic [SLOTS-1:0]           write_candidates [CLASSES];
+
+  always_comb begin
+    for (int d = 0; d < CLASSES; d++) begin
+      closing_now[d] = '0;
+      if (commit_end) begin
+        closing_now[d] = tail_discard ? '0 : slot_open[d];
+      end else if (commit_shift) begin
+        closing_now[d] = slot_open[d] & ~(commit_adjacent ? slot_in_row[d] : '0);
+      end
+      write_candidates[d] = slot_pending[d] | closing_now[d];
+    end
+  end
+
+  assign write_class = (write_candidates[token_class] != '0) ? token_class : ~token_class;
+  assign write_slot = lowest_slot(write_candidates[write_class]);
   assign write_valid = write_slot != '0;
   assign write_index = slot_index(write_slot);
   assign write_blob = slot_blob[write_class][write_index];
@@ -580,7 +597,6 @@ module labeler
       blob_write <= 1'b0;
       blob_write_address <= '0;
       blob_write_data <= '0;
-      preferred_class <= 1'b0;
       blob_count[0] <= '0;
       blob_count[1] <= '0;
     end else begin
@@ -594,9 +610,6 @@ module labeler
       end
       if (load & mark_first) begin
         blob_count[load_parity] <= '0;
-      end
-      if (token_valid & ~token_end) begin
-        preferred_class <= token_class;
       end
     end
   end
@@ -656,34 +669,29 @@ module labeler
   // slots: the writer frees one closed slot, the tile end closes or discards all, the row change closes the slots
   // that the row above did not continue, and the run opens or merges
   always_comb begin
-    logic [SLOTS-1:0] closing;
     for (int d = 0; d < CLASSES; d++) begin
       slot_blob_next[d] = slot_blob[d];
       slot_open_next[d] = slot_open[d];
       slot_pending_next[d] = slot_pending[d];
       slot_in_row_next[d] = slot_in_row[d];
       slot_owner_next[d] = slot_owner[d];
-      closing = '0;
-
-      if (write_class == d[0]) begin
-        slot_pending_next[d] = slot_pending_next[d] & ~write_slot;
-      end
 
       if (commit_end) begin
         if (tail_discard) begin
           slot_pending_next[d] = slot_pending_next[d] & ~tail_owned[d];
-        end else begin
-          slot_pending_next[d] = slot_pending_next[d] | slot_open[d];
         end
         slot_open_next[d] = '0;
         slot_in_row_next[d] = '0;
       end
 
       if (commit_shift) begin
-        closing = slot_open[d] & ~(commit_adjacent ? slot_in_row[d] : '0);
-        slot_open_next[d] = slot_open_next[d] & ~closing;
-        slot_pending_next[d] = slot_pending_next[d] | closing;
+        slot_open_next[d] = slot_open_next[d] & ~closing_now[d];
         slot_in_row_next[d] = '0;
+      end
+
+      slot_pending_next[d] = slot_pending_next[d] | closing_now[d];
+      if (write_class == d[0]) begin
+        slot_pending_next[d] = slot_pending_next[d] & ~write_slot;
       end
 
       if (commit_run && commit_class == d[0]) begin

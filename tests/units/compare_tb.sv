@@ -292,7 +292,7 @@ module compare_tb;
         end
       end
     end
-    if (reset_n && dut.fifo_count > 3'd4) begin
+    if (reset_n && dut.fifo_count > 4) begin
       fail("mark FIFO overflow");
     end
   end
