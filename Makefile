@@ -9,10 +9,10 @@ THREADS ?= 8
 all: test
 
 # CI entry point
-test: model-test function place early check-floorplan check-floorplan-selftest
+test: model-test function place early check-floorplan check-floorplan-selftest check-scan check-reset-x
 
 model-test:
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
 
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
@@ -23,4 +23,5 @@ function:
 lock-check:
 	signoff lock
 
--include flow.mk
+include flow.mk
+include checks.mk
