@@ -1,9 +1,9 @@
 // Streaming labeler: 8-connected blobs of each mark class within a tile, one run per cycle.
-// Runs are cut from each mark row, extra copper first, and looked up against the runs of the row above, whose blob
-// slots are kept in registers. In the next stage a run either opens a slot or merges every slot it touches into one,
-// and the first run of a row also closes the slots that the row above did not continue. A closed slot waits for the
-// writer, which puts one whole blob record per cycle into the blob table at the next index of its tile's half, so the
-// last blobs of a tile are written while the next tile is already being labeled.
+// Runs are cut from each mark row, extra copper first. The runs of the row above that a run touches are found by
+// counting that row's run ends and starts, and their blob slot labels are kept in registers. In the next stage a run
+// opens a slot or merges every slot it touches into one, and the first run of a row also closes the slots that the
+// row above did not continue. The writer puts one closed blob per cycle into the blob table at the next index of its
+// tile's half, so the last blobs of a tile are written while the next tile is being labeled.
 module labeler
   import elaenia_pkg::*;
 (

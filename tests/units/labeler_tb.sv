@@ -377,19 +377,6 @@ module labeler_tb;
     end
   end
 
-  // per-cycle trace for debugging, +trace
-  bit trace = 1'b0;
-  initial trace = $test$plusargs("trace");
-  always @(posedge clk) begin
-    if (trace && cycle < 400) begin
-      $display("%0d v%b r%b f%b l%b row%0d | R v%b left%0d last%b | T v%b e%b c%b %0d-%0d st%b | C run%b sh%b end%b new%b m%h t%h | tail%0d pend%h/%h open%h/%h wr%b done%b",
-        cycle, mark_valid, mark_ready, mark_first, mark_last, mark_row, dut.row_valid, dut.runs_left, dut.row_last,
-        dut.token_valid, dut.token_end, dut.token_class, dut.token_start, dut.token_stop, dut.token_stall,
-        dut.commit_run, dut.commit_shift, dut.commit_end, dut.commit_new, dut.commit_mask, dut.commit_target,
-        dut.tail_state, dut.slot_pending[0], dut.slot_pending[1], dut.slot_open[0], dut.slot_open[1], blob_write, tile_done);
-    end
-  end
-
   // cases the run has reached
   int stalls = 0;
   int lone_shifts = 0;
