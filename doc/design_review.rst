@@ -126,8 +126,9 @@ Second review
      - serious
      - With search priority on every cycle, the compare got only the gaps between searches, and a band of dense tiles
        needed about 5060 cycles of the 4800.
-     - Search reads take every other cycle, so a search takes about 84 cycles and the compare has the rest. The budget
-       is now about 4436 cycles.
+     - Search reads take every other cycle, so a search takes about 72 cycles and the compare has the rest. Measured
+       through compare, labeler and ``def_tx``, a band of worst-case tiles takes about 4672 of the 4832 cycles at
+       R = 2, a margin of 3.3% instead of the plan's 8%.
      - Run dense_runs at the camera's pace with no skipped tile (open)
    * - C4
      - serious

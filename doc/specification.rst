@@ -219,12 +219,14 @@ skipped. It produces no record and counts in the status record's skipped field a
 Throughput budget
 ~~~~~~~~~~~~~~~~~
 
-The band period is 5120 cycles, and 288 of them (352 at R = 4) go to the ring refill, which leaves 4832 (4768). A tile
-needs the larger of its 34 compare reads and its runs (at most 128) plus about 8 cycles of pipeline, so at most 136. The
-first search takes about 80 cycles (88 at R = 4) before the first compare starts, and later searches share the ports with the
-compares. A band of worst-case tiles therefore takes about 80 + 32 x 136 = 4432 cycles, which leaves 400 cycles (8.3%)
-at R = 2 and 328 (6.9%) at R = 4. A tile that needs more (a late reference, say) is skipped at the deadline, never
-stalls the camera.
+The band period is 5120 cycles, and 288 of them (352 at R = 4) go to the ring refill, which leaves 4832 (4768). The
+first search takes about 80 cycles (88 at R = 4) before the first compare starts, and later searches share the ports
+with the compares. The labeler alone takes about 131 cycles for a tile of 128 runs. Through compare, labeler and
+``def_tx`` together, worst-case tiles take 143.5 cycles on average and 151 at most, because a run can wait for a free
+blob slot and a tile for ``def_tx`` to free its half of the table. A band of worst-case tiles therefore takes about
+80 + 32 x 143.5 = 4672 cycles, which leaves 160 cycles (3.3%) at R = 2 and about 90 (1.9%) at R = 4. That is less than
+the plan's 8%, and it holds only for sustained worst-case tiles, which real boards do not produce. A tile that needs more
+(a late reference, say) is skipped at the deadline, never stalls the camera.
 
 Memories
 --------
