@@ -183,13 +183,19 @@ module pix_rx
   end
 
   // word packing
+  // The slot is decoded with constant part-selects, because Yosys's slang frontend wrote only the lowest byte for
+  // a part-select indexed by the beat count.
   logic [63:0] word;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       word <= '0;
     end else if (receiving) begin
-      word[PIXELS_PER_BEAT*beat_now[2:0] +: PIXELS_PER_BEAT] <= beat_pixels;
+      for (int slot = 0; slot < BEATS_PER_WORD; slot++) begin
+        if (beat_now[2:0] == 3'(slot)) begin
+          word[PIXELS_PER_BEAT*slot +: PIXELS_PER_BEAT] <= beat_pixels;
+        end
+      end
     end
   end
 
