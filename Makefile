@@ -18,7 +18,7 @@ cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 lock-check:
 	signoff lock
