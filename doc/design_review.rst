@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against the requirements and working concrete cases through it.
 Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the
 testbench run, assertion or flow run that covers it. Testbench runs are named as in the testbench notes (tb/README.rst).
-A row whose cover has not passed yet is marked open in the last column, and the README lists it.
+The last column says whether that cover passes on the current design. A cover that has not passed is marked open, and
+the README lists it.
 
 First review
 ------------
@@ -24,52 +25,52 @@ First review
        again, so ``csr`` stayed in reset for good.
      - Both resets are synchronized on ``clk``. The synchronized control reset releases the divider first and ``csr``
        on the next ``clk_ctl`` edge.
-     - Runs resets_control and resets_both (open)
+     - Runs resets_control and resets_both (pass)
    * - R2
      - serious
      - Counters on ``clk_ctl`` counted ten drops on ten consecutive ``clk`` cycles as five.
      - Status bits and counters are kept on ``clk`` and read by ``csr``.
-     - Run drops: counters read back against the status records (open)
+     - Run drops: counters read back against the status records (pass)
    * - R3
      - serious
      - One configuration latch at ``tuser`` served two frames, so the last band of frame N ran with frame N+1's values.
      - The configuration travels with each band (see also C1).
-     - Run config_change (open)
+     - Run config_change (pass)
    * - R4
      - serious
      - Labeler and ``def_tx`` shared one table port, so a dense tile after a 100-blob tile needed 212 reads in 149
        cycles.
      - Open blobs stay in registers, each blob is written once when it closes, the labeler writes port A and
        ``def_tx`` reads port B.
-     - Run dense_runs (open)
+     - Run dense_runs (pass)
    * - R5
      - serious
      - A compare holding the read port made a 120-run tile take 166 cycles, and the search then broke its 8-cycle loop.
      - The search runs ahead with its own read slots and queues its shifts, and the compare stalls without reads at
        the labeler's pace.
-     - Run dense_runs, and the loop assertion in ``tile_seq`` (open)
+     - Run dense_runs, and the loop assertion in ``tile_seq``, checked in every run (pass)
    * - R6
      - serious
      - Ring rows taken as the image row modulo 64 collided at frame boundaries with odd band counts, and the first band
        of such frames was lost.
      - The ring row is a line count that runs on across frames, and rows outside the image are never read.
-     - Run odd_even, and the assertion that no ring address is read and written in one cycle (open)
+     - Run odd_even, and the assertion in ``ref_ring`` that no ring address is read and written in one cycle, checked in every run (pass)
    * - R7
      - serious
      - The drop flag rode on a tile's last record, which was itself dropped, and a tile with no record had none.
      - Each band ends with a status record kept outside the FIFO, with ``m_def_tlast`` and the sent and dropped counts.
-     - Run drops (open)
+     - Run drops (pass)
    * - R8
      - serious
      - The ``s_ref_`` pins sat over ring bank E1, which blocks Metal1 to Metal4.
      - ``s_ref_`` pins at x 1460 to 1800, ``m_def_`` pins at x 1850 to 2250.
-     - Floorplan check in CI: pin sides, spans, no pin over a macro (open)
+     - Floorplan check in CI: pin sides, spans, no pin over a macro (pass at placement)
    * - R9
      - moderate
      - A reference source at the camera's pace could not refill the ring between bands.
      - The reference source must deliver one beat per cycle while ``tready`` is high, and a late band reports its
        remaining tiles as skipped.
-     - Run slow_ref (open)
+     - Run slow_ref (pass)
    * - R10
      - moderate
      - A base closed only at 9.091 ns leaves lane paths in the 8.70 to 9.09 ns window, about 980 fixes against the
@@ -80,22 +81,22 @@ First review
      - moderate
      - Labels used up by merges overflowed a comb-shaped tile.
      - Table indices are given when a blob closes, so merges use none.
-     - Run comb_corner_border (open)
+     - Run comb_corner_border (pass)
    * - R12
      - moderate
      - An asynchronous control reset just before the latching edge could give a mix of old values and defaults.
      - Both resets assert and release on a ``clk`` edge.
-     - Run resets_control, reset in each cycle around a frame start (open)
+     - Run resets_control, reset in each cycle around a frame start (pass)
    * - R13
      - moderate
      - A defect split by a tile border became two blobs under the threshold and was not reported.
      - A blob that touches a tile edge is reported whatever its area, with edge flags.
-     - Run comb_corner_border (open)
+     - Run comb_corner_border (pass)
    * - R14
      - minor
      - The window register had seven rows whatever the search range.
      - The window has 2R + 1 rows.
-     - Synthesis and testbench at R = 2 and R = 4 once (open)
+     - Synthesis at R = 2, 3 and 4 and the testbench at R = 2 and 4 (pass, runs/search_range.rst)
 
 Second review
 -------------
@@ -114,14 +115,14 @@ Second review
      - ``pix_rx`` latched the threshold at ``tuser`` but ``tile_seq`` latched its copy about 5000 cycles later, so a
        write in between split one frame across two configurations, and a control reset gave ``tile_seq`` the defaults.
      - The whole configuration is latched at the frame's first beat and stored with each band as it is filled.
-     - Run config_change, with writes inside a frame (open)
+     - Run config_change, with writes inside a frame (pass)
    * - C2
      - serious
      - A dense tile kept ``def_tx`` busy while two short tiles let the labeler come back to the same half of the blob
        table, overwriting unread blobs.
      - The labeler starts tile *n* only after ``def_tx`` has read tile *n* - 2, and the compare stalls meanwhile. The
        wait is inside the per-tile budget of 136 cycles.
-     - Run dense_runs (open)
+     - Run dense_runs (pass)
    * - C3
      - serious
      - With search priority on every cycle, the compare got only the gaps between searches, and a band of dense tiles
@@ -129,24 +130,24 @@ Second review
      - Search reads take every other cycle, so a search takes about 72 cycles and the compare has the rest. Measured
        through compare, labeler and ``def_tx``, a band of worst-case tiles takes about 4672 of the 4832 cycles at
        R = 2, a margin of 3.3% instead of the plan's 8%.
-     - Run dense_runs at the camera's pace with no skipped tile (open)
+     - Run dense_runs at the camera's pace with no skipped tile (pass)
    * - C4
      - serious
      - A board shifted at the image border compared live columns with reference columns outside the image, read as
        bare, and reported false extra copper.
      - The compare counts pixels outside the image as copper for the dilation and bare for the erosion, so they never
        make a mark. The model does the same.
-     - Run comb_corner_border (border case) (open)
+     - Run comb_corner_border, border case (pass)
    * - C5
      - serious
      - A core reset between frames flushed reference lines of the next frame, and nothing brought the reference reader
        back, so the streams stayed a frame or some rows apart.
      - After a core reset both receivers discard beats until ``tuser``, and the integration notes require the
        reference reader to restart at the frame that pairs with the camera's next frame.
-     - Run resets_core (open)
+     - Run resets_core (pass)
    * - C6
      - serious
      - A defect stream held off for longer than a band had two band statuses waiting and no place to put the second.
      - While a status waits, later records are dropped and counted, and the statuses of further bands merge into a
        second status with a band count, sent next.
-     - Run drops, held off for longer than a band (open)
+     - Run drops, held off for longer than three bands (pass)
