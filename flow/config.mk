@@ -78,3 +78,5 @@ export TNS_END_PERCENT = 100
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+include $(dir $(DESIGN_CONFIG))backend.mk
