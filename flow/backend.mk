@@ -1,0 +1,29 @@
+# ORFS settings after placement: clock tree, routing and finishing
+
+# clock tree
+# IHP's fanout limit of 8 binds the clock too, so leaf clusters hold at most 8 sinks. Buffers stand
+# 700 um apart on the trunk, which the Metal4 and Metal5 wire model favours over the shorter spans that
+# suit the lower layers.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 700
+
+# repair after the tree
+# The flow's own repair in this stage would time the ports against ideal clocks, so ours runs in
+# POST_CTS_TCL with the constraints read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export ELAENIA_FLOW_SDC := $(SDC_FILE)
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_global_pre.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# finishing
+# Plain fill cells only, since the decap cells break Metal1 spacing on this kit.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,0 +1,73 @@
+# Clock trunk wiring and SRAM pin diodes, ahead of global routing
+
+# clock trunk
+# Clock nets that reach no flop (root, trunk and the nets into the clock gates and SRAMs) route on Metal4
+# and Metal5 at twice the width and spacing. The leaf nets keep the signal layers.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+
+set block [ord::get_db_block]
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+utl::info FLW 910 "Clock trunk: $trunk_nets nets on Metal4 and Metal5 with rule clock_trunk."
+
+# SRAM pin diodes
+# The SRAM abstracts carry no antenna figures, so the router cannot see a long net into an SRAM input
+# or from an SRAM output as an antenna. A diode goes beside every SRAM input pin and beside every gate
+# that an SRAM output drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set microns [$block getDbUnitsPerMicron]
+set offset [expr {round(($::env(FLOORPLAN_MACRO_HALO) + 2) * $microns)}]
+set ::sram_diodes 0
+
+proc add_diode {block master net x y} {
+  set diode [odb::dbInst_create $block $master "sram_diode_$::sram_diodes"]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr ::sram_diodes
+}
+
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} {
+    continue
+  }
+  set box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set pin [$iterm getBBox]
+      set y [expr {[$pin yMin] <= [$box yMin] ? [$box yMin] - $offset : [$box yMax] + $offset}]
+      add_diode $block $diode_master $net [$pin xMin] $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $block $diode_master $net $x $y
+        }
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+utl::info FLW 911 "SRAM pins: $::sram_diodes antenna diodes placed."
