@@ -33,8 +33,9 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export CORNERS = slow fast
 
 # synthesis
-# Yosys maps at the slow corner and aims at 8.70 ns, the period the RTL is pipelined for, while the
-# constraints stay at 9.091 ns. ABC_AREA selects the script that maps for delay on this kit.
+# Yosys maps at the slow corner. ABC_AREA selects the script that maps for delay on this kit. Neither of
+# the flow's ABC scripts reads the period, so the margin toward 8.70 ns, the period the RTL is pipelined
+# for, is kept by timing repair (SETUP_SLACK_MARGIN below), while the constraints stay at 9.091 ns.
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export ABC_CLOCK_PERIOD_IN_PS = 8700
 export ABC_AREA = 1

@@ -66,8 +66,8 @@ set_output_delay {*}$core -max [expr {0.50 * $clk_period}] [get_ports {scan_out[
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # scan enable
-# Where scan_en switches, in the flow's own constraints, the tester changes it cycles ahead of a shift
-# edge, so it gets no board delay and its tree into every flop gets the whole clk period.
+# In the flow's own constraints scan_en switches, but the tester changes it cycles ahead of a shift edge,
+# so there it gets no board delay and its tree into every flop gets the whole clk period.
 set scan_enable_budget [expr {[info exists scan_enable_free] ? 0.0 : 0.50 * $clk_period}]
 set_input_delay {*}$core -max $scan_enable_budget [get_ports scan_en]
 
@@ -85,8 +85,8 @@ set_output_delay {*}$control -min 0.0 $csr_outputs
 
 # asynchronous resets
 # rst_n and ctl_rst_n are asynchronous to clk and enter two-stage synchronizers. They keep the budget of
-# any other port, and the bound below replaces their recovery check, so that the board's delay and our
-# wire to the synchronizers together stay within one clk period.
+# any other port, and the bound below replaces the setup check at the first stage, so that the board's
+# delay and our wire to the synchronizer together stay within one clk period.
 set_input_delay {*}$core -max [expr {0.50 * $clk_period}] [get_ports {rst_n ctl_rst_n}]
 set_input_delay {*}$core -min 0.0 [get_ports {rst_n ctl_rst_n}]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
