@@ -800,6 +800,122 @@ def blank(rng):
     return [frame]
 
 
+def lane_scores(live_rows, reference, top, left, center):
+    """Score of every shift (dx, dy) around the center, as the search defines it."""
+    center_x, center_y = center
+    search_range = model.SEARCH_RANGE
+    span = TILE_SIZE + 2 * search_range
+    windows = [reference.window(top + center_y + offset, left + center_x - search_range, span)[0]
+               for offset in range(-search_range, TILE_SIZE + search_range)]
+    scores = {}
+    for dy in range(-search_range, search_range + 1):
+        for dx in range(-search_range, search_range + 1):
+            scores[dx, dy] = sum(((live ^ (windows[y + dy + search_range] >> (dx + search_range))) & model.TILE_MASK)
+                                 .bit_count() for y, live in enumerate(live_rows))
+    return scores
+
+
+def near_ties(rng):
+    # Tile t shows a 12-pixel line and a 2 x 2 blob of extra copper, with the reference displaced by the tile's
+    # shift. The line pins dy by 24 pixels and dx by only 2, so every best shift wins by 2 over its horizontal
+    # neighbours, and the blob's record shows the shift. Each step to the next tile's shift is undone by the
+    # step after it, which visits every shift of the search range (or 32 of them at R = 3 and 4) without reaching
+    # the clamp.
+    config = FrameConfig(bands=1)
+    search_range = model.SEARCH_RANGE
+    steps = [(dx, dy) for dy in range(-search_range, search_range + 1) for dx in range(-search_range, search_range + 1)
+             if (dy, dx) > (0, 0)]
+    offsets = [(0, 0)]
+    for dx, dy in steps + steps:
+        offsets += [(dx, dy), (-dx, -dy)]
+    offsets = offsets[:32]
+
+    line_row = 15
+    line_columns = range(10, 22)
+    blob = {(x, y) for x in (2, 3) for y in (2, 3)}
+    live = [0] * BAND_LINES
+    reference = [0] * BAND_LINES
+    shift = (0, 0)
+    for tile, (dx, dy) in enumerate(offsets):
+        shift = (shift[0] + dx, shift[1] + dy)
+        left = TILE_SIZE * tile
+        for x in line_columns:
+            live[line_row] |= 1 << (left + x)
+            reference[line_row + shift[1]] |= 1 << (left + x + shift[0])
+        for x, y in blob:
+            live[y] |= 1 << (left + x)
+    frame = Frame(config, grey_lines(rng, live), reference)
+    tiles = frame.compute(0)[0].tiles
+
+    best_lanes = set()
+    for tile in tiles:
+        live_rows = [(row >> (TILE_SIZE * tile.tile)) & model.TILE_MASK for row in live]
+        scores = lane_scores(live_rows, model.Reference(reference), 0, TILE_SIZE * tile.tile, tile.center)
+        lane = (tile.shift[0] - tile.center[0], tile.shift[1] - tile.center[1])
+        best_lanes.add(lane)
+        others = [score for key, score in scores.items() if key != lane]
+        require(min(others) - scores[lane] == 2, f"near_ties: tile {tile.tile} does not win by 2 pixels")
+        require(len(tile.records) == 1, f"near_ties: tile {tile.tile} has not one record")
+    require(len(best_lanes) == min((2 * search_range + 1) ** 2, len(tiles)),
+            "near_ties: a shift of the search range never wins")
+    return [frame]
+
+
+def label_hazards(rng):
+    # Tiles 0 to 15 are a copper plane in columns 0 to 15 and bare board in 16 to 31, so missing copper is marked
+    # in columns 1 to 13 and extra copper in 17 to 29. Tiles 16 to 31 are bare, with extra copper in columns 0 to 30.
+    # Marks stay on rows 1 to 30, and every blob is reported (both area thresholds are 1).
+    config = FrameConfig(bands=1, area_extra=1, area_missing=1)
+    plane = sum(((1 << (TILE_SIZE // 2)) - 1) << (TILE_SIZE * tile) for tile in range(16))
+    reference = [plane] * BAND_LINES
+
+    def dots(first, last):
+        return sum(1 << x for x in range(first, last + 1, 2))
+
+    extra = {tile: {} for tile in range(32)}
+    missing = {tile: {} for tile in range(32)}
+    joined = {}
+
+    # Seven new blobs of extra copper open each tile while the tile before still has 14 blobs of both classes,
+    # open on its last rows, waiting to be written.
+    for tile in range(16):
+        extra[tile][1] = dots(17, 29)
+        for y in range(23, 31):
+            extra[tile][y] = dots(17, 29)
+            missing[tile][y] = dots(1, 13)
+
+    # A comb of 16 runs in one blob fills the row FIFO, so the three rows after it reach the labeler in consecutive
+    # cycles: k + 1 dots, then k runs that join them and a new dot B, then one run that touches only B. That run is
+    # looked up while B is still being committed, and the row above B holds another blob at B's place in run order.
+    # Each tile has three such blocks, and k runs from 0 to 14.
+    orders = [(j, 14 - j, (j + 7) % 15) for j in range(15)] + [(3, 11, 10)]
+    for tile in range(16, 32):
+        for top, k in zip((1, 11, 21), orders[tile - 16]):
+            extra[tile][top] = (1 << 29) - 1
+            extra[tile][top + 1] = dots(0, 28)
+            extra[tile][top + 3] = dots(0, 2 * k)
+            extra[tile][top + 4] = (dots(1, 2 * k - 1) if k else 0) | 1 << (2 * k + 2)
+            extra[tile][top + 5] = 1 << (2 * k + 3)
+            joined.setdefault(tile, []).append(model.Blob(EXTRA, 2, 2 * k + 2, 2 * k + 3, top + 4, top + 5))
+
+    extra_rows = tile_rows(extra)
+    missing_rows = tile_rows(missing)
+    live = [(reference[y] & ~missing_rows[y]) | extra_rows[y] for y in range(BAND_LINES)]
+    frame = Frame(config, grey_lines(rng, live), reference)
+    tiles = frame.compute(0)[0].tiles
+
+    require(all(tile.shift == (0, 0) for tile in tiles), "label_hazards: a tile is not aligned at (0, 0)")
+    for tile in tiles:
+        require(tile.extra == [extra[tile.tile].get(y, 0) for y in range(BAND_LINES)]
+                and tile.missing == [missing[tile.tile].get(y, 0) for y in range(BAND_LINES)],
+                f"label_hazards: tile {tile.tile} is not marked as drawn")
+        require(not tile.overflow and len(tile.records) == len(tile.blobs),
+                f"label_hazards: tile {tile.tile} does not report every blob")
+        require(all(blob in tile.blobs for blob in joined.get(tile.tile, [])),
+                f"label_hazards: a run in tile {tile.tile} does not join the dot B above it")
+    return [frame]
+
+
 CASES = {
     "workload": (workload, 11),
     "config_change": (config_change, 12),
@@ -809,6 +925,8 @@ CASES = {
     "border": (border, 16),
     "odd_even": (odd_even, 17),
     "blank": (blank, 18),
+    "near_ties": (near_ties, 19),
+    "label_hazards": (label_hazards, 20),
 }
 
 
