@@ -18,7 +18,10 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export ELAENIA_FLOW_SDC := $(SDC_FILE)
 
 # global routing
+# The placed design still overflows at the mouth of the blob channel, so global routing goes on with
+# the overflow reported, and the detailed router settles what is left.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_global_pre.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed routing

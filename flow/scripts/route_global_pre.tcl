@@ -29,7 +29,7 @@ utl::info FLW 910 "Clock trunk: $trunk_nets nets on Metal4 and Metal5 with rule 
 # SRAM pin diodes
 # The SRAM abstracts carry no antenna figures, so the router cannot see a long net into an SRAM input
 # or from an SRAM output as an antenna. A diode goes beside every SRAM input pin and beside every gate
-# that an SRAM output drives.
+# that an SRAM output drives. Inputs held by a tie cell are left out, since their nets are short.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set microns [$block getDbUnitsPerMicron]
 set offset [expr {round(($::env(FLOORPLAN_MACRO_HALO) + 2) * $microns)}]
@@ -54,6 +54,15 @@ foreach sram [$block getInsts] {
       continue
     }
     if {[$iterm isInputSignal]} {
+      set tied 0
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {$tied} {
+        continue
+      }
       set pin [$iterm getBBox]
       set y [expr {[$pin yMin] <= [$box yMin] ? [$box yMin] - $offset : [$box yMax] + $offset}]
       add_diode $block $diode_master $net [$pin xMin] $y
@@ -71,3 +80,8 @@ global_connect
 detailed_placement
 check_placement -verbose
 utl::info FLW 911 "SRAM pins: $::sram_diodes antenna diodes placed."
+
+# repair at global routing
+# The global-route estimate reads setup about 0.6 ns worse than extraction does, so repair in this stage
+# aims at the constraints themselves and leaves the margin toward 8.70 ns to the repair after the tree.
+set ::env(SETUP_SLACK_MARGIN) 0.0

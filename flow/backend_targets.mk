@@ -1,0 +1,48 @@
+# Clock tree, routing, GDS and the full sign-off, after the placement of flow.mk
+
+BACKEND_CPUS ?= 7-14
+BACKEND_ORFS = TMPDIR=/tmp taskset -c $(BACKEND_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
+BACKEND_OPENROAD = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen taskset -c $(BACKEND_CPUS) \
+  openroad -no_init -no_splash -threads 8 -exit
+BACKEND_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/elaenia_aoi/$(FLOW_VARIANT)
+
+.PHONY: cts global-route route final gds backend signoff-full
+
+# The stages run from the placed database as it stands, and never rebuild synthesis or placement.
+cts: $(FLOW_RESULTS)/4_cts.odb
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
+backend: gds $(FLOW_REPORTS)/final.png $(FLOW_REPORTS)/backend_stage_times.txt
+
+# clock tree and the repair after it
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_PLACED) flow/backend.mk flow/scripts/cts_pre.tcl flow/scripts/post_cts.tcl
+	$(BACKEND_ORFS) do-cts
+
+# global routing and antenna repair
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/scripts/route_global_pre.tcl flow/scripts/fastroute.tcl
+	$(BACKEND_ORFS) do-5_1_grt
+
+# detailed routing and fill cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# extraction, final report and GDS
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(BACKEND_ORFS) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(BACKEND_ORFS) do-gds
+
+# layout picture and stage times
+$(FLOW_REPORTS)/final.png: $(FLOW_RESULTS)/6_final.odb
+	IMAGE_ODB=$(abspath $<) IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=2 $(BACKEND_OPENROAD) flow/scripts/layout_image.tcl
+
+$(FLOW_REPORTS)/backend_stage_times.txt: $(FLOW_RESULTS)/6_final.gds
+	$(FLOW_PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(BACKEND_LOGS) 2>/dev/null | grep -v "No elapsed" > $@
+
+# full sign-off on the routed database
+signoff-full: $(FLOW_RESULTS)/6_final.gds
+	taskset -c $(BACKEND_CPUS) signoff run signoff/elaenia_aoi.toml -j 8 --out build/signoff/full > build/signoff_full.log 2>&1
