@@ -1,0 +1,42 @@
+Runs
+====
+
+Every run that decided something is listed here with its commit, the stage it reached and its figures. Timing is at the
+slow corner (1.08 V, 125 C) in mode func, with 5% OCV derates and 0.25 ns of setup uncertainty. Before the clock tree
+the clocks are ideal, so hold figures there are not meaningful. Area is standard-cell area without buffers and ties at
+synthesis, and placed cell area after placement. Records of single runs are in the files named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 9 9 9 10 7 12 8
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - search range
+     - 1096492
+     - synthesis (Yosys alone)
+     -
+     -
+     -
+     -
+     -
+     - 632,633 um2 at R = 2
+     - search_range.rst
+   * - placement
+     - 6b4e6ae
+     - detailed placement
+     - -1.307
+     - -788.9
+     - ideal
+     - 1,138 (estimate at placement)
+     - not run
+     - 778,621 um2 placed
+     - placement.rst
