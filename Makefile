@@ -9,7 +9,7 @@ THREADS ?= 8
 all: test
 
 # CI entry point
-test: model-test function place early check-floorplan check-floorplan-selftest check-scan check-reset-x
+test: model-test function place early check-floorplan check-floorplan-selftest check-scan check-reset-x checks-selftest-placed
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model

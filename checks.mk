@@ -14,7 +14,7 @@ CHECKS_SRAM_LIBERTY = $(foreach macro,$(CHECKS_MACROS),$(CHECKS_KIT)/sg13g2_sram
 CHECKS_SLOW_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(CHECKS_MACROS),$(CHECKS_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-.PHONY: checks check-scan check-reset-x check-clock checks-selftest
+.PHONY: checks check-scan check-reset-x check-clock checks-selftest checks-selftest-placed
 
 checks: check-scan check-reset-x check-clock
 
@@ -72,7 +72,14 @@ define expect_failure
 	echo "ok $(1): $$expected"
 endef
 
-checks-selftest: $(SCAN_NETLIST) $(RESET_NETLIST) $(CLOCK_ODB) $(CLOCK_SDC)
+# The scan and reset cases need only the placed flow, so CI runs them; the clock case needs a tree.
+checks-selftest: checks-selftest-placed $(CLOCK_ODB) $(CLOCK_SDC)
+	@mkdir -p $(CHECKS_SELFTEST)
+	$(call expect_failure,tests/cases/scripts_clock_tight_limits.env,\
+	  $(CLOCK_TREE) env $$(sed 1d tests/cases/scripts_clock_tight_limits.env) \
+	  CLOCK_REPORT=$(abspath $(CHECKS_SELFTEST))/clock_tight_limits.rpt $(CHECKS_OPENROAD) scripts/clock_tree.tcl)
+
+checks-selftest-placed: $(SCAN_NETLIST) $(RESET_NETLIST)
 	@mkdir -p $(CHECKS_SELFTEST)
 	$(CHECKS_PYTHON) tests/cases/scripts_scan_cut_link.py $(SCAN_NETLIST) $(CHECKS_SELFTEST)/scan_cut_link.v
 	$(call expect_failure,tests/cases/scripts_scan_cut_link.py,\
@@ -80,6 +87,4 @@ checks-selftest: $(SCAN_NETLIST) $(RESET_NETLIST) $(CLOCK_ODB) $(CLOCK_SDC)
 	$(CHECKS_PYTHON) tests/cases/scripts_reset_unreset_flop.py $(RESET_NETLIST) $(CHECKS_SELFTEST)/reset_unreset_flop.v
 	$(call expect_failure,tests/cases/scripts_reset_unreset_flop.py,\
 	  $(RESET_XCHECK) --netlist $(CHECKS_SELFTEST)/reset_unreset_flop.v --out $(CHECKS_SELFTEST)/reset_unreset_flop)
-	$(call expect_failure,tests/cases/scripts_clock_tight_limits.env,\
-	  $(CLOCK_TREE) env $$(sed 1d tests/cases/scripts_clock_tight_limits.env) \
-	  CLOCK_REPORT=$(abspath $(CHECKS_SELFTEST))/clock_tight_limits.rpt $(CHECKS_OPENROAD) scripts/clock_tree.tcl)
+
