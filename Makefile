@@ -25,3 +25,7 @@ lock-check:
 
 include flow.mk
 include checks.mk
+include flow/backend_targets.mk
+
+# full rebuild to GDS and the whole sign-off, hours, outside CI
+signoff: place backend signoff-full check-floorplan check-scan check-reset-x check-clock checks-selftest
