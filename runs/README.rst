@@ -40,3 +40,13 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - not run
      - 778,621 um2 placed
      - placement.rst
+   * - clock tree and global route
+     - 24b9bd4
+     - global route, stopped
+     - -1.449
+     - -894
+     - +0.078 (fast)
+     - 754 to 50,121, not converged
+     - not run
+     -
+     - clock_tree.rst
