@@ -23,7 +23,7 @@ full `signoff run` has been made yet.
 | Search range | 2 to 4 | 2, nearest 32,000 cells | runs/search_range.rst |
 | Core clock | 110 MHz (9.091 ns) at slow with OCV | placed WNS -1.307 ns (ideal clock), **open** | runs/placement.rst, 6b4e6ae |
 | 115 MHz ECO | 8.696 ns | not started | |
-| Clock insertion, skew | at most 2.7 ns, 0.6 ns | 3.02 ns, 0.68 ns on a first tree, **open** | `make check-clock` on a trial tree |
+| Clock insertion, skew | at most 2.7 ns, 0.6 ns | 3.16 ns, 0.79 ns on the first tree, **open** | runs/clock_tree.rst, 24b9bd4 |
 | Outline | 1.6:1 at 48% | 1.600:1 at 48.5% | `make check-floorplan`, 6b4e6ae |
 | Static IR drop | at most 2% per rail | not run | |
 | Testbench | twelve runs pass | 12 of 12 on RTL | `make function` |
@@ -41,8 +41,9 @@ Open:
 - Setup at placement misses by 1.3 ns, mostly on a combinational ready path from the labeler into the compare's FIFO
   and on the event counters. The RTL is being given a registered ready. The limit of -0.45 ns at placement is not met.
 - The channel between the blob banks overflows at global route (1,138 at placement).
-- Clock tree, routing, GDS, IR drop, gate-level simulation and the full `signoff run` have not been done. The clock
-  tree check on a first tree measured 3.02 ns of insertion and 0.68 ns of skew.
+- Global routing does not converge in the blob channel, so routing, GDS, IR drop, gate-level simulation and the full
+  `signoff run` have not been done. The first clock tree measured 3.16 ns of insertion and 0.79 ns of skew against
+  2.7 and 0.6 ns. signoff/pending lists these misses.
 - Three mutants survive in every draw: two in SRAM wrapper pins that are not observable in function mode, and one in
   ``tile_seq`` that no reachable case exercises (tb/README.rst lists the reasons).
 - The band budget has 3.3% of margin for sustained worst-case tiles, less than the plan's 8%.
