@@ -195,11 +195,20 @@ module csr
   assign increment[COUNT_LINE_ERRORS] = {1'b0, pixel_line_error} + {1'b0, ref_line_error};
 
   // saturating at all ones
-  logic [32:0] counter_sum [COUNTERS];
+  // Each counter adds in two halves. The carry into the upper half and the saturation are decided by comparing the
+  // lower half and the increment, so that no carry ripples through all 32 bits.
+  logic [15:0] lower_sum [COUNTERS];
+  logic        lower_carry [COUNTERS];
+  logic [15:0] upper_sum [COUNTERS];
+  logic        saturate [COUNTERS];
 
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin
-      counter_sum[i] = {1'b0, counter[i]} + {31'd0, increment[i]};
+      lower_sum[i] = counter[i][15:0] + {14'd0, increment[i]};
+      lower_carry[i] = ((increment[i] == 2'd1) & (counter[i][15:0] == 16'hFFFF))
+                     | ((increment[i] == 2'd2) & (counter[i][15:1] == 15'h7FFF));
+      upper_sum[i] = counter[i][31:16] + {15'd0, lower_carry[i]};
+      saturate[i] = lower_carry[i] & (counter[i][31:16] == 16'hFFFF);
     end
   end
 
@@ -212,10 +221,10 @@ module csr
       for (int i = 0; i < COUNTERS; i++) begin
         if (clear_counters) begin
           counter[i] <= '0;
-        end else if (counter_sum[i][32]) begin
+        end else if (saturate[i]) begin
           counter[i] <= '1;
         end else begin
-          counter[i] <= counter_sum[i][31:0];
+          counter[i] <= {upper_sum[i], lower_sum[i]};
         end
       end
     end

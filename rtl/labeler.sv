@@ -80,8 +80,29 @@ module labeler
     return index;
   endfunction
 
+  // lowest slot, by a prefix OR in log depth
   function automatic logic [SLOTS-1:0] lowest_slot(input logic [SLOTS-1:0] slots);
-    return slots & (~slots + 1'b1);
+    logic [SLOTS-1:0] below;
+    below = slots << 1;
+    for (int step = 1; step < SLOTS; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return slots & ~below;
+  endfunction
+
+  // {at least two, at least one} of the slots, in log depth
+  function automatic logic [1:0] slot_census(input logic [SLOTS-1:0] slots);
+    logic [SLOTS-1:0] any;
+    logic [SLOTS-1:0] many;
+    any = slots;
+    many = '0;
+    for (int step = 1; step < SLOTS; step = step * 2) begin
+      for (int i = 0; i + step < SLOTS; i = i + 2 * step) begin
+        many[i] = many[i] | many[i+step] | (any[i] & any[i+step]);
+        any[i] = any[i] | any[i+step];
+      end
+    end
+    return {many[0], any[0]};
   endfunction
 
   // balanced adder tree over the 32 columns
@@ -110,12 +131,12 @@ module labeler
     return marks & ~{marks[TILE_SIZE-2:0], 1'b0};
   endfunction
 
-  // bit x is set when any of bits 0 to x is
+  // bit x is set when any of bits 0 to x is, in log depth
   function automatic logic [TILE_SIZE-1:0] seen_so_far(input logic [TILE_SIZE-1:0] columns);
     logic [TILE_SIZE-1:0] seen;
-    seen[0] = columns[0];
-    for (int x = 1; x < TILE_SIZE; x++) begin
-      seen[x] = seen[x-1] | columns[x];
+    seen = columns;
+    for (int step = 1; step < TILE_SIZE; step = step * 2) begin
+      seen = seen | (seen << step);
     end
     return seen;
   endfunction
@@ -130,6 +151,7 @@ module labeler
   // row register
   logic                       row_valid;
   logic [TILE_SIZE-1:0]       row_marks [CLASSES];
+  logic                       row_extra_empty;
   logic [COORDINATE_BITS-1:0] row_y;
   logic                       row_last;
   logic                       row_start;
@@ -195,6 +217,39 @@ module labeler
   logic [7:0]                 blob_count [2];
   logic                       write_class;
   logic [SLOTS-1:0]           write_slot;
+  logic [SLOTS-1:0]           closing_now [CLASSES];
+  logic [SLOTS-1:0]           write_candidates [CLASSES];
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // input skid buffer
+
+  typedef struct packed {
+    logic [TILE_SIZE-1:0]       extra;
+    logic [TILE_SIZE-1:0]       missing;
+    logic [COORDINATE_BITS-1:0] row;
+    logic                       first;
+    logic                       last;
+    tile_info_t                 info;
+  } mark_beat_t;
+
+  logic                       skid_valid;
+  mark_beat_t                 skid_beat;
+  mark_beat_t                 arriving_beat;
+  logic                       beat_valid;
+  mark_beat_t                 beat;
+
+  assign arriving_beat.extra = mark_extra;
+  assign arriving_beat.missing = mark_missing;
+  assign arriving_beat.row = mark_row;
+  assign arriving_beat.first = mark_first;
+  assign arriving_beat.last = mark_last;
+  assign arriving_beat.info = mark_info;
+
+  // mark_ready comes straight from a register, so that no labeler state reaches the compare FIFO. A beat that the row
+  // register cannot take waits in the skid register, and the row register takes from there first.
+  assign mark_ready = ~skid_valid;
+  assign beat_valid = skid_valid | mark_valid;
+  assign beat = skid_valid ? skid_beat : arriving_beat;
 
   // ---------------------------------------------------------------------------------------------------------------
   // clock gate
@@ -204,8 +259,8 @@ module labeler
   logic any_pending;
 
   assign any_pending = (slot_pending[0] != '0) | (slot_pending[1] != '0);
-  assign active = mark_valid | row_valid | token_valid | commit_run | commit_shift | commit_end | any_pending
-                | (tail_state != TAIL_IDLE) | tile_done | blob_write;
+  assign active = mark_valid | skid_valid | row_valid | token_valid | commit_run | commit_shift | commit_end
+                | any_pending | (tail_state != TAIL_IDLE) | tile_done | blob_write;
 
   clock_gate u_clock_gate (
     .clk        (clk),
@@ -220,7 +275,12 @@ module labeler
   logic                       run_class;
   logic [TILE_SIZE-1:0]       run_source;
   logic [TILE_SIZE-1:0]       run_lowest;
-  logic [TILE_SIZE:0]         run_sum;
+  logic [TILE_SIZE-1:0]       run_lowest_mask;
+  logic [TILE_SIZE-1:0]       gap_seen;
+  logic [TILE_SIZE-1:0]       source_seen;
+  logic [TILE_SIZE-1:0]       end_seen;
+  logic [TILE_SIZE-1:0]       before_window;
+  logic [TILE_SIZE-1:0]       through_window;
   logic [TILE_SIZE-1:0]       run_stop_bit;
   logic [TILE_SIZE-1:0]       run_remaining;
   logic                       runs_available;
@@ -234,21 +294,20 @@ module labeler
   logic                       half_ready;
   logic                       load;
 
-  // lowest run of the first class that has one: adding its lowest bit carries through the run
-  assign run_class = (row_marks[0] == '0);
+  // lowest run of the first class that has one
+  // The class comes from a flag kept beside the row register, which keeps the zero test of the extra marks off the
+  // lookup path. The run ends below the first bare pixel above the first mark. Both are found by prefix ORs rather
+  // than by adding the lowest bit, whose carry would ripple across the row.
+  assign run_class = row_extra_empty;
   assign run_source = run_class ? row_marks[1] : row_marks[0];
-  assign run_lowest = run_source & (~run_source + 1'b1);
-  assign run_sum = {1'b0, run_source} + {1'b0, run_lowest};
-  assign run_stop_bit = run_sum[TILE_SIZE:1] & ~{1'b0, run_source[TILE_SIZE-1:1]};
-  assign run_remaining = run_source & run_sum[TILE_SIZE-1:0];
+  assign gap_seen = seen_so_far(source_seen & ~run_source);
+  assign run_lowest_mask = run_source & ~gap_seen;
+  assign run_lowest = run_starts(run_lowest_mask);
+  assign run_stop_bit = run_ends(run_lowest_mask);
+  assign run_remaining = run_source & gap_seen;
 
   // The runs of the row above that touch columns start - 1 to stop + 1 are those from the first one that does not
   // end left of these columns to the last one that starts among them, counted in run order from the left.
-  logic [TILE_SIZE-1:0]       source_seen;
-  logic [TILE_SIZE-1:0]       end_seen;
-  logic [TILE_SIZE-1:0]       before_window;
-  logic [TILE_SIZE-1:0]       through_window;
-
   assign source_seen = seen_so_far(run_source);
   assign end_seen = seen_so_far(run_ends(run_source));
 
@@ -275,16 +334,28 @@ module labeler
 
   // A tile starts only in a free half. The half of a tile that is finishing is not free yet in the cycle of its
   // tile_done, because def_tx marks it busy one cycle later.
-  assign load_parity = mark_info.tile[0];
+  assign load_parity = beat.info.tile[0];
   assign half_ready = half_free[load_parity] & ~(tile_done & (tile_done_info.tile[0] == load_parity));
-  assign mark_ready = (~row_valid | row_finishing) & (~mark_first | half_ready);
-  assign load = mark_valid & mark_ready;
+  assign load = beat_valid & (~row_valid | row_finishing) & (~beat.first | half_ready);
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      skid_valid <= 1'b0;
+      skid_beat <= '0;
+    end else begin
+      skid_valid <= beat_valid & ~load;
+      if (mark_valid & mark_ready) begin
+        skid_beat <= arriving_beat;
+      end
+    end
+  end
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       row_valid <= 1'b0;
       row_marks[0] <= '0;
       row_marks[1] <= '0;
+      row_extra_empty <= 1'b1;
       row_y <= '0;
       row_last <= 1'b0;
       row_start <= 1'b0;
@@ -302,46 +373,48 @@ module labeler
     end else begin
       if (take_run) begin
         row_marks[run_class] <= run_remaining;
+        row_extra_empty <= run_class | (run_remaining == '0);
         runs_left <= runs_left - 1'b1;
         row_start <= 1'b0;
       end
       if (load) begin
         row_valid <= 1'b1;
-        row_marks[0] <= mark_extra;
-        row_marks[1] <= mark_missing;
-        row_y <= mark_row;
-        row_last <= mark_last;
+        row_marks[0] <= beat.extra;
+        row_marks[1] <= beat.missing;
+        row_extra_empty <= (beat.extra == '0);
+        row_y <= beat.row;
+        row_last <= beat.last;
         row_start <= 1'b1;
-        row_adjacent <= ~mark_first & seen_row & (mark_row == seen_y + 1'b1);
-        runs_left <= count_columns(run_starts(mark_extra)) + count_columns(run_starts(mark_missing));
-        active_info <= mark_info;
+        row_adjacent <= ~beat.first & seen_row & (beat.row == seen_y + 1'b1);
+        runs_left <= count_columns(run_starts(beat.extra)) + count_columns(run_starts(beat.missing));
+        active_info <= beat.info;
         for (int d = 0; d < CLASSES; d++) begin
-          above_marks[d] <= (~mark_first & seen_row & (mark_row == seen_y + 1'b1)) ? last_marks[d] : '0;
+          above_marks[d] <= (~beat.first & seen_row & (beat.row == seen_y + 1'b1)) ? last_marks[d] : '0;
         end
-        if ((mark_extra != '0) | (mark_missing != '0)) begin
-          last_marks[0] <= mark_extra;
-          last_marks[1] <= mark_missing;
+        if ((beat.extra != '0) | (beat.missing != '0)) begin
+          last_marks[0] <= beat.extra;
+          last_marks[1] <= beat.missing;
         end
       end else if (row_finishing) begin
         row_valid <= 1'b0;
       end
 
-      if (load & mark_first) begin
+      if (load & beat.first) begin
         run_count <= '0;
       end else if (take_run) begin
         run_count <= run_count + 1'b1;
       end
 
-      if (load & mark_first) begin
+      if (load & beat.first) begin
         overflowed <= 1'b0;
       end else if (hit_limit) begin
         overflowed <= 1'b1;
       end
 
-      if (load & ((mark_extra != '0) | (mark_missing != '0))) begin
+      if (load & ((beat.extra != '0) | (beat.missing != '0))) begin
         seen_row <= 1'b1;
-        seen_y <= mark_row;
-      end else if (load & mark_first) begin
+        seen_y <= beat.row;
+      end else if (load & beat.first) begin
         seen_row <= 1'b0;
       end
     end
@@ -395,9 +468,11 @@ module labeler
   logic                       forward_touch;
   logic [COUNT_BITS-1:0]      append_index;
   logic [SLOTS-1:0]           lookup_mask;
-  logic [SLOTS-1:0]           committing_new;
-  logic [SLOTS-1:0]           committing_released;
-  logic [SLOTS-1:0]           free_slots;
+  logic [1:0]                 available_census;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [1:0]                 merge_census;
+  // verilator lint_on UNUSEDSIGNAL
+  logic                       free_slot;
   logic [SLOTS-1:0]           closing_slots;
   logic                       lookup_new;
 
@@ -431,11 +506,14 @@ module labeler
   end
 
   // A slot that the update stage releases, or that the writer writes, may be taken again at once, one that the update
-  // stage opens may not.
-  assign committing_new = (same_class_commit & commit_new) ? commit_target : '0;
-  assign committing_released = same_class_commit ? (commit_mask & ~commit_target) : '0;
-  assign free_slots = (~slot_open[token_class] & ~slot_pending[token_class] & ~committing_new) | committing_released
-                    | ((write_class == token_class) ? write_slot : '0);
+  // stage opens may not. Only whether a slot is free matters here, so the slots are counted rather than chosen. The
+  // update stage opens one of the free slots and releases all but one of a merge, and the writer frees a slot of the
+  // token's class whenever that class has a candidate.
+  assign available_census = slot_census(~slot_open[token_class] & ~slot_pending[token_class]);
+  assign merge_census = slot_census(commit_mask);
+  assign free_slot = ((same_class_commit & commit_new) ? available_census[1] : available_census[0])
+                   | (same_class_commit & merge_census[1])
+                   | (write_candidates[token_class] != '0);
   assign lookup_new = token_first_touched >= token_past_touched;
 
   // With no free slot the run waits only while a slot is closed or closing, which the writer will free. Otherwise all
@@ -449,7 +527,7 @@ module labeler
     end
   end
 
-  assign token_stall = token_valid & ~token_end & (free_slots == '0)
+  assign token_stall = token_valid & ~token_end & ~free_slot
                      & ((slot_pending[token_class] != '0) | (closing_slots != '0) | token_row_start);
   assign token_ready = ~token_valid | ~token_stall;
 
@@ -567,9 +645,6 @@ module labeler
 
   // The writer takes closed slots and the slots that the update stage closes in this cycle. Those of the class being
   // labeled go first, since a new run of that class may be waiting for one.
-  logic [SLOTS-1:0]           closing_now [CLASSES];
-  logic [SLOTS-1:0]           write_candidates [CLASSES];
-
   always_comb begin
     for (int d = 0; d < CLASSES; d++) begin
       closing_now[d] = '0;
@@ -608,7 +683,7 @@ module labeler
                             write_blob.y_max, write_edges, write_info.shift_x, write_info.shift_y, 1'b0};
         blob_count[write_owner] <= blob_count[write_owner] + 1'b1;
       end
-      if (load & mark_first) begin
+      if (load & beat.first) begin
         blob_count[load_parity] <= '0;
       end
     end
