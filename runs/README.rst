@@ -40,6 +40,16 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - not run
      - 778,621 um2 placed
      - placement.rst
+   * - placement after the timing fix
+     - 0b7cf5a
+     - detailed placement
+     - -0.047
+     - -0.134
+     - ideal
+     - 0 (estimate at placement)
+     - not run
+     - 629,448 um2 synthesized
+     - placement.rst
    * - clock tree and global route
      - 24b9bd4
      - global route, stopped

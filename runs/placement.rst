@@ -44,3 +44,38 @@ The SRAM LEFs have every signal pin on the bottom edge (Metal2) and their supply
 plan's orientations (R0 with pins south for the north row, MX with pins north for the others) are used as written.
 
 .. image:: placed.png
+
+Placement after the timing fix
+------------------------------
+
+Commit 0b7cf5a registers the labeler's ``mark_ready`` behind a skid register and splits the ``csr`` counters into two
+halves with a registered carry decision. The CI run on a clean clone of that commit (``.ci/run``, 15 min 54 s, exit 0)
+placed it as follows, with the same settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 6b4e6ae
+     - 0b7cf5a
+   * - Synthesized cells, without buffers and ties
+     - 41,603
+     - 42,821 (629,448 um2), 6,054 flops
+   * - Setup (func), WNS
+     - -1.307 ns
+     - -0.047 ns
+   * - Setup (func), TNS
+     - -788.9 ns
+     - -0.134 ns
+   * - Hold (ideal clocks)
+     - -0.616 ns
+     - -0.623 ns
+   * - Global-route overflow at placement
+     - 1,138
+     - 0 (Metal2 41%, Metal3 40% used)
+   * - Utilization placed (cells and macros)
+     - 50%
+     - 50%
+
+Most of the blob channel's overflow came from the buffer chains that repair had built on the labeler's slow nets, so
+it went with them. The picture above is of this placement.

@@ -18,31 +18,32 @@ full `signoff run` has been made yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at most 160 clk cycles per tile | 160 (`FIGURE tile_cycles`, workload run) | `make function`, commit 24b9bd4 |
-| Size | about 32,000 cells, ceiling 64,000 | 41,603 cells without buffers and ties, 52,601 with them (ORFS synthesis) | runs/placement.rst, 6b4e6ae |
+| Throughput | at most 160 clk cycles per tile | 160 (`FIGURE tile_cycles`, workload run) | `make function`, 0b7cf5a |
+| Size | about 32,000 cells, ceiling 64,000 | 42,821 cells without buffers and ties (ORFS synthesis) | runs/placement.rst, 0b7cf5a |
 | Search range | 2 to 4 | 2, nearest 32,000 cells | runs/search_range.rst |
-| Core clock | 110 MHz (9.091 ns) at slow with OCV | placed WNS -1.307 ns (ideal clock), **open** | runs/placement.rst, 6b4e6ae |
+| Core clock | 110 MHz (9.091 ns) at slow with OCV | placed WNS -0.047 ns, TNS -0.134 ns (ideal clock); not routed, **open** | runs/placement.rst, 0b7cf5a |
 | 115 MHz ECO | 8.696 ns | not started | |
 | Clock insertion, skew | at most 2.7 ns, 0.6 ns | 3.16 ns, 0.79 ns on the first tree, **open** | runs/clock_tree.rst, 24b9bd4 |
-| Outline | 1.6:1 at 48% | 1.600:1 at 48.5% | `make check-floorplan`, 6b4e6ae |
+| Outline | 1.6:1 at 48% | 1.600:1 at 48.5% | `make check-floorplan`, 0b7cf5a |
 | Static IR drop | at most 2% per rail | not run | |
 | Testbench | twelve runs pass | 12 of 12 on RTL | `make function` |
 | Coverage | 90% lines and branches | 99.3% lines, 97.7% branches | `make function` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make function` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 to 28 of 30, 18 to 19 of 20 over the last runs | `make function`, 0b7cf5a |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its cases, the whole RTL at full size, the self-checking testbench
 with all twelve runs passing on RTL, coverage and mutants, the review findings R1 to R9 and R11 to R14 and the second
 review's cases C1 to C6 (each with a passing run), constraints for modes func and shift, and the flow through detailed
-placement with the floorplan, pins, power grid and scan chains that the plan asks for.
+placement with the floorplan, pins, power grid and scan chains that the plan asks for, with placed setup within
+0.05 ns of the period.
 
 Open:
-- Setup at placement misses by 1.3 ns, mostly on a combinational ready path from the labeler into the compare's FIFO
-  and on the event counters. The RTL is being given a registered ready. The limit of -0.45 ns at placement is not met.
-- The channel between the blob banks overflows at global route (1,138 at placement).
-- Global routing does not converge in the blob channel, so routing, GDS, IR drop, gate-level simulation and the full
-  `signoff run` have not been done. The first clock tree measured 3.16 ns of insertion and 0.79 ns of skew against
+- Placed setup is within the goal (WNS -0.047 ns at 0b7cf5a), but the design has not been taken past placement on
+  this RTL. A first clock tree and global route were run on an older placement (runs/clock_tree.rst).
+- On that older placement global routing did not converge in the blob channel. The new placement shows no overflow
+  in its global-route estimate, but routing, GDS, IR drop, gate-level simulation and the full `signoff run` have not
+  been done. The first clock tree measured 3.16 ns of insertion and 0.79 ns of skew against
   2.7 and 0.6 ns. signoff/pending lists these misses.
 - Three mutants survive in every draw: two in SRAM wrapper pins that are not observable in function mode, and one in
   ``tile_seq`` that no reachable case exercises (tb/README.rst lists the reasons).
