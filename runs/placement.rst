@@ -79,3 +79,17 @@ placed it as follows, with the same settings.
 
 Most of the blob channel's overflow came from the buffer chains that repair had built on the labeler's slow nets, so
 it went with them. The picture above is of this placement.
+
+Global-route estimate at placement of 0b7cf5a (place_congestion.log)::
+
+    [INFO GRT-0096] Final congestion report:
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    ---------------------------------------------------------------------------------------
+    Metal1               0             0            0.00%             0 /  0 /  0
+    Metal2          223031         90669           40.65%             0 /  0 /  0
+    Metal3          428970        170334           39.71%             0 /  0 /  0
+    Metal4          545266         49114            9.01%             0 /  0 /  0
+    Metal5          741012         76693           10.35%             0 /  0 /  0
+    ---------------------------------------------------------------------------------------
+    Total          1938279        386810           19.96%             0 /  0 /  0
+    
