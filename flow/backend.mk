@@ -1,10 +1,11 @@
 # ORFS settings after placement: clock tree, routing and finishing
 
 # clock tree
-# IHP's fanout limit of 8 binds the clock too, so leaf clusters hold at most 8 sinks. Buffers stand
-# 700 um apart on the trunk, which the Metal4 and Metal5 wire model favours over the shorter spans that
-# suit the lower layers.
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+# Our own trunk runs from the clk pin at the southwest corner to taps in the ring, blob and live
+# channels, and the tree builder grows the clusters below the taps and the gated branches. IHP's fanout
+# limit of 8 binds the clock too, so leaf clusters hold at most 8 sinks. Trunk buffers stand 700 um
+# apart, which the Metal4 and Metal5 wire model favours over the shorter spans that suit the lower layers.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_trunk.tcl
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
@@ -18,10 +19,9 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export ELAENIA_FLOW_SDC := $(SDC_FILE)
 
 # global routing
-# The placed design still overflows at the mouth of the blob channel, so global routing goes on with
-# the overflow reported, and the detailed router settles what is left.
+# Global routing stops on any overflow that is left, so detailed routing starts only from a clean guide.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_global_pre.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed routing

@@ -18,7 +18,8 @@ gds: $(FLOW_RESULTS)/6_final.gds
 backend: gds $(FLOW_REPORTS)/final.png $(FLOW_REPORTS)/backend_stage_times.txt
 
 # clock tree and the repair after it
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_PLACED) flow/backend.mk flow/scripts/cts_pre.tcl flow/scripts/post_cts.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_PLACED) flow/backend.mk flow/scripts/cts_pre.tcl flow/scripts/cts_trunk.tcl \
+  flow/scripts/post_cts.tcl
 	$(BACKEND_ORFS) do-cts
 
 # global routing and antenna repair
