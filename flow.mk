@@ -80,3 +80,8 @@ check-floorplan-selftest: $(FLOW_CHECK)/2_floorplan.def $(FLOW_CHECK)/3_place.de
 	    echo "FAIL $$case: no '$$expected' in:"; cat $(FLOW_CHECK)/case.log; exit 1; fi; \
 	  echo "ok $$case: $$expected"; \
 	done
+
+# IR-drop feed points for sign-off, from the floorplan's TopMetal1 straps and the chip's TopMetal2 pitch
+.PHONY: power-sources
+power-sources: $(FLOW_CHECK)/2_floorplan.def
+	$(FLOW_PYTHON) scripts/power_sources.py --def $< --pitch 150 --first 75 --out signoff/elaenia_aoi.power.toml

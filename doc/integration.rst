@@ -31,9 +31,10 @@ Power
 -----
 
 The block's supply pins are its vertical TopMetal1 straps (VDD and VSS). TopMetal2 belongs to the chip, whose horizontal
-TopMetal2 straps cross the block at a pitch of 150 um and join the block's straps with vias where they cross. The
-block's static IR-drop figure is computed with its supplies fed at exactly those crossings. The specification's limit of
-2% applies to the block's own grid, from those feed points to the cells, so the chip's own drop down to TopMetal2 must
+TopMetal2 straps cross the block at a pitch of 150 um, the first centred 75 um above the block's south edge, and join
+the block's straps with vias where they cross. With the block's 41 straps of each net that gives 410 feed points a net.
+The block's static IR-drop figure is computed with its supplies fed at exactly those crossings. The specification's
+limit of 2% applies to the block's own grid, from those feed points to the cells, so the chip's own drop down to TopMetal2 must
 be budgeted on top of it.
 
 Test

@@ -1,5 +1,5 @@
 # Elaenia-AOI sign-off configuration: one flat block at 110 MHz
-include = "signoff/elaenia_aoi.limits.toml"
+include = ["signoff/elaenia_aoi.limits.toml", "signoff/elaenia_aoi.power.toml"]
 design = "design.json"
 patience = 6
 
