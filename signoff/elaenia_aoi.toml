@@ -40,6 +40,19 @@ from = ["rst_n", "ctl_rst_n"]
 modes = ["shift"]
 reason = "test_mode takes the reset synchronizers out of the path, and the resets are held during shift"
 
+# inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = [
+  "s_csr_araddr[0]", "s_csr_araddr[1]", "s_csr_awaddr[0]", "s_csr_awaddr[1]", "s_csr_wdata[11]",
+  "s_csr_wdata[12]", "s_csr_wdata[13]", "s_csr_wdata[14]", "s_csr_wdata[15]", "s_csr_wdata[16]",
+  "s_csr_wdata[17]", "s_csr_wdata[18]", "s_csr_wdata[19]", "s_csr_wdata[20]", "s_csr_wdata[21]",
+  "s_csr_wdata[22]", "s_csr_wdata[23]", "s_csr_wdata[24]", "s_csr_wdata[25]", "s_csr_wdata[26]",
+  "s_csr_wdata[27]", "s_csr_wdata[28]", "s_csr_wdata[29]", "s_csr_wdata[30]", "s_csr_wdata[31]",
+  "s_csr_wstrb[2]", "s_csr_wstrb[3]",
+]
+reason = "the registers sit at word addresses, so address bits 1:0 are ignored, and no register field reaches bit 11 or above, so those data bits and their byte strobes are never stored (interface, Registers)"
+
 # scan added by the flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
