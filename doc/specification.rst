@@ -326,6 +326,33 @@ The RTL is pipelined for 8.70 ns at the slow corner with 0.25 ns of uncertainty 
 8.70 ns while the constraints and sign-off stay at 9.091 ns. The paths we expect to bind are the SRAM reads, the
 popcount into the accumulator, the argmin within the loop, and the labeler's merge of open blobs.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 0b7cf5a, the last commit that changed ``rtl/``. Its testbench runs all pass, with 99.3% of
+lines and 97.7% of branches covered, and it placed within 0.05 ns of the period. Any later RTL change must name, in its
+commit, the report, review finding or failing test that calls for it.
+
+The frozen RTL fixes the outline, which the implementation keeps from here on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Synthesized logic cells (buffers and ties aside)
+     - 42,817, of 91,163 cells in all
+   * - Synthesized cell area (buffers and ties aside)
+     - 629,448 um\ :sup:`2`
+   * - Flip-flops, macros
+     - 6,054, 8
+   * - Core
+     - 2465.76 x 1530.90 um
+   * - Die
+     - 2485.92 x 1553.58 um, 1.600:1
+   * - Utilization at the floorplan
+     - 48.4% of the core, cells and macros
+
 Verification plan
 -----------------
 
