@@ -15,7 +15,7 @@ global-route: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
-backend: gds $(FLOW_REPORTS)/final.png $(FLOW_REPORTS)/backend_stage_times.txt
+backend: gds $(FLOW_REPORTS)/final.png $(FLOW_REPORTS)/congestion.png $(FLOW_REPORTS)/backend_stage_times.txt
 
 # clock tree and the repair after it
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_PLACED) flow/backend.mk flow/scripts/cts_pre.tcl flow/scripts/cts_trunk.tcl \
@@ -47,3 +47,13 @@ $(FLOW_REPORTS)/backend_stage_times.txt: $(FLOW_RESULTS)/6_final.gds
 # full sign-off on the routed database
 signoff-full: $(FLOW_RESULTS)/6_final.gds
 	taskset -c $(BACKEND_CPUS) signoff run signoff/elaenia_aoi.toml -j 8 --out build/signoff/full > build/signoff_full.log 2>&1
+
+# congestion map from the global router's guides
+# The reserves repeat those of fastroute.tcl and route_global_pre.tcl.
+SRAM_LEFS = $(foreach macro,$(shell $(FLOW_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['macros']))"),\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+$(FLOW_REPORTS)/congestion.png: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CHECK)/3_place.def scripts/congestion_map.py
+	$(FLOW_PYTHON) scripts/congestion_map.py --guides $(FLOW_RESULTS)/route.guide --def $(FLOW_CHECK)/3_place.def \
+	  --lef $(SRAM_LEFS) --adjust Metal2=0.65 Metal3=0.40 Metal4=0.15 Metal5=0.0 \
+	  --png $@ --report $(FLOW_REPORTS)/congestion.txt
