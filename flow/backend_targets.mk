@@ -7,7 +7,7 @@ BACKEND_OPENROAD = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen taskset -c $(BACKEND_CP
   openroad -no_init -no_splash -threads 8 -exit
 BACKEND_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/elaenia_aoi/$(FLOW_VARIANT)
 
-.PHONY: cts global-route route final gds backend signoff-full
+.PHONY: cts global-route route final gds backend eco signoff-full
 
 # The stages run from the placed database as it stands, and never rebuild synthesis or placement.
 cts: $(FLOW_RESULTS)/4_cts.odb
@@ -44,8 +44,35 @@ $(FLOW_REPORTS)/final.png: $(FLOW_RESULTS)/6_final.odb
 $(FLOW_REPORTS)/backend_stage_times.txt: $(FLOW_RESULTS)/6_final.gds
 	$(FLOW_PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(BACKEND_LOGS) 2>/dev/null | grep -v "No elapsed" > $@
 
-# full sign-off on the routed database
-signoff-full: $(FLOW_RESULTS)/6_final.gds
+# closure ECO
+# Repair with extracted parasitics on a copy of the routed database, in a variant of its own, then the
+# flow's own final report and GDS.
+ECO_VARIANT := closure
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/elaenia_aoi/$(ECO_VARIANT)
+ECO_ORFS = TMPDIR=/tmp taskset -c $(BACKEND_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/scripts/eco.tcl
+	@mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	rm -f $@
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_eco
+	test -f $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
+	IMAGE_ODB=$(abspath $<) IMAGE_PNG=$(abspath $(FLOW_WORK))/reports/ihp-sg13g2/elaenia_aoi/$(ECO_VARIANT)/final.png \
+	  IMAGE_RESOLUTION=2 $(BACKEND_OPENROAD) flow/scripts/layout_image.tcl
+
+# full sign-off on the closure database
+signoff-full: $(ECO_RESULTS)/6_final.gds
 	taskset -c $(BACKEND_CPUS) signoff run signoff/elaenia_aoi.toml -j 8 --out build/signoff/full > build/signoff_full.log 2>&1
 
 # congestion map from the global router's guides

@@ -5,8 +5,8 @@ patience = 6
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/elaenia_aoi/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/elaenia_aoi/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/elaenia_aoi/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/elaenia_aoi/closure/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/elaenia_aoi/closure/6_final.gds"
 
 # modes
 [[mode]]

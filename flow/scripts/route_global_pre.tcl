@@ -26,6 +26,15 @@ foreach net [$block getNets] {
 }
 utl::info FLW 910 "Clock trunk: $trunk_nets nets on Metal4 and Metal5 with rule clock_trunk."
 
+# blob channel
+# Every net of the two blob banks leaves their 80 um channel by its west mouth. With the tree built, the
+# mouth overflowed by one to three horizontal tracks in about 20 gcells. A lower Metal3 reserve over the
+# channel alone made it worse (overflow over 100 gcells, many at the banks' west ends). With 60% of
+# Metal3 everywhere the mouth still lacked a track in 3 to 5 gcells, so Metal5, which carries a tenth of
+# the wiring, gives up its reserve too.
+set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal5 0.0
+
 # SRAM pin diodes
 # The SRAM abstracts carry no antenna figures, so the router cannot see a long net into an SRAM input
 # or from an SRAM output as an antenna. A diode goes beside every SRAM input pin and beside every gate
