@@ -30,5 +30,5 @@ include flow/backend_targets.mk
 # full rebuild to GDS and the whole sign-off, hours, outside CI
 # The scan and clock scripts read the closure database, the clock one with sign-off's slow extraction.
 signoff: place backend eco signoff-full check-floorplan check-reset-x checks-selftest
-	$(MAKE) check-scan check-clock FLOW_VARIANT=closure CHECKS_THREADS=8 \
+	$(MAKE) check-scan check-clock CHECKS_VARIANT=closure CHECKS_THREADS=8 \
 	  CLOCK_SPEF=$(abspath build/signoff/full/parasitics/slow_1p08V_125C.spef)

@@ -1,10 +1,11 @@
 # Gate-level checks that sign-off does not make: scan shift, four-state reset, clock tree figures
 
 FLOW_VARIANT ?= base
+CHECKS_VARIANT ?= $(FLOW_VARIANT)
 CHECKS_WORK := build/checks
 CHECKS_THREADS ?= 4
 CHECKS_PYTHON ?= python3
-CHECKS_RESULTS = build/flow/results/ihp-sg13g2/elaenia_aoi/$(FLOW_VARIANT)
+CHECKS_RESULTS = build/flow/results/ihp-sg13g2/elaenia_aoi/$(CHECKS_VARIANT)
 CHECKS_OPENROAD = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 
 # cell and SRAM views
@@ -22,9 +23,9 @@ checks: check-scan check-reset-x check-clock
 # The netlist comes from the variant's latest database, since the chains are stitched in placement.
 SCAN_ODB ?= $(or $(lastword $(wildcard $(CHECKS_RESULTS)/3_place.odb $(CHECKS_RESULTS)/4_cts.odb \
   $(CHECKS_RESULTS)/6_final.odb)),$(CHECKS_RESULTS)/3_place.odb)
-SCAN_NETLIST ?= $(CHECKS_WORK)/scan/$(FLOW_VARIANT)/scan_netlist.v
+SCAN_NETLIST ?= $(CHECKS_WORK)/scan/$(CHECKS_VARIANT)/scan_netlist.v
 
-$(CHECKS_WORK)/scan/$(FLOW_VARIANT)/scan_netlist.v: $(SCAN_ODB)
+$(CHECKS_WORK)/scan/$(CHECKS_VARIANT)/scan_netlist.v: $(SCAN_ODB)
 	@mkdir -p $(@D)
 	NETLIST_ODB=$(abspath $<) NETLIST_OUT=$(abspath $@) $(CHECKS_OPENROAD) scripts/write_netlist.tcl
 
@@ -33,7 +34,7 @@ SCAN_SHIFT = $(CHECKS_PYTHON) scripts/scan_shift.py --chains 8 --threads $(CHECK
   --sram-models $(CHECKS_KIT)/sg13g2_sram/verilog
 
 check-scan: $(SCAN_NETLIST)
-	$(SCAN_SHIFT) --netlist $< --out $(CHECKS_WORK)/scan/$(FLOW_VARIANT)/sim
+	$(SCAN_SHIFT) --netlist $< --out $(CHECKS_WORK)/scan/$(CHECKS_VARIANT)/sim
 
 # four-state reset
 RESET_NETLIST ?= $(CHECKS_RESULTS)/1_2_yosys.v
@@ -41,7 +42,7 @@ RESET_XCHECK = $(CHECKS_PYTHON) scripts/reset_xcheck.py --cell-models $(CHECKS_K
   --sram-models $(CHECKS_KIT)/sg13g2_sram/verilog
 
 check-reset-x: $(RESET_NETLIST)
-	$(RESET_XCHECK) --netlist $< --out $(CHECKS_WORK)/reset_x/$(FLOW_VARIANT)
+	$(RESET_XCHECK) --netlist $< --out $(CHECKS_WORK)/reset_x/$(CHECKS_VARIANT)
 
 # clock tree
 # The limits are the specification's. CLOCK_SPEF, when set, replaces the placement estimate of the wires.
@@ -56,10 +57,10 @@ CLOCK_TREE = CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_SDC=$(abspath $(CLOCK_SDC))
 
 check-clock: $(CLOCK_ODB) $(CLOCK_SDC)
 	@mkdir -p $(CHECKS_WORK)/clock
-	$(CLOCK_TREE) CLOCK_REPORT=$(abspath $(CHECKS_WORK)/clock/$(FLOW_VARIANT).rpt) $(CHECKS_OPENROAD) \
-	  scripts/clock_tree.tcl > $(CHECKS_WORK)/clock/$(FLOW_VARIANT).log 2>&1 || \
-	  { grep -v STA-1212 $(CHECKS_WORK)/clock/$(FLOW_VARIANT).log; exit 1; }
-	@cat $(CHECKS_WORK)/clock/$(FLOW_VARIANT).rpt
+	$(CLOCK_TREE) CLOCK_REPORT=$(abspath $(CHECKS_WORK)/clock/$(CHECKS_VARIANT).rpt) $(CHECKS_OPENROAD) \
+	  scripts/clock_tree.tcl > $(CHECKS_WORK)/clock/$(CHECKS_VARIANT).log 2>&1 || \
+	  { grep -v STA-1212 $(CHECKS_WORK)/clock/$(CHECKS_VARIANT).log; exit 1; }
+	@cat $(CHECKS_WORK)/clock/$(CHECKS_VARIANT).rpt
 
 # bad inputs
 # Each case must make its check fail, with the message on the case's first line.

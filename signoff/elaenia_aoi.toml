@@ -3,10 +3,14 @@ include = ["signoff/elaenia_aoi.limits.toml", "signoff/elaenia_aoi.power.toml"]
 design = "design.json"
 patience = 6
 
+# The closure ECO's variant, which a trial ECO can replace with -D eco=NAME
+[vars]
+eco = "closure"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/elaenia_aoi/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/elaenia_aoi/closure/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/elaenia_aoi/closure/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/elaenia_aoi/$eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/elaenia_aoi/$eco/6_final.gds"
 
 # modes
 [[mode]]

@@ -8,17 +8,12 @@ set block [ord::get_db_block]
 # extracted parasitics
 # Repair must see the routed wires. Nets that run round a row of SRAMs were placed as short ones and
 # reached 360 fF and a 4.7 ns slew once routed, which neither the placement nor the global-route
-# estimate showed.
-define_process_corner -ext_model_index 0 X
-proc extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
-  report_tns
-  report_wns
-  report_worst_slack -min
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
+# estimate showed. The parasitics come from eco_extract.tcl.
+read_spef $::env(RESULTS_DIR)/5_eco_in.spef
+report_tns
+report_wns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 proc cell_state {} {
   set state [dict create]
@@ -28,22 +23,13 @@ proc cell_state {} {
   return $state
 }
 
-proc violations {} {
-  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-    + [sta::max_fanout_violation_count]}]
-  if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-    incr count
-  }
-  return $count
-}
-
-
 # clock sinks behind a macro
 # A leaf net of the tree can reach a register on the far side of an SRAM, and its wire then runs
 # round the macro (265 ps of clock slew at typical, against 150). Such a register moves to the nearest
 # leaf buffer of its own branch that drives fewer than 8 loads. The bar is 0.16 ns at the slow corner
 # with nominal parasitics, to stay clear of the 150 ps that sign-off allows at typical.
-# A leaf buffer over the fanout limit of 8 hands its farthest register on the same way.
+# A leaf buffer over the fanout limit of 8 hands its farthest register on the same way. Clock gates
+# stay where the trunk put them: moving one made its whole branch 0.9 ns late.
 proc branch_root {net} {
   while {1} {
     set driver ""
@@ -107,13 +93,18 @@ proc move_sink {iterm leaves reason} {
   utl::info FLW 932 "Clock sink $name ($reason) moves from [$net getName] to [$best getName]."
   $iterm disconnect
   $iterm connect $best
+  lappend ::rehung $net $best
   return 1
 }
 
+set ::rehung {}
 proc fix_clock_sinks {} {
   set leaves [leaf_buffers]
   set moved 0
   foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
     set slew [get_property $pin slew_max]
     if {$slew >= 0.16} {
       incr moved [move_sink [sta::sta_to_db_pin $pin] $leaves [format "slew %.3f ns" $slew]]
@@ -145,82 +136,132 @@ proc fix_clock_sinks {} {
   utl::info FLW 933 "$moved clock sinks moved to another leaf buffer."
 }
 
-# repair rounds
+# repair
 # The slow corner's extraction has 12% more capacitance than the nominal rules, hence the margins.
-# Rerouted nets can find detours of their own, so a second round repairs what the first left.
-proc repair_round {round} {
-  set block [ord::get_db_block]
-  set before [cell_state]
-  global_route -start_incremental
-  fix_clock_sinks
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 0.08 -setup_margin 0.0 -verbose
+set before [cell_state]
+remove_fillers
+global_route -start_incremental
+fix_clock_sinks
+repair_design -slew_margin 20 -cap_margin 20
 
-  # Only new and resized cells may move.
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
+# long nets
+# The resizer's own wire estimate does not see a net that runs round a bank, so a strong buffer goes
+# beside the driver of every net whose extracted slew at a load is past two thirds of its limit.
+set long_nets [dict create]
+foreach pin [get_pins -hierarchical */*] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set limit [expr {[[[$iterm getInst] getMaster] isBlock] ? 0.476 : 2.507}]
+  if {$slew > 0.67 * $limit} {
+    dict set long_nets [$net getName] [list $net [get_nets -of_objects $pin]]
+  }
+}
+set inserted 0
+dict for {name nets} $long_nets {
+  lassign $nets net sta_net
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
     }
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
+  if {$driver eq ""} {
+    continue
   }
-  check_placement -verbose
+  lassign [$driver getAvgXY] - x y
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net \
+    -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+    -buffer_name eco_long_$inserted -net_name eco_long_net_$inserted
+  incr inserted
+}
+utl::info FLW 936 "$inserted long nets buffered at their drivers."
 
-  # The detailed router cannot take routed wires back in: it stops on wires at block pins and SRAM pins
-  # that it reads as diagonal (DRT-1010), and with only the changed nets stripped it starts from
-  # 380,000 violations and makes no progress. So every signal and clock net is routed again in the
-  # new guides.
-  set rerouted [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
+# Sign-off's slow corner has 12% more capacitance than the nominal extraction here, and its fast
+# corner read hold 0.10 ns below this session's figure on the scan paths, hence the margins.
+repair_timing -setup -setup_margin 0.35 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.15 -setup_margin 0.0 -verbose
+
+# legalization
+# Only new and resized cells may move.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# rerouting
+# Every net on a new, resized or moved cell, every clock net that a register left or joined, and every
+# net with a non-default rule is routed again. The router left 43 trunk nets open when it kept their
+# wires. The other wires stay as they are.
+set rerouted [dict create]
+foreach net $::rehung {
+  dict set rerouted [$net getName] $net
+}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set rerouted [$net getName] $net
+  }
+}
+
+# Sign-off's LVS of the routed base found these two nets shorted beside the pins of _117434_, while the
+# router's own check and DRC were clean. Routed again, they passed.
+foreach name {_036895_ _036897_} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name to route again"
+  }
+  dict set rerouted $name $net
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set rerouted [$net getName] $net
     }
   }
-  dict for {name net} $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
-  utl::info FLW 934 "Round $round: [dict size $rerouted] nets routed again."
-  global_route -end_incremental
+}
+utl::info FLW 934 "[dict size $rerouted] nets routed again."
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-  set antenna_rounds 0
-  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-    incr antenna_rounds
-  }
+  incr antenna_rounds
 }
 
-# rounds
-# Extraction drops the router's patches (Min_Area on Metal2 to Metal4 at sign-off), so each round writes
-# the database before it extracts, and a later round routes every net again anyway.
-extract 5_eco_round0
-remove_fillers
-set last_round 2
-for {set round 1} {$round <= $last_round} {incr round} {
-  repair_round $round
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  if {$round == $last_round} {
-    break
-  }
-  extract 5_eco_round$round
-  set left [violations]
-  utl::info FLW 935 "After round $round: $left slew, capacitance, fanout or slack misses."
-  if {$left == 0} {
-    break
-  }
-  remove_fillers
-}
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
