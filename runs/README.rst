@@ -60,3 +60,63 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - not run
      -
      - clock_tree.rst
+   * - planned clock trunk
+     - 24a10a8
+     - clock tree (estimate)
+     - +0.361
+     - 0
+     - +0.080 (fast)
+     -
+     -
+     -
+     - clock_tree.rst
+   * - routed base, full sign-off
+     - 6d4aa63
+     - GDS, sign-off
+     - -2.644
+     - -67.12
+     - -0.048 (fast)
+     - 0
+     - 0
+     - 882,042 um2 placed
+     - routing.rst
+   * - closure ECO, one round, all nets rerouted
+     - uncommitted
+     - GDS, sign-off
+     - -0.123
+     - -0.466
+     - +0.034
+     - 0
+     - 53,594 (mostly Min_Area)
+     - 884,097 um2 placed
+     - routing.rst
+   * - closure ECO, two rounds
+     - uncommitted
+     - GDS, sign-off stopped
+     - -0.641
+     - -60.96
+     - -0.046 (fast)
+     - 0
+     - not run
+     -
+     - routing.rst
+   * - closure ECO, changed nets only
+     - uncommitted
+     - GDS, sign-off stopped
+     - -0.135
+     - -0.511
+     - -0.050 (fast)
+     - 0
+     - not run
+     -
+     - routing.rst
+   * - closure ECO, final shape
+     - ae48301
+     - GDS, full sign-off
+     - -0.149
+     - -0.273
+     - +0.060 (fast)
+     - 0
+     - 0
+     - 892,982 um2 placed
+     - routing.rst

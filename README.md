@@ -5,50 +5,70 @@ tile of a line-scan camera's image with the CAD reference of the board, tracking
 marks extra and missing copper, and reports the marks as blobs on an AXI4-Stream. It is one flat block in IHP SG13G2
 with eight SRAMs, to be closed at 110 MHz and raised to 115 MHz by timing ECO.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and records in
 [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst) and the
-review table in [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/README.rst).
+review table in [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/README.rst),
+the first full pass in [runs/routing.rst](runs/routing.rst).
+
+## RTL freeze
+
+The RTL is frozen at commit 0b7cf5a. A later RTL change must name, in its commit, the report, review finding or
+failing test that calls for it. The frozen RTL synthesizes to 42,817 logic cells (91,163 with buffers and ties),
+629,448 um2 of cell area, 6,054 flops and 8 SRAMs, and the outline is fixed at a core of 2465.76 x 1530.90 um and a die
+of 2485.92 x 1553.58 um (1.600:1, 48.4% at the floorplan).
 
 ## Targets and results
 
-Figures come from the commits named in the run column. The design is **not signed off**: it has not been routed, and no
-full `signoff run` has been made yet.
+The design is **not signed off**. The last full `signoff run` (commit ae48301, on the closure database of
+`make eco`) ends in SIGNOFF FAIL: 25 checks pass and four fail (slack, electrical, clocks, rtl), and every check that fails stands in `signoff/pending` with its figure. Figures
+below are from that run unless the run column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at most 160 clk cycles per tile | 160 (`FIGURE tile_cycles`, workload run) | `make function`, 0b7cf5a |
-| Size | about 32,000 cells, ceiling 64,000 | 42,821 cells without buffers and ties (ORFS synthesis) | runs/placement.rst, 0b7cf5a |
-| Search range | 2 to 4 | 2, nearest 32,000 cells | runs/search_range.rst |
-| Core clock | 110 MHz (9.091 ns) at slow with OCV | placed WNS -0.047 ns, TNS -0.134 ns (ideal clock); not routed, **open** | runs/placement.rst, 0b7cf5a |
+| Throughput | at most 160 clk cycles per tile | 160 (`FIGURE tile_cycles`, workload run) | full sign-off |
+| Size | about 32,000 cells, ceiling 64,000 | 42,817 logic cells synthesized; 56,830 placed cells, 892,982 um2 | full sign-off |
+| Core clock | 110 MHz (9.091 ns), slow corner, 5% OCV, extracted | setup -0.149 ns at 3 endpoints, hold +0.060 ns (fast); **open** | full sign-off |
+| Scan shift | 25 MHz | setup +12.42 ns, hold +0.060 ns | full sign-off |
 | 115 MHz ECO | 8.696 ns | not started | |
-| Clock insertion, skew | at most 2.7 ns, 0.6 ns | 3.16 ns, 0.79 ns on the first tree, **open** | runs/clock_tree.rst, 24b9bd4 |
-| Outline | 1.6:1 at 48% | 1.600:1 at 48.5% | `make check-floorplan`, 0b7cf5a |
-| Static IR drop | at most 2% per rail | not run | |
-| Testbench | twelve runs pass | 12 of 12 on RTL | `make function` |
-| Coverage | 90% lines and branches | 99.3% lines, 97.7% branches | `make function` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 to 28 of 30, 18 to 19 of 20 over the last runs | `make function`, 0b7cf5a |
+| Clock insertion, skew | at most 2.7 ns, 0.6 ns, slow, SRAM pins included | 2.301 ns, 0.552 ns | `make check-clock`, sign-off's slow extraction |
+| Clock-pin slew | at most 150 ps at typical | 270 ps at 4 blob-table registers; **open** | full sign-off |
+| Electrical | Liberty's slew, capacitance, fanout 8 | 4 SRAM read-data pins over their 64 fF; **open** | full sign-off |
+| Outline | 1.6:1 at 48% | 1.600:1 at 48.4% | `make check-floorplan` |
+| Static IR drop | at most 2% per rail, fed at the TopMetal2 crossings | 0.058% (0.69 mV) on each rail, 410 feed points a net | full sign-off |
+| Power | workload at 110 MHz | 39.2 mW (15.3 mW clock tree, 11.0 mW SRAMs) | full sign-off |
+| DRC, LVS | kit decks, no waiver | DRC 0, LVS clean | full sign-off |
+| Testbench | twelve runs pass | 12 of 12 on RTL, and on both netlists from four starts each | full sign-off |
+| Coverage | 90% lines and branches | 99.3% lines, 97.7% branches | full sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | full sign-off |
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and its cases, the whole RTL at full size, the self-checking testbench
-with all twelve runs passing on RTL, coverage and mutants, the review findings R1 to R9 and R11 to R14 and the second
-review's cases C1 to C6 (each with a passing run), constraints for modes func and shift, and the flow through detailed
-placement with the floorplan, pins, power grid and scan chains that the plan asks for, with placed setup within
-0.05 ns of the period.
+Closed: the specification, the reference model and its cases, the whole RTL at full size (frozen), the self-checking
+testbench, coverage and mutants, constraints for modes func and shift, and the flow from RTL to GDS (`make signoff`),
+with the floorplan, pins, power grid and 8 scan chains of the plan, the planned clock trunk from the southwest corner
+to the ring, blob and live channels, global routing without overflow, detailed routing without violations, and a
+closure ECO on the routed database. In the last full sign-off every check passes but the four listed below. The
+project's own scripts pass: scan shift through all eight chains, the four-state reset simulation, the clock
+tree's insertion and skew, and the floorplan and scan targets, each of them seen to fail on a bad input.
 
-Open:
-- Placed setup is within the goal (WNS -0.047 ns at 0b7cf5a), but the design has not been taken past placement on
-  this RTL. A first clock tree and global route were run on an older placement (runs/clock_tree.rst).
-- On that older placement global routing did not converge in the blob channel. The new placement shows no overflow
-  in its global-route estimate, but routing, GDS, IR drop, gate-level simulation and the full `signoff run` have not
-  been done. The first clock tree measured 3.16 ns of insertion and 0.79 ns of skew against
-  2.7 and 0.6 ns. signoff/pending lists these misses.
-- Three mutants survive in every draw: two in SRAM wrapper pins that are not observable in function mode, and one in
-  ``tile_seq`` that no reachable case exercises (tb/README.rst lists the reasons).
+Open (each with its figure in `signoff/pending`):
+- Setup misses by 0.149 ns at 3 endpoints of the reference ring's window cut. Weak cells there drive
+  nets that run round the odd ring banks (up to 150 fF), below the bar at which the ECO buffers a long net.
+- Four SRAM read-data pins (``B_DOUT`` of the blob and ring banks) drive more than their 64 fF, because their
+  capture registers were placed away from the pins.
+- Clock-pin slew reaches 270 ps at typical at four blob-table read registers on a leaf net that crosses a blob bank.
+- The rtl check finds no partner for 57 registers whose output nets the ECO's buffers renamed, so it compares 215
+  next states and one output wrongly. The equivalence check proves the final netlist equal to the synthesized one,
+  and rtl passed on the routed base.
+- The ECO itself needed four tries (runs/routing.rst); the ring window cut and the blob read registers need a
+  placement fix at their source rather than more ECO rounds.
+- Five mutants survive in the last draw, two of them new and argued from the RTL only (tb/README.rst); 102 could be
+  caught by a throughput run that has not been written.
+- The base's slack at 8.696 ns, which the review asks to record for the 115 MHz ECO, has not been measured.
 - The band budget has 3.3% of margin for sustained worst-case tiles, less than the plan's 8%.
-- The block is one flat level, so flat timing across a hierarchy does not apply.
+- The block is one flat level, so flat timing across a hierarchy does not apply, and no such script exists.
 
 ## Tools
 
@@ -66,3 +86,9 @@ unconnected supply), `signoff run --early` on the placed database, the floorplan
 test, the scan shift simulation through all eight chains and the four-state reset simulation. CI runs the same command
 (`.ci/run`). `python3 tb/run_bench.py` runs the testbench alone, and `make checks-selftest` shows the project's own
 checks failing on bad inputs.
+
+    make signoff
+
+rebuilds everything from a clean checkout: placement, the clock tree, routing, fill and GDS (`make backend`), the
+closure ECO (`make eco`), the full `signoff run` and the project's own scripts on the closure database. It takes
+about two hours on 8 cores.
