@@ -177,7 +177,8 @@ dict for {name nets} $long_nets {
   }
   lassign [$driver getAvgXY] - x y
   set microns [[ord::get_db_block] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net \
+  # The loads move to the new net, so the driver keeps its net and a register keeps its output's name.
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins -of_objects $sta_net -filter "direction == input"] \
     -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
     -buffer_name eco_long_$inserted -net_name eco_long_net_$inserted
   incr inserted
