@@ -110,7 +110,7 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - not run
      -
      - routing.rst
-   * - closure ECO, final shape
+   * - closure ECO, long nets buffered at the driver
      - ae48301
      - GDS, full sign-off
      - -0.149
@@ -119,4 +119,14 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - 0
      - 0
      - 892,982 um2 placed
+     - routing.rst
+   * - closure ECO, long nets buffered by their loads
+     - 2d5705f
+     - GDS, full sign-off
+     - -0.023
+     - -0.033
+     - +0.057 (fast)
+     - 0
+     - 0
+     - 893,098 um2 placed
      - routing.rst

@@ -141,9 +141,12 @@ Four ECOs were needed to find that shape, each signed off or stopped at its firs
 Closure run
 ~~~~~~~~~~~
 
-``signoff run signoff/elaenia_aoi.toml --record`` on the closure database (32 minutes on 8 threads) passed 25 checks,
-DRC, LVS, routing, antenna, IR drop, power, gate-level simulation, equivalence with the synthesized netlist,
-crossings and the function checks among them, and failed four:
+The first run of this shape buffered long nets with ``insert_buffer -net`` and signed off at setup -0.149 ns (3
+endpoints of the ring's window cut), 4 SRAM read-data pins over 64 fF, 270 ps of clock slew at 4 registers, and an
+rtl miss. The final ECO buffers them by their loads (``-load_pins``). ``signoff run signoff/elaenia_aoi.toml
+--record`` on its database (33 minutes on 8 threads) gave SIGNOFF OPEN: 25 checks pass, DRC, LVS, routing, antenna,
+IR drop, power, gate-level simulation, equivalence with the synthesized netlist, crossings and the function checks
+among them, and the four that fail are listed in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -153,13 +156,13 @@ crossings and the function checks among them, and failed four:
      - Closure ECO
    * - slack
      - setup -2.644 ns, 45 endpoints; hold -0.048 ns
-     - setup -0.149 ns, 3 endpoints, -0.273 ns in all; hold +0.060 ns (fast)
+     - setup -0.023 ns, 2 endpoints, -0.033 ns in all; hold +0.057 ns (fast)
    * - electrical
      - 64 slew and 47 capacitance misses
-     - no slew miss; 4 SRAM ``B_DOUT`` pins over their 64 fF (worst 82.6 fF, slow)
+     - no slew miss; 4 SRAM ``B_DOUT`` pins over their 64 fF (worst 80.6 fF, slow)
    * - clocks
      - 265 ps of clock slew at 13 registers
-     - 270 ps at 4 blob-table read registers; insertion 1.918 ns, skew 0.526 ns, port skew 0.274 ns
+     - 255 ps at 4 blob-table read registers; insertion 1.918 ns, skew 0.516 ns, port skew 0.263 ns
    * - lvs
      - one short
      - clean
@@ -167,66 +170,59 @@ crossings and the function checks among them, and failed four:
      - pass
      - 57 RTL registers without a partner, so 215 next states and one output compare wrong
 
-The run's check lines (signoff/pending was written after this run from its failures, so the verdict reads FAIL
-rather than OPEN)::
+The run's check lines::
 
-    N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 2 s
-    PASS  size         2 of 2 items passed, 10 s
-    PASS  bench        15 of 15 items passed, 27 s
-    PASS  structure    7 of 7 items passed, 29 s
-    PASS  antenna      1 of 1 items passed, 84 s
-    PASS  placement    3 of 3 items passed, 89 s
-    PASS  parasitics   3 of 3 items passed, 94 s
-    FAIL  electrical   13 of 19 items passed, 99 s
-    FAIL  slack        41 of 42 items passed, 102 s
-    PASS  corners      12 of 12 items passed, 105 s
-    PASS  crossings    4 of 4 items passed, 105 s
-    PASS  coverage     3 of 3 items passed, 108 s
-    PASS  grid         7 of 7 items passed, 132 s
-    PASS  equiv        6 of 6 items passed, 140 s
-    PASS  constrained  19 of 19 items passed, 188 s
-    PASS  exceptions   3 of 3 items passed, 188 s
-    FAIL  clocks       11 of 13 items passed, 188 s
-    PASS  sdc          20 of 20 items passed, 189 s
-    PASS  macros       15 of 15 items passed, 251 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        15 of 15 items passed, 21 s
+    PASS  structure    7 of 7 items passed, 24 s
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  antenna      1 of 1 items passed, 60 s
+    PASS  placement    3 of 3 items passed, 60 s
+    PASS  crossings    4 of 4 items passed, 74 s
+    PASS  coverage     3 of 3 items passed, 78 s
+    PASS  grid         7 of 7 items passed, 81 s
+    PASS  equiv        6 of 6 items passed, 88 s
+    PASS  parasitics   3 of 3 items passed, 90 s
+    OPEN  electrical   13 of 19 items passed, 94 s
+    OPEN  slack        41 of 42 items passed, 95 s
+    PASS  corners      12 of 12 items passed, 98 s
+    PASS  exceptions   3 of 3 items passed, 196 s
+    PASS  constrained  19 of 19 items passed, 196 s
+    OPEN  clocks       11 of 13 items passed, 196 s
+    PASS  sdc          20 of 20 items passed, 197 s
+    PASS  macros       15 of 15 items passed, 344 s
+    PASS  gatesim      24 of 24 items passed, 354 s
     PASS  power        3 of 3 items passed, 413 s
-    PASS  gatesim      24 of 24 items passed, 420 s
-    PASS  routing      6 of 6 items passed, 448 s
-    PASS  mutants      2 of 2 items passed, 523 s
-    PASS  ir           2 of 2 items passed, 582 s
-    FAIL  rtl          3 of 6 items passed, 688 s
-    PASS  lvs          12 of 12 items passed, 706 s
-    PASS  drc          3 of 3 items passed, 1910 s
+    PASS  routing      6 of 6 items passed, 467 s
+    PASS  mutants      2 of 2 items passed, 613 s
+    PASS  ir           2 of 2 items passed, 625 s
+    PASS  lvs          12 of 12 items passed, 742 s
+    OPEN  rtl          3 of 6 items passed, 761 s
+    PASS  drc          3 of 3 items passed, 1998 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        1 of 1 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       14 figures were written to runs/signoff.csv, not compared
-    SIGNOFF FAIL elaenia_aoi (not signed off): 25 passed; failed: rtl, slack, clocks, electrical; not applicable: froz
+    SIGNOFF OPEN elaenia_aoi (not signed off): 25 passed; open: rtl, slack, clocks, electrical; not applicable: frozen
 
-The remaining setup misses are on the ring's window cut, where an ``sg13g2_inv_1``, a ``sg13g2_buf_1`` and an
-``sg13g2_a21oi_1`` drive 115 to 153 fF round the odd ring banks with slews of 0.8 to 1.5 ns, below the ECO's bar of two
-thirds of the 2.5 ns limit::
+The two setup misses end at ``u_labeler.blob_write_data[54]`` from ``u_labeler.commit_end``, where the ECO's setup
+repair stopped short of its margin.
 
-     8  152.6197    0.7843    0.7829    4.4151 v _113063_/Y (sg13g2_inv_1)
-     2  139.2803    0.8806    0.7573    6.0761 ^ place21248/X (sg13g2_buf_1)
-     2  115.3895    1.4992    1.1801    7.8011 ^ _114657_/Y (sg13g2_a21oi_1)
-                                       -0.1493   slack (VIOLATED)
-
-We read the rtl miss as coming from the ECO's own names. ``insert_buffer -net`` appears to give the driver side the
-new net's name, so registers whose outputs were buffered no longer carry their output net's name, and the check
-finds no partner for 57 of them. The equivalence check, which proves every register and output of the final netlist equal to the synthesized
-one, passed, and rtl passed on the routed base with the same synthesized netlist. Moving the loads instead
-(``-load_pins``) keeps the driver's net.
+The rtl miss is not understood yet. The check finds no partner for 57 registers of the RTL (``u_tile_seq.slot_live``
+and argmin results among them) in the closure netlist, while the equivalence check proves every register and output
+of the closure netlist equal to the synthesized netlist, and rtl passed on the routed base with the same synthesized
+netlist. Buffering the long nets by their loads instead of their driver, which keeps every driver's net name, did
+not change it.
 
 The clock tree, measured by ``make check-clock`` on sign-off's slow extraction of the closure database, has an
-insertion delay of 2.301 ns and a skew of 0.552 ns, SRAM clock pins included (limits 2.7 and 0.6 ns). The scan shift
+insertion delay of 2.289 ns and a skew of 0.542 ns, SRAM clock pins included (limits 2.7 and 0.6 ns). The scan shift
 simulation passes through all eight chains of the closure netlist. IR drop is 0.058% (0.69 mV) on each rail, fed at
 the 410 crossings of each net, and the workload draws 39.2 mW at 110 MHz, 15.3 mW of it in the clock tree and 11.0 mW
 in the SRAMs.
 
-The placement of the ring's window cut and of the blob table's read registers, on the far side of the banks from
-their pins, is the cause of all four remaining misses, so the next step belongs to placement (keeping those cells in
+The placement of the blob table's read registers and of logic on the far side of the ring banks from its pins
+caused most of the misses, so the next step belongs to placement (keeping those cells in
 their channels) rather than to more ECO rounds.

@@ -21,19 +21,19 @@ of 2485.92 x 1553.58 um (1.600:1, 48.4% at the floorplan).
 
 ## Targets and results
 
-The design is **not signed off**. The last full `signoff run` (commit ae48301, on the closure database of
-`make eco`) ends in SIGNOFF FAIL: 25 checks pass and four fail (slack, electrical, clocks, rtl), and every check that fails stands in `signoff/pending` with its figure. Figures
+The design is **not signed off**. The last full `signoff run` (commit 2d5705f, on the closure database of
+`make eco`) ends in SIGNOFF OPEN: 25 checks pass, and the four that fail (slack, electrical, clocks, rtl) are listed, and every check that fails stands in `signoff/pending` with its figure. Figures
 below are from that run unless the run column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at most 160 clk cycles per tile | 160 (`FIGURE tile_cycles`, workload run) | full sign-off |
-| Size | about 32,000 cells, ceiling 64,000 | 42,817 logic cells synthesized; 56,830 placed cells, 892,982 um2 | full sign-off |
-| Core clock | 110 MHz (9.091 ns), slow corner, 5% OCV, extracted | setup -0.149 ns at 3 endpoints, hold +0.060 ns (fast); **open** | full sign-off |
-| Scan shift | 25 MHz | setup +12.42 ns, hold +0.060 ns | full sign-off |
+| Size | about 32,000 cells, ceiling 64,000 | 42,817 logic cells synthesized; 56,842 placed cells, 893,098 um2 | full sign-off |
+| Core clock | 110 MHz (9.091 ns), slow corner, 5% OCV, extracted | setup -0.023 ns at 2 endpoints, hold +0.057 ns (fast); **open** | full sign-off |
+| Scan shift | 25 MHz | setup +12.62 ns, hold +0.057 ns | full sign-off |
 | 115 MHz ECO | 8.696 ns | not started | |
-| Clock insertion, skew | at most 2.7 ns, 0.6 ns, slow, SRAM pins included | 2.301 ns, 0.552 ns | `make check-clock`, sign-off's slow extraction |
-| Clock-pin slew | at most 150 ps at typical | 270 ps at 4 blob-table registers; **open** | full sign-off |
+| Clock insertion, skew | at most 2.7 ns, 0.6 ns, slow, SRAM pins included | 2.289 ns, 0.542 ns | `make check-clock`, sign-off's slow extraction |
+| Clock-pin slew | at most 150 ps at typical | 255 ps at 4 blob-table registers; **open** | full sign-off |
 | Electrical | Liberty's slew, capacitance, fanout 8 | 4 SRAM read-data pins over their 64 fF; **open** | full sign-off |
 | Outline | 1.6:1 at 48% | 1.600:1 at 48.4% | `make check-floorplan` |
 | Static IR drop | at most 2% per rail, fed at the TopMetal2 crossings | 0.058% (0.69 mV) on each rail, 410 feed points a net | full sign-off |
@@ -54,14 +54,15 @@ project's own scripts pass: scan shift through all eight chains, the four-state 
 tree's insertion and skew, and the floorplan and scan targets, each of them seen to fail on a bad input.
 
 Open (each with its figure in `signoff/pending`):
-- Setup misses by 0.149 ns at 3 endpoints of the reference ring's window cut. Weak cells there drive
-  nets that run round the odd ring banks (up to 150 fF), below the bar at which the ECO buffers a long net.
+- Setup misses by 0.023 ns at 2 endpoints in the labeler (``commit_end`` to ``blob_write_data``), after the ECO
+  buffered the long nets of the ring's window cut.
 - Four SRAM read-data pins (``B_DOUT`` of the blob and ring banks) drive more than their 64 fF, because their
   capture registers were placed away from the pins.
-- Clock-pin slew reaches 270 ps at typical at four blob-table read registers on a leaf net that crosses a blob bank.
-- The rtl check finds no partner for 57 registers whose output nets the ECO's buffers renamed, so it compares 215
-  next states and one output wrongly. The equivalence check proves the final netlist equal to the synthesized one,
-  and rtl passed on the routed base.
+- Clock-pin slew reaches 255 ps at typical at four blob-table read registers on a leaf net that crosses a blob bank.
+- The rtl check finds no partner for 57 registers of the RTL in the closure netlist, and then reports 215 next
+  states and one output as different. The cause is not found yet: buffering the long nets by their loads instead of
+  their driver changed nothing. The equivalence check proves the final netlist equal to the synthesized one, and
+  rtl passed on the routed base.
 - The ECO itself needed four tries (runs/routing.rst); the ring window cut and the blob read registers need a
   placement fix at their source rather than more ECO rounds.
 - Five mutants survive in the last draw, two of them new and argued from the RTL only (tb/README.rst); 102 could be
