@@ -22,8 +22,8 @@ of 2485.92 x 1553.58 um (1.600:1, 48.4% at the floorplan).
 ## Targets and results
 
 The design is **not signed off**. The last full `signoff run` (commit 2d5705f, on the closure database of
-`make eco`) ends in SIGNOFF OPEN: 25 checks pass, and the four that fail (slack, electrical, clocks, rtl) are listed, and every check that fails stands in `signoff/pending` with its figure. Figures
-below are from that run unless the run column names another.
+`make eco`) ends in SIGNOFF OPEN: 25 checks pass, and the four that fail (slack, electrical, clocks, rtl) stand in
+`signoff/pending` with their figures. Figures below are from that run unless the run column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
