@@ -916,6 +916,37 @@ def label_hazards(rng):
     return [frame]
 
 
+def sparse_rows(rng):
+    # Each tile has 128 runs on eight rows of a checkerboard and 24 empty rows. Bands 0 and 2 are bare with extra
+    # copper, band 1 is a copper plane with holes. The frame's outer columns get no marks, because the reference
+    # beyond them is unknown, so tiles 0 and 31 have 124 runs.
+    config = FrameConfig(bands=3)
+    layouts = [range(1, 9), range(12, 20), range(23, 31), [3, 4, 5, 6, 21, 22, 23, 24], [2, 3, 10, 11, 18, 19, 26, 27]]
+
+    live = []
+    reference = []
+    drawn = []
+    for band in range(config.bands):
+        plane = LINE_MASK if band == 1 else 0
+        marks = {}
+        for tile in range(32):
+            first = 1 if tile == 0 else 0
+            last = TILE_SIZE - 2 if tile == 31 else TILE_SIZE - 1
+            marks[tile] = alternating(rng.choice(layouts), first, last)
+            drawn.append([marks[tile].get(y, 0) for y in range(BAND_LINES)])
+        reference += [plane] * BAND_LINES
+        live += [plane ^ row for row in tile_rows(marks)]
+    frame = Frame(config, grey_lines(rng, live), reference)
+    tiles = [tile for band in frame.compute(0) for tile in band.tiles]
+
+    require(all(tile.shift == (0, 0) for tile in tiles), "sparse_rows: a tile is not aligned at (0, 0)")
+    for tile, rows in zip(tiles, drawn):
+        require([extra | missing for extra, missing in zip(tile.extra, tile.missing)] == rows,
+                f"sparse_rows: tile {tile.tile} is not marked as drawn")
+        require(not tile.overflow and tile.runs == (124 if tile.tile in (0, 31) else 128),
+                f"sparse_rows: tile {tile.tile} has {tile.runs} runs")
+    return [frame]
+
 CASES = {
     "workload": (workload, 11),
     "config_change": (config_change, 12),
@@ -927,6 +958,7 @@ CASES = {
     "blank": (blank, 18),
     "near_ties": (near_ties, 19),
     "label_hazards": (label_hazards, 20),
+    "sparse_rows": (sparse_rows, 21),
 }
 
 
