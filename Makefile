@@ -26,9 +26,16 @@ lock-check:
 include flow.mk
 include checks.mk
 include flow/backend_targets.mk
+include eco/eco.mk
+include flow/views.mk
 
 # full rebuild to GDS and the whole sign-off, hours, outside CI
-# The scan and clock scripts read the closure database, the clock one with sign-off's slow extraction.
+# The base first, with the project's own scripts on its closure database (the clock one with sign-off's
+# slow extraction), then the 115 MHz round on it and the views of both revisions.
 signoff: place backend eco signoff-full check-floorplan check-reset-x checks-selftest
 	$(MAKE) check-scan check-clock CHECKS_VARIANT=closure CHECKS_THREADS=8 \
 	  CLOCK_SPEF=$(abspath build/signoff/full/parasitics/slow_1p08V_125C.spef)
+	$(MAKE) eco115 signoff-eco115 eco115-timing
+	$(MAKE) views
+	@tail -qn1 build/signoff_full.log build/signoff_eco115.log
+	@test "$$(tail -qn1 build/signoff_full.log build/signoff_eco115.log | grep -c '^SIGNOFF PASS')" = 2

@@ -1,44 +1,248 @@
 Integration notes
 =================
 
-Elaenia-AOI is delivered as one hard block, two per inspection processor, one for each camera. These notes say what the
-chip around it must provide. The ports and their timing are in the interface document.
+Elaenia-AOI is delivered as one hard block, and the inspection processor carries two of them, one for each camera. The
+block is 2485.92 x 1553.58 um and holds its own power grid up to TopMetal1. These notes say what the chip around it
+must provide and what it gets. The ports and what is seen at them are specified in the interface document.
+
+Revisions
+---------
+
+Two revisions of the block ship, built from one frozen RTL and one floorplan. The base runs at 110 MHz and matches the
+line rate of the customer's current camera. The ECO revision runs at 115 MHz for the faster camera that is still being
+qualified. It is the base's routed database after timing ECO rounds that resize, add or move at most 4% of its
+instances, and each round is proved equivalent to the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Revision
+     - Clock period
+     - Built by
+     - Layout variant
+   * - Base
+     - 9.091 ns (110 MHz)
+     - ``make eco``
+     - ``closure``
+   * - ECO
+     - 8.696 ns (115 MHz)
+     - ``make eco115``
+     - the last round (``eco115_r1``, ``eco115_r2``)
+
+The two revisions have the same function, pins, pin order, outline, supply straps, SRAM placement and clock tree, so
+one chip floorplan takes either. They differ in the clock period and the port budgets that follow from it, in the
+cells of the ECO, and so in the netlist, the GDS, the parasitics and the timing views. ``make views`` compares the two
+pin orders and stops if they differ. The figures that each revision reaches at sign-off are recorded in the release
+run record.
 
 Clock and control phase
 -----------------------
 
-The block takes one clock, ``clk``, at 110 MHz (115 MHz for the ECO revision), entering at the southwest corner of the
-south edge. The register clock ``clk_ctl`` is made inside the block by a clock gate, so the chip's register master runs
-on ``clk`` and uses ``ctl_phase`` as its enable. No path of the block crosses to another clock.
+The block takes one clock, ``clk``, at the southwest end of the south edge. The register clock ``clk_ctl`` is made
+inside the block by a clock gate and rises with every other rising edge of ``clk``. The chip's register master
+therefore runs on ``clk`` and uses ``ctl_phase`` as its clock enable, so that every AXI4-Lite transfer spans two
+``clk`` cycles. No path of the block crosses to another clock.
+
+The clock tree inside the block has an insertion delay of at most 2.7 ns and a skew of at most 0.6 ns at the slow
+corner, SRAM clock pins included. Each Liberty view gives the block's own insertion delay at its corner, as its
+``clk`` pin's minimum and maximum clock tree path, and the chip's tree must balance ``clk`` at the block's pin against
+it.
 
 Resets
 ------
 
-``rst_n`` and ``ctl_rst_n`` are asynchronous and are synchronized inside the block. Each must be held low for at least
-four ``clk`` cycles with ``clk`` running. A core reset flushes the reference ring, so the chip must restart the reference
-reader together with it, at the first line of the reference frame that pairs with the camera's next frame. Until the
-next ``s_ref_tuser`` the block discards reference beats.
+``rst_n`` resets the core and ``ctl_rst_n`` the control registers, their AXI4-Lite port and the divider. Both are asynchronous
+and pass through two-stage synchronizers on ``clk`` inside the block.
 
-Streams
--------
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
 
-The camera stream cannot be held off and ``s_pix_tready`` is only a status. The reference reader must deliver one beat
+   * - Reset
+     - Minimum length
+     - What the chip must do
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Hold it low with ``clk`` running. Restart the reference reader with it, at the first line of the reference frame
+       that pairs with the camera's next frame, since the block discards reference beats until the next ``s_ref_tuser``
+   * - ``ctl_rst_n``
+     - 4 ``clk`` cycles
+     - Hold it low with ``clk`` running. Start no AXI4-Lite access until ``awready``, ``wready`` or ``arready`` can rise
+       again
+
+Each reset pin has the budget of any other ``clk`` port (half a period), and the block bounds the chip's delay and its
+own wire to the first synchronizer stage together by one ``clk`` period.
+
+Ports
+-----
+
+Every port budget is a share of the period of the port's clock, counted from the mean clock arrival at the block's
+registers. The table gives the longest delay outside the block, for inputs before and for outputs after the clock edge.
+The shortest is 0 ns for every port. The budgets assume that every input is driven by ``sg13g2_buf_4`` and every output
+loads 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - Clock
+     - Share
+     - Base
+     - ECO
+   * - ``s_pix_*``
+     - ``clk``
+     - 45%
+     - 4.091 ns
+     - 3.913 ns
+   * - ``s_ref_*``, ``m_def_*``
+     - ``clk``
+     - 40%
+     - 3.636 ns
+     - 3.478 ns
+   * - ``s_csr_*``
+     - ``clk_ctl``
+     - 50%
+     - 9.091 ns
+     - 8.696 ns
+   * - ``ctl_phase``, ``rst_n``, ``ctl_rst_n``, ``scan_*``, ``test_mode``
+     - ``clk``
+     - 50%
+     - 4.545 ns
+     - 4.348 ns
+   * - every port in scan shift
+     - ``clk`` at 25 MHz
+     - 50%
+     - 20 ns
+     - 20 ns
+
+The camera stream cannot be held off, and ``s_pix_tready`` is only a status. The reference reader must deliver one beat
 per cycle whenever ``s_ref_tready`` is high, because the ring is refilled between bands at that rate, and a reference
 frame must have as many lines as its live frame. The defect stream may be held off for any time. Records are then
 dropped and counted, and each band is still covered by one status record.
 
+The signal pins sit on the die edge, on Metal2 on the south and north edges and on Metal3 on the west edge. The east
+edge has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Edge
+     - Pins, from the west or south end
+     - Layer
+   * - South, west end
+     - ``clk``, ``rst_n``, ``ctl_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - Metal2
+   * - South, east end
+     - ``s_csr_*``, ``ctl_phase``
+     - Metal2
+   * - West, lower part
+     - ``s_pix_*``
+     - Metal3
+   * - North, east of the ring
+     - ``s_ref_*``, then ``m_def_*``
+     - Metal2
+
+The pin order file of each revision gives every pin's edge, order along the edge, layer and position.
+
 Power
 -----
 
-The block's supply pins are its vertical TopMetal1 straps (VDD and VSS). TopMetal2 belongs to the chip, whose horizontal
-TopMetal2 straps cross the block at a pitch of 150 um, the first centred 75 um above the block's south edge, and join
-the block's straps with vias where they cross. With the block's 41 straps of each net that gives 410 feed points a net.
-The block's static IR-drop figure is computed with its supplies fed at exactly those crossings. The specification's
-limit of 2% applies to the block's own grid, from those feed points to the cells, so the chip's own drop down to TopMetal2 must
-be budgeted on top of it.
+The block's supply pins are its vertical TopMetal1 straps, 41 for ``VDD`` and 41 for ``VSS``, 4 um wide and 60.48 um
+apart within each net. The first ``VSS`` strap is centred at x = 22.08 um and the first ``VDD`` strap at x = 30.08 um,
+and each runs from about y = 11 um to y = 1542 um. The pin order file lists every strap.
+
+TopMetal2 belongs to the chip. Its horizontal straps must cross the block every 150 um, the first centred 75 um above
+the block's south edge, and join both nets' straps with vias at every crossing. That gives 10 crossings on each strap
+and 410 feed points a net. The block's IR-drop figure holds for exactly these feed points. A chip with another pitch or
+offset must have it computed again (``make power-sources`` with the chip's pitch and offset, then sign-off's IR check).
+
+The drops of the two levels add. At the closure sign-off of the base (run record of the first full pass, Closure run)
+the block's own grid dropped 0.058% (0.69 mV) on each rail from the feed points to its cells, with the workload drawing
+39.2 mW at 110 MHz. The specification's limit for the block's grid is 2%. For example, a chip that allows 2% at every
+cell may drop up to 1.94% from its pads to the crossings above a base block. Each revision's figure from the
+release is recorded in the release run record.
+
+Layers
+------
+
+Signals inside the block route on Metal1 to Metal5, and the grid uses Metal1, Metal5 and TopMetal1. The abstract blocks
+Metal1 to TopMetal1 over the extent of the block's shapes, which on the closure database ends 4.2 um short of the east
+edge. The chip routes over the block on TopMetal2 only, and it reaches the signal pins from outside the outline.
 
 Test
 ----
 
-In scan shift, ``test_mode`` and ``scan_en`` are held high and ``clk`` runs at 25 MHz. The eight chains run from
-``scan_in[i]`` to ``scan_out[i]``. In operation both ``test_mode`` and ``scan_en`` must be tied low.
+In scan shift ``test_mode`` and ``scan_en`` are held high and ``clk`` runs at 25 MHz. Test mode opens every clock gate,
+the divider too, and takes the reset synchronizers out of the path. The eight chains run from ``scan_in[i]`` to
+``scan_out[i]`` and hold every register of the block. In operation both ``test_mode`` and ``scan_en`` must be tied low.
+
+Views
+-----
+
+``make views`` writes the views of both revisions into ``build/views/<variant>/``. It needs each revision's routed
+database and the parasitics of that revision's own sign-off run, and it stops when either is missing or the parasitics
+are older than the database. ``REVISION_VARIANTS`` names the revisions when another list is wanted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - ``elaenia_aoi.gds``
+     - Layout, the flow's final GDS with the SRAMs merged in
+   * - ``elaenia_aoi.lef``
+     - Abstract with the signal pins, the supply straps as pins and obstructions on Metal1 to TopMetal1
+   * - ``elaenia_aoi.v``
+     - Gate-level netlist without supply pins and without fill and decap cells
+   * - ``elaenia_aoi_<corner>.lib``
+     - Timing model of mode func at each corner
+   * - ``elaenia_aoi_<corner>.spef``
+     - Sign-off's extracted parasitics at each corner
+   * - ``elaenia_aoi_func.sdc``, ``elaenia_aoi_shift.sdc``
+     - Constraints of the two modes, for the netlist
+   * - ``elaenia_aoi.pins``
+     - Pin order
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 26 24
+
+   * - Corner
+     - Cells
+     - SRAMs
+     - Parasitics
+   * - ``slow_1p08V_125C``
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - maximum RC
+   * - ``typ_1p20V_25C``
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - typical RC
+   * - ``fast_1p32V_m40C``
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - minimum RC
+
+The kit characterizes its fast SRAM views at -55 C and its fast cells at -40 C, and the corner takes its name from the
+cells. Each Liberty view is written in an OpenROAD session of its own, since with several corners loaded the fast view
+gets the slow corner's delays. The views are written without the board's driving cell, which the model would otherwise
+count into every arc, and they keep the block's 5% OCV derates, so the chip should not derate the block's arcs again.
+``test_mode`` and ``scan_en`` are held low in mode func and have no arcs. Scan shift is timed on the netlist. The chip
+must time the views with propagated clocks, because with an ideal clock OpenSTA takes the block's insertion delay off
+its arcs.
+
+In the Liberty views the AXI4-Lite ports are related to ``clk``, because ``clk_ctl`` is made inside the block. Their
+arcs apply at the ``clk`` edges that end a cycle with ``ctl_phase`` high. The chip therefore times the paths between
+these ports and its register master over two ``clk`` cycles (``set_multicycle_path 2 -setup`` and ``1 -hold``), which is
+right only because the master is enabled by ``ctl_phase``.
+
+The delivered SDC reads alone and gives every delay as a number. It is generated from the mode's own constraints by
+a script that expands their variables and procedures. Each port budget counts from a named register
+(``-reference_pin``) whose clock arrival lies nearest the mean of all registers at every corner, so the SDC applies to
+the netlist with its SPEF and not to the abstract. On the closure database, OpenSTA with the delivered netlist, SPEF
+and SDC gave every setup and hold slack of both modes at the three corners within 3 ps of the block's sign-off.

@@ -73,8 +73,12 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	  IMAGE_RESOLUTION=2 $(BACKEND_OPENROAD) flow/scripts/layout_image.tcl
 
 # full sign-off on the closure database
+# The verdict is kept and judged at the end of make signoff, so that a failing check still leaves the
+# parasitics and the reports for the next stages.
 signoff-full: $(ECO_RESULTS)/6_final.gds
-	taskset -c $(BACKEND_CPUS) signoff run signoff/elaenia_aoi.toml -j 8 --out build/signoff/full > build/signoff_full.log 2>&1
+	taskset -c $(BACKEND_CPUS) signoff run signoff/elaenia_aoi.toml -j 8 --out build/signoff/full \
+	  > build/signoff_full.log 2>&1; echo $$? > build/signoff_full.rc
+	tail -1 build/signoff_full.log
 
 # congestion map from the global router's guides
 # The reserves repeat those of fastroute.tcl and route_global_pre.tcl.

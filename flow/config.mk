@@ -63,9 +63,10 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_global_post.tcl
 export SCAN_CHAINS = 8
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/channels_keep.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_post.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -73,6 +74,9 @@ export SKIP_REPORT_METRICS = 1
 # Repair aims 0.39 ns past the 9.091 ns constraints, at the 8.70 ns the RTL is pipelined for, so that
 # the 115 MHz revision needs few changes. A hold margin of 0.03 ns was seen to vanish at sign-off.
 export SETUP_SLACK_MARGIN = 0.39
+# Pin swaps keep the function, but sign-off's rtl check then loses the partners of registers that
+# synthesis merged (57 of them after eight swaps in one ECO), so repair makes none.
+export SKIP_PIN_SWAP = 1
 export HOLD_SLACK_MARGIN = 0.08
 export TNS_END_PERCENT = 100
 

@@ -2,6 +2,7 @@
 
 # wire model, buffers and divider
 source [file join [file dirname [info script]] cts_pre.tcl]
+source [file join [file dirname [info script]] channels_keep.tcl]
 
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
@@ -54,13 +55,20 @@ foreach iterm [$root_net getITerms] {
     set kind flop
   }
   lassign [$iterm getAvgXY] - x y
-  lappend sinks [list $iterm $kind $x $y]
+  set fence [[$iterm getInst] getGroup]
+  lappend sinks [list $iterm $kind $x $y [expr {$fence eq "NULL" ? "" : [$fence getName]}]]
 }
 
 # regions
-# Every sink goes to the nearest tap. A tap starts at the middle of the channel and moves along it to
-# the mean position of the flops it serves, and the sinks are then assigned again.
-proc nearest_tap {tap_places x y} {
+# A fenced flop hangs on the tap of its channel, and every other sink on the nearest tap. A tap starts
+# at the middle of the channel and moves along it to the mean position of the flops it serves, and the
+# sinks are then assigned again.
+set ::fence_taps [dict create ring_channel ring blob_channel blob]
+
+proc nearest_tap {tap_places x y {fence ""}} {
+  if {[dict exists $::fence_taps $fence]} {
+    return [dict get $::fence_taps $fence]
+  }
   set best ""
   dict for {name place} $tap_places {
     lassign $place tap_x tap_y
@@ -81,9 +89,9 @@ dict for {name channel} $taps {
 for {set round 0} {$round < 2} {incr round} {
   set sum [dict create]
   foreach sink $sinks {
-    lassign $sink iterm kind x y
+    lassign $sink iterm kind x y fence
     if {$kind eq "flop"} {
-      set name [nearest_tap $tap_places $x $y]
+      set name [nearest_tap $tap_places $x $y $fence]
       dict lappend sum $name $x
     }
   }
@@ -158,10 +166,10 @@ foreach entry [lsort -integer -index 0 $order] {
 }
 
 # clusters
-# The flops of a region are grouped by squares of 400 um, and a group of fewer than 24 joins the
-# nearest other group. Each group gets a head buffer at its middle and a tree of its own below it.
-# One tree over a whole region spread the arrivals by up to 0.45 ns, because the regions are not
-# compact. A gated net keeps one tree from its gate.
+# The flops of a region are grouped by squares of 400 um and by fence, and a group of fewer than 24
+# joins the nearest other group of its fence. Each group gets a head buffer at its middle and a tree of
+# its own below it, so no tree spans a bank. One tree over a whole region spread the arrivals by up to
+# 0.45 ns, because the regions are not compact. A gated net keeps one tree from its gate.
 set ::cluster_size [expr {round(400 * $microns)}]
 set ::balance_heads {}
 set ::cluster_nets {}
@@ -181,7 +189,9 @@ proc cluster_heads {iterms input_net prefix} {
   set groups [dict create]
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] - x y
-    dict lappend groups [expr {int($x / $::cluster_size)}],[expr {int($y / $::cluster_size)}] $iterm
+    set fence [[$iterm getInst] getGroup]
+    set fence [expr {$fence eq "NULL" ? "open" : [$fence getName]}]
+    dict lappend groups $fence,[expr {int($x / $::cluster_size)}],[expr {int($y / $::cluster_size)}] $iterm
   }
   set small {}
   dict for {key members} $groups {
@@ -193,7 +203,7 @@ proc cluster_heads {iterms input_net prefix} {
     lassign [middle [dict get $groups $key]] x y
     set best ""
     dict for {other members} $groups {
-      if {$other eq $key || $other in $small} {
+      if {$other eq $key || $other in $small || [lindex [split $other ,] 0] ne [lindex [split $key ,] 0]} {
         continue
       }
       lassign [middle $members] other_x other_y
@@ -231,8 +241,8 @@ set srams [dict create]
 set sram_regions [dict create]
 set gate_heads {}
 foreach sink $sinks {
-  lassign $sink iterm kind x y
-  set region [nearest_tap $tap_places $x $y]
+  lassign $sink iterm kind x y fence
+  set region [nearest_tap $tap_places $x $y $fence]
   set inst [$iterm getInst]
   switch $kind {
     flop {

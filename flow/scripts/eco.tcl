@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
+source [file join [file dirname [info script]] channels_keep.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -187,7 +188,7 @@ utl::info FLW 936 "$inserted long nets buffered at their drivers."
 
 # Sign-off's slow corner has 12% more capacitance than the nominal extraction here, and its fast
 # corner read hold 0.10 ns below this session's figure on the scan paths, hence the margins.
-repair_timing -setup -setup_margin 0.35 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.35 -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 0.15 -setup_margin 0.0 -verbose
 
 # legalization

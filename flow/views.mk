@@ -1,0 +1,144 @@
+# Hand-off views of both revisions: GDS, abstract, Liberty, netlist, SPEF, SDC and pin order
+
+VIEWS_WORK ?= build/views
+VIEWS_CPUS ?= 14
+VIEWS_THREADS ?= 1
+VIEWS_PYTHON ?= python3
+VIEWS_OPENROAD = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen taskset -c $(VIEWS_CPUS) \
+  openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+VIEWS_STANDALONE = tclsh scripts/standalone_sdc.tcl
+VIEWS_HELPER := /opt/signoff/sdc.tcl
+VIEWS_DESIGNS := $(abspath build/flow/results/ihp-sg13g2/elaenia_aoi)
+
+# revisions
+# The base is the closure ECO's database and the 115 MHz revision the last round of its timing ECO that has a
+# database. Before the first round exists, the list still names it, so that views stops on the missing database.
+VIEWS_ECO_ROUNDS ?= eco115_r1 eco115_r2
+VIEWS_ECO_LAST := $(or $(lastword $(foreach round,$(VIEWS_ECO_ROUNDS),\
+  $(if $(wildcard $(VIEWS_DESIGNS)/$(round)/6_final.odb),$(round)))),$(firstword $(VIEWS_ECO_ROUNDS)))
+REVISION_VARIANTS ?= closure $(VIEWS_ECO_LAST)
+
+# Sign-off's folder gives each revision's parasitics, and the constraints are those it signed off with. Any variant
+# other than closure is taken as an ECO round.
+VIEWS_SIGNOFF_closure ?= build/signoff/full
+VIEWS_FUNC_SDC_closure ?= flow/constraints/func.sdc
+VIEWS_SHIFT_SDC_closure ?= flow/constraints/shift.sdc
+VIEWS_ECO_SIGNOFF ?= build/signoff/eco115
+VIEWS_ECO_FUNC_SDC ?= eco/constraints/func.sdc
+VIEWS_ECO_SHIFT_SDC ?= $(firstword $(wildcard eco/constraints/shift.sdc) flow/constraints/shift.sdc)
+views_signoff = $(abspath $(or $(VIEWS_SIGNOFF_$(1)),$(VIEWS_ECO_SIGNOFF)))
+views_sdc = $(or $(VIEWS_$(2)_SDC_$(1)),$(VIEWS_ECO_$(2)_SDC))
+
+# corners and their Liberty
+# The kit's fast SRAM views are at -55 C and its fast cells at -40 C. Sign-off names the corner by the cells.
+VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_MACROS := $(shell $(VIEWS_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['macros']))")
+views_liberty = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
+  $(foreach macro,$(VIEWS_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(subst m40C,m55C,$(1)).lib)
+
+# The Liberty views are written without the board's driving cell, which write_timing_model would count into every
+# arc. clk_ctl is a generated clock on an inner pin, and the model leaves out every arc of such a clock, so for the
+# models the AXI4-Lite registers are timed on clk through the divider gate, at the edges that the gate passes.
+VIEWS_MODEL_SDC_OPTIONS := --omit set_driving_cell --fold clk_ctl=clk
+
+.PHONY: views
+
+# The databases and sign-off's parasitics are taken as they stand, by their absolute paths, so that views never
+# starts a layout or a sign-off run, and stops on a missing database.
+define views_revision
+.PHONY: views-$(1)
+views-$(1): $(VIEWS_WORK)/$(1)/elaenia_aoi.gds $(VIEWS_WORK)/$(1)/elaenia_aoi.lef $(VIEWS_WORK)/$(1)/elaenia_aoi.v \
+  $(VIEWS_WORK)/$(1)/elaenia_aoi.pins $(VIEWS_WORK)/$(1)/elaenia_aoi_func.sdc $(VIEWS_WORK)/$(1)/elaenia_aoi_shift.sdc \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/$(1)/elaenia_aoi_$(corner).lib $(VIEWS_WORK)/$(1)/elaenia_aoi_$(corner).spef)
+
+$(VIEWS_DESIGNS)/$(1)/6_final.odb $(VIEWS_DESIGNS)/$(1)/6_final.gds:
+	@echo "views: revision $(1) has no $$@; build it first, or name the revisions in REVISION_VARIANTS"
+	@exit 1
+
+# layout
+$(VIEWS_WORK)/$(1)/elaenia_aoi.gds: $(VIEWS_DESIGNS)/$(1)/6_final.gds $(VIEWS_DESIGNS)/$(1)/6_final.odb
+	@mkdir -p $$(@D)
+	@test $$< -nt $(VIEWS_DESIGNS)/$(1)/6_final.odb || { echo "views: $$< is older than its database"; exit 1; }
+	cp $$< $$@
+
+$(VIEWS_WORK)/$(1)/elaenia_aoi.lef $(VIEWS_WORK)/$(1)/elaenia_aoi.v $(VIEWS_WORK)/work/$(1)/final.def &: \
+  $(VIEWS_DESIGNS)/$(1)/6_final.odb flow/scripts/views_physical.tcl
+	@mkdir -p $(VIEWS_WORK)/$(1) $(VIEWS_WORK)/work/$(1)
+	VIEWS_ODB=$$< VIEWS_LEF_OUT=$$(abspath $(VIEWS_WORK)/$(1)/elaenia_aoi.lef) \
+	  VIEWS_NETLIST_OUT=$$(abspath $(VIEWS_WORK)/$(1)/elaenia_aoi.v) \
+	  VIEWS_DEF_OUT=$$(abspath $(VIEWS_WORK)/work/$(1)/final.def) \
+	  $$(VIEWS_OPENROAD) flow/scripts/views_physical.tcl > $(VIEWS_WORK)/work/$(1)/physical.log 2>&1 || \
+	  { tail -20 $(VIEWS_WORK)/work/$(1)/physical.log; exit 1; }
+
+$(VIEWS_WORK)/$(1)/elaenia_aoi.pins: $(VIEWS_WORK)/work/$(1)/final.def scripts/pin_order.py
+	$(VIEWS_PYTHON) scripts/pin_order.py --def $$< --out $$@
+
+# constraints for the timing models
+$(VIEWS_WORK)/work/$(1)/model_func.sdc: $(call views_sdc,$(1),FUNC) scripts/standalone_sdc.tcl
+	@mkdir -p $$(@D)
+	$(VIEWS_STANDALONE) --sdc $$< --out $$@ --helper $(VIEWS_HELPER) $(VIEWS_MODEL_SDC_OPTIONS)
+endef
+
+# constraints of one mode
+# The delivered SDC counts each port budget from the register that the mode's own SDC picks with every corner loaded.
+define views_mode
+$(VIEWS_WORK)/work/$(1)/references_$(2).txt: $(call views_sdc,$(1),$(3)) $(VIEWS_DESIGNS)/$(1)/6_final.odb \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/$(1)/elaenia_aoi_$(corner).spef) flow/scripts/views_references.tcl
+	@mkdir -p $$(@D)
+	VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+	  $(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBERTY_$(corner)="$(call views_liberty,$(corner))" \
+	  VIEWS_SPEF_$(corner)=$$(abspath $(VIEWS_WORK)/$(1)/elaenia_aoi_$(corner).spef)) \
+	  VIEWS_ODB=$(VIEWS_DESIGNS)/$(1)/6_final.odb VIEWS_SDC=$$(abspath $$<) VIEWS_REFERENCES_OUT=$$(abspath $$@) \
+	  $$(VIEWS_OPENROAD) flow/scripts/views_references.tcl > $(VIEWS_WORK)/work/$(1)/references_$(2).log 2>&1 || \
+	  { tail -20 $(VIEWS_WORK)/work/$(1)/references_$(2).log; exit 1; }
+
+$(VIEWS_WORK)/$(1)/elaenia_aoi_$(2).sdc: $(call views_sdc,$(1),$(3)) $(VIEWS_WORK)/work/$(1)/references_$(2).txt \
+  scripts/standalone_sdc.tcl
+	$(VIEWS_STANDALONE) --sdc $$< --out $$@ --helper $(VIEWS_HELPER) --references $(VIEWS_WORK)/work/$(1)/references_$(2).txt
+endef
+
+# parasitics and Liberty at one corner
+# The SPEF must come from a sign-off run on this database, so one older than the database stops the build.
+define views_corner
+$(VIEWS_WORK)/$(1)/elaenia_aoi_$(2).spef: $(call views_signoff,$(1))/parasitics/$(2).spef $(VIEWS_DESIGNS)/$(1)/6_final.odb
+	@mkdir -p $$(@D)
+	@test $$< -nt $(VIEWS_DESIGNS)/$(1)/6_final.odb || \
+	  { echo "views: $$< is older than the $(1) database; run its sign-off first"; exit 1; }
+	cp $$< $$@
+
+$(VIEWS_WORK)/$(1)/elaenia_aoi_$(2).lib: $(VIEWS_DESIGNS)/$(1)/6_final.odb $(VIEWS_WORK)/$(1)/elaenia_aoi_$(2).spef \
+  $(VIEWS_WORK)/work/$(1)/model_func.sdc flow/scripts/views_timing.tcl
+	VIEWS_LIBERTY="$(call views_liberty,$(2))" VIEWS_ODB=$$< \
+	  VIEWS_SPEF=$$(abspath $(VIEWS_WORK)/$(1)/elaenia_aoi_$(2).spef) \
+	  VIEWS_SDC=$$(abspath $(VIEWS_WORK)/work/$(1)/model_func.sdc) VIEWS_CORNER=$(2) VIEWS_LIBERTY_OUT=$$(abspath $$@) \
+	  $$(VIEWS_OPENROAD) flow/scripts/views_timing.tcl > $(VIEWS_WORK)/work/$(1)/liberty_$(2).log 2>&1 || \
+	  { tail -20 $(VIEWS_WORK)/work/$(1)/liberty_$(2).log; exit 1; }
+endef
+
+# a sign-off folder without its parasitics
+define views_missing_spef
+$(1)/parasitics/$(2).spef:
+	@echo "views: no $$@; run sign-off on the revision's database first"
+	@exit 1
+endef
+
+$(foreach folder,$(sort $(foreach revision,$(REVISION_VARIANTS),$(call views_signoff,$(revision)))),\
+  $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_missing_spef,$(folder),$(corner)))))
+
+$(foreach revision,$(REVISION_VARIANTS),\
+  $(eval $(call views_revision,$(revision)))\
+  $(eval $(call views_mode,$(revision),func,FUNC))\
+  $(eval $(call views_mode,$(revision),shift,SHIFT))\
+  $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(revision),$(corner)))))
+
+# Both revisions must keep the pins of the base in the same order and place.
+views: $(foreach revision,$(REVISION_VARIANTS),views-$(revision))
+	@first=$(VIEWS_WORK)/$(firstword $(REVISION_VARIANTS))/elaenia_aoi.pins; \
+	if [ $(words $(REVISION_VARIANTS)) = 1 ]; then echo "views: one revision, no pin order compared"; fi; \
+	for revision in $(wordlist 2,$(words $(REVISION_VARIANTS)),$(REVISION_VARIANTS)); do \
+	  if ! cmp -s $$first $(VIEWS_WORK)/$$revision/elaenia_aoi.pins; then \
+	    echo "views: the pin order of $$revision differs from $(firstword $(REVISION_VARIANTS)):"; \
+	    diff $$first $(VIEWS_WORK)/$$revision/elaenia_aoi.pins | head -20; exit 1; fi; \
+	  echo "views: pin order of $$revision equals $(firstword $(REVISION_VARIANTS))"; \
+	done
+	@ls -l $(foreach revision,$(REVISION_VARIANTS),$(VIEWS_WORK)/$(revision))
