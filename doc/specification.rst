@@ -294,41 +294,24 @@ The die is a 1.6:1 rectangle at 48% utilization of cells and macros at the floor
      - Place (core coordinates)
      - Orientation
    * - ring E0, E1
-     - north edge, x 0 and 770
-     - R0, pins facing south
+     - north edge, x 60 and 770
+     - pins facing south
    * - ring O0, O1
-     - below E0 and E1 across a 100 um channel, x 0 and 770
-     - MX, pins facing north
+     - below E0 and E1 across a 100 um channel
+     - pins facing north
    * - live 0, 1
      - south edge, x 240 and 1050
-     - MX, pins facing north
+     - pins facing north
    * - blob A, B
      - east edge, y 420 to 775, 80 um channel between
-     - A R0 above, B MX below, pins facing the channel
+     - A above, B below, pins facing the channel
 
-All four ring banks face one channel, which holds the ring's write registers, its 128 read capture registers and the
-window cut. No signal layer below Metal5 crosses a bank, so a net between the two sides of a bank row has to run round
-the row. The odd banks therefore stand 84.5 um apart, and this mouth lets the registered window rows (70 signals) and
-the read slot (19 signals) pass straight between the channel and the search array. At the vertical track pitch of
-0.48 um on Metal2 and Metal4, after the router's reserves, the mouth holds about 200 tracks, twice what passes it. A
-soft blockage keeps the placer out of the mouth, while repair may still put a buffer there. The gap between the even
-banks is blocked whole.
-
-Each channel is a fence that keeps its own cells and nothing else. The ring channel's fence holds the ring's
-registers, the logic whose every load lies in the channel (the window cut, the bank addresses and write enables) and
-the write data and address registers of ``ref_rx``, whose every load lies there too. The blob channel's fence holds
-the logic in front of the bank pins. ``def_tx`` and the labeler's write registers are left to the placer. A fence for
-``def_tx`` at the blob channel's west end was tried and dropped, because the placer cannot place around it (the run
-record gives the reason). ``ref_rx`` sits at the east end of the ring channel, below the ``s_ref_`` pins at x 1480 to
-1800, which stay clear of the banks and their halos. Every SRAM read-data register is placed at the floorplan, at its
-pin's x in the first free place of the four rows in front of the pin, within 80 um of it, and stays there, so that no
-read pin drives more than its 64 fF. Buffers that repair or the clock tree add inside a fence join it before each
-legalization. The clock tree gives each fence branches of its own, so no clock net spans a bank.
-
-The live banks face the search array in the middle-west. ``argmin``, ``tracker`` and ``tile_seq`` sit beside the array
-to keep the 8-cycle loop short. ``compare`` and the labeler sit east of the array toward the blob pair, ``pix_rx`` and
-the clock root at the southwest corner, and
-``csr`` at the southeast corner by its pins. The east edge has no pins.
+All four ring banks face one channel, which holds the write registers, the 128 read capture registers and the window
+cut. Only the registered window rows leave it. The live banks face the search array in the middle-west. ``argmin``,
+``tracker`` and ``tile_seq`` sit beside the array to keep the 8-cycle loop short. ``compare`` and the labeler sit east
+of the array toward the blob pair, ``def_tx`` at the north edge east of the ring, ``ref_rx`` at the east end of the ring
+channel, ``pix_rx`` and the clock root at the southwest corner, and ``csr`` at the southeast corner by its pins. The east
+edge has no pins.
 
 The power grid uses Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins, and vertical
 TopMetal1 straps, which are the block's supply pins. TopMetal2 belongs to the chip. Signals route on Metal1 to Metal5.

@@ -4,7 +4,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # The tree is built, so the port budgets count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 load_design 5_eco_in.odb 5_eco_in.sdc
-source [file join [file dirname [info script]] .. flow scripts channels_keep.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

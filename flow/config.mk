@@ -63,10 +63,9 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_global_post.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_post.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/channels_keep.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_post.tcl
 export SKIP_REPORT_METRICS = 1
 

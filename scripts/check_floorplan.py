@@ -10,9 +10,9 @@ MICRONS = 1000
 
 # Macros: instance, master, edge, x in core coordinates, orientation, side the signal pins face
 MACROS = [
-    ("u_ref_ring.u_even_low.macro", "RM_IHPSG13_2P_512x32_c2_bm_bist", "north", 0.0, "N", "south"),
+    ("u_ref_ring.u_even_low.macro", "RM_IHPSG13_2P_512x32_c2_bm_bist", "north", 60.0, "N", "south"),
     ("u_ref_ring.u_even_high.macro", "RM_IHPSG13_2P_512x32_c2_bm_bist", "north", 770.0, "N", "south"),
-    ("u_ref_ring.u_odd_low.macro", "RM_IHPSG13_2P_512x32_c2_bm_bist", "ring", 0.0, "FS", "north"),
+    ("u_ref_ring.u_odd_low.macro", "RM_IHPSG13_2P_512x32_c2_bm_bist", "ring", 60.0, "FS", "north"),
     ("u_ref_ring.u_odd_high.macro", "RM_IHPSG13_2P_512x32_c2_bm_bist", "ring", 770.0, "FS", "north"),
     ("u_live_buf.u_bank0.macro", "RM_IHPSG13_1P_512x64_c2_bm_bist", "south", 240.0, "FS", "north"),
     ("u_live_buf.u_bank1.macro", "RM_IHPSG13_1P_512x64_c2_bm_bist", "south", 1050.0, "FS", "north"),
@@ -20,9 +20,6 @@ MACROS = [
     ("u_blob_table.u_word_b.macro", "RM_IHPSG13_2P_256x32_c2_bm_bist", "east", None, "FS", "north"),
 ]
 RING_CHANNEL = 100.0
-RING_MOUTH = 80.0
-CAPTURE_REACH = 80.0
-FENCES = ("ring_channel", "blob_channel")
 BLOB_CHANNEL = 80.0
 BLOB_BOTTOM = 420.0
 BLOB_TOP = 775.0
@@ -31,7 +28,7 @@ BLOB_TOP = 775.0
 PORTS = [
     (r"clk|rst_n|ctl_rst_n|test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\]", "south", (0.0, 240.0)),
     (r"s_pix_\w+(\[\d+\])?", "west", ("lower", None)),
-    (r"s_ref_\w+(\[\d+\])?", "north", (1480.0, 1800.0)),
+    (r"s_ref_\w+(\[\d+\])?", "north", (1460.0, 1800.0)),
     (r"m_def_\w+(\[\d+\])?", "north", (1850.0, 2250.0)),
     (r"s_csr_\w+(\[\d+\])?|ctl_phase", "south", ("east", None)),
 ]
@@ -64,7 +61,6 @@ def read_settings(paths):
 def read_lef_sizes(paths):
     sizes = {}
     pin_sides = {}
-    read_pins = {}
     for path in paths:
         with open(path) as handle:
             text = handle.read()
@@ -77,13 +73,11 @@ def read_lef_sizes(paths):
                 if re.search(r"USE (POWER|GROUND)", pin_body):
                     continue
                 for rect in re.findall(r"RECT ([\d.\s-]+);", pin_body):
-                    x1, y1, x2, y2 = map(float, rect.split())
+                    _, y1, _, y2 = map(float, rect.split())
                     heights.append((y1 + y2) / 2)
-                    if re.match(r"[AB]_DOUT\[", pin):
-                        read_pins[(macro, pin)] = ((x1 + x2) / 2, (y1 + y2) / 2)
             if heights:
                 pin_sides[macro] = "bottom" if max(heights) < height / 2 else "top" if min(heights) > height / 2 else "both"
-    return sizes, pin_sides, read_pins
+    return sizes, pin_sides
 
 
 def statements(text):
@@ -120,9 +114,7 @@ class Def:
         self.blockages = []
         self.nets = {}
         self.special_layers = set()
-        self.regions = {}
-        self.groups = {}
-        for section, body in re.findall(r"^(COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS|REGIONS|GROUPS) \d+ ;(.*?)^END \1", text, re.S | re.M):
+        for section, body in re.findall(r"^(COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS) \d+ ;(.*?)^END \1", text, re.S | re.M):
             for statement in statements(body):
                 if not statement or statement[0] != "-":
                     continue
@@ -163,19 +155,6 @@ class Def:
         for index, token in enumerate(statement):
             if token in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 1 < len(statement):
                 self.special_layers.add(statement[index + 1])
-
-    def _regions(self, statement):
-        numbers = [int(token) for token in statement[2:] if re.fullmatch(r"-?\d+", token)]
-        self.regions[statement[1]] = [tuple(numbers[index:index + 4]) for index in range(0, len(numbers) - 3, 4)]
-
-    def _groups(self, statement):
-        members = []
-        for token in statement[2:]:
-            if token == "+":
-                break
-            members.append(unescape(token))
-        region = statement[statement.index("REGION") + 1] if "REGION" in statement else None
-        self.groups[statement[1]] = (region, members)
 
     def _nets(self, statement):
         name = unescape(statement[1])
@@ -284,8 +263,6 @@ def check_macros(design, settings, sizes, pin_sides, failures):
     if all(ring):
         for even, odd in ((ring[0], ring[2]), (ring[1], ring[3])):
             failures.check(abs(even[1] - odd[3] - RING_CHANNEL * MICRONS) <= 10, "ring channel is not 100 um")
-        mouth = (ring[3][0] - ring[2][2]) / MICRONS
-        failures.check(mouth >= RING_MOUTH, f"ring mouth between the odd banks is {mouth:.1f} um, under {RING_MOUTH:.0f}")
     if names[6] in boxes and names[7] in boxes:
         upper, lower = boxes[names[6]], boxes[names[7]]
         failures.check(abs(upper[1] - lower[3] - BLOB_CHANNEL * MICRONS) <= 10, "blob channel is not 80 um")
@@ -312,68 +289,6 @@ def check_cells_clear(design, settings, sizes, boxes, failures):
     failures.check(intruders == 0, f"{intruders} cells inside a macro halo")
     unplaced = [name for name, entry in design.components.items() if entry["status"] is None]
     failures.check(not unplaced, f"{len(unplaced)} cells unplaced, such as {unplaced[:3]}")
-
-
-def check_capture(design, sizes, read_pins, failures):
-    placed = 0
-    for net, connections in design.nets.items():
-        pins = [(component, pin) for component, pin in connections
-                if component in design.components and (design.components[component]["master"], pin) in read_pins]
-        if not pins:
-            continue
-        component, pin = pins[0]
-        macro = design.components[component]
-        pin_x, pin_y = read_pins[(macro["master"], pin)]
-        height = sizes[macro["master"]][1]
-        if macro["orient"] in ("FS", "S"):
-            pin_y = height - pin_y
-        pin_x, pin_y = macro["x"] + pin_x * MICRONS, macro["y"] + pin_y * MICRONS
-        for other, other_pin in connections:
-            entry = design.components.get(other)
-            if other == component or not entry or "x" not in entry:
-                continue
-            width, cell_height = sizes[entry["master"]]
-            distance = (abs(entry["x"] + width * MICRONS / 2 - pin_x) +
-                        abs(entry["y"] + cell_height * MICRONS / 2 - pin_y)) / MICRONS
-            failures.check(distance <= CAPTURE_REACH,
-                           f"read pin {component}/{pin} drives {other} {distance:.0f} um away, over {CAPTURE_REACH:.0f}")
-            placed += 1
-    failures.check(placed, "no SRAM read pin drives a placed cell")
-    return placed
-
-
-def check_fences(design, sizes, failures):
-    inside = defaultdict(int)
-    boxes = {}
-    for fence in FENCES:
-        if not failures.check(fence in design.regions and fence in design.groups, f"no fence {fence}"):
-            continue
-        region, members = design.groups[fence]
-        failures.check(region == fence, f"group {fence} is on region {region}")
-        boxes[fence] = design.regions[fence]
-        for member in members:
-            entry = design.components.get(member)
-            if not failures.check(entry and "x" in entry, f"fence {fence}: member {member} is not placed"):
-                continue
-            width, height = sizes[entry["master"]]
-            cell = (entry["x"], entry["y"], entry["x"] + round(width * MICRONS), entry["y"] + round(height * MICRONS))
-            failures.check(any(box[0] <= cell[0] and box[1] <= cell[1] and cell[2] <= box[2] and cell[3] <= box[3]
-                               for box in design.regions[fence]), f"fence {fence}: {member} stands outside it")
-            inside[fence] += 1
-    members = {member for _, names in design.groups.values() for member in names}
-    intruders = defaultdict(list)
-    for name, entry in design.components.items():
-        if name in members or "x" not in entry or entry["status"] == "FIXED" or entry["master"].startswith("RM_"):
-            continue
-        if entry["master"].startswith("sg13g2_fill") or entry["master"].startswith("sg13g2_decap"):
-            continue
-        x, y = entry["x"], entry["y"]
-        for fence, fence_boxes in boxes.items():
-            if any(box[0] <= x < box[2] and box[1] <= y < box[3] for box in fence_boxes):
-                intruders[fence].append(name)
-    for fence, names in intruders.items():
-        failures.check(False, f"fence {fence}: {len(names)} cells of other logic inside it, such as {names[:3]}")
-    return dict(inside)
 
 
 def check_pins(design, boxes, failures):
@@ -540,7 +455,7 @@ def main():
         sys.exit("FAIL: FLOW_HOME and PDK_ROOT must be set")
     lefs = [f"{flow_home}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"]
     lefs += [f"{pdk_root}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/{master}.lef" for master in {entry[1] for entry in MACROS}]
-    sizes, pin_sides, read_pins = read_lef_sizes(lefs)
+    sizes, pin_sides = read_lef_sizes(lefs)
 
     failures = Failures()
     floorplan = Def(arguments.floorplan)
@@ -552,16 +467,13 @@ def main():
     utilization = check_utilization(floorplan, settings, sizes, failures)
     boxes = check_macros(placed, settings, sizes, pin_sides, failures)
     check_cells_clear(placed, settings, sizes, boxes, failures)
-    captures = check_capture(placed, sizes, read_pins, failures)
-    fenced = check_fences(placed, sizes, failures)
     check_pins(placed, boxes, failures)
     lengths = check_scan(placed, settings, failures)
     gates = check_clock_gates(placed, failures)
     check_layers(placed, settings, failures)
 
     print(f"outline {ratio:.3f}:1, utilization at floorplan {utilization:.1f}%, "
-          f"{len(boxes)} macros, {captures} read-data registers at their pins, fences {fenced}, "
-          f"{len(placed.pins)} pins, scan chains {lengths}, {gates} clock gates")
+          f"{len(boxes)} macros, {len(placed.pins)} pins, scan chains {lengths}, {gates} clock gates")
     if failures.items:
         for item in failures.items[:40]:
             print(f"FAIL: {item}")

@@ -2,7 +2,6 @@
 
 # wire model, buffers and divider
 source [file join [file dirname [info script]] cts_pre.tcl]
-source [file join [file dirname [info script]] channels_keep.tcl]
 
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
@@ -55,20 +54,13 @@ foreach iterm [$root_net getITerms] {
     set kind flop
   }
   lassign [$iterm getAvgXY] - x y
-  set fence [[$iterm getInst] getGroup]
-  lappend sinks [list $iterm $kind $x $y [expr {$fence eq "NULL" ? "" : [$fence getName]}]]
+  lappend sinks [list $iterm $kind $x $y]
 }
 
 # regions
-# A fenced flop hangs on the tap of its channel, and every other sink on the nearest tap. A tap starts
-# at the middle of the channel and moves along it to the mean position of the flops it serves, and the
-# sinks are then assigned again.
-set ::fence_taps [dict create ring_channel ring blob_channel blob]
-
-proc nearest_tap {tap_places x y {fence ""}} {
-  if {[dict exists $::fence_taps $fence]} {
-    return [dict get $::fence_taps $fence]
-  }
+# Every sink goes to the nearest tap. A tap starts at the middle of the channel and moves along it to
+# the mean position of the flops it serves, and the sinks are then assigned again.
+proc nearest_tap {tap_places x y} {
   set best ""
   dict for {name place} $tap_places {
     lassign $place tap_x tap_y
@@ -89,9 +81,9 @@ dict for {name channel} $taps {
 for {set round 0} {$round < 2} {incr round} {
   set sum [dict create]
   foreach sink $sinks {
-    lassign $sink iterm kind x y fence
+    lassign $sink iterm kind x y
     if {$kind eq "flop"} {
-      set name [nearest_tap $tap_places $x $y $fence]
+      set name [nearest_tap $tap_places $x $y]
       dict lappend sum $name $x
     }
   }
@@ -166,10 +158,10 @@ foreach entry [lsort -integer -index 0 $order] {
 }
 
 # clusters
-# The flops of a region are grouped by squares of 400 um and by fence, and a group of fewer than 24
-# joins the nearest other group of its fence. Each group gets a head buffer at its middle and a tree of
-# its own below it, so no tree spans a bank. One tree over a whole region spread the arrivals by up to
-# 0.45 ns, because the regions are not compact. A gated net keeps one tree from its gate.
+# The flops of a region are grouped by squares of 400 um, and a group of fewer than 24 joins the
+# nearest other group. Each group gets a head buffer at its middle and a tree of its own below it.
+# One tree over a whole region spread the arrivals by up to 0.45 ns, because the regions are not
+# compact. A gated net keeps one tree from its gate.
 set ::cluster_size [expr {round(400 * $microns)}]
 set ::balance_heads {}
 set ::cluster_nets {}
@@ -189,9 +181,7 @@ proc cluster_heads {iterms input_net prefix} {
   set groups [dict create]
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] - x y
-    set fence [[$iterm getInst] getGroup]
-    set fence [expr {$fence eq "NULL" ? "open" : [$fence getName]}]
-    dict lappend groups $fence,[expr {int($x / $::cluster_size)}],[expr {int($y / $::cluster_size)}] $iterm
+    dict lappend groups [expr {int($x / $::cluster_size)}],[expr {int($y / $::cluster_size)}] $iterm
   }
   set small {}
   dict for {key members} $groups {
@@ -203,7 +193,7 @@ proc cluster_heads {iterms input_net prefix} {
     lassign [middle [dict get $groups $key]] x y
     set best ""
     dict for {other members} $groups {
-      if {$other eq $key || $other in $small || [lindex [split $other ,] 0] ne [lindex [split $key ,] 0]} {
+      if {$other eq $key || $other in $small} {
         continue
       }
       lassign [middle $members] other_x other_y
@@ -241,8 +231,8 @@ set srams [dict create]
 set sram_regions [dict create]
 set gate_heads {}
 foreach sink $sinks {
-  lassign $sink iterm kind x y fence
-  set region [nearest_tap $tap_places $x $y $fence]
+  lassign $sink iterm kind x y
+  set region [nearest_tap $tap_places $x $y]
   set inst [$iterm getInst]
   switch $kind {
     flop {

@@ -2,7 +2,6 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
-source [file join [file dirname [info script]] channels_keep.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -2,7 +2,6 @@
 # Coordinates are the lower left corner of each macro in core coordinates. Every signal pin lies on the
 # bottom edge in R0, so R0 faces the pins south and MX faces them north. The ring's two rows face the
 # 100 um ring channel, the live banks face north to the array, and the blob pair faces its 80 um channel.
-# The odd banks stand apart, so that the ring channel opens south toward the search array.
 
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
@@ -61,9 +60,9 @@ set ring_channel 100.0
 lassign [macro_size $even_low] ring_width ring_height
 set even_y [expr {$core_height - $ring_height}]
 set odd_y [expr {$even_y - $ring_channel - $ring_height}]
-place_sram $even_low 0.0 $even_y R0
+place_sram $even_low 60.0 $even_y R0
 place_sram $even_high 770.0 $even_y R0
-place_sram $odd_low 0.0 $odd_y MX
+place_sram $odd_low 60.0 $odd_y MX
 place_sram $odd_high 770.0 $odd_y MX
 
 # live banks, south edge
@@ -78,8 +77,8 @@ place_sram $word_b $blob_x 420.0 MX
 place_sram $word_a $blob_x [expr {420.0 + $blob_height + $blob_channel}] R0
 
 # keep-outs
-# A halo of FLOORPLAN_MACRO_HALO keeps cells off the macro edges. The gaps of about 25 um between the
-# even ring banks and between the live banks would hold only short rows, so they are blocked whole.
+# A halo of FLOORPLAN_MACRO_HALO keeps cells off the macro edges. The gaps of about 25 um between
+# neighbouring banks of a row would hold only short rows, so they are blocked whole.
 set halo [expr {round($::env(FLOORPLAN_MACRO_HALO) * $microns)}]
 set macros [list $even_low $even_high $odd_low $odd_high $live_0 $live_1 $word_a $word_b]
 foreach inst $macros {
@@ -88,7 +87,7 @@ foreach inst $macros {
     [expr {max([$box yMin] - $halo, [$core yMin])}] [expr {min([$box xMax] + $halo, [$core xMax])}] \
     [expr {min([$box yMax] + $halo, [$core yMax])}]
 }
-foreach {left right} [list $even_low $even_high $live_0 $live_1] {
+foreach {left right} [list $even_low $even_high $odd_low $odd_high $live_0 $live_1] {
   set left_box [$left getBBox]
   set right_box [$right getBBox]
   odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]

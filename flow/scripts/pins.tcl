@@ -71,7 +71,7 @@ place_group west 20 620 {s_pix_tdata* s_pix_tvalid s_pix_tlast s_pix_tuser s_pix
 # reference stream and defect records, north edge east of the ring
 set block [ord::get_db_block]
 set core_width [expr {[[$block getCoreArea] dx] / double([$block getDbUnitsPerMicron])}]
-place_group north 1480 1800 {s_ref_tdata* s_ref_tvalid s_ref_tlast s_ref_tuser s_ref_tready}
+place_group north 1460 1800 {s_ref_tdata* s_ref_tvalid s_ref_tlast s_ref_tuser s_ref_tready}
 place_group north 1850 [expr {min(2250.0, $core_width - 20)}] {m_def_tdata* m_def_tvalid m_def_tlast m_def_tready}
 
 # registers and control phase, south edge, east part

@@ -1,7 +1,5 @@
 # Clock trunk wiring and SRAM pin diodes, ahead of global routing
 
-source [file join [file dirname [info script]] channels_keep.tcl]
-
 # clock trunk
 # Clock nets that reach no flop (root, trunk and the nets into the clock gates and SRAMs) route on Metal4
 # and Metal5 at twice the width and spacing. The leaf nets keep the signal layers.

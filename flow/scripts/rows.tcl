@@ -3,5 +3,3 @@
 # so no sliver is left between banks. IHP needs no tap or end cap.
 cut_rows -halo_width_x $::env(FLOORPLAN_MACRO_HALO) -halo_width_y $::env(FLOORPLAN_MACRO_HALO) \
   -row_min_width $::env(FLOORPLAN_MIN_ROW)
-
-source [file join [file dirname [info script]] channels.tcl]
