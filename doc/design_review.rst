@@ -155,9 +155,12 @@ Second review
 Floorplan review
 ----------------
 
-The floorplan was revised after the first full pass (specification, Floorplan), because nets between the two sides of
-a bank row ran round the row. The revised floorplan was read against the requirements alone, with the macro sizes,
-pin edges, layers and track pitches, before any run of it.
+A revised floorplan was drawn after the first full pass, because nets between the two sides of a bank row ran round
+the row: a mouth between the odd ring banks toward the search array, the ring and blob channels fenced for their own
+cells, and every SRAM read-data register fixed at its pin. It was read against the requirements alone, with the macro
+sizes, pin edges, layers and track pitches, before any run of it. Its fixes went into the trial (commit e41a8b7), but
+the trial did not route (runs/closure.rst), so the sign-off run uses the first pass's floorplan and every row below
+stays open.
 
 .. list-table::
    :header-rows: 1
@@ -174,47 +177,44 @@ pin edges, layers and track pitches, before any run of it.
        is the same wherever the register sits between its pin and its first load, so the placer can slide it away:
        live bank 0's first bit toward its read mux 384 to 810 um (77 to 162 fF), blob A's far bit toward ``def_tx``
        692 um (138 fF), against the pins' 64 fF.
-     - All 320 read-data registers are found by query and placed at the floorplan, at their pin's x in the first free
-       place of the four rows in front of it, and fixed there.
-     - Floorplan check in CI: every read pin's loads within 80 um (about 16 fF of wire); sign-off's electrical check (open until the run)
+     - In the trial, all 320 read-data registers were placed at the floorplan at their pin's x, in the first free
+       place of the four rows in front of it, and fixed, with a floorplan check of at most 80 um from each pin.
+     - Open: the trial was withdrawn; sign-off's electrical check on the first pass's floorplan
    * - F2
      - moderate
      - The blob channel's west end carries about 151 nets (labeler writes 73, ``def_tx`` reads 73, clock, reset and
-       scan), about 74% of its usable horizontal tracks, and ``def_tx``'s nets turned north round bank A.
-     - The read-data registers stand at their pins in the channel, and the channel keeps its 80 um. A fence for
-       ``def_tx`` in front of the channel's west end was tried and dropped, since this flow's placer cannot place
-       the design around it (runs/closure.rst).
-     - Global route with no overflow and the congestion map (open until the run)
+       scan), about 74% of its usable horizontal tracks, and ``def_tx``'s nets turn north round bank A.
+     - In the trial a fence for ``def_tx`` in front of the west end could not be placed, and the blob pair moved
+       60 um off the east edge, so that the channel opened at both ends.
+     - Open: the trial was withdrawn
    * - F3
      - minor
      - "Pins facing north" allowed a 180 degree turn, which reverses a bank's bit order. Even banks at x 60 against odd
        banks at x 0 shifted every pin pair by 60 um and left a 50 x 210 um pocket reachable only from the channel.
-     - Orientations stated (R0 for south-facing pins, MX for north-facing). Ring E0 at x 0, so the pocket is gone, and
-       the gap between the even banks is blocked whole.
-     - Floorplan check in CI: orientation and place of each macro (pass)
+     - The orientations are R0 for south-facing pins and MX for north-facing ones, as the macro table and the
+       floorplan check already hold. In the trial E0 and O0 stood at x 60 with the column west of them open.
+     - Floorplan check in CI: orientation and place of each macro (pass, first pass's floorplan)
    * - F4
      - minor
      - The ``s_ref_`` pins started at x 1460, inside ring E1's halo, which ends at x 1465.5.
-     - The ``s_ref_`` pins span x 1480 to 1800.
-     - Floorplan check in CI: pin spans (pass)
+     - In the trial the pins spanned x 1480 to 1800.
+     - Open: the trial was withdrawn, and the pins start at x 1460 again
    * - F5
      - minor
      - "No cell in the mouth except repair buffers" cannot be set: a hard blockage keeps buffers out too, and a soft
        one steers only the global placer.
-     - The mouth keeps a soft blockage, and the specification says only that the placer stays out. A buffer there
-       serves a net that crosses the mouth anyway.
-     - None needed
+     - In the trial the mouth had a soft blockage, and the text said only that the placer stays out.
+     - Open: the trial was withdrawn
    * - F6
      - minor
      - About 50 nets between ``ref_rx`` and ``tile_seq`` have two routes of equal length, through the ring channel and
        the mouth or round the odd banks' east end. Through the mouth they would bring its load from 89 to about 139
        nets, 1.4 times the tracks instead of 2.
-     - No change. 139 nets still fit the mouth, and the global route shows the mouth's use.
-     - Global route with no overflow (open until the run)
+     - None in the trial. Its global route crowded beside the mouth, where the window cut sits (runs/closure.rst).
+     - Open: the trial was withdrawn
    * - F7
      - minor
      - The two rows in front of a live bank hold 1568 um of sites, and its 64 scan flops, about 200 tie cells and the
        clock leaf buffers would fill about 89% of them.
-     - The read-data registers take the first free place of four rows, and the tie cells are placed by the placer
-       within 80 um of the pins.
-     - Floorplan check in CI (pass)
+     - In the trial the read-data registers took the first free place of four rows, within 80 um of their pins.
+     - Open: the trial was withdrawn

@@ -33,8 +33,8 @@ instances, and each round is proved equivalent to the frozen RTL.
 The two revisions have the same function, pins, pin order, outline, supply straps, SRAM placement and clock tree, so
 one chip floorplan takes either. They differ in the clock period and the port budgets that follow from it, in the
 cells of the ECO, and so in the netlist, the GDS, the parasitics and the timing views. ``make views`` compares the two
-pin orders and stops if they differ. The figures that each revision reaches at sign-off are recorded in the release
-run record.
+pin orders and stops if they differ. The figures that each revision reaches at sign-off are in the run records of the
+closure (base) and of the ECO.
 
 Clock and control phase
 -----------------------
@@ -159,11 +159,10 @@ the block's south edge, and join both nets' straps with vias at every crossing. 
 and 410 feed points a net. The block's IR-drop figure holds for exactly these feed points. A chip with another pitch or
 offset must have it computed again (``make power-sources`` with the chip's pitch and offset, then sign-off's IR check).
 
-The drops of the two levels add. At the closure sign-off of the base (run record of the first full pass, Closure run)
-the block's own grid dropped 0.058% (0.69 mV) on each rail from the feed points to its cells, with the workload drawing
+The drops of the two levels add. At the sign-off of the base in the ``make signoff`` run of commit 77d13a4 (run record of
+the closure) the block's own grid dropped 0.057% (0.69 mV) on each rail from the feed points to its cells, with the workload drawing
 39.2 mW at 110 MHz. The specification's limit for the block's grid is 2%. For example, a chip that allows 2% at every
-cell may drop up to 1.94% from its pads to the crossings above a base block. Each revision's figure from the
-release is recorded in the release run record.
+cell may drop up to 1.94% from its pads to the crossings above a base block.
 
 Layers
 ------

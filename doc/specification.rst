@@ -228,6 +228,12 @@ blob slot and a tile for ``def_tx`` to free its half of the table. A band of wor
 the plan's 8%, and it holds only for sustained worst-case tiles, which real boards do not produce. A tile that needs more
 (a late reference, say) is skipped at the deadline, never stalls the camera.
 
+For the camera this means that the line period of 160 cycles is also the block's floor. A camera that sends its lines
+3.3% faster than that (about 155 cycles a line at R = 2), or a band of sustained worst-case tiles whose runs each wait
+a little longer than measured, would have tiles skipped and counted in the band status, though never a lost line. The
+115 MHz revision keeps the same cycle budget, so it serves a camera whose line rate rises with the clock, not one
+that shortens its idle gap.
+
 Memories
 --------
 

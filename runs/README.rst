@@ -130,3 +130,63 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - 0
      - 893,098 um2 placed
      - routing.rst
+   * - floorplan revision, fences in the global placer
+     - uncommitted
+     - global placement, stopped
+     -
+     -
+     -
+     -
+     - not run
+     -
+     - closure.rst
+   * - floorplan revision, channels closed at one end
+     - e41a8b7
+     - global route, stopped
+     - +0.055 (after the tree)
+     - 0
+     - +0.063 (fast)
+     - 15,272 to 39,493, not converged
+     - not run
+     -
+     - closure.rst
+   * - floorplan revision, channels open at both ends
+     - uncommitted
+     - global route, stopped
+     - -0.612 (after the tree)
+     - -11.36
+     - +0.079 (fast)
+     - 2,026 to 2,503, not converged
+     - not run
+     -
+     - closure.rst
+   * - make signoff from a clean checkout, closure ECO
+     - 77d13a4
+     - GDS, full sign-off
+     - -0.092
+     - -0.092
+     - +0.041 (fast)
+     - 0
+     - 0
+     - 892,737 um2 placed
+     - closure.rst
+   * - the same database timed at 8.696 ns
+     - 77d13a4
+     - timing only
+     - -0.487
+     - -10.63
+     - +0.041 (fast)
+     -
+     -
+     -
+     - closure.rst
+   * - 115 MHz ECO, round 1
+     - 77d13a4
+     - GDS, full sign-off at 8.696 ns
+     - -0.148
+     - -0.968
+     - +0.064 (fast)
+     - 0
+     - 0
+     - 895,934 um2 placed
+     - eco.rst

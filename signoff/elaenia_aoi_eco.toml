@@ -71,7 +71,7 @@ stage = "layout"
 reason = "scan flops and chains are added after synthesis, on the RTL's own scan ports"
 
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=8.6957"
 
 # 115 MHz targets
 [[goal]]

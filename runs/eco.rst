@@ -1,0 +1,118 @@
+115 MHz ECO
+===========
+
+The 115 MHz revision is reached by timing ECO rounds on the base's closure database, with the RTL, floorplan, pins,
+SRAM placement and clock tree frozen (``eco/``, ``signoff/elaenia_aoi_eco.toml``). Each round reads sign-off's
+extraction of its start database, moves, sizes and buffers the cells on failing paths, repairs hold, legalizes only
+the changed cells, routes their nets again, repairs antennas, fills and writes the GDS.
+
+Start
+-----
+
+The base of the ``make signoff`` run of commit 77d13a4, timed at 8.696 ns with its sign-off extraction (runs/closure.rst):
+WNS -0.487 ns, TNS -10.63 ns, 162 failing endpoints, 896 cells on failing paths. Two groups fail: the labeler's
+commit logic into ``slot_blob``, ``blob_write_data``, ``blob_count`` and ``blob_write_address`` (157 endpoints, worst
+-0.276 ns), and the ring's window cut into ``window_data`` (5 endpoints, worst -0.487 ns). Both are chains of small
+gates with long nets, which sizing and buffering can reach. Hold at fast is +0.041 ns.
+
+Round 1
+-------
+
+Built by ``make eco115`` inside the same ``make signoff`` run, in 9 minutes on 8 threads. The round's log::
+
+    [INFO FLW-0942] 6 of 891 cells on failing paths moved toward their pins.
+    [INFO RSZ-0038] Inserted 9 buffers in 49 nets.
+    [INFO RSZ-0051] Resized 37 instances: 37 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+    [INFO FLW-0941] 194 added, 0 removed, 36 resized, 22 moved, 0.44% of 56838 start cells
+    [INFO FLW-0943] 785 nets routed again.
+
+Repair ended at +0.101 ns with its own estimate of the changed nets, and hold repair left one scan-data pin at -0.147
+ns in the flow's constraints (RSZ-0064), which sign-off's modes do not see. Sign-off of the round
+(``make signoff-eco115``):
+
+.. code-block:: text
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 22 s
+    PASS  structure    7 of 7 items passed, 22 s
+    PASS  bench        15 of 15 items passed, 22 s
+    PASS  antenna      1 of 1 items passed, 57 s
+    PASS  placement    3 of 3 items passed, 64 s
+    PASS  parasitics   3 of 3 items passed, 75 s
+    FAIL  electrical   15 of 19 items passed, 78 s
+    PASS  crossings    4 of 4 items passed, 78 s
+    PASS  corners      12 of 12 items passed, 79 s
+    FAIL  slack        41 of 42 items passed, 79 s
+    PASS  grid         7 of 7 items passed, 90 s
+    PASS  equiv        6 of 6 items passed, 91 s
+    PASS  coverage     3 of 3 items passed, 116 s
+    PASS  constrained  19 of 19 items passed, 141 s
+    FAIL  clocks       11 of 13 items passed, 141 s
+    PASS  exceptions   3 of 3 items passed, 142 s
+    PASS  sdc          20 of 20 items passed, 143 s
+    PASS  frozen       6 of 6 items passed, 165 s
+    PASS  macros       15 of 15 items passed, 184 s
+    PASS  gatesim      24 of 24 items passed, 356 s
+    FAIL  power        2 of 3 items passed, 367 s
+    ERROR ir           0 of 1 items passed, 367 s
+    PASS  routing      6 of 6 items passed, 407 s
+    PASS  mutants      2 of 2 items passed, 463 s
+    PASS  rtl          7 of 7 items passed, 565 s
+    PASS  lvs          12 of 12 items passed, 651 s
+    PASS  drc          3 of 3 items passed, 1872 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL elaenia_aoi_eco (not signed off): 24 passed; failed: power, ir, slack, clocks, electrical, record; not applicable: lock, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Start (base at 8.696 ns)
+     - Round 1
+   * - WNS, slow, func
+     - -0.487 ns
+     - -0.148 ns (``u_labeler.commit_end`` to ``blob_write_data[16]``)
+   * - TNS, slow, func
+     - -10.63 ns
+     - -0.968 ns, 17 endpoints
+   * - Hold, fast
+     - +0.041 ns
+     - +0.064 ns
+   * - Cells added, removed, resized, moved
+     -
+     - 194, 0, 36, 22; disturbed share 0.0044 of 0.04 (frozen check 6 of 6, goals 7 of 7)
+   * - Power at 115 MHz, IR drop
+     -
+     - 40.97 mW, 0.060% (0.72 mV)
+
+The worst path at slow keeps a ``sg13g2_buf_1`` (``place18395``) driving 116 fF, a net that the round's repair did not
+see failing with its own estimate::
+
+    u_labeler.commit_end$_DFF_PN0_/CLK                                     1.889
+    _103148_/Y (sg13g2_nand3b_1)          27.8 fF                          3.538
+    place18395/X (sg13g2_buf_1)          116.0 fF    0.690                 8.939
+    u_labeler.blob_write_data[16]$_DFFE_PN0P_/D                           10.194
+                                                               -0.1478   slack (VIOLATED)
+
+Electrical (three blob read-data pins over 64 fF) and clock-pin slew (228 ps at four registers) fail as in the base,
+since the frozen placement and clock tree carry them over; they close only with the base. The record check failed
+because ``runs/signoff.csv`` had no row for this configuration yet; the figures were then recorded from the same
+database (``--only design,bench,size,placement,frozen,goals,parasitics,slack,power,routing --record``).
+
+The committed configuration first ran the power workload at the base's 9.091 ns, and power failed its period item
+(``the workload test=workload runs clk at 9.09 ns, and the mode func signs it off at 8.6957 ns``), which left the IR
+check without power. The workload now passes ``+period_ns=8.6957``; ``signoff run --only power,ir`` on the round's
+database with that configuration passes both (40.97 mW, 0.060%).
+
+Not done
+--------
+
+A second round, on sign-off's extraction of round 1, was not run for lack of time in the session; the 17 endpoints
+and the buffer above are its plan. The views of the revision (``make views``) were built from round 1 in the same run, and its pin order equals the base's (``views: pin order of eco115_r1 equals closure``).
+No ``--release`` run was made.
