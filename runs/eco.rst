@@ -113,6 +113,7 @@ database with that configuration passes both (40.97 mW, 0.060%).
 Not done
 --------
 
-A second round, on sign-off's extraction of round 1, was not run for lack of time in the session; the 17 endpoints
-and the buffer above are its plan. The views of the revision (``make views``) were built from round 1 in the same run, and its pin order equals the base's (``views: pin order of eco115_r1 equals closure``).
+A second round, on sign-off's extraction of round 1 (``make eco115 ECO115_ROUND=eco115_r2`` with round 1 as its
+start), stopped in its repair with ``Error: eco115.tcl, 197 RSZ-0074``; the cause was not looked into in this session.
+The 17 endpoints and the buffer above remain its plan. The views of the revision (``make views``) were built from round 1 in the same run, and its pin order equals the base's (``views: pin order of eco115_r1 equals closure``).
 No ``--release`` run was made.

@@ -70,7 +70,8 @@ Open (each base figure also in `signoff/pending`):
   ring channel beside the mouth (runs/closure.rst). Its review findings F1 to F7 stay open with it.
 - The 115 MHz revision's round 1 misses setup by 0.148 ns at 17 labeler endpoints, and carries the base's capacitance
   and clock-slew misses; its sign-off in the run also failed power and IR drop because the workload ran at the base's
-  period, fixed since in its configuration and passing on the same database (runs/eco.rst). A second round has not run.
+  period, fixed since in its configuration and passing on the same database (runs/eco.rst). A second round stopped in
+  repair (RSZ-0074), cause not yet found.
 - The hand-off views of both revisions were built in the run (`make views`, pin orders equal), but no release was made.
 - Mutants 15, 16, 23 and 94 survive, each with its reason in tb/README.rst.
 - The band budget has 3.3% of margin for sustained worst-case tiles, less than the plan's 8% (specification, Throughput budget).
