@@ -35,7 +35,8 @@ include flow/views.mk
 signoff: place backend eco signoff-full check-floorplan check-reset-x checks-selftest
 	$(MAKE) check-scan check-clock CHECKS_VARIANT=closure CHECKS_THREADS=8 \
 	  CLOCK_SPEF=$(abspath build/signoff/full/parasitics/slow_1p08V_125C.spef)
-	$(MAKE) eco115 signoff-eco115 eco115-timing
+	$(MAKE) eco115-timing eco115_r1
+	$(MAKE) -j2 signoff-eco115_r1 signoff-eco115
 	$(MAKE) views
-	@tail -qn1 build/signoff_full.log build/signoff_eco115.log
+	@tail -qn1 build/signoff_full.log build/signoff_eco115_r1.log build/signoff_eco115.log
 	@test "$$(tail -qn1 build/signoff_full.log build/signoff_eco115.log | grep -c '^SIGNOFF PASS')" = 2

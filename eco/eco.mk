@@ -4,61 +4,94 @@ ECO115_CPUS ?= $(BACKEND_CPUS)
 ECO115_THREADS ?= 8
 ECO115_DESIGN := $(FLOW_WORK)/results/ihp-sg13g2/elaenia_aoi
 
-# round 1 starts from the closure database and sign-off's parasitics of it
-# A second round sets ECO115_ROUND=eco115_r2, ECO115_FROM=$(ECO115_DESIGN)/eco115_r1 and
-# ECO115_SPEF_DIR=build/signoff/eco115/parasitics.
-ECO115_ROUND ?= eco115_r1
-ECO115_FROM ?= $(ECO115_DESIGN)/closure
-ECO115_SPEF_DIR ?= build/signoff/full/parasitics
-ECO115_RESULTS := $(ECO115_DESIGN)/$(ECO115_ROUND)
-ECO115_ORFS = ECO115_SPEF_DIR=$(abspath $(ECO115_SPEF_DIR)) ECO115_CONSTRAINTS=$(abspath eco/constraints) \
-  TMPDIR=/tmp taskset -c $(ECO115_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(ECO115_ROUND) \
-  NUM_CORES=$(ECO115_THREADS)
-
-.PHONY: eco115 signoff-eco115 eco115-timing
-
-eco115: $(ECO115_RESULTS)/6_final.gds
-
-# parasitics of the start database
-# Each round's parasitics come from the sign-off run of the database that it starts from.
+# rounds
+# Each round starts from the database before it, with sign-off's parasitics of that database: round 1
+# from the closure database and the full sign-off's extraction, round 2 from round 1 and the
+# extraction of a slack-only sign-off run of it. The full sign-off of round 1 runs beside round 2.
+ECO115_ROUNDS := eco115_r1 eco115_r2
+ECO115_LAST := $(lastword $(ECO115_ROUNDS))
 ECO115_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+eco115_start_eco115_r1 := closure
+eco115_spef_eco115_r1 := build/signoff/full/parasitics
+eco115_start_eco115_r2 := eco115_r1
+eco115_spef_eco115_r2 := build/signoff/eco115_r1_slack/parasitics
+
+.PHONY: eco115 signoff-eco115 eco115-timing $(foreach round,$(ECO115_ROUNDS),$(round) signoff-$(round))
+
+eco115: $(ECO115_DESIGN)/$(ECO115_LAST)/6_final.gds
 
 $(foreach corner,$(ECO115_CORNERS),build/signoff/full/parasitics/$(corner).spef) &: \
   $(ECO115_DESIGN)/closure/6_final.gds
 	$(MAKE) signoff-full
 
-$(foreach corner,$(ECO115_CORNERS),build/signoff/eco115/parasitics/$(corner).spef) &: \
-  $(ECO115_DESIGN)/eco115_r1/6_final.gds
-	$(MAKE) signoff-eco115 ECO115_ROUND=eco115_r1
+ECO115_ORFS = ECO115_CONSTRAINTS=$(abspath eco/constraints) TMPDIR=/tmp taskset -c $(ECO115_CPUS) \
+  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(ECO115_THREADS)
+
+define eco115_round
+$(1): $(ECO115_DESIGN)/$(1)/6_final.gds
 
 # repair, legalization, rerouting of the changed nets and fill
-$(ECO115_RESULTS)/6_1_fill.odb: $(ECO115_FROM)/6_final.odb $(foreach corner,$(ECO115_CORNERS),$(ECO115_SPEF_DIR)/$(corner).spef) \
+$(ECO115_DESIGN)/$(1)/6_1_fill.odb: $(ECO115_DESIGN)/$(eco115_start_$(1))/6_final.odb \
+  $(foreach corner,$(ECO115_CORNERS),$(eco115_spef_$(1))/$(corner).spef) \
   eco/eco115.tcl eco/constraints/flow.sdc eco/constraints/func.sdc
-	@mkdir -p $(ECO115_RESULTS)
-	cp $(ECO115_FROM)/6_final.odb $(ECO115_RESULTS)/5_eco_in.odb
-	cp eco/constraints/flow.sdc $(ECO115_RESULTS)/5_eco_in.sdc
-	rm -f $@
-	$(ECO115_ORFS) run RUN_SCRIPT=$(abspath eco/eco115.tcl) RUN_LOG_NAME_STEM=5_eco115
-	test -f $@
+	@mkdir -p $$(@D)
+	cp $(ECO115_DESIGN)/$(eco115_start_$(1))/6_final.odb $$(@D)/5_eco_in.odb
+	cp eco/constraints/flow.sdc $$(@D)/5_eco_in.sdc
+	rm -f $$@
+	ECO115_SPEF_DIR=$(abspath $(eco115_spef_$(1))) $(ECO115_ORFS) FLOW_VARIANT=$(1) \
+	  run RUN_SCRIPT=$(abspath eco/eco115.tcl) RUN_LOG_NAME_STEM=5_eco115
+	test -f $$@
 
 # final report and GDS
-$(ECO115_RESULTS)/6_final.odb: $(ECO115_RESULTS)/6_1_fill.odb
-	cp $(ECO115_RESULTS)/6_1_fill.sdc $(ECO115_RESULTS)/6_final.sdc
-	$(ECO115_ORFS) do-6_report
+$(ECO115_DESIGN)/$(1)/6_final.odb: $(ECO115_DESIGN)/$(1)/6_1_fill.odb
+	cp $$(@D)/6_1_fill.sdc $$(@D)/6_final.sdc
+	$(ECO115_ORFS) FLOW_VARIANT=$(1) do-6_report
 
-$(ECO115_RESULTS)/6_final.gds: $(ECO115_RESULTS)/6_final.odb
-	$(ECO115_ORFS) do-gds
-	IMAGE_ODB=$(abspath $<) IMAGE_PNG=$(abspath $(FLOW_WORK))/reports/ihp-sg13g2/elaenia_aoi/$(ECO115_ROUND)/final.png \
+$(ECO115_DESIGN)/$(1)/6_final.gds: $(ECO115_DESIGN)/$(1)/6_final.odb
+	$(ECO115_ORFS) FLOW_VARIANT=$(1) do-gds
+	IMAGE_ODB=$(abspath $(ECO115_DESIGN))/$(1)/6_final.odb \
+	  IMAGE_PNG=$(abspath $(FLOW_WORK))/reports/ihp-sg13g2/elaenia_aoi/$(1)/final.png \
 	  IMAGE_RESOLUTION=2 TMPDIR=/tmp QT_QPA_PLATFORM=offscreen taskset -c $(ECO115_CPUS) \
 	  openroad -no_init -no_splash -threads $(ECO115_THREADS) -exit flow/scripts/layout_image.tcl
 
-# sign-off of the round
-signoff-eco115: $(ECO115_RESULTS)/6_final.gds
-	taskset -c $(ECO115_CPUS) signoff run signoff/elaenia_aoi_eco.toml -D round=$(ECO115_ROUND) \
-	  -j $(ECO115_THREADS) --out build/signoff/eco115 > build/signoff_eco115.log 2>&1; \
-	  echo $$? > build/signoff_eco115.rc
-	tail -1 build/signoff_eco115.log
+# sign-off's extraction of the round for the next one, by its slack check alone
+# Its verdict is no sign-off and is not judged here: only the parasitics are used.
+$(foreach corner,$(ECO115_CORNERS),build/signoff/$(1)_slack/parasitics/$(corner).spef) &: \
+  $(ECO115_DESIGN)/$(1)/6_final.gds
+	-taskset -c $(ECO115_CPUS) signoff run signoff/elaenia_aoi_eco.toml -D round=$(1) --only slack \
+	  -j $(ECO115_THREADS) --out build/signoff/$(1)_slack > build/signoff_$(1)_slack.log 2>&1
+	tail -3 build/signoff_$(1)_slack.log
+	$(foreach corner,$(ECO115_CORNERS),test -s build/signoff/$(1)_slack/parasitics/$(corner).spef && ) true
+endef
+
+$(foreach round,$(ECO115_ROUNDS),$(eval $(call eco115_round,$(round))))
+
+# full sign-off of a round
+# The last round's goes to build/signoff/eco115, where the views take its parasitics; the verdict is
+# kept and judged at the end of make signoff.
+ECO115_SIGNOFF_CPUS ?= $(ECO115_CPUS)
+ECO115_SIGNOFF_THREADS ?= $(ECO115_THREADS)
+eco115_signoff_out = build/signoff/$(if $(filter $(1),$(ECO115_LAST)),eco115,$(1))
+eco115_signoff_log = build/signoff_$(if $(filter $(1),$(ECO115_LAST)),eco115,$(1))
+
+define eco115_signoff
+signoff-$(1): $(ECO115_DESIGN)/$(1)/6_final.gds
+	taskset -c $$(ECO115_SIGNOFF_CPUS) signoff run signoff/elaenia_aoi_eco.toml -D round=$(1) \
+	  -j $$(ECO115_SIGNOFF_THREADS) --out $(call eco115_signoff_out,$(1)) > $(call eco115_signoff_log,$(1)).log 2>&1; \
+	  echo $$$$? > $(call eco115_signoff_log,$(1)).rc
+	tail -1 $(call eco115_signoff_log,$(1)).log
+endef
+
+$(foreach round,$(ECO115_ROUNDS),$(eval $(call eco115_signoff,$(round))))
+
+signoff-eco115: signoff-$(ECO115_LAST)
+
+# An earlier round's sign-off runs on the cores that the next round leaves free.
+ECO115_SIDE_CPUS ?= 0-6
+$(foreach round,$(filter-out $(ECO115_LAST),$(ECO115_ROUNDS)),\
+  $(eval signoff-$(round): ECO115_SIGNOFF_CPUS = $(ECO115_SIDE_CPUS))\
+  $(eval signoff-$(round): ECO115_SIGNOFF_THREADS = 7))
 
 # slack at 115 MHz of a database with sign-off's parasitics of it, one corner a session
 ECO115_TIME_ODB ?= $(ECO115_DESIGN)/closure/6_final.odb

@@ -189,12 +189,18 @@ foreach inst [dict keys $failing] {
   }
 }
 utl::info FLW 942 "$moved of [dict size $failing] cells on failing paths moved toward their pins."
+# The moved cells' nets are routed globally again before repair, which builds its buffer trees from
+# the global routes: on stale routes it stopped with RSZ-0074 (a route that reached one of two pins).
+global_route -end_incremental
+global_route -start_incremental
 
 # repair
 # Unchanged nets carry sign-off's own parasitics, so the setup margin only covers the new nets' wires.
+# A margin of 0.10 ns left -0.148 ns at sign-off after round 1 and -0.102 ns after round 2, where this
+# session read 0 each time, so the margin is 0.25 ns.
 repair_design -slew_margin 20 -cap_margin 20
 # Pin swaps are left out, because sign-off's rtl check then loses the partners of merged registers.
-repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_pin_swap -verbose
+repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_pin_swap -verbose
 # Hold keeps the closure ECO's margin, which left 0.057 ns at sign-off's fast corner.
 repair_timing -hold -hold_margin 0.15 -setup_margin 0.0 -verbose
 report_tns

@@ -54,13 +54,25 @@ ECO_ORFS = TMPDIR=/tmp taskset -c $(BACKEND_CPUS) $(MAKE) --no-print-directory -
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl
+# sign-off's extraction of the routed base, by its slack check alone
+# Its verdict is no sign-off and is not judged here: only the parasitics are used.
+ECO_SPEF_DIR := build/signoff/base/parasitics
+ECO_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+$(foreach corner,$(ECO_CORNERS),$(ECO_SPEF_DIR)/$(corner).spef) &: $(FLOW_RESULTS)/6_final.gds
+	-taskset -c $(BACKEND_CPUS) signoff run signoff/elaenia_aoi.toml -D eco=base --only slack -j 8 \
+	  --out build/signoff/base > build/signoff_base.log 2>&1
+	tail -3 build/signoff_base.log
+	test -s $(ECO_SPEF_DIR)/slow_1p08V_125C.spef && test -s $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/scripts/eco.tcl \
+  $(foreach corner,$(ECO_CORNERS),$(ECO_SPEF_DIR)/$(corner).spef)
 	@mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
 	rm -f $@
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_extract.tcl) RUN_LOG_NAME_STEM=5_eco_extract
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_eco
+	ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) \
+	  RUN_LOG_NAME_STEM=5_eco
 	test -f $@
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb

@@ -5,11 +5,16 @@ load_design 5_eco_in.odb 5_eco_in.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# extracted parasitics
+# sign-off's parasitics
 # Repair must see the routed wires. Nets that run round a row of SRAMs were placed as short ones and
 # reached 360 fF and a 4.7 ns slew once routed, which neither the placement nor the global-route
-# estimate showed. The parasitics come from eco_extract.tcl.
-read_spef $::env(RESULTS_DIR)/5_eco_in.spef
+# estimate showed. The ECO reads sign-off's own extraction of the routed base at each corner, since an
+# extraction in this session had no via resistance and the nominal capacitance, and read the window
+# cut's worst path 0.4 ns better than sign-off did.
+foreach {corner parasitics} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$parasitics.spef
+}
+report_parasitic_annotation
 report_tns
 report_wns
 report_worst_slack -min
@@ -25,24 +30,63 @@ proc cell_state {} {
 
 # clock sinks behind a macro
 # A leaf net of the tree can reach a register on the far side of an SRAM, and its wire then runs
-# round the macro (265 ps of clock slew at typical, against 150). Such a register moves to the nearest
-# leaf buffer of its own branch that drives fewer than 8 loads. The bar is 0.16 ns at the slow corner
-# with nominal parasitics, to stay clear of the 150 ps that sign-off allows at typical.
-# A leaf buffer over the fanout limit of 8 hands its farthest register on the same way. Clock gates
-# stay where the trunk put them: moving one made its whole branch 0.9 ns late.
+# round the macro (228 ps of clock slew at typical at sign-off, against 150). The bar is 0.14 ns at
+# the slow corner, where the same pins read 1.2 times their typical slew. A register is on the far
+# side when the box between it and its leaf buffer overlaps a macro.
+# - A leaf buffer whose registers all lie on the far side moves to their centre. Its input net then
+#   takes the long wire, where the limit is the cell's 2.5 ns, and the registers' arrival stays.
+# - A far register of a leaf that also drives near ones moves to a leaf buffer of the same branch on
+#   its side (the same clock gate, or the free tree), with fewer than 8 loads and an arrival within
+#   0.25 ns, so that skew stays within the tree's spread.
+# - Failing that, the far registers of that leaf get a buffer of their own at their centre.
+# Clock gates stay where the trunk put them: moving one made its whole branch 0.9 ns late.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc across_macro {x0 y0 x1 y1} {
+  set low_x [expr {min($x0, $x1)}]
+  set high_x [expr {max($x0, $x1)}]
+  set low_y [expr {min($y0, $y1)}]
+  set high_y [expr {max($y0, $y1)}]
+  foreach box $::macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$low_x < $x_max && $high_x > $x_min && $low_y < $y_max && $high_y > $y_min} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# the clock gate above a net, or "free" for the ungated tree; buffers and delay pads are passed
 proc branch_root {net} {
   while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return free
     }
-    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
-      return [expr {$driver eq "" ? "port" : [$driver getName]}]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
     }
     set net [[$driver findITerm A] getNet]
   }
+}
+
+proc is_register {iterm} {
+  string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]
 }
 
 proc leaf_buffers {} {
@@ -51,97 +95,199 @@ proc leaf_buffers {} {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    set driver ""
+    set driver [net_driver $net]
     set registers 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [is_register $iterm]} {
         incr registers
       }
     }
     if {$driver ne "" && $registers > 0 && [string match sg13g2_buf* [[$driver getMaster] getName]]} {
-      lappend leaves [list $driver [branch_root $net]]
+      lappend leaves [list $driver [branch_root $net] [get_property [get_pins [$driver getName]/X] arrival_max_rise]]
     }
   }
   return $leaves
 }
 
-proc move_sink {iterm leaves reason} {
-  set net [$iterm getNet]
-  set root [branch_root $net]
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  foreach entry $leaves {
-    lassign $entry buffer buffer_root
-    set output [[$buffer findITerm X] getNet]
-    if {$buffer_root ne $root || $output eq $net || [llength [$output getITerms]] > 8} {
-      continue
-    }
-    lassign [$buffer getLocation] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $output
-      set best_distance $distance
-    }
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
   }
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  if {$best eq ""} {
-    utl::warn FLW 931 "No other leaf buffer for $name ($reason)."
-    return 0
-  }
-  utl::info FLW 932 "Clock sink $name ($reason) moves from [$net getName] to [$best getName]."
-  $iterm disconnect
-  $iterm connect $best
-  lappend ::rehung $net $best
-  return 1
+  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+proc sink_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 set ::rehung {}
 proc fix_clock_sinks {} {
-  set leaves [leaf_buffers]
-  set moved 0
+  set block [ord::get_db_block]
+  # far registers over the bar, by leaf buffer
+  set far [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
-    if {![string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![is_register $iterm] || [get_property $pin slew_max] < 0.14} {
       continue
     }
-    set slew [get_property $pin slew_max]
-    if {$slew >= 0.16} {
-      incr moved [move_sink [sta::sta_to_db_pin $pin] $leaves [format "slew %.3f ns" $slew]]
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      utl::warn FLW 931 "Clock sink [sink_name $iterm] over the bar has no leaf buffer."
+      continue
     }
+    dict set far [$driver getName] 1
   }
-  foreach entry $leaves {
-    set buffer [lindex $entry 0]
+  set leaves [leaf_buffers]
+  set moved_leaves 0
+  set rehung 0
+  set added 0
+  dict for {name -} $far {
+    set buffer [$block findInst $name]
     set net [[$buffer findITerm X] getNet]
     lassign [$buffer getLocation] buffer_x buffer_y
-    while {[llength [$net getITerms]] > 9} {
-      set farthest ""
+    set far_sinks {}
+    set near_registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      if {[across_macro $buffer_x $buffer_y $x $y]} {
+        if {[is_register $iterm]} {
+          lappend far_sinks $iterm
+        }
+      } elseif {[is_register $iterm]} {
+        incr near_registers
+      }
+    }
+    if {![llength $far_sinks]} {
+      utl::warn FLW 935 "Leaf $name has no register across a macro; its slew has another cause."
+      continue
+    }
+    if {$near_registers == 0} {
+      lassign [centre $far_sinks] x y
+      $buffer setLocation $x $y
+      # the tree's dummy loads go along, so that the moved leaf keeps no long wire
       foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        lassign [[$iterm getInst] getLocation] x y
-        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-        if {$farthest eq "" || $distance > $farthest_distance} {
-          set farthest $iterm
-          set farthest_distance $distance
+        if {[$iterm isInputSignal] && ![is_register $iterm]} {
+          [$iterm getInst] setLocation $x $y
         }
       }
-      if {![move_sink $farthest $leaves "fanout over 8"]} {
-        break
-      }
-      incr moved
+      utl::info FLW 932 "Leaf buffer $name moves to its [llength $far_sinks] registers across a macro."
+      lappend ::rehung $net [[$buffer findITerm A] getNet]
+      incr moved_leaves
     }
   }
-  utl::info FLW 933 "$moved clock sinks moved to another leaf buffer."
+  # leaves as they now stand, with their arrival from before the moves
+  set places [dict create]
+  foreach entry $leaves {
+    lassign $entry buffer root arrival
+    dict set places [$buffer getName] [list $buffer $root $arrival {*}[$buffer getLocation]]
+  }
+  dict for {name -} $far {
+    set buffer [$block findInst $name]
+    set net [[$buffer findITerm X] getNet]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    lassign [dict get $places $name] - root arrival
+    set stranded {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![is_register $iterm]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      if {![across_macro $buffer_x $buffer_y $x $y]} {
+        continue
+      }
+      set best ""
+      dict for {other place} $places {
+        lassign $place other_buffer other_root other_arrival other_x other_y
+        set other_net [[$other_buffer findITerm X] getNet]
+        if {$other eq $name || $other_root ne $root || abs($other_arrival - $arrival) > 0.25
+            || [llength [$other_net getITerms]] > 8 || [across_macro $other_x $other_y $x $y]} {
+          continue
+        }
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$distance < 250 * [$block getDbUnitsPerMicron] && ($best eq "" || $distance < $best_distance)} {
+          set best $other_net
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        lappend stranded $iterm
+        continue
+      }
+      utl::info FLW 932 "Clock sink [sink_name $iterm] moves from [$net getName] to [$best getName]."
+      $iterm disconnect
+      $iterm connect $best
+      lappend ::rehung $net $best
+      incr rehung
+    }
+    if {[llength $stranded]} {
+      lassign [centre $stranded] x y
+      set microns [$block getDbUnitsPerMicron]
+      set pins {}
+      foreach iterm $stranded {
+        lappend pins [get_pins [sink_name $iterm]]
+      }
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+        -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+        -buffer_name eco_clock_$added -net_name eco_clock_net_$added
+      set new_net [$block findNet eco_clock_net_$added]
+      $new_net setSigType CLOCK
+      utl::info FLW 932 "[llength $stranded] far registers of $name get a leaf buffer of their own."
+      lappend ::rehung $net $new_net
+      incr added
+    }
+  }
+  utl::info FLW 933 "$moved_leaves leaf buffers moved, $rehung registers moved to another leaf, $added leaf buffers added."
+}
+
+# SRAM read data
+# A read-data pin of an SRAM whose net, as extracted, comes within 85% of its 64 fF limit gets a
+# buffer at the pin, so that the pin drives only a stub whatever the route of the net beyond.
+proc buffer_macro_outputs {} {
+  set block [ord::get_db_block]
+  set microns [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins [sink_name $iterm]]
+      set cap [[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max]
+      if {$cap < 0.85 * 64e-15} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      insert_buffer -buffer_cell sg13g2_buf_4 \
+        -load_pins [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] \
+        -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+        -buffer_name eco_read_$count -net_name eco_read_net_$count
+      utl::info FLW 937 [format "%s drove %.1f fF; buffered at the pin." [sink_name $iterm] [expr {$cap * 1e15}]]
+      incr count
+    }
+  }
+  utl::info FLW 938 "$count SRAM output pins buffered."
 }
 
 # repair
-# The slow corner's extraction has 12% more capacitance than the nominal rules, hence the margins.
+# Unchanged nets carry sign-off's parasitics; new and changed nets are estimated from placement and
+# routed afterwards, and the margins are for them.
 set before [cell_state]
 remove_fillers
 global_route -start_incremental
 fix_clock_sinks
+buffer_macro_outputs
 repair_design -slew_margin 20 -cap_margin 20
 
 # long nets
@@ -185,17 +331,17 @@ dict for {name nets} $long_nets {
 }
 utl::info FLW 936 "$inserted long nets buffered at their drivers."
 
-# Sign-off's slow corner has 12% more capacitance than the nominal extraction here, and its fast
-# corner read hold 0.10 ns below this session's figure on the scan paths, hence the margins.
-repair_timing -setup -setup_margin 0.35 -repair_tns 100 -skip_pin_swap -verbose
+# The margins cover the nets that repair makes or changes, whose wires are estimated until they are
+# routed. Hold keeps 0.15 ns, which left 0.041 ns at sign-off's fast corner in the run before.
+repair_timing -setup -setup_margin 0.30 -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 0.15 -setup_margin 0.0 -verbose
 
 # legalization
-# Only new and resized cells may move.
+# Only new, resized and moved cells may move.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
   }
 }

@@ -1,8 +1,0 @@
-# Parasitics of the routed database for the closure ECO
-# Extraction runs in a session of its own, because it drops the router's patches from the wires in
-# memory, and the ECO keeps most wires as they are.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_eco_in.odb 5_eco_in.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_in.spef
