@@ -190,3 +190,43 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - 0
      - 895,934 um2 placed
      - eco.rst
+   * - 115 MHz ECO, round 2 (trial, after the RSZ-0074 fix)
+     - 7c317cc + fix
+     - GDS, sign-off slack, electrical, clocks, frozen only
+     - -0.102
+     - -0.136
+     - +0.065 (fast)
+     -
+     - not run
+     -
+     - eco.rst
+   * - closure ECO on sign-off's parasitics (trial on the 77d13a4 base)
+     - 7c317cc + ECO change
+     - GDS, sign-off slack, electrical, clocks only
+     - +0.0002
+     - 0
+     - +0.006 (slow)
+     -
+     - not run
+     -
+     - closure.rst
+   * - closure ECO on sign-off's parasitics, from the 77d13a4 routed base
+     - 331f150
+     - GDS, full sign-off: SIGNOFF PASS
+     - +0.0002
+     - 0
+     - +0.006 (slow), +0.048 (fast)
+     - 0
+     - 0
+     - 895,590 um2 placed
+     - closure.rst
+   * - the same database timed at 8.696 ns
+     - 331f150
+     - timing only
+     - -0.395
+     - -4.343
+     - +0.048 (fast)
+     -
+     -
+     -
+     - closure.rst

@@ -5,7 +5,8 @@ The first full pass (runs/routing.rst) signed off with four checks open: setup, 
 clock-pin slew at four blob-table registers, and sign-off's rtl check. Three of them came from one cause: cells placed
 on the far side of a bank row from their loads or pins, so that their nets ran round the row while the placer and the
 estimates saw them straight. This record covers the floorplan revision that was tried against that cause, the cause
-of the rtl miss, and the ``make signoff`` run from a clean checkout.
+of the rtl miss, the ``make signoff`` run from a clean checkout of 77d13a4, and the closure ECO of commit 331f150
+that closed the three remaining classes (last section).
 
 Floorplan revision (trial, withdrawn)
 -------------------------------------
@@ -197,28 +198,139 @@ The congestion map of this run's global route (0 overflow, 19.2% of the resource
 
 .. image:: congestion.png
 
+Closure by the ECO on sign-off's parasitics (commit 331f150)
+-----------------------------------------------------------
+
+The three misses of the run above were each traced to its cause on the closure database of that run, and fixed in
+the closure ECO (``flow/scripts/eco.tcl``), which is a stage of the base's build:
+
+- Parasitics. The ECO had read its own extraction of the routed base, without via resistance and at nominal
+  capacitance, and saw the window cut's worst path about 0.4 ns better than sign-off. It now reads sign-off's own
+  extraction of the routed base at slow and fast (``signoff run signoff/elaenia_aoi.toml -D eco=base --only slack``,
+  ``make`` target ``build/signoff/base/parasitics``), so that unchanged nets carry exactly sign-off's wires.
+- Clock-pin slew. The four registers over 150 ps sat at y = 926 to 937 um, south of the odd ring banks, on leaf
+  buffers at y = 1,236 to 1,296 um in the ring channel; the old rule had moved them to the nearest leaf of the same
+  tap, which was also across the banks. The blob-table registers in the blob channel hung on leaves north of blob
+  bank A. A register is now "far" when the box between it and its leaf buffer overlaps a macro. A leaf whose
+  registers are all far moves to them (with its dummy loads), so that the long wire is on its input, whose limit is
+  the cell's; other far registers move to a leaf of the same branch on their side with fewer than 8 loads and an
+  arrival within 0.25 ns; failing that they would get a leaf buffer of their own (not needed). In the run:
+  4 leaves moved, 5 registers moved to another leaf.
+- SRAM read-data capacitance. ``B_DOUT[10]`` drove a wire buffer 191 um away (77 fF at sign-off's slow extraction).
+  Every SRAM output pin whose extracted net comes within 85% of its 64 fF gets a ``sg13g2_buf_4`` at the pin:
+  45 pins in the run.
+- Setup. With sign-off's parasitics the repair sees the window cut's weak drivers on long nets as they are; the
+  setup margin for the nets that repair changes is 0.30 ns (0.35 before, against the nominal extraction).
+
+A trial of this ECO on the routed base of 77d13a4 (variant ``closure_t1``, ``--only slack,electrical,clocks``) passed
+all three classes, and the ECO of the run below wrote the same database byte for byte (the same MD5 of
+``6_1_fill.odb``).
+
+The run. The base stages' inputs are unchanged since 77d13a4 (``git diff 77d13a4 331f150`` touches only the ECO, the
+115 MHz rounds, the sign-off configurations, records and docs), so the run restarted from the routed base of the
+77d13a4 clean-checkout run above, in the same build folder, with ``make eco``, ``make signoff-full``, the own
+scripts and then the 115 MHz rounds, on 8 pinned threads. The ECO took 11 minutes (14:22 to 14:33) and the full
+sign-off 33 (DRC 1,958 s). This is not the one ``make signoff`` from a clean checkout that the closure asks for:
+that run was started from a fresh clone of 331f150 and stopped within two minutes, because it could not end
+within the session's time. The base's verdict:
+
+.. code-block:: text
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  structure    7 of 7 items passed, 18 s
+    PASS  bench        15 of 15 items passed, 20 s
+    PASS  antenna      1 of 1 items passed, 50 s
+    PASS  placement    3 of 3 items passed, 52 s
+    PASS  coverage     3 of 3 items passed, 59 s
+    PASS  crossings    4 of 4 items passed, 67 s
+    PASS  grid         7 of 7 items passed, 71 s
+    PASS  equiv        6 of 6 items passed, 80 s
+    PASS  parasitics   3 of 3 items passed, 93 s
+    PASS  electrical   19 of 19 items passed, 93 s
+    PASS  slack        42 of 42 items passed, 95 s
+    PASS  macros       15 of 15 items passed, 96 s
+    PASS  corners      12 of 12 items passed, 96 s
+    PASS  constrained  19 of 19 items passed, 197 s
+    PASS  clocks       13 of 13 items passed, 200 s
+    PASS  exceptions   3 of 3 items passed, 201 s
+    PASS  sdc          20 of 20 items passed, 209 s
+    PASS  power        3 of 3 items passed, 317 s
+    PASS  gatesim      24 of 24 items passed, 331 s
+    PASS  routing      6 of 6 items passed, 352 s
+    PASS  mutants      2 of 2 items passed, 420 s
+    PASS  ir           2 of 2 items passed, 476 s
+    PASS  rtl          7 of 7 items passed, 514 s
+    PASS  lvs          12 of 12 items passed, 597 s
+    PASS  drc          3 of 3 items passed, 1958 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS elaenia_aoi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Before (77d13a4 run)
+     - After (331f150 ECO)
+   * - Setup, slow, func
+     - -0.092 ns at 1 endpoint (window cut)
+     - +0.0002 ns (``u_labeler.commit_class`` to ``slot_blob[129]``), no endpoint fails
+   * - Hold
+     - +0.041 ns (fast)
+     - +0.006 ns (slow, ``u_tile_seq.ring_read_line[1]`` to ``u_ref_ring.u_even_high.macro/B_ADDR[4]``), +0.048 ns at fast
+   * - SRAM output capacitance
+     - 3 pins over 64 fF, worst 76.8 fF
+     - 0 over, worst ``u_blob_table.u_word_a.macro/B_DOUT[30]`` 61.97 fF (slow)
+   * - Clock-pin slew, typical
+     - 228 ps at 4 registers
+     - 80.5 ps worst (``u_blob_table.blob_read_data[37]``)
+   * - Clock insertion, skew (``make check-clock``, slow extraction)
+     - 2.262 ns, 0.521 ns
+     - 2.306 ns, 0.565 ns (limits 2.7 and 0.6)
+   * - Power, IR drop
+     - 39.19 mW, 0.057%
+     - 39.03 mW, passes
+
+Both margins that the run leaves are thin: setup 0.2 ps and hold 6 ps, and skew 35 ps under its limit. They are
+positive at sign-off, and the flow repeats exactly at its pinned thread count, but a change anywhere upstream of the
+ECO must be judged again at sign-off. The project's own scripts on this database: ``make check-scan`` (``SCAN SHIFT
+PASS: 8 chains, 6054 flops``), ``make check-clock`` (above), ``make check-floorplan`` (every floorplan and scan target
+met) and ``make check-reset-x`` (``RESET X PASS``), with ``make checks-selftest`` showing each failing on its bad
+input. The layout picture of this database is ``runs/routed.png``.
+
 The base at 115 MHz
 -------------------
 
 On the closure database with sign-off's extraction, timed with ``eco/time_at_115.tcl`` (``make eco115-timing``), one
-corner a session, func at 8.696 ns (``clk_ctl`` 17.391 ns, every port budget the same share of its clock):
+corner a session, func at 8.696 ns (``clk_ctl`` 17.391 ns, every port budget the same share of its clock). This is a
+measurement only: the base is signed off at 110 MHz.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 77d13a4 closure database
+     - 331f150 closure database (the signed-off base)
    * - WNS, slow
      - -0.487 ns
+     - -0.395 ns
    * - TNS, slow
      - -10.633 ns
+     - -4.343 ns
    * - Failing endpoints
-     - 162 (157 labeler to labeler, worst -0.276 ns; 5 ring window cut, worst -0.487 ns)
+     - 162 (157 labeler, worst -0.276 ns; 5 ring window cut, worst -0.487 ns)
+     - 61, all labeler to labeler (``slot_blob`` 46, ``blob_write_data`` 14, ``blob_write_address`` 1)
    * - Cells on failing paths
      - 896, 729 of them logic
+     - 412, 348 of them logic
    * - Worst hold, fast
      - +0.041 ns
+     - +0.048 ns
 
-By end register the failing endpoints are ``u_labeler.slot_blob`` (125), ``u_labeler.blob_write_data`` (23),
-``u_labeler.blob_count`` (6), ``u_ref_ring.window_data`` (5) and ``u_labeler.blob_write_address`` (3). This is the
-starting point of the 115 MHz ECO (runs/eco.rst).
+The window cut no longer fails at 8.696 ns. The later figure is the starting point of the 115 MHz ECO (runs/eco.rst).

@@ -110,6 +110,38 @@ The committed configuration first ran the power workload at the base's 9.091 ns,
 check without power. The workload now passes ``+period_ns=8.6957``; ``signoff run --only power,ir`` on the round's
 database with that configuration passes both (40.97 mW, 0.060%).
 
+Round 2 on the base of 77d13a4 (trial)
+--------------------------------------
+
+The stop in repair (``RSZ-0074``, a global route that reached one of its net's two pins) came from the round's own
+moves: the moved cells' nets kept their old global routes, from which the resizer builds its buffer trees. The round
+now routes those nets globally again before repair (``global_route -end_incremental`` and ``-start_incremental``).
+Run on round 1 of 77d13a4 with sign-off's extraction of it, the round passed repair (its log: 34 added, 14 resized,
+9 moved, 421 nets routed again) and ``signoff run --only slack,electrical,clocks,frozen,goals`` on its database read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Round 1
+     - Round 2 (trial)
+   * - WNS, slow, func
+     - -0.148 ns, 17 endpoints
+     - -0.102 ns, 4 endpoints, 0.136 ns in all (``u_labeler.commit_end`` to ``blob_write_data[41]``)
+   * - Hold, fast
+     - +0.064 ns
+     - +0.065 ns
+   * - Cells added, removed, resized, moved (both rounds, frozen check)
+     - 194, 0, 36, 22
+     - 228, 0, 49, 27; 772 nets routed again; frozen 6 of 6
+
+The round's own session read its setup as met (``wns max 0.00``) both times, so its estimate of the new nets was
+0.10 to 0.15 ns better than sign-off's. The setup margin of the rounds is therefore 0.25 ns from commit 331f150
+(0.10 before). The worst path left runs through the labeler's placement buffer tree (``place18414`` to
+``place18405``, a ``sg13g2_buf_4`` driving 218 fF among them), which the next run's rounds meet with the wider margin.
+The goals check of this trial could not judge the outline and throughput goals, since a run limited to those checks
+measures no outline or bench figure; it is no sign-off.
+
 Not done
 --------
 
