@@ -230,3 +230,23 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      -
      -
      - closure.rst
+   * - 115 MHz ECO, round 1 on the signed-off base
+     - 331f150
+     - GDS, full sign-off at 8.696 ns
+     - -0.210
+     - -1.06
+     - +0.066 (fast)
+     - 0
+     - see eco.rst
+     -
+     - eco.rst
+   * - 115 MHz ECO, round 2 on round 1 (worse: rebuffer chain)
+     - 331f150
+     - GDS, full sign-off at 8.696 ns
+     - -1.062
+     - -6.99
+     - see eco.rst
+     - 0
+     - see eco.rst
+     -
+     - eco.rst

@@ -142,10 +142,66 @@ The round's own session read its setup as met (``wns max 0.00``) both times, so 
 The goals check of this trial could not judge the outline and throughput goals, since a run limited to those checks
 measures no outline or bench figure; it is no sign-off.
 
+Rounds on the signed-off base (331f150)
+---------------------------------------
+
+Start: the closure database of the 331f150 run (runs/closure.rst), SIGNOFF PASS at 110 MHz, timed at 8.696 ns with
+its sign-off extraction: WNS -0.395 ns, TNS -4.343 ns, 61 failing endpoints, all in the labeler's commit logic
+(``slot_blob`` 46, ``blob_write_data`` 14, ``blob_write_address`` 1), 412 cells on failing paths (348 logic); hold at
+fast +0.048 ns. The window cut and the base's electrical and clock-slew misses are gone with the new base.
+
+Round 1 (``make eco115_r1``, 8 threads, 15:06 to 15:24), setup margin 0.25 ns. Its log::
+
+    [INFO FLW-0942] 4 of 409 cells on failing paths moved toward their pins.
+    [INFO RSZ-0040] Inserted 93 buffers.
+    [INFO RSZ-0051] Resized 88 instances: 88 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 23 hold buffers.
+    [INFO FLW-0941] 179 added, 0 removed, 74 resized, 38 moved, 0.51% of 57008 start cells
+    [INFO FLW-0943] 779 nets routed again.
+
+Sign-off's slack check of round 1 (``signoff run signoff/elaenia_aoi_eco.toml -D round=eco115_r1 --only slack``,
+the extraction that round 2 reads): setup -0.210 ns at 20 endpoints (TNS -1.06 ns), hold +0.136 ns (func, fast)
+and +0.066 ns (shift, fast). The round's own session read no violation after repair, so even with 0.25 ns of margin
+its estimate of the changed nets was at least 0.2 ns better than sign-off. The worst path is
+``u_labeler.commit_end`` to ``blob_write_data[41]``: about 25 gates of commit logic and then the placement's fanout
+tree of one enable, four levels of small buffers (``place18414`` ``sg13g2_buf_2``, ``place18413`` and
+``place18411`` ``sg13g2_buf_4``, the latter driving 215 fF, ``place18406`` ``sg13g2_buf_2``) that take 1.45 ns
+together::
+
+    u_labeler.commit_end$_DFF_PN0_/CLK                          1.890
+    place18414/X (sg13g2_buf_2)       63.5 fF   0.286          7.472
+    place18411/X (sg13g2_buf_4)      215.2 fF   0.400          8.176
+    place18406/X (sg13g2_buf_2)       57.4 fF   0.460          8.636
+    u_labeler.blob_write_data[41]$_DFFE_PN0P_/D                10.143
+                                                   -0.2097   slack (VIOLATED)
+
+Round 2 (``make eco115_r2``, 15:26 to 15:41) read sign-off's extraction of round 1 and made things worse. Its log::
+
+    [INFO FLW-0942] 4 of 239 cells on failing paths moved toward their pins.
+    [INFO RSZ-0094] Found 298 endpoints with setup violations.
+    [INFO RSZ-0040] Inserted 242 buffers.
+    [INFO RSZ-0051] Resized 167 instances: 167 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 11 hold buffers.
+    [INFO FLW-0941] 269 added, 0 removed, 145 resized, 86 moved, 0.87% of 57200 start cells
+    [INFO FLW-0943] 986 nets routed again.
+
+Its full sign-off (``make signoff-eco115``) read setup -1.062 ns at 19 endpoints (TNS -6.99 ns), worst
+``u_labeler.row_extra_empty`` to ``token_start[4]``. The cause is in the path: repair strung 29 ``sg13g2_buf_1``
+cells (``rebuffer27662`` to ``rebuffer27690``) in a row on it, about 3.5 ns together, which the round's session
+counted as met. This is the trap of long ``rebuffer`` chains that repair can build on a side path; the next round
+must remove such chains (``remove_buffers`` with their names) and forbid them, not add margin. Round 1 (-0.210 ns)
+stays the best 115 MHz database. Both rounds together changed well under 4% of the base's instances (round 2's own
+count is 0.87% of its start cells; the frozen check's total is in the sign-off below).
+
+SIGNOFF_R2_TEXT
+
 Not done
 --------
 
-A second round, on sign-off's extraction of round 1 (``make eco115 ECO115_ROUND=eco115_r2`` with round 1 as its
-start), stopped in its repair with ``Error: eco115.tcl, 197 RSZ-0074``; the cause was not looked into in this session.
-The 17 endpoints and the buffer above remain its plan. The views of the revision (``make views``) were built from round 1 in the same run, and its pin order equals the base's (``views: pin order of eco115_r1 equals closure``).
-No ``--release`` run was made.
+- The 115 MHz revision is not signed off: round 1 misses setup by 0.210 ns at 20 labeler endpoints and round 2 by
+  1.062 ns at 19, because of a chain of 29 rebuffer cells. The next round starts from round 1, removes rebuffer
+  chains, and rebuilds the fanout tree of the enable behind ``blob_write_data`` (four levels of ``buf_2`` and
+  ``buf_4``, 1.45 ns) with strong buffers. The miss stands in ``signoff/pending``.
+- The views of the two revisions of this run were not built (``make views`` was stopped to land within the
+  session); the views in the 77d13a4 run were built from that run's databases.
+- No ``--release`` run was made.
