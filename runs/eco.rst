@@ -193,7 +193,63 @@ must remove such chains (``remove_buffers`` with their names) and forbid them, n
 stays the best 115 MHz database. Both rounds together changed well under 4% of the base's instances (round 2's own
 count is 0.87% of its start cells; the frozen check's total is in the sign-off below).
 
-SIGNOFF_R2_TEXT
+Full sign-off of round 1 (``make signoff-eco115_r1``, beside round 2 on cores of its own):
+
+.. code-block:: text
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 25 s
+    PASS  structure    7 of 7 items passed, 27 s
+    PASS  bench        15 of 15 items passed, 35 s
+    PASS  placement    3 of 3 items passed, 92 s
+    PASS  parasitics   3 of 3 items passed, 100 s
+    PASS  electrical   19 of 19 items passed, 102 s
+    FAIL  slack        41 of 42 items passed, 115 s
+    PASS  corners      12 of 12 items passed, 116 s
+    PASS  antenna      1 of 1 items passed, 117 s
+    PASS  crossings    4 of 4 items passed, 120 s
+    PASS  grid         7 of 7 items passed, 142 s
+    PASS  coverage     3 of 3 items passed, 148 s
+    PASS  equiv        6 of 6 items passed, 149 s
+    PASS  macros       15 of 15 items passed, 187 s
+    PASS  constrained  19 of 19 items passed, 208 s
+    PASS  exceptions   3 of 3 items passed, 208 s
+    PASS  clocks       13 of 13 items passed, 208 s
+    PASS  sdc          20 of 20 items passed, 218 s
+    PASS  frozen       6 of 6 items passed, 258 s
+    PASS  gatesim      24 of 24 items passed, 494 s
+    PASS  power        3 of 3 items passed, 545 s
+    PASS  routing      6 of 6 items passed, 598 s
+    PASS  mutants      2 of 2 items passed, 645 s
+    PASS  ir           2 of 2 items passed, 727 s
+    PASS  rtl          7 of 7 items passed, 797 s
+    PASS  lvs          12 of 12 items passed, 878 s
+    PASS  drc          3 of 3 items passed, 1991 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       12 of 14 items passed, 0 s
+    SIGNOFF FAIL elaenia_aoi_eco (not signed off): 29 passed; failed: slack, record; not applicable: rebuilt, levels, faults
+
+Round 1 keeps every frozen part (frozen 6 of 6), passes rtl and equiv, electrical, clocks, power (40.81 mW at
+115 MHz) and IR drop, and changed 0.51% of the base's instances (disturbed share 0.0051, goals pass). It fails slack
+(above) and record: ``runs/signoff.csv`` had no ECO row for four timing figures, and its disturbed share was
+recorded from the 77d13a4 round; the figures are left unrecorded, since this round is not the revision's final one.
+
+Round 2's full sign-off (``make signoff-eco115``, 15:42 to 16:14)::
+
+    FAIL  slack        41 of 42 items passed, 79 s
+        fail setup/func/slow_1p08V_125C: -1.0621 ns (at least 0), u_labeler.row_extra_empty$_DFFE_PN1P_/Q to u_labeler.token_start[4]$_DFFE_PN0P_/D; 19 of 12570 endpoints miss, by 6.992 ns in all
+    FAIL  record       11 of 14 items passed, 0 s
+    SIGNOFF FAIL elaenia_aoi_eco (not signed off): 29 passed; failed: slack, record; not applicable: rebuilt, levels, faults
+
+Every other check passes, frozen 6 of 6 and rtl and equiv among them; hold +0.066 ns (shift, fast); power 40.81 mW.
+Both rounds together, by the frozen check: 448 added, 0 removed, 201 resized, 111 moved, 1,404 nets routed again,
+disturbed share 0.0133 of 0.04. Record fails as for round 1, and also on the setup figure. The run started before
+the setup row was added to ``signoff/pending``, so slack reads FAIL here and OPEN in a later run.
+
 
 Not done
 --------
