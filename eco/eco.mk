@@ -14,6 +14,8 @@ ECO115_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 eco115_start_eco115_r1 := closure
 eco115_spef_eco115_r1 := build/signoff/full/parasitics
 eco115_start_eco115_r2 := eco115_r1
+# Round 2 removes the rebuffer chains that its repair builds (eco/eco115.tcl, rebuffer chains).
+eco115_chains_eco115_r2 := 1
 eco115_spef_eco115_r2 := build/signoff/eco115_r1_slack/parasitics
 
 .PHONY: eco115 signoff-eco115 eco115-timing $(foreach round,$(ECO115_ROUNDS),$(round) signoff-$(round))
@@ -39,7 +41,7 @@ $(ECO115_DESIGN)/$(1)/6_1_fill.odb: $(ECO115_DESIGN)/$(eco115_start_$(1))/6_fina
 	cp $(ECO115_DESIGN)/$(eco115_start_$(1))/6_final.odb $$(@D)/5_eco_in.odb
 	cp eco/constraints/flow.sdc $$(@D)/5_eco_in.sdc
 	rm -f $$@
-	ECO115_SPEF_DIR=$(abspath $(eco115_spef_$(1))) $(ECO115_ORFS) FLOW_VARIANT=$(1) \
+	ECO115_SPEF_DIR=$(abspath $(eco115_spef_$(1))) ECO115_REMOVE_CHAINS=$(or $(eco115_chains_$(1)),0) $(ECO115_ORFS) FLOW_VARIANT=$(1) \
 	  run RUN_SCRIPT=$(abspath eco/eco115.tcl) RUN_LOG_NAME_STEM=5_eco115
 	test -f $$@
 

@@ -87,8 +87,21 @@ foreach net [$block getNets] {
   }
 }
 
+proc net_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set state [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $state
+}
+
 set before [cell_state]
+set nets_before [net_state]
 remove_fillers
+# The changed nets are routed incrementally from here. Without the global router started, a cell's
+# new master stops the session (a crash in its dirty-net callback).
 global_route -start_incremental
 
 # moves on failing paths
@@ -201,6 +214,78 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 # Pin swaps are left out, because sign-off's rtl check then loses the partners of merged registers.
 repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_pin_swap -verbose
+
+# rebuffer chains
+# Round 2 on 6bae2a0 ended with 41 new buffers in a row, each driving only the next, on one labeler
+# path (sign-off read -1.062 ns there where this session read the path as met). Where the round asks
+# for it (ECO115_REMOVE_CHAINS = 1), every run of three or more new rebuffer cells of that kind is
+# removed, and the resizer repairs the paths again by buffer removal, sizing and cloning, without
+# new buffers. Round 1 keeps its chains (4 chains of 29 cells, longest 10, on the closure database):
+# with them removed, round 2's resizer stopped at once on the round-1 database (RSZ-0074, a global
+# route of a round-1 buffer's net that reached one of its two loads), also after a full global
+# route and with that net set dont_touch (runs/eco.rst).
+proc rebuffer_chains {before} {
+  set block [ord::get_db_block]
+  set new [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match rebuffer* $name] && ![dict exists $before $name]
+        && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      dict set new $name $inst
+    }
+  }
+  set next [dict create]
+  set has_previous [dict create]
+  dict for {name inst} $new {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]]} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [[$load getInst] getName]
+        }
+      }
+    }
+    if {[llength $loads] == 1 && [dict exists $new [lindex $loads 0]]} {
+      dict set next $name [lindex $loads 0]
+      dict set has_previous [lindex $loads 0] 1
+    }
+  }
+  set chains {}
+  dict for {name inst} $new {
+    if {[dict exists $has_previous $name]} {
+      continue
+    }
+    set chain [list $name]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= 3} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
+set chains [rebuffer_chains $before]
+set names [concat {*}$chains]
+utl::info FLW 944 "[llength $chains] rebuffer chains of [llength $names] cells, longest\
+  [tcl::mathfunc::max 0 {*}[lmap chain $chains {llength $chain}]]."
+# remove_buffers with no argument would strip every buffer, the clock tree's too.
+if {$::env(ECO115_REMOVE_CHAINS) && [llength $names]} {
+  remove_buffers {*}$names
+  repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_pin_swap -skip_buffering -verbose
+  set left [concat {*}[rebuffer_chains $before]]
+  if {[llength $left]} {
+    error "[llength $left] cells still stand in rebuffer chains"
+  }
+}
 # Hold keeps the closure ECO's margin, which left 0.057 ns at sign-off's fast corner.
 repair_timing -hold -hold_margin 0.15 -setup_margin 0.0 -verbose
 report_tns
@@ -245,8 +330,9 @@ check_placement -verbose
 changes $before
 
 # rerouting
-# Every net on a new, resized or moved cell is routed again, and so is every net with a non-default
-# rule, since the router left such nets half routed when it kept their wires. The other wires stay.
+# Every net on a new, resized or moved cell is routed again, every net whose pins changed (a removed
+# buffer joins its two nets), and every net with a non-default rule, since the router left such nets
+# half routed when it kept their wires. The other wires stay.
 set rerouted [dict create]
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -263,6 +349,14 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set rerouted [$net getName] $net
+    }
+  }
+}
+dict for {name pins} [net_state] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set rerouted $name $net
     }
   }
 }

@@ -15,14 +15,18 @@ elaenia_aoi,synth_cells,91163
 elaenia_aoi,timed_endpoints,37016
 elaenia_aoi,wire_length_um,2.9849e+06
 elaenia_aoi_eco,bench_tile_cycles,160
-elaenia_aoi_eco,cell_area_um2,895934
+elaenia_aoi_eco,cell_area_um2,901414
 elaenia_aoi_eco,core_area_um2,3.77483e+06
 elaenia_aoi_eco,die_area_um2,3.86208e+06
 elaenia_aoi_eco,die_aspect,1.60012
-elaenia_aoi_eco,disturbed_share,0.00443241
-elaenia_aoi_eco,hold_slack_ns,0.064487
+elaenia_aoi_eco,disturbed_share,0.011311
+elaenia_aoi_eco,excepted_endpoints,8
+elaenia_aoi_eco,exceptions,5
+elaenia_aoi_eco,hold_slack_ns,0.066108
+elaenia_aoi_eco,max_delays_ns,8.6957
 elaenia_aoi_eco,period_ns,8.6957
-elaenia_aoi_eco,power_mw,40.9711
-elaenia_aoi_eco,setup_slack_ns,-0.147828
+elaenia_aoi_eco,power_mw,40.8117
+elaenia_aoi_eco,setup_slack_ns,0.01501
 elaenia_aoi_eco,synth_cells,91163
-elaenia_aoi_eco,wire_length_um,2.99199e+06
+elaenia_aoi_eco,timed_endpoints,37016
+elaenia_aoi_eco,wire_length_um,2.99132e+06
