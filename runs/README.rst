@@ -250,3 +250,63 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - see eco.rst
      -
      - eco.rst
+   * - 115 MHz ECO, round 2 with rebuffer chains removed, on 331f150's round 1 (trial)
+     - 627399d (script); 331f150 databases
+     - GDS, sign-off slack, lvs, and the recording run (13 checks)
+     - +0.015
+     - 0
+     - +0.066 (fast)
+     -
+     - not run
+     - 901,414 um2 placed
+     - eco.rst
+   * - 115 MHz ECO, round 1 with rebuffer chains removed (trial, not adopted)
+     - 627399d draft
+     - GDS, full sign-off stopped in drc
+     - -0.007
+     - -0.007
+     - +0.066 (fast)
+     -
+     - stopped
+     -
+     - eco.rst
+   * - 115 MHz ECO, round 2 by sizing alone on that round 1 (trial, not adopted)
+     - 627399d draft
+     - GDS, sign-off slack only
+     - -0.172
+     - -0.172
+     - +0.069 (fast)
+     -
+     - not run
+     -
+     - eco.rst
+   * - ``make signoff`` from a clean checkout: the base at 110 MHz
+     - 627399d
+     - GDS, full sign-off: SIGNOFF PASS; own scripts pass
+     - +0.0002
+     - 0
+     - +0.006 (slow), +0.048 (fast)
+     - 0
+     - 0
+     - 895,590 um2 placed
+     - closure.rst, release.rst
+   * - ``make signoff`` from a clean checkout: 115 MHz round 1
+     - 627399d
+     - GDS, full sign-off at 8.696 ns
+     - -0.210
+     - -1.06
+     - +0.066 (fast)
+     - 0
+     - 0
+     -
+     - eco.rst, release.rst
+   * - ``make signoff`` from a clean checkout: 115 MHz round 2, the revision
+     - 627399d
+     - GDS, full sign-off at 8.696 ns: SIGNOFF PASS
+     - +0.015
+     - 0
+     - +0.066 (fast)
+     - 0
+     - 0
+     - 901,414 um2 placed
+     - eco.rst, release.rst

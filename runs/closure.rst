@@ -5,8 +5,9 @@ The first full pass (runs/routing.rst) signed off with four checks open: setup, 
 clock-pin slew at four blob-table registers, and sign-off's rtl check. Three of them came from one cause: cells placed
 on the far side of a bank row from their loads or pins, so that their nets ran round the row while the placer and the
 estimates saw them straight. This record covers the floorplan revision that was tried against that cause, the cause
-of the rtl miss, the ``make signoff`` run from a clean checkout of 77d13a4, and the closure ECO of commit 331f150
-that closed the three remaining classes (last section).
+of the rtl miss, the ``make signoff`` run from a clean checkout of 77d13a4, the closure ECO of commit 331f150 that
+closed the three remaining classes, and the ``make signoff`` run from a clean checkout of 627399d that signs the base
+off.
 
 Floorplan revision (trial, withdrawn)
 -------------------------------------
@@ -304,6 +305,38 @@ PASS: 8 chains, 6054 flops``), ``make check-clock`` (above), ``make check-floorp
 met) and ``make check-reset-x`` (``RESET X PASS``), with ``make checks-selftest`` showing each failing on its bad
 input. The layout picture of this database is ``runs/routed.png``.
 
+The run from a clean checkout of 627399d
+----------------------------------------
+
+``make signoff`` ran as one command in a fresh clone of commit 627399d, with ``build/`` linked to an empty folder under
+``/var/cache``, from 18:06 (the whole run's wall time and the 115 MHz half are in runs/release.rst). Every stage of the
+base was built from the committed files. The routed base (``5_3_fillcell``, SHA-1 ``d137e1d6808c``) and the closure
+database (``6_1_fill.odb``, SHA-1 ``044d1f231ff0``) are byte for byte the databases of the staged 331f150 run above,
+so that run's figures and paths stand for this one. The base's verdict, from ``build/signoff_full.log``:
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed, 99 s
+    PASS  electrical   19 of 19 items passed, 95 s
+    PASS  clocks       13 of 13 items passed, 181 s
+    PASS  rtl          7 of 7 items passed, 617 s
+    PASS  lvs          12 of 12 items passed, 707 s
+    PASS  drc          3 of 3 items passed, 2104 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS elaenia_aoi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: ... cell_area_um2=8.9559e+05 ... power_mw=39.028 period_ns=9.0909 setup_slack_ns=0.000151 hold_slack_ns=0.006109 ...
+
+The other 23 checks passed as well (the full list is in runs/release.rst). The project's own scripts in the same run::
+
+    check_floorplan: every floorplan and scan target met
+    RESET X PASS: 10 control outputs of build/flow/results/ihp-sg13g2/elaenia_aoi/base/1_2_yosys.v
+    SCAN SHIFT PASS: 8 chains, 6054 flops
+    CLOCK TREE PASS: insertion 2.306 ns (mean 1.996), skew 0.565 ns, limits 2.7 and 0.6 ns
+
+and ``make checks-selftest`` showed each of them failing on its bad input (for example
+``ok tests/cases/scripts_reset_unreset_flop.py: FAIL s_csr_bvalid is x``). This closes the base at 110 MHz:
+SIGNOFF PASS from one ``make signoff`` of a clean checkout, the own scripts passing, and ``signoff/pending`` empty.
+
 The base at 115 MHz
 -------------------
 
@@ -334,3 +367,5 @@ measurement only: the base is signed off at 110 MHz.
      - +0.048 ns
 
 The window cut no longer fails at 8.696 ns. The later figure is the starting point of the 115 MHz ECO (runs/eco.rst).
+The clean-checkout run of 627399d printed the same figures in its ``make eco115-timing`` step (WNS -0.395 ns, TNS
+-4.343 ns, 61 failing endpoints, 412 cells, 348 of them logic; hold +0.048 ns at fast).

@@ -251,13 +251,157 @@ disturbed share 0.0133 of 0.04. Record fails as for round 1, and also on the set
 the setup row was added to ``signoff/pending``, so slack reads FAIL here and OPEN in a later run.
 
 
+Rebuffer chains and round 2 (commit 627399d, trials on the 331f150 databases)
+-------------------------------------------------------------------------------
+
+Each trial below ran the round's script on a database of the staged 331f150 run, with sign-off's extraction of that
+database, into a variant of its own, and was judged by ``signoff run signoff/elaenia_aoi_eco.toml -D round=NAME``
+with the checks named.
+
+**Chains removed in round 2 (adopted).** Round 2 of the script, run again on round 1 of 331f150 with the chain
+step: after repair, every run of three or more new ``rebuffer`` buffers of which each drives only the next is
+removed with ``remove_buffers`` and the names of its cells, and ``repair_timing -skip_buffering`` repairs the paths
+again by buffer removal, sizing and cloning. Its log::
+
+    [INFO FLW-0942] 4 of 239 cells on failing paths moved toward their pins.
+    [INFO FLW-0944] 10 rebuffer chains of 148 cells, longest 39.
+    [INFO RSZ-0026] Removed 148 buffers.
+    [INFO FLW-0941] 121 added, 0 removed, 169 resized, 99 moved, 0.68% of 57200 start cells
+    [INFO FLW-0943] 870 nets routed again.
+
+The session's worst setup slack was +0.072 ns (against its 0.25 ns margin) both before and after the removal, so
+the 148 cells had bought nothing. Sign-off on the database (``--only slack``, then ``--only lvs``, then the recording
+run ``--only design,bench,size,placement,parasitics,slack,power,routing,frozen,goals,constrained,exceptions,sdc
+--record``)::
+
+    PASS  slack        42 of 42 items passed, 175 s
+    PASS  frozen       6 of 6 items passed, 183 s
+    PASS  power        3 of 3 items passed, 270 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  lvs          12 of 12 items passed, 479 s
+    figures: ... power_mw=40.812 period_ns=8.6957 setup_slack_ns=0.01501 hold_slack_ns=0.066108 ... disturbed_share=0.011311
+
+Setup +0.015 ns (from -1.062 ns in the 6bae2a0 round 2 and -0.210 ns in round 1), hold +0.066 ns at fast, both
+rounds together 1.13% of the base's instances. These are the ECO rows of ``runs/signoff.csv``. The margin is thin:
+15 ps at slow.
+
+**Chains removed in round 1 too (not adopted).** With the chain step in round 1 as well, round 1 removed 4 chains of
+29 cells (longest 10) and read -0.0073 ns at one endpoint (``u_labeler.commit_end`` to ``blob_write_data[41]``);
+its full sign-off passed every check that ended (lvs, rtl, equiv, frozen, electrical, clocks, power 3 of 3, ir)
+except slack; drc was stopped unfinished. But round 2 on that database stopped at its first move, in the resizer:
+``RSZ-0074 Failed to build tree from global routes ... net '_023633_' ... found route to 1 pins, expected 2`` with
+buffering, and the same on ``net25310`` (the net of a round-1 buffer, ``rebuffer25313``) without. A full
+``global_route`` before the repair, and ``set_dont_touch`` on that net or on its cells, ended the same way each time
+(probes on a copy of the database). Without the global router started, the first new master stopped the session
+(a crash in ``grt::GRouteDbCbk``). Round 1 therefore keeps its chains, and only round 2 removes them.
+
+**Round 2 by sizing alone (not adopted).** On the same round-1 database a round that only tried the next larger drive
+of each cell on the paths under 0.10 ns (a loop of the script's own, keeping a size where the endpoint gained 1 ps)
+resized 9 cells and read its setup as met, but sign-off read -0.172 ns at ``blob_write_data[52]``: the net from
+``place18114`` (``sg13g2_buf_8``) to ``_159864_``, which runs round a bank and none of whose cells the round changed,
+came back from the detailed router at 361 fF instead of 298 fF and 0.16 ns slower. The loop was taken out again.
+
+
+The rounds of the 627399d run (the 115 MHz revision)
+----------------------------------------------------
+
+In the ``make signoff`` run of a clean checkout of 627399d (runs/release.rst), round 1 (``make eco115_r1``) started
+from the closure database and sign-off's full extraction of it, and round 2 (``make eco115_r2``) from round 1 and a
+slack-only sign-off run's extraction of it. Each round's ``6_1_fill.odb`` is byte for byte the database of the same
+round made by the script of 627399d from the 331f150 closure database before the run (variants ``eco115_r1v`` and
+``eco115_r2v``, which in turn equal 331f150's round 1 and the chain trial above: SHA-1 ``764ed26dbfb3`` and
+``1b9d09b7d223``), checked with sha1sum on both folders after the run.
+
+Round 1 (its log)::
+
+    [INFO FLW-0942] 4 of 409 cells on failing paths moved toward their pins.
+    [INFO FLW-0944] 4 rebuffer chains of 29 cells, longest 10.
+    [INFO FLW-0941] 179 added, 0 removed, 74 resized, 38 moved, 0.51% of 57008 start cells
+    [INFO FLW-0943] 779 nets routed again.
+
+It keeps its chains; sign-off read setup -0.210 ns at 20 labeler endpoints, the path through the enable's fanout
+tree shown above. Round 2 (its log)::
+
+    [INFO FLW-0942] 4 of 239 cells on failing paths moved toward their pins.
+    [INFO FLW-0944] 10 rebuffer chains of 148 cells, longest 39.
+    [INFO RSZ-0026] Removed 148 buffers.
+    [INFO FLW-0941] 121 added, 0 removed, 169 resized, 99 moved, 0.68% of 57200 start cells
+    [INFO FLW-0943] 870 nets routed again.
+
+The full sign-off of round 2 in the run (``make signoff-eco115``, ``build/signoff_eco115.log``)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 18 s
+    PASS  structure    7 of 7 items passed, 18 s
+    PASS  bench        15 of 15 items passed, 24 s
+    PASS  placement    3 of 3 items passed, 47 s
+    PASS  antenna      1 of 1 items passed, 50 s
+    PASS  grid         7 of 7 items passed, 67 s
+    PASS  crossings    4 of 4 items passed, 71 s
+    PASS  equiv        6 of 6 items passed, 88 s
+    PASS  parasitics   3 of 3 items passed, 90 s
+    PASS  electrical   19 of 19 items passed, 92 s
+    PASS  corners      12 of 12 items passed, 93 s
+    PASS  slack        42 of 42 items passed, 93 s
+    PASS  coverage     3 of 3 items passed, 104 s
+    PASS  macros       15 of 15 items passed, 126 s
+    PASS  constrained  19 of 19 items passed, 162 s
+    PASS  clocks       13 of 13 items passed, 162 s
+    PASS  exceptions   3 of 3 items passed, 162 s
+    PASS  sdc          20 of 20 items passed, 162 s
+    PASS  frozen       6 of 6 items passed, 167 s
+    PASS  gatesim      24 of 24 items passed, 350 s
+    PASS  power        3 of 3 items passed, 352 s
+    PASS  routing      6 of 6 items passed, 382 s
+    PASS  mutants      2 of 2 items passed, 443 s
+    PASS  ir           2 of 2 items passed, 496 s
+    PASS  rtl          7 of 7 items passed, 537 s
+    PASS  lvs          12 of 12 items passed, 608 s
+    PASS  drc          3 of 3 items passed, 1677 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_tile_cycles=160 synth_cells=91163 die_area_um2=3.8621e+06 core_area_um2=3.7748e+06 cell_area_um2=9.0141e+05 wire_length_um=2.9913e+06 power_mw=40.812 period_ns=8.6957 setup_slack_ns=0.01501 hold_slack_ns=0.066108 timed_endpoints=37016 exceptions=5 excepted_endpoints=8 max_delays_ns=8.6957 die_aspect=1.6001 disturbed_share=0.011311
+    SIGNOFF PASS elaenia_aoi_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Start (base at 8.696 ns)
+     - Round 1
+     - Round 2 (the revision)
+   * - WNS, slow, func
+     - -0.395 ns, 61 endpoints
+     - -0.210 ns, 20 endpoints
+     - +0.015 ns (``u_labeler.commit_end`` to ``blob_write_data[47]``), no endpoint fails
+   * - Hold, fast
+     - +0.048 ns
+     - +0.066 ns (shift)
+     - +0.066 ns (shift, ``rst_n`` to the core reset synchronizer), +0.141 ns (func)
+   * - Cells added, removed, resized, moved (frozen check, all rounds)
+     -
+     - 179, 0, 74, 38 (round's log); share 0.0051
+     - 300, 0, 222, 123; 1,275 nets routed again; disturbed share 0.0113 of 0.04
+   * - Power at 115 MHz, IR drop
+     -
+     - 40.81 mW
+     - 40.81 mW; 0.061% VDD, 0.047% VSS
+   * - Clock-pin slew (typical), worst SRAM output
+     -
+     -
+     - 87.0 ps; 61.96 fF
+
+Frozen: ports, logic, clock tree, pins, pin order and outline unchanged (6 of 6); rtl and equiv pass, so round 2 is
+proved equal to the frozen RTL and to the base's synthesized netlist. The setup margin is 15 ps.
+
 Not done
 --------
 
-- The 115 MHz revision is not signed off: round 1 misses setup by 0.210 ns at 20 labeler endpoints and round 2 by
-  1.062 ns at 19, because of a chain of 29 rebuffer cells. The next round starts from round 1, removes rebuffer
-  chains, and rebuilds the fanout tree of the enable behind ``blob_write_data`` (four levels of ``buf_2`` and
-  ``buf_4``, 1.45 ns) with strong buffers. The miss stands in ``signoff/pending``.
-- The views of the two revisions of this run were not built (``make views`` was stopped to land within the
-  session); the views in the 77d13a4 run were built from that run's databases.
-- No ``--release`` run was made.
+- The 115 MHz revision's setup margin is 15 ps; it repeats at the pinned thread count, but any change upstream of
+  the rounds must be judged again at sign-off.
+- Round 2 by sizing alone and round 1 with its chains removed were tried and not adopted (above); the resizer's stop on a
+  round-1 database (RSZ-0074) was not traced further than the probes above.
