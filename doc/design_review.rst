@@ -76,7 +76,8 @@ First review
      - A base closed only at 9.091 ns leaves lane paths in the 8.70 to 9.09 ns window, about 980 fixes against the
        1,400 that the ECO may change.
      - Synthesis and repair keep a margin toward 8.70 ns, and the base's slack at 8.696 ns is recorded.
-     - Placement and sign-off run records (open)
+     - The base at 8.696 ns read -0.395 ns at 61 endpoints, 412 cells (runs/closure.rst); the 115 MHz revision
+       signed off after two ECO rounds that changed 1.13% of the instances (runs/eco.rst, commit 627399d) (closed)
    * - R11
      - moderate
      - Labels used up by merges overflowed a comb-shaped tile.
@@ -160,7 +161,10 @@ the row: a mouth between the odd ring banks toward the search array, the ring an
 cells, and every SRAM read-data register fixed at its pin. It was read against the requirements alone, with the macro
 sizes, pin edges, layers and track pitches, before any run of it. Its fixes went into the trial (commit e41a8b7), but
 the trial did not route (runs/closure.rst), so the sign-off run uses the first pass's floorplan and every row below
-stays open.
+stays open. On that floorplan the base signed off in the ``make signoff`` run of a clean checkout of commit 627399d
+(``SIGNOFF PASS elaenia_aoi: 30 passed``, the project's own scripts passing; runs/closure.rst and runs/release.rst):
+the closure ECO mends the consequence that F1 describes (read-data pins over 64 fF) at the routed database, by
+buffering SRAM outputs at the pin (worst read-data pin 61.97 fF of 64), rather than in the floorplan.
 
 .. list-table::
    :header-rows: 1
