@@ -236,3 +236,6 @@ unless named):
 - Round 1's own sign-off is an intermediate round's and fails slack and record, as it must.
 
 The README's figures were compared with these runs' reports: every figure in its table is one of the run's.
+
+The test command of the README (``.ci/run``, which calls ``make test``) ran on a clean clone of commit 7447343 with an
+empty HOME and exited 0 in about 13 minutes.
