@@ -304,6 +304,12 @@ when its area is at least the area threshold of its class (``AREA_EXTRA`` or ``A
 edge of the tile, whatever its area. The order of the blob records within one tile is free. A skipped tile produces no
 record.
 
+From revision 1.1, a class can be masked for a frame with ``CONTROL.MASK_EXTRA`` or ``CONTROL.MASK_MISSING``. A frame
+that runs with a class masked produces no blob record of that class, whatever the blob's area and edges. Such a blob is
+neither sent nor dropped, and no counter and no field of a status record counts it. Overflow records, status records and
+skipped tiles are not affected, so a tile that overflows still produces its overflow record with either class masked.
+With both classes masked, a frame produces only overflow and status records.
+
 A record is dropped, and counted as dropped, when the output FIFO (8 records) is full, or while a status record is
 waiting to be sent. A status record waits outside the FIFO until every record before it has been sent. While it waits,
 the statuses of further bands that end are merged into a second status, which counts their bands in the ``bands`` field
@@ -328,14 +334,17 @@ frame and used for that whole frame, so software may write them at any time.
    * - 0x00
      - ``ID``
      - RO
-     - 0xAE1A01\ *RR*
-     - Bits 7:0 give the search range *R* (2)
+     - 0xAE1A1102
+     - Bits 7:0 give the search range *R* (2). Bits 11:8 give the major and bits 15:12 the minor revision, so ID reads
+       0xAE1A0102 in revision 1.0 and 0xAE1A1102 in revision 1.1. Bits 31:16 read 0xAE1A
    * - 0x04
      - ``CONTROL``
      - RW
      - 0
      - Bit 0 ``ENABLE`` (*frame*): frames are processed. Bit 1 ``CLEAR_COUNTERS``: writing 1 clears every counter,
-       reads as 0
+       reads as 0. Bit 2 ``MASK_EXTRA`` (*frame*): no blob record of extra copper is produced. Bit 3 ``MASK_MISSING``
+       (*frame*): no blob record of missing copper is produced. Bits 2 and 3 are new in revision 1.1; revision 1.0
+       reads them as 0 and ignores writes to them
    * - 0x08
      - ``PIXEL_THRESHOLD``
      - RW
@@ -428,6 +437,19 @@ Where requests meet
    * - A frame-latched register written near a frame's first beat
      - The latch is taken in the ``clk`` cycle after the first beat is accepted, so a write accepted at or before the
        ``clk_ctl`` edge that takes that beat applies to the frame, and a later one to the next frame
+   * - A write of ``CONTROL`` while a frame runs
+     - ``ENABLE``, ``MASK_EXTRA`` and ``MASK_MISSING`` of the running frame stay as latched, until its last record.
+       ``CLEAR_COUNTERS`` acts at once
+   * - A mask changed while records of a tile are in the output FIFO or its blobs are being read
+     - Records already in the FIFO are sent. A blob is judged by the masks of its own frame when ``def_tx`` reads it,
+       so a change reaches only blobs of frames that start after it
+   * - ``MASK_EXTRA`` and ``MASK_MISSING`` both set
+     - The frame produces no blob record. Its overflow records and band status records are produced as usual
+   * - ``rst_n`` during a frame with a class masked
+     - The frame is flushed, and the stored masks of every frame return to 0. ``CONTROL`` keeps its value, so the next
+       frame latches the masks again
+   * - ``ctl_rst_n`` during a frame with a class masked
+     - ``CONTROL`` returns to 0, but the running frame keeps the masks that it latched. The next frame runs unmasked
    * - A band status record and a record of a later band at the output
      - The status record goes first, and the later record is dropped while the status waits (see `Records`_)
 

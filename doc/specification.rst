@@ -87,6 +87,11 @@ beat of a frame. The copy is stored with each band of the frame as it is filled,
 band. So a frame is processed with one configuration from its first beat to its last record, whatever software or a
 control reset does meanwhile.
 
+Revision 1.1 adds the class masks ``MASK_EXTRA`` and ``MASK_MISSING`` (interface, Registers), so that inspection
+software can report one class of defect per pass on some board layers. They are latched at the same beat, and a frame
+with a class masked produces no blob record of that class. Because the band's copy of the configuration keeps its 1.0
+layout, the masks take a path of their own (Records out).
+
 Units and data flow
 -------------------
 
@@ -204,6 +209,15 @@ Records out
 ``def_tx`` reads each finished tile's blobs from the table, applies the area filter and the edge rule, and puts the
 records into an 8-record FIFO toward ``m_def_``. It keeps the band status outside the FIFO as the interface document
 describes. ``m_def_tready`` never reaches the camera path.
+
+In revision 1.1, ``pix_rx`` writes the two masks at a frame's first beat into a table of eight entries, indexed by the
+low three bits of the frame number. ``def_tx`` reads the entry of the finishing tile's frame and clears a blob's offer
+when its class is masked, ahead of the FIFO and the counts. Eight entries are enough because at most four frames are in
+flight between the live receiver and ``def_tx``. ``tile_seq`` holds the bands of the two live banks, a band that is
+still being read when the receiver starts on its bank is cut, and the compare, the labeler and ``def_tx`` hold only a
+few tiles between them, all of bands that ``tile_seq`` has held. With one-band frames that makes the receiver's frame,
+the two banks' frames and one frame draining below them. The masks stay out of the compare and the labeler, whose paths
+set the clock of both revisions.
 
 Band schedule and deadline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -358,6 +372,30 @@ The frozen RTL fixes the outline, which the implementation keeps from here on.
      - 2485.92 x 1553.58 um, 1.600:1
    * - Utilization at the floorplan
      - 48.4% of the core, cells and macros
+
+Revisions
+---------
+
+Revision 1.0 is the frozen RTL above, implemented in two layout revisions (110 MHz and 115 MHz). Revision 1.1 changes
+the function only by the class masks and the ID register's minor revision. It is written as a patch to a copy of the
+1.0 RTL and testbench, and reaches both layout revisions by a functional ECO on their signed-off databases, so that the
+1.0 sources and flow still rebuild the 1.0 databases exactly. The 1.1 logic adds registers of its own and keeps the name
+and width of every 1.0 register, which keeps every 1.0 flip-flop's name in the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change in 1.1
+     - Registers and logic
+   * - ``CONTROL`` bits 2 and 3
+     - Two registers on ``clk_ctl`` in ``csr``, written and read with ``ENABLE``
+   * - Mask table
+     - Eight entries of two bits on ``clk`` in ``pix_rx``, written at a frame's first beat, cleared by ``rst_n``
+   * - Blob offer
+     - ``def_tx`` gates the offer of a blob record with the mask of its class and frame
+   * - ``ID``
+     - Bit 12 reads 1 (minor revision 1)
 
 Verification plan
 -----------------
