@@ -2,7 +2,7 @@
 
 import argparse
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 LINE_PIXELS = 1024
@@ -45,6 +45,10 @@ EDGE_RIGHT = 1
 SENT_LIMIT = (1 << 13) - 1
 OVERFLOW_LIMIT = (1 << 7) - 1
 
+CONTROL_ENABLE = 1
+CONTROL_MASK_EXTRA = 4
+CONTROL_MASK_MISSING = 8
+
 
 @dataclass(frozen=True)
 class FrameConfig:
@@ -52,9 +56,24 @@ class FrameConfig:
     bands: int = 32
     area_extra: int = 4
     area_missing: int = 4
+    mask_extra: bool = False
+    mask_missing: bool = False
 
     def area_threshold(self, mark_class):
         return self.area_missing if mark_class == MISSING else self.area_extra
+
+    def masked(self, mark_class):
+        return self.mask_missing if mark_class == MISSING else self.mask_extra
+
+    @property
+    def control(self):
+        """CONTROL as written for the frame: ENABLE and the class masks."""
+        return (CONTROL_ENABLE | CONTROL_MASK_EXTRA * bool(self.mask_extra)
+                | CONTROL_MASK_MISSING * bool(self.mask_missing))
+
+    def with_control(self, control):
+        return replace(self, mask_extra=bool(control & CONTROL_MASK_EXTRA),
+                       mask_missing=bool(control & CONTROL_MASK_MISSING))
 
 
 @dataclass(frozen=True)
@@ -287,6 +306,8 @@ def decode_record(word):
 
 
 def record_passes(blob, config):
+    if config.masked(blob.mark_class):
+        return False
     return blob.area >= config.area_threshold(blob.mark_class) or blob.edges != 0
 
 
@@ -382,11 +403,19 @@ def read_case(folder):
     if len(sizes) != 4 or sizes[1:] != [len(live), len(reference), len(records)] or len(settings) != 4 * sizes[0]:
         raise ValueError(f"{folder}: sizes.hex does not match the files")
 
+    # CONTROL of each frame, ENABLE alone where the case has no control.hex
+    controls = [CONTROL_ENABLE] * sizes[0]
+    if (folder / "control.hex").exists():
+        controls = read_hex(folder / "control.hex")
+    if len(controls) != sizes[0] or any(control & ~(CONTROL_MASK_EXTRA | CONTROL_MASK_MISSING) != CONTROL_ENABLE
+                                        for control in controls):
+        raise ValueError(f"{folder}: control.hex needs one CONTROL value with ENABLE set for each frame")
+
     frames = []
     live_at = 0
     reference_at = 0
     for index in range(sizes[0]):
-        config = FrameConfig(*settings[4 * index:4 * index + 4])
+        config = FrameConfig(*settings[4 * index:4 * index + 4]).with_control(controls[index])
         lines = BAND_LINES * config.bands
         pixels = [pixels_from_beats(live[live_at + LINE_BEATS * y:live_at + LINE_BEATS * (y + 1)])
                   for y in range(lines)]

@@ -4,7 +4,7 @@ import argparse
 import math
 import random
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -532,6 +532,9 @@ def write_case(out, name, frames):
 
     write_hex(folder / "sizes.hex", [len(frames), len(live), len(reference), len(records)], 8)
     write_hex(folder / "frames.hex", settings, 8)
+    controls = [frame.config.control for frame in frames]
+    if any(control != model.CONTROL_ENABLE for control in controls):
+        write_hex(folder / "control.hex", controls, 8)
     write_hex(folder / "live.hex", live, 16)
     write_hex(folder / "ref.hex", reference, 16)
     write_hex(folder / "records.hex", records, 16)
@@ -947,6 +950,163 @@ def sparse_rows(rng):
                 f"sparse_rows: tile {tile.tile} has {tile.runs} runs")
     return [frame]
 
+
+# class masks
+
+MASK_ORDER = ((False, False), (True, False), (False, True), (True, True))
+
+
+def mask_variants(frame):
+    """The frame's images once for each mask setting: none, extra, missing and both."""
+    return [Frame(replace(frame.config, mask_extra=extra, mask_missing=missing), frame.pixels, frame.reference,
+                  frame.defects) for extra, missing in MASK_ORDER]
+
+
+def check_masks(name, frames):
+    """Each variant must send the records of the unmasked frame less the blob records of its masked classes."""
+    for index, frame in enumerate(frames):
+        if frame.bands is None:
+            frame.compute(index)
+    plain = frames[0]
+    for index, frame in enumerate(frames):
+        for band, plain_band in zip(frame.bands, plain.bands):
+            kept = []
+            for word in plain_band[:-1]:
+                fields = model.decode_record(word)
+                if fields["type"] == model.RECORD_BLOB and frame.config.masked(fields["mark_class"]):
+                    continue
+                kept.append(word & ~(15 << 58) | (index & 15) << 58)
+            overflow_tiles = sum(tile.overflow for tile in plain_band.tiles)
+            kept.append(model.status_record(index, band.band, len(kept), overflow_tiles))
+            require(list(band) == kept, f"{name}: frame {index} does not lose exactly its masked blobs in band "
+                                        f"{band.band}")
+
+
+def blob_fields(frame, mark_class):
+    return [fields for band in frame.bands for fields in map(model.decode_record, band)
+            if fields["type"] == model.RECORD_BLOB and fields["mark_class"] == mark_class]
+
+
+def mask_classes(rng):
+    # A two-band board with small blobs and edge parts of both classes, under each mask setting in turn.
+    small = [(mark_class, area) for mark_class in (EXTRA, MISSING) for area in (1, 2, 3, 5, 8)]
+    board = board_frame(rng, FrameConfig(bands=2), 30, edge_share=0.4, corner_share=0.2, small=small)
+    frames = board_case("mask_classes", mask_variants(board))
+    check_masks("mask_classes", frames)
+    for mark_class in (EXTRA, MISSING):
+        blobs = blob_fields(frames[0], mark_class)
+        require(any(fields["edges"] and fields["area"] < 4 for fields in blobs)
+                and any(fields["edges"] == 0 for fields in blobs),
+                "mask_classes: a class lacks a small edge blob or an inner blob")
+    require(all(len(band) == 1 for band in frames[3].bands), "mask_classes: a record with both classes masked")
+    return frames
+
+
+def mask_change(rng):
+    # One band of board under each mask setting. The testbench plays the four frames in sequences of its own.
+    board = board_frame(rng, FrameConfig(bands=1), 30, edge_share=0.3, corner_share=0.0)
+    frames = board_case("mask_change", mask_variants(board))
+    check_masks("mask_change", frames)
+    require(all(len(blob_fields(frames[0], mark_class)) >= 4 for mark_class in (EXTRA, MISSING)),
+            "mask_change: fewer than four records of a class")
+    return frames
+
+
+def single_runs(count, rows, first, last):
+    """Runs of one pixel in every other column, row after row, so that they stack into vertical bars."""
+    marks = {}
+    for y in rows:
+        columns = list(range(first, last + 1, 2))[:count]
+        if not columns:
+            break
+        marks[y] = sum(1 << x for x in columns)
+        count -= len(columns)
+    require(count == 0, "no room for the single runs")
+    return marks
+
+
+HOLE_ROWS = list(range(1, 15))
+COPPER_ROWS = list(range(17, 31))
+
+
+def half_copper_frame(rng, config, layouts):
+    """Bands of copper above row 16 and bare board below, with marks {tile: {row: bits}} per band: holes above
+    row 16 are missing copper and copper below it is extra copper."""
+    live = []
+    reference = []
+    for marks in layouts:
+        band_reference = [LINE_MASK if y < 16 else 0 for y in range(BAND_LINES)]
+        rows = tile_rows(marks)
+        live += [(band_reference[y] & ~rows[y]) if y < 16 else rows[y] for y in range(BAND_LINES)]
+        reference += band_reference
+    return Frame(config, grey_lines(rng, live), reference)
+
+
+def mask_overflow(rng):
+    # Tiles 2, 9, 17 and 31 overflow with marks of extra copper, missing copper, both and both. Tiles 24 and 25
+    # hold 128 runs of one class each, in bars, and tiles 3, 10 and 30 separate blobs of two pixels.
+    config = FrameConfig(bands=1, area_extra=2, area_missing=2)
+    extra_rows = COPPER_ROWS[1::2]
+    missing_rows = HOLE_ROWS[1::2]
+    marks = {
+        2: single_runs(129, COPPER_ROWS, 1, 30),
+        3: {**separate_blobs(30, missing_rows, 1, 30), **separate_blobs(30, extra_rows, 1, 30)},
+        9: single_runs(129, HOLE_ROWS, 1, 30),
+        10: separate_blobs(20, extra_rows, 1, 30),
+        17: {**single_runs(65, HOLE_ROWS, 1, 30), **single_runs(65, COPPER_ROWS, 1, 30)},
+        24: single_runs(128, COPPER_ROWS, 1, 30),
+        25: single_runs(128, HOLE_ROWS, 1, 30),
+        30: {**separate_blobs(10, missing_rows, 1, 30), **separate_blobs(10, extra_rows, 1, 30)},
+        31: {**single_runs(100, HOLE_ROWS, 1, 30), **single_runs(100, COPPER_ROWS, 1, 30)},
+    }
+    frames = mask_variants(half_copper_frame(rng, config, [marks]))
+    check_masks("mask_overflow", frames)
+
+    for frame in frames:
+        tiles = frame.bands[0].tiles
+        require(all(tile.shift == (0, 0) for tile in tiles), "mask_overflow: a tile is not aligned at (0, 0)")
+        require([tile.tile for tile in tiles if tile.overflow] == [2, 9, 17, 31], "mask_overflow: wrong overflow tiles")
+        require(tiles[24].runs == 128 and tiles[25].runs == 128, "mask_overflow: tiles 24 and 25 have not 128 runs")
+        require(all(len(tile.records) == 1 for tile in tiles if tile.overflow),
+                "mask_overflow: an overflow tile has not its one record")
+    return frames
+
+
+HELD_LAYOUTS = (
+    {4: (35, 35), 5: (60, 0), 6: (0, 60), 7: (20, 20), 15: (60, 0), 16: (0, 60), 28: (30, 30)},
+    {1: (0, 60), 2: (60, 0), 3: (30, 30), 12: (60, 0), 13: (0, 60), 29: (35, 35), 30: (0, 60), 31: (60, 0)},
+)
+
+
+def mask_held(rng):
+    # Two bands whose tiles hold up to 70 separate blobs of two pixels, some of one class only and some of both.
+    config = FrameConfig(bands=2, area_extra=2, area_missing=2)
+    extra_rows = COPPER_ROWS[1::2]
+    missing_rows = HOLE_ROWS[1::2]
+    layouts = []
+    for layout in HELD_LAYOUTS:
+        marks = {}
+        for tile, (extra, missing) in layout.items():
+            marks[tile] = {}
+            if extra:
+                marks[tile].update(separate_blobs(extra, extra_rows, 1, 30))
+            if missing:
+                marks[tile].update(separate_blobs(missing, missing_rows, 1, 30))
+        layouts.append(marks)
+    frames = mask_variants(half_copper_frame(rng, config, layouts))
+    check_masks("mask_held", frames)
+
+    for band, layout in zip(frames[0].bands, HELD_LAYOUTS):
+        require(all(tile.shift == (0, 0) and not tile.overflow for tile in band.tiles),
+                "mask_held: a tile is not aligned at (0, 0) or overflows")
+        for tile, (extra, missing) in layout.items():
+            classes = [blob.mark_class for blob in band.tiles[tile].blobs]
+            require(classes.count(EXTRA) == extra and classes.count(MISSING) == missing
+                    and len(band.tiles[tile].records) == extra + missing,
+                    f"mask_held: tile {tile} of band {band.band} does not report its blobs")
+    return frames
+
+
 CASES = {
     "workload": (workload, 11),
     "config_change": (config_change, 12),
@@ -959,6 +1119,10 @@ CASES = {
     "near_ties": (near_ties, 19),
     "label_hazards": (label_hazards, 20),
     "sparse_rows": (sparse_rows, 21),
+    "mask_classes": (mask_classes, 22),
+    "mask_change": (mask_change, 26),
+    "mask_overflow": (mask_overflow, 24),
+    "mask_held": (mask_held, 25),
 }
 
 

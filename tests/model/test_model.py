@@ -1,5 +1,7 @@
 """Tests of the reference model on frames whose answer is worked out by hand."""
 
+import io
+import shutil
 import sys
 from pathlib import Path
 
@@ -194,6 +196,49 @@ def test_record_filter():
         (1, MISSING, 3, 0), (2, EXTRA, 4, 0), (3, EXTRA, 1, model.EDGE_LEFT)]
 
 
+def test_masks_remove_blob_records_of_their_class():
+    # tile 1 a hole of area 3, tile 2 extra copper of area 4, tile 3 a pixel of extra copper at its left edge, tile 4
+    # a one-pixel hole at its left edge
+    holes = box(32 + 4, 4, 32 + 6, 4) | {(128, 5)}
+    copper = box(64 + 4, 20, 64 + 7, 20) | {(96, 24)}
+    live = (HALF_COPPER - holes) | copper
+
+    def sent(**masks):
+        band, = run(live=live, reference=HALF_COPPER, area_extra=4, area_missing=3, **masks)
+        fields = [model.decode_record(word) for word in band]
+        assert fields[-1]["type"] == model.RECORD_STATUS and fields[-1]["sent"] == len(band) - 1
+        assert fields[-1]["dropped"] == 0
+        return [(record["tile"], record["mark_class"], record["area"]) for record in fields[:-1]]
+
+    assert sent() == [(1, MISSING, 3), (2, EXTRA, 4), (3, EXTRA, 1), (4, MISSING, 1)]
+    assert sent(mask_extra=True) == [(1, MISSING, 3), (4, MISSING, 1)]
+    assert sent(mask_missing=True) == [(2, EXTRA, 4), (3, EXTRA, 1)]
+    assert sent(mask_extra=True, mask_missing=True) == []
+
+
+def test_masked_tile_still_overflows():
+    # the overflow tile of test_overflow_at_129_runs, with both classes masked: its record stays, tile 4's go
+    holes = {(x, y) for x in range(0, 32, 2) for y in (2, 4, 6, 8)}
+    copper = {(x, y) for x in range(0, 32, 2) for y in (18, 20, 22, 24)}
+    tile_3 = {(96 + x, y) for x, y in holes | copper | {(0, 10)}}
+    tile_4 = {(128 + x, y) for x, y in holes | copper}
+    live = (HALF_COPPER - {pixel for pixel in tile_3 | tile_4 if pixel[1] < 16}) | {
+        pixel for pixel in tile_3 | tile_4 if pixel[1] >= 16}
+    for masks in ({"mask_extra": True}, {"mask_missing": True}, {"mask_extra": True, "mask_missing": True}):
+        band, = run(live=live, reference=HALF_COPPER, **masks)
+        assert band[0] == int("01" "0000" "000000" "00011" + "0" * 36 + "00000" "00000" "0", 2)
+        assert len(band) == (2 if len(masks) == 2 else 1 + 4 + 1)
+        assert model.decode_record(band[-1])["sent"] == len(band) - 1
+        assert model.decode_record(band[-1])["overflow"] == 1
+
+
+def test_control_value_of_a_frame():
+    assert FrameConfig().control == 1
+    assert FrameConfig(mask_extra=True).control == 5
+    assert FrameConfig(mask_missing=True).control == 9
+    assert FrameConfig().with_control(13) == FrameConfig(mask_extra=True, mask_missing=True)
+
+
 def test_stream_order():
     # several blobs in tiles 7 and 2: tile order first, then the value of the record, then the status
     live = {(224 + 20, 5), (224 + 3, 9), (224 + 10, 28), (64 + 30, 30), (64 + 1, 2)}
@@ -226,3 +271,15 @@ def test_record_bit_layout():
 @pytest.mark.parametrize("name", sorted(gen_cases.CASES))
 def test_committed_case_matches_the_model(name):
     assert model.check_case(ROOT / "tests" / "cases" / name)
+
+
+def test_case_check_fails_on_swapped_masks(tmp_path):
+    # the first two frames of mask_change (no mask, then extra copper masked) with their CONTROL values swapped
+    folder = tmp_path / "mask_change"
+    shutil.copytree(ROOT / "tests" / "cases" / "mask_change", folder)
+    controls = (folder / "control.hex").read_text().split()
+    controls[0], controls[1] = controls[1], controls[0]
+    (folder / "control.hex").write_text("".join(f"{word}\n" for word in controls))
+    out = io.StringIO()
+    assert not model.check_case(folder, out=out)
+    assert "words differ" in out.getvalue()
