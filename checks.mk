@@ -89,3 +89,34 @@ checks-selftest-placed: $(SCAN_NETLIST) $(RESET_NETLIST)
 	$(call expect_failure,tests/cases/scripts_reset_unreset_flop.py,\
 	  $(RESET_XCHECK) --netlist $(CHECKS_SELFTEST)/reset_unreset_flop.v --out $(CHECKS_SELFTEST)/reset_unreset_flop)
 
+
+# strict antenna deck
+# The kit's antenna.drc takes a net as protected when a diode joins it on any layer, so a gate that only a higher
+# metal ties to its driver passes at every lower layer. The strict copy, made in the build folder at run time, counts a
+# diode (any diffusion, a driver too) only where the layers up to the one checked reach it. An input of the block
+# has no driver inside it, so the gates behind it count as unprotected on every layer. The run takes about 15 minutes
+# on one thread. It reports and does not judge: the summary lists the gates over each rule.
+ANTENNA_GDS ?= $(CHECKS_RESULTS)/6_final.gds
+ANTENNA_WORK = $(CHECKS_WORK)/antenna/$(CHECKS_VARIANT)
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict
+
+antenna-strict: $(ANTENNA_WORK)/summary.txt
+	@cat $<
+
+$(ANTENNA_WORK)/strict.drc: $(ANTENNA_DECKS)/antenna.drc scripts/antenna_strict.sed
+	@mkdir -p $(@D)
+	sed -f scripts/antenna_strict.sed -e "s|^ *script_dir = .*|  script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	@test "$$(grep -c -e "'has_diode', 0)" -e '"d" => diode' -e 'area(d) > 0.16 ? 0 : area(' $@)" = 3 || \
+	  { echo "antenna-strict: the kit's antenna.drc no longer takes the three edits"; exit 1; }
+
+$(ANTENNA_WORK)/strict.lyrdb: $(ANTENNA_GDS) $(ANTENNA_WORK)/strict.drc
+	klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(abspath $<) -rd topcell=elaenia_aoi -rd threads=1 \
+	  -rd report=$(abspath $@).part -rd log=$(abspath $(ANTENNA_WORK))/strict.log > $(ANTENNA_WORK)/klayout.log 2>&1 || \
+	  { tail -20 $(ANTENNA_WORK)/klayout.log; exit 1; }
+	mv $@.part $@
+
+$(ANTENNA_WORK)/summary.txt: $(ANTENNA_WORK)/strict.lyrdb $(CHECKS_RESULTS)/6_final.def scripts/antenna_summary.py
+	$(CHECKS_PYTHON) scripts/antenna_summary.py --report $< --def $(CHECKS_RESULTS)/6_final.def \
+	  --cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --out $@
