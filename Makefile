@@ -4,12 +4,13 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/elaenia_aoi.toml
 THREADS ?= 8
 
-.PHONY: all test function model-test cases sim lock-check signoff clean
+.PHONY: all test function model-test cases sim lock-check signoff release-1.0 clean
 
 all: test
 
 # CI entry point
-test: model-test function place early check-floorplan check-floorplan-selftest check-scan check-reset-x checks-selftest-placed
+test: model-test function place early check-floorplan check-floorplan-selftest check-scan check-reset-x checks-selftest-placed \
+  masks-selftest
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
@@ -17,8 +18,18 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+# Release 1.0 and revision 1.1 side by side
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+function: r11-source
+	@mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j 6 --out build/signoff/function \
+	  > build/signoff/function.log 2>&1 & \
+	signoff run signoff/elaenia_aoi_r11.toml --only $(FUNCTION_CHECKS) -j 6 --out build/signoff/function_r11 \
+	  > build/signoff/function_r11.log 2>&1; revision_1p1=$$?; \
+	wait $$!; release_1p0=$$?; \
+	cat build/signoff/function.log build/signoff/function_r11.log; \
+	test $$release_1p0 = 0 && test $$revision_1p1 = 0
 
 lock-check:
 	signoff lock
@@ -27,16 +38,32 @@ include flow.mk
 include checks.mk
 include flow/backend_targets.mk
 include eco/eco.mk
+include eco/masks/masks.mk
 include flow/views.mk
 
 # full rebuild to GDS and the whole sign-off, hours, outside CI
-# The base first, with the project's own scripts on its closure database (the clock one with sign-off's
-# slow extraction), then the 115 MHz round on it and the views of both revisions.
-signoff: place backend eco signoff-full check-floorplan check-reset-x checks-selftest
+# Release 1.0's databases are rebuilt and compared by SHA-1 with the release, then revision 1.1 is patched
+# into both layout revisions, signed off, checked by the project's own scripts, and given its views.
+R11_REVISIONS := r11_base r11_eco115
+
+signoff: place backend eco signoff-full check-floorplan checks-selftest
+	$(MAKE) eco115
+	$(MAKE) check-release-1.0
+	$(MAKE) r11-synth
+	$(MAKE) -j2 $(R11_REVISIONS)
+	$(MAKE) -j2 $(foreach revision,$(R11_REVISIONS),signoff-$(revision))
+	$(MAKE) -j2 $(foreach revision,$(R11_REVISIONS),checks-$(revision))
+	$(MAKE) views views-selftest REVISION_VARIANTS="$(R11_REVISIONS)" VIEWS_CPUS=0-13
+	@tail -qn1 build/signoff_full.log $(foreach revision,$(R11_REVISIONS),build/signoff_$(revision).log)
+	@test "$$(tail -qn1 $(foreach revision,$(R11_REVISIONS),build/signoff_$(revision).log) | grep -c '^SIGNOFF PASS')" = 2
+
+# release 1.0 as it was signed off: the base, both rounds of the 115 MHz ECO and their views
+release-1.0: place backend eco signoff-full check-floorplan check-reset-x checks-selftest
 	$(MAKE) check-scan check-clock CHECKS_VARIANT=closure CHECKS_THREADS=8 \
 	  CLOCK_SPEF=$(abspath build/signoff/full/parasitics/slow_1p08V_125C.spef)
 	$(MAKE) eco115-timing eco115_r1
 	$(MAKE) -j2 signoff-eco115_r1 signoff-eco115
-	$(MAKE) views
+	$(MAKE) check-release-1.0
+	$(MAKE) views REVISION_VARIANTS="closure eco115_r2"
 	@tail -qn1 build/signoff_full.log build/signoff_eco115_r1.log build/signoff_eco115.log
 	@test "$$(tail -qn1 build/signoff_full.log build/signoff_eco115.log | grep -c '^SIGNOFF PASS')" = 2
