@@ -53,6 +53,7 @@ signoff: place backend eco signoff-full check-floorplan checks-selftest
 	$(MAKE) -j2 $(R11_REVISIONS)
 	$(MAKE) -j2 $(foreach revision,$(R11_REVISIONS),signoff-$(revision))
 	$(MAKE) -j2 $(foreach revision,$(R11_REVISIONS),checks-$(revision))
+	$(MAKE) patch-images
 	$(MAKE) views views-selftest REVISION_VARIANTS="$(R11_REVISIONS)" VIEWS_CPUS=0-13
 	@tail -qn1 build/signoff_full.log $(foreach revision,$(R11_REVISIONS),build/signoff_$(revision).log)
 	@test "$$(tail -qn1 $(foreach revision,$(R11_REVISIONS),build/signoff_$(revision).log) | grep -c '^SIGNOFF PASS')" = 2

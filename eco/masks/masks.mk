@@ -160,3 +160,14 @@ checks-$(1): $(MASKS_RESULTS)/$(1)/6_final.gds
 endef
 
 $(foreach revision,$(MASKS_REVISIONS),$(eval $(call masks_checks,$(revision))))
+
+# pictures of the patched areas, with the patch's cells highlighted (the GUI's selection, drawn off screen)
+.PHONY: patch-images
+
+patch-images: $(foreach revision,$(MASKS_REVISIONS),$(FLOW_WORK)/reports/ihp-sg13g2/elaenia_aoi/$(revision)/patch_table.png)
+
+$(FLOW_WORK)/reports/ihp-sg13g2/elaenia_aoi/%/patch_table.png: $(MASKS_RESULTS)/%/6_final.odb eco/masks/patch_image.tcl
+	@mkdir -p $(@D)
+	IMAGE_ODB=$(abspath $<) IMAGE_PNG=$(abspath $(@D))/patch.png IMAGE_RESOLUTION=0.5 TMPDIR=/tmp \
+	  QT_QPA_PLATFORM=offscreen taskset -c $(MASKS_CPUS) openroad -gui -no_init -no_splash -threads 1 -exit \
+	  eco/masks/patch_image.tcl

@@ -5,12 +5,12 @@ set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set groups [dict create \
   csr {masks_write_* masks_read_* u_csr.mask_*} \
-  table {masks_frame_* masks_extra_* masks_missing_* masks_write_entry_* masks_lookup_* masks_blob_* u_pix_rx.frame_masks*}]
+  table {masks_frame_* masks_extra_* masks_missing_* masks_write_entry_* masks_lookup_* masks_blob_* masks_accept_* masks_drop_* u_pix_rx.frame_masks*}]
 
 foreach pattern [concat {*}[dict values $groups] masks_tap_* masks_diode_*] {
   select -type Inst -name $pattern -highlight 0
 }
-foreach point {_093781_ _095014_} {
+foreach point {_093779_ _095014_} {
   select -type Inst -name $point -highlight 1
 }
 
