@@ -18,7 +18,7 @@ gds = "$results/$variant/6_final.gds"
 [frozen]
 start = "$results/closure/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-except = []
+except = ["u_csr.mask_extra$_DFFE_PN0P_", "u_csr.mask_missing$_DFFE_PN0P_", "u_pix_rx.frame_masks*"]
 reason = "the 18 registers of 1.1 hang on existing clock leaves that had room for them"
 
 # modes

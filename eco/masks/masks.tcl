@@ -349,6 +349,8 @@ dict for {bit term} $read_terms {
 
 # The table sits by def_tx, which reads it. frame_number's registers hold the inverted count (they
 # reset to 0 for a count that resets to all ones), so entry k is written when they read (8 - k) mod 8.
+# Synthesis flattens an unpacked array with element 0 at the top, so entry k is frame_masks[15 - 2k]
+# (missing copper) and [14 - 2k] (extra copper), and tiles[0] is bits 115:58 of def_tx's tiles.
 set accept_driver [find_inst [lindex [dict get $points u_def_tx.accept] 0]]
 lassign [center $accept_driver] table_x table_y
 set frame_start_driver [find_inst [lindex [dict get $points u_pix_rx.frame_start] 0]]
@@ -375,9 +377,10 @@ for {set entry 0} {$entry < 8} {incr entry} {
   }
   set write [gate sg13g2_and4_1 "masks_write_entry_$entry" $table_x $table_y X [list \
     A $frame_start B [lindex $literals 0] C [lindex $literals 1] D [lindex $literals 2]]]
-  lappend entries [add_enabled_register "u_pix_rx.frame_masks\[[expr {2 * $entry}]\]" $table_x $table_y \
+  set bit [expr {2 * (7 - $entry)}]
+  lappend entries [add_enabled_register "u_pix_rx.frame_masks\[$bit\]" $table_x $table_y \
     $write $mask_extra_table $reference]
-  lappend entries [add_enabled_register "u_pix_rx.frame_masks\[[expr {2 * $entry + 1}]\]" $table_x $table_y \
+  lappend entries [add_enabled_register "u_pix_rx.frame_masks\[[expr {$bit + 1}]\]" $table_x $table_y \
     $write $mask_missing_table $reference]
 }
 
@@ -385,14 +388,14 @@ for {set entry 0} {$entry < 8} {incr entry} {
 # def_tx: a masked blob is not offered
 
 # A blob record is offered only with read_pipe[1] high, and then the finishing tile is the one of
-# read_parity_pipe[1]. Its frame number is the top field of the tile entry, bits 57:54 of tiles[0] and
-# 115:112 of tiles[1].
+# read_parity_pipe[1]. Its frame number is the top field of the tile entry, bits 115:112 for tiles[0] and
+# 57:54 for tiles[1].
 set parity [pin_net [find_inst {u_def_tx.read_parity_pipe[1]$_DFF_PN0_}] Q]
 set frame {}
 foreach bit {0 1 2} {
   lappend frame [gate sg13g2_mux2_1 "masks_blob_frame_$bit" $table_x $table_y X [list \
-    A0 [pin_net [find_inst "u_def_tx.tiles\[[expr {54 + $bit}]\]\$_DFFE_PN0P_"] Q] \
-    A1 [pin_net [find_inst "u_def_tx.tiles\[[expr {112 + $bit}]\]\$_DFFE_PN0P_"] Q] S $parity]]
+    A0 [pin_net [find_inst "u_def_tx.tiles\[[expr {112 + $bit}]\]\$_DFFE_PN0P_"] Q] \
+    A1 [pin_net [find_inst "u_def_tx.tiles\[[expr {54 + $bit}]\]\$_DFFE_PN0P_"] Q] S $parity]]
 }
 set class_masks {}
 foreach class {0 1} name {extra missing} {
