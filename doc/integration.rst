@@ -8,33 +8,50 @@ must provide and what it gets. The ports and what is seen at them are specified 
 Revisions
 ---------
 
-Two revisions of the block ship, built from one frozen RTL and one floorplan. The base runs at 110 MHz and matches the
-line rate of the customer's current camera. The ECO revision runs at 115 MHz for the faster camera that is still being
-qualified. It is the base's routed database after timing ECO rounds that resize, add or move at most 4% of its
-instances, and each round is proved equivalent to the frozen RTL.
+The block ships in two layout revisions, built from one floorplan. The base runs at 110 MHz and matches the line rate
+of the customer's current camera. The ECO revision runs at 115 MHz for the faster camera that is still being qualified.
+It is the base's routed database after timing ECO rounds that resize, add or move at most 4% of its instances.
+
+Each layout revision exists at two functional releases. Release 1.0 is the frozen RTL. Release 1.1 adds the class masks
+of ``CONTROL`` and reads minor revision 1 in ``ID`` (interface, Registers), and is made from each 1.0 database by a
+functional ECO, followed by a repair round on sign-off's extraction of the patched database. Release 1.1 is the one to
+integrate. Release 1.0 stays buildable with ``make release-1.0``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 16 20 20 22 22
 
    * - Revision
      - Clock period
+     - Release
      - Built by
      - Layout variant
    * - Base
      - 9.091 ns (110 MHz)
+     - 1.1
+     - ``make r11_base``
+     - ``r11_base``
+   * - ECO
+     - 8.696 ns (115 MHz)
+     - 1.1
+     - ``make r11_eco115``
+     - ``r11_eco115``
+   * - Base
+     - 9.091 ns (110 MHz)
+     - 1.0
      - ``make eco``
      - ``closure``
    * - ECO
      - 8.696 ns (115 MHz)
+     - 1.0
      - ``make eco115``
-     - the last round (``eco115_r1``, ``eco115_r2``)
+     - ``eco115_r2``
 
-The two revisions have the same function, pins, pin order, outline, supply straps, SRAM placement and clock tree, so
-one chip floorplan takes either. They differ in the clock period and the port budgets that follow from it, in the
-cells of the ECO, and so in the netlist, the GDS, the parasitics and the timing views. ``make views`` compares the two
-pin orders and stops if they differ. The figures that each revision reaches at sign-off are in the run records of the
-closure (base) and of the ECO.
+All four have the same pins, pin order, outline, supply straps, SRAM placement and clock tree, so one chip floorplan
+takes any of them. The two layout revisions differ in the clock period and the port budgets that follow from it, in the
+cells of the timing ECO, and so in the netlist, the GDS, the parasitics and the timing views. ``make views`` compares
+the pin orders and stops if they differ. The figures that each reaches at sign-off are in the run records of the
+closure (base), of the timing ECO and of the functional ECO.
 
 Clock and control phase
 -----------------------
@@ -147,6 +164,120 @@ edge has none.
 
 The pin order file of each revision gives every pin's edge, order along the edge, layer and position.
 
+Loads, transitions and antennas
+-------------------------------
+
+Every output of the block is driven by a buffer, and every input except ``test_mode`` (11 gates) reaches one gate,
+a buffer or a hold delay cell where the flow added one. The chip may hang on each pin what these cells allow, less
+what the block already puts on the net. The figures below come from ``make views`` on the release 1.0 databases of
+both revisions (the ``make signoff`` run of a clean checkout of 627399d, in the release record). The limits agree
+between the two revisions to 1 fF, and the antenna figures differ where the ECO added hold delay cells.
+
+Each output pin of the Liberty views has a ``max_capacitance``. It is the driver's own limit in the kit's Liberty
+(0.3 pF for ``sg13g2_buf_1`` and 1.2 pF for ``sg13g2_buf_4`` at every corner) less the capacitance of the net
+inside the block, wire and coupling, as sign-off's SPEF of that corner gives it. No output net has a load pin inside
+the block. The table gives the smallest value of each group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - Outputs
+     - Driver
+     - slow (pF)
+     - typ (pF)
+     - fast (pF)
+   * - ``m_def_*``
+     - ``sg13g2_buf_1``
+     - 0.238
+     - 0.245
+     - 0.251
+   * - ``s_csr_*``
+     - ``sg13g2_buf_1``
+     - 0.262
+     - 0.266
+     - 0.270
+   * - ``ctl_phase``
+     - ``sg13g2_buf_1``
+     - 0.253
+     - 0.258
+     - 0.263
+   * - ``s_pix_tready``, ``s_ref_tready``
+     - ``sg13g2_buf_1``
+     - 0.297
+     - 0.298
+     - 0.298
+   * - ``scan_out[7:0]``
+     - ``sg13g2_buf_4``
+     - 1.196
+     - 1.197
+     - 1.197
+
+These are limits, not budgets. At the slow corner a ``sg13g2_buf_1`` output reaches a transition of 1.88 ns at
+0.3 pF, and the port budgets hold for the 20 fF load that the specification assumes.
+
+Each input pin has a ``max_transition`` of 2.507 ns at every corner. It is the smallest limit among the cell inputs
+that the pin drives, and every cell input of the kit's Liberty, like the library's default, has that value, the edge
+of the cells' tables. It holds at the first gate, so the chip should keep some margin for the block's own wire, which
+is largest on ``test_mode`` (0.80 pF of input capacitance with its gates and diodes) and ``ctl_rst_n`` (0.12 pF).
+
+The abstract gives every pin its antenna figures in square microns: the block's own metal and cuts on each layer that
+are joined to the pin when that layer is made (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``), the gate area
+behind an input (``ANTENNAGATEAREA``), the diffusion of the driver of an output and of any diode on the net
+(``ANTENNADIFFAREA``), and the largest cumulative ratio that the block's own wiring gives a gate behind the pin, layer
+by layer (``ANTENNAMAXAREACAR``, ``ANTENNAMAXCUTCAR``). ``elaenia_aoi_antenna.csv`` lists the same figures for each
+pin, with the first cell behind each input. The 27 inputs that reach no cell (unused bits of ``s_csr_awaddr``,
+``s_csr_araddr``, ``s_csr_wdata`` and ``s_csr_wstrb``) have no gate area.
+
+The kit allows a cumulative ratio of 200 between the metal joined to a gate and the gate's area for as long as no
+diffusion is joined to the net (``ANTENNACUMAREARATIO`` in the technology LEF, rule Ant.b of the kit's antenna deck).
+An input of the block has no diffusion inside the block, apart from the diodes that the flow placed on a few, so the
+chip's wire to the pin charges the gates behind it until the chip's own driver is joined. For example, a
+``sg13g2_dlygate4sd3_1`` input (0.1092 um²) allows 21.8 um² of metal, which is 109 um of minimum-width Metal2 to
+Metal5 or 13 um of TopMetal1, and the block's own share comes off that. The column ``chip_metal_um2`` of
+``elaenia_aoi_antenna.csv`` is what remains for the chip on each input, and the next two columns give it as a length
+of Metal2 and of TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Inputs with gates (of 205 inputs)
+     - Base
+     - ECO
+   * - Count, and with a diode inside the block
+     - 178, 7
+     - 178, 21
+   * - First cell ``sg13g2_dlygate4sd3_1`` (0.1092 um²)
+     - 85
+     - 129
+   * - First cell ``sg13g2_buf_1`` (0.1807 um²)
+     - 86
+     - 45
+   * - Median gate area
+     - 0.1807 um²
+     - 0.1092 um²
+   * - Metal2 left for the chip on inputs without a diode, median and smallest
+     - 140 um, 28 um (``s_csr_bready``)
+     - 94 um, none
+   * - Inputs without a diode and with less than 100 um of Metal2 left
+     - 77 of 171
+     - 99 of 157
+   * - Inputs over the ratio from the block's own wire
+     - none
+     - 4, at 203.5 to 205.3
+
+In release 1.0 of the ECO revision ``s_ref_tdata[58]``, ``[59]``, ``[62]`` and ``[63]`` each run about 105 um on the
+block's own Metal2 from the pin to a hold delay cell, which puts them at 203.5 to 205.3 before the chip adds any wire.
+Release 1.1 puts an ``sg13g2_antennanp`` beside the hold delay cell of each of the four, so that their gates are
+protected from the first layer. Other inputs get no diode inside the block. A diode on each of the 178 would take most
+of the change budget of the functional ECO (0.5% of about 57,000 instances) and add 1.1 fF to each pin, while the
+abstract gives the chip's router what it needs to place a diode on its own side, beside the wire that needs it. For
+every input without a diode, the chip's router must either join the driver on the lowest layer
+of the route, so that no wire on a lower layer reaches the pin first, or place an ``sg13g2_antennanp`` beside the pin
+on its side, or repair with the abstract's figures, which OpenROAD reads. A gate of the chip on one of the block's
+outputs is protected by the block's driver from the layer on which the chip's route reaches the pin.
+
 Power
 -----
 
@@ -183,7 +314,8 @@ Views
 
 ``make views`` writes the views of both revisions into ``build/views/<variant>/``. It needs each revision's routed
 database and the parasitics of that revision's own sign-off run, and it stops when either is missing or the parasitics
-are older than the database. ``REVISION_VARIANTS`` names the revisions when another list is wanted.
+are older than the database. It also stops when a signal pin lacks its antenna figures in the abstract or its limit in
+a Liberty view. ``REVISION_VARIANTS`` names the revisions when another list is wanted.
 
 .. list-table::
    :header-rows: 1
@@ -194,11 +326,14 @@ are older than the database. ``REVISION_VARIANTS`` names the revisions when anot
    * - ``elaenia_aoi.gds``
      - Layout, the flow's final GDS with the SRAMs merged in
    * - ``elaenia_aoi.lef``
-     - Abstract with the signal pins, the supply straps as pins and obstructions on Metal1 to TopMetal1
+     - Abstract with the signal pins and their antenna figures, the supply straps as pins and obstructions on Metal1
+       to TopMetal1
+   * - ``elaenia_aoi_antenna.csv``
+     - Antenna figures of each pin, with the first cell behind each input and the driver of each output
    * - ``elaenia_aoi.v``
      - Gate-level netlist without supply pins and without fill and decap cells
    * - ``elaenia_aoi_<corner>.lib``
-     - Timing model of mode func at each corner
+     - Timing model of mode func at each corner, with ``max_capacitance`` on outputs and ``max_transition`` on inputs
    * - ``elaenia_aoi_<corner>.spef``
      - Sign-off's extracted parasitics at each corner
    * - ``elaenia_aoi_func.sdc``, ``elaenia_aoi_shift.sdc``

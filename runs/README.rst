@@ -310,3 +310,63 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - 0
      - 901,414 um2 placed
      - eco.rst, release.rst
+   * - strict antenna deck on both release 1.0 GDS
+     - 627399d databases
+     - GDS, antenna deck only
+     -
+     -
+     -
+     -
+     - base 0, 115 MHz 8 gates over Ant.b
+     -
+     - antenna.rst
+   * - 1.1 patch, base (staged)
+     - bbc6a7d
+     - patch, slack sign-off
+     - -0.0355
+     - -0.046
+     - +0.005
+     - -
+     - not run
+     - -
+     - functional_eco.rst
+   * - 1.1 patch, 115 MHz (staged)
+     - bbc6a7d
+     - patch, slack sign-off
+     - -0.0094
+     - -0.011
+     - +0.068
+     - -
+     - not run
+     - -
+     - functional_eco.rst
+   * - 1.1 base (staged)
+     - bbc6a7d
+     - repair round, full sign-off
+     - +0.2415
+     - 0
+     - +0.067
+     - -
+     - 0
+     - 897,710 um2 placed
+     - functional_eco.rst
+   * - 1.1 115 MHz (staged)
+     - bbc6a7d
+     - repair round, full sign-off
+     - +0.0337
+     - 0
+     - +0.067
+     - -
+     - 0
+     - 903,530 um2 placed
+     - functional_eco.rst
+   * - strict antenna deck on both 1.1 GDS
+     - bbc6a7d
+     - GDS, antenna deck only
+     -
+     -
+     -
+     -
+     - 0 on both
+     -
+     - antenna.rst, functional_eco.rst

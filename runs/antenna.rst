@@ -85,3 +85,13 @@ written into the abstract (``ANTENNAMAXAREACAR``) equals the deck's figure to th
 
 Not checked: the chip's own antenna check reading the abstract (OpenROAD read the abstract without a warning, and 178
 pins have an antenna model), and the deck on a chip around the block.
+
+Release 1.1
+-----------
+
+Release 1.1 puts an ``sg13g2_antennanp`` beside the hold delay cell of each of the four inputs above, in the repair
+round of the 115 MHz revision's functional ECO (runs/functional_eco.rst). In the staged run of bbc6a7d's scripts the
+strict deck found nothing in either 1.1 GDS (``Strict antenna check: 0 items over 31 rules``, about 25 minutes each
+on one shared core). The views of both 1.1 revisions passed their check on all 323 pins. The base has 7 inputs with
+a diode inside the block and a largest own ratio of 147.9 (``s_csr_bready``) on the others; the 115 MHz revision has
+25 and 182.3 (``s_ref_tdata[57]``).

@@ -239,3 +239,13 @@ The README's figures were compared with these runs' reports: every figure in its
 
 The test command of the README (``.ci/run``, which calls ``make test``) ran on a clean clone of commit 7447343 with an
 empty HOME and exited 0 in about 13 minutes.
+
+Release 1.1 (not yet run)
+-------------------------
+
+Release 1.1 has not been built by one ``make signoff`` of a clean checkout. Its scripts were run stage by stage on
+release 1.0's databases of the run above (runs/functional_eco.rst): both 1.1 revisions passed every sign-off check
+but ``record``, which had no row for their configurations, and their figures were then recorded in
+``runs/signoff.csv``. The project's own scripts passed on both 1.1 databases, the strict antenna deck found nothing in
+either GDS (it had not been run on release 1.0 before, runs/antenna.rst), and the views of both were built and
+checked. The clean-checkout run, its time and the ``--release`` runs of both 1.1 configurations are still to come.

@@ -8,27 +8,53 @@ with eight SRAMs, to be closed at 110 MHz and raised to 115 MHz by timing ECO.
 ![Routed layout](runs/routed.png)
 
 **Release 1.0 is commit 627399d** (runs/release.rst): both revisions signed off from one `make signoff` of a clean
-checkout, and both sign-off configurations passed again with `--release`.
+checkout, and both sign-off configurations passed again with `--release`. `make release-1.0` rebuilds it.
+
+**Release 1.1 is not released yet.** It adds the class masks of specification revision 1.1 (`CONTROL.MASK_EXTRA`,
+`CONTROL.MASK_MISSING`, ID minor revision 1) to both layout revisions by functional ECO on their 1.0 databases
+(runs/functional_eco.rst), and gives the hand-off views antenna figures and pin limits (runs/antenna.rst). Its figures
+below come from a staged run on release 1.0's databases, stage by stage with `make`; the one `make signoff` of a clean
+checkout that rebuilds and signs off 1.1, and the `--release` runs, have not been run.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and records in
 [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst) and the
 review table in [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/README.rst),
 the first full pass in [runs/routing.rst](runs/routing.rst), the closure and the `make signoff` run in
-[runs/closure.rst](runs/closure.rst) and the 115 MHz ECO in [runs/eco.rst](runs/eco.rst).
+[runs/closure.rst](runs/closure.rst), the 115 MHz ECO in [runs/eco.rst](runs/eco.rst), the functional ECO of release 1.1
+in [runs/functional_eco.rst](runs/functional_eco.rst) and the antenna figures of the views in
+[runs/antenna.rst](runs/antenna.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit 0b7cf5a. A later RTL change must name, in its commit, the report, review finding or
+The RTL in `rtl/` is frozen at commit 0b7cf5a, and release 1.1 changes it only through `eco/masks/source.patch`,
+which `make r11-source` applies to a copy in `build/r11` (specification, Revisions). A later RTL change must name, in its commit, the report, review finding or
 failing test that calls for it. The frozen RTL synthesizes to 42,817 logic cells (91,163 with buffers and ties),
 629,448 um2 of cell area, 6,054 flops and 8 SRAMs, and the outline is fixed at a core of 2465.76 x 1530.90 um and a die
 of 2485.92 x 1553.58 um (1.600:1, 48.4% at the floorplan).
 
 ## Targets and results
 
-Both revisions are **signed off**, each by `SIGNOFF PASS` in one `make signoff` run from a clean checkout of commit
-627399d (runs/release.rst): `SIGNOFF PASS elaenia_aoi: 30 passed` for the base at 110 MHz and `SIGNOFF PASS
-elaenia_aoi_eco: 31 passed` for the 115 MHz revision, with the project's own scripts passing on the base; the
-`--release` runs of both configurations passed too. Figures are from that run.
+### Release 1.1 (staged run, not released)
+
+Both 1.1 revisions passed every sign-off check but `record` in a staged run of commit bbc6a7d's scripts on release
+1.0's databases (runs/functional_eco.rst): `SIGNOFF FAIL elaenia_aoi_r11 (not signed off): 30 passed; failed: record`
+and the same for `elaenia_aoi_eco_r11`, since `runs/signoff.csv` had no row for them. Their figures were then
+recorded. Nothing of 1.1 is signed off until one `make signoff` of a clean checkout gives `SIGNOFF PASS` for both.
+
+| Target | Specification | Base 1.1 at 110 MHz | 115 MHz 1.1 | Run |
+|---|---|---|---|---|
+| Function | specification revision 1.1 | 12 runs and 4 mask runs pass; equiv and rtl pass against the 1.1 netlist and RTL | the same | staged sign-off |
+| Core clock | 110 and 115 MHz, slow corner, 5% OCV, extracted | setup +0.242 ns, hold +0.067 ns | setup +0.034 ns, hold +0.067 ns | staged sign-off |
+| Patch budget | at most 0.5% of instances per revision | 0.14% (79 added, 1 resized, 1 moved) | 0.14% (78 added, 1 resized) | staged sign-off (frozen, goals) |
+| ECO budget | 115 MHz at most 4% from the base's closure database | - | 1.27%, timing ECO and patch | staged sign-off (goals) |
+| Frozen parts | ports, pins, pin order, outline, clock tree | unchanged, 18 new registers on existing leaves | the same | staged sign-off |
+| Scan shift | every register on a chain | 8 chains, 6,072 flops (6,054 and 18 new) | the same | `make checks-r11_*` |
+| Clock insertion, skew | at most 2.7 ns, 0.6 ns | 2.278 ns, 0.538 ns | 2.293 ns, 0.552 ns | `make check-clock` on sign-off's extraction |
+| Power, IR drop | at most 2% per rail | 39.15 mW, 0.058% | 40.94 mW, 0.061% | staged sign-off |
+| DRC, LVS, antenna | kit decks, no waiver | DRC 0, LVS clean, strict antenna deck 0 | the same (1.0 had 4 inputs at 203-205 of 200) | staged sign-off, `make antenna-strict` |
+| Views | antenna figures on every LEF pin, limits on every Liberty pin | 323 pins checked; 178 inputs with gates, 7 with a diode, largest own ratio 147.9 of 200; pin order equal to 1.0 | 25 inputs with a diode, largest own ratio without one 182.3; pin order equal | `make views` (staged) |
+
+### Release 1.0
 
 | Target | Specification | Base at 110 MHz | 115 MHz revision | Run |
 |---|---|---|---|---|
@@ -63,9 +89,28 @@ removes the chains of rebuffer cells that its repair builds (runs/eco.rst). The 
 (GDS, LEF, netlist, Liberty and SPEF at three corners, standalone SDC of both modes, one pin order for both) were
 built in the same run (doc/integration.rst). `signoff/pending` is empty.
 
+For release 1.1: specification revision 1.1 in the specification and interface, the model and its four mask cases,
+the 1.1 RTL and testbench as a patch (`make r11-source`), the functional ECO of both revisions with its repair round,
+their sign-off configurations, and the views' antenna figures, pin limits and their check. The staged run passed
+every sign-off check but `record` on both 1.1 revisions, and the project's own scripts on both 1.1 databases; the
+strict antenna deck finds nothing in either 1.1 GDS, since 1.1 puts diodes on the four inputs that broke the rule in
+the 115 MHz revision of 1.0 (runs/antenna.rst).
+
 Open:
-- The margins are thin: the base's setup 0.2 ps and hold 6 ps at slow, skew 35 ps under its limit; the 115 MHz
-  revision's setup 15 ps. They repeat exactly at the pinned thread count, but any change upstream must be judged
+- Release 1.1 is not released: its one `make signoff` of a clean checkout and the `--release` runs of both 1.1
+  configurations have not been run. The staged figures above come from the 1.0 databases of the 627399d run, whose
+  SHA-1 match the release's.
+- At a `--release` run the four mask runs, an extra bench, do not count toward coverage and mutants, and the default
+  mutant draw picked none of the new logic. Two hand-made mutants of the mask table cannot be seen at the ports
+  (runs/functional_eco.rst).
+- In two trials of the 115 MHz patch, the repair round's resizer stopped on an untouched net (RSZ-0074), also with
+  the router's guide updates saved and the global routes rebuilt. With the final patch it ran. The cause is not
+  found, and the round now runs a repair only where a path misses its margin.
+- The mask table's depth of eight frames rests on the specification's argument (Records out) and on the testbench's
+  `mask_change` run, not on a proof.
+- The margins are thin: in 1.0 the base's setup 0.2 ps and hold 6 ps at slow, skew 35 ps under its limit, and the
+  115 MHz revision's setup 15 ps; in 1.1 the base's setup 0.24 ns, hold 67 ps and skew 62 ps under its limit, and the
+  115 MHz revision's setup 34 ps. They repeat exactly at the pinned thread count, but any change upstream must be judged
   again at sign-off.
 - The floorplan revision of review findings F1 to F7 (a mouth between the odd ring banks, fenced channels) did not
   route in three shapes and was withdrawn; the findings stay open, and the base closed on the first floorplan.
@@ -83,18 +128,31 @@ Verilog, KLayout, and Python 3.11 with pytest (installed by `.ci/run`).
 
     make test
 
-runs the model's tests, `signoff run signoff/elaenia_aoi.toml --only lock,design,bench,coverage,mutants`, the flow
-through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check with its bad-input
-test, the scan shift simulation through all eight chains and the four-state reset simulation. CI runs the same command
-(`.ci/run`). `python3 tb/run_bench.py` runs the testbench alone, and `make checks-selftest` shows the project's own
-checks failing on bad inputs.
+runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on release 1.0
+(`signoff/elaenia_aoi.toml`) and on release 1.1 (`signoff/elaenia_aoi_r11.toml`, with the four mask runs) side by
+side, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check
+with its bad-input test, the scan shift simulation through all eight chains, the four-state reset simulation and the
+bad-input test of the 1.1 patch points. CI runs the same command (`.ci/run`). `python3 tb/run_bench.py` runs the 1.0
+testbench alone, and `make checks-selftest` shows the project's own checks failing on bad inputs.
+
+    make r11-source
+
+writes the 1.1 RTL and testbench into `build/r11`, a copy of `rtl/` and `tb/` with `eco/masks/source.patch` applied.
+The 1.0 sources stay as frozen, and `eco/masks/design.json` names the 1.1 copy.
 
     make signoff
 
-rebuilds everything from a clean checkout: placement, the clock tree, routing, fill and GDS (`make backend`), the
-closure ECO (`make eco`), the full `signoff run` and the project's own scripts on the closure database, then the
-115 MHz ECO's two rounds (`make eco115`, round 2 on sign-off's extraction of round 1), the sign-off of each round
-(`make signoff-eco115_r1`, `make signoff-eco115`), the base's timing at 8.696 ns (`make eco115-timing`) and the
-hand-off views of both revisions (`make views`). It fails at the end unless the base's and the last round's sign-off
-runs end in SIGNOFF PASS. It took 2 hours 41 minutes on 15 cores at commit 627399d (runs/release.rst).
+rebuilds release 1.1 from a clean checkout. It rebuilds release 1.0's databases first: placement, the clock tree,
+routing, fill and GDS (`make backend`), the closure ECO (`make eco`) and its full sign-off, whose extraction feeds the
+115 MHz ECO's two rounds (`make eco115`), and compares them by SHA-1 with release 1.0 (`make check-release-1.0`,
+`eco/masks/release_1.0.sha1`). It then synthesizes 1.1 (`make r11-synth`), patches both revisions and repairs them
+on sign-off's extraction (`make r11_base r11_eco115`), runs the full sign-off of each (`make signoff-r11_base
+signoff-r11_eco115`), the project's own scripts on both 1.1 databases (`make checks-r11_base checks-r11_eco115`: scan
+shift, four-state reset, clock tree, strict antenna deck) and builds the hand-off views of both (`make views`, with
+their own check and its bad inputs). It fails at the end unless both 1.1 sign-off runs end in SIGNOFF PASS.
+
+    make release-1.0
+
+rebuilds release 1.0 as it was signed off at commit 627399d: both revisions, the full sign-off of each round, the
+project's own scripts on the base and the views of both.
