@@ -161,7 +161,7 @@ configuration yet::
     SIGNOFF FAIL elaenia_aoi_eco_r11 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
 The figures were then recorded from the same databases with ``--only bench,size,placement,routing,power,slack,
-exceptions,goals,record --record``. The project's own scripts on both 1.1 databases:
+exceptions,goals,record --record`` and, for the change shares, ``--only placement,frozen,goals,record --record``. The project's own scripts on both 1.1 databases:
 
 .. list-table::
    :header-rows: 1

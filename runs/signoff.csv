@@ -30,3 +30,34 @@ elaenia_aoi_eco,setup_slack_ns,0.01501
 elaenia_aoi_eco,synth_cells,91163
 elaenia_aoi_eco,timed_endpoints,37016
 elaenia_aoi_eco,wire_length_um,2.99132e+06
+elaenia_aoi_eco_r11,bench_tile_cycles,160
+elaenia_aoi_eco_r11,cell_area_um2,903533
+elaenia_aoi_eco_r11,core_area_um2,3.77483e+06
+elaenia_aoi_eco_r11,die_area_um2,3.86208e+06
+elaenia_aoi_eco_r11,die_aspect,1.60012
+elaenia_aoi_eco_r11,disturbed_share,0.0126949
+elaenia_aoi_eco_r11,excepted_endpoints,8
+elaenia_aoi_eco_r11,exceptions,5
+elaenia_aoi_eco_r11,hold_slack_ns,0.067462
+elaenia_aoi_eco_r11,max_delays_ns,8.6957
+elaenia_aoi_eco_r11,patch_share,0.00137796
+elaenia_aoi_eco_r11,period_ns,8.6957
+elaenia_aoi_eco_r11,power_mw,40.9406
+elaenia_aoi_eco_r11,setup_slack_ns,0.033709
+elaenia_aoi_eco_r11,synth_cells,92051
+elaenia_aoi_eco_r11,wire_length_um,3.02597e+06
+elaenia_aoi_r11,bench_tile_cycles,160
+elaenia_aoi_r11,cell_area_um2,897714
+elaenia_aoi_r11,core_area_um2,3.77483e+06
+elaenia_aoi_r11,die_area_um2,3.86208e+06
+elaenia_aoi_r11,die_aspect,1.60012
+elaenia_aoi_r11,excepted_endpoints,8
+elaenia_aoi_r11,exceptions,5
+elaenia_aoi_r11,hold_slack_ns,0.067479
+elaenia_aoi_r11,max_delays_ns,9.0909
+elaenia_aoi_r11,patch_share,0.00142073
+elaenia_aoi_r11,period_ns,9.0909
+elaenia_aoi_r11,power_mw,39.1513
+elaenia_aoi_r11,setup_slack_ns,0.241519
+elaenia_aoi_r11,synth_cells,92051
+elaenia_aoi_r11,wire_length_um,3.01956e+06
