@@ -45,6 +45,7 @@ elaenia_aoi_eco_r11,period_ns,8.6957
 elaenia_aoi_eco_r11,power_mw,40.9406
 elaenia_aoi_eco_r11,setup_slack_ns,0.033709
 elaenia_aoi_eco_r11,synth_cells,92051
+elaenia_aoi_eco_r11,timed_endpoints,37124
 elaenia_aoi_eco_r11,wire_length_um,3.02597e+06
 elaenia_aoi_r11,bench_tile_cycles,160
 elaenia_aoi_r11,cell_area_um2,897714
@@ -60,4 +61,5 @@ elaenia_aoi_r11,period_ns,9.0909
 elaenia_aoi_r11,power_mw,39.1513
 elaenia_aoi_r11,setup_slack_ns,0.241519
 elaenia_aoi_r11,synth_cells,92051
+elaenia_aoi_r11,timed_endpoints,37124
 elaenia_aoi_r11,wire_length_um,3.01956e+06
