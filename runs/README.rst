@@ -370,3 +370,33 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - 0 on both
      -
      - antenna.rst, functional_eco.rst
+   * - release 1.1: ``make signoff`` of a clean checkout, base
+     - a6eb087
+     - 1.0 rebuilt (SHA-1 equal), patch, repair, full sign-off (failed record only)
+     - +0.2415
+     - 0
+     - +0.067
+     - -
+     - 0
+     - 897,714 um2 placed
+     - release.rst
+   * - release 1.1: ``make signoff`` of a clean checkout, 115 MHz
+     - a6eb087
+     - 1.0 rebuilt (SHA-1 equal), patch, repair, full sign-off (failed record only)
+     - +0.0337
+     - 0
+     - +0.067
+     - -
+     - 0
+     - 903,533 um2 placed
+     - release.rst
+   * - release 1.1: ``--release``, base and 115 MHz
+     - 34cfa25
+     - SIGNOFF PASS, both, on the clean run's databases
+     - +0.2415, +0.0337
+     - 0
+     - +0.067, +0.067
+     - -
+     - 0
+     - as above
+     - release.rst

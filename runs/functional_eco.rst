@@ -190,8 +190,9 @@ and the mask table between pix_rx and def_tx, whose cells the placement spread t
 
 .. image:: functional_eco_table.png
 
-Not checked: the one ``make signoff`` of a clean checkout that builds release 1.1, and the ``--release`` runs of both
-1.1 configurations. The mutant draw of the 1.1 configuration reaches the new logic (no module is kept out), but its
+The one ``make signoff`` of a clean checkout of a6eb087 repeated these results: both patched and repaired databases
+have the SHA-1 of the staged run's, every sign-off figure is the same, and both configurations passed with
+``--release`` at 34cfa25 (runs/release.rst). The mutant draw of the 1.1 configuration reaches the new logic (no module is kept out), but its
 default draw picked no mutant there; 14 hand-made mutants of the new logic were run on a scratch copy, 12 were caught
 and 2 cannot be seen at the ports (the table written in every cycle, which only touches the entry of a frame eight
 numbers back, and the table without its reset, since every frame writes its entry before ``def_tx`` reads it). At a

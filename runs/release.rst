@@ -1,11 +1,192 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 34cfa25. Its build was one ``make signoff`` of a clean checkout of a6eb087, whose files equal
+34cfa25's but for ``runs/signoff.csv``, which no build step reads. That run rebuilt release 1.0's databases, applied
+the functional ECO to both revisions and signed both off, and each sign-off passed every check but ``record``;
+34cfa25 adds the missing record rows, and both 1.1 configurations then passed with ``signoff run --release`` on the
+run's databases, nothing rebuilt.
+
+The run
+~~~~~~~
+
+``make signoff`` ran as one command in a fresh clone of a6eb087 at ``/work/clean8``, with ``build/`` linked to an
+empty folder under ``/var/cache``, on the machine's 15 cores (the flow's stages pinned to 8 threads), from 06:26 to
+09:23 on 2026-12-25 (2 hours 57 minutes). In that time it:
+
+- rebuilt release 1.0: the base to GDS and the closure ECO (07:18), the base's full sign-off
+  (``SIGNOFF PASS elaenia_aoi: 30 passed``), the project's own scripts and their bad-input tests on the base, and both
+  115 MHz rounds (08:20);
+- compared the four 1.0 databases with ``eco/masks/release_1.0.sha1``: the routed base, the closure database and
+  both 115 MHz rounds printed ``OK``, and the selftest on a changed list printed ``FAILED`` as it must;
+- synthesized the 1.1 RTL of ``make r11-source``, matched the patch points and register names in the 1.0 and 1.1
+  netlists, patched both revisions, ran sign-off's slack check on each patched database (base -0.0355 ns at 3
+  endpoints, 115 MHz -0.0094 ns at 2, the same as the staged run of runs/functional_eco.rst), repaired, filled and
+  wrote GDS (08:40);
+- ran the full sign-off of both 1.1 configurations side by side, the project's own scripts on both 1.1 databases,
+  the pictures of the patched areas, and the views of both 1.1 revisions with their bad-input tests.
+
+Both 1.1 sign-offs in the run (``build/signoff_r11_base.log``, ``build/signoff_r11_eco115.log``) ended::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): timed_endpoints
+    SIGNOFF FAIL elaenia_aoi_r11 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+    FAIL  record       17 of 18 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): timed_endpoints
+    SIGNOFF FAIL elaenia_aoi_eco_r11 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+and ``make`` ended with exit status 2 at its last line, which counts the ``SIGNOFF PASS`` verdicts. The rows that
+a6eb087 recorded for the 1.1 configurations came from a run that left out ``constrained``, so they lacked
+``timed_endpoints``. ``signoff run ... --only constrained,record --record`` on the run's databases wrote
+``timed_endpoints=37124`` for each (34cfa25). Every other figure of both runs passed its record item, and both 1.1
+databases have the SHA-1 of the staged run's (``af55b262`` base, ``702f5a06`` 115 MHz), as have their views' LEF,
+Liberty, netlist and pin order files.
+
+The project's own scripts on the 1.1 databases, in the same run::
+
+    SCAN SHIFT PASS: 8 chains, 6072 flops                                            (each revision)
+    RESET X PASS: 10 control outputs of build/checks/scan/r11_base/scan_netlist.v    (and r11_eco115)
+    CLOCK TREE PASS: insertion 2.278 ns (mean 1.995), skew 0.538 ns, limits 2.7 and 0.6 ns    (base)
+    CLOCK TREE PASS: insertion 2.293 ns (mean 1.995), skew 0.552 ns, limits 2.7 and 0.6 ns    (115 MHz)
+    Strict antenna check: 0 items over 31 rules                                      (each revision's GDS)
+
+Views, in the same run::
+
+    lef_antenna: 323 pins, 178 inputs with gates and 27 without, gate area 0.1092 to 2.4716 um2 (median 0.1807), cumulative ratio 200 without a diode
+    check_views: 323 pins (27 unused inside the block) carry their antenna figures in elaenia_aoi.lef and their limits in 3 Liberty views
+    views: pin order of r11_eco115 equals r11_base
+
+and the views' bad-input tests failed as they must (``input s_pix_tvalid has no ANTENNAGATEAREA``, ``output
+m_def_tvalid has no max_capacitance``).
+
+Release runs
+~~~~~~~~~~~~
+
+Both 1.1 configurations ran with ``--release`` at 34cfa25 in the same checkout on the run's databases, side by side on
+cores 0-6 and 7-13, from 09:28 to 09:40. Nothing was rebuilt in between.
+
+The base (``signoff run signoff/elaenia_aoi_r11.toml --release``):
+
+.. code-block:: text
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 20 s
+    PASS  structure    7 of 7 items passed, 21 s
+    PASS  bench        15 of 15 items passed, 39 s
+    PASS  placement    3 of 3 items passed, 64 s
+    PASS  crossings    4 of 4 items passed, 73 s
+    PASS  antenna      1 of 1 items passed, 100 s
+    PASS  equiv        6 of 6 items passed, 103 s
+    PASS  grid         7 of 7 items passed, 104 s
+    PASS  coverage     3 of 3 items passed, 116 s
+    PASS  parasitics   3 of 3 items passed, 134 s
+    PASS  electrical   19 of 19 items passed, 138 s
+    PASS  slack        42 of 42 items passed, 141 s
+    PASS  corners      12 of 12 items passed, 141 s
+    PASS  exceptions   3 of 3 items passed, 221 s
+    PASS  constrained  19 of 19 items passed, 223 s
+    PASS  clocks       13 of 13 items passed, 223 s
+    PASS  sdc          20 of 20 items passed, 224 s
+    PASS  frozen       6 of 6 items passed, 297 s
+    PASS  macros       15 of 15 items passed, 353 s
+    PASS  power        3 of 3 items passed, 368 s
+    PASS  gatesim      24 of 24 items passed, 372 s
+    PASS  routing      6 of 6 items passed, 399 s
+    PASS  ir           2 of 2 items passed, 559 s
+    PASS  lvs          12 of 12 items passed, 622 s
+    PASS  drc          3 of 3 items passed, 641 s
+    PASS  mutants      2 of 2 items passed, 642 s
+    PASS  rtl          6 of 6 items passed, 683 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_tile_cycles=160 synth_cells=92051 die_area_um2=3.8621e+06 core_area_um2=3.7748e+06 cell_area_um2=8.9771e+05 wire_length_um=3.0196e+06 power_mw=39.151 period_ns=9.0909 setup_slack_ns=0.24152 hold_slack_ns=0.067479 timed_endpoints=37124 exceptions=5 excepted_endpoints=8 max_delays_ns=9.0909 die_aspect=1.6001 patch_share=0.0014207
+    SIGNOFF PASS elaenia_aoi_r11: 31 passed; not applicable: rebuilt, levels, faults
+
+The 115 MHz revision (``signoff run signoff/elaenia_aoi_eco_r11.toml --release``):
+
+.. code-block:: text
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 21 s
+    PASS  structure    7 of 7 items passed, 22 s
+    PASS  bench        15 of 15 items passed, 34 s
+    PASS  antenna      1 of 1 items passed, 70 s
+    PASS  placement    3 of 3 items passed, 75 s
+    PASS  crossings    4 of 4 items passed, 79 s
+    PASS  grid         7 of 7 items passed, 96 s
+    PASS  coverage     3 of 3 items passed, 98 s
+    PASS  equiv        6 of 6 items passed, 105 s
+    PASS  electrical   19 of 19 items passed, 110 s
+    PASS  parasitics   3 of 3 items passed, 111 s
+    PASS  slack        42 of 42 items passed, 116 s
+    PASS  corners      12 of 12 items passed, 116 s
+    PASS  macros       15 of 15 items passed, 147 s
+    PASS  frozen       6 of 6 items passed, 179 s
+    PASS  exceptions   3 of 3 items passed, 201 s
+    PASS  clocks       13 of 13 items passed, 201 s
+    PASS  constrained  19 of 19 items passed, 202 s
+    PASS  sdc          20 of 20 items passed, 203 s
+    PASS  power        3 of 3 items passed, 323 s
+    PASS  gatesim      24 of 24 items passed, 361 s
+    PASS  routing      6 of 6 items passed, 402 s
+    PASS  ir           2 of 2 items passed, 519 s
+    PASS  mutants      2 of 2 items passed, 519 s
+    PASS  lvs          12 of 12 items passed, 616 s
+    PASS  drc          3 of 3 items passed, 618 s
+    PASS  rtl          6 of 6 items passed, 629 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    figures: bench_tile_cycles=160 synth_cells=92051 die_area_um2=3.8621e+06 core_area_um2=3.7748e+06 cell_area_um2=9.0353e+05 wire_length_um=3.026e+06 power_mw=40.941 period_ns=8.6957 setup_slack_ns=0.033709 hold_slack_ns=0.067462 timed_endpoints=37124 exceptions=5 excepted_endpoints=8 max_delays_ns=8.6957 die_aspect=1.6001 patch_share=0.001378 disturbed_share=0.012695
+    SIGNOFF PASS elaenia_aoi_eco_r11: 31 passed; not applicable: rebuilt, levels, faults
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The one ``make signoff`` of a clean checkout ran at a6eb087, and both of its 1.1 sign-offs failed ``record`` (a
+  figure missing from the recorded rows), so that run's own verdict lines are ``SIGNOFF FAIL``, and make exited 2.
+  The ``SIGNOFF PASS`` of release 1.1 comes from the two ``--release`` runs at 34cfa25 on that run's databases.
+  No clean-checkout ``make signoff`` of 34cfa25 has run; it differs from a6eb087 only in ``runs/signoff.csv``.
+- DRC at a release ran the kit's main rules only ("the kit's extra rules were not run: this is a release of over
+  10,000 cells"); the sign-off runs inside ``make signoff`` ran the main and the extra rules, and both passed.
+  Density was not checked ("density was not checked").
+- LVS treats the three SRAM macros as black boxes (the kit's), and the extraction deck is nominal only (max and
+  min RC are its capacitance times 1.12 and 0.88).
+- Equivalence and the RTL compare run with ``scan_en = 0`` and ``test_mode = 0`` and leave the eight ``scan_out``
+  ports uncompared; every other compare point was proved (6,072 registers against the 1.1 netlist, 6,114 against
+  the 1.1 RTL).
+- The reset input ``rst_n`` is listed with a reason as a crossing and not verified; mode shift only shifts the scan
+  chains and was not searched for paths.
+- Power comes from activity of a run without cell delays (no glitch power); IR drop is static with ideal supplies
+  at the 410 feed points of each rail.
+- Coverage and mutants bind at a release by the design's own bench alone: 99.3% of lines, 97.7% of branches, 28 of
+  30 mutants (one more proved equivalent, mutant 23) and 19 of 20 in control. The four mask runs, an extra bench,
+  count in the sign-off runs but not here; the default draw picked no mutant of the new logic
+  (runs/functional_eco.rst). Mutants 15, 16 and 94 survive, each with its reason in tb/README.rst.
+- The router's checker skips some LEF58_ENCLOSURE rules, and nets with a non-default rule were held to the LEF's
+  spacing.
+- The run rebuilt release 1.0's databases and signed off its base again (``SIGNOFF PASS elaenia_aoi: 30 passed``),
+  but not its 115 MHz revision, whose databases it compared by SHA-1 only; release 1.0's views were not built in it.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 627399d: both revisions built from a clean checkout by one ``make signoff`` and signed off
 there, then run again with ``signoff run --release``.
 
 The run
--------
+~~~~~~~
 
 ``make signoff`` ran as one command in a fresh clone of 627399d at ``/work/clean6``, with ``build/`` linked to an
 empty folder under ``/var/cache``, on the machine's 15 cores (the flow's stages pinned to 8 threads), from 18:06 to
@@ -111,7 +292,7 @@ own sign-off (``make signoff-eco115_r1``) is no sign-off of a revision, and it f
     SIGNOFF FAIL elaenia_aoi_eco (not signed off): 29 passed; failed: slack, record; not applicable: rebuilt, levels, faults
 
 Views
------
+~~~~~
 
 ``make views``, in the same run, wrote the views of both revisions from their final databases into
 ``build/views/closure`` (the base) and ``build/views/eco115_r2`` (the 115 MHz revision): GDS, LEF abstract, gate-level
@@ -121,7 +302,7 @@ revision's own sign-off run, the SDC of modes func and shift standing alone, and
 doc/integration.rst describes them.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 Both configurations ran with ``--release`` in the same checkout on the run's databases, each with its own ``--out``
 on cores that the run left free: the base from 19:45 to 19:58, once the run's base sign-off had passed, and the
@@ -211,7 +392,7 @@ The 115 MHz revision (``signoff run signoff/elaenia_aoi_eco.toml --release``):
     SIGNOFF PASS elaenia_aoi_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 What failed or went unchecked
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing failed in the three runs that judge a revision (the base's and round 2's sign-off in the run, and both
 release runs). What they left out or estimated, from their notes (the same in the base's and the revision's runs
@@ -239,13 +420,3 @@ The README's figures were compared with these runs' reports: every figure in its
 
 The test command of the README (``.ci/run``, which calls ``make test``) ran on a clean clone of commit 7447343 with an
 empty HOME and exited 0 in about 13 minutes.
-
-Release 1.1 (not yet run)
--------------------------
-
-Release 1.1 has not been built by one ``make signoff`` of a clean checkout. Its scripts were run stage by stage on
-release 1.0's databases of the run above (runs/functional_eco.rst): both 1.1 revisions passed every sign-off check
-but ``record``, which had no row for their configurations, and their figures were then recorded in
-``runs/signoff.csv``. The project's own scripts passed on both 1.1 databases, the strict antenna deck found nothing in
-either GDS (it had not been run on release 1.0 before, runs/antenna.rst), and the views of both were built and
-checked. The clean-checkout run, its time and the ``--release`` runs of both 1.1 configurations are still to come.

@@ -7,14 +7,16 @@ with eight SRAMs, to be closed at 110 MHz and raised to 115 MHz by timing ECO.
 
 ![Routed layout](runs/routed.png)
 
-**Release 1.0 is commit 627399d** (runs/release.rst): both revisions signed off from one `make signoff` of a clean
-checkout, and both sign-off configurations passed again with `--release`. `make release-1.0` rebuilds it.
+**Release 1.1 is commit 34cfa25** (runs/release.rst). It adds the class masks of specification revision 1.1
+(`CONTROL.MASK_EXTRA`, `CONTROL.MASK_MISSING`, ID minor revision 1) to both layout revisions by functional ECO on
+their 1.0 databases (runs/functional_eco.rst), and gives the hand-off views antenna figures and pin limits
+(runs/antenna.rst). One `make signoff` of a clean checkout of a6eb087 built it: release 1.0's databases (equal by SHA-1
+to release 1.0's), the patch and repair of both revisions, their sign-offs, the project's own scripts and the views.
+Those sign-offs passed every check but `record`, whose rows lacked one figure; 34cfa25 adds the rows and changes no
+other file, and both 1.1 configurations then gave `SIGNOFF PASS` with `signoff run --release` on that run's databases.
 
-**Release 1.1 is not released yet.** It adds the class masks of specification revision 1.1 (`CONTROL.MASK_EXTRA`,
-`CONTROL.MASK_MISSING`, ID minor revision 1) to both layout revisions by functional ECO on their 1.0 databases
-(runs/functional_eco.rst), and gives the hand-off views antenna figures and pin limits (runs/antenna.rst). Its figures
-below come from a staged run on release 1.0's databases, stage by stage with `make`; the one `make signoff` of a clean
-checkout that rebuilds and signs off 1.1, and the `--release` runs, have not been run.
+**Release 1.0 is commit 627399d**, the previous release: both revisions signed off from one `make signoff` of a clean
+checkout and again with `--release`. `make release-1.0` rebuilds it.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and records in
 [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst) and the
@@ -34,27 +36,26 @@ of 2485.92 x 1553.58 um (1.600:1, 48.4% at the floorplan).
 
 ## Targets and results
 
-### Release 1.1 (staged run, not released)
+### Release 1.1
 
-Both 1.1 revisions passed every sign-off check but `record` in a staged run of commit bbc6a7d's scripts on release
-1.0's databases (runs/functional_eco.rst): `SIGNOFF FAIL elaenia_aoi_r11 (not signed off): 30 passed; failed: record`
-and the same for `elaenia_aoi_eco_r11`, since `runs/signoff.csv` had no row for them. Their figures were then
-recorded. Nothing of 1.1 is signed off until one `make signoff` of a clean checkout gives `SIGNOFF PASS` for both.
+Figures from the `--release` runs of 34cfa25 on the databases of the clean-checkout `make signoff` of a6eb087
+(runs/release.rst), and from that run's own scripts and views. They equal the staged run's of runs/functional_eco.rst,
+whose databases have the same SHA-1.
 
 | Target | Specification | Base 1.1 at 110 MHz | 115 MHz 1.1 | Run |
 |---|---|---|---|---|
-| Function | specification revision 1.1 | 12 runs and 4 mask runs pass; equiv and rtl pass against the 1.1 netlist and RTL | the same | staged sign-off |
-| Core clock | 110 and 115 MHz, slow corner, 5% OCV, extracted | setup +0.242 ns, hold +0.067 ns | setup +0.034 ns, hold +0.067 ns | staged sign-off |
-| Patch budget | at most 0.5% of instances per revision | 0.14% (79 added, 1 resized, 1 moved) | 0.14% (78 added, 1 resized) | staged sign-off (frozen, goals) |
-| ECO budget | 115 MHz at most 4% from the base's closure database | - | 1.27%, timing ECO and patch | staged sign-off (goals) |
-| Frozen parts | ports, pins, pin order, outline, clock tree | unchanged, 18 new registers on existing leaves | the same | staged sign-off |
-| Scan shift | every register on a chain | 8 chains, 6,072 flops (6,054 and 18 new) | the same | `make checks-r11_*` |
-| Clock insertion, skew | at most 2.7 ns, 0.6 ns | 2.278 ns, 0.538 ns | 2.293 ns, 0.552 ns | `make check-clock` on sign-off's extraction |
-| Power, IR drop | at most 2% per rail | 39.15 mW, 0.058% | 40.94 mW, 0.061% | staged sign-off |
-| DRC, LVS, antenna | kit decks, no waiver | DRC 0, LVS clean, strict antenna deck 0 | the same (1.0 had 4 inputs at 203-205 of 200) | staged sign-off, `make antenna-strict` |
-| Views | antenna figures on every LEF pin, limits on every Liberty pin | 323 pins checked; 178 inputs with gates, 7 with a diode, largest own ratio 147.9 of 200; pin order equal to 1.0 | 25 inputs with a diode, largest own ratio without one 182.3; pin order equal | `make views` (staged) |
+| Function | specification revision 1.1 | 12 runs and 4 mask runs pass (bench 15 of 15); coverage 99.3% lines, 97.7% branches, mutants 28 of 30 and 19 of 20 by the design's own bench; equiv and rtl pass against the 1.1 netlist and RTL | the same | 34cfa25 `--release` |
+| Core clock | 110 and 115 MHz, slow corner, 5% OCV, extracted | setup +0.242 ns, hold +0.067 ns | setup +0.034 ns, hold +0.067 ns | 34cfa25 `--release` |
+| Patch budget | at most 0.5% of instances per revision | 0.14% (79 added, 1 resized, 1 moved) | 0.14% (78 added, 1 resized) | 34cfa25 `--release` (frozen, goals) |
+| ECO budget | 115 MHz at most 4% from the base's closure database | - | 1.27%, timing ECO and patch | 34cfa25 `--release` (goals) |
+| Frozen parts | ports, pins, pin order, outline, clock tree | unchanged, 18 new registers on existing leaves | the same | 34cfa25 `--release` |
+| Scan shift | every register on a chain | 8 chains, 6,072 flops (6,054 and 18 new) | the same | `make checks-r11_*` in the a6eb087 clean run |
+| Clock insertion, skew | at most 2.7 ns, 0.6 ns | 2.278 ns, 0.538 ns | 2.293 ns, 0.552 ns | `make check-clock` on sign-off's extraction, a6eb087 clean run |
+| Power, IR drop | at most 2% per rail | 39.15 mW, 0.058% | 40.94 mW, 0.061% | 34cfa25 `--release` |
+| DRC, LVS, antenna | kit decks, no waiver | DRC 0, LVS clean, strict antenna deck 0 | the same (1.0 had 4 inputs at 203-205 of 200) | 34cfa25 `--release`; `make antenna-strict` in the a6eb087 clean run |
+| Views | antenna figures on every LEF pin, limits on every Liberty pin | 323 pins checked; 178 inputs with gates, 7 with a diode, largest own ratio 147.9 of 200; pin order equal to 1.0 | 25 inputs with a diode, largest own ratio without one 182.3; pin order equal | `make views` in the a6eb087 clean run |
 
-### Release 1.0
+### Release 1.0 (previous release, 627399d)
 
 | Target | Specification | Base at 110 MHz | 115 MHz revision | Run |
 |---|---|---|---|---|
@@ -89,17 +90,18 @@ removes the chains of rebuffer cells that its repair builds (runs/eco.rst). The 
 (GDS, LEF, netlist, Liberty and SPEF at three corners, standalone SDC of both modes, one pin order for both) were
 built in the same run (doc/integration.rst). `signoff/pending` is empty.
 
-For release 1.1: specification revision 1.1 in the specification and interface, the model and its four mask cases,
-the 1.1 RTL and testbench as a patch (`make r11-source`), the functional ECO of both revisions with its repair round,
-their sign-off configurations, and the views' antenna figures, pin limits and their check. The staged run passed
-every sign-off check but `record` on both 1.1 revisions, and the project's own scripts on both 1.1 databases; the
-strict antenna deck finds nothing in either 1.1 GDS, since 1.1 puts diodes on the four inputs that broke the rule in
-the 115 MHz revision of 1.0 (runs/antenna.rst).
+For release 1.1 (34cfa25): specification revision 1.1 in the specification and interface, the model and its four mask
+cases, the 1.1 RTL and testbench as a patch (`make r11-source`), the functional ECO of both revisions with its repair
+round, their sign-off configurations, and the views' antenna figures, pin limits and their check. One `make signoff`
+of a clean checkout built all of it, and both 1.1 configurations pass with `--release` on its databases; the project's
+own scripts pass on both 1.1 databases, and the strict antenna deck finds nothing in either 1.1 GDS, since 1.1 puts
+diodes on the four inputs that broke the rule in the 115 MHz revision of 1.0 (runs/antenna.rst).
 
 Open:
-- Release 1.1 is not released: its one `make signoff` of a clean checkout and the `--release` runs of both 1.1
-  configurations have not been run. The staged figures above come from the 1.0 databases of the 627399d run, whose
-  SHA-1 match the release's.
+- The clean-checkout `make signoff` ran at a6eb087, not at the release commit, and its own two sign-offs ended
+  `SIGNOFF FAIL ... failed: record`, since the recorded rows lacked `timed_endpoints`. The release's `SIGNOFF PASS`
+  verdicts come from the `--release` runs at 34cfa25 on that run's databases (runs/release.rst). A clean-checkout
+  `make signoff` of 34cfa25 itself has not been run; the files that it would build from are the same as a6eb087's.
 - At a `--release` run the four mask runs, an extra bench, do not count toward coverage and mutants, and the default
   mutant draw picked none of the new logic. Two hand-made mutants of the mask table cannot be seen at the ports
   (runs/functional_eco.rst).
@@ -114,7 +116,8 @@ Open:
   again at sign-off.
 - The floorplan revision of review findings F1 to F7 (a mouth between the odd ring banks, fenced channels) did not
   route in three shapes and was withdrawn; the findings stay open, and the base closed on the first floorplan.
-- Mutants 15, 16, 23 and 94 survive, each with its reason in tb/README.rst.
+- Mutants 15, 16, 23 and 94 survive in 1.0, each with its reason in tb/README.rst. In the 1.1 runs, whose
+  `signoff` is version 1.6d, mutant 23 is proved equivalent, and 15, 16 and 94 survive.
 - The band budget has 3.3% of margin for sustained worst-case tiles, less than the plan's 8% (specification, Throughput budget).
 - The block is one flat level, so flat timing across a hierarchy does not apply, and no such script exists.
 
