@@ -179,6 +179,10 @@ What failed or went unchecked
 - The run rebuilt release 1.0's databases and signed off its base again (``SIGNOFF PASS elaenia_aoi: 30 passed``),
   but not its 115 MHz revision, whose databases it compared by SHA-1 only; release 1.0's views were not built in it.
 
+The test command of the README (``.ci/run``, which calls ``make test``) ran on a clean clone of 1d20f24 with an
+empty HOME and the system's PATH alone (its Python 3.13 refuses pip installs, so ``.ci/run`` took pytest from the
+distribution) and exited 0 in 12 minutes 48 seconds.
+
 Release 1.0
 -----------
 

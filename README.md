@@ -125,7 +125,7 @@ Open:
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` is signed off.
 It also needs OpenROAD-flow-scripts with the IHP SG13G2 platform, Yosys with read_slang, OpenROAD, Verilator, Icarus
-Verilog, KLayout, and Python 3.11 with pytest (installed by `.ci/run`).
+Verilog, KLayout, and Python 3 with pytest (installed by `.ci/run`, from pip or, where the system Python refuses pip, from the distribution; CI has run on 3.11 and 3.13).
 
 ## Test
 
