@@ -179,6 +179,12 @@ What failed or went unchecked
 - The run rebuilt release 1.0's databases and signed off its base again (``SIGNOFF PASS elaenia_aoi: 30 passed``),
   but not its 115 MHz revision, whose databases it compared by SHA-1 only; release 1.0's views were not built in it.
 
+A second ``make signoff`` in the same checkout at 34cfa25, started at 09:41 to give make's own verdict on the built
+databases, was stopped at 10:23: it re-ran the base's full sign-off (``SIGNOFF PASS elaenia_aoi: 30 passed``), whose
+target always runs and writes its extraction anew, and the 115 MHz rounds, which depend on that extraction by date,
+began to rebuild. Its verdict is not part of this record. In a clean checkout this does not arise, but in a built one
+make redoes stages on dates, not on content (listed as open in the README).
+
 The test command of the README (``.ci/run``, which calls ``make test``) ran on a clean clone of 1d20f24 with an
 empty HOME and the system's PATH alone (its Python 3.13 refuses pip installs, so ``.ci/run`` took pytest from the
 distribution) and exited 0 in 12 minutes 48 seconds.

@@ -102,6 +102,9 @@ Open:
   `SIGNOFF FAIL ... failed: record`, since the recorded rows lacked `timed_endpoints`. The release's `SIGNOFF PASS`
   verdicts come from the `--release` runs at 34cfa25 on that run's databases (runs/release.rst). A clean-checkout
   `make signoff` of 34cfa25 itself has not been run; the files that it would build from are the same as a6eb087's.
+- `make signoff` run again in a built checkout rebuilds the 115 MHz rounds and everything after them: the base's
+  full sign-off always runs and writes its extraction anew, and the rounds depend on that extraction by date, not by
+  content (seen when a second run at 34cfa25 was stopped, runs/release.rst). A clean checkout is not affected.
 - At a `--release` run the four mask runs, an extra bench, do not count toward coverage and mutants, and the default
   mutant draw picked none of the new logic. Two hand-made mutants of the mask table cannot be seen at the ports
   (runs/functional_eco.rst).
