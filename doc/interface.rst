@@ -334,17 +334,18 @@ frame and used for that whole frame, so software may write them at any time.
    * - 0x00
      - ``ID``
      - RO
-     - 0xAE1A1102
+     - 0xAE1A2102
      - Bits 7:0 give the search range *R* (2). Bits 11:8 give the major and bits 15:12 the minor revision, so ID reads
-       0xAE1A0102 in revision 1.0 and 0xAE1A1102 in revision 1.1. Bits 31:16 read 0xAE1A
+       0xAE1A0102 in revision 1.0, 0xAE1A1102 in revision 1.1 and 0xAE1A2102 in revision 1.2. Bits 31:16 read
+       0xAE1A
    * - 0x04
      - ``CONTROL``
      - RW
      - 0
-     - Bit 0 ``ENABLE`` (*frame*): frames are processed. Bit 1 ``CLEAR_COUNTERS``: writing 1 clears every counter,
-       reads as 0. Bit 2 ``MASK_EXTRA`` (*frame*): no blob record of extra copper is produced. Bit 3 ``MASK_MISSING``
-       (*frame*): no blob record of missing copper is produced. Bits 2 and 3 are new in revision 1.1; revision 1.0
-       reads them as 0 and ignores writes to them
+     - Bit 0 ``ENABLE`` (*frame*): frames are processed. Bit 1 ``CLEAR_COUNTERS``: writing 1 clears every counter
+       and, from revision 1.2, ``STATUS.OUTPUT_HELD``, and reads as 0. Bit 2 ``MASK_EXTRA`` (*frame*): no blob record
+       of extra copper is produced. Bit 3 ``MASK_MISSING`` (*frame*): no blob record of missing copper is produced.
+       Bits 2 and 3 are new in revision 1.1; revision 1.0 reads them as 0 and ignores writes to them
    * - 0x08
      - ``PIXEL_THRESHOLD``
      - RW
@@ -370,7 +371,8 @@ frame and used for that whole frame, so software may write them at any time.
      - RO
      - 0
      - Bit 0 live frame in progress, bit 1 band in progress, bit 2 status record waiting, bit 3 reference frame queue
-       not empty
+       not empty, bit 4 ``OUTPUT_HELD``: the output was held off since the last clear (see below). Bit 4 is new in
+       revision 1.2; revisions 1.0 and 1.1 read it as 0
    * - 0x20
      - ``FRAMES``
      - RO
@@ -411,6 +413,13 @@ The counters are 32 bits wide, count on ``clk`` so that no event is missed, and 
 offset return 0 with ``DECERR``, and writes to them are ignored with ``DECERR``. Writes to a read-only register are
 ignored with ``SLVERR``. Every other access ends with ``OKAY``.
 
+``STATUS.OUTPUT_HELD`` tells software whether the record sink has ever kept a record waiting. It is set after any
+``clk`` cycle in which ``m_def_tvalid`` is high and ``m_def_tready`` low, and it stays set until ``CLEAR_COUNTERS``
+acts or ``rst_n`` resets the core, so it behaves like a counter that stops at 1. A single held cycle is enough, so a
+sink that takes every record in the cycle it is offered leaves the flag at 0, and one that stalls now and then sets it
+long before any record is dropped. Like every other ``STATUS`` bit, a read returns the flag as it was before the
+``clk_ctl`` edge that accepts the read.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -432,6 +441,13 @@ Where requests meet
    * - A counter event in a cycle in which ``CLEAR_COUNTERS`` acts
      - The clear wins. The clear acts in both ``clk`` cycles of the ``clk_ctl`` cycle after the write is accepted, and
        events in those two cycles are not counted
+   * - A held cycle of ``m_def_`` in a cycle in which ``CLEAR_COUNTERS`` acts
+     - The clear wins, as for the counters. ``OUTPUT_HELD`` is 0 after the clear's two ``clk`` cycles, and a held
+       cycle after them sets it again. So a sink that still holds the output during the clear leaves the flag set
+   * - A ``STATUS`` read accepted at the ``clk_ctl`` edge that ends the first held cycle
+     - The read returns ``OUTPUT_HELD`` as 0. The flag is set at that edge, and the next read returns 1
+   * - ``CLEAR_COUNTERS`` written after a held frame has drained and the output is idle
+     - The flag clears. It runs on ``clk``, so the clear does not wait for the output to become busy again
    * - A frame-latched register written while a frame runs
      - The running frame keeps the value it latched. The next frame takes the new one
    * - A frame-latched register written near a frame's first beat
@@ -450,6 +466,11 @@ Where requests meet
        frame latches the masks again
    * - ``ctl_rst_n`` during a frame with a class masked
      - ``CONTROL`` returns to 0, but the running frame keeps the masks that it latched. The next frame runs unmasked
+   * - ``rst_n`` while ``OUTPUT_HELD`` is set or the output is held
+     - The flag returns to 0 with the counters. ``m_def_tvalid`` is low in reset, so the first held cycle after the
+       release sets the flag again
+   * - ``ctl_rst_n`` while ``OUTPUT_HELD`` is set
+     - The flag keeps its value, as the counters do. Only ``CLEAR_COUNTERS`` and ``rst_n`` clear it
    * - A band status record and a record of a later band at the output
      - The status record goes first, and the later record is dropped while the status waits (see `Records`_)
 
@@ -469,18 +490,19 @@ its AXI4-Lite port and the divider. Each reset is synchronized to ``clk`` by two
      - Effect alone
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - Flushes the pipeline, the ring, the reference frame queue, the output FIFO and the counters. ``s_pix_tready``,
-       ``s_ref_tready`` and ``m_def_tvalid`` are low while it is asserted. Registers in ``csr`` keep their values.
-       After release both receivers wait for ``tuser`` and the frame count restarts at 0
+     - Flushes the pipeline, the ring, the reference frame queue, the output FIFO, the counters and
+       ``OUTPUT_HELD``. ``s_pix_tready``, ``s_ref_tready`` and ``m_def_tvalid`` are low while it is asserted.
+       Registers in ``csr`` keep their values. After release both receivers wait for ``tuser`` and the frame count
+       restarts at 0
    * - ``ctl_rst_n``
      - 4 ``clk`` cycles
      - Returns every register to its reset value and stops ``clk_ctl``. The AXI4-Lite readies and valids are low while
        it is asserted. The core goes on, and finishes the running frame with the values that it latched at the frame's
        start. After release the divider restarts first, and ``csr`` leaves reset on the following edge of ``clk_ctl``
 
-The counters belong to the core and are cleared by ``rst_n``, not by ``ctl_rst_n``. The first transfer can be accepted
-in the ``clk`` cycle after ``s_pix_tready`` or ``s_ref_tready`` rises, and the first AXI4-Lite access in the first
-``clk_ctl`` cycle in which ``awready``, ``wready`` or ``arready`` can rise after release.
+The counters and ``OUTPUT_HELD`` belong to the core and are cleared by ``rst_n``, not by ``ctl_rst_n``. The first
+transfer can be accepted in the ``clk`` cycle after ``s_pix_tready`` or ``s_ref_tready`` rises, and the first AXI4-Lite
+access in the first ``clk_ctl`` cycle in which ``awready``, ``wready`` or ``arready`` can rise after release.
 
 Scan
 ----

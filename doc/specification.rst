@@ -219,6 +219,13 @@ few tiles between them, all of bands that ``tile_seq`` has held. With one-band f
 the two banks' frames and one frame draining below them. The masks stay out of the compare and the labeler, whose paths
 set the clock of both revisions.
 
+In revision 1.2, ``csr`` keeps ``STATUS.OUTPUT_HELD`` (interface, Registers) in one register on ``clk`` beside the
+counters. It is reset by the core reset and cleared by the counters' ``clear_counters``, and only the held-cycle term,
+``m_def_tvalid`` high and ``m_def_tready`` low, comes from the output. The flag is kept out of ``def_tx`` on purpose,
+although the output is there. ``def_tx`` runs on a gated clock that stops once its FIFO and status are empty, so a
+clear written after a held frame has drained would reach no clock edge there, and the flag would read 1 until the next
+frame's records arrived.
+
 Band schedule and deadline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -397,13 +404,32 @@ and width of every 1.0 register, which keeps every 1.0 flip-flop's name in the s
    * - ``ID``
      - Bit 12 reads 1 (minor revision 1)
 
+Revision 1.2 adds ``STATUS.OUTPUT_HELD`` and reads minor revision 2 in ``ID``. It is a second patch, applied on top of
+the 1.1 patch in the same copy of the sources, and it reaches both layout revisions as a metal-only change on spare
+cells (integration notes). The 1.2 logic adds exactly one register and keeps every 1.1 register's name and width.
+The flip-flop names of the 1.1 and 1.2 syntheses are compared to show it: one name is added and none is lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change in 1.2
+     - Registers and logic
+   * - ``STATUS`` bit 4
+     - One register on ``clk`` in ``csr``, set after a held cycle of ``m_def_``, cleared by ``clear_counters`` and
+       reset by the core reset, and one more term in the ``STATUS`` read data
+   * - ``ID``
+     - Bit 13 reads 1 and bit 12 reads 0 (minor revision 2)
+
 Verification plan
 -----------------
 
 The reference model (``model/``) computes the records of a frame from the live image, the reference image and the
 configuration, as this document defines them. The generator in the same folder writes the testbench's cases into
 ``tests/cases/``. The testbench drives the ports as the interface document allows and checks every record against the
-model's, comparing the blob records of a tile as a set. Its runs are listed in the testbench's own notes.
+model's, comparing the blob records of a tile as a set. The model also gives ``OUTPUT_HELD`` cycle by cycle, and the
+cases of the flag list the steps that a run takes with the value that each ``STATUS`` read must return. Its runs are
+listed in the testbench's own notes.
 
 Unit interfaces
 ---------------
@@ -550,6 +576,9 @@ Marks, blobs and records
        ``status_waiting``
      - def_tx, csr
      - Counter events and status
+   * - ``output_held_cycle``
+     - top level, csr
+     - ``m_def_tvalid`` high and ``m_def_tready`` low in this cycle (revision 1.2)
 
 Handshake timing
 ~~~~~~~~~~~~~~~~
@@ -571,6 +600,7 @@ Registers and clocks
 ~~~~~~~~~~~~~~~~~~~~
 
 ``csr`` runs its AXI4-Lite slave and registers on ``clk_ctl`` and keeps the counters on ``clk``, cleared by the core
-reset. ``clk_rst`` gives ``clk_ctl``, ``ctl_phase``, ``core_reset_n`` (``clk`` domain), ``control_reset_n`` (divider),
-``csr_reset_n`` (``clk_ctl`` domain), all with ``test_mode`` bypasses. Each unit that idles instantiates its own
-``clock_gate`` with ``test_enable`` tied to ``test_mode``.
+reset, and from revision 1.2 ``OUTPUT_HELD`` beside them. ``clk_rst`` gives ``clk_ctl``, ``ctl_phase``,
+``core_reset_n`` (``clk`` domain), ``control_reset_n`` (divider), ``csr_reset_n`` (``clk_ctl`` domain), all with
+``test_mode`` bypasses. Each unit that idles instantiates its own ``clock_gate`` with ``test_enable`` tied to
+``test_mode``.

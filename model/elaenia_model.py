@@ -365,6 +365,81 @@ def process_frame(live_pixels, reference_bits, config, frame_index, search_range
     return bands
 
 
+# STATUS.OUTPUT_HELD (revision 1.2)
+
+class OutputHeld:
+    """The flag on clk, one cycle at a time. rst_n clears it and ctl_rst_n leaves it."""
+
+    def __init__(self):
+        self.value = False
+
+    def cycle(self, valid=False, ready=True, clear=False):
+        """One clk cycle of m_def_ and of the counters' clear.
+
+        Returns what a STATUS read accepted at the clk_ctl edge that ends the cycle reads: the flag before that edge.
+        """
+        before = self.value
+        if clear:
+            self.value = False
+        elif valid and not ready:
+            self.value = True
+        return before
+
+    def core_reset(self):
+        self.value = False
+
+
+# Steps of a case of the flag, one word each with the operation in bits 31:24 and its argument below. Between the
+# steps the record sink takes every record in the cycle that it is offered, so only HOLD, CLEAR and READ_AT_SET hold
+# the output.
+STEP_PLAY = 1           # play frame ARGUMENT of the case at the camera's pace
+STEP_HOLD = 2           # from the next record offered, m_def_tready low for ARGUMENT cycles
+STEP_DRAIN = 3          # wait for every record and for m_def_tvalid low
+STEP_IDLE = 4           # ARGUMENT cycles
+STEP_CLEAR = 5          # CLEAR_COUNTERS, the output held from a record offered before the write up to the ARGUMENT-th
+                        # clk cycle after the edge that accepts it (0: not held)
+STEP_READ = 6           # STATUS read, OUTPUT_HELD must be ARGUMENT
+STEP_READ_AT_SET = 7    # one held cycle, ending at the clk_ctl edge that accepts a STATUS read, which reads ARGUMENT
+STEP_CORE_RESET = 8     # rst_n at its minimum length
+STEP_CONTROL_RESET = 9  # ctl_rst_n at its minimum length
+
+STEP_NAMES = {STEP_PLAY: "PLAY", STEP_HOLD: "HOLD", STEP_DRAIN: "DRAIN", STEP_IDLE: "IDLE", STEP_CLEAR: "CLEAR",
+              STEP_READ: "READ", STEP_READ_AT_SET: "READ_AT_SET", STEP_CORE_RESET: "CORE_RESET",
+              STEP_CONTROL_RESET: "CONTROL_RESET"}
+
+# The clear acts at the two clk edges after the clk_ctl edge that accepts the write (interface, Where requests meet).
+CLEAR_CYCLES = 2
+
+
+def step_word(operation, argument=0):
+    return operation << 24 | argument
+
+
+def held_reads(steps):
+    """The steps (operation, argument) with the argument of every read set to what the flag gives."""
+    flag = OutputHeld()
+    result = []
+    for operation, argument in steps:
+        if operation == STEP_HOLD:
+            for _ in range(argument):
+                flag.cycle(valid=True, ready=False)
+        elif operation == STEP_CLEAR:
+            if argument:
+                flag.cycle(valid=True, ready=False)
+            for index in range(1, CLEAR_CYCLES + 2):
+                flag.cycle(valid=index <= argument, ready=False, clear=index <= CLEAR_CYCLES)
+        elif operation == STEP_READ:
+            argument = int(flag.value)
+        elif operation == STEP_READ_AT_SET:
+            argument = int(flag.cycle(valid=True, ready=False))
+        elif operation == STEP_CORE_RESET:
+            flag.core_reset()
+        elif operation not in STEP_NAMES:
+            raise ValueError(f"unknown step {operation}")
+        result.append((operation, argument))
+    return result
+
+
 # port streams
 
 def live_beats(pixels):
@@ -411,6 +486,13 @@ def read_case(folder):
                                         for control in controls):
         raise ValueError(f"{folder}: control.hex needs one CONTROL value with ENABLE set for each frame")
 
+    # steps of a case of the flag
+    steps = []
+    if (folder / "steps.hex").exists():
+        steps = [(word >> 24, word & 0xFFFFFF) for word in read_hex(folder / "steps.hex")]
+        if not steps or any(operation == STEP_PLAY and argument >= sizes[0] for operation, argument in steps):
+            raise ValueError(f"{folder}: steps.hex is empty or plays a frame that the case does not have")
+
     frames = []
     live_at = 0
     reference_at = 0
@@ -426,14 +508,15 @@ def read_case(folder):
         frames.append((config, pixels, rows))
     if live_at != len(live) or reference_at != len(reference):
         raise ValueError(f"{folder}: the frames do not use every beat")
-    return frames, records
+    return frames, records, steps
 
 
 def check_case(folder, decode=False, out=sys.stdout):
     """Recomputes a case's records from its images and compares them with records.hex, word by word."""
     name = Path(folder).name
     try:
-        frames, expected = read_case(folder)
+        frames, expected, steps = read_case(folder)
+        reads = held_reads(steps)
     except (OSError, ValueError) as error:
         print(f"{name}: FAIL, {error}", file=out)
         return False
@@ -454,7 +537,14 @@ def check_case(folder, decode=False, out=sys.stdout):
         print(f"{name}: FAIL, {len(mismatches)} of {len(expected)} words differ, the first at word {first}",
               file=out)
         return False
-    print(f"{name}: {len(frames)} frames, {len(expected)} records match", file=out)
+    wrong = [index for index, (step, read) in enumerate(zip(steps, reads)) if step != read]
+    if wrong:
+        operation, argument = steps[wrong[0]]
+        print(f"{name}: FAIL, step {wrong[0]} ({STEP_NAMES[operation]}) expects OUTPUT_HELD {argument}, the model "
+              f"gives {reads[wrong[0]][1]}", file=out)
+        return False
+    steps_note = f", {len(steps)} steps of the flag" if steps else ""
+    print(f"{name}: {len(frames)} frames, {len(expected)} records match{steps_note}", file=out)
     return True
 
 

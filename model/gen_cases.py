@@ -538,6 +538,8 @@ def write_case(out, name, frames):
     write_hex(folder / "live.hex", live, 16)
     write_hex(folder / "ref.hex", reference, 16)
     write_hex(folder / "records.hex", records, 16)
+    if getattr(frames, "steps", None):
+        write_hex(folder / "steps.hex", frames.steps, 8)
 
     kinds = [word >> 62 for word in records]
     return (name, len(frames), sum(frame.config.bands for frame in frames), len(live), len(reference),
@@ -1107,6 +1109,73 @@ def mask_held(rng):
     return frames
 
 
+# OUTPUT_HELD (revision 1.2)
+
+class StepCase(list):
+    """The frames of a case of the flag, and its steps as words of steps.hex."""
+
+    def __init__(self, frames, steps):
+        super().__init__(frames)
+        self.steps = steps
+
+
+def held_case(name, rng, steps):
+    # One band of board whose records come from many tiles, so that a step waiting for a record finds one soon.
+    # The model sets the value of every read.
+    frame = board_frame(rng, FrameConfig(bands=1), 30, edge_share=0.3, corner_share=0.0)
+    frames = board_case(name, [frame])
+    tiles = {model.decode_record(word)["tile"] for word in frame.bands[0][:-1]}
+    require(len(tiles) >= 12, f"{name}: records in only {len(tiles)} tiles")
+    return StepCase(frames, [model.step_word(*step) for step in model.held_reads(steps)])
+
+
+PLAY = (model.STEP_PLAY, 0)
+DRAIN = (model.STEP_DRAIN, 0)
+READ = (model.STEP_READ, 0)
+READ_AT_SET = (model.STEP_READ_AT_SET, 0)
+CORE_RESET = (model.STEP_CORE_RESET, 0)
+CONTROL_RESET = (model.STEP_CONTROL_RESET, 0)
+
+
+def idle(cycles):
+    return model.STEP_IDLE, cycles
+
+
+def hold(cycles):
+    return model.STEP_HOLD, cycles
+
+
+def clear(held_cycles=0):
+    return model.STEP_CLEAR, held_cycles
+
+
+def held_set(rng):
+    # Records flow with m_def_tready low between them, then one held cycle ends at the edge of a STATUS read.
+    return held_case("held_set", rng, [PLAY, idle(7000), READ, READ_AT_SET, READ, DRAIN, READ])
+
+
+def held_clear(rng):
+    # The output held into the first and the second cycle of a clear, and one cycle beyond it
+    return held_case("held_clear", rng, [PLAY, clear(1), READ, clear(2), READ, clear(3), READ, clear(2), READ_AT_SET,
+                                         READ, DRAIN, READ, clear(), READ])
+
+
+def held_drained(rng):
+    # A long hold with drops, then the clear once def_tx has drained and its clock has stopped
+    return held_case("held_drained", rng, [PLAY, hold(4000), DRAIN, idle(40), READ, clear(), READ])
+
+
+def held_resets(rng):
+    # ctl_rst_n in a held frame leaves the flag, rst_n after it and in a later frame clears it
+    return held_case("held_resets", rng, [PLAY, hold(100), READ, CONTROL_RESET, READ, DRAIN, READ, CORE_RESET, READ,
+                                          PLAY, hold(100), CORE_RESET, READ, PLAY, DRAIN, READ])
+
+
+def held_none(rng):
+    # a frame whose every record is taken when it is offered
+    return held_case("held_none", rng, [PLAY, idle(8000), READ, DRAIN, READ])
+
+
 CASES = {
     "workload": (workload, 11),
     "config_change": (config_change, 12),
@@ -1123,6 +1192,11 @@ CASES = {
     "mask_change": (mask_change, 26),
     "mask_overflow": (mask_overflow, 24),
     "mask_held": (mask_held, 25),
+    "held_set": (held_set, 31),
+    "held_clear": (held_clear, 32),
+    "held_drained": (held_drained, 33),
+    "held_resets": (held_resets, 34),
+    "held_none": (held_none, 35),
 }
 
 

@@ -283,3 +283,58 @@ def test_case_check_fails_on_swapped_masks(tmp_path):
     out = io.StringIO()
     assert not model.check_case(folder, out=out)
     assert "words differ" in out.getvalue()
+
+
+# STATUS.OUTPUT_HELD
+
+def test_output_held_sets_after_a_held_cycle():
+    flag = model.OutputHeld()
+    assert not flag.cycle(valid=True, ready=True)
+    assert not flag.cycle(valid=False, ready=False)
+    assert not flag.value
+    # a read at the edge that ends the held cycle still sees 0, the next one 1
+    assert not flag.cycle(valid=True, ready=False)
+    assert flag.cycle(valid=False, ready=True)
+    assert flag.value
+
+
+def test_clear_wins_over_a_held_cycle():
+    flag = model.OutputHeld()
+    flag.cycle(valid=True, ready=False)
+    flag.cycle(valid=True, ready=False, clear=True)
+    assert not flag.value
+    flag.cycle(valid=True, ready=False)
+    assert flag.value
+
+
+def test_reads_around_a_clear():
+    # held into the first and the second cycle of the clear, then one cycle beyond it
+    steps = [(model.STEP_CLEAR, 1), (model.STEP_READ, 0), (model.STEP_CLEAR, 2), (model.STEP_READ, 0),
+             (model.STEP_CLEAR, 3), (model.STEP_READ, 0), (model.STEP_CLEAR, 0), (model.STEP_READ_AT_SET, 0),
+             (model.STEP_READ, 0)]
+    reads = [argument for operation, argument in model.held_reads(steps) if operation != model.STEP_CLEAR]
+    assert reads == [0, 0, 1, 0, 1]
+
+
+def test_core_reset_clears_the_flag_and_control_reset_leaves_it():
+    steps = [(model.STEP_PLAY, 0), (model.STEP_HOLD, 1), (model.STEP_CONTROL_RESET, 0), (model.STEP_READ, 0),
+             (model.STEP_DRAIN, 0), (model.STEP_IDLE, 50), (model.STEP_READ, 0), (model.STEP_CORE_RESET, 0),
+             (model.STEP_READ, 0)]
+    reads = [argument for operation, argument in model.held_reads(steps) if operation == model.STEP_READ]
+    assert reads == [1, 1, 0]
+    assert model.held_reads([(model.STEP_HOLD, 0), (model.STEP_READ, 1)]) == [(model.STEP_HOLD, 0),
+                                                                              (model.STEP_READ, 0)]
+
+
+def test_case_check_fails_on_a_wrong_read(tmp_path):
+    # held_clear with the read after a clear held one cycle beyond it turned from 1 to 0
+    folder = tmp_path / "held_clear"
+    shutil.copytree(ROOT / "tests" / "cases" / "held_clear", folder)
+    words = (folder / "steps.hex").read_text().split()
+    index = words.index(f"{model.step_word(model.STEP_CLEAR, 3):08x}") + 1
+    assert words[index] == f"{model.step_word(model.STEP_READ, 1):08x}"
+    words[index] = f"{model.step_word(model.STEP_READ, 0):08x}"
+    (folder / "steps.hex").write_text("".join(f"{word}\n" for word in words))
+    out = io.StringIO()
+    assert not model.check_case(folder, out=out)
+    assert "expects OUTPUT_HELD 0, the model gives 1" in out.getvalue()

@@ -14,6 +14,8 @@ their 1.0 databases (runs/functional_eco.rst), and gives the hand-off views ante
 to release 1.0's), the patch and repair of both revisions, their sign-offs, the project's own scripts and the views.
 Those sign-offs passed every check but `record`, whose rows lacked one figure; 34cfa25 adds the rows and changes no
 other file, and both 1.1 configurations then gave `SIGNOFF PASS` with `signoff run --release` on that run's databases.
+A later `make signoff` of a clean checkout of 8cb44e2, whose build files are 34cfa25's, exited 0 in 3 hours 22 minutes
+with both 1.1 configurations at `SIGNOFF PASS` and every figure of the table below the same.
 
 **Release 1.0 is commit 627399d**, the previous release: both revisions signed off from one `make signoff` of a clean
 checkout and again with `--release`. `make release-1.0` rebuilds it.
@@ -98,10 +100,6 @@ own scripts pass on both 1.1 databases, and the strict antenna deck finds nothin
 diodes on the four inputs that broke the rule in the 115 MHz revision of 1.0 (runs/antenna.rst).
 
 Open:
-- The clean-checkout `make signoff` ran at a6eb087, not at the release commit, and its own two sign-offs ended
-  `SIGNOFF FAIL ... failed: record`, since the recorded rows lacked `timed_endpoints`. The release's `SIGNOFF PASS`
-  verdicts come from the `--release` runs at 34cfa25 on that run's databases (runs/release.rst). A clean-checkout
-  `make signoff` of 34cfa25 itself has not been run; the files that it would build from are the same as a6eb087's.
 - `make signoff` run again in a built checkout rebuilds the 115 MHz rounds and everything after them: the base's
   full sign-off always runs and writes its extraction anew, and the rounds depend on that extraction by date, not by
   content (seen when a second run at 34cfa25 was stopped, runs/release.rst). A clean checkout is not affected.
@@ -135,17 +133,26 @@ Verilog, KLayout, and Python 3 with pytest (installed by `.ci/run`, from pip or,
     make test
 
 runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on release 1.0
-(`signoff/elaenia_aoi.toml`) and on release 1.1 (`signoff/elaenia_aoi_r11.toml`, with the four mask runs) side by
+(`signoff/elaenia_aoi.toml`), on release 1.1 (`signoff/elaenia_aoi_r11.toml`, with the four mask runs) and on
+revision 1.2 (`signoff/elaenia_aoi_r12.toml`, with the mask runs and the five runs of the output held flag) side by
 side, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check
 with its bad-input test, the scan shift simulation through all eight chains, the four-state reset simulation and the
-bad-input test of the 1.1 patch points. CI runs the same command (`.ci/run`). `python3 tb/run_bench.py` runs the 1.0
-testbench alone, and `make checks-selftest` shows the project's own checks failing on bad inputs.
+bad-input tests of the 1.1 patch points and of the 1.2 register comparison. CI runs the same command (`.ci/run`).
+`python3 tb/run_bench.py` runs the 1.0 testbench alone, and `make checks-selftest` shows the project's own checks
+failing on bad inputs.
 
     make r11-source
 
 writes the 1.1 RTL and testbench into `build/r11`, a copy of `rtl/` and `tb/` with `eco/masks/source.patch` applied.
 The 1.0 sources stay as frozen, and `eco/masks/design.json` names the 1.1 copy.
+
+    make r12-source
+
+writes the 1.2 RTL and testbench into `build/r12`, a copy of `rtl/` and `tb/` with `eco/masks/source.patch` and then
+`eco/held/source.patch` applied, which `eco/held/design.json` names. `make r12-synth` synthesizes it, and
+`make held-registers` compares its flip-flop names with those of the 1.1 synthesis: every 1.1 name is kept and
+exactly one is added, `u_csr.output_held`.
 
     make signoff
 
