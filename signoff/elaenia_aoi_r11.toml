@@ -91,3 +91,68 @@ plusargs = [
 figure = "patch_share"
 value = "(cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 0.005
+
+# hand-made mutants of the 1.1 logic, planted in build/r11 of a copy
+# The registers run reads CONTROL back and catches the register mutants. The mask table and its use show only in
+# the mask runs, which the bench check leaves out, so those entries run them by command. Two mutants of the table
+# change no port and have no entry (Top-level testbench, Mask runs).
+[[fault]]
+patch = "tests/faults/csr_mask_write_swap.patch"
+fails = "bench:run/test=registers,seed=9"
+
+[[fault]]
+patch = "tests/faults/csr_mask_lane.patch"
+fails = "bench:run/test=registers,seed=9"
+
+[[fault]]
+patch = "tests/faults/csr_mask_clear.patch"
+fails = "bench:run/test=registers,seed=9"
+
+[[fault]]
+patch = "tests/faults/csr_control_read_swap.patch"
+fails = "bench:run/test=registers,seed=9"
+
+[[fault]]
+patch = "tests/faults/csr_mask_core_reset.patch"
+command = "make --no-print-directory -f eco/masks/faults.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_r11.toml"
+says = "CONTROL after a core reset"
+
+[[fault]]
+patch = "tests/faults/pix_rx_mask_index.patch"
+command = "make --no-print-directory -f eco/masks/faults.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_r11.toml"
+says = "unexpected record blob"
+
+[[fault]]
+patch = "tests/faults/pix_rx_mask_swap.patch"
+command = "make --no-print-directory -f eco/masks/faults.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_r11.toml"
+says = "unexpected record blob"
+
+[[fault]]
+patch = "tests/faults/pix_rx_mask_depth.patch"
+command = "make --no-print-directory -f eco/masks/faults.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_r11.toml"
+says = "unexpected record blob"
+
+[[fault]]
+patch = "tests/faults/def_tx_mask_lookup.patch"
+command = "make --no-print-directory -f eco/masks/faults.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_r11.toml"
+says = "unexpected record blob"
+
+[[fault]]
+patch = "tests/faults/def_tx_mask_class.patch"
+command = "make --no-print-directory -f eco/masks/faults.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_r11.toml"
+says = "unexpected record blob"
+
+[[fault]]
+patch = "tests/faults/def_tx_mask_ungated.patch"
+command = "make --no-print-directory -f eco/masks/faults.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_r11.toml"
+says = "unexpected record blob"
+
+[[fault]]
+patch = "tests/faults/def_tx_mask_overflow.patch"
+command = "make --no-print-directory -f eco/masks/faults.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_r11.toml"
+says = "does not fit its bands"
+
+[[fault]]
+patch = "tests/faults/def_tx_mask_drop.patch"
+command = "make --no-print-directory -f eco/masks/faults.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_r11.toml"
+says = "does not fit its bands"
