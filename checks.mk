@@ -89,6 +89,78 @@ checks-selftest-placed: $(SCAN_NETLIST) $(RESET_NETLIST)
 	$(call expect_failure,tests/cases/scripts_reset_unreset_flop.py,\
 	  $(RESET_XCHECK) --netlist $(CHECKS_SELFTEST)/reset_unreset_flop.v --out $(CHECKS_SELFTEST)/reset_unreset_flop)
 
+# spare flops
+# The list comes from the naming query on a variant's final database: every instance named spare_c*_flop* whose
+# clock pin is on a tie cell's net. Given as SPARE_LIST, it makes the scan and clock checks take those flops as
+# spares, which must stay off the chains with tied clocks. A spare that a metal change has clocked leaves the list.
+SPARES_RESULTS ?= build/flow/results/ihp-sg13g2/elaenia_aoi
+SPARE_LIST ?=
+SPARE_DISTANCE_LIMIT ?=
+SCAN_SHIFT += $(if $(SPARE_LIST),--spares $(SPARE_LIST))
+CLOCK_TREE += $(if $(SPARE_LIST),CLOCK_SPARES=$(abspath $(SPARE_LIST)))
+
+$(CHECKS_WORK)/spares/%.txt: $(SPARES_RESULTS)/%/6_final.odb scripts/spare_flops.tcl
+	@mkdir -p $(@D)
+	SPARES_ODB=$(abspath $<) SPARES_OUT=$(abspath $@) $(CHECKS_OPENROAD) scripts/spare_flops.tcl
+
+check-scan check-clock: $(SPARE_LIST)
+
+.PHONY: check-spare-distance
+
+SPARE_DISTANCE = DISTANCE_LIBERTY="$(CHECKS_SLOW_LIBERTY)" $(CHECKS_OPENROAD) scripts/spare_distance.tcl
+
+check-spare-distance: $(SPARES_RESULTS)/$(CHECKS_VARIANT)/6_final.odb $(SPARE_LIST)
+	@mkdir -p $(CHECKS_WORK)/spares
+	DISTANCE_ODB=$(abspath $<) DISTANCE_SPARES=$(abspath $(SPARE_LIST)) DISTANCE_LIMIT=$(SPARE_DISTANCE_LIMIT) \
+	  DISTANCE_REPORT=$(abspath $(CHECKS_WORK))/spares/$(CHECKS_VARIANT)_distance.rpt $(SPARE_DISTANCE)
+
+# A working flop whose clock is tied must fail both checks with the list given. The spare database alone, made by the
+# same case, passes both. Its clock check runs with the limits opened, so that only the spare handling decides.
+SPARES_SELFTEST := $(CHECKS_WORK)/selftest_spares
+SPARES_SELFTEST_FULL = $(abspath $(SPARES_SELFTEST))
+
+checks-selftest: checks-selftest-spares
+
+.PHONY: checks-selftest-spares
+
+checks-selftest-spares: $(CLOCK_ODB) $(CLOCK_SDC)
+	@mkdir -p $(SPARES_SELFTEST) $(CHECKS_SELFTEST)
+	SELFTEST_ODB=$(abspath $(CLOCK_ODB)) SELFTEST_OUT=$(SPARES_SELFTEST_FULL) $(CHECKS_OPENROAD) \
+	  tests/cases/scripts_spares_tied_clock.tcl
+	for database in spare tied_clock; do \
+	  SPARES_ODB=$(SPARES_SELFTEST_FULL)/$$database.odb SPARES_OUT=$(SPARES_SELFTEST_FULL)/$$database.txt \
+	    $(CHECKS_OPENROAD) scripts/spare_flops.tcl || exit 1; \
+	  test "$$(cat $(SPARES_SELFTEST)/$$database.txt)" = spare_c99_flop || \
+	    { echo "FAIL the naming query on $$database.odb listed: $$(cat $(SPARES_SELFTEST)/$$database.txt)"; exit 1; }; \
+	  NETLIST_ODB=$(SPARES_SELFTEST_FULL)/$$database.odb NETLIST_OUT=$(SPARES_SELFTEST_FULL)/$$database.v \
+	    $(CHECKS_OPENROAD) scripts/write_netlist.tcl || exit 1; \
+	done
+
+# the spare alone
+	$(SCAN_SHIFT) --netlist $(SPARES_SELFTEST)/spare.v --spares $(SPARES_SELFTEST)/spare.txt \
+	  --out $(SPARES_SELFTEST)/scan_spare > $(SPARES_SELFTEST)/scan_spare.log 2>&1 || \
+	  { tail -20 $(SPARES_SELFTEST)/scan_spare.log; exit 1; }
+	$(CLOCK_TREE) CLOCK_ODB=$(SPARES_SELFTEST_FULL)/spare.odb CLOCK_SPARES=$(SPARES_SELFTEST_FULL)/spare.txt \
+	  CLOCK_INSERTION_LIMIT=100 CLOCK_SKEW_LIMIT=100 CLOCK_REPORT=$(SPARES_SELFTEST_FULL)/clock_spare.rpt \
+	  $(CHECKS_OPENROAD) scripts/clock_tree.tcl > $(SPARES_SELFTEST)/clock_spare.log 2>&1 || \
+	  { grep -v STA-1212 $(SPARES_SELFTEST)/clock_spare.log | tail -20; exit 1; }
+	@grep -h -e '^spare spare_c99_flop' -e '^SCAN SHIFT' $(SPARES_SELFTEST)/scan_spare.log
+	@grep -h -e '^spare spare_c99_flop' -e '^CLOCK TREE' $(SPARES_SELFTEST)/clock_spare.rpt
+
+# the spare and a working flop with a tied clock
+	$(call expect_failure,tests/cases/scripts_spares_tied_clock.tcl,\
+	  $(SCAN_SHIFT) --netlist $(SPARES_SELFTEST)/tied_clock.v --spares $(SPARES_SELFTEST)/tied_clock.txt \
+	  --out $(SPARES_SELFTEST)/scan_tied_clock)
+	@mv $(CHECKS_SELFTEST)/scripts_spares_tied_clock.tcl.log $(SPARES_SELFTEST)/scan_tied_clock.log
+	$(call expect_failure,tests/cases/scripts_spares_tied_clock.tcl,\
+	  $(CLOCK_TREE) CLOCK_ODB=$(SPARES_SELFTEST_FULL)/tied_clock.odb CLOCK_SPARES=$(SPARES_SELFTEST_FULL)/tied_clock.txt \
+	  CLOCK_REPORT=$(SPARES_SELFTEST_FULL)/clock_tied_clock.rpt $(CHECKS_OPENROAD) scripts/clock_tree.tcl)
+	@mv $(CHECKS_SELFTEST)/scripts_spares_tied_clock.tcl.log $(SPARES_SELFTEST)/clock_tied_clock.log
+
+# distance
+	$(call expect_failure,tests/cases/scripts_spare_distance_tight.env,\
+	  env $$(sed 1d tests/cases/scripts_spare_distance_tight.env) DISTANCE_ODB=$(SPARES_SELFTEST_FULL)/spare.odb \
+	  DISTANCE_REPORT=$(SPARES_SELFTEST_FULL)/distance.rpt $(SPARE_DISTANCE))
 
 # strict antenna deck
 # The kit's antenna.drc takes a net as protected when a diode joins it on any layer, so a gate that only a higher

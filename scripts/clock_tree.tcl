@@ -33,17 +33,63 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   set parasitics "estimated from placement"
 }
 
+# spare flops
+# A listed spare must see no clock and have its clock pin on a tie cell's net. It is left out of the figures.
+set spares [dict create]
+if {[info exists ::env(CLOCK_SPARES)] && $::env(CLOCK_SPARES) ne ""} {
+  set spare_list [open $::env(CLOCK_SPARES)]
+  foreach name [split [read $spare_list] \n] {
+    if {[string trim $name] ne ""} {
+      dict set spares [string trim $name] {}
+    }
+  }
+  close $spare_list
+}
+
+proc tie_net {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  foreach mterm [[[[lindex $drivers 0] getInst] getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] in {INPUT INOUT}} {
+      return ""
+    }
+  }
+  return [$net getName]
+}
+
 # sinks
 # The clock pins of flops and SRAM ports (A_CLK, B_CLK) are register clocks in their Liberty views. Clock gates are
 # not, and the registers behind them count instead. Latencies are late rising arrivals with the constraints'
 # derates, the pessimistic reading of both limits.
 set latencies [dict create]
 set unclocked {}
+set tied {}
 set sram_pins 0
 foreach pin [all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
+  set inst_name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+  if {[dict exists $spares $inst_name]} {
+    dict set spares $inst_name [list $pin $clocks]
+    continue
+  }
   if {[llength $clocks] == 0} {
-    lappend unclocked [get_full_name $pin]
+    if {[tie_net $pin] ne ""} {
+      lappend tied [get_full_name $pin]
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
     continue
   }
   if {[llength $clocks] > 1} {
@@ -95,9 +141,32 @@ set skew [expr {$insertion - [lindex $every 0 0]}]
 say $report [format "%-10s %7d %9.3f %9.3f %9.3f %9.3f" all [llength $every] [lindex $every 0 0] $mean $insertion $skew]
 say $report "SRAM clock pins among the sinks: $sram_pins"
 
+# spare report
+set failures {}
+if {[info exists ::env(CLOCK_SPARES)] && $::env(CLOCK_SPARES) ne ""} {
+  say $report "Spare flops listed in $::env(CLOCK_SPARES): [dict size $spares]"
+}
+dict for {name sink} $spares {
+  lassign $sink pin clocks
+  if {$pin eq ""} {
+    lappend failures "spare $name is not a register of the database"
+    continue
+  }
+  set net [tie_net $pin]
+  if {[llength $clocks]} {
+    set fault "is clocked by [join [lmap clock $clocks {get_property $clock full_name}] {, }]"
+  } elseif {$net eq ""} {
+    set fault "sees no clock but is on no tie cell"
+  } else {
+    say $report "spare [get_full_name $pin]: no clock, tied to $net"
+    continue
+  }
+  say $report "spare [get_full_name $pin]: $fault"
+  lappend failures "spare [get_full_name $pin] $fault"
+}
+
 # limits
 # A clock port that still drives more pins than IHP's fanout limit of 8 has no tree behind it yet.
-set failures {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set port [[ord::get_db_block] findBTerm [get_full_name $source]]
@@ -112,6 +181,9 @@ foreach clock [all_clocks] {
 }
 if {[llength $unclocked]} {
   lappend failures "[llength $unclocked] register clock pins see no clock, the first [lindex $unclocked 0]"
+}
+if {[llength $tied]} {
+  lappend failures "[lindex [lsort $tied] 0] has a tied clock and is not a listed spare ([llength $tied] such pins)"
 }
 if {$insertion > $insertion_limit} {
   lappend failures [format "insertion delay %.3f ns over the limit of %s ns" $insertion $insertion_limit]

@@ -10,6 +10,7 @@ SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 SYNCHRONIZER_FIRST_STAGES = ("u_clk_rst.u_core_reset_sync.first_stage", "u_clk_rst.u_control_reset_sync.first_stage")
 BUFFER_CELLS = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER_CELLS = re.compile(r"sg13g2_inv_\d+$")
+CONSTANTS = ("1'b0", "1'b1", "1'h0", "1'h1")
 
 
 def read_directions(paths):
@@ -75,6 +76,7 @@ class Netlist:
             text = handle.read()
         text = re.sub(r"\(\*.*?\*\)", "", text, flags=re.S)
         text = re.sub(r"//[^\n]*", "", text)
+        self.directions = directions
         self.top = re.search(r"\bmodule\s+(\w+)", text).group(1)
         self.ports = {}
         self.instances = {}
@@ -130,6 +132,20 @@ class Netlist:
                 statement.append(character)
             index += 1
 
+    def clock_tie(self, name):
+        """The net that ties a flop's clock, None for a clock driven by logic, or "open"."""
+        cell, pins = self.instances[name]
+        if "CLK" not in pins:
+            return "open"
+        net = self.resolve(pins["CLK"])
+        if net in CONSTANTS:
+            return net
+        if net in self.drivers:
+            driver_cell = self.instances[self.drivers[net][0]][0]
+            if "input" not in self.directions[driver_cell].values():
+                return net
+        return None
+
     def resolve(self, net):
         seen = set()
         while net in self.aliases and net not in seen:
@@ -150,7 +166,7 @@ def trace_chain(netlist, chain):
         if net == f"scan_in[{chain}]":
             flops.reverse()
             return flops, inverted, None
-        if net in ("1'b0", "1'b1", "1'h0", "1'h1"):
+        if net in CONSTANTS:
             return flops, inverted, f"tied to {net} at {flops[-1] + ' (SCD)' if flops else 'the output'}"
         if net in netlist.ports:
             return flops, inverted, f"reaches port {net}"
@@ -264,6 +280,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares", help="spare flops, one instance a line, to be off the chains with tied clocks")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
@@ -292,11 +309,42 @@ def main():
     for flop, chains in sorted(on_chains.items()):
         if len(chains) > 1:
             failures.append(f"{flop} is on chains {chains}")
+    spares = []
+    if arguments.spares:
+        with open(arguments.spares) as handle:
+            spares = [line.strip() for line in handle if line.strip()]
     if not any(fault for _, _, fault in traces):
-        missing = sorted(scan_flops - set(on_chains))
+        missing = sorted(scan_flops - set(on_chains) - set(spares))
         if missing:
             failures.append(f"{len(missing)} scan flops on no chain, the first {missing[0]}")
     print(f"{len(scan_flops)} scan flops in {arguments.netlist}")
+
+    # clocks of the working flops
+    working = sorted(scan_flops - set(spares))
+    ties = {flop: netlist.clock_tie(flop) for flop in working}
+    tied = [flop for flop in working if ties[flop] not in (None, "open")]
+    if tied:
+        failures.append(f"{tied[0]} has a tied clock and is not a listed spare ({len(tied)} such flops)")
+    unclocked = [flop for flop in working if ties[flop] == "open"]
+    if unclocked:
+        failures.append(f"{unclocked[0]} has an open clock pin ({len(unclocked)} such flops)")
+
+    # spare flops
+    for spare in spares:
+        if spare not in netlist.instances:
+            failures.append(f"spare {spare} is not in the netlist")
+            continue
+        faults = []
+        if spare in on_chains:
+            faults.append(f"is on chain {on_chains[spare][0]}")
+        tie = netlist.clock_tie(spare)
+        if tie is None:
+            faults.append(f"is clocked by {netlist.resolve(netlist.instances[spare][1]['CLK'])}")
+        elif tie == "open":
+            faults.append("has an open clock pin")
+        failures += [f"spare {spare} {fault}" for fault in faults]
+        state = ", ".join(faults) if faults else f"off the chains, clock tied to {tie}"
+        print(f"spare {spare}: {state}")
 
     # simulate
     results, error = simulate(netlist, arguments, traces)
@@ -322,7 +370,9 @@ def main():
 
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"SCAN SHIFT {'FAIL' if failures else 'PASS'}: {ports} chains, {sum(len(t[0]) for t in traces if not t[2])} flops")
+    chained = sum(len(flops) for flops, _, fault in traces if not fault)
+    spare_note = f", {len(spares)} spare flops" if arguments.spares else ""
+    print(f"SCAN SHIFT {'FAIL' if failures else 'PASS'}: {ports} chains, {chained} flops{spare_note}")
     return 1 if failures else 0
 
 
