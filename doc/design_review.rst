@@ -222,3 +222,132 @@ buffering SRAM outputs at the pin (worst read-data pin 61.97 fF of 64), rather t
        clock leaf buffers would fill about 89% of them.
      - In the trial the read-data registers took the first free place of four rows, within 80 um of their pins.
      - Open: the trial was withdrawn
+
+Functional ECO review (release 1.1)
+-----------------------------------
+
+The plan of release 1.1, which adds the class masks to both routed revisions of release 1.0 by a functional ECO, was
+read against the requirements, the interface and specification as built and the run records of release 1.0. Its
+covers are the runs of the functional ECO (runs/functional_eco.rst) and of the release (runs/release.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - A mask applied where ``def_tx`` decides to offer a record changes the next state of about 600 registers (the
+       512 bits of the FIFO entries, its count and the status counts). Importing the whole fan-in cones of those
+       registers brings in 600 to 1,000 unsized cells, against a patch goal of about 285 instances (0.5%).
+     - The patch changes 1.0's logic only where 1.0 and 1.1 first differ. The FIFO room that both ``accept`` and
+       ``drop`` read is gated with the mask term, and only the new registers and their cones are added.
+     - Functional ECO record: three points patched, 79 cells added in the base and 78 in the 115 MHz revision, patch
+       share 0.00142 and 0.00138 against the goal of 0.005 in each configuration (pass)
+   * - E2
+     - serious
+     - The base had +0.0002 ns of setup slack and the 115 MHz revision +0.015 ns, both in the labeler. Mask registers
+       carried through it, or a router that lengthens an untouched net (298 to 361 fF in 1.0), break them, and a
+       repair limited to the changed paths cannot mend that.
+     - The masks stay out of the compare and the labeler. ``pix_rx`` latches them with the frame and ``def_tx``
+       applies them. A repair round on sign-off's extraction of the patched database may touch any failing path
+       within the budgets.
+     - Sign-off of both 1.1 revisions (release record). The router cost an untouched labeler path 37 ps, and the
+       repair round took setup from -0.0355 to +0.2415 ns in the base and from -0.0094 to +0.0337 ns at 115 MHz
+       (functional ECO record) (pass)
+   * - E3
+     - serious
+     - The synthesized netlist has no scan flops, since the flow swaps them in, so patched registers would be plain
+       flops on no chain. ``equiv`` and ``rtl`` run with ``scan_en`` low and would not notice.
+     - Every new register is a scan flop, stitched into the chain of the nearest old register on its clock.
+     - ``make check-scan`` on both 1.1 databases: 8 chains and 6,072 flops, the 6,054 of 1.0 and the 18 new ones
+       (pass)
+   * - E4
+     - serious
+     - Widening an existing packed struct with the mask bits shifts bit indices and renames dozens of synthesized
+       flops, so the register names of 1.0 and 1.1 no longer match.
+     - Existing registers keep their names and widths, and the masks live in new registers. ``eco/masks/points.py``
+       compares the register names of the two syntheses and stops on any name that 1.1 loses.
+     - The comparison in the ECO stage: 6,054 names kept and 18 added. ``make masks-selftest`` fails on a netlist with
+       one register renamed (pass)
+   * - E5
+     - serious
+     - The plan put 1.1 in ``rtl/``, so ``make`` would synthesize 1.1 and could no longer rebuild release 1.0's
+       databases.
+     - ``rtl/``, ``design.json``, the flow and the 1.0 configurations stay as committed. 1.1 is a patch in ``eco/``
+       applied to a copy (``make r11-source``), with its own design file, configurations and folders.
+     - The ``make signoff`` run of a clean checkout of a6eb087: release 1.0's four databases equal
+       ``eco/masks/release_1.0.sha1``, and the 1.1 databases those of the staged run (release record) (pass).
+       ``make release-1.1`` rebuilds release 1.1 and compares its databases with ``eco/masks/release_1.1.sha1``
+
+Spare cell review (release 1.2)
+-------------------------------
+
+The plan of release 1.2, which places spare cells in both routed 1.1 revisions and then makes revision 1.2 in metal
+only on those spares, was read against the requirements and the project as built at release 1.1 (interface,
+specification, the functional ECO's record and scripts, the sign-off configurations, ``csr`` and ``def_tx``, the
+testbench's drivers and the clock tree and scan checks). Its covers are planned and open until release 1.2 runs them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - A flag placed beside the output logic hangs on ``def_tx``'s gated clock, which stops while ``def_tx`` is idle.
+       After a held frame drains, a ``CLEAR_COUNTERS`` write reaches no clock edge and STATUS bit 4 stays 1. ``csr``,
+       which holds the clear, the counters and the read data, sits far from ``def_tx``, and two nets would cross the
+       die.
+     - The flag is a register in ``csr`` beside the counters, on the ungated ``clk`` and cleared by the counters'
+       clear. The metal stage finds its clock leaf through a counter register and refuses a leaf behind a clock gate
+       or the divider.
+     - The held-frame case and its testbench run (a held frame, drained, 20 idle cycles, the clear, then STATUS bit 4
+       reads 0), and ``equiv`` and ``rtl`` of both 1.2 sign-offs (open)
+   * - G2
+     - serious
+     - ``bench`` counts only the twelve runs, the mask runs are an extra bench, and the twelve never read STATUS
+       bit 4. A ``[[fault]]`` of the new logic that only ``bench`` could catch passes it, and the ``faults`` check
+       then fails every configuration that carries the entry.
+     - The twelve runs check STATUS bit 4 against the model. A fault that only the mask runs see gets an entry whose
+       ``command`` runs them on the planted copy. Each entry is tried once on a scratch copy before it is committed.
+     - The ``faults`` check of the 1.1 and 1.2 configurations (open)
+   * - G3
+     - serious
+     - A metal-only stage can neither insert diodes nor place fill again, yet rerouted long nets break antenna rules
+       again, as four inputs did in 1.0's 115 MHz GDS (ratios 203 to 205 of 200). Either the antenna checks fail or
+       ``base_layers`` does.
+     - Every cluster holds spare antenna diodes. The metal stage is a script of its own without fill removal,
+       detailed placement, fill placement or diode insertion. It repairs antennas only with spares, layer changes and
+       reroutes, and compares every instance with the spares database before it writes GDS.
+     - ``frozen`` with ``base_layers``, sign-off's antenna check, and the strict antenna deck on both 1.2 GDS (open)
+   * - G4
+     - serious
+     - The 115 MHz revision has 34 ps of setup slack and its skew is 48 ps under the limit. In 1.1 the router's new
+       wires cost an untouched labeler path 37 ps, and a metal change that may not size cells has no fix for such a
+       loss.
+     - A repair round on the spares database (sizing and hold buffers, inside the 4%) reaches a margin, stated in
+       advance, that the metal change may spend. Clusters are kept off cells on paths with less than about 100 ps of
+       slack, and slack and skew are recorded for each stage.
+     - The checks of both spares databases, and the slack table of the metal ECO record (runs/metal_eco.rst) (open)
+   * - G5
+     - serious
+     - The clock tree check fails on any register clock pin that sees no clock, so the tied clocks of about 40 spare
+       flops fail ``make signoff`` at its checks.
+     - One list of spare flops, made by the naming query, is read by both the scan and the clock tree checks. Both
+       still fail on any other register that is off a chain or unclocked.
+     - The scan and clock tree checks on both 1.2 databases, and their selftest, in which a working flop with a tied
+       clock fails (open)
+
+The same review asked that the content stamps which replace make's dates leave out the extraction's date header.
+``scripts/content_stamp.py`` hashes each SPEF without its ``*DATE`` line, and the closure ECO, both 115 MHz rounds,
+both 1.1 repair rounds and the views depend on those stamps. Sign-off run again on an unchanged database therefore
+remakes none of them.

@@ -35,7 +35,7 @@ $(1): $(ECO115_DESIGN)/$(1)/6_final.gds
 
 # repair, legalization, rerouting of the changed nets and fill
 $(ECO115_DESIGN)/$(1)/6_1_fill.odb: $(ECO115_DESIGN)/$(eco115_start_$(1))/6_final.odb \
-  $(foreach corner,$(ECO115_CORNERS),$(eco115_spef_$(1))/$(corner).spef) \
+  $(call stamp,$(foreach corner,$(ECO115_CORNERS),$(eco115_spef_$(1))/$(corner).spef)) \
   eco/eco115.tcl eco/constraints/flow.sdc eco/constraints/func.sdc
 	@mkdir -p $$(@D)
 	cp $(ECO115_DESIGN)/$(eco115_start_$(1))/6_final.odb $$(@D)/5_eco_in.odb
@@ -68,6 +68,8 @@ $(foreach corner,$(ECO115_CORNERS),build/signoff/$(1)_slack/parasitics/$(corner)
 endef
 
 $(foreach round,$(ECO115_ROUNDS),$(eval $(call eco115_round,$(round))))
+.SECONDARY: $(call stamp,$(foreach round,$(ECO115_ROUNDS),\
+  $(foreach corner,$(ECO115_CORNERS),$(eco115_spef_$(round))/$(corner).spef)))
 
 # full sign-off of a round
 # The last round's goes to build/signoff/eco115, where the views take its parasitics; the verdict is

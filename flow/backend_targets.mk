@@ -65,8 +65,10 @@ $(foreach corner,$(ECO_CORNERS),$(ECO_SPEF_DIR)/$(corner).spef) &: $(FLOW_RESULT
 	tail -3 build/signoff_base.log
 	test -s $(ECO_SPEF_DIR)/slow_1p08V_125C.spef && test -s $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/scripts/eco.tcl \
-  $(foreach corner,$(ECO_CORNERS),$(ECO_SPEF_DIR)/$(corner).spef)
+ECO_SPEF_STAMPS := $(call stamp,$(foreach corner,$(ECO_CORNERS),$(ECO_SPEF_DIR)/$(corner).spef))
+.SECONDARY: $(ECO_SPEF_STAMPS)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/scripts/eco.tcl $(ECO_SPEF_STAMPS)
 	@mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc

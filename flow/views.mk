@@ -125,14 +125,22 @@ $(VIEWS_WORK)/$(1)/elaenia_aoi_$(2).sdc: $(call views_sdc,$(1),$(3)) $(VIEWS_WOR
 endef
 
 # parasitics and Liberty at one corner
-# The SPEF must come from a sign-off run on this database, so one older than the database stops the build.
+# The SPEF must come from a sign-off run on this database, so one older than the database stops the build. The copy
+# follows the SPEF's content through a stamp, so that sign-off run again on the same database remakes no view.
+views_spef = $(call views_signoff,$(1))/parasitics/$(2).spef
+
 define views_corner
-$(VIEWS_WORK)/$(1)/elaenia_aoi_$(2).spef: $(call views_signoff,$(1))/parasitics/$(2).spef \
-  $(call views_results,$(1))/6_final.odb
+.SECONDARY: $(VIEWS_WORK)/work/$(1)/signoff_$(2).sha1
+$(VIEWS_WORK)/work/$(1)/signoff_$(2).sha1: $(call views_spef,$(1),$(2))
 	@mkdir -p $$(@D)
-	@test $$< -nt $(call views_results,$(1))/6_final.odb || \
-	  { echo "views: $$< is older than the $(1) database; run its sign-off first"; exit 1; }
-	cp $$< $$@
+	$(CONTENT_STAMP) --stamp $$@ $$<
+
+$(VIEWS_WORK)/$(1)/elaenia_aoi_$(2).spef: $(VIEWS_WORK)/work/$(1)/signoff_$(2).sha1 $(call views_results,$(1))/6_final.odb
+	@mkdir -p $$(@D)
+	@test $(call views_spef,$(1),$(2)) -nt $(call views_results,$(1))/6_final.odb || \
+	  { echo "views: $(call views_spef,$(1),$(2)) is older than the $(1) database; run its sign-off first"; \
+	    exit 1; }
+	cp $(call views_spef,$(1),$(2)) $$@
 
 $(VIEWS_WORK)/work/$(1)/model_$(2).lib: $(call views_results,$(1))/6_final.odb \
   $(VIEWS_WORK)/$(1)/elaenia_aoi_$(2).spef $(VIEWS_WORK)/work/$(1)/model_func.sdc flow/scripts/views_timing.tcl

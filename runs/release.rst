@@ -151,13 +151,32 @@ The 115 MHz revision (``signoff run signoff/elaenia_aoi_eco_r11.toml --release``
     figures: bench_tile_cycles=160 synth_cells=92051 die_area_um2=3.8621e+06 core_area_um2=3.7748e+06 cell_area_um2=9.0353e+05 wire_length_um=3.026e+06 power_mw=40.941 period_ns=8.6957 setup_slack_ns=0.033709 hold_slack_ns=0.067462 timed_endpoints=37124 exceptions=5 excepted_endpoints=8 max_delays_ns=8.6957 die_aspect=1.6001 patch_share=0.001378 disturbed_share=0.012695
     SIGNOFF PASS elaenia_aoi_eco_r11: 31 passed; not applicable: rebuilt, levels, faults
 
+Clean-checkout run of 8cb44e2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 8cb44e2 differs from 34cfa25 only in ``.ci/run`` and the records (README, ``runs/``), so its build is the
+release's. One ``make signoff`` of a clean checkout of 8cb44e2, with ``build/`` an empty folder under ``/var/cache``
+and the specification's lock beside the checkout, on 15 cores, exited 0 after 3 hours 22 minutes. In that run:
+
+- release 1.0's base gave ``SIGNOFF PASS elaenia_aoi: 30 passed``, and its four databases printed ``OK`` against
+  ``eco/masks/release_1.0.sha1``;
+- both 1.1 configurations gave ``SIGNOFF PASS elaenia_aoi_r11: 31 passed`` and
+  ``SIGNOFF PASS elaenia_aoi_eco_r11: 31 passed``, on databases with the SHA-1 given above (``af55b262`` base,
+  ``702f5a06`` 115 MHz);
+- the project's own scripts passed on both 1.1 databases: scan shift through 8 chains and 6,072 flops, the
+  four-state reset, the clock tree at 2.278/0.538 ns (base) and 2.293/0.552 ns (115 MHz), and the strict antenna
+  deck with 0 items on both GDS;
+- every figure of the README's 1.1 table came out the same.
+
+So release 1.1 now also has ``make``'s own verdict from one clean-checkout run of its build.
+
 What failed or went unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The one ``make signoff`` of a clean checkout ran at a6eb087, and both of its 1.1 sign-offs failed ``record`` (a
+- The first ``make signoff`` of a clean checkout ran at a6eb087, and both of its 1.1 sign-offs failed ``record`` (a
   figure missing from the recorded rows), so that run's own verdict lines are ``SIGNOFF FAIL``, and make exited 2.
-  The ``SIGNOFF PASS`` of release 1.1 comes from the two ``--release`` runs at 34cfa25 on that run's databases.
-  No clean-checkout ``make signoff`` of 34cfa25 has run; it differs from a6eb087 only in ``runs/signoff.csv``.
+  The ``--release`` runs at 34cfa25 on that run's databases passed, and the later clean-checkout run of 8cb44e2
+  above passed as a whole.
 - DRC at a release ran the kit's main rules only ("the kit's extra rules were not run: this is a release of over
   10,000 cells"); the sign-off runs inside ``make signoff`` ran the main and the extra rules, and both passed.
   Density was not checked ("density was not checked").

@@ -53,6 +53,10 @@ MASKS_SETUP_MARGIN ?= 0.03
 masks_diodes_r11_eco115 := s_ref_tdata[58] s_ref_tdata[59] s_ref_tdata[62] s_ref_tdata[63]
 MASKS_HOLD_MARGIN ?= 0.02
 
+# stamps of the patched database's extraction
+masks_patch_stamps = $(call stamp,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,\
+  build/signoff/$(1)_patch/parasitics/$(corner).spef))
+
 # final report, GDS and picture of a variant
 define masks_final
 $(MASKS_RESULTS)/$(1)/6_final.odb: $(MASKS_RESULTS)/$(1)/6_1_fill.odb
@@ -72,7 +76,7 @@ $(1): $(MASKS_RESULTS)/$(1)/6_final.gds
 
 # patch, legalization, rerouting of the changed nets and fill
 $(MASKS_RESULTS)/$(1)_patch/6_1_fill.odb: $(MASKS_RESULTS)/$(masks_start_$(1))/6_final.odb $(MASKS_SOURCE)/points.tcl \
-  eco/masks/masks.tcl eco/masks/stage.tcl
+  eco/masks/masks.tcl eco/masks/stage.tcl eco/masks/lookup.tcl
 	@mkdir -p $$(@D)
 	cp $(MASKS_RESULTS)/$(masks_start_$(1))/6_final.odb $$(@D)/5_eco_in.odb
 	cp $(MASKS_RESULTS)/$(masks_start_$(1))/6_final.sdc $$(@D)/5_eco_in.sdc
@@ -93,7 +97,7 @@ build/signoff/$(1)_patch/parasitics/slow_1p08V_125C.spef build/signoff/$(1)_patc
 
 # repair round
 $(MASKS_RESULTS)/$(1)/6_1_fill.odb: $(MASKS_RESULTS)/$(1)_patch/6_final.odb eco/masks/repair.tcl eco/masks/stage.tcl \
-  build/signoff/$(1)_patch/parasitics/slow_1p08V_125C.spef build/signoff/$(1)_patch/parasitics/fast_1p32V_m40C.spef
+  $(call masks_patch_stamps,$(1))
 	@mkdir -p $$(@D)
 	cp $(MASKS_RESULTS)/$(1)_patch/6_final.odb $$(@D)/5_eco_in.odb
 	cp $(MASKS_RESULTS)/$(1)_patch/6_final.sdc $$(@D)/5_eco_in.sdc
@@ -113,6 +117,7 @@ endef
 
 $(foreach revision,$(MASKS_REVISIONS),$(eval $(call masks_revision,$(revision)))\
   $(eval $(call masks_final,$(revision)_patch))$(eval $(call masks_final,$(revision))))
+.SECONDARY: $(foreach revision,$(MASKS_REVISIONS),$(call masks_patch_stamps,$(revision)))
 
 # The two revisions run side by side on cores of their own.
 r11_base signoff-r11_base: MASKS_CPUS = 0-6
@@ -121,20 +126,28 @@ $(foreach revision,$(MASKS_REVISIONS),$(eval $(revision) signoff-$(revision): MA
 
 signoff-masks: $(foreach revision,$(MASKS_REVISIONS),signoff-$(revision))
 
-# release 1.0's databases, byte for byte
-.PHONY: check-release-1.0 check-release-1.0-selftest masks-selftest
+# released databases, byte for byte
+# Each list has a case in tests/cases with one digest changed, on which the comparison must fail.
+define release_check
+.PHONY: check-release-$(1) check-release-$(1)-selftest
 
-check-release-1.0:
-	grep -v '^#' eco/masks/release_1.0.sha1 | sha1sum -c
-	$(MAKE) check-release-1.0-selftest
+check-release-$(1):
+	grep -v '^#' eco/masks/release_$(1).sha1 | sha1sum -c
+	$$(MAKE) check-release-$(1)-selftest
 
-check-release-1.0-selftest:
-	@expected=$$(head -1 tests/cases/release_1p0_changed.sha1 | sed 's/^# expect: //'); \
-	if grep -v '^#' tests/cases/release_1p0_changed.sha1 | sha1sum -c > build/release_1p0_selftest.log 2>&1; then \
-	  echo "FAIL tests/cases/release_1p0_changed.sha1: the comparison passed"; exit 1; fi; \
-	grep -q ": $$expected\$$" build/release_1p0_selftest.log || \
-	  { echo "FAIL tests/cases/release_1p0_changed.sha1: no '$$expected' in:"; cat build/release_1p0_selftest.log; exit 1; }; \
-	echo "ok tests/cases/release_1p0_changed.sha1: $$expected"
+check-release-$(1)-selftest:
+	@expected=$$$$(head -1 tests/cases/release_$(2)_changed.sha1 | sed 's/^# expect: //'); \
+	if grep -v '^#' tests/cases/release_$(2)_changed.sha1 | sha1sum -c > build/release_$(2)_selftest.log 2>&1; then \
+	  echo "FAIL tests/cases/release_$(2)_changed.sha1: the comparison passed"; exit 1; fi; \
+	grep -q ": $$$$expected\$$$$" build/release_$(2)_selftest.log || \
+	  { echo "FAIL tests/cases/release_$(2)_changed.sha1: no '$$$$expected' in:"; cat build/release_$(2)_selftest.log; exit 1; }; \
+	echo "ok tests/cases/release_$(2)_changed.sha1: $$$$expected"
+endef
+
+$(eval $(call release_check,1.0,1p0))
+$(eval $(call release_check,1.1,1p1))
+
+.PHONY: masks-selftest
 
 # The register names of 1.1 must keep every 1.0 name, so a netlist that loses one stops the points.
 masks-selftest: $(MASKS_RESULTS)/base/1_2_yosys.v

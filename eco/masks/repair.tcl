@@ -17,7 +17,13 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# The clock tree stays as it is.
+# The clock tree stays as it is. Cells and nets that were dont_touch before the round (spares) stay so after it.
+set untouched_before [dict create]
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[$object isDoNotTouch]} {
+    dict set untouched_before $object 1
+  }
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -39,8 +45,11 @@ global_route -start_incremental
 
 # Only failing paths are touched, with a small margin for the estimated wires of the cells that change.
 # A repair with nothing to do is left out, since the resizer builds its trees even then.
+# MASKS_SETUP_OPTIONS can add flags: on the spares databases the buffer removal stopped on a net that the
+# insertion routed (GRT-0703, no route segment at a pin).
+set setup_options [expr {[info exists ::env(MASKS_SETUP_OPTIONS)] ? $::env(MASKS_SETUP_OPTIONS) : ""}]
 if {[sta::worst_slack_cmd max] < $::env(MASKS_SETUP_MARGIN)} {
-  repair_timing -setup -setup_margin $::env(MASKS_SETUP_MARGIN) -skip_pin_swap -skip_buffering -verbose
+  repair_timing -setup -setup_margin $::env(MASKS_SETUP_MARGIN) -skip_pin_swap -skip_buffering {*}$setup_options -verbose
 }
 if {[sta::worst_slack_cmd min] < $::env(MASKS_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(MASKS_HOLD_MARGIN) -setup_margin 0.0 -verbose
@@ -66,14 +75,9 @@ foreach port $::env(MASKS_DIODE_PORTS) {
   utl::info FLW 953 "$port: a diode beside [$gate getName]."
 }
 
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-  }
-}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[$object isDoNotTouch] && ![dict exists $untouched_before $object]} {
+    $object setDoNotTouch 0
   }
 }
 
