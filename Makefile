@@ -64,21 +64,31 @@ include eco/held/held.mk
 include flow/views.mk
 
 # full rebuild to GDS and the whole sign-off, hours, outside CI
-# Release 1.0's databases are rebuilt and compared by SHA-1 with the release, then revision 1.1 is patched
-# into both layout revisions, signed off, checked by the project's own scripts, and given its views.
+# Release 1.0's and 1.1's databases are rebuilt and compared by SHA-1 with those releases. Then the spare fabric goes
+# into both 1.1 revisions, with a repair round and the checks that a metal change relies on, revision 1.2 is made
+# in metal on the spares, signed off and checked by the project's own scripts, and its views are written.
 R11_REVISIONS := r11_base r11_eco115
+R12_SPARES := spares_base spares_eco115
+R12_REVISIONS := r12_base r12_eco115
 
 signoff: place backend eco signoff-full check-floorplan checks-selftest
 	$(MAKE) eco115
 	$(MAKE) check-release-1.0
 	$(MAKE) r11-synth
 	$(MAKE) -j2 $(R11_REVISIONS)
-	$(MAKE) -j2 $(foreach revision,$(R11_REVISIONS),signoff-$(revision))
-	$(MAKE) -j2 $(foreach revision,$(R11_REVISIONS),checks-$(revision))
-	$(MAKE) patch-images
-	$(MAKE) views views-selftest REVISION_VARIANTS="$(R11_REVISIONS)" VIEWS_CPUS=0-13
-	@tail -qn1 build/signoff_full.log $(foreach revision,$(R11_REVISIONS),build/signoff_$(revision).log)
-	@test "$$(tail -qn1 $(foreach revision,$(R11_REVISIONS),build/signoff_$(revision).log) | grep -c '^SIGNOFF PASS')" = 2
+	$(MAKE) check-release-1.1
+	$(MAKE) r12-synth held-registers
+	$(MAKE) -j2 $(R12_SPARES)
+	$(MAKE) -j2 $(foreach revision,$(R12_SPARES),signoff-$(revision))
+	$(MAKE) spares-distance
+	$(MAKE) -j2 $(R12_REVISIONS)
+	$(MAKE) -j2 $(foreach revision,$(R12_REVISIONS),signoff-$(revision))
+	$(MAKE) -j2 $(foreach revision,$(R12_REVISIONS),checks-$(revision))
+	$(MAKE) spares-images
+	$(MAKE) views views-selftest REVISION_VARIANTS="$(R12_REVISIONS)" VIEWS_CPUS=0-13
+	@tail -qn1 build/signoff_full.log $(foreach revision,$(R12_SPARES) $(R12_REVISIONS),build/signoff_$(revision).log)
+	@test "$$(tail -qn1 $(foreach revision,$(R12_SPARES),build/signoff_$(revision).log) | grep -c '^SIGNOFF PARTIAL')" = 2
+	@test "$$(tail -qn1 $(foreach revision,$(R12_REVISIONS),build/signoff_$(revision).log) | grep -c '^SIGNOFF PASS')" = 2
 
 # release 1.0 as it was signed off: the base, both rounds of the 115 MHz ECO and their views
 release-1.0: place backend eco signoff-full check-floorplan check-reset-x checks-selftest

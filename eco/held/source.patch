@@ -2,8 +2,8 @@ Revision 1.2 of the RTL and testbench (STATUS.OUTPUT_HELD, ID minor revision), a
 Written with diff -ruN between the two trees; make r12-source applies it after the 1.1 patch to a copy in build/r12.
 
 diff -ruN a/rtl/csr.sv b/rtl/csr.sv
---- a/rtl/csr.sv
-+++ b/rtl/csr.sv
+--- a/rtl/csr.sv	2026-12-25 15:57:47.110343012 +0000
++++ b/rtl/csr.sv	2026-12-25 15:57:47.115321862 +0000
 @@ -2,6 +2,7 @@
  // The slave and the configuration registers run on clk_ctl and are reset by the control reset. The event counters
  // run on clk, so that events one clk cycle apart are all counted, and are reset by the core reset. Reads of the
@@ -53,8 +53,8 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
        REG_BANDS_DONE[7:2]: read_data = counter[COUNT_BANDS_DONE];
        REG_RECORDS_SENT[7:2]: read_data = counter[COUNT_RECORDS_SENT];
 diff -ruN a/rtl/elaenia_aoi.sv b/rtl/elaenia_aoi.sv
---- a/rtl/elaenia_aoi.sv
-+++ b/rtl/elaenia_aoi.sv
+--- a/rtl/elaenia_aoi.sv	2026-12-25 15:57:47.110629519 +0000
++++ b/rtl/elaenia_aoi.sv	2026-12-25 15:57:47.115504263 +0000
 @@ -414,6 +414,11 @@
      .status_waiting     (status_waiting)
    );
@@ -78,8 +78,8 @@ diff -ruN a/rtl/elaenia_aoi.sv b/rtl/elaenia_aoi.sv
  
  endmodule
 diff -ruN a/rtl/elaenia_pkg.sv b/rtl/elaenia_pkg.sv
---- a/rtl/elaenia_pkg.sv
-+++ b/rtl/elaenia_pkg.sv
+--- a/rtl/elaenia_pkg.sv	2026-12-25 15:57:47.110726069 +0000
++++ b/rtl/elaenia_pkg.sv	2026-12-25 15:57:47.115619114 +0000
 @@ -49,7 +49,7 @@
    localparam logic [7:0] REG_LINE_ERRORS = 8'h38;
  
@@ -90,8 +90,8 @@ diff -ruN a/rtl/elaenia_pkg.sv b/rtl/elaenia_pkg.sv
    // register reset values
    localparam logic [7:0] DEFAULT_PIXEL_THRESHOLD = 8'd128;
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst
-+++ b/tb/README.rst
+--- a/tb/README.rst	2026-12-25 15:57:47.110865896 +0000
++++ b/tb/README.rst	2026-12-25 15:57:50.771283730 +0000
 @@ -21,7 +21,13 @@
  overflow tiles and the skipped tiles must fit the expected records of the bands it covers. Skipped tiles are the last
  tiles of a band, so the check tries every split of the skipped count over the covered bands. Drops and skips are
@@ -136,10 +136,23 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         (``SLVERR``), reserved bits, ``BANDS`` of 0, ``MASK_EXTRA`` and ``MASK_MISSING`` alone, together and with
         ``CLEAR_COUNTERS``, byte lanes, address bits 1:0, write address and data apart, a new access while a response
         waits, a read and a write of one register together, ``CLEAR_COUNTERS`` inside a run of line errors
-@@ -132,6 +140,42 @@
+@@ -132,6 +140,55 @@
         the status records' ``sent`` and ``dropped`` must add up to the model's records of each band, and at least
         one status record must be merged
  
++The sign-off configurations of revisions 1.1 and 1.2 plant hand-made mutants of the mask logic as faults. Two
++mutants of the mask table in ``pix_rx`` change nothing at the ports and have no entry. Their patches stay in
++``tests/faults`` and pass every run.
++
++``pix_rx_mask_every_cycle`` writes the table in every ``clk`` cycle instead of at a frame's first beat only. Between
++two first beats it writes the entry of the next frame number, which until then belongs to the frame eight numbers
++before it. That frame left ``def_tx`` long before, because at most four frames are in flight below the receiver. The
++next first beat writes the entry again with the ``CONTROL`` value of that cycle, as the design does.
++
++``pix_rx_mask_no_reset`` takes the reset off the table. Every frame writes its own entry at its first beat, before any
++of its tiles can reach ``def_tx``, and ``def_tx`` reads the table only for a blob of a frame in flight. An entry left
++from before a reset is therefore never read.
++
 +Runs of the output held flag
 +----------------------------
 +
@@ -180,8 +193,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  cycles between a port event and its count, which must be the same at both ``clk`` phases of the clear.
  
 diff -ruN a/tb/bench_cases.svh b/tb/bench_cases.svh
---- a/tb/bench_cases.svh
-+++ b/tb/bench_cases.svh
+--- a/tb/bench_cases.svh	2026-12-25 15:57:47.110970393 +0000
++++ b/tb/bench_cases.svh	2026-12-25 15:57:47.115866373 +0000
 @@ -231,6 +231,7 @@
        "resets_core", "resets_control": names = '{"workload", "config_change"};
        "resets_both", "registers", "line_errors": names = '{"config_change"};
@@ -191,8 +204,8 @@ diff -ruN a/tb/bench_cases.svh b/tb/bench_cases.svh
      endcase
      foreach (names[i]) begin
 diff -ruN a/tb/bench_checks.svh b/tb/bench_checks.svh
---- a/tb/bench_checks.svh
-+++ b/tb/bench_checks.svh
+--- a/tb/bench_checks.svh	2026-12-25 15:57:47.108663332 +0000
++++ b/tb/bench_checks.svh	2026-12-25 15:57:47.115975762 +0000
 @@ -120,3 +120,61 @@
      previous_rdata = s_csr_rdata;
      previous_rready = s_csr_rready;
@@ -256,8 +269,8 @@ diff -ruN a/tb/bench_checks.svh b/tb/bench_checks.svh
 +    end
 +  endfunction
 diff -ruN a/tb/bench_drivers.svh b/tb/bench_drivers.svh
---- a/tb/bench_drivers.svh
-+++ b/tb/bench_drivers.svh
+--- a/tb/bench_drivers.svh	2026-12-25 15:57:47.111062827 +0000
++++ b/tb/bench_drivers.svh	2026-12-25 15:57:47.116102682 +0000
 @@ -24,6 +24,7 @@
    // record sink
    int ready_mode;
@@ -323,8 +336,8 @@ diff -ruN a/tb/bench_drivers.svh b/tb/bench_drivers.svh
          fail($sformatf("read of %02h was lost", s_csr_araddr));
        end else if (check > 0 && read_result_response !== OKAY) begin
 diff -ruN a/tb/bench_held_runs.svh b/tb/bench_held_runs.svh
---- a/tb/bench_held_runs.svh
-+++ b/tb/bench_held_runs.svh
+--- a/tb/bench_held_runs.svh	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/bench_held_runs.svh	2026-12-25 15:57:47.116224769 +0000
 @@ -0,0 +1,234 @@
 +// Runs of STATUS.OUTPUT_HELD (revision 1.2)
 +
@@ -561,8 +574,8 @@ diff -ruN a/tb/bench_held_runs.svh b/tb/bench_held_runs.svh
 +    end
 +  end
 diff -ruN a/tb/bench_runs.svh b/tb/bench_runs.svh
---- a/tb/bench_runs.svh
-+++ b/tb/bench_runs.svh
+--- a/tb/bench_runs.svh	2026-12-25 15:57:47.111291320 +0000
++++ b/tb/bench_runs.svh	2026-12-25 15:57:47.116419365 +0000
 @@ -43,10 +43,15 @@
      check_counters(frame_plan.size(), 0, 32'hF);
    endtask
@@ -613,8 +626,8 @@ diff -ruN a/tb/bench_runs.svh b/tb/bench_runs.svh
  
    // A reference source at one beat in twelve cycles is behind the camera, so tiles at the end of
 diff -ruN a/tb/elaenia_aoi_tb.sv b/tb/elaenia_aoi_tb.sv
---- a/tb/elaenia_aoi_tb.sv
-+++ b/tb/elaenia_aoi_tb.sv
+--- a/tb/elaenia_aoi_tb.sv	2026-12-25 15:57:47.111413509 +0000
++++ b/tb/elaenia_aoi_tb.sv	2026-12-25 15:57:47.116593620 +0000
 @@ -21,7 +21,7 @@
    localparam logic [7:0] REGISTER_TILES_SKIPPED = 8'h34;
    localparam logic [7:0] REGISTER_LINE_ERRORS = 8'h38;
