@@ -309,6 +309,70 @@ In scan shift ``test_mode`` and ``scan_en`` are held high and ``clk`` runs at 25
 the divider too, and takes the reset synchronizers out of the path. The eight chains run from ``scan_in[i]`` to
 ``scan_out[i]`` and hold every register of the block. In operation both ``test_mode`` and ``scan_en`` must be tied low.
 
+Spare cells
+-----------
+
+From release 1.2 both layout revisions carry 32 clusters of spare cells, so that a change found once the base layers
+are fixed can be made in metal alone. The clusters sit at the same places in both revisions, on sites that were free
+in both, so one metal fix serves both. They are spread over the standard-cell area and are denser by csr, def_tx,
+pix_rx, ref_rx, the labeler's control, the tracker and the argmin. They keep out of the macro halos (20 um), out of the
+channels in front of the SRAM pins (60 um deep), where the routing is tight, and 4 um away from every cell on a path
+with less than 100 ps of setup slack at 115 MHz. Every register lies within 450 um (Manhattan) of a spare flop, and
+half of them within about 130 um. The map is in the metal ECO's run record.
+
+Each cluster ``NN`` holds 20 cells, named ``spare_cNN_<role>``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Role
+     - Cell
+     - Note
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - scan flop with reset, the flow's own kind
+   * - ``inv0``, ``inv1``
+     - ``sg13g2_inv_1``
+     -
+   * - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     -
+   * - ``and2``, ``or2``
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     -
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - also an AND2 with one input on a tie
+   * - ``a21oi``, ``o21ai``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - a NOR2 or NAND2 with two inputs joined
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - drives a long new net
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - hold repair
+   * - ``diode0``, ``diode1``
+     - ``sg13g2_antennanp``
+     - antenna repair, since a metal change cannot add a diode
+   * - ``tie0`` to ``tie3``
+     - ``sg13g2_tielo``
+     - drive nets ``spare_cNN_low0`` to ``low3``, at most eight inputs each
+
+Every input of a spare, the flop's ``CLK``, ``RESET_B``, ``SCE`` and ``SCD`` included, is tied low by its cluster's tie
+cells, and every output is open. A spare is free while all its inputs are on its cluster's tie nets. The spares are
+``dont_touch`` in the database, so no repair sizes or removes them.
+
+A metal change takes free spares by name, nearest the point that it changes, moves their inputs from the tie nets to
+the nets that they read and gives their outputs new nets. A spare flop joins a leaf of the clock tree that has room
+for another sink (Liberty's fanout limit of 8), the reset and scan-enable nets of a register beside it, and the scan
+chain after its nearest register on the same clock. The clock tree's nets have no non-default routing rule from
+release 1.2 on, because the router rips up every net with such a rule whenever it runs, so a metal change reroutes only
+the nets that it changes. Where a rerouted net breaks the antenna rule, a spare diode of the nearest cluster joins it.
+The stage then compares every instance, fill included, with the spares database before it writes the GDS. Release 1.2's
+own change (``eco/spares/metal.tcl``) is the worked example, and its run record lists the spares that it used.
+
 Views
 -----
 

@@ -104,9 +104,11 @@ max = 0.015
 figure = "period_ns"
 max = 8.6957
 
-# Every change since the base's closure database, as a share of it: the timing ECO of release 1.0 (300 added,
-# 222 resized, 123 moved, none removed), the 1.1 patch and repair (78 added, 1 resized) and this database's own.
+# Every change since the base's closure database, as a share of its 57,031 placed cells: the timing ECO of release 1.0
+# (300 added, 222 resized, 123 moved), the 1.1 patch and repair (78 added, 1 resized), the 65 antenna diodes of the
+# insertion (64 spares and one on a rerouted clock net), which the frozen check does not count as cells, and this
+# database's own counts.
 [[goal]]
 figure = "disturbed_share"
-value = "(645 + 79 + cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed - 300 - 78)"
+value = "(645 + 79 + 65 + cells_added + cells_removed + cells_resized + cells_moved) / 57031"
 max = 0.04

@@ -1,11 +1,12 @@
-# Elaenia-AOI sign-off configuration: revision 1.2 (output held flag) on the 110 MHz layout
+# Elaenia-AOI sign-off configuration: revision 1.2 (output held flag) in metal on the spares database of the
+# 110 MHz layout
 include = ["signoff/elaenia_aoi.limits.toml", "signoff/elaenia_aoi.power.toml"]
 design = "eco/held/design.json"
 patience = 6
 
-# The revision's variant, which -D variant=NAME replaces for the patch before its repair round
+# The revision's variant
 [vars]
-variant = "r11_base"
+variant = "r12_base"
 results = "build/flow/results/ihp-sg13g2/elaenia_aoi"
 
 [files]
@@ -13,12 +14,13 @@ synth = "$results/r12_synth/1_2_yosys.v"
 odb = "$results/$variant/6_final.odb"
 gds = "$results/$variant/6_final.gds"
 
-# The logic changes by design, so it is proved against the 1.1 RTL and netlist instead.
+# The logic changes by design, so it is proved against the 1.2 RTL and netlist instead. The change is made in metal
+# alone, so every cell, fill included, keeps its master and place.
 [frozen]
-start = "$results/closure/6_final.odb"
-keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_csr.mask_extra$_DFFE_PN0P_", "u_csr.mask_missing$_DFFE_PN0P_", "u_pix_rx.frame_masks*"]
-reason = "the 18 registers of 1.1 hang on existing clock leaves that had room for them"
+start = "$results/spares_base/6_final.odb"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "base_layers"]
+except = ["spare_c01_flop"]
+reason = "the spare flop that holds OUTPUT_HELD now hangs on a leaf of the ungated clk tree, beside csr's counters"
 
 # modes
 [[mode]]
@@ -86,11 +88,11 @@ plusargs = [
   "+test=held_none",
 ]
 
-# the functional patch alone, as a share of the start database's placed cells
+# the metal change alone: no cell added, removed, resized or moved
 [[goal]]
-figure = "patch_share"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
-max = 0.005
+figure = "metal_change"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 0
 
 # Hand-made mutants of the 1.1 logic, as in the 1.1 configurations but planted in build/r12, and those of the 1.2
 # flag. The 1.1 ones cost some 6 minutes a configuration and run at a release only. The flag's mutants that only

@@ -43,6 +43,23 @@ begin_stage
 global_route -end_incremental
 global_route -start_incremental
 
+# MASKS_UPSIZE names cells that take the next drive strength of their kind (_1 to _2). On the base's spares database
+# the router's new wires took one long net to 300.8 fF of its driver's 300 at sign-off, which the resizer, on its own
+# estimate of the wires, leaves alone.
+foreach name [expr {[info exists ::env(MASKS_UPSIZE)] ? $::env(MASKS_UPSIZE) : ""}] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "MASKS_UPSIZE: no instance $name"
+  }
+  set size [regsub {_1$} [[$inst getMaster] getName] _2]
+  set master [[ord::get_db] findMaster $size]
+  if {$master eq "NULL" || $size eq [[$inst getMaster] getName]} {
+    error "MASKS_UPSIZE: $name ([[$inst getMaster] getName]) has no next size $size"
+  }
+  $inst swapMaster $master
+  utl::info FLW 955 "$name is now $size."
+}
+
 # Only failing paths are touched, with a small margin for the estimated wires of the cells that change.
 # A repair with nothing to do is left out, since the resizer builds its trees even then.
 # MASKS_SETUP_OPTIONS can add flags: on the spares databases the buffer removal stopped on a net that the

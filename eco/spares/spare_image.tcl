@@ -24,15 +24,17 @@ foreach inst [$block getInsts] {
     select -type Inst -name [$inst getName] -highlight 1
   }
 }
-save_image -resolution $::env(IMAGE_RESOLUTION) \
-  -display_option {Nets/Signal false} -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set die [$block getDieArea]
+save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $microns} }] \
+  -resolution $::env(IMAGE_RESOLUTION) -display_option {Nets/Signal false} -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Clock false} -display_option {Misc/Instances/Names false} $::env(IMAGE_PNG)
 utl::info FLW 978 "[llength $used] spares in use."
 
 if {[llength $used]} {
-  clear_selections
+  gui::clear_selections
   set xs {}
   set ys {}
+  # csr's corner: the spares below 400 um, not those by def_tx's output
   foreach inst $used {
     if {[lindex [$inst getLocation] 1] > 400 * $microns} {
       continue

@@ -12,6 +12,10 @@ spares_config_spares_eco115 := signoff/elaenia_aoi_eco_spares.toml
 spares_setup_margin_spares_base := 0.05
 spares_setup_margin_spares_eco115 := 0.05
 SPARES_HOLD_MARGIN := 0.03
+# The base's insertion left one net 0.8 fF over its driver's limit at sign-off (band_done, 300.8 fF of 300), which
+# the resizer does not see on its own estimate of the wires: its driver takes the next size. The name passes through
+# two expansions of make, hence the four dollar signs.
+spares_upsize_spares_base := u_def_tx.band_done$$$$_DFF_PN0_
 
 .PHONY: spares spares-fabric $(SPARES_REVISIONS) $(foreach revision,$(SPARES_REVISIONS),signoff-$(revision))
 
@@ -85,7 +89,8 @@ $(SPARES_RESULTS)/$(1)/6_1_fill.odb: $(SPARES_RESULTS)/$(1)_insert/6_final.odb e
 	cp $(SPARES_RESULTS)/$(1)_insert/6_final.sdc $$(@D)/5_eco_in.sdc
 	rm -f $$@
 	MASKS_SPEF_DIR=$(abspath build/signoff/$(1)_insert/parasitics) MASKS_SETUP_MARGIN=$(spares_setup_margin_$(1)) \
-	  MASKS_SETUP_OPTIONS=-skip_buffer_removal MASKS_HOLD_MARGIN=$(SPARES_HOLD_MARGIN) MASKS_DIODE_PORTS="" \
+	  MASKS_SETUP_OPTIONS=-skip_buffer_removal MASKS_UPSIZE='$(spares_upsize_$(1))' MASKS_HOLD_MARGIN=$(SPARES_HOLD_MARGIN) \
+	  MASKS_DIODE_PORTS="" \
 	  $$(MASKS_STAGE) FLOW_VARIANT=$(1) \
 	  run RUN_SCRIPT=$(abspath eco/masks/repair.tcl) RUN_LOG_NAME_STEM=5_repair
 	test -f $$@
@@ -182,3 +187,4 @@ $(FLOW_WORK)/reports/ihp-sg13g2/elaenia_aoi/%/spares.png: $(SPARES_RESULTS)/%/6_
 	@mkdir -p $(@D)
 	IMAGE_ODB=$(abspath $<) IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=2 TMPDIR=/tmp QT_QPA_PLATFORM=offscreen \
 	  taskset -c $(MASKS_CPUS) openroad -gui -no_init -no_splash -threads 1 -exit eco/spares/spare_image.tcl
+	test -s $@
