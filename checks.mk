@@ -41,8 +41,12 @@ RESET_NETLIST ?= $(CHECKS_RESULTS)/1_2_yosys.v
 RESET_XCHECK = $(CHECKS_PYTHON) scripts/reset_xcheck.py --cell-models $(CHECKS_KIT)/sg13g2_stdcell/verilog \
   --sram-models $(CHECKS_KIT)/sg13g2_sram/verilog
 
+# RESET_REGISTERS names flop instances whose outputs must be known after reset too.
+RESET_REGISTERS ?=
+
 check-reset-x: $(RESET_NETLIST)
-	$(RESET_XCHECK) --netlist $< --out $(CHECKS_WORK)/reset_x/$(CHECKS_VARIANT)
+	$(RESET_XCHECK) --netlist $< $(if $(RESET_REGISTERS),--registers $(RESET_REGISTERS)) \
+	  --out $(CHECKS_WORK)/reset_x/$(CHECKS_VARIANT)
 
 # clock tree
 # The limits are the specification's. CLOCK_SPEF, when set, replaces the placement estimate of the wires.

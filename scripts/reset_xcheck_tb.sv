@@ -1,12 +1,12 @@
 `timescale 1ns/1ps
-// Four-state reset of the synthesized netlist: every control output known once the resets have acted
+// Four-state reset of the synthesized netlist: every control output, and any named register, known once the resets
+// have acted
 module reset_xcheck_tb;
 
   localparam real PeriodNs = 9.091;
   localparam int MinimumReset = 4;
   localparam int ResetCycles = MinimumReset + 2;
   localparam int RunCycles = 40;
-  localparam int Outputs = 10;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -15,16 +15,6 @@ module reset_xcheck_tb;
   `include "reset_xcheck_dut.svh"
 
   always #(PeriodNs / 2) clk = ~clk;
-
-  wire [Outputs-1:0] control = {
-    s_pix_tready, s_ref_tready, m_def_tvalid, m_def_tlast, s_csr_awready,
-    s_csr_wready, s_csr_bvalid, s_csr_arready, s_csr_rvalid, ctl_phase
-  };
-
-  string names[Outputs] = '{
-    "s_pix_tready", "s_ref_tready", "m_def_tvalid", "m_def_tlast", "s_csr_awready",
-    "s_csr_wready", "s_csr_bvalid", "s_csr_arready", "s_csr_rvalid", "ctl_phase"
-  };
 
   int first_unknown[Outputs];
 

@@ -164,13 +164,25 @@ spares-distance: $(foreach revision,$(SPARES_REVISIONS),$(SPARES_RESULTS)/$(revi
 	  SPARE_DISTANCE_LIMIT=$(SPARES_DISTANCE) &&) true
 
 # scan shift, clock tree, four-state reset and the strict antenna deck of a 1.2 database
+# The reset check also watches the spare flops that the metal change used (named spare flops not on the list), and
+# must fail once with the reset of one of them tied inactive.
+spares_used = $$$$(grep -o 'spare_c[0-9]*_flop' build/checks/scan/$(1)/scan_netlist.v | sort -u | \
+  grep -vxF -f build/checks/spares/$(1).txt)
+
 define spares_checks
 .PHONY: checks-$(1)
 checks-$(1): $(SPARES_RESULTS)/$(1)/6_final.gds
 	$$(MAKE) build/checks/spares/$(1).txt CHECKS_THREADS=7
 	$$(MAKE) check-scan check-clock CHECKS_VARIANT=$(1) CHECKS_THREADS=7 SPARE_LIST=build/checks/spares/$(1).txt \
 	  CLOCK_SPEF=$(abspath build/signoff/$(1)/parasitics/slow_1p08V_125C.spef)
-	$$(MAKE) check-reset-x CHECKS_VARIANT=$(1) RESET_NETLIST=build/checks/scan/$(1)/scan_netlist.v
+	$$(MAKE) check-reset-x CHECKS_VARIANT=$(1) RESET_NETLIST=build/checks/scan/$(1)/scan_netlist.v \
+	  RESET_REGISTERS="$(call spares_used,$(1))"
+	@mkdir -p $$(CHECKS_SELFTEST)
+	$$(CHECKS_PYTHON) tests/cases/scripts_reset_unreset_register.py build/checks/scan/$(1)/scan_netlist.v \
+	  $$(CHECKS_SELFTEST)/$(1)_unreset_register.v $$$$(echo $(call spares_used,$(1)) | cut -d' ' -f1)
+	$$(call expect_failure,tests/cases/scripts_reset_unreset_register.py,\
+	  $$(RESET_XCHECK) --netlist $$(CHECKS_SELFTEST)/$(1)_unreset_register.v --registers $(call spares_used,$(1)) \
+	  --out $$(CHECKS_SELFTEST)/$(1)_unreset_register)
 	$$(MAKE) antenna-strict CHECKS_VARIANT=$(1)
 endef
 
