@@ -290,7 +290,8 @@ Spare cell review (release 1.2)
 The plan of release 1.2, which places spare cells in both routed 1.1 revisions and then makes revision 1.2 in metal
 only on those spares, was read against the requirements and the project as built at release 1.1 (interface,
 specification, the functional ECO's record and scripts, the sign-off configurations, ``csr`` and ``def_tx``, the
-testbench's drivers and the clock tree and scan checks). Its covers are planned and open until release 1.2 runs them.
+testbench's drivers and the clock tree and scan checks). The covers below ran in the staged run of release 1.2
+(runs/metal_eco.rst); its clean-checkout ``make signoff`` has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -310,8 +311,8 @@ testbench's drivers and the clock tree and scan checks). Its covers are planned 
      - The flag is a register in ``csr`` beside the counters, on the ungated ``clk`` and cleared by the counters'
        clear. The metal stage finds its clock leaf through a counter register and refuses a leaf behind a clock gate
        or the divider.
-     - The held-frame case and its testbench run (a held frame, drained, 20 idle cycles, the clear, then STATUS bit 4
-       reads 0), and ``equiv`` and ``rtl`` of both 1.2 sign-offs (open)
+     - The ``held_drained`` case and its testbench run (a held frame, drained, 20 idle cycles, the clear, then STATUS
+       bit 4 reads 0), the ``held_gated_clock`` fault entry, and ``equiv`` and ``rtl`` of both 1.2 sign-offs (pass)
    * - G2
      - serious
      - ``bench`` counts only the twelve runs, the mask runs are an extra bench, and the twelve never read STATUS
@@ -319,7 +320,8 @@ testbench's drivers and the clock tree and scan checks). Its covers are planned 
        then fails every configuration that carries the entry.
      - The twelve runs check STATUS bit 4 against the model. A fault that only the mask runs see gets an entry whose
        ``command`` runs them on the planted copy. Each entry is tried once on a scratch copy before it is committed.
-     - The ``faults`` check of the 1.1 and 1.2 configurations (open)
+     - The ``faults`` check of the 1.1 configurations (13 of 13) and of the 1.2 configurations (10 of 10 in every run,
+       23 of 23 with the release entries on a scratch copy) (pass)
    * - G3
      - serious
      - A metal-only stage can neither insert diodes nor place fill again, yet rerouted long nets break antenna rules
@@ -328,7 +330,8 @@ testbench's drivers and the clock tree and scan checks). Its covers are planned 
      - Every cluster holds spare antenna diodes. The metal stage is a script of its own without fill removal,
        detailed placement, fill placement or diode insertion. It repairs antennas only with spares, layer changes and
        reroutes, and compares every instance with the spares database before it writes GDS.
-     - ``frozen`` with ``base_layers``, sign-off's antenna check, and the strict antenna deck on both 1.2 GDS (open)
+     - ``frozen`` with ``base_layers`` (7 of 7 in both 1.2 sign-offs), sign-off's antenna check, and the strict
+       antenna deck on both 1.2 GDS (0 items). In the base a spare diode mended the one net that broke the rule (pass)
    * - G4
      - serious
      - The 115 MHz revision has 34 ps of setup slack and its skew is 48 ps under the limit. In 1.1 the router's new
@@ -337,15 +340,17 @@ testbench's drivers and the clock tree and scan checks). Its covers are planned 
      - A repair round on the spares database (sizing and hold buffers, inside the 4%) reaches a margin, stated in
        advance, that the metal change may spend. Clusters are kept off cells on paths with less than about 100 ps of
        slack, and slack and skew are recorded for each stage.
-     - The checks of both spares databases, and the slack table of the metal ECO record (runs/metal_eco.rst) (open)
+     - The checks of both spares databases and the slack table of the metal ECO record: the metal change moved the
+       115 MHz revision's setup slack from +0.0547 to +0.0547 ns and its skew by 0.1 ps (pass). The clock nets first
+       had to lose their non-default rule, since the router rerouted the whole tree each time it ran
    * - G5
      - serious
      - The clock tree check fails on any register clock pin that sees no clock, so the tied clocks of about 40 spare
        flops fail ``make signoff`` at its checks.
      - One list of spare flops, made by the naming query, is read by both the scan and the clock tree checks. Both
        still fail on any other register that is off a chain or unclocked.
-     - The scan and clock tree checks on both 1.2 databases, and their selftest, in which a working flop with a tied
-       clock fails (open)
+     - The scan and clock tree checks on both 1.2 databases (6,073 flops on the chains, 31 spares listed) and their
+       selftest, in which a working flop with a tied clock fails (pass)
 
 The same review asked that the content stamps which replace make's dates leave out the extraction's date header.
 ``scripts/content_stamp.py`` hashes each SPEF without its ``*DATE`` line, and the closure ECO, both 115 MHz rounds,

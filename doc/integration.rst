@@ -14,8 +14,10 @@ It is the base's routed database after timing ECO rounds that resize, add or mov
 
 Each layout revision exists at two functional releases. Release 1.0 is the frozen RTL. Release 1.1 adds the class masks
 of ``CONTROL`` and reads minor revision 1 in ``ID`` (interface, Registers), and is made from each 1.0 database by a
-functional ECO, followed by a repair round on sign-off's extraction of the patched database. Release 1.1 is the one to
-integrate. Release 1.0 stays buildable with ``make release-1.0``.
+functional ECO, followed by a repair round on sign-off's extraction of the patched database. Release 1.2 adds
+``STATUS.OUTPUT_HELD`` and reads minor revision 2 in ``ID``, and is made in metal alone on spare cells that each 1.1
+database receives first (see Spare cells below). Release 1.1 is the one to integrate until 1.2 is released. Releases
+1.0 and 1.1 stay buildable with ``make release-1.0`` and ``make release-1.1``.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +28,16 @@ integrate. Release 1.0 stays buildable with ``make release-1.0``.
      - Release
      - Built by
      - Layout variant
+   * - Base
+     - 9.091 ns (110 MHz)
+     - 1.2
+     - ``make r12_base``
+     - ``r12_base``
+   * - ECO
+     - 8.696 ns (115 MHz)
+     - 1.2
+     - ``make r12_eco115``
+     - ``r12_eco115``
    * - Base
      - 9.091 ns (110 MHz)
      - 1.1
@@ -47,8 +59,8 @@ integrate. Release 1.0 stays buildable with ``make release-1.0``.
      - ``make eco115``
      - ``eco115_r2``
 
-All four have the same pins, pin order, outline, supply straps, SRAM placement and clock tree, so one chip floorplan
-takes any of them. The two layout revisions differ in the clock period and the port budgets that follow from it, in the
+All six have the same pins, pin order, outline, supply straps, SRAM placement and clock tree cells, so one chip
+floorplan takes any of them. The two layout revisions differ in the clock period and the port budgets that follow from it, in the
 cells of the timing ECO, and so in the netlist, the GDS, the parasitics and the timing views. ``make views`` compares
 the pin orders and stops if they differ. The figures that each reaches at sign-off are in the run records of the
 closure (base), of the timing ECO and of the functional ECO.

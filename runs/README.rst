@@ -400,3 +400,43 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - 0
      - as above
      - release.rst
+   * - release 1.1: ``make signoff`` of a clean checkout, both
+     - 8cb44e2
+     - 1.0 and 1.1 rebuilt, full sign-off of both 1.1 revisions, exit 0 in 3 h 22 min
+     - +0.2415, +0.0337
+     - 0
+     - +0.067, +0.067
+     - -
+     - 0
+     - as above
+     - release.rst
+   * - spares, first insertion (tie nets only), 115 MHz
+     - 34c2786
+     - insertion and sign-off's slack check; the router rerouted all 318 clock nets with their rule
+     - -0.173
+     -
+     - -0.098
+     - -
+     - -
+     -
+     - metal_eco.rst
+   * - spares databases (clock nets without their rule), base and 115 MHz
+     - d4533f4
+     - insertion, repair round, sign-off's checks for the metal change (10 passed each)
+     - +0.2462, +0.0547
+     - 0
+     - +0.076, +0.077
+     - -
+     - 0
+     - 904,860 and 910,680 um2 placed
+     - metal_eco.rst
+   * - revision 1.2 in metal, base and 115 MHz
+     - d4533f4
+     - metal change on spares, full sign-off (SIGNOFF PASS, both)
+     - +0.2448, +0.0547
+     - 0
+     - +0.077, +0.077
+     - -
+     - 0
+     - 904,863 and 910,680 um2 placed
+     - metal_eco.rst

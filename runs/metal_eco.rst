@@ -7,8 +7,8 @@ revision takes three scripted stages on top of its 1.1 database: the insertion o
 (``eco/spares/insert.tcl``), a repair round on sign-off's extraction of the insertion (``eco/masks/repair.tcl``, the
 1.1 round with stated margins) and the metal change (``eco/spares/metal.tcl``). The first two give the base layers of
 1.2, the *spares database*; the third changes only wires and the connections of spares. Figures below come from the
-staged run of these scripts at commit 34c2786 and later, on the 1.1 databases of the clean-checkout build (SHA-1 as
-in ``eco/masks/release_1.1.sha1``), with 7 threads a revision, as ``make signoff`` runs them.
+staged run of these scripts at commit d4533f4 (cbbf343 for the reset check), stage by stage on 1.1 databases with the
+SHA-1 of ``eco/masks/release_1.1.sha1``, with 7 threads a revision, as ``make signoff`` runs them.
 
 The fabric
 ----------
@@ -42,8 +42,12 @@ one or two clusters beside it. ``make spares-distance`` measures it on both spar
 
 .. image:: metal_eco_spares.png
 
-The map shows the spare cells highlighted on the 1.2 base, the fourteen that the metal change uses in a second colour
-(eleven of them by csr's corner at the bottom right, three by def_tx's output FIFO).
+The map shows every spare highlighted on the 1.2 base, and in a second colour the fifteen that its metal change uses:
+twelve by csr's corner at the bottom right, the diode among them, and three by def_tx's output FIFO. The second
+picture is csr's corner of the same database, with the used spares and the new nets highlighted. Both come from
+``make spares-images`` (``eco/spares/spare_image.tcl``).
+
+.. image:: metal_eco_change.png
 
 Insertion and repair
 --------------------
@@ -66,10 +70,11 @@ pass on the result, and the frozen check finds the tree's cells, places and sink
 
 The repair round runs on sign-off's extraction of the insertion database and repairs only where a path misses a
 margin stated before the metal change: 50 ps of setup at the revision's own clock and 30 ps of hold, with sizing and
-hold buffers only. Where the router's new wires broke a Liberty limit it repairs that first. In the base, one net
-(``u_def_tx.band_done``'s register output, a long net to csr) came out at 300.8 fF of 300 and seven nets over the
-resizer's fanout count got a buffer each (8 cells). Both revisions met the slack margins after the insertion, so no
-timing repair ran.
+hold buffers only. Both revisions met those margins after the insertion, so no timing repair ran. In the base one
+net, ``u_def_tx.band_done``'s register output (800 um long, down to csr), came out at 300.8 fF of its driver's 300 at
+sign-off. The resizer's own reading of the wires (0.30 pF) did not flag it, even with a 2% margin on capacitance, so
+the round takes that driver to the next size (``sdfrbpq_1`` to ``sdfrbpq_2``, limit 600 fF), named in
+``eco/spares/spares.mk``, and does nothing else.
 
 Timing, skew and changes by stage
 ---------------------------------
@@ -95,19 +100,25 @@ sign-off's clock skew at the registers. The 1.1 figures are those of its release
      - +0.2471 / +0.0766
      - +0.0547 / +0.0773
      - -
-     - 617 / 609 (128 tie nets, 318 clock nets)
+     - (with the repair round below)
    * - spares database (repair)
-     - BASE_SPARES_SLACK
+     - +0.2462 / +0.0764
      - +0.0547 / +0.0773
-     - BASE_SPARES_SKEW / 0.505
-     - BASE_SPARES_NETS / 609
+     - 0.488 / 0.505
+     - 620 / 609
    * - 1.2 (metal change)
-     - BASE_R12_SLACK
-     - R12_115_SLACK
-     - R12_SKEW
-     - 41 / 41
+     - +0.2448 / +0.0770
+     - +0.0547 / +0.0774
+     - 0.492 / 0.505
+     - 56 / 51 (41 changed by the stage in each)
 
-FIGURES_NOTE
+The insertion and repair rows count together, since sign-off compares the spares database with the 1.1 one: 617
+and 609 nets in the insertion (the 128 new tie nets, the 318 clock nets and the signal nets that the router moved
+aside for them) and 6 more in the base's repair. The project's clock-tree check, which reads latest arrivals with the
+derates, gave 2.278/0.538 ns (base) and 2.293/0.552 ns (115 MHz) on the 1.1 databases and 2.264/0.517 ns and
+2.276/0.530 ns on the 1.2 ones, so skew stays 83 and 70 ps under its limit of 0.6 ns, more than the 30 ps stated for
+the metal change. The metal change spent 1.4 ps of the base's setup slack (+0.2462 to +0.2448 ns) and nothing measurable in
+the 115 MHz revision, which kept its 4.7 ps above the 50 ps margin.
 
 The metal change
 ----------------
@@ -116,7 +127,7 @@ The metal change
 was chosen. It adds, removes, moves and resizes nothing, fill included: it takes spare inputs off their ties and joins
 them to nets, gives spare outputs new nets, and breaks and joins existing nets. Before it writes the database it
 compares every instance (name, master, place, orientation and status, fill included) with the spares database and
-stops on any difference, and it runs the antenna check. Both revisions took the same spares:
+stops on any difference, and it runs the antenna check. Both revisions took the same spares for the logic:
 
 .. list-table::
    :header-rows: 1
@@ -146,15 +157,72 @@ The flag's clock is the leaf ``clknet_leaf_28_clock_tap_blob_1_net`` of counter 
 and whose path to the ``clk`` port passes buffers only (the stage refuses a leaf below a clock gate or the divider).
 Its reset and scan enable are the nets of that counter's trees with room. It goes into the scan chain between
 counters 175 and 173, taking over the link from 175 with any hold buffers on it. The 41 nets that changed were routed
-again on Metal1 to Metal5 (the stage's log lists the layers of each), and no antenna violation came up, so no spare
-diode was used. The used flop leaves the spare list, since its clock is no longer tied.
+again on Metal1 to Metal5 (the stage's log lists the layers of each; sign-off's frozen check, which also counts nets
+that the router moved aside, gives 51 in the 115 MHz revision). In the base the held term's net, about 1 mm from def_tx
+down to csr, then broke the antenna rule, and the stage joined ``spare_c01_diode0``, 28 um from its gates, to it and
+routed it again. The 115 MHz revision needed no diode. The used flop leaves the spare list, since its clock is no
+longer tied.
 
 Sign-off
 --------
 
-SIGNOFF_SECTION
+Both full sign-offs ran in the staged run with ``--record``, so that ``runs/signoff.csv`` holds every figure that
+the clean-checkout run will be compared with:
+
+.. code-block:: text
+
+    SIGNOFF PASS elaenia_aoi_r12: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS elaenia_aoi_eco_r12: 31 passed; not applicable: rebuilt, levels, record
+
+In both, ``frozen`` passed 7 of 7 items against the spares database (ports, pins, pin order, outline, clock tree with
+the used flop excepted, base layers), ``equiv`` and ``rtl`` passed against the 1.2 netlist and RTL, DRC passed with the
+kit's main and extra rules, LVS was clean, and ``faults`` caught the flag's 10 entries. The goals read no cell changed
+by the metal stage (``metal_change=0``) and, at 115 MHz, 2.39% of the closure database's cells changed since it, of
+4%. Power was 39.17 and 40.97 mW and the static drop 0.058% and 0.061% of VDD.
+
+The checks of the spares databases (``make signoff-spares_base signoff-spares_eco115``: bench, frozen, structure,
+slack, clocks, electrical, placement, routing, antenna, goals) ended ``SIGNOFF PARTIAL ... 10 passed`` in both, with
+576 spare cells counted (the frozen check counts no diode) and a spare share of 1.01%. ``make spares-distance`` gave::
+
+    SPARE DISTANCE PASS: worst 438.9 um, limit 450 um      (both spares databases)
+
+The project's own scripts on both 1.2 databases::
+
+    SCAN SHIFT PASS: 8 chains, 6073 flops, 31 spare flops                      (each revision)
+    RESET X PASS: 10 control outputs and 1 registers of .../r12_base/scan_netlist.v   (and r12_eco115)
+    CLOCK TREE PASS: insertion 2.264 ns (mean 1.997), skew 0.517 ns, limits 2.7 and 0.6 ns    (base)
+    CLOCK TREE PASS: insertion 2.276 ns (mean 1.998), skew 0.530 ns, limits 2.7 and 0.6 ns    (115 MHz)
+    Strict antenna check: 0 items over 31 rules                                 (each revision's GDS)
+
+The reset check watches the used spare flop, and with that flop's reset tied inactive it failed as it must
+(``FAIL spare_c01_flop is x in cycle 4``). The views of both 1.2 revisions were built and checked (323 pins), and
+their pin order equals 1.1's.
+
+Stage times in the staged run, 7 threads a revision with both side by side: insertion 12 minutes, the slack check of
+its extraction 5, the repair round with its report and GDS 8, the spares checks 3, the metal stage with its report
+and GDS 12, the full sign-off 38 (DRC 36 of them), the own scripts 20 (the strict deck 15) and the views 10. With the
+1.2 synthesis that adds about two hours to the three that rebuilding 1.0 and 1.1 takes.
 
 What failed or went unchecked
 -----------------------------
 
-UNCHECKED_SECTION
+- No ``make signoff`` of a clean checkout has built release 1.2 yet, and neither 1.2 configuration has run with
+  ``--release``. The figures here come from the staged run of the committed scripts, stage by stage, in a checkout
+  whose 1.0 and 1.1 databases have the SHA-1 of those releases. Its 1.2 sign-offs recorded their figures
+  (``runs/signoff.csv``), so that the clean-checkout run can end in ``SIGNOFF PASS`` by itself.
+- The spares databases run the checks that the metal change relies on, not a full sign-off: their DRC, LVS, power,
+  IR drop, equivalence and gate-level simulation are not run (the 1.2 databases, whose base layers are theirs, pass
+  all of them).
+- The clock tree's nets lost their non-default rule (double spacing) in the insertion and were routed once more with
+  the default rule. Sign-off's clock checks and the project's clock-tree check pass on the result, but the wider
+  spacing that the rule gave the tree against coupling is gone.
+- The metal stage repairs antennas with spare diodes, rerouting the net; in the staged run of the base it joined
+  ``spare_c01_diode0`` to the held term's long net. It has no timing repair, since none was needed: a path that the
+  change left failing would stand open with its figure. A spare delay cell for hold is in every cluster but was not
+  used.
+- The fault entries of the 1.1 logic run only at a release in the 1.2 configurations; all 23 entries were tried once
+  on a scratch copy of the base configuration (``faults: 23 of 23``). The 115 MHz configuration carries the same
+  entries with its own name in the commands.
+- ``make spares-fabric`` writes the cluster list again from surveys of the 1.1 databases on their own sign-off's
+  extraction, which ``make release-1.1`` produces and ``make signoff`` does not; in this checkout it gave the
+  committed list byte for byte.

@@ -1,6 +1,9 @@
 Releases
 ========
 
+Release 1.2 (spare cells and the metal change of specification revision 1.2) is built and signed off in a staged run
+(runs/metal_eco.rst) and is not yet released: its clean-checkout ``make signoff`` has not run.
+
 Release 1.1
 -----------
 

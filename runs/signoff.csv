@@ -47,6 +47,23 @@ elaenia_aoi_eco_r11,setup_slack_ns,0.033709
 elaenia_aoi_eco_r11,synth_cells,92051
 elaenia_aoi_eco_r11,timed_endpoints,37124
 elaenia_aoi_eco_r11,wire_length_um,3.02597e+06
+elaenia_aoi_eco_r12,bench_tile_cycles,160
+elaenia_aoi_eco_r12,cell_area_um2,910680
+elaenia_aoi_eco_r12,core_area_um2,3.77483e+06
+elaenia_aoi_eco_r12,die_area_um2,3.86208e+06
+elaenia_aoi_eco_r12,die_aspect,1.60012
+elaenia_aoi_eco_r12,disturbed_share,0.0239344
+elaenia_aoi_eco_r12,excepted_endpoints,8
+elaenia_aoi_eco_r12,exceptions,5
+elaenia_aoi_eco_r12,hold_slack_ns,0.077409
+elaenia_aoi_eco_r12,max_delays_ns,8.6957
+elaenia_aoi_eco_r12,metal_change,0
+elaenia_aoi_eco_r12,period_ns,8.6957
+elaenia_aoi_eco_r12,power_mw,40.9664
+elaenia_aoi_eco_r12,setup_slack_ns,0.054743
+elaenia_aoi_eco_r12,synth_cells,92183
+elaenia_aoi_eco_r12,timed_endpoints,37130
+elaenia_aoi_eco_r12,wire_length_um,3.03501e+06
 elaenia_aoi_r11,bench_tile_cycles,160
 elaenia_aoi_r11,cell_area_um2,897714
 elaenia_aoi_r11,core_area_um2,3.77483e+06
@@ -63,3 +80,19 @@ elaenia_aoi_r11,setup_slack_ns,0.241519
 elaenia_aoi_r11,synth_cells,92051
 elaenia_aoi_r11,timed_endpoints,37124
 elaenia_aoi_r11,wire_length_um,3.01956e+06
+elaenia_aoi_r12,bench_tile_cycles,160
+elaenia_aoi_r12,cell_area_um2,904863
+elaenia_aoi_r12,core_area_um2,3.77483e+06
+elaenia_aoi_r12,die_area_um2,3.86208e+06
+elaenia_aoi_r12,die_aspect,1.60012
+elaenia_aoi_r12,excepted_endpoints,8
+elaenia_aoi_r12,exceptions,5
+elaenia_aoi_r12,hold_slack_ns,0.077048
+elaenia_aoi_r12,max_delays_ns,9.0909
+elaenia_aoi_r12,metal_change,0
+elaenia_aoi_r12,period_ns,9.0909
+elaenia_aoi_r12,power_mw,39.1726
+elaenia_aoi_r12,setup_slack_ns,0.244836
+elaenia_aoi_r12,synth_cells,92183
+elaenia_aoi_r12,timed_endpoints,37130
+elaenia_aoi_r12,wire_length_um,3.02859e+06

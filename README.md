@@ -7,7 +7,14 @@ with eight SRAMs, to be closed at 110 MHz and raised to 115 MHz by timing ECO.
 
 ![Routed layout](runs/routed.png)
 
-**Release 1.1 is commit 34cfa25** (runs/release.rst). It adds the class masks of specification revision 1.1
+**Release 1.2 is built, signed off in a staged run, and not yet released** (runs/metal_eco.rst). It puts a fabric of
+640 spare cells in 32 clusters into both 1.1 revisions, and then makes specification revision 1.2 (`STATUS.OUTPUT_HELD`,
+ID minor revision 2) in metal alone on those spares. In the staged run of the committed scripts both 1.2 revisions give
+`SIGNOFF PASS` with their base layers equal to their spares databases, and the project's own scripts pass on both.
+The one `make signoff` of a clean checkout of the release commit, and the `--release` runs after it, have not run
+yet.
+
+**Release 1.1 is commit 34cfa25**, the current release (runs/release.rst). It adds the class masks of specification revision 1.1
 (`CONTROL.MASK_EXTRA`, `CONTROL.MASK_MISSING`, ID minor revision 1) to both layout revisions by functional ECO on
 their 1.0 databases (runs/functional_eco.rst), and gives the hand-off views antenna figures and pin limits
 (runs/antenna.rst). One `make signoff` of a clean checkout of a6eb087 built it: release 1.0's databases (equal by SHA-1
@@ -25,18 +32,42 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 review table in [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/README.rst),
 the first full pass in [runs/routing.rst](runs/routing.rst), the closure and the `make signoff` run in
 [runs/closure.rst](runs/closure.rst), the 115 MHz ECO in [runs/eco.rst](runs/eco.rst), the functional ECO of release 1.1
-in [runs/functional_eco.rst](runs/functional_eco.rst) and the antenna figures of the views in
-[runs/antenna.rst](runs/antenna.rst).
+in [runs/functional_eco.rst](runs/functional_eco.rst), the antenna figures of the views in
+[runs/antenna.rst](runs/antenna.rst), and the spare cells and metal change of release 1.2 in
+[runs/metal_eco.rst](runs/metal_eco.rst).
 
 ## RTL freeze
 
 The RTL in `rtl/` is frozen at commit 0b7cf5a, and release 1.1 changes it only through `eco/masks/source.patch`,
-which `make r11-source` applies to a copy in `build/r11` (specification, Revisions). A later RTL change must name, in its commit, the report, review finding or
+which `make r11-source` applies to a copy in `build/r11`, and release 1.2 through `eco/held/source.patch` on top of
+it, which `make r12-source` applies to a copy in `build/r12` (specification, Revisions). A later RTL change must name, in its commit, the report, review finding or
 failing test that calls for it. The frozen RTL synthesizes to 42,817 logic cells (91,163 with buffers and ties),
 629,448 um2 of cell area, 6,054 flops and 8 SRAMs, and the outline is fixed at a core of 2465.76 x 1530.90 um and a die
 of 2485.92 x 1553.58 um (1.600:1, 48.4% at the floorplan).
 
 ## Targets and results
+
+### Release 1.2 (staged run, not yet released)
+
+Figures from the staged run of the committed scripts (runs/metal_eco.rst): the full sign-offs of both 1.2
+configurations, whose figures `runs/signoff.csv` records, the checks of both spares databases and the project's own
+scripts, at commits d4533f4 (layout scripts) and cbbf343 (the reset check), run on the SHA-1-equal 1.0 and 1.1 databases of a built checkout.
+
+| Target | Specification | Base 1.2 at 110 MHz | 115 MHz 1.2 | Run |
+|---|---|---|---|---|
+| Function | specification revision 1.2 | bench 15 of 15 (12 runs with STATUS bit 4 checked, 4 mask runs, 5 runs of the flag); coverage 99.3% lines, 97.7% branches; mutants 28 of 30 and 19 of 20 (93.3% and 95.0% by the design's own bench); 10 fault entries of the flag caught; equiv and rtl pass against the 1.2 netlist and RTL | the same | 1.2 sign-offs |
+| Core clock | 110 and 115 MHz, slow corner, 5% OCV, extracted | setup +0.2448 ns, hold +0.0770 ns | setup +0.0547 ns, hold +0.0774 ns | 1.2 sign-offs |
+| Metal change | spares and wires only, fill included | no cell added, removed, moved or resized; base layers equal to the spares database; 41 nets changed (56 in sign-off's count, which adds nets that the router moved aside); one spare diode for the antenna rule | the same; 41 nets (51) | 1.2 sign-offs (frozen, goals) |
+| Spare cells | about 1% of instances, every register within a stated distance | 640 in 32 clusters (1.12%); every register within 439 um of a spare flop (limit 450 um) | the same places | spares checks, `make spares-distance` |
+| Spares database | the checks that the metal change relies on | 10 checks pass; setup +0.2462 ns, hold +0.0764 ns; 1 driver upsized | 10 checks pass; setup +0.0547 ns, hold +0.0773 ns; no repair | `make signoff-spares_*` |
+| ECO budget | 115 MHz at most 4% from the base's closure database | - | 2.39%: timing ECO, 1.1 patch, spares | 1.2 sign-off (goals) |
+| Frozen parts | ports, pins, pin order, outline, clock tree, base layers | 7 of 7, the used spare flop excepted from the tree | the same | 1.2 sign-offs |
+| Scan shift | every register on a chain | 8 chains, 6,073 flops; 31 spare flops off the chains with tied clocks | the same | `make checks-r12_*` |
+| Four-state reset | control outputs and the new register known after reset | pass, with `spare_c01_flop` (the flag) | the same | `make checks-r12_*` |
+| Clock insertion, skew | at most 2.7 ns, 0.6 ns | 2.264 ns, 0.517 ns | 2.276 ns, 0.530 ns | `make check-clock` on sign-off's extraction |
+| Power, IR drop | at most 2% per rail | 39.17 mW, 0.058% | 40.97 mW, 0.061% | 1.2 sign-offs |
+| DRC, LVS, antenna | kit decks, no waiver | DRC 0, LVS clean, strict antenna deck 0 | DRC 0, LVS clean, strict antenna deck 0 | 1.2 sign-offs, `make antenna-strict` |
+| Views | antenna figures and limits on every pin, one pin order | 323 pins checked; pin order equal to 1.1 | the same; pin order equal to the base | `make views` |
 
 ### Release 1.1
 
@@ -99,13 +130,25 @@ of a clean checkout built all of it, and both 1.1 configurations pass with `--re
 own scripts pass on both 1.1 databases, and the strict antenna deck finds nothing in either 1.1 GDS, since 1.1 puts
 diodes on the four inputs that broke the rule in the 115 MHz revision of 1.0 (runs/antenna.rst).
 
+For release 1.2 (staged, not released): specification revision 1.2 in the specification and interface, the model and
+its five cases of the flag, the 1.2 RTL and testbench as a second patch (`make r12-source`) whose synthesis keeps every
+1.1 register name and adds one, the spare fabric in both revisions with its repair round and checks, the metal-only
+change on the spares, their sign-off configurations, and the project's scan, clock-tree and reset checks with the spare
+flops listed (runs/metal_eco.rst). Hand-made mutants of the 1.1 and 1.2 logic are `[[fault]]` entries of the
+configurations (13 of the masks, 10 of the flag), and the review table names the findings of both plans
+(doc/design_review.rst). make now decides the stages that read a sign-off's extraction on its content, not its date.
+
 Open:
-- `make signoff` run again in a built checkout rebuilds the 115 MHz rounds and everything after them: the base's
-  full sign-off always runs and writes its extraction anew, and the rounds depend on that extraction by date, not by
-  content (seen when a second run at 34cfa25 was stopped, runs/release.rst). A clean checkout is not affected.
-- At a `--release` run the four mask runs, an extra bench, do not count toward coverage and mutants, and the default
-  mutant draw picked none of the new logic. Two hand-made mutants of the mask table cannot be seen at the ports
-  (runs/functional_eco.rst).
+- Release 1.2 is not released: its one `make signoff` of a clean checkout at the release commit (about five hours by
+  the stage times of the staged run) and the `--release` runs of both 1.2 configurations are next.
+- That a second `make signoff` in a built checkout redoes no layout stage was shown on scratch copies of a built
+  checkout with stubbed tools (a date-only rewrite of every extraction remade nothing, a changed line remade its
+  dependants), not by a second real run.
+- The clock tree's nets lost their non-default routing rule (double spacing) in the spare insertion, since the router
+  rips up every net with such a rule whenever it runs and a metal change could not repair what that moved
+  (runs/metal_eco.rst). The clock checks pass on the result.
+- The 1.1 fault entries run only at a release in the 1.2 configurations (about six minutes each). Two hand-made
+  mutants of the mask table cannot be seen at the ports and have no entry (tb/README.rst).
 - In two trials of the 115 MHz patch, the repair round's resizer stopped on an untouched net (RSZ-0074), also with
   the router's guide updates saved and the global routes rebuilt. With the final patch it ran. The cause is not
   found, and the round now runs a repair only where a path misses its margin.
@@ -113,11 +156,11 @@ Open:
   `mask_change` run, not on a proof.
 - The margins are thin: in 1.0 the base's setup 0.2 ps and hold 6 ps at slow, skew 35 ps under its limit, and the
   115 MHz revision's setup 15 ps; in 1.1 the base's setup 0.24 ns, hold 67 ps and skew 62 ps under its limit, and the
-  115 MHz revision's setup 34 ps. They repeat exactly at the pinned thread count, but any change upstream must be judged
+  115 MHz revision's setup 34 ps; in 1.2 the 115 MHz revision's setup 55 ps. They repeat exactly at the pinned thread count, but any change upstream must be judged
   again at sign-off.
 - The floorplan revision of review findings F1 to F7 (a mouth between the odd ring banks, fenced channels) did not
   route in three shapes and was withdrawn; the findings stay open, and the base closed on the first floorplan.
-- Mutants 15, 16, 23 and 94 survive in 1.0, each with its reason in tb/README.rst. In the 1.1 runs, whose
+- Mutants 15, 16, 23 and 94 survive in 1.0, each with its reason in tb/README.rst. In the 1.1 and 1.2 runs, whose
   `signoff` is version 1.6d, mutant 23 is proved equivalent, and 15, 16 and 94 survive.
 - The band budget has 3.3% of margin for sustained worst-case tiles, less than the plan's 8% (specification, Throughput budget).
 - The block is one flat level, so flat timing across a hierarchy does not apply, and no such script exists.
@@ -156,14 +199,27 @@ exactly one is added, `u_csr.output_held`.
 
     make signoff
 
-rebuilds release 1.1 from a clean checkout. It rebuilds release 1.0's databases first: placement, the clock tree,
+builds release 1.2 from a clean checkout. It rebuilds release 1.0's databases first: placement, the clock tree,
 routing, fill and GDS (`make backend`), the closure ECO (`make eco`) and its full sign-off, whose extraction feeds the
 115 MHz ECO's two rounds (`make eco115`), and compares them by SHA-1 with release 1.0 (`make check-release-1.0`,
-`eco/masks/release_1.0.sha1`). It then synthesizes 1.1 (`make r11-synth`), patches both revisions and repairs them
-on sign-off's extraction (`make r11_base r11_eco115`), runs the full sign-off of each (`make signoff-r11_base
-signoff-r11_eco115`), the project's own scripts on both 1.1 databases (`make checks-r11_base checks-r11_eco115`: scan
-shift, four-state reset, clock tree, strict antenna deck) and builds the hand-off views of both (`make views`, with
-their own check and its bad inputs). It fails at the end unless both 1.1 sign-off runs end in SIGNOFF PASS.
+`eco/masks/release_1.0.sha1`). It rebuilds release 1.1's databases (`make r11-synth`, `make r11_base r11_eco115`) and
+compares them with release 1.1 (`make check-release-1.1`, `eco/masks/release_1.1.sha1`). It synthesizes 1.2 and
+compares its register names with 1.1's (`make r12-synth held-registers`), puts the spare fabric into both 1.1
+revisions with a repair round (`make spares_base spares_eco115`), runs the sign-off checks that a metal change relies
+on for each (`make signoff-spares_base signoff-spares_eco115`) and measures every register's distance to a spare flop
+(`make spares-distance`). It then makes revision 1.2 in metal on each spares database (`make r12_base r12_eco115`),
+runs the full sign-off of each (`make signoff-r12_base signoff-r12_eco115`) and the project's own scripts on both 1.2
+databases (`make checks-r12_base checks-r12_eco115`: scan shift with the spare flops listed, four-state reset with the
+new register, clock tree, strict antenna deck), draws the spare map (`make spares-images`) and builds the hand-off views
+of both (`make views`). It fails at the end unless both spares checks end in SIGNOFF PARTIAL with nothing failed and
+both 1.2 sign-off runs in SIGNOFF PASS. The stages that read a sign-off's extraction depend on a stamp of its content
+without the date header (`scripts/content_stamp.py`), so that a second run in a built checkout does not redo them
+because a sign-off wrote the same extraction again.
+
+    make release-1.1
+
+rebuilds release 1.1 as it was signed off: 1.0's and 1.1's databases with their SHA-1 compares, the full sign-off of
+both 1.1 revisions, the project's own scripts on them, the pictures of the patched areas and their views.
 
     make release-1.0
 
