@@ -180,6 +180,20 @@ kit's main and extra rules, LVS was clean, and ``faults`` caught the flag's 10 e
 by the metal stage (``metal_change=0``) and, at 115 MHz, 2.39% of the closure database's cells changed since it, of
 4%. Power was 39.17 and 40.97 mW and the static drop 0.058% and 0.061% of VDD.
 
+Both configurations then ran with ``--release`` on the same databases, side by side, from 18:34 to 18:53, nothing
+rebuilt in between. That run compares every figure with the recorded rows and plants all 23 fault entries, the 13 of
+the mask logic included (the kit's DRC extra rules are left out at a release of this size):
+
+.. code-block:: text
+
+    PASS  faults       23 of 23 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS elaenia_aoi_r12: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS elaenia_aoi_eco_r12: 32 passed; not applicable: rebuilt, levels
+
+These are staged databases, so they do not release 1.2: the release is one clean-checkout ``make signoff`` of its
+commit, followed by these two runs on its databases.
+
 The checks of the spares databases (``make signoff-spares_base signoff-spares_eco115``: bench, frozen, structure,
 slack, clocks, electrical, placement, routing, antenna, goals) ended ``SIGNOFF PARTIAL ... 10 passed`` in both, with
 576 spare cells counted (the frozen check counts no diode) and a spare share of 1.01%. ``make spares-distance`` gave::
@@ -206,8 +220,8 @@ and GDS 12, the full sign-off 38 (DRC 36 of them), the own scripts 20 (the stric
 What failed or went unchecked
 -----------------------------
 
-- No ``make signoff`` of a clean checkout has built release 1.2 yet, and neither 1.2 configuration has run with
-  ``--release``. The figures here come from the staged run of the committed scripts, stage by stage, in a checkout
+- No ``make signoff`` of a clean checkout has built release 1.2 yet, and the ``--release`` runs above are on the
+  staged databases. The figures here come from the staged run of the committed scripts, stage by stage, in a checkout
   whose 1.0 and 1.1 databases have the SHA-1 of those releases. Its 1.2 sign-offs recorded their figures
   (``runs/signoff.csv``), so that the clean-checkout run can end in ``SIGNOFF PASS`` by itself.
 - The spares databases run the checks that the metal change relies on, not a full sign-off: their DRC, LVS, power,
@@ -220,9 +234,8 @@ What failed or went unchecked
   ``spare_c01_diode0`` to the held term's long net. It has no timing repair, since none was needed: a path that the
   change left failing would stand open with its figure. A spare delay cell for hold is in every cluster but was not
   used.
-- The fault entries of the 1.1 logic run only at a release in the 1.2 configurations; all 23 entries were tried once
-  on a scratch copy of the base configuration (``faults: 23 of 23``). The 115 MHz configuration carries the same
-  entries with its own name in the commands.
+- The fault entries of the 1.1 logic run only at a release in the 1.2 configurations; all 23 entries passed in both
+  ``--release`` runs above, after a first try on a scratch copy of the base configuration.
 - ``make spares-fabric`` writes the cluster list again from surveys of the 1.1 databases on their own sign-off's
   extraction, which ``make release-1.1`` produces and ``make signoff`` does not; in this checkout it gave the
   committed list byte for byte.

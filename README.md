@@ -11,8 +11,9 @@ with eight SRAMs, to be closed at 110 MHz and raised to 115 MHz by timing ECO.
 640 spare cells in 32 clusters into both 1.1 revisions, and then makes specification revision 1.2 (`STATUS.OUTPUT_HELD`,
 ID minor revision 2) in metal alone on those spares. In the staged run of the committed scripts both 1.2 revisions give
 `SIGNOFF PASS` with their base layers equal to their spares databases, and the project's own scripts pass on both.
-The one `make signoff` of a clean checkout of the release commit, and the `--release` runs after it, have not run
-yet.
+Both 1.2 configurations also pass with `--release` on the staged databases (`SIGNOFF PASS ... 32 passed`, all 23
+fault entries caught, every figure equal to the record). The one `make signoff` of a clean checkout of the release
+commit, and the `--release` runs on its databases, have not run yet.
 
 **Release 1.1 is commit 34cfa25**, the current release (runs/release.rst). It adds the class masks of specification revision 1.1
 (`CONTROL.MASK_EXTRA`, `CONTROL.MASK_MISSING`, ID minor revision 1) to both layout revisions by functional ECO on
