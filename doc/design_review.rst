@@ -291,7 +291,8 @@ The plan of release 1.2, which places spare cells in both routed 1.1 revisions a
 only on those spares, was read against the requirements and the project as built at release 1.1 (interface,
 specification, the functional ECO's record and scripts, the sign-off configurations, ``csr`` and ``def_tx``, the
 testbench's drivers and the clock tree and scan checks). The covers below ran in the staged run of release 1.2
-(runs/metal_eco.rst); its clean-checkout ``make signoff`` has not run yet.
+(runs/metal_eco.rst), and again in the clean-checkout ``make signoff`` of release 1.2 (release record), which
+ended with both 1.2 revisions at ``SIGNOFF PASS`` on databases of the same SHA-1.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +322,7 @@ testbench's drivers and the clock tree and scan checks). The covers below ran in
      - The twelve runs check STATUS bit 4 against the model. A fault that only the mask runs see gets an entry whose
        ``command`` runs them on the planted copy. Each entry is tried once on a scratch copy before it is committed.
      - The ``faults`` check of the 1.1 configurations (13 of 13) and of the 1.2 configurations (10 of 10 in every run,
-       23 of 23 with the release entries on a scratch copy) (pass)
+       23 of 23 with the release entries on a scratch copy and in both ``--release`` runs of release 1.2) (pass)
    * - G3
      - serious
      - A metal-only stage can neither insert diodes nor place fill again, yet rerouted long nets break antenna rules

@@ -16,7 +16,7 @@ Each layout revision exists at two functional releases. Release 1.0 is the froze
 of ``CONTROL`` and reads minor revision 1 in ``ID`` (interface, Registers), and is made from each 1.0 database by a
 functional ECO, followed by a repair round on sign-off's extraction of the patched database. Release 1.2 adds
 ``STATUS.OUTPUT_HELD`` and reads minor revision 2 in ``ID``, and is made in metal alone on spare cells that each 1.1
-database receives first (see Spare cells below). Release 1.1 is the one to integrate until 1.2 is released. Releases
+database receives first (see Spare cells below). Release 1.2 is the one to integrate (release record). Releases
 1.0 and 1.1 stay buildable with ``make release-1.0`` and ``make release-1.1``.
 
 .. list-table::

@@ -440,3 +440,24 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - 0
      - 904,863 and 910,680 um2 placed
      - metal_eco.rst
+   * - release 1.2: ``make signoff`` of a clean checkout, both
+     - 540321a
+     - 1.0 and 1.1 rebuilt (SHA-1 equal), spares, metal change, full sign-off of both 1.2 revisions (SIGNOFF PASS,
+       both), exit 0 in 3 h 30 min
+     - +0.2448, +0.0547
+     - 0
+     - +0.077, +0.077
+     - -
+     - 0
+     - 904,863 and 910,680 um2 placed
+     - release.rst
+   * - release 1.2: ``--release``, base and 115 MHz
+     - 540321a
+     - SIGNOFF PASS, both, on the clean run's databases (faults 23 of 23)
+     - +0.2448, +0.0547
+     - 0
+     - +0.077, +0.077
+     - -
+     - 0
+     - as above
+     - release.rst

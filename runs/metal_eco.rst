@@ -191,8 +191,9 @@ the mask logic included (the kit's DRC extra rules are left out at a release of 
     SIGNOFF PASS elaenia_aoi_r12: 32 passed; not applicable: rebuilt, levels
     SIGNOFF PASS elaenia_aoi_eco_r12: 32 passed; not applicable: rebuilt, levels
 
-These are staged databases, so they do not release 1.2: the release is one clean-checkout ``make signoff`` of its
-commit, followed by these two runs on its databases.
+These are staged databases, so they do not release 1.2 by themselves. The release is the clean-checkout
+``make signoff`` of 540321a, which built databases of the same SHA-1 and ended in the same verdicts, followed by the
+same two ``--release`` runs on its databases (runs/release.rst).
 
 The checks of the spares databases (``make signoff-spares_base signoff-spares_eco115``: bench, frozen, structure,
 slack, clocks, electrical, placement, routing, antenna, goals) ended ``SIGNOFF PARTIAL ... 10 passed`` in both, with
@@ -220,10 +221,10 @@ and GDS 12, the full sign-off 38 (DRC 36 of them), the own scripts 20 (the stric
 What failed or went unchecked
 -----------------------------
 
-- No ``make signoff`` of a clean checkout has built release 1.2 yet, and the ``--release`` runs above are on the
-  staged databases. The figures here come from the staged run of the committed scripts, stage by stage, in a checkout
-  whose 1.0 and 1.1 databases have the SHA-1 of those releases. Its 1.2 sign-offs recorded their figures
-  (``runs/signoff.csv``), so that the clean-checkout run can end in ``SIGNOFF PASS`` by itself.
+- The figures here come from the staged run of the committed scripts, stage by stage, in a checkout whose 1.0 and
+  1.1 databases have the SHA-1 of those releases. Its 1.2 sign-offs recorded their figures (``runs/signoff.csv``).
+  The clean-checkout ``make signoff`` of 540321a later built every database of this record with the same SHA-1
+  (runs/release.rst).
 - The spares databases run the checks that the metal change relies on, not a full sign-off: their DRC, LVS, power,
   IR drop, equivalence and gate-level simulation are not run (the 1.2 databases, whose base layers are theirs, pass
   all of them).

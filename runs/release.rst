@@ -1,8 +1,139 @@
 Releases
 ========
 
-Release 1.2 (spare cells and the metal change of specification revision 1.2) is built and signed off in a staged run
-(runs/metal_eco.rst) and is not yet released: its clean-checkout ``make signoff`` has not run.
+Release 1.2
+-----------
+
+Release 1.2 is commit 540321a: the spare fabric in both 1.1 revisions and specification revision 1.2
+(``STATUS.OUTPUT_HELD``, ID minor revision 2) made in metal alone on those spares (runs/metal_eco.rst). One
+``make signoff`` of a clean checkout of 540321a built it and ended in ``SIGNOFF PASS`` for both 1.2 revisions by
+itself, since the staged run had recorded every figure beforehand; both 1.2 configurations then passed with
+``signoff run --release`` on that run's databases, nothing rebuilt. The commits after 540321a change records and
+documents only (README, ``runs/``, ``doc/``), no file that a build step reads.
+
+The run
+~~~~~~~
+
+``make signoff`` ran as one command in a fresh clone of 540321a at ``/work/clean10``, with ``build/`` linked to an
+empty folder under ``/var/cache`` and the specification's lock beside the checkout, on the machine's 15 cores, from
+19:07:45 to 22:38:02 on 2026-12-25 (3 hours 30 minutes), and exited 0. Stage by stage, from the files' times:
+
+- release 1.0: the base to GDS (19:38), the closure ECO (19:51), the base's full sign-off
+  (``SIGNOFF PASS elaenia_aoi: 30 passed``, 20:20), both 115 MHz rounds (20:36, 20:49), and the four 1.0 databases
+  ``OK`` against ``eco/masks/release_1.0.sha1`` (the selftest on a changed list printed ``FAILED`` as it must);
+- release 1.1: the 1.1 synthesis, both patches (21:02), both repair rounds (21:10), and both 1.1 databases ``OK``
+  against ``eco/masks/release_1.1.sha1`` (``af55b262`` base, ``702f5a06`` 115 MHz; its selftest printed
+  ``FAILED`` on a changed list);
+- the 1.2 synthesis and its register compare (``registers: 6072 before, 6073 after``, ``every name kept, 1 added``,
+  ``u_csr.output_held``);
+- the spare insertion of both revisions (21:22) and their repair rounds (21:30); the spares checks
+  (``SIGNOFF PARTIAL elaenia_aoi_spares (not signed off): 10 passed`` and the same for ``elaenia_aoi_eco_spares``,
+  nothing failed, 21:34); ``SPARE DISTANCE PASS: worst 438.9 um, limit 450 um`` on both spares databases;
+- the metal change of both revisions (21:43) and their full sign-offs side by side, DRC with the kit's main and
+  extra rules (22:19)::
+
+    PASS  faults       10 of 10 items passed, 180 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS elaenia_aoi_r12: 32 passed; not applicable: rebuilt, levels
+    PASS  faults       10 of 10 items passed, 182 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS elaenia_aoi_eco_r12: 32 passed; not applicable: rebuilt, levels
+
+- the project's own scripts on both 1.2 databases, the spare map and the views of both 1.2 revisions (22:38).
+
+Every database of the run has the SHA-1 of the staged run's (runs/metal_eco.rst), compared by hand after the run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - Database (``6_final.odb``)
+     - Base
+     - 115 MHz
+   * - 1.1
+     - ``af55b262``
+     - ``702f5a06``
+   * - spare insertion
+     - ``cfadb733``
+     - ``71998e7f``
+   * - spares database (after its repair round)
+     - ``fb3a6c70``
+     - ``a096df4f``
+   * - 1.2 (metal change)
+     - ``6c2cf8b1``
+     - ``b79e2678``
+
+Figures of the run's sign-offs, from their ``figures`` lines, equal the recorded rows (``record`` passed): base
+setup +0.24484 ns, hold +0.077048 ns, 39.173 mW, no cell changed by the metal stage (``metal_change=0``); 115 MHz
+setup +0.054743 ns, hold +0.077409 ns, 40.966 mW, ``metal_change=0``, 2.39% of the closure database's cells changed
+in all (``disturbed_share=0.023934``, goal 4%). The spares checks gave setup +0.24623 / hold +0.076376 ns (base) and
++0.054745 / +0.077342 ns (115 MHz), 576 spare cells counted by ``frozen`` (diodes are not counted there).
+
+The project's own scripts on both 1.2 databases, in the same run::
+
+    SCAN SHIFT PASS: 8 chains, 6073 flops, 31 spare flops                             (each revision)
+    RESET X PASS: 10 control outputs and 1 registers of build/checks/scan/r12_base/scan_netlist.v  (and r12_eco115)
+    CLOCK TREE PASS: insertion 2.264 ns (mean 1.997), skew 0.517 ns, limits 2.7 and 0.6 ns       (base)
+    CLOCK TREE PASS: insertion 2.276 ns (mean 1.998), skew 0.530 ns, limits 2.7 and 0.6 ns       (115 MHz)
+    Strict antenna check: 0 items over 31 rules                                        (each revision's GDS)
+    check_views: 323 pins (27 unused inside the block) carry their antenna figures in elaenia_aoi.lef and their
+      limits in 3 Liberty views                                                        (each revision)
+    views: pin order of r12_eco115 equals r12_base
+
+The views' bad-input tests printed their two ``ok`` lines. The 1.2 pin order file equals byte for byte that of the
+1.1 views built in the staged checkout (whose 1.1 databases have the same SHA-1); the run itself builds no 1.1 view.
+
+The release runs
+~~~~~~~~~~~~~~~~
+
+Both 1.2 configurations ran with ``--release`` on the clean run's databases, side by side on six cores each, from
+22:29 to 22:47, nothing rebuilt in between. A release plants all 23 fault entries, the 13 of the 1.1 mask logic
+included, and compares every figure with the recorded rows::
+
+    PASS  drc          3 of 3 items passed, 710 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  faults       23 of 23 items passed, 238 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS elaenia_aoi_r12: 32 passed; not applicable: rebuilt, levels
+
+    PASS  drc          3 of 3 items passed, 823 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  faults       23 of 23 items passed, 238 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS elaenia_aoi_eco_r12: 32 passed; not applicable: rebuilt, levels
+
+Their figures lines equal those of the clean run's sign-offs above.
+
+The release runs started while the make's last checks (the strict antenna deck and the views) were still running;
+both read the finished 1.2 databases and wrote only their own folders.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Nothing failed in the clean run or in the release runs.
+- The spares databases ran the checks that the metal change relies on (bench, frozen, structure, slack, clocks,
+  electrical, placement, routing, antenna, goals), not a full sign-off: their DRC, LVS, power, IR drop, equivalence
+  and gate-level simulation were not run. The 1.2 databases, whose base layers equal theirs, passed all of them.
+- DRC at a release ran the kit's main rules only ("the kit's extra rules were not run: this is a release of over
+  10,000 cells"); the full sign-offs inside ``make signoff`` ran the main and the extra rules, and both passed.
+  Density was not checked ("density was not checked").
+- LVS treats the three SRAM macros as black boxes (the kit's), and the extraction deck is nominal only (max and min
+  RC are its capacitance times 1.12 and 0.88).
+- Equivalence and the RTL compare run with ``scan_en = 0`` and ``test_mode = 0`` and leave the eight ``scan_out``
+  ports uncompared.
+- The reset input ``rst_n`` is listed with a reason as a crossing and not verified; mode shift only shifts the scan
+  chains and was not searched for paths.
+- Power comes from activity of a run without cell delays (no glitch power); IR drop is static with ideal supplies at
+  the 410 feed points of each rail.
+- Coverage and mutants bind by the design's own bench alone: 99.3% of lines, 97.7% of branches, 93.3% of all
+  mutants and 95.0% of the control ones; mutants 15, 16 and 94 survive, each with its reason in tb/README.rst. Two
+  hand-made mutants of the mask table cannot be seen at the ports and have no fault entry (tb/README.rst).
+- The clock tree's nets carry no non-default rule since the spare insertion (runs/metal_eco.rst).
+- The run rebuilt and compared release 1.0's and 1.1's databases by SHA-1 and signed off release 1.0's base again,
+  but did not sign off 1.0's 115 MHz revision or the 1.1 revisions again, and built none of their views
+  (``make release-1.0`` and ``make release-1.1`` do).
+- The spare fabric's cluster list was not written again in this run: ``make spares-fabric`` needs the surveys of the
+  1.1 databases on their own sign-off's extraction, which ``make signoff`` does not produce.
 
 Release 1.1
 -----------

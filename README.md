@@ -7,15 +7,18 @@ with eight SRAMs, to be closed at 110 MHz and raised to 115 MHz by timing ECO.
 
 ![Routed layout](runs/routed.png)
 
-**Release 1.2 is built, signed off in a staged run, and not yet released** (runs/metal_eco.rst). It puts a fabric of
-640 spare cells in 32 clusters into both 1.1 revisions, and then makes specification revision 1.2 (`STATUS.OUTPUT_HELD`,
-ID minor revision 2) in metal alone on those spares. In the staged run of the committed scripts both 1.2 revisions give
-`SIGNOFF PASS` with their base layers equal to their spares databases, and the project's own scripts pass on both.
-Both 1.2 configurations also pass with `--release` on the staged databases (`SIGNOFF PASS ... 32 passed`, all 23
-fault entries caught, every figure equal to the record). The one `make signoff` of a clean checkout of the release
-commit, and the `--release` runs on its databases, have not run yet.
+**Release 1.2 is commit 540321a**, the current release (runs/release.rst). It puts a fabric of 640 spare cells in 32
+clusters into both 1.1 revisions, and then makes specification revision 1.2 (`STATUS.OUTPUT_HELD`, ID minor revision
+2) in metal alone on those spares (runs/metal_eco.rst). One `make signoff` of a clean checkout of 540321a built it in
+3 hours 30 minutes on 15 cores and exited 0: release 1.0's and 1.1's databases equal by SHA-1 to those releases',
+both spares databases through the checks that the metal change relies on (`SIGNOFF PARTIAL ... 10 passed`, nothing
+failed), and `SIGNOFF PASS elaenia_aoi_r12: 32 passed` and `SIGNOFF PASS elaenia_aoi_eco_r12: 32 passed` with their
+base layers equal to their spares databases; the project's own scripts passed on both 1.2 databases. Both 1.2
+configurations then passed with `signoff run --release` on that run's databases (`SIGNOFF PASS ... 32 passed`, all
+23 fault entries caught, every figure equal to the record). The commits after 540321a change records and documents
+only.
 
-**Release 1.1 is commit 34cfa25**, the current release (runs/release.rst). It adds the class masks of specification revision 1.1
+**Release 1.1 is commit 34cfa25**, the previous release (runs/release.rst). It adds the class masks of specification revision 1.1
 (`CONTROL.MASK_EXTRA`, `CONTROL.MASK_MISSING`, ID minor revision 1) to both layout revisions by functional ECO on
 their 1.0 databases (runs/functional_eco.rst), and gives the hand-off views antenna figures and pin limits
 (runs/antenna.rst). One `make signoff` of a clean checkout of a6eb087 built it: release 1.0's databases (equal by SHA-1
@@ -25,8 +28,8 @@ other file, and both 1.1 configurations then gave `SIGNOFF PASS` with `signoff r
 A later `make signoff` of a clean checkout of 8cb44e2, whose build files are 34cfa25's, exited 0 in 3 hours 22 minutes
 with both 1.1 configurations at `SIGNOFF PASS` and every figure of the table below the same.
 
-**Release 1.0 is commit 627399d**, the previous release: both revisions signed off from one `make signoff` of a clean
-checkout and again with `--release`. `make release-1.0` rebuilds it.
+**Release 1.0 is commit 627399d**: both revisions signed off from one `make signoff` of a clean checkout and again
+with `--release`. `make release-1.0` rebuilds it, and `make release-1.1` rebuilds release 1.1.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and records in
 [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst) and the
@@ -48,27 +51,26 @@ of 2485.92 x 1553.58 um (1.600:1, 48.4% at the floorplan).
 
 ## Targets and results
 
-### Release 1.2 (staged run, not yet released)
+### Release 1.2 (current release, 540321a)
 
-Figures from the staged run of the committed scripts (runs/metal_eco.rst): the full sign-offs of both 1.2
-configurations, whose figures `runs/signoff.csv` records, the checks of both spares databases and the project's own
-scripts, at commits d4533f4 (layout scripts) and cbbf343 (the reset check), run on the SHA-1-equal 1.0 and 1.1 databases of a built checkout.
+Figures from the clean-checkout `make signoff` of 540321a and the `--release` runs of both 1.2 configurations on its
+databases (runs/release.rst); they equal the staged run's of runs/metal_eco.rst, whose databases have the same SHA-1.
 
 | Target | Specification | Base 1.2 at 110 MHz | 115 MHz 1.2 | Run |
 |---|---|---|---|---|
-| Function | specification revision 1.2 | bench 15 of 15 (12 runs with STATUS bit 4 checked, 4 mask runs, 5 runs of the flag); coverage 99.3% lines, 97.7% branches; mutants 28 of 30 and 19 of 20 (93.3% and 95.0% by the design's own bench); 10 fault entries of the flag caught; equiv and rtl pass against the 1.2 netlist and RTL | the same | 1.2 sign-offs |
-| Core clock | 110 and 115 MHz, slow corner, 5% OCV, extracted | setup +0.2448 ns, hold +0.0770 ns | setup +0.0547 ns, hold +0.0774 ns | 1.2 sign-offs |
-| Metal change | spares and wires only, fill included | no cell added, removed, moved or resized; base layers equal to the spares database; 41 nets changed (56 in sign-off's count, which adds nets that the router moved aside); one spare diode for the antenna rule | the same; 41 nets (51) | 1.2 sign-offs (frozen, goals) |
-| Spare cells | about 1% of instances, every register within a stated distance | 640 in 32 clusters (1.12%); every register within 439 um of a spare flop (limit 450 um) | the same places | spares checks, `make spares-distance` |
-| Spares database | the checks that the metal change relies on | 10 checks pass; setup +0.2462 ns, hold +0.0764 ns; 1 driver upsized | 10 checks pass; setup +0.0547 ns, hold +0.0773 ns; no repair | `make signoff-spares_*` |
-| ECO budget | 115 MHz at most 4% from the base's closure database | - | 2.39%: timing ECO, 1.1 patch, spares | 1.2 sign-off (goals) |
-| Frozen parts | ports, pins, pin order, outline, clock tree, base layers | 7 of 7, the used spare flop excepted from the tree | the same | 1.2 sign-offs |
-| Scan shift | every register on a chain | 8 chains, 6,073 flops; 31 spare flops off the chains with tied clocks | the same | `make checks-r12_*` |
-| Four-state reset | control outputs and the new register known after reset | pass, with `spare_c01_flop` (the flag) | the same | `make checks-r12_*` |
-| Clock insertion, skew | at most 2.7 ns, 0.6 ns | 2.264 ns, 0.517 ns | 2.276 ns, 0.530 ns | `make check-clock` on sign-off's extraction |
-| Power, IR drop | at most 2% per rail | 39.17 mW, 0.058% | 40.97 mW, 0.061% | 1.2 sign-offs |
-| DRC, LVS, antenna | kit decks, no waiver | DRC 0, LVS clean, strict antenna deck 0 | DRC 0, LVS clean, strict antenna deck 0 | 1.2 sign-offs, `make antenna-strict` |
-| Views | antenna figures and limits on every pin, one pin order | 323 pins checked; pin order equal to 1.1 | the same; pin order equal to the base | `make views` |
+| Function | specification revision 1.2 | bench 15 of 15 (12 runs with STATUS bit 4 checked, 4 mask runs, 5 runs of the flag); coverage 99.3% lines, 97.7% branches; mutants 28 of 30 and 19 of 20 (93.3% and 95.0% by the design's own bench); 10 fault entries of the flag caught; equiv and rtl pass against the 1.2 netlist and RTL | the same | 540321a clean run and `--release` (23 of 23 fault entries at the release) |
+| Core clock | 110 and 115 MHz, slow corner, 5% OCV, extracted | setup +0.2448 ns, hold +0.0770 ns | setup +0.0547 ns, hold +0.0774 ns | 540321a clean run and `--release` |
+| Metal change | spares and wires only, fill included | no cell added, removed, moved or resized; base layers equal to the spares database; 41 nets changed (56 in sign-off's count, which adds nets that the router moved aside); one spare diode for the antenna rule | the same; 41 nets (51) | 540321a clean run (metal stage log, frozen, goals) |
+| Spare cells | about 1% of instances, every register within a stated distance | 640 in 32 clusters (1.12%); every register within 439 um of a spare flop (limit 450 um) | the same places | 540321a clean run (spares checks, `make spares-distance`) |
+| Spares database | the checks that the metal change relies on | 10 checks pass; setup +0.2462 ns, hold +0.0764 ns; 1 driver upsized | 10 checks pass; setup +0.0547 ns, hold +0.0773 ns; no repair | 540321a clean run (`make signoff-spares_*`) |
+| ECO budget | 115 MHz at most 4% from the base's closure database | - | 2.39%: timing ECO, 1.1 patch, spares | 540321a clean run and `--release` (goals) |
+| Frozen parts | ports, pins, pin order, outline, clock tree, base layers | 7 of 7, the used spare flop excepted from the tree | the same | 540321a clean run and `--release` |
+| Scan shift | every register on a chain | 8 chains, 6,073 flops; 31 spare flops off the chains with tied clocks | the same | `make checks-r12_*`, 540321a clean run |
+| Four-state reset | control outputs and the new register known after reset | pass, with `spare_c01_flop` (the flag) | the same | `make checks-r12_*`, 540321a clean run |
+| Clock insertion, skew | at most 2.7 ns, 0.6 ns | 2.264 ns, 0.517 ns | 2.276 ns, 0.530 ns | `make check-clock` on sign-off's extraction, 540321a clean run |
+| Power, IR drop | at most 2% per rail | 39.17 mW, 0.058% | 40.97 mW, 0.061% | 540321a clean run and `--release` |
+| DRC, LVS, antenna | kit decks, no waiver | DRC 0, LVS clean, strict antenna deck 0 | DRC 0, LVS clean, strict antenna deck 0 | 540321a clean run (DRC main and extra rules; main at `--release`), `make antenna-strict` |
+| Views | antenna figures and limits on every pin, one pin order | 323 pins checked; pin order equal to 1.1 | the same; pin order equal to the base | `make views`, 540321a clean run |
 
 ### Release 1.1
 
@@ -131,17 +133,17 @@ of a clean checkout built all of it, and both 1.1 configurations pass with `--re
 own scripts pass on both 1.1 databases, and the strict antenna deck finds nothing in either 1.1 GDS, since 1.1 puts
 diodes on the four inputs that broke the rule in the 115 MHz revision of 1.0 (runs/antenna.rst).
 
-For release 1.2 (staged, not released): specification revision 1.2 in the specification and interface, the model and
+For release 1.2 (540321a): specification revision 1.2 in the specification and interface, the model and
 its five cases of the flag, the 1.2 RTL and testbench as a second patch (`make r12-source`) whose synthesis keeps every
 1.1 register name and adds one, the spare fabric in both revisions with its repair round and checks, the metal-only
 change on the spares, their sign-off configurations, and the project's scan, clock-tree and reset checks with the spare
 flops listed (runs/metal_eco.rst). Hand-made mutants of the 1.1 and 1.2 logic are `[[fault]]` entries of the
 configurations (13 of the masks, 10 of the flag), and the review table names the findings of both plans
 (doc/design_review.rst). make now decides the stages that read a sign-off's extraction on its content, not its date.
+One `make signoff` of a clean checkout of 540321a built all of it and ended with both 1.2 revisions at `SIGNOFF PASS`,
+and both 1.2 configurations pass with `--release` on its databases (runs/release.rst).
 
 Open:
-- Release 1.2 is not released: its one `make signoff` of a clean checkout at the release commit (about five hours by
-  the stage times of the staged run) and the `--release` runs of both 1.2 configurations are next.
 - That a second `make signoff` in a built checkout redoes no layout stage was shown on scratch copies of a built
   checkout with stubbed tools (a date-only rewrite of every extraction remade nothing, a changed line remade its
   dependants), not by a second real run.
