@@ -135,6 +135,30 @@ What failed or went unchecked
 - The spare fabric's cluster list was not written again in this run: ``make spares-fabric`` needs the surveys of the
   1.1 databases on their own sign-off's extraction, which ``make signoff`` does not produce.
 
+A second ``make signoff`` in the built checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To show that make now decides on content, a second ``make signoff`` ran as one command in the same checkout, with
+nothing changed, from 22:49:05 to 00:04:27 (1 hour 15 minutes), and exited 0. The sign-off targets run every time,
+so it signed off again (``SIGNOFF PASS elaenia_aoi: 30 passed``, both spares checks ``SIGNOFF PARTIAL ... 10
+passed``, ``SIGNOFF PASS elaenia_aoi_r12: 32 passed`` and ``SIGNOFF PASS elaenia_aoi_eco_r12: 32 passed``) and ran
+the project's checks, which read the databases (placement reports, scan shift, reset, clock tree, strict antenna
+deck, the views' check). The base's sign-off wrote its extraction anew with a new date, and each stage that reads it
+found its content stamp unchanged::
+
+    content_stamp: build/stamps/signoff/full/parasitics/slow_1p08V_125C.spef.sha1 unchanged
+    content_stamp: build/stamps/signoff/full/parasitics/fast_1p32V_m40C.spef.sha1 unchanged
+    make[1]: Nothing to be done for 'r11_base'.
+    make[1]: Nothing to be done for 'spares_base'.
+    make[1]: Nothing to be done for 'r12_base'.
+    content_stamp: build/views/work/r12_base/signoff_slow_1p08V_125C.sha1 unchanged      (and each corner, both revisions)
+
+No layout stage ran: the list of the 61 databases under ``build/flow/results`` with their times was the same before
+and after the run, and no file under ``build/flow/results`` or ``build/views`` is newer than its start. The SHA-1
+compares of release 1.0's and 1.1's databases printed ``OK`` again. Before this run, the point rested only on
+scratch copies of a built checkout with stubbed tools.
+
+
 Release 1.1
 -----------
 

@@ -141,12 +141,11 @@ flops listed (runs/metal_eco.rst). Hand-made mutants of the 1.1 and 1.2 logic ar
 configurations (13 of the masks, 10 of the flag), and the review table names the findings of both plans
 (doc/design_review.rst). make now decides the stages that read a sign-off's extraction on its content, not its date.
 One `make signoff` of a clean checkout of 540321a built all of it and ended with both 1.2 revisions at `SIGNOFF PASS`,
-and both 1.2 configurations pass with `--release` on its databases (runs/release.rst).
+and both 1.2 configurations pass with `--release` on its databases (runs/release.rst). A second `make signoff` in that
+built checkout signed off again and redid no layout stage: every stage that reads a sign-off's extraction found its
+content stamp unchanged, and no database under `build/flow/results` was rewritten (runs/release.rst).
 
 Open:
-- That a second `make signoff` in a built checkout redoes no layout stage was shown on scratch copies of a built
-  checkout with stubbed tools (a date-only rewrite of every extraction remade nothing, a changed line remade its
-  dependants), not by a second real run.
 - The clock tree's nets lost their non-default routing rule (double spacing) in the spare insertion, since the router
   rips up every net with such a rule whenever it runs and a metal change could not repair what that moved
   (runs/metal_eco.rst). The clock checks pass on the result.
