@@ -4,13 +4,12 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/elaenia_aoi.toml
 THREADS ?= 8
 
-.PHONY: all test function model-test cases sim lock-check signoff release-1.0 release-1.1 clean
+.PHONY: all test function model-test cases sim lock-check signoff release-1.0 release-1.1 release-1.2 clean
 
 all: test
 
 # CI entry point
-test: model-test function place early check-floorplan check-floorplan-selftest check-scan check-reset-x checks-selftest-placed \
-  masks-selftest held-selftest
+test: model-test function place early check-floorplan check-floorplan-selftest check-scan check-reset-x checks-selftest-placed
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
@@ -18,22 +17,15 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
-# Releases 1.0 and 1.1 and revision 1.2 side by side, five jobs each on the 15 cores
+# lock, design, bench, coverage and mutants of the base configuration
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-FUNCTION_JOBS ?= 5
+FUNCTION_JOBS ?= 12
 FUNCTION_OUT ?= build/signoff
 
-function: r11-source r12-source
+function:
 	@mkdir -p $(FUNCTION_OUT)
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out $(FUNCTION_OUT)/function \
-	  > $(FUNCTION_OUT)/function.log 2>&1 & release_1p0=$$!; \
-	signoff run signoff/elaenia_aoi_r11.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) \
-	  --out $(FUNCTION_OUT)/function_r11 > $(FUNCTION_OUT)/function_r11.log 2>&1 & revision_1p1=$$!; \
-	signoff run signoff/elaenia_aoi_r12.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) \
-	  --out $(FUNCTION_OUT)/function_r12 > $(FUNCTION_OUT)/function_r12.log 2>&1; revision_1p2=$$?; \
-	wait $$release_1p0; release_1p0=$$?; wait $$revision_1p1; revision_1p1=$$?; \
-	cat $(foreach run,function function_r11 function_r12,$(FUNCTION_OUT)/$(run).log); \
-	test $$release_1p0 = 0 && test $$revision_1p1 = 0 && test $$revision_1p2 = 0
+	  > $(FUNCTION_OUT)/function.log 2>&1; status=$$?; cat $(FUNCTION_OUT)/function.log; exit $$status
 
 lock-check:
 	signoff lock
@@ -57,62 +49,27 @@ include flow.mk
 include checks.mk
 include flow/backend_targets.mk
 include eco/eco.mk
-include eco/masks/masks.mk
-include eco/masks/faults.mk
-include eco/spares/spares.mk
-include eco/held/held.mk
 include flow/views.mk
 
 # full rebuild to GDS and the whole sign-off, hours, outside CI
-# Release 1.0's and 1.1's databases are rebuilt and compared by SHA-1 with those releases. Then the spare fabric goes
-# into both 1.1 revisions, with a repair round and the checks that a metal change relies on, revision 1.2 is made
-# in metal on the spares, signed off and checked by the project's own scripts, and its views are written.
-R11_REVISIONS := r11_base r11_eco115
-R12_SPARES := spares_base spares_eco115
-R12_REVISIONS := r12_base r12_eco115
-
-signoff: place backend eco signoff-full check-floorplan checks-selftest
-	$(MAKE) eco115
-	$(MAKE) check-release-1.0
-	$(MAKE) r11-synth
-	$(MAKE) -j2 $(R11_REVISIONS)
-	$(MAKE) check-release-1.1
-	$(MAKE) r12-synth held-registers
-	$(MAKE) -j2 $(R12_SPARES)
-	$(MAKE) -j2 $(foreach revision,$(R12_SPARES),signoff-$(revision))
-	$(MAKE) spares-distance
-	$(MAKE) -j2 $(R12_REVISIONS)
-	$(MAKE) -j2 $(foreach revision,$(R12_REVISIONS),signoff-$(revision))
-	$(MAKE) -j2 $(foreach revision,$(R12_REVISIONS),checks-$(revision))
-	$(MAKE) spares-images
-	$(MAKE) views views-selftest REVISION_VARIANTS="$(R12_REVISIONS)" VIEWS_CPUS=0-13
-	@tail -qn1 build/signoff_full.log $(foreach revision,$(R12_SPARES) $(R12_REVISIONS),build/signoff_$(revision).log)
-	@test "$$(tail -qn1 $(foreach revision,$(R12_SPARES),build/signoff_$(revision).log) | grep -c '^SIGNOFF PARTIAL')" = 2
-	@test "$$(tail -qn1 $(foreach revision,$(R12_REVISIONS),build/signoff_$(revision).log) | grep -c '^SIGNOFF PASS')" = 2
-
-# release 1.0 as it was signed off: the base, both rounds of the 115 MHz ECO and their views
-release-1.0: place backend eco signoff-full check-floorplan check-reset-x checks-selftest
+# The base, its closure and sign-off, the 115 MHz ECO rounds and their sign-off, the project's own scripts and the
+# views of both revisions.
+signoff: place backend eco signoff-full check-floorplan check-reset-x checks-selftest
 	$(MAKE) check-scan check-clock CHECKS_VARIANT=closure CHECKS_THREADS=8 \
 	  CLOCK_SPEF=$(abspath build/signoff/full/parasitics/slow_1p08V_125C.spef)
-	$(MAKE) eco115-timing eco115_r1
-	$(MAKE) -j2 signoff-eco115_r1 signoff-eco115
-	$(MAKE) check-release-1.0
+	$(MAKE) eco115
+	$(MAKE) signoff-eco115
 	$(MAKE) views REVISION_VARIANTS="closure eco115_r2"
-	@tail -qn1 build/signoff_full.log build/signoff_eco115_r1.log build/signoff_eco115.log
+	@tail -qn1 build/signoff_full.log build/signoff_eco115.log
 	@test "$$(tail -qn1 build/signoff_full.log build/signoff_eco115.log | grep -c '^SIGNOFF PASS')" = 2
 
-# release 1.1 as released: release 1.0's databases and their SHA-1, then revision 1.1 patched into both layout
-# revisions, its databases compared by SHA-1 with the release, signed off, checked by the project's own scripts, and
-# given its views
-release-1.1: place backend eco signoff-full check-floorplan checks-selftest
-	$(MAKE) eco115
-	$(MAKE) check-release-1.0
-	$(MAKE) r11-synth
-	$(MAKE) -j2 $(R11_REVISIONS)
-	$(MAKE) check-release-1.1
-	$(MAKE) -j2 $(foreach revision,$(R11_REVISIONS),signoff-$(revision))
-	$(MAKE) -j2 $(foreach revision,$(R11_REVISIONS),checks-$(revision))
-	$(MAKE) patch-images
-	$(MAKE) views views-selftest REVISION_VARIANTS="$(R11_REVISIONS)" VIEWS_CPUS=0-13
-	@tail -qn1 build/signoff_full.log $(foreach revision,$(R11_REVISIONS),build/signoff_$(revision).log)
-	@test "$$(tail -qn1 $(foreach revision,$(R11_REVISIONS),build/signoff_$(revision).log) | grep -c '^SIGNOFF PASS')" = 2
+# Earlier releases, each rebuilt from its release commit in a worktree under build/ by that commit's own make
+# signoff, its databases compared by SHA-1 with the lists under releases/
+release-1.0:
+	scripts/release_rebuild.sh 1.0 627399d releases/release_1.0.sha1
+
+release-1.1:
+	scripts/release_rebuild.sh 1.1 34cfa25 releases/release_1.0.sha1 releases/release_1.1.sha1
+
+release-1.2:
+	scripts/release_rebuild.sh 1.2 540321a releases/release_1.0.sha1 releases/release_1.1.sha1 releases/release_1.2.sha1

@@ -28,19 +28,6 @@ VIEWS_ECO_SIGNOFF ?= build/signoff/eco115
 VIEWS_ECO_FUNC_SDC ?= eco/constraints/func.sdc
 VIEWS_ECO_SHIFT_SDC ?= $(firstword $(wildcard eco/constraints/shift.sdc) flow/constraints/shift.sdc)
 
-# release 1.1
-# Its base keeps the closure's constraints and its 115 MHz revision the ECO's.
-VIEWS_SIGNOFF_r11_base ?= build/signoff/r11_base
-VIEWS_FUNC_SDC_r11_base ?= $(VIEWS_FUNC_SDC_closure)
-VIEWS_SHIFT_SDC_r11_base ?= $(VIEWS_SHIFT_SDC_closure)
-VIEWS_SIGNOFF_r11_eco115 ?= build/signoff/r11_eco115
-
-# release 1.2, the same way
-VIEWS_SIGNOFF_r12_base ?= build/signoff/r12_base
-VIEWS_FUNC_SDC_r12_base ?= $(VIEWS_FUNC_SDC_closure)
-VIEWS_SHIFT_SDC_r12_base ?= $(VIEWS_SHIFT_SDC_closure)
-VIEWS_SIGNOFF_r12_eco115 ?= build/signoff/r12_eco115
-
 views_signoff = $(abspath $(or $(VIEWS_SIGNOFF_$(1)),$(VIEWS_ECO_SIGNOFF)))
 views_sdc = $(or $(VIEWS_$(2)_SDC_$(1)),$(VIEWS_ECO_$(2)_SDC))
 views_results = $(abspath $(or $(VIEWS_RESULTS_$(1)),$(VIEWS_DESIGNS)/$(1)))

@@ -2,6 +2,7 @@
 // The slave and the configuration registers run on clk_ctl and are reset by the control reset. The event counters
 // run on clk, so that events one clk cycle apart are all counted, and are reset by the core reset. Reads of the
 // counters and of the status bits take the clk registers directly, over a path that is timed in one clk period.
+// The output held flag of revision 1.2 sits beside the counters, on clk, with the same reset and clear.
 module csr
   import elaenia_pkg::*;
 (
@@ -34,6 +35,8 @@ module csr
 
   // register values
   output frame_config_t frame_config,
+  output logic          mask_extra,
+  output logic          mask_missing,
 
   // counter events, on clk
   input  logic          frame_event,
@@ -49,7 +52,8 @@ module csr
   input  logic          frame_active,
   input  logic          band_active,
   input  logic          status_waiting,
-  input  logic          ref_frame_queued
+  input  logic          ref_frame_queued,
+  input  logic          output_held_cycle
 );
 
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
@@ -172,6 +176,17 @@ module csr
     end
   end
 
+  // class masks
+  always_ff @(posedge clk_ctl or negedge csr_reset_n) begin
+    if (!csr_reset_n) begin
+      mask_extra <= 1'b0;
+      mask_missing <= 1'b0;
+    end else if (write_control & s_csr_wstrb[0]) begin
+      mask_extra <= s_csr_wdata[2];
+      mask_missing <= s_csr_wdata[3];
+    end
+  end
+
   // counter clear
   // High for the whole clk_ctl cycle after the write, so the counters on clk are cleared at both of its clk edges.
   always_ff @(posedge clk_ctl or negedge csr_reset_n) begin
@@ -230,6 +245,20 @@ module csr
     end
   end
 
+  // output held flag
+  // Kept here on the ungated clk rather than in def_tx, whose gated clock stops once the output drains, so that a
+  // clear written after that still reaches it. Written as one expression because the same logic as an if chain led
+  // synthesis to merge u_tile_seq.center_x[4] into center_x[3], which always agree, and so lose a 1.1 register name.
+  logic output_held;
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      output_held <= 1'b0;
+    end else begin
+      output_held <= ~clear_counters & (output_held | output_held_cycle);
+    end
+  end
+
   // read handshake
   // arready is high while no read data waits, so a read is taken in the cycle that arvalid is seen.
   logic read_fire;
@@ -260,12 +289,12 @@ module csr
     read_response = RESPONSE_OKAY;
     case (read_word)
       REG_ID[7:2]: read_data = ID_VALUE;
-      REG_CONTROL[7:2]: read_data[0] = enable;
+      REG_CONTROL[7:2]: read_data[3:0] = {mask_missing, mask_extra, 1'b0, enable};
       REG_PIXEL_THRESHOLD[7:2]: read_data[7:0] = pixel_threshold;
       REG_BANDS[7:2]: read_data[5:0] = bands;
       REG_AREA_EXTRA[7:2]: read_data[10:0] = area_extra;
       REG_AREA_MISSING[7:2]: read_data[10:0] = area_missing;
-      REG_STATUS[7:2]: read_data[3:0] = {ref_frame_queued, status_waiting, band_active, frame_active};
+      REG_STATUS[7:2]: read_data[4:0] = {output_held, ref_frame_queued, status_waiting, band_active, frame_active};
       REG_FRAMES[7:2]: read_data = counter[COUNT_FRAMES];
       REG_BANDS_DONE[7:2]: read_data = counter[COUNT_BANDS_DONE];
       REG_RECORDS_SENT[7:2]: read_data = counter[COUNT_RECORDS_SENT];

@@ -17,6 +17,7 @@ module def_tx
   // verilator lint_on UNUSEDSIGNAL
   input  logic [7:0]                   tile_blobs,
   input  logic                         tile_overflow,
+  input  logic [1:0]                   frame_masks [MASK_FRAMES],
   output logic [1:0]                   half_free,
 
   // blob table reads, data two cycles after the request
@@ -234,6 +235,8 @@ module def_tx
   logic [AREA_BITS-1:0] blob_area;
   logic [3:0]           blob_edges;
   logic                 blob_passes;
+  logic [1:0]           blob_frame_masks;
+  logic                 blob_masked;
   logic                 offer;
   logic [63:0]          offer_data;
   logic                 fifo_full;
@@ -245,7 +248,10 @@ module def_tx
   assign blob_edges = blob_read_data[14:11];
   assign blob_passes = (blob_edges != 4'd0) | (blob_area >= (blob_class ? finishing.area_missing : finishing.area_extra));
 
-  assign offer = (read_pipe[1] & blob_passes) | (tile_at_once & finishing.overflow & ~finishing.skipped);
+  assign blob_frame_masks = frame_masks[finishing.frame[2:0]];
+  assign blob_masked = blob_class ? blob_frame_masks[1] : blob_frame_masks[0];
+
+  assign offer = (read_pipe[1] & blob_passes & ~blob_masked) | (tile_at_once & finishing.overflow & ~finishing.skipped);
   assign offer_data = read_pipe[1] ? blob_read_data
                     : {RECORD_OVERFLOW, finishing.frame, finishing.band, finishing.tile, 36'd0, finishing.shift_x,
                        finishing.shift_y, 1'b0};

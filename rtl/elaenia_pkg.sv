@@ -48,7 +48,8 @@ package elaenia_pkg;
   localparam logic [7:0] REG_TILES_SKIPPED = 8'h34;
   localparam logic [7:0] REG_LINE_ERRORS = 8'h38;
 
-  localparam logic [31:0] ID_VALUE = 32'hAE1A_0100 | 32'(SEARCH_RANGE);
+  // ID: bits 15:12 minor and 11:8 major revision
+  localparam logic [31:0] ID_VALUE = 32'hAE1A_2100 | 32'(SEARCH_RANGE);
 
   // register reset values
   localparam logic [7:0] DEFAULT_PIXEL_THRESHOLD = 8'd128;
@@ -82,6 +83,9 @@ package elaenia_pkg;
     logic [SHIFT_BITS-1:0] shift_y;
     logic                  skipped;
   } tile_info_t;
+
+  // class masks of recent frames, by the low bits of the frame number
+  localparam int MASK_FRAMES = 8;
 
   // fixed read latency of the live banks and the ring, request to registered data
   localparam int READ_LATENCY = 3;

@@ -73,6 +73,150 @@ reason = "scan flops and chains are added after synthesis, on the RTL's own scan
 [power]
 workload = "test=workload +period_ns=8.6957"
 
+# mask runs of revision 1.1 and the runs of the output held flag of revision 1.2, beside the twelve runs of the bench
+[[extra_bench]]
+top = "elaenia_aoi_tb"
+files = ["tb/elaenia_aoi_tb.sv"]
+inc = ["tb"]
+plusargs = [
+  "+test=mask_classes +seed=21", "+test=mask_change +seed=22", "+test=mask_overflow +seed=23",
+  "+test=mask_held +seed=24", "+test=held_set", "+test=held_clear", "+test=held_drained", "+test=held_resets",
+  "+test=held_none",
+]
+
+# Hand-made mutants of the mask logic of revision 1.1 and of the output held flag of revision 1.2. Those of the
+# masks cost some 6 minutes a configuration and run at a release only. The flag's mutants that only the held runs of
+# the extra bench see run them by command. Two mutants of the mask table change no port and have no entry
+# (Top-level testbench, Mask runs).
+[[fault]]
+name = "csr_mask_write_swap"
+patch = "tests/faults/csr_mask_write_swap.patch"
+fails = "bench:run/test=registers,seed=9"
+release = true
+
+[[fault]]
+name = "csr_mask_lane"
+patch = "tests/faults/csr_mask_lane.patch"
+fails = "bench:run/test=registers,seed=9"
+release = true
+
+[[fault]]
+name = "csr_mask_clear"
+patch = "tests/faults/csr_mask_clear.patch"
+fails = "bench:run/test=registers,seed=9"
+release = true
+
+[[fault]]
+name = "csr_control_read_swap"
+patch = "tests/faults/csr_control_read_swap.patch"
+fails = "bench:run/test=registers,seed=9"
+release = true
+
+[[fault]]
+name = "csr_mask_core_reset"
+patch = "tests/faults/csr_mask_core_reset.patch"
+command = "make --no-print-directory -f tests/faults/runs.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_eco.toml"
+says = "CONTROL after a core reset"
+release = true
+
+[[fault]]
+name = "pix_rx_mask_index"
+patch = "tests/faults/pix_rx_mask_index.patch"
+command = "make --no-print-directory -f tests/faults/runs.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_eco.toml"
+says = "unexpected record blob"
+release = true
+
+[[fault]]
+name = "pix_rx_mask_swap"
+patch = "tests/faults/pix_rx_mask_swap.patch"
+command = "make --no-print-directory -f tests/faults/runs.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_eco.toml"
+says = "unexpected record blob"
+release = true
+
+[[fault]]
+name = "pix_rx_mask_depth"
+patch = "tests/faults/pix_rx_mask_depth.patch"
+command = "make --no-print-directory -f tests/faults/runs.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_eco.toml"
+says = "unexpected record blob"
+release = true
+
+[[fault]]
+name = "def_tx_mask_lookup"
+patch = "tests/faults/def_tx_mask_lookup.patch"
+command = "make --no-print-directory -f tests/faults/runs.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_eco.toml"
+says = "unexpected record blob"
+release = true
+
+[[fault]]
+name = "def_tx_mask_class"
+patch = "tests/faults/def_tx_mask_class.patch"
+command = "make --no-print-directory -f tests/faults/runs.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_eco.toml"
+says = "unexpected record blob"
+release = true
+
+[[fault]]
+name = "def_tx_mask_ungated"
+patch = "tests/faults/def_tx_mask_ungated.patch"
+command = "make --no-print-directory -f tests/faults/runs.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_eco.toml"
+says = "unexpected record blob"
+release = true
+
+[[fault]]
+name = "def_tx_mask_overflow"
+patch = "tests/faults/def_tx_mask_overflow.patch"
+command = "make --no-print-directory -f tests/faults/runs.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_eco.toml"
+says = "does not fit its bands"
+release = true
+
+[[fault]]
+name = "def_tx_mask_drop"
+patch = "tests/faults/def_tx_mask_drop.patch"
+command = "make --no-print-directory -f tests/faults/runs.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_eco.toml"
+says = "does not fit its bands"
+release = true
+
+[[fault]]
+patch = "tests/faults/held_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/held_on_valid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/held_on_ready_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/held_read_bit3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/held_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/held_control_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/held_id_minor.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/held_gated_clock.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/held_clear_loses.patch"
+command = "make --no-print-directory -f tests/faults/runs.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_eco.toml MASK_RUNS='held_set held_clear held_drained held_resets held_none'"
+says = "the model gives 0"
+
+[[fault]]
+patch = "tests/faults/held_read_early.patch"
+command = "make --no-print-directory -f tests/faults/runs.mk mask-runs MASK_RUNS_CONFIG=signoff/elaenia_aoi_eco.toml MASK_RUNS='held_set held_clear held_drained held_resets held_none'"
+says = "the model gives 0"
+
 # 115 MHz targets
 [[goal]]
 figure = "period_ns"
