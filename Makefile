@@ -55,7 +55,8 @@ include flow/views.mk
 # The base, its closure and sign-off, the 115 MHz ECO rounds and their sign-off, the project's own scripts and the
 # views of both revisions.
 signoff: place backend eco signoff-full check-floorplan check-reset-x checks-selftest
-	$(MAKE) check-scan check-clock CHECKS_VARIANT=closure CHECKS_THREADS=8 \
+	$(MAKE) check-scan check-clock check-spare-distance CHECKS_VARIANT=closure CHECKS_THREADS=8 \
+	  SPARE_LIST=build/checks/spares/closure.txt SPARE_DISTANCE_LIMIT=450 \
 	  CLOCK_SPEF=$(abspath build/signoff/full/parasitics/slow_1p08V_125C.spef)
 	$(MAKE) eco115
 	$(MAKE) signoff-eco115

@@ -19,7 +19,7 @@ backend: gds $(FLOW_REPORTS)/final.png $(FLOW_REPORTS)/congestion.png $(FLOW_REP
 
 # clock tree and the repair after it
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_PLACED) flow/backend.mk flow/scripts/cts_pre.tcl flow/scripts/cts_trunk.tcl \
-  flow/scripts/post_cts.tcl
+  flow/scripts/post_cts.tcl flow/scripts/spares_place.tcl eco/spares/clusters.tsv
 	$(BACKEND_ORFS) do-cts
 
 # global routing and antenna repair

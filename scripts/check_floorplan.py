@@ -347,7 +347,7 @@ def check_scan(design, settings, failures):
             if component == "PIN":
                 net_of_port[pin] = net
     flops = {name for name, entry in design.components.items() if entry["master"].startswith("sg13g2_sdf")}
-    plain = [name for name, entry in design.components.items() if re.match(r"sg13g2_df|sg13g2_dl", entry["master"])]
+    plain = [name for name, entry in design.components.items() if re.match(r"sg13g2_df|sg13g2_dl[hl]", entry["master"])]
     failures.check(not plain, f"{len(plain)} flops without a scan twin, such as {plain[:3]}")
 
     def reachable(net):

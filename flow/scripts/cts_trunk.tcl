@@ -1,5 +1,8 @@
 # Clock trunk from the clk pin to taps in the ring, blob and live channels
 
+# spare fabric
+source [file join [file dirname [info script]] spares_place.tcl]
+
 # wire model, buffers and divider
 source [file join [file dirname [info script]] cts_pre.tcl]
 
@@ -361,6 +364,60 @@ proc branch_sinks {net} {
   return $sinks
 }
 
+# sizing
+# Below the trunk each clock buffer gets the smallest drive whose load, pins and wire, stays within its limit at
+# the slow corner, which keeps every edge under about 100 ps. The wire is the net's half perimeter at the
+# platform's clock capacitance, with a third added for the branching of a tree.
+set ::buffer_limits {sg13g2_buf_4 0.055 sg13g2_buf_8 0.110 sg13g2_buf_16 1.0}
+
+proc net_load {net} {
+  set load 0.0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isInputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      set pin [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne ""} {
+        set load [expr {$load + [get_property [lindex $pin 0] capacitance]}]
+      }
+    }
+  }
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($microns)}]
+  return [expr {$load + $span * 1.33 * 1.448e-4}]
+}
+
+proc size_clock_buffers {} {
+  set block [ord::get_db_block]
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [regexp {^clock_(root|trunk_)} $name]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set load [net_load $output]
+    foreach {master limit} $::buffer_limits {
+      if {$load <= $limit} {
+        break
+      }
+    }
+    if {$master ne [[$inst getMaster] getName]} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    dict incr counts $master
+  }
+  utl::info FLW 922 "Clock buffers below the trunk: [join [lmap {master count} $counts {format "%d %s" $count $master}] {, }]."
+}
+
 proc balance_branches {args} {
   trace remove execution clock_tree_synthesis leave balance_branches
   set block [ord::get_db_block]
@@ -371,6 +428,7 @@ proc balance_branches {args} {
       limit_fanout $net
     }
   }
+  size_clock_buffers
 
   set branch_pins [dict create]
   foreach head_name $::balance_heads {
