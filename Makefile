@@ -50,6 +50,7 @@ include checks.mk
 include flow/backend_targets.mk
 include eco/eco.mk
 include flow/views.mk
+include power.mk
 
 # full rebuild to GDS and the whole sign-off, hours, outside CI
 # The base, its closure and sign-off, the 115 MHz ECO rounds and their sign-off, the project's own scripts and the

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Share of clk cycles in which each planned bank enable is true, and in which the bank's value changes, on the
-workload run of the bench; and each SRAM port's access share against the share the function needs.
+"""Share of clk cycles in which each planned bank enable is true, in which the bank's value changes and in which it is
+clocked, on the workload run of the bench; and each SRAM port's access share against the share the function needs.
 
 Builds the bench of design.json with Verilator, as the bench runner does, adds the counters of this folder and the
 bind files banks_*.sv, runs one test (the workload by default) and writes a table. Each bind file binds
@@ -69,19 +69,19 @@ for line in run.stdout.splitlines():
             sys.exit(f"unparsed line: {line}")
         name, flops, half, cycles, samples, enabled, changed = match.groups()
         cycles = int(cycles)
-        rows.append(("bank", name, int(flops), int(enabled) / cycles, int(changed) / cycles, int(half)))
+        rows.append(("bank", name, int(flops), int(enabled) / cycles, int(changed) / cycles, int(samples) / cycles))
     elif line.startswith("SRAM"):
         match = sram.match(line)
         if not match:
             sys.exit(f"unparsed line: {line}")
         name, cycles, accesses, needed = match.groups()
         cycles = int(cycles)
-        rows.append(("sram", name, 0, int(accesses) / cycles, int(needed) / cycles, 0))
+        rows.append(("sram", name, 0, int(accesses) / cycles, int(needed) / cycles, 0.0))
 if not rows:
     sys.exit("no counter printed")
 
-table = ["kind\tname\tflops\tenable_or_access_share\tchange_or_needed_share\tclk_ctl"]
-table += [f"{kind}\t{name}\t{flops}\t{first:.4f}\t{second:.4f}\t{half}" for kind, name, flops, first, second, half in rows]
+table = ["kind\tname\tflops\tenable_or_access_share\tchange_or_needed_share\tclocked_share"]
+table += [f"{kind}\t{name}\t{flops}\t{first:.4f}\t{second:.4f}\t{clocked:.4f}" for kind, name, flops, first, second, clocked in rows]
 text = "\n".join(table) + "\n"
 if args.out:
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
