@@ -1,0 +1,238 @@
+Power: release 2.0
+==================
+
+Release 2.0 is a new layout of revision 1.2 that must draw at least 15% less power on the workload than release 1.2
+in both revisions: at most 33.29 mW at 110 MHz and 34.82 mW at 115 MHz, by sign-off's ``power`` check on the routed
+database. This record gives the analysis of 1.2 that chose the levers, the prediction made from it before the RTL
+changed, and the results.
+
+Where the power goes
+--------------------
+
+We grouped sign-off's instance table (``power/instances.tsv``) with a census of the clock network, which walks from
+the ``clk`` port through buffers and gates and records each cell's level and the gate above it
+(``scripts/power/clock_census.tcl``, ``scripts/power/power_groups.py``, ``make power-groups``). The figures below are
+of release 1.0's routed base (the rebuild of 540321a, ``base`` variant, ``signoff run --only power``, 39.157 mW),
+whose tree and registers are those of 1.2's but for one flop. The 1.2 database's own grouping follows in the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - Group
+     - Cells
+     - mW
+   * - Clock tree: buffers, pads and gates on the clock network
+     - 1,732
+     - 15.24
+   * - of which the two lowest buffer levels (10 and 11 below the port)
+     - 1,303
+     - 10.37
+   * - of which below no gate
+     - 670
+     - 11.85
+   * - Flops
+     - 6,074
+     - 11.27
+   * - of which on the free-running ``clk``
+     - 1,830
+     - 8.00
+   * - SRAMs: four ring banks, two live banks, two blob banks
+     - 8
+     - 11.00
+   * - Other buffers and inverters
+     - 13,553
+     - 0.87
+   * - Logic
+     - 33,814
+     - 0.78
+
+Every tree buffer below our trunk is ``sg13g2_buf_16`` (1,321 of them, 14.58 mW), although a leaf drives eight
+flops within 60 um. Flops on ``clk`` draw 4.4 uW each and those behind the unit gates a fifth of that. Each ring
+bank draws 1.8 mW and each live bank as much, the blob banks 0.12 mW.
+
+Bank enables on the workload
+----------------------------
+
+For each candidate bank we bound a counter into the 1.2 RTL (``scripts/power/r12/``, ``make power-activity-r12``)
+that counts, over the 33,720 ``clk`` cycles of the workload run, the cycles in which its planned enable is true,
+those in which its value changes and those in which it is clocked today. The planned enable is the bank's existing
+load condition, with its unit's activity term where the unit has a gate. Registers on ``clk_ctl`` are sampled on
+that clock, so they count at half rate. Enable share, not change share, decides: search_array's totals change in
+13% of cycles but load in 19%, and argmin's level registers change in 13% but need loading in 0.6%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 14 14 18
+
+   * - Unit
+     - Banks gated
+     - Flops
+     - Clocked today
+     - Enable share
+     - Left on their clock
+   * - search_array
+     - window, live, difference, total
+     - 637
+     - 0.461
+     - 0.18 to 0.21
+     - 6 stage flops
+   * - argmin
+     - level 2 and level 4 results
+     - 135
+     - 0.461
+     - 0.006
+     - 9 (valids, last level)
+   * - compare
+     - FIFO entries 1 to 3
+     - 213
+     - 0.219
+     - 0.020 each
+     - neighbourhood (duty 0.19), entry 0 (0.20), info queue (enable 9 to 11 levels deep), 20 control
+   * - labeler
+     - skid, commit, 32 blob slots, write, tail
+     - 1,299
+     - 0.078
+     - 0 to 0.023
+     - 737: enables through token_ready 14 levels deep, labels that a merge renames in part
+   * - def_tx
+     - two tile places, eight FIFO entries
+     - 628
+     - 0.025
+     - 0 to 0.010
+     - 198: status registers 8 to 9 levels deep, band counts
+   * - blob_table
+     - capture registers
+     - 64
+     - 1
+     - 0.004
+     - none
+   * - tile_seq
+     - 45 banks: band and frame information, queue entries, search and compare starts and rows
+     - 599
+     - 1
+     - 0 to 0.205
+     - 66: addresses and aligned pipeline at duty 0.40 to 0.44, control
+   * - tracker
+     - shift
+     - 16
+     - 1
+     - 0.006
+     - 1
+   * - csr
+     - seven event counters
+     - 224
+     - 1
+     - 0 to 0.004
+     - configuration and read data on ``clk_ctl`` (AXI inputs at half a period), handshakes, the held flag
+   * - pix_rx
+     - eight word slots, write address, frame and band information
+     - 180
+     - 1
+     - 0 to 0.091
+     - beat data and counters (duty 0.73)
+   * - ref_rx
+     - ring write, line counts, four queue entries
+     - 170
+     - 1
+     - 0 to 0.091
+     - 17
+   * - ref_ring
+     - the four capture registers at the SRAM pins
+     - 128
+     - 1
+     - 0.27 to 0.28
+     - column and window registers (duty 0.39 to 0.41)
+   * - live_buf
+     - the two capture registers
+     - 128
+     - 1
+     - 0.23
+     - live row (duty 0.37)
+
+That makes 133 gates over 4,421 flops. The table by bank is ``build/power/predict_banks.tsv`` of
+``scripts/power/predict.py``.
+
+SRAM accesses
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Port
+     - Access share
+     - Needed
+     - Plan
+   * - Ring banks, read (each)
+     - 0.375 to 0.383
+     - 0.221 to 0.236
+     - read only the banks whose words the 36-bit window takes (0.243 to 0.257)
+   * - Ring banks, write
+     - 0.046
+     - 0.046
+     - none
+   * - Live banks, read
+     - 0.186
+     - 0.182
+     - none: the rest are compare slots that are dropped after the read
+   * - Live banks, write
+     - 0.046
+     - 0.046
+     - none
+   * - Blob banks
+     - 0.0041
+     - 0.0039
+     - none
+
+1.2 reads all four ring banks for every window, although a window of 36 bits starting at column *c* needs the high
+word of the first beat always, its low word only for *c* below 32, and the second beat's words only from *c* = 29
+and 61 on.
+
+Latency budget
+--------------
+
+1.2's tree has 2.264 ns of insertion and 0.517 ns of skew at the slow corner, against limits of 2.7 and 0.6 ns, so
+0.436 ns and 83 ps of headroom. The 115 MHz ECO cannot touch the tree, so the budget is spent in the base.
+
+- A leaf buffer of ``buf_4`` in place of ``buf_16`` adds about 85 ps into eight flops at the slow corner, but every
+  buffer above it then drives a fifth of the input capacitance. On release 1.0's placement the sized tree came out
+  at 2.683 ns of insertion by the platform's wire estimate against 2.667 ns for the tree of ``buf_16`` (+16 ps), with
+  skew 0.441 against 0.444 ns after balancing (``FLW-0921`` of the two trial trees).
+- A bank gate adds its own delay (``sg13g2_slgcp_1``, about 0.25 ns at slow into one buffer) and the buffer below it,
+  since the gate cannot drive a leaf within the 150 ps pin slew at typical. Gates hang from the nearest trunk
+  buffer, ahead of the taps and the cluster heads, so a gated branch starts earlier than its ungated neighbours by
+  the tap and head stages (0.3 to 0.6 ns), which covers the gate and its buffer. The balance step then pads the
+  branches that arrive early, which costs pads, not insertion.
+- No register sits behind two gates, so no path pays two gate stages.
+
+Within a branch, the balance window is the widest branch's spread, and gated and ungated sinks of one region are
+in separate branches. The result against this budget is in the results below.
+
+Prediction
+----------
+
+Each flop clocked in every cycle draws about 3.7 uW at 110 MHz: 2.8 uW for its clock pin's internal energy and load
+(``sg13g2_sdfrbpq_1``, typical Liberty) and 0.9 uW for its share of a ``buf_4`` leaf and wire. A gate clocked in
+every cycle, with its share of a head, costs about 5 uW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Lever
+     - Predicted saving at 110 MHz
+   * - 133 bank gates, 1,810 fewer flop clock edges per cycle, less the gates' own clock
+     - 6.0 mW
+   * - Tree sized by load below the trunk (placement estimate: the clock group from 34.0 to 18.0 mW at default
+       activity; on the workload, where gated branches toggle less, taken as 40% of 15.2 mW)
+     - 6.1 mW
+   * - Ring reads cut by a third (about 4 mW per access per cycle on each bank, from the live and ring banks'
+       figures)
+     - 2.0 mW
+   * - Total
+     - 14.1 mW, or 25.1 mW from 39.2 mW (36% less)
+
+The two clock levers overlap where a gated leaf is also downsized, so we expect the result between 26 and 30 mW.
+That is under the goal of 33.29 mW with room for the 115 MHz revision, whose ECO adds about 1.8 mW by the period
+alone.
