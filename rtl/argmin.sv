@@ -69,6 +69,7 @@ module argmin
     return (level % 2 == 0) || (level == LEVELS);
   endfunction
 
+  // unit gate, now for the valid bits and the last stage
   logic gated_clk;
 
   clock_gate u_clock_gate (
@@ -118,13 +119,46 @@ module argmin
     if (level_registered(level)) begin : g_register
       always_ff @(posedge gated_clk or negedge reset_n) begin
         if (!reset_n) begin
-          for (int i = 0; i < NODES; i++) begin
-            result[i] <= '0;
-          end
           result_valid <= 1'b0;
         end else begin
-          result <= node;
           result_valid <= source_valid;
+        end
+      end
+
+      if (level < LEVELS) begin : g_bank
+        // candidates load only with a valid score set
+        logic result_enable;
+        logic result_clk;
+
+        assign result_enable = search_active & source_valid;
+
+        clock_gate u_result_gate (
+          .clk        (clk),
+          .enable     (result_enable),
+          .test_enable(test_mode),
+          .gated_clk  (result_clk)
+        );
+
+        always_ff @(posedge result_clk or negedge reset_n) begin
+          if (!reset_n) begin
+            for (int i = 0; i < NODES; i++) begin
+              result[i] <= '0;
+            end
+          end else begin
+            result <= node;
+          end
+        end
+      end else begin : g_last
+        // The last stage stays on the unit gate. Synthesis keeps only its shift, since the score is not used, and
+        // that leaves too few flops to pay for a gate.
+        always_ff @(posedge gated_clk or negedge reset_n) begin
+          if (!reset_n) begin
+            for (int i = 0; i < NODES; i++) begin
+              result[i] <= '0;
+            end
+          end else begin
+            result <= node;
+          end
         end
       end
     end else begin : g_wire

@@ -4,6 +4,7 @@ module blob_table
 (
   input  logic                         clk,
   input  logic                         reset_n,
+  input  logic                         test_mode,
   input  logic                         scan_en,
 
   // labeler writes
@@ -43,7 +44,27 @@ module blob_table
   );
 
   // capture registers at the macro pins
+  // They load only in the cycle after a read, when the banks drive its data. In between, the banks hold their
+  // outputs, so the registers keep exactly what a capture on every edge would have held.
+  logic read_pending;
+  logic capture_clk;
+
   always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= blob_read;
+    end
+  end
+
+  clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (read_pending),
+    .test_enable(test_mode),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge reset_n) begin
     if (!reset_n) begin
       blob_read_data <= '0;
     end else begin

@@ -170,35 +170,59 @@ module compare
   end
 
   // mark FIFO, head at entry 0
+  // Entries 1 to 3 each have their own gate, open when the FIFO pops or when a row may go into that entry. Whether a
+  // row is pushed is known too late for a gate enable, so a row that turns out empty is still written, past the last
+  // valid entry, where nothing reads it. The head stays on the unit gate, because a gate of its own would take every
+  // row and be open in nearly every cycle that the unit is.
+  // verilator lint_off MULTIDRIVEN
   mark_entry_t fifo [FIFO_DEPTH];
-  mark_entry_t fifo_next [FIFO_DEPTH];
+  // verilator lint_on MULTIDRIVEN
   logic [FIFO_COUNT_BITS-1:0] fifo_count_popped;
+  logic write_slot;
 
   assign fifo_count_popped = fifo_count - FIFO_COUNT_BITS'(pop);
-
-  always_comb begin
-    for (int i = 0; i < FIFO_DEPTH - 1; i++) begin
-      fifo_next[i] = pop ? fifo[i+1] : fifo[i];
-    end
-    fifo_next[FIFO_DEPTH-1] = fifo[FIFO_DEPTH-1];
-    for (int i = 0; i < FIFO_DEPTH; i++) begin
-      if (push && fifo_count_popped == FIFO_COUNT_BITS'(i)) begin
-        fifo_next[i] = push_entry;
-      end
-    end
-  end
+  assign write_slot = compare_live_valid | skip_aligned;
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
-      for (int i = 0; i < FIFO_DEPTH; i++) begin
-        fifo[i] <= '0;
-      end
+      fifo[0] <= '0;
       fifo_count <= '0;
     end else begin
-      for (int i = 0; i < FIFO_DEPTH; i++) begin
-        fifo[i] <= fifo_next[i];
+      if (push && fifo_count_popped == '0) begin
+        fifo[0] <= push_entry;
+      end else if (pop) begin
+        fifo[0] <= fifo[1];
       end
       fifo_count <= fifo_count_popped + FIFO_COUNT_BITS'(push);
+    end
+  end
+
+  for (genvar i = 1; i < FIFO_DEPTH; i++) begin : g_fifo_entry
+    logic        fifo_entry_enable;
+    logic        fifo_entry_clk;
+    mark_entry_t entry_next;
+
+    assign fifo_entry_enable = pop | (write_slot & (fifo_count == FIFO_COUNT_BITS'(i)));
+
+    if (i < FIFO_DEPTH - 1) begin : g_shift
+      assign entry_next = (pop & (fifo_count != FIFO_COUNT_BITS'(i + 1))) ? fifo[i+1] : push_entry;
+    end else begin : g_tail
+      assign entry_next = push_entry;
+    end
+
+    clock_gate u_fifo_entry_gate (
+      .clk        (clk),
+      .enable     (fifo_entry_enable),
+      .test_enable(test_mode),
+      .gated_clk  (fifo_entry_clk)
+    );
+
+    always_ff @(posedge fifo_entry_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        fifo[i] <= '0;
+      end else begin
+        fifo[i] <= entry_next;
+      end
     end
   end
 

@@ -1,7 +1,8 @@
 // Register file and AXI4-Lite slave.
 // The slave and the configuration registers run on clk_ctl and are reset by the control reset. The event counters
-// run on clk, so that events one clk cycle apart are all counted, and are reset by the core reset. Reads of the
-// counters and of the status bits take the clk registers directly, over a path that is timed in one clk period.
+// run on clk, so that events one clk cycle apart are all counted, each behind a clock gate that opens on its event
+// or the clear, and are reset by the core reset. Reads of the counters and of the status bits take the clk registers
+// directly, over a path that is timed in one clk period.
 // The output held flag of revision 1.2 sits beside the counters, on clk, with the same reset and clear.
 module csr
   import elaenia_pkg::*;
@@ -10,6 +11,7 @@ module csr
   input  logic          clk_ctl,
   input  logic          core_reset_n,
   input  logic          csr_reset_n,
+  input  logic          test_mode,
 
   // AXI4-Lite slave
   // Address bits 1:0, data bits 31:11 and the upper two strobes reach no register.
@@ -198,7 +200,10 @@ module csr
   end
 
   // event counters
+  // Slices on separate gated clocks keep the register's name. Verilator only simulates them more slowly.
+  // verilator lint_off MULTIDRIVEN
   logic [31:0] counter [COUNTERS];
+  // verilator lint_on MULTIDRIVEN
   logic [1:0]  increment [COUNTERS];
 
   assign increment[COUNT_FRAMES] = {1'b0, frame_event};
@@ -211,7 +216,9 @@ module csr
 
   // saturating at all ones
   // Each counter adds in two halves. The carry into the upper half and the saturation are decided by comparing the
-  // lower half and the increment, so that no carry ripples through all 32 bits.
+  // lower half and the step, so that no carry ripples through all 32 bits. A counter's clock runs only in a cycle
+  // with its event or the clear, so the step is never zero and no hold path is left.
+  logic [1:0]  step [COUNTERS];
   logic [15:0] lower_sum [COUNTERS];
   logic        lower_carry [COUNTERS];
   logic [15:0] upper_sum [COUNTERS];
@@ -219,28 +226,38 @@ module csr
 
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin
-      lower_sum[i] = counter[i][15:0] + {14'd0, increment[i]};
-      lower_carry[i] = ((increment[i] == 2'd1) & (counter[i][15:0] == 16'hFFFF))
-                     | ((increment[i] == 2'd2) & (counter[i][15:1] == 15'h7FFF));
+      step[i] = (increment[i] == 2'd2) ? 2'd2 : 2'd1;
+      lower_sum[i] = counter[i][15:0] + {14'd0, step[i]};
+      lower_carry[i] = ((step[i] == 2'd1) & (counter[i][15:0] == 16'hFFFF))
+                     | ((step[i] == 2'd2) & (counter[i][15:1] == 15'h7FFF));
       upper_sum[i] = counter[i][31:16] + {15'd0, lower_carry[i]};
       saturate[i] = lower_carry[i] & (counter[i][31:16] == 16'hFFFF);
     end
   end
 
-  always_ff @(posedge clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      for (int i = 0; i < COUNTERS; i++) begin
+  // counter banks
+  for (genvar i = 0; i < COUNTERS; i++) begin : counter_bank
+    logic counter_load;
+    logic counter_clk;
+
+    assign counter_load = clear_counters | (increment[i] != 2'd0);
+
+    clock_gate u_counter_gate (
+      .clk        (clk),
+      .enable     (counter_load),
+      .test_enable(test_mode),
+      .gated_clk  (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
         counter[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (clear_counters) begin
-          counter[i] <= '0;
-        end else if (saturate[i]) begin
-          counter[i] <= '1;
-        end else begin
-          counter[i] <= {upper_sum[i], lower_sum[i]};
-        end
+      end else if (clear_counters) begin
+        counter[i] <= '0;
+      end else if (saturate[i]) begin
+        counter[i] <= '1;
+      end else begin
+        counter[i] <= {upper_sum[i], lower_sum[i]};
       end
     end
   end

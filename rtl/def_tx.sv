@@ -88,7 +88,10 @@ module def_tx
   // clock gate
   logic        active;
   logic        gated_clk;
+  // Each place and each FIFO entry has its own gated clock, so these arrays are written from one block per element.
+  // verilator lint_off MULTIDRIVEN
   tile_entry_t tiles [2];
+  // verilator lint_on MULTIDRIVEN
   logic [1:0]  tile_waiting;
   logic [1:0]  read_pipe;
   logic [3:0]  fifo_count;
@@ -127,8 +130,6 @@ module def_tx
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
-      tiles[0] <= '0;
-      tiles[1] <= '0;
       tile_waiting <= 2'b00;
       tile_started <= 2'b00;
       serve_parity <= 1'b0;
@@ -145,20 +146,61 @@ module def_tx
       end
       if (tile_done) begin
         tile_waiting[tile_done_info.tile[0]] <= 1'b1;
-        tiles[tile_done_info.tile[0]] <= '{
-          frame: tile_done_info.band_info.frame,
-          band: tile_done_info.band_info.band,
-          tile: tile_done_info.tile,
-          shift_x: tile_done_info.shift_x,
-          shift_y: tile_done_info.shift_y,
-          area_extra: tile_done_info.band_info.config_data.area_extra,
-          area_missing: tile_done_info.band_info.config_data.area_missing,
-          line_error: tile_done_info.band_info.line_error,
-          skipped: tile_done_info.skipped,
-          overflow: tile_overflow,
-          blobs: tile_blobs
-        };
       end
+    end
+  end
+
+  // tile places, each on its own gate
+  // tile_done is part of the unit's activity term, so these enables need no copy of it.
+  tile_entry_t arriving_tile;
+  logic        tiles_0_load;
+  logic        tiles_1_load;
+  logic        tiles_0_clk;
+  logic        tiles_1_clk;
+
+  assign arriving_tile = '{
+    frame: tile_done_info.band_info.frame,
+    band: tile_done_info.band_info.band,
+    tile: tile_done_info.tile,
+    shift_x: tile_done_info.shift_x,
+    shift_y: tile_done_info.shift_y,
+    area_extra: tile_done_info.band_info.config_data.area_extra,
+    area_missing: tile_done_info.band_info.config_data.area_missing,
+    line_error: tile_done_info.band_info.line_error,
+    skipped: tile_done_info.skipped,
+    overflow: tile_overflow,
+    blobs: tile_blobs
+  };
+  assign tiles_0_load = tile_done & ~tile_done_info.tile[0];
+  assign tiles_1_load = tile_done & tile_done_info.tile[0];
+
+  clock_gate u_tiles_0_gate (
+    .clk        (clk),
+    .enable     (tiles_0_load),
+    .test_enable(test_mode),
+    .gated_clk  (tiles_0_clk)
+  );
+
+  clock_gate u_tiles_1_gate (
+    .clk        (clk),
+    .enable     (tiles_1_load),
+    .test_enable(test_mode),
+    .gated_clk  (tiles_1_clk)
+  );
+
+  always_ff @(posedge tiles_0_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tiles[0] <= '0;
+    end else begin
+      tiles[0] <= arriving_tile;
+    end
+  end
+
+  always_ff @(posedge tiles_1_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tiles[1] <= '0;
+    end else begin
+      tiles[1] <= arriving_tile;
     end
   end
 
@@ -262,7 +304,9 @@ module def_tx
   // ---------------------------------------------------------------------------------------------------------------
   // output FIFO, head at entry 0, and the waiting status behind it
 
+  // verilator lint_off MULTIDRIVEN
   logic [63:0] fifo [FIFO_DEPTH];
+  // verilator lint_on MULTIDRIVEN
   logic [63:0] status_record;
   logic        fifo_pop;
   logic        status_taken;
@@ -281,22 +325,61 @@ module def_tx
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
-      for (int i = 0; i < FIFO_DEPTH; i++) begin
-        fifo[i] <= '0;
-      end
       fifo_count <= '0;
     end else begin
-      for (int i = 0; i < FIFO_DEPTH - 1; i++) begin
-        if (fifo_pop) begin
-          fifo[i] <= fifo[i+1];
-        end
-      end
-      for (int i = 0; i < FIFO_DEPTH; i++) begin
-        if (accept && fifo_count_popped == 4'(i)) begin
+      fifo_count <= fifo_count_popped + {3'd0, accept};
+    end
+  end
+
+  // FIFO entries, each on its own gate
+  // An entry loads when a pop moves a valid entry down into it, or when it is the free place after the pop and a
+  // record may be offered. accept is too deep for a gate enable, so the second term uses a shallow cover of it, and a
+  // record that is then not accepted lands in a place that nobody reads.
+  logic                  may_offer;
+  logic                  may_accept;
+  logic [FIFO_DEPTH-1:0] fifo_load;
+  logic [FIFO_DEPTH-1:0] fifo_clk;
+
+  assign may_offer = read_pipe[1] | ((tile_waiting != 2'b00) & ~reading & (read_pipe == 2'b00));
+  assign may_accept = may_offer & ~status_valid;
+
+  // m_def_tready arrives late in the cycle, so it only selects between two enables that come from registers: the
+  // entry's load if the head pops, and its load if it does not.
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
+    logic load_if_popped;
+    logic load_if_held;
+
+    if (i == 0) begin : g_head
+      assign load_if_popped = (fifo_count > 4'd1) | (may_accept & (fifo_count <= 4'd1));
+    end else begin : g_rest
+      assign load_if_popped = (fifo_count > 4'(i + 1)) | (may_accept & (fifo_count == 4'(i + 1)));
+    end
+    assign load_if_held = may_accept & (fifo_count == 4'(i));
+    assign fifo_load[i] = m_def_tready ? load_if_popped : load_if_held;
+
+    clock_gate u_fifo_gate (
+      .clk        (clk),
+      .enable     (fifo_load[i]),
+      .test_enable(test_mode),
+      .gated_clk  (fifo_clk[i])
+    );
+
+    if (i == FIFO_DEPTH - 1) begin : g_top
+      always_ff @(posedge fifo_clk[i] or negedge reset_n) begin
+        if (!reset_n) begin
+          fifo[i] <= '0;
+        end else begin
           fifo[i] <= offer_data;
         end
       end
-      fifo_count <= fifo_count_popped + {3'd0, accept};
+    end else begin : g_below
+      always_ff @(posedge fifo_clk[i] or negedge reset_n) begin
+        if (!reset_n) begin
+          fifo[i] <= '0;
+        end else begin
+          fifo[i] <= (fifo_count_popped == 4'(i)) ? offer_data : fifo[i+1];
+        end
+      end
     end
   end
 

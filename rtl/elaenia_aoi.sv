@@ -100,6 +100,7 @@ module elaenia_aoi
   pix_rx u_pix_rx (
     .clk               (clk),
     .reset_n           (core_reset_n),
+    .test_mode         (test_mode),
     .s_pix_tdata       (s_pix_tdata),
     .s_pix_tvalid      (s_pix_tvalid),
     .s_pix_tlast       (s_pix_tlast),
@@ -125,6 +126,7 @@ module elaenia_aoi
   live_buf u_live_buf (
     .clk               (clk),
     .reset_n           (core_reset_n),
+    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .live_write        (live_write),
     .live_write_bank   (live_write_bank),
@@ -159,6 +161,7 @@ module elaenia_aoi
   ref_rx u_ref_rx (
     .clk               (clk),
     .reset_n           (core_reset_n),
+    .test_mode         (test_mode),
     .s_ref_tdata       (s_ref_tdata),
     .s_ref_tvalid      (s_ref_tvalid),
     .s_ref_tlast       (s_ref_tlast),
@@ -180,6 +183,7 @@ module elaenia_aoi
   ref_ring u_ref_ring (
     .clk               (clk),
     .reset_n           (core_reset_n),
+    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .ring_write        (ring_write),
     .ring_write_odd    (ring_write_odd),
@@ -223,6 +227,7 @@ module elaenia_aoi
   tile_seq u_tile_seq (
     .clk                 (clk),
     .reset_n             (core_reset_n),
+    .test_mode           (test_mode),
     .band_start          (band_start),
     .band_start_bank     (band_start_bank),
     .band_ready          (band_ready),
@@ -292,6 +297,7 @@ module elaenia_aoi
   tracker u_tracker (
     .clk          (clk),
     .reset_n      (core_reset_n),
+    .test_mode    (test_mode),
     .best_valid   (best_valid),
     .best_dx      (best_dx),
     .best_dy      (best_dy),
@@ -380,6 +386,7 @@ module elaenia_aoi
   blob_table u_blob_table (
     .clk               (clk),
     .reset_n           (core_reset_n),
+    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .blob_write        (blob_write),
     .blob_write_address(blob_write_address),
@@ -425,6 +432,7 @@ module elaenia_aoi
     .clk_ctl            (clk_ctl),
     .core_reset_n       (core_reset_n),
     .csr_reset_n        (csr_reset_n),
+    .test_mode          (test_mode),
     .s_csr_awvalid      (s_csr_awvalid),
     .s_csr_awready      (s_csr_awready),
     .s_csr_awaddr       (s_csr_awaddr),

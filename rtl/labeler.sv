@@ -200,7 +200,10 @@ module labeler
   logic [LABEL_BITS-1:0]      previous_labels [CLASSES][SLOTS];
   logic [LABEL_BITS-1:0]      current_labels [CLASSES][SLOTS];
   logic [COUNT_BITS-1:0]      current_count [CLASSES];
+  // Each slot has its own gated clock, so the array is written from one block per slot.
+  // verilator lint_off MULTIDRIVEN
   blob_t                      slot_blob [CLASSES][SLOTS];
+  // verilator lint_on MULTIDRIVEN
   logic [SLOTS-1:0]           slot_open [CLASSES];
   logic [SLOTS-1:0]           slot_pending [CLASSES];
   logic [SLOTS-1:0]           slot_in_row [CLASSES];
@@ -341,12 +344,29 @@ module labeler
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       skid_valid <= 1'b0;
-      skid_beat <= '0;
     end else begin
       skid_valid <= beat_valid & ~load;
-      if (mark_valid & mark_ready) begin
-        skid_beat <= arriving_beat;
-      end
+    end
+  end
+
+  // skid register, loaded with every beat that is taken
+  logic skid_load;
+  logic skid_clk;
+
+  assign skid_load = mark_valid & mark_ready;
+
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (skid_load),
+    .test_enable(test_mode),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      skid_beat <= '0;
+    end else begin
+      skid_beat <= arriving_beat;
     end
   end
 
@@ -536,6 +556,29 @@ module labeler
       commit_run <= 1'b0;
       commit_shift <= 1'b0;
       commit_end <= 1'b0;
+    end else begin
+      commit_run <= token_valid & ~token_end & ~token_stall;
+      commit_shift <= token_valid & ~token_end & token_row_start;
+      commit_end <= token_valid & token_end;
+    end
+  end
+
+  // commit fields, read only after a valid token
+  // commit_free is the slot that a new run will take, found a cycle early from the next slot state, so that the
+  // slot gates can be enabled from registers.
+  logic             commit_clk;
+  logic [SLOTS-1:0] commit_free;
+  logic [SLOTS-1:0] commit_free_next;
+
+  clock_gate u_commit_gate (
+    .clk        (clk),
+    .enable     (token_valid),
+    .test_enable(test_mode),
+    .gated_clk  (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge reset_n) begin
+    if (!reset_n) begin
       commit_class <= 1'b0;
       commit_start <= '0;
       commit_stop <= '0;
@@ -544,10 +587,8 @@ module labeler
       commit_parity <= 1'b0;
       commit_new <= 1'b0;
       commit_mask <= '0;
+      commit_free <= '0;
     end else begin
-      commit_run <= token_valid & ~token_end & ~token_stall;
-      commit_shift <= token_valid & ~token_end & token_row_start;
-      commit_end <= token_valid & token_end;
       commit_class <= token_class;
       commit_start <= token_start;
       commit_stop <= token_stop;
@@ -556,6 +597,7 @@ module labeler
       commit_parity <= token_parity;
       commit_new <= lookup_new;
       commit_mask <= lookup_new ? '0 : lookup_mask;
+      commit_free <= commit_free_next;
     end
   end
 
@@ -670,22 +712,43 @@ module labeler
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       blob_write <= 1'b0;
-      blob_write_address <= '0;
-      blob_write_data <= '0;
       blob_count[0] <= '0;
       blob_count[1] <= '0;
     end else begin
       blob_write <= write_valid;
       if (write_valid) begin
-        blob_write_address <= {write_owner, blob_count[write_owner][BLOB_ADDRESS_BITS-2:0]};
-        blob_write_data <= {RECORD_BLOB, write_info.band_info.frame, write_info.band_info.band, write_info.tile,
-                            write_class, write_blob.area, write_blob.x_min, write_blob.x_max, write_blob.y_min,
-                            write_blob.y_max, write_edges, write_info.shift_x, write_info.shift_y, 1'b0};
         blob_count[write_owner] <= blob_count[write_owner] + 1'b1;
       end
       if (load & beat.first) begin
         blob_count[load_parity] <= '0;
       end
+    end
+  end
+
+  // write address and data
+  // write_valid is too deep for a gate enable. The gate opens whenever a slot is closed or closing, which covers it,
+  // and the table reads address and data only with blob_write.
+  logic write_load;
+  logic write_clk;
+
+  assign write_load = commit_end | commit_shift | any_pending;
+
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (write_load),
+    .test_enable(test_mode),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      blob_write_address <= '0;
+      blob_write_data <= '0;
+    end else begin
+      blob_write_address <= {write_owner, blob_count[write_owner][BLOB_ADDRESS_BITS-2:0]};
+      blob_write_data <= {RECORD_BLOB, write_info.band_info.frame, write_info.band_info.band, write_info.tile,
+                          write_class, write_blob.area, write_blob.x_min, write_blob.x_max, write_blob.y_min,
+                          write_blob.y_max, write_edges, write_info.shift_x, write_info.shift_y, 1'b0};
     end
   end
 
@@ -696,17 +759,17 @@ module labeler
   logic [LABEL_BITS-1:0]      current_labels_next [CLASSES][SLOTS];
   logic [COUNT_BITS-1:0]      current_count_next [CLASSES];
   logic [LABEL_BITS-1:0]      commit_label;
-  blob_t                      slot_blob_next [CLASSES][SLOTS];
   logic [SLOTS-1:0]           slot_open_next [CLASSES];
   logic [SLOTS-1:0]           slot_pending_next [CLASSES];
+  logic [SLOTS-1:0]           slot_pending_kept [CLASSES];
+  logic [SLOTS-1:0]           write_freed;
   logic [SLOTS-1:0]           slot_in_row_next [CLASSES];
   logic [SLOTS-1:0]           slot_owner_next [CLASSES];
   logic [SLOTS-1:0]           tail_owned [CLASSES];
 
-  // The slot is chosen here rather than in the lookup, which keeps the priority encoders off the lookup path. A new
-  // run takes the lowest free slot, which the lookup has made sure exists.
-  assign commit_target = commit_new ? lowest_slot(~slot_open[commit_class] & ~slot_pending[commit_class])
-                       : lowest_slot(commit_mask);
+  // A merge keeps its lowest slot, chosen here rather than in the lookup, which keeps the priority encoder off the
+  // lookup path. A new run takes commit_free, the lowest free slot, which the lookup has made sure exists.
+  assign commit_target = commit_new ? commit_free : lowest_slot(commit_mask);
   assign commit_label = slot_index(commit_target);
   assign tail_owned[0] = tail_parity ? slot_owner[0] : ~slot_owner[0];
   assign tail_owned[1] = tail_parity ? slot_owner[1] : ~slot_owner[1];
@@ -745,7 +808,6 @@ module labeler
   // that the row above did not continue, and the run opens or merges
   always_comb begin
     for (int d = 0; d < CLASSES; d++) begin
-      slot_blob_next[d] = slot_blob[d];
       slot_open_next[d] = slot_open[d];
       slot_pending_next[d] = slot_pending[d];
       slot_in_row_next[d] = slot_in_row[d];
@@ -765,6 +827,7 @@ module labeler
       end
 
       slot_pending_next[d] = slot_pending_next[d] | closing_now[d];
+      slot_pending_kept[d] = slot_pending_next[d];
       if (write_class == d[0]) begin
         slot_pending_next[d] = slot_pending_next[d] & ~write_slot;
       end
@@ -775,14 +838,17 @@ module labeler
         if (commit_new) begin
           slot_owner_next[d] = commit_parity ? (slot_owner[d] | commit_target) : (slot_owner[d] & ~commit_target);
         end
-        for (int j = 0; j < SLOTS; j++) begin
-          if (commit_target[j]) begin
-            slot_blob_next[d][j] = merged;
-          end
-        end
       end
     end
   end
+
+  // lowest free slot of the token's class once this cycle's updates are in
+  // The slot that the writer frees in the token's class is the lowest candidate of that class, and it is neither
+  // open nor kept pending afterwards. Taking it from the candidates keeps write_class, which selects the whole
+  // written blob, off this path.
+  assign write_freed = lowest_slot(write_candidates[token_class]);
+  assign commit_free_next = lowest_slot((~slot_open_next[token_class] & ~slot_pending_kept[token_class])
+                                        | write_freed);
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -790,7 +856,6 @@ module labeler
         for (int k = 0; k < SLOTS; k++) begin
           previous_labels[d][k] <= '0;
           current_labels[d][k] <= '0;
-          slot_blob[d][k] <= '0;
         end
         current_count[d] <= '0;
         slot_open[d] <= '0;
@@ -803,13 +868,40 @@ module labeler
         for (int k = 0; k < SLOTS; k++) begin
           previous_labels[d][k] <= previous_labels_next[d][k];
           current_labels[d][k] <= current_labels_next[d][k];
-          slot_blob[d][k] <= slot_blob_next[d][k];
         end
         current_count[d] <= current_count_next[d];
         slot_open[d] <= slot_open_next[d];
         slot_pending[d] <= slot_pending_next[d];
         slot_in_row[d] <= slot_in_row_next[d];
         slot_owner[d] <= slot_owner_next[d];
+      end
+    end
+  end
+
+  // blob slots, one gate each
+  // A new run writes the free slot that commit_free names. A merge writes the merged blob into every slot that it
+  // joins, not only the one it keeps. The others are released in the same edge and are never read before a new run
+  // writes them again, and the enable stays two gates deep.
+  for (genvar d = 0; d < CLASSES; d++) begin : g_class
+    for (genvar j = 0; j < SLOTS; j++) begin : g_slot
+      logic slot_load;
+      logic slot_clk;
+
+      assign slot_load = commit_run & (commit_class == d[0]) & (commit_new ? commit_free[j] : commit_mask[j]);
+
+      clock_gate u_slot_gate (
+        .clk        (clk),
+        .enable     (slot_load),
+        .test_enable(test_mode),
+        .gated_clk  (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk or negedge reset_n) begin
+        if (!reset_n) begin
+          slot_blob[d][j] <= '0;
+        end else begin
+          slot_blob[d][j] <= merged;
+        end
       end
     end
   end
@@ -831,10 +923,6 @@ module labeler
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       tail_state <= TAIL_IDLE;
-      tail_info <= '0;
-      tail_overflow <= 1'b0;
-      tail_discard <= 1'b0;
-      tail_parity <= 1'b0;
       tile_done <= 1'b0;
     end else begin
       tile_done <= 1'b0;
@@ -842,10 +930,6 @@ module labeler
         TAIL_IDLE: begin
           if (issue_end) begin
             tail_state <= TAIL_ENDING;
-            tail_info <= active_info;
-            tail_overflow <= overflowed;
-            tail_discard <= overflowed | active_info.skipped;
-            tail_parity <= active_info.tile[0];
           end
         end
         TAIL_ENDING: begin
@@ -860,6 +944,37 @@ module labeler
           end
         end
       endcase
+    end
+  end
+
+  // finishing tile
+  // issue_end waits for token_ready, which is too deep for a gate enable. The gate opens while the last row waits
+  // with nothing left to cut, so the tail registers may load the same tile a few times before issue_end. While the
+  // tail is idle only def_tx reads them, in the cycle of tile_done, and a load at the end of that cycle is too late
+  // to disturb it.
+  logic tail_load;
+  logic tail_clk;
+
+  assign tail_load = (tail_state == TAIL_IDLE) & row_valid & row_last & row_empty;
+
+  clock_gate u_tail_gate (
+    .clk        (clk),
+    .enable     (tail_load),
+    .test_enable(test_mode),
+    .gated_clk  (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tail_info <= '0;
+      tail_overflow <= 1'b0;
+      tail_discard <= 1'b0;
+      tail_parity <= 1'b0;
+    end else begin
+      tail_info <= active_info;
+      tail_overflow <= overflowed;
+      tail_discard <= overflowed | active_info.skipped;
+      tail_parity <= active_info.tile[0];
     end
   end
 

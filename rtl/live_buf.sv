@@ -4,6 +4,7 @@ module live_buf
 (
   input  logic                 clk,
   input  logic                 reset_n,
+  input  logic                 test_mode,
   input  logic                 scan_en,
 
   // writes from the live receiver
@@ -54,15 +55,52 @@ module live_buf
   );
 
   // capture at the macro pins
+  // A bank's output changes only after an access (a write passes its data through), so each capture register
+  // loads in the cycle after its bank's access.
   logic [63:0] captured0;
   logic [63:0] captured1;
+  logic        bank0_accessed;
+  logic        bank1_accessed;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      bank0_accessed <= 1'b0;
+      bank1_accessed <= 1'b0;
+    end else begin
+      bank0_accessed <= write_bank0 | read_bank0;
+      bank1_accessed <= write_bank1 | read_bank1;
+    end
+  end
+
+  logic capture0_clk;
+  logic capture1_clk;
+
+  clock_gate u_capture0_gate (
+    .clk        (clk),
+    .enable     (bank0_accessed),
+    .test_enable(test_mode),
+    .gated_clk  (capture0_clk)
+  );
+
+  clock_gate u_capture1_gate (
+    .clk        (clk),
+    .enable     (bank1_accessed),
+    .test_enable(test_mode),
+    .gated_clk  (capture1_clk)
+  );
+
+  always_ff @(posedge capture0_clk or negedge reset_n) begin
+    if (!reset_n) begin
       captured0 <= '0;
-      captured1 <= '0;
     end else begin
       captured0 <= read_data0;
+    end
+  end
+
+  always_ff @(posedge capture1_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      captured1 <= '0;
+    end else begin
       captured1 <= read_data1;
     end
   end

@@ -8,6 +8,7 @@ module pix_rx
 (
   input  logic          clk,
   input  logic          reset_n,
+  input  logic          test_mode,
 
   // live pixels
   input  logic [63:0]   s_pix_tdata,
@@ -149,27 +150,46 @@ module pix_rx
     end
   end
 
-  // configuration and frame count
-  // The count starts at all ones so that the first frame after reset is frame 0.
-  always_ff @(posedge clk or negedge reset_n) begin
+  // frame bank
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk        (clk),
+    .enable     (frame_start),
+    .test_enable(test_mode),
+    .gated_clk  (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge reset_n) begin
     if (!reset_n) begin
       frame_settings <= '0;
+    end else begin
+      frame_settings <= frame_config;
+    end
+  end
+
+  // frame count
+  // The count starts at all ones so that the first frame after reset is frame 0. It stays on clk, because a gated
+  // register whose reset is low from time zero is never reset in simulation until its gate opens, which shows only
+  // where the reset value is not zero.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       frame_number <= '1;
     end else if (frame_start) begin
-      frame_settings <= frame_config;
       frame_number <= frame_number + 1'b1;
     end
   end
 
   // class masks of the recent frames
   // The band's copy of the configuration keeps its 1.0 layout, so the masks are kept here by frame number, {missing,
-  // extra}, and def_tx looks them up. At most four frames are in flight below the receiver.
-  always_ff @(posedge clk or negedge reset_n) begin
+  // extra}, and def_tx looks them up. At most four frames are in flight below the receiver. The table shares the
+  // frame bank's clock and keeps its entry select.
+  always_ff @(posedge frame_clk or negedge reset_n) begin
     if (!reset_n) begin
       for (int i = 0; i < MASK_FRAMES; i++) begin
         frame_masks[i] <= 2'b00;
       end
-    end else if (frame_start) begin
+    end else begin
       frame_masks[3'(frame_number + 1'b1)] <= {mask_missing, mask_extra};
     end
   end
@@ -199,18 +219,32 @@ module pix_rx
   end
 
   // word packing
-  // The slot is decoded with constant part-selects, because Yosys's slang frontend wrote only the lowest byte for
-  // a part-select indexed by the beat count.
+  // One bank per slot of eight pixels, clocked only on the beats that fill it. The slot is decoded with constant
+  // part-selects, because Yosys's slang frontend wrote only the lowest byte for a part-select indexed by the beat
+  // count.
+  // Slices on separate gated clocks keep the register's name. Verilator only simulates them more slowly.
+  // verilator lint_off MULTIDRIVEN
   logic [63:0] word;
+  // verilator lint_on MULTIDRIVEN
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      word <= '0;
-    end else if (receiving) begin
-      for (int slot = 0; slot < BEATS_PER_WORD; slot++) begin
-        if (beat_now[2:0] == 3'(slot)) begin
-          word[PIXELS_PER_BEAT*slot +: PIXELS_PER_BEAT] <= beat_pixels;
-        end
+  for (genvar slot = 0; slot < BEATS_PER_WORD; slot++) begin : word_slot
+    logic word_slot_load;
+    logic word_slot_clk;
+
+    assign word_slot_load = receiving & (beat_now[2:0] == 3'(slot));
+
+    clock_gate u_word_slot_gate (
+      .clk        (clk),
+      .enable     (word_slot_load),
+      .test_enable(test_mode),
+      .gated_clk  (word_slot_clk)
+    );
+
+    always_ff @(posedge word_slot_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        word[PIXELS_PER_BEAT*slot +: PIXELS_PER_BEAT] <= '0;
+      end else begin
+        word[PIXELS_PER_BEAT*slot +: PIXELS_PER_BEAT] <= beat_pixels;
       end
     end
   end
@@ -218,19 +252,33 @@ module pix_rx
   assign live_write_data = word;
 
   // bank write
+  // The address and bank load only on the beat that completes a word, since the live bank takes them only with
+  // live_write in the next cycle.
+  logic write_load;
+  logic write_address_clk;
+
+  assign write_load = receiving & ((beat_now[2:0] == 3'(BEATS_PER_WORD - 1)) | beat_last);
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       live_write <= 1'b0;
     end else begin
-      live_write <= receiving & ((beat_now[2:0] == 3'(BEATS_PER_WORD - 1)) | beat_last);
+      live_write <= write_load;
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  clock_gate u_write_address_gate (
+    .clk        (clk),
+    .enable     (write_load),
+    .test_enable(test_mode),
+    .gated_clk  (write_address_clk)
+  );
+
+  always_ff @(posedge write_address_clk or negedge reset_n) begin
     if (!reset_n) begin
       live_write_bank <= 1'b0;
       live_write_address <= '0;
-    end else if (receiving) begin
+    end else begin
       live_write_bank <= bank;
       live_write_address <= {line_now, beat_now[BEAT_BITS-1:3]};
     end
@@ -255,10 +303,19 @@ module pix_rx
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic band_info_clk;
+
+  clock_gate u_band_info_gate (
+    .clk        (clk),
+    .enable     (band_end),
+    .test_enable(test_mode),
+    .gated_clk  (band_info_clk)
+  );
+
+  always_ff @(posedge band_info_clk or negedge reset_n) begin
     if (!reset_n) begin
       band_ready_info <= '0;
-    end else if (band_end) begin
+    end else begin
       band_ready_info.config_data <= frame_settings;
       band_ready_info.frame <= frame_number;
       band_ready_info.band <= band_now;

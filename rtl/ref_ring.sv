@@ -7,6 +7,7 @@ module ref_ring
 (
   input  logic                   clk,
   input  logic                   reset_n,
+  input  logic                   test_mode,
   input  logic                   scan_en,
 
   // writes from the reference receiver
@@ -46,6 +47,31 @@ module ref_ring
   assign even_address = {ring_read_line, even_index};
   assign odd_address = {ring_read_line, odd_index};
 
+  // words of the beat pair that the window reaches
+  // Only the first SEARCH_COLUMNS bits of the window are used (the search takes that many, the compare fewer), so a
+  // bank is read only if those bits reach its word. From column[5:0] on, they always reach the first beat's high
+  // word, its low word below offset 32, and the second beat's low and high words from offsets 65 and 97 minus
+  // SEARCH_COLUMNS. The window bits above SEARCH_COLUMNS may then carry stale data, and no unit reads them.
+  localparam int SEARCH_COLUMNS = TILE_SIZE + 2 * SEARCH_RANGE;
+
+  logic [5:0] offset;
+  logic       first_low;
+  logic       second_low;
+  logic       second_high;
+  logic       even_low_read;
+  logic       even_high_read;
+  logic       odd_low_read;
+  logic       odd_high_read;
+
+  assign offset = ring_read_column[5:0];
+  assign first_low = ~offset[5];
+  assign second_low = offset >= 6'(65 - SEARCH_COLUMNS);
+  assign second_high = offset >= 6'(97 - SEARCH_COLUMNS);
+  assign even_low_read = even_read & (ring_read_column[6] ? second_low : first_low);
+  assign even_high_read = even_read & (~ring_read_column[6] | second_high);
+  assign odd_low_read = odd_read & (ring_read_column[6] ? first_low : second_low);
+  assign odd_high_read = odd_read & (ring_read_column[6] | second_high);
+
   // banks
   logic even_write;
   logic odd_write;
@@ -64,7 +90,7 @@ module ref_ring
     .write_enable (even_write),
     .write_address(ring_write_address),
     .write_data   (ring_write_data[31:0]),
-    .read_enable  (even_read),
+    .read_enable  (even_low_read),
     .read_address (even_address),
     .read_data    (even_low_data)
   );
@@ -75,7 +101,7 @@ module ref_ring
     .write_enable (even_write),
     .write_address(ring_write_address),
     .write_data   (ring_write_data[63:32]),
-    .read_enable  (even_read),
+    .read_enable  (even_high_read),
     .read_address (even_address),
     .read_data    (even_high_data)
   );
@@ -86,7 +112,7 @@ module ref_ring
     .write_enable (odd_write),
     .write_address(ring_write_address),
     .write_data   (ring_write_data[31:0]),
-    .read_enable  (odd_read),
+    .read_enable  (odd_low_read),
     .read_address (odd_address),
     .read_data    (odd_low_data)
   );
@@ -97,22 +123,99 @@ module ref_ring
     .write_enable (odd_write),
     .write_address(ring_write_address),
     .write_data   (ring_write_data[63:32]),
-    .read_enable  (odd_read),
+    .read_enable  (odd_high_read),
     .read_address (odd_address),
     .read_data    (odd_high_data)
   );
 
   // capture at the macro pins
+  // A bank's output changes only after a read, so each capture register loads in the cycle after its bank's read.
+  // Slices on separate gated clocks keep the register's name. Verilator only simulates them more slowly.
+  // verilator lint_off MULTIDRIVEN
   logic [63:0] even_beat;
   logic [63:0] odd_beat;
+  // verilator lint_on MULTIDRIVEN
+  logic        even_low_read_1;
+  logic        even_high_read_1;
+  logic        odd_low_read_1;
+  logic        odd_high_read_1;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      even_beat <= '0;
-      odd_beat <= '0;
+      even_low_read_1 <= 1'b0;
+      even_high_read_1 <= 1'b0;
+      odd_low_read_1 <= 1'b0;
+      odd_high_read_1 <= 1'b0;
     end else begin
-      even_beat <= {even_high_data, even_low_data};
-      odd_beat <= {odd_high_data, odd_low_data};
+      even_low_read_1 <= even_low_read;
+      even_high_read_1 <= even_high_read;
+      odd_low_read_1 <= odd_low_read;
+      odd_high_read_1 <= odd_high_read;
+    end
+  end
+
+  logic even_low_capture_clk;
+  logic even_high_capture_clk;
+  logic odd_low_capture_clk;
+  logic odd_high_capture_clk;
+
+  clock_gate u_even_low_capture_gate (
+    .clk        (clk),
+    .enable     (even_low_read_1),
+    .test_enable(test_mode),
+    .gated_clk  (even_low_capture_clk)
+  );
+
+  clock_gate u_even_high_capture_gate (
+    .clk        (clk),
+    .enable     (even_high_read_1),
+    .test_enable(test_mode),
+    .gated_clk  (even_high_capture_clk)
+  );
+
+  clock_gate u_odd_low_capture_gate (
+    .clk        (clk),
+    .enable     (odd_low_read_1),
+    .test_enable(test_mode),
+    .gated_clk  (odd_low_capture_clk)
+  );
+
+  clock_gate u_odd_high_capture_gate (
+    .clk        (clk),
+    .enable     (odd_high_read_1),
+    .test_enable(test_mode),
+    .gated_clk  (odd_high_capture_clk)
+  );
+
+  always_ff @(posedge even_low_capture_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      even_beat[31:0] <= '0;
+    end else begin
+      even_beat[31:0] <= even_low_data;
+    end
+  end
+
+  always_ff @(posedge even_high_capture_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      even_beat[63:32] <= '0;
+    end else begin
+      even_beat[63:32] <= even_high_data;
+    end
+  end
+
+  always_ff @(posedge odd_low_capture_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      odd_beat[31:0] <= '0;
+    end else begin
+      odd_beat[31:0] <= odd_low_data;
+    end
+  end
+
+  always_ff @(posedge odd_high_capture_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      odd_beat[63:32] <= '0;
+    end else begin
+      odd_beat[63:32] <= odd_high_data;
     end
   end
 

@@ -8,6 +8,7 @@ module ref_rx
 (
   input  logic                       clk,
   input  logic                       reset_n,
+  input  logic                       test_mode,
 
   // reference stream
   input  logic [63:0]                s_ref_tdata,
@@ -84,19 +85,32 @@ module ref_rx
   end
 
   // position
-  logic [BEAT_BITS-1:0]       beat_next;
-  logic [LINE_COUNT_BITS-1:0] line_next;
+  logic [BEAT_BITS-1:0] beat_next;
 
   assign beat_next = receiving ? (line_end ? '0 : beat_now + 1'b1) : beat;
-  assign line_next = line_end ? line + 1'b1 : line;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       beat <= '0;
-      line <= '0;
     end else begin
       beat <= beat_next;
-      line <= line_next;
+    end
+  end
+
+  logic line_clk;
+
+  clock_gate u_line_gate (
+    .clk        (clk),
+    .enable     (line_end),
+    .test_enable(test_mode),
+    .gated_clk  (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      line <= '0;
+    end else begin
+      line <= line + 1'b1;
     end
   end
 
@@ -113,8 +127,17 @@ module ref_rx
     end
   end
 
-  // address and data load in every cycle, since ring_write qualifies them
-  always_ff @(posedge clk or negedge reset_n) begin
+  // address and data load on every accepted beat, since ring_write qualifies them
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (accept),
+    .test_enable(test_mode),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge reset_n) begin
     if (!reset_n) begin
       ring_write_odd <= 1'b0;
       ring_write_address <= '0;
@@ -129,16 +152,28 @@ module ref_rx
   // lines written
   // The count moves in the cycle after the line's last beat is written, so a read that it allows never meets that
   // write. The line counter has already moved on by then and gives the new count.
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic lines_written_clk;
+
+  clock_gate u_lines_written_gate (
+    .clk        (clk),
+    .enable     (ring_write_line_end),
+    .test_enable(test_mode),
+    .gated_clk  (lines_written_clk)
+  );
+
+  always_ff @(posedge lines_written_clk or negedge reset_n) begin
     if (!reset_n) begin
       ref_lines_written <= '0;
-    end else if (ring_write_line_end) begin
+    end else begin
       ref_lines_written <= line;
     end
   end
 
   // frame queue
+  // Slices on separate gated clocks keep the register's name. Verilator only simulates them more slowly.
+  // verilator lint_off MULTIDRIVEN
   logic [LINE_COUNT_BITS-1:0] queue_base [QUEUE_DEPTH];
+  // verilator lint_on MULTIDRIVEN
   logic [QUEUE_BITS-1:0]      queue_write_pointer;
   logic [QUEUE_BITS-1:0]      queue_read_pointer;
   logic [QUEUE_BITS:0]        queue_count;
@@ -160,13 +195,26 @@ module ref_rx
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+  // one bank per queue entry
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : queue_entry
+    logic queue_entry_load;
+    logic queue_entry_clk;
+
+    assign queue_entry_load = frame_begin & (queue_write_pointer == QUEUE_BITS'(i));
+
+    clock_gate u_queue_entry_gate (
+      .clk        (clk),
+      .enable     (queue_entry_load),
+      .test_enable(test_mode),
+      .gated_clk  (queue_entry_clk)
+    );
+
+    always_ff @(posedge queue_entry_clk or negedge reset_n) begin
+      if (!reset_n) begin
         queue_base[i] <= '0;
+      end else begin
+        queue_base[i] <= line;
       end
-    end else if (frame_begin) begin
-      queue_base[queue_write_pointer] <= line;
     end
   end
 

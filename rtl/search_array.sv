@@ -47,6 +47,7 @@ module search_array
     return {1'b0, halves[0]} + {1'b0, halves[1]};
   endfunction
 
+  // unit gate, now for the stage control alone
   logic gated_clk;
 
   clock_gate u_clock_gate (
@@ -62,26 +63,55 @@ module search_array
   logic                      live_valid_1;
   logic                      first_1;
   logic                      last_1;
+  logic                      window_enable;
+  logic                      window_clk;
+  logic                      live_enable;
+  logic                      live_clk;
 
-  always_ff @(posedge gated_clk or negedge reset_n) begin
+  assign window_enable = search_active & search_window_valid;
+  assign live_enable = search_active & search_live_valid;
+
+  clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (window_enable),
+    .test_enable(test_mode),
+    .gated_clk  (window_clk)
+  );
+
+  clock_gate u_live_gate (
+    .clk        (clk),
+    .enable     (live_enable),
+    .test_enable(test_mode),
+    .gated_clk  (live_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge reset_n) begin
     if (!reset_n) begin
       for (int row = 0; row < SPAN; row++) begin
         window[row] <= '0;
       end
+    end else begin
+      for (int row = 0; row < SPAN - 1; row++) begin
+        window[row] <= window[row+1];
+      end
+      window[SPAN-1] <= window_data[SEARCH_COLUMNS-1:0];
+    end
+  end
+
+  always_ff @(posedge live_clk or negedge reset_n) begin
+    if (!reset_n) begin
       live <= '0;
+    end else begin
+      live <= live_row;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
       live_valid_1 <= 1'b0;
       first_1 <= 1'b0;
       last_1 <= 1'b0;
     end else begin
-      if (search_window_valid) begin
-        for (int row = 0; row < SPAN - 1; row++) begin
-          window[row] <= window[row+1];
-        end
-        window[SPAN-1] <= window_data[SEARCH_COLUMNS-1:0];
-      end
-      if (search_live_valid) begin
-        live <= live_row;
-      end
       live_valid_1 <= search_live_valid;
       first_1 <= search_first;
       last_1 <= search_last;
@@ -105,6 +135,31 @@ module search_array
     end
   end
 
+  // count and accumulator gates
+  // A count is loaded only in the cycle after a live row arrives, and an accumulator only when that count is due
+  // or at a tile's first read, so the accumulator adds its count unmasked.
+  logic difference_enable;
+  logic difference_clk;
+  logic total_enable;
+  logic total_clk;
+
+  assign difference_enable = search_active & live_valid_1;
+  assign total_enable = search_active & (live_valid_2 | first_1);
+
+  clock_gate u_difference_gate (
+    .clk        (clk),
+    .enable     (difference_enable),
+    .test_enable(test_mode),
+    .gated_clk  (difference_clk)
+  );
+
+  clock_gate u_total_gate (
+    .clk        (clk),
+    .enable     (total_enable),
+    .test_enable(test_mode),
+    .gated_clk  (total_clk)
+  );
+
   // lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int DY = lane / SPAN;
@@ -112,9 +167,8 @@ module search_array
 
     logic [COUNT_BITS-1:0] difference;
     logic [SCORE_BITS-1:0] total;
-    logic [COUNT_BITS-1:0] increment;
 
-    always_ff @(posedge gated_clk or negedge reset_n) begin
+    always_ff @(posedge difference_clk or negedge reset_n) begin
       if (!reset_n) begin
         difference <= '0;
       end else begin
@@ -122,15 +176,13 @@ module search_array
       end
     end
 
-    assign increment = live_valid_2 ? difference : '0;
-
-    always_ff @(posedge gated_clk or negedge reset_n) begin
+    always_ff @(posedge total_clk or negedge reset_n) begin
       if (!reset_n) begin
         total <= '0;
       end else if (first_1) begin
         total <= '0;
       end else begin
-        total <= total + SCORE_BITS'(increment);
+        total <= total + SCORE_BITS'(difference);
       end
     end
 

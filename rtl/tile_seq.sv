@@ -8,6 +8,7 @@ module tile_seq
 (
   input  logic                         clk,
   input  logic                         reset_n,
+  input  logic                         test_mode,
 
   // bands from the live receiver
   input  logic                         band_start,
@@ -82,7 +83,10 @@ module tile_seq
   // its last skipped tile. The older of the two is the one that runs.
   logic [1:0] bank_valid;
   logic [1:0] bank_killed;
+  // Each slot has its own gated clock. Verilator simulates such elements correctly and only warns.
+  // verilator lint_off MULTIDRIVEN
   band_info_t bank_info [2];
+  // verilator lint_on MULTIDRIVEN
   logic       oldest_bank;
   logic [3:0] oldest_frame;
   logic [5:0] oldest_band;
@@ -104,8 +108,6 @@ module tile_seq
     if (!reset_n) begin
       bank_valid <= '0;
       bank_killed <= '0;
-      bank_info[0] <= '0;
-      bank_info[1] <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         if (band_done && oldest_bank == 1'(bank)) begin
@@ -114,10 +116,33 @@ module tile_seq
         end else if (band_ready && band_ready_info.bank == 1'(bank)) begin
           bank_valid[bank] <= 1'b1;
           bank_killed[bank] <= 1'b0;
-          bank_info[bank] <= band_ready_info;
         end else if (band_start && band_start_bank == 1'(bank) && bank_valid[bank]) begin
           bank_killed[bank] <= 1'b1;
         end
+      end
+    end
+  end
+
+  // band information, gated per slot
+  logic [1:0] bank_info_load;
+  logic [1:0] bank_info_clk;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    assign bank_info_load[bank] = band_ready & (band_ready_info.bank == 1'(bank))
+                                & ~(band_done & (oldest_bank == 1'(bank)));
+
+    clock_gate u_bank_info_gate (
+      .clk        (clk),
+      .enable     (bank_info_load[bank]),
+      .test_enable(test_mode),
+      .gated_clk  (bank_info_clk[bank])
+    );
+
+    always_ff @(posedge bank_info_clk[bank] or negedge reset_n) begin
+      if (!reset_n) begin
+        bank_info[bank] <= '0;
+      end else begin
+        bank_info[bank] <= band_ready_info;
       end
     end
   end
@@ -142,11 +167,20 @@ module tile_seq
   assign oldest_paired = (oldest_frame + 4'd1) == frames_popped;
   assign ref_frame_pop = oldest_valid & ~oldest_paired & ref_frame_valid;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk        (clk),
+    .enable     (ref_frame_pop),
+    .test_enable(test_mode),
+    .gated_clk  (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge reset_n) begin
     if (!reset_n) begin
       frames_popped <= '0;
       frame_base <= '0;
-    end else if (ref_frame_pop) begin
+    end else begin
       frames_popped <= frames_popped + 4'd1;
       frame_base <= ref_frame_base;
     end
@@ -214,24 +248,67 @@ module tile_seq
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      free_candidate_1 <= '0;
       free_update_1 <= 1'b0;
-      free_target <= '0;
       free_update_2 <= 1'b0;
     end else begin
-      free_candidate_1 <= free_candidate;
       free_update_1 <= free_update;
-      free_target <= (free_beyond != '0 && !free_beyond[LINE_COUNT_BITS-1]) ? ref_lines_written : free_candidate_1;
       free_update_2 <= free_update_1;
+    end
+  end
+
+  // The candidate and the target load only in the cycles whose update flag follows them, since nothing
+  // reads them in other cycles.
+  logic free_candidate_clk;
+  logic free_target_clk;
+
+  clock_gate u_free_candidate_gate (
+    .clk        (clk),
+    .enable     (free_update),
+    .test_enable(test_mode),
+    .gated_clk  (free_candidate_clk)
+  );
+
+  always_ff @(posedge free_candidate_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      free_candidate_1 <= '0;
+    end else begin
+      free_candidate_1 <= free_candidate;
+    end
+  end
+
+  clock_gate u_free_target_gate (
+    .clk        (clk),
+    .enable     (free_update_1),
+    .test_enable(test_mode),
+    .gated_clk  (free_target_clk)
+  );
+
+  always_ff @(posedge free_target_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      free_target <= '0;
+    end else begin
+      free_target <= (free_beyond != '0 && !free_beyond[LINE_COUNT_BITS-1]) ? ref_lines_written : free_candidate_1;
     end
   end
 
   assign free_advance = free_target - ring_free_line;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic ring_free_line_load;
+  logic ring_free_line_clk;
+
+  assign ring_free_line_load = free_update_2 & ~free_advance[LINE_COUNT_BITS-1];
+
+  clock_gate u_ring_free_line_gate (
+    .clk        (clk),
+    .enable     (ring_free_line_load),
+    .test_enable(test_mode),
+    .gated_clk  (ring_free_line_clk)
+  );
+
+  always_ff @(posedge ring_free_line_clk or negedge reset_n) begin
     if (!reset_n) begin
       ring_free_line <= '0;
-    end else if (free_update_2 && !free_advance[LINE_COUNT_BITS-1]) begin
+    end else begin
       ring_free_line <= free_target;
     end
   end
@@ -271,12 +348,21 @@ module tile_seq
 
   assign begin_line = frame_base[5:0] + {oldest_band[0], 5'd0};
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic band_geometry_clk;
+
+  clock_gate u_band_geometry_gate (
+    .clk        (clk),
+    .enable     (band_begin),
+    .test_enable(test_mode),
+    .gated_clk  (band_geometry_clk)
+  );
+
+  always_ff @(posedge band_geometry_clk or negedge reset_n) begin
     if (!reset_n) begin
       band_line <= '0;
       band_first <= 1'b0;
       band_last <= 1'b0;
-    end else if (band_begin) begin
+    end else begin
       band_line <= begin_line;
       band_first <= oldest_band == '0;
       band_last <= oldest_last;
@@ -300,37 +386,41 @@ module tile_seq
   assign begin_center_x = (oldest_band == '0) ? '0 : band_center_x;
   assign begin_center_y = (oldest_band == '0) ? '0 : band_center_y;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      center_x <= '0;
-      center_y <= '0;
-    end else if (band_begin) begin
-      center_x <= begin_center_x;
-      center_y <= begin_center_y;
-    end else if (search_continue) begin
-      center_x <= next_center_x;
-      center_y <= next_center_y;
-    end
-  end
+  // The first tile's center loads with its queue entry and shares that entry's gate.
+  logic first_center_clk;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge first_center_clk or negedge reset_n) begin
     if (!reset_n) begin
       first_center_x <= '0;
       first_center_y <= '0;
-    end else if (search_store && search_tile == '0) begin
+    end else begin
       first_center_x <= next_center_x;
       first_center_y <= next_center_y;
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic band_center_clear;
+  logic band_center_load;
+  logic band_center_clk;
+
+  assign band_center_clear = (band_begin | skip_begin) & (oldest_band == '0);
+  assign band_center_load = band_center_clear | first_tile_compared;
+
+  clock_gate u_band_center_gate (
+    .clk        (clk),
+    .enable     (band_center_load),
+    .test_enable(test_mode),
+    .gated_clk  (band_center_clk)
+  );
+
+  always_ff @(posedge band_center_clk or negedge reset_n) begin
     if (!reset_n) begin
       band_center_x <= '0;
       band_center_y <= '0;
-    end else if ((band_begin || skip_begin) && oldest_band == '0) begin
+    end else if (band_center_clear) begin
       band_center_x <= '0;
       band_center_y <= '0;
-    end else if (first_tile_compared) begin
+    end else begin
       band_center_x <= first_center_x;
       band_center_y <= first_center_y;
     end
@@ -366,19 +456,9 @@ module tile_seq
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       search_state <= SEARCH_IDLE;
-      search_tile <= '0;
-      search_row <= '0;
-      search_band_row <= '0;
-      search_line <= '0;
-      search_column <= '0;
       search_gap <= 1'b0;
     end else if (band_begin) begin
       search_state <= SEARCH_READ;
-      search_tile <= '0;
-      search_row <= '0;
-      search_band_row <= begin_band_row;
-      search_line <= begin_line + begin_band_row[5:0];
-      search_column <= column_t'(begin_center_x) - column_t'(SEARCH_RANGE);
       search_gap <= 1'b0;
     end else begin
       case (search_state)
@@ -386,9 +466,6 @@ module tile_seq
           if (band_cut) begin
             search_state <= SEARCH_IDLE;
           end else if (search_issue) begin
-            search_row <= search_row + ROW_BITS'(1);
-            search_band_row <= search_band_row + band_row_t'(1);
-            search_line <= search_line + 6'd1;
             search_gap <= 1'b1;
             if (search_row == ROW_BITS'(SEARCH_READS - 1)) begin
               search_state <= SEARCH_WAIT;
@@ -400,11 +477,6 @@ module tile_seq
         SEARCH_WAIT: begin
           if (search_continue) begin
             search_state <= SEARCH_READ;
-            search_tile <= search_tile + TILE_BITS'(1);
-            search_row <= ROW_BITS'(1);
-            search_band_row <= next_band_row + band_row_t'(1);
-            search_line <= next_line + 6'd1;
-            search_column <= next_column;
             search_gap <= 1'b1;
           end else if (shift_valid) begin
             search_state <= SEARCH_IDLE;
@@ -416,31 +488,139 @@ module tile_seq
     end
   end
 
+  // tile start
+  // The center and the tile's place load on the same condition but through two gates. With one gate,
+  // synthesis merges center_x[0] and search_column[0], which always agree, and the 1.2 name is lost.
+  logic search_start;
+  logic center_clk;
+  logic search_place_clk;
+
+  assign search_start = band_begin | search_continue;
+
+  clock_gate u_center_gate (
+    .clk        (clk),
+    .enable     (search_start),
+    .test_enable(test_mode),
+    .gated_clk  (center_clk)
+  );
+
+  always_ff @(posedge center_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      center_x <= '0;
+      center_y <= '0;
+    end else if (band_begin) begin
+      center_x <= begin_center_x;
+      center_y <= begin_center_y;
+    end else begin
+      center_x <= next_center_x;
+      center_y <= next_center_y;
+    end
+  end
+
+  clock_gate u_search_place_gate (
+    .clk        (clk),
+    .enable     (search_start),
+    .test_enable(test_mode),
+    .gated_clk  (search_place_clk)
+  );
+
+  always_ff @(posedge search_place_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      search_tile <= '0;
+      search_column <= '0;
+    end else if (band_begin) begin
+      search_tile <= '0;
+      search_column <= column_t'(begin_center_x) - column_t'(SEARCH_RANGE);
+    end else begin
+      search_tile <= search_tile + TILE_BITS'(1);
+      search_column <= next_column;
+    end
+  end
+
+  // row counters
+  logic search_rows_load;
+  logic search_rows_clk;
+
+  assign search_rows_load = band_begin | search_issue | search_continue;
+
+  clock_gate u_search_rows_gate (
+    .clk        (clk),
+    .enable     (search_rows_load),
+    .test_enable(test_mode),
+    .gated_clk  (search_rows_clk)
+  );
+
+  always_ff @(posedge search_rows_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      search_row <= '0;
+      search_band_row <= '0;
+      search_line <= '0;
+    end else if (band_begin) begin
+      search_row <= '0;
+      search_band_row <= begin_band_row;
+      search_line <= begin_line + begin_band_row[5:0];
+    end else if (search_continue) begin
+      search_row <= ROW_BITS'(1);
+      search_band_row <= next_band_row + band_row_t'(1);
+      search_line <= next_line + 6'd1;
+    end else begin
+      search_row <= search_row + ROW_BITS'(1);
+      search_band_row <= search_band_row + band_row_t'(1);
+      search_line <= search_line + 6'd1;
+    end
+  end
+
   assign search_active = search_state != SEARCH_IDLE;
 
   // shift queue
+  // One gated clock per entry
+  // verilator lint_off MULTIDRIVEN
   logic signed [SHIFT_BITS-1:0] queue_shift_x [TILES_PER_BAND];
   logic signed [SHIFT_BITS-1:0] queue_shift_y [TILES_PER_BAND];
+  // verilator lint_on MULTIDRIVEN
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      for (int tile = 0; tile < TILES_PER_BAND; tile++) begin
+  logic [TILES_PER_BAND-1:0] queue_shift_load;
+  logic [TILES_PER_BAND-1:0] queue_shift_clk;
+
+  assign first_center_clk = queue_shift_clk[0];
+
+  for (genvar tile = 0; tile < TILES_PER_BAND; tile++) begin : g_queue
+    assign queue_shift_load[tile] = search_store & (search_tile == TILE_BITS'(tile));
+
+    clock_gate u_queue_shift_gate (
+      .clk        (clk),
+      .enable     (queue_shift_load[tile]),
+      .test_enable(test_mode),
+      .gated_clk  (queue_shift_clk[tile])
+    );
+
+    always_ff @(posedge queue_shift_clk[tile] or negedge reset_n) begin
+      if (!reset_n) begin
         queue_shift_x[tile] <= '0;
         queue_shift_y[tile] <= '0;
+      end else begin
+        queue_shift_x[tile] <= shift_x;
+        queue_shift_y[tile] <= shift_y;
       end
+    end
+  end
+
+  logic [TILE_BITS:0] tiles_searched_next;
+
+  always_comb begin
+    tiles_searched_next = tiles_searched;
+    if (band_begin) begin
+      tiles_searched_next = '0;
     end else if (search_store) begin
-      queue_shift_x[search_tile] <= shift_x;
-      queue_shift_y[search_tile] <= shift_y;
+      tiles_searched_next = tiles_searched + (TILE_BITS+1)'(1);
     end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       tiles_searched <= '0;
-    end else if (band_begin) begin
-      tiles_searched <= '0;
-    end else if (search_store) begin
-      tiles_searched <= tiles_searched + (TILE_BITS+1)'(1);
+    end else begin
+      tiles_searched <= tiles_searched_next;
     end
   end
 
@@ -473,27 +653,41 @@ module tile_seq
   assign token_accept = slot_token & compare_ready;
   assign compare_tile_complete = compare_accept & (compare_row == ROW_BITS'(COMPARE_READS - 1));
   assign compare_tile_last = compare_tile == TILE_BITS'(LAST_TILE);
-  assign compare_shift_ready = tiles_searched > {1'b0, compare_tile};
   assign band_done = (compare_tile_complete | token_accept) & compare_tile_last;
   assign first_tile_compared = compare_tile_complete & (compare_tile == '0);
   assign load_band_row = band_row_t'(queue_shift_y[compare_tile]) - band_row_t'(1);
 
+  logic [TILE_BITS-1:0] compare_tile_next;
+
+  always_comb begin
+    compare_tile_next = compare_tile;
+    if (band_begin || skip_begin) begin
+      compare_tile_next = '0;
+    end else if (((compare_state == COMPARE_READ && compare_tile_complete)
+                  || (compare_state == COMPARE_SKIP && token_accept)) && !compare_tile_last) begin
+      compare_tile_next = compare_tile + TILE_BITS'(1);
+    end
+  end
+
+  // The compare of a tile may start once its search is stored. The test is registered from the next
+  // counts to keep the compare gates' enables shallow.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      compare_tile <= '0;
+      compare_shift_ready <= 1'b0;
+    end else begin
+      compare_tile <= compare_tile_next;
+      compare_shift_ready <= tiles_searched_next > {1'b0, compare_tile_next};
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       compare_state <= COMPARE_IDLE;
-      compare_tile <= '0;
-      compare_row <= '0;
-      compare_band_row <= '0;
-      compare_line <= '0;
-      compare_column <= '0;
-      compare_shift_x <= '0;
-      compare_shift_y <= '0;
     end else if (band_begin) begin
       compare_state <= COMPARE_LOAD;
-      compare_tile <= '0;
     end else if (skip_begin) begin
       compare_state <= COMPARE_SKIP;
-      compare_tile <= '0;
     end else begin
       case (compare_state)
         COMPARE_LOAD: begin
@@ -501,43 +695,82 @@ module tile_seq
             compare_state <= COMPARE_SKIP;
           end else if (compare_shift_ready) begin
             compare_state <= COMPARE_READ;
-            compare_row <= '0;
-            compare_band_row <= load_band_row;
-            compare_line <= band_line + load_band_row[5:0];
-            compare_column <= column_t'({compare_tile, 5'd0}) + column_t'(queue_shift_x[compare_tile]) - column_t'(1);
-            compare_shift_x <= queue_shift_x[compare_tile];
-            compare_shift_y <= queue_shift_y[compare_tile];
           end
         end
         COMPARE_READ: begin
-          if (compare_accept) begin
-            compare_row <= compare_row + ROW_BITS'(1);
-            compare_band_row <= compare_band_row + band_row_t'(1);
-            compare_line <= compare_line + 6'd1;
-          end
           if (compare_tile_complete) begin
             if (compare_tile_last) begin
               compare_state <= COMPARE_IDLE;
             end else begin
               compare_state <= COMPARE_LOAD;
-              compare_tile <= compare_tile + TILE_BITS'(1);
             end
           end else if (band_cut) begin
             compare_state <= COMPARE_SKIP;
           end
         end
         COMPARE_SKIP: begin
-          if (token_accept) begin
-            if (compare_tile_last) begin
-              compare_state <= COMPARE_IDLE;
-            end else begin
-              compare_tile <= compare_tile + TILE_BITS'(1);
-            end
+          if (token_accept && compare_tile_last) begin
+            compare_state <= COMPARE_IDLE;
           end
         end
         default: begin
         end
       endcase
+    end
+  end
+
+  // compare tile start and row counters
+  // band_begin and skip_begin, which take priority over both loads, need band_running low, and the compare
+  // leaves IDLE only while a band runs, so the enables leave them out to stay shallow.
+  logic compare_start;
+  logic compare_step;
+  logic compare_load_clk;
+  logic compare_rows_load;
+  logic compare_rows_clk;
+
+  assign compare_start = (compare_state == COMPARE_LOAD) & ~band_cut & compare_shift_ready;
+  assign compare_step = (compare_state == COMPARE_READ) & compare_accept;
+  assign compare_rows_load = compare_start | compare_step;
+
+  clock_gate u_compare_load_gate (
+    .clk        (clk),
+    .enable     (compare_start),
+    .test_enable(test_mode),
+    .gated_clk  (compare_load_clk)
+  );
+
+  always_ff @(posedge compare_load_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      compare_column <= '0;
+      compare_shift_x <= '0;
+      compare_shift_y <= '0;
+    end else begin
+      compare_column <= column_t'({compare_tile, 5'd0}) + column_t'(queue_shift_x[compare_tile]) - column_t'(1);
+      compare_shift_x <= queue_shift_x[compare_tile];
+      compare_shift_y <= queue_shift_y[compare_tile];
+    end
+  end
+
+  clock_gate u_compare_rows_gate (
+    .clk        (clk),
+    .enable     (compare_rows_load),
+    .test_enable(test_mode),
+    .gated_clk  (compare_rows_clk)
+  );
+
+  always_ff @(posedge compare_rows_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      compare_row <= '0;
+      compare_band_row <= '0;
+      compare_line <= '0;
+    end else if (compare_start) begin
+      compare_row <= '0;
+      compare_band_row <= load_band_row;
+      compare_line <= band_line + load_band_row[5:0];
+    end else begin
+      compare_row <= compare_row + ROW_BITS'(1);
+      compare_band_row <= compare_band_row + band_row_t'(1);
+      compare_line <= compare_line + 6'd1;
     end
   end
 
@@ -724,6 +957,12 @@ module tile_seq
   assert property (@(posedge clk) disable iff (!reset_n)
     $past(search_last && !search_tile_last, ACCUMULATE_DELAY + LOOP_LIMIT)
       |-> (search_state == SEARCH_READ && search_row != '0) || !band_running || band_cut);
+
+  // registered start test and the compare gates
+  assert property (@(posedge clk) disable iff (!reset_n)
+    compare_shift_ready == (tiles_searched > {1'b0, compare_tile}));
+  assert property (@(posedge clk) disable iff (!reset_n)
+    compare_state != COMPARE_IDLE |-> band_running);
   // verilator lint_on SYNCASYNCNET
 
 endmodule

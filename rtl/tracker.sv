@@ -4,6 +4,7 @@ module tracker
 (
   input  logic                         clk,
   input  logic                         reset_n,
+  input  logic                         test_mode,
   input  logic                         best_valid,
   input  logic signed [3:0]            best_dx,
   input  logic signed [3:0]            best_dy,
@@ -37,12 +38,28 @@ module tracker
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       shift_valid <= 1'b0;
+    end else begin
+      shift_valid <= best_valid;
+    end
+  end
+
+  // The shift and the next center are read only while shift_valid is high, so they load with best_valid.
+  logic shift_clk;
+
+  clock_gate u_shift_gate (
+    .clk        (clk),
+    .enable     (best_valid),
+    .test_enable(test_mode),
+    .gated_clk  (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge reset_n) begin
+    if (!reset_n) begin
       shift_x <= '0;
       shift_y <= '0;
       next_center_x <= '0;
       next_center_y <= '0;
     end else begin
-      shift_valid <= best_valid;
       shift_x <= sum_x;
       shift_y <= sum_y;
       next_center_x <= clamp(sum_x);
