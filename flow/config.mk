@@ -54,8 +54,10 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/floorplan_checks.tcl
 export REMOVE_ABC_BUFFERS = 1
 export FLOORPLAN_MACRO_HALO = 10
 export FLOORPLAN_MIN_ROW = 20
-export CORE_UTILIZATION_TARGET = 48
-export CORE_ASPECT_WIDTH = 1.6
+# Release 1.2's core, in um, which sets the die with the margins of outline.tcl
+export ELAENIA_CORE_SIZE = 2465.76 1530.90
+# Ceiling of the cells' and macros' share of the core at the floorplan, which 1.2 filled to 48%
+export CORE_UTILIZATION_MAX = 50
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 

@@ -199,8 +199,12 @@ def find_instance(design, suffix):
 def check_outline(design, settings, failures):
     die = design.die
     ratio = (die[2] - die[0]) / (die[3] - die[1])
-    target = float(settings["CORE_ASPECT_WIDTH"])
-    failures.check(abs(ratio / target - 1) <= 0.005, f"outline ratio {ratio:.3f}:1, not {target}:1")
+    core_width, core_height = (float(value) for value in settings["ELAENIA_CORE_SIZE"].split())
+    width = round((core_width + 2 * 21 * 0.48) * MICRONS)
+    height = round((core_height + 2 * 3 * 3.78) * MICRONS)
+    failures.check(die[2] - die[0] == width and die[3] - die[1] == height,
+                   f"outline {(die[2] - die[0]) / MICRONS:.2f} x {(die[3] - die[1]) / MICRONS:.2f} um, "
+                   f"not {width / MICRONS:.2f} x {height / MICRONS:.2f} um")
     return ratio
 
 
@@ -215,8 +219,8 @@ def check_utilization(design, settings, sizes, failures):
         width, height = sizes[entry["master"]]
         used += width * height
     utilization = 100.0 * used / core_area
-    target = float(settings["CORE_UTILIZATION_TARGET"])
-    failures.check(abs(utilization - target) <= 1.0, f"utilization at floorplan {utilization:.1f}%, not {target:.0f}%")
+    ceiling = float(settings["CORE_UTILIZATION_MAX"])
+    failures.check(utilization <= ceiling, f"utilization at floorplan {utilization:.1f}%, over {ceiling:.0f}%")
     return utilization
 
 

@@ -227,12 +227,13 @@ proc cluster_heads {iterms input_net prefix} {
 
 # heads
 # Flops and SRAMs hang on the tap of their region. Each SRAM gets a head buffer beside its clock pins.
-# A clock gate gets a head buffer at the nearest trunk buffer, because the gate makes its branch
+# Clock gates hang from the nearest trunk buffer, ahead of the taps, because a gate makes its branch
 # deeper.
 set flops [dict create]
 set srams [dict create]
 set sram_regions [dict create]
 set gate_heads {}
+set gates [dict create]
 foreach sink $sinks {
   lassign $sink iterm kind x y
   set region [nearest_tap $tap_places $x $y]
@@ -255,15 +256,34 @@ foreach sink $sinks {
           set best_distance $distance
         }
       }
-      lassign $best trunk_x trunk_y trunk_net
-      set name clock_gate_[llength $gate_heads]
-      lappend gate_heads $name
-      $iterm connect [clock_buffer sg13g2_buf_8 $trunk_x $trunk_y $trunk_net $name]
-      lappend ::balance_heads $name
+      dict lappend gates [lindex $best 2] $iterm
       lappend ::cluster_nets [[[$inst findITerm GCLK] getNet] getName]
     }
   }
 }
+
+# gate heads
+# The clock gates that share a trunk buffer are grouped by squares of 300 um, and each group gets one head at its
+# middle, so that one wire runs from the trunk to a group of gates rather than one to each gate.
+set gate_square [expr {round(300 * $microns)}]
+dict for {trunk_net members} $gates {
+  set groups [dict create]
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] - x y
+    dict lappend groups [expr {int($x / $gate_square)}],[expr {int($y / $gate_square)}] $iterm
+  }
+  dict for {key group} $groups {
+    lassign [middle $group] x y
+    set name clock_gate_[llength $gate_heads]
+    lappend gate_heads $name
+    set head_net [clock_buffer sg13g2_buf_8 $x $y $trunk_net $name]
+    foreach iterm $group {
+      $iterm connect $head_net
+    }
+    lappend ::balance_heads $name
+  }
+}
+utl::info FLW 923 "[llength [concat {*}[dict values $gates]]] clock gates under [llength $gate_heads] heads."
 dict for {region members} $flops {
   cluster_heads $members [dict get $tap_inputs $region] clock_tap_$region
 }

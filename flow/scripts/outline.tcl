@@ -1,8 +1,7 @@
-# Die and core from the synthesized netlist
-# The core holds the macros and the cells at CORE_UTILIZATION_TARGET percent, with flops counted at the
-# size of their scan twins and the synthesis buffers left out, because the floorplan stage swaps the one
-# and removes the other. The die is a CORE_ASPECT_WIDTH:1 rectangle around it.
-
+# Die and core
+# The outline is release 1.2's, which every later layout keeps. The cells' share of the core is reported, with flops
+# counted at the size of their scan twins and the synthesis buffers left out, because the floorplan stage swaps the
+# one and removes the other.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set microns [$block getDbUnitsPerMicron]
@@ -35,17 +34,13 @@ set site_width 0.48
 set row_height 3.78
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set aspect $::env(CORE_ASPECT_WIDTH)
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION_TARGET)}]
-
-# Solve (aspect h - 2 mx)(h - 2 my) = core area for the die height h, then round the core to whole rows and sites.
-set b [expr {2 * $margin_x + 2 * $aspect * $margin_y}]
-set c [expr {4 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
+lassign $::env(ELAENIA_CORE_SIZE) core_width core_height
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "core $core_width x $core_height um is not whole sites and rows"
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \

@@ -1,2 +1,2 @@
 # expect: utilization at floorplan
-export CORE_UTILIZATION_TARGET = 60
+export CORE_UTILIZATION_MAX = 30

@@ -1,0 +1,2 @@
+# expect: outline
+export ELAENIA_CORE_SIZE = 2400.00 1530.90
