@@ -196,3 +196,58 @@ $(ANTENNA_WORK)/strict.lyrdb: $(ANTENNA_GDS) $(ANTENNA_WORK)/strict.drc
 $(ANTENNA_WORK)/summary.txt: $(ANTENNA_WORK)/strict.lyrdb $(CHECKS_RESULTS)/6_final.def scripts/antenna_summary.py
 	$(CHECKS_PYTHON) scripts/antenna_summary.py --report $< --def $(CHECKS_RESULTS)/6_final.def \
 	  --cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --out $@
+
+# register names of two syntheses
+# A later revision may change a flop's Yosys cell type (its hold multiplexer gone) but never lose a name. ADDED is a
+# count of new names, or any.
+REGISTERS_BEFORE ?=
+REGISTERS_AFTER ?=
+REGISTERS_ADDED ?= 0
+REGISTERS = $(CHECKS_PYTHON) scripts/registers.py
+REGISTERS_SELFTEST_NETLIST ?= $(CHECKS_RESULTS)/1_2_yosys.v
+
+.PHONY: registers registers-selftest
+
+registers: $(REGISTERS_BEFORE) $(REGISTERS_AFTER)
+	@test -n "$(REGISTERS_BEFORE)" -a -n "$(REGISTERS_AFTER)" || \
+	  { echo "registers: set REGISTERS_BEFORE and REGISTERS_AFTER to two synthesized netlists"; exit 1; }
+	$(REGISTERS) --before $(REGISTERS_BEFORE) --after $(REGISTERS_AFTER) --added $(REGISTERS_ADDED)
+
+# A renamed flop must fail even when any number of names may be added, and so must a flop whose reset value changes.
+# A bank whose cell type changes by its enable alone must pass and be reported once.
+registers-selftest: $(REGISTERS_SELFTEST_NETLIST)
+	@mkdir -p $(CHECKS_SELFTEST)
+	sed -f tests/cases/registers_lost_name.sed $< > $(CHECKS_SELFTEST)/registers_lost_name.v
+	sed -f tests/cases/registers_type_change.sed $< > $(CHECKS_SELFTEST)/registers_type_change.v
+	sed -f tests/cases/registers_reset_change.sed $< > $(CHECKS_SELFTEST)/registers_reset_change.v
+	@for netlist in registers_lost_name registers_type_change registers_reset_change; do \
+	  ! cmp -s $< $(CHECKS_SELFTEST)/$$netlist.v || { echo "FAIL tests/cases/$$netlist.sed changes nothing in $<"; exit 1; }; \
+	done
+	$(call expect_failure,tests/cases/registers_lost_name.sed,\
+	  $(REGISTERS) --before $< --after $(CHECKS_SELFTEST)/registers_lost_name.v --added any)
+	$(call expect_failure,tests/cases/registers_reset_change.sed,\
+	  $(REGISTERS) --before $< --after $(CHECKS_SELFTEST)/registers_reset_change.v --added any)
+	@expected="$$(head -1 tests/cases/registers_type_change.sed | sed 's/^# expect: //')"; \
+	log=$(CHECKS_SELFTEST)/registers_type_change.sed.log; \
+	$(REGISTERS) --before $< --after $(CHECKS_SELFTEST)/registers_type_change.v --added 0 > $$log 2>&1 || \
+	  { echo "FAIL tests/cases/registers_type_change.sed: the check failed"; tail -5 $$log; exit 1; }; \
+	grep -qF "$$expected" $$log || { echo "FAIL tests/cases/registers_type_change.sed: no '$$expected' in $$log"; exit 1; }; \
+	echo "ok tests/cases/registers_type_change.sed: $$expected"
+
+# clock trunk rule
+# Every trunk net (flow/scripts/clock_trunk_nets.tcl) must carry clock_trunk in the routed database.
+TRUNK_ODB ?= $(or $(wildcard $(CHECKS_RESULTS)/6_final.odb),$(CHECKS_RESULTS)/5_route.odb)
+TRUNK_RULE = $(CHECKS_OPENROAD) scripts/trunk_rule.tcl
+
+.PHONY: check-trunk-rule trunk-rule-selftest
+
+check-trunk-rule: $(TRUNK_ODB)
+	TRUNK_ODB=$(abspath $<) $(TRUNK_RULE)
+
+# The copy lacks the rule on exactly one trunk net.
+trunk-rule-selftest: $(TRUNK_ODB)
+	@mkdir -p $(CHECKS_SELFTEST)
+	SELFTEST_ODB=$(abspath $<) SELFTEST_OUT=$(abspath $(CHECKS_SELFTEST)) SELFTEST_FLOW_SCRIPTS=$(abspath flow/scripts) \
+	  $(CHECKS_OPENROAD) tests/cases/trunk_rule_removed.tcl
+	$(call expect_failure,tests/cases/trunk_rule_removed.tcl,\
+	  TRUNK_ODB=$(abspath $(CHECKS_SELFTEST))/trunk_rule_removed.odb $(TRUNK_RULE))

@@ -40,3 +40,20 @@ $(POWER_WORK)/$(POWER_VARIANT)/census.tsv: $(POWER_RESULTS)/6_final.odb scripts/
 power-groups: $(POWER_WORK)/$(POWER_VARIANT)/census.tsv
 	python3 scripts/power/power_groups.py --instances $(POWER_SIGNOFF)/power/instances.tsv --census $< \
 	  --out $(POWER_WORK)/$(POWER_VARIANT)/groups.tsv
+
+# Release 1.2's synthesis with the flow's own settings, and its register names against the sources as they stand
+R12_SYNTH := $(FLOW_WORK)/results/ihp-sg13g2/elaenia_aoi/r12_synth/1_2_yosys.v
+R12_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(R12_SOURCE)/design.json'))['files']))")
+
+.PHONY: r12-synth registers-r12
+
+r12-synth: $(R12_SYNTH)
+
+$(R12_SYNTH): $(R12_SOURCE)/design.json flow/config.mk
+	TMPDIR=/tmp taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=r12_synth NUM_CORES=8 \
+	  ELAENIA_RTL="$(addprefix $(abspath $(R12_SOURCE))/,$(R12_FILES))" VERILOG_INCLUDE_DIRS=$(abspath $(R12_SOURCE))/rtl \
+	  synth
+
+registers-r12: $(R12_SYNTH) $(FLOW_RESULTS)/1_2_yosys.v
+	$(MAKE) registers REGISTERS_BEFORE=$(R12_SYNTH) REGISTERS_AFTER=$(FLOW_RESULTS)/1_2_yosys.v REGISTERS_ADDED=any

@@ -257,14 +257,20 @@ foreach sink $sinks {
         }
       }
       dict lappend gates [lindex $best 2] $iterm
-      lappend ::cluster_nets [[[$inst findITerm GCLK] getNet] getName]
+      # The tree builder cannot find a net named with brackets from a generate loop, so those lose them.
+      set gated [[$inst findITerm GCLK] getNet]
+      if {[regexp {[][]} [$gated getName]]} {
+        $gated rename [regsub -all {\\?[][]} [$gated getName] _]
+      }
+      lappend ::cluster_nets [$gated getName]
     }
   }
 }
 
 # gate heads
 # The clock gates that share a trunk buffer are grouped by squares of 300 um, and each group gets one head at its
-# middle, so that one wire runs from the trunk to a group of gates rather than one to each gate.
+# middle, so that one wire runs from the trunk to a group of gates rather than one to each gate. Each gate is a
+# branch of its own for the balance, since the gates of a group drive trees of very different depth.
 set gate_square [expr {round(300 * $microns)}]
 dict for {trunk_net members} $gates {
   set groups [dict create]
@@ -279,8 +285,8 @@ dict for {trunk_net members} $gates {
     set head_net [clock_buffer sg13g2_buf_8 $x $y $trunk_net $name]
     foreach iterm $group {
       $iterm connect $head_net
+      lappend ::balance_heads [[$iterm getInst] getName]
     }
-    lappend ::balance_heads $name
   }
 }
 utl::info FLW 923 "[llength [concat {*}[dict values $gates]]] clock gates under [llength $gate_heads] heads."
@@ -387,8 +393,11 @@ proc branch_sinks {net} {
 # sizing
 # Below the trunk each clock buffer gets the smallest drive whose load, pins and wire, stays within its limit at
 # the slow corner, which keeps every edge under about 100 ps. The wire is the net's half perimeter at the
-# platform's clock capacitance, with a third added for the branching of a tree.
-set ::buffer_limits {sg13g2_buf_4 0.055 sg13g2_buf_8 0.110 sg13g2_buf_16 1.0}
+# platform's clock capacitance, with a third added for the branching of a tree. Leaves, which drive registers and
+# SRAMs, may go down to buf_4. A buffer that drives other buffers or gates keeps at least buf_8, since its delay
+# repeats in every sink below it and the gated branches are the latest of the tree.
+set ::leaf_limits {sg13g2_buf_4 0.055 sg13g2_buf_8 0.110 sg13g2_buf_16 1.0}
+set ::inner_limits {sg13g2_buf_8 0.080 sg13g2_buf_16 1.0}
 
 proc net_load {net} {
   set load 0.0
@@ -425,7 +434,14 @@ proc size_clock_buffers {} {
       continue
     }
     set load [net_load $output]
-    foreach {master limit} $::buffer_limits {
+    set limits $::inner_limits
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|dlygate|slgcp)} [[[$iterm getInst] getMaster] getName]]} {
+        set limits $::leaf_limits
+        break
+      }
+    }
+    foreach {master limit} $limits {
       if {$load <= $limit} {
         break
       }
@@ -436,6 +452,16 @@ proc size_clock_buffers {} {
     dict incr counts $master
   }
   utl::info FLW 922 "Clock buffers below the trunk: [join [lmap {master count} $counts {format "%d %s" $count $master}] {, }]."
+}
+
+# A branch starts at a head buffer or at a clock gate.
+proc head_pin {name direction} {
+  set inst [[ord::get_db_block] findInst $name]
+  set gate [string match sg13g2_slgcp* [[$inst getMaster] getName]]
+  if {$direction eq "input"} {
+    return [$inst findITerm [expr {$gate ? "CLK" : "A"}]]
+  }
+  return [$inst findITerm [expr {$gate ? "GCLK" : "X"}]]
 }
 
 proc balance_branches {args} {
@@ -453,7 +479,7 @@ proc balance_branches {args} {
   set branch_pins [dict create]
   foreach head_name $::balance_heads {
     set pins {}
-    foreach pin_name [branch_sinks [[[$block findInst $head_name] findITerm X] getNet]] {
+    foreach pin_name [branch_sinks [[head_pin $head_name output] getNet]] {
       lappend pins [get_pins $pin_name]
     }
     dict set branch_pins $head_name $pins
@@ -503,7 +529,7 @@ proc balance_branches {args} {
       set gap [expr {$target - $middle}]
       foreach {master delay} $::pad_cells {
         if {$delay < $gap + 0.02} {
-          set head [[$block findInst $head_name] findITerm A]
+          set head [head_pin $head_name input]
           lassign [[$head getInst] getLocation] x y
           set pad_net [clock_buffer $master $x $y [$head getNet] clock_pad_$pads]
           $head disconnect

@@ -1,28 +1,17 @@
 # Clock trunk wiring and SRAM pin diodes, ahead of global routing
 
 # clock trunk
-# Clock nets that reach no flop (root, trunk and the nets into the clock gates and SRAMs) route on Metal4
-# and Metal5 at twice the width and spacing. The leaf nets keep the signal layers.
+# Trunk nets (clock_trunk_nets.tcl) route on Metal4 and Metal5 at twice the width and spacing. The leaf
+# nets keep the signal layers.
+source [file join [file dirname [info script]] clock_trunk_nets.tcl]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 
 set block [ord::get_db_block]
 set trunk_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-      set leaf 1
-      break
-    }
-  }
-  if {!$leaf} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_nets
-  }
+foreach net [clock_trunk_nets $block] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr trunk_nets
 }
 utl::info FLW 910 "Clock trunk: $trunk_nets nets on Metal4 and Metal5 with rule clock_trunk."
 
