@@ -49,20 +49,31 @@ include flow.mk
 include checks.mk
 include flow/backend_targets.mk
 include eco/eco.mk
+include eco/spares/rehearsal.mk
 include flow/views.mk
 include power.mk
 
 # full rebuild to GDS and the whole sign-off, hours, outside CI
-# The base, its closure and sign-off, the 115 MHz ECO rounds and their sign-off, the project's own scripts and the
-# views of both revisions.
-signoff: place backend eco signoff-full check-floorplan check-reset-x checks-selftest
-	$(MAKE) check-scan check-clock check-spare-distance CHECKS_VARIANT=closure CHECKS_THREADS=8 \
-	  SPARE_LIST=build/checks/spares/closure.txt SPARE_DISTANCE_LIMIT=450 \
-	  CLOCK_SPEF=$(abspath build/signoff/full/parasitics/slow_1p08V_125C.spef)
+# Release 2.0: the base with the spare fabric and the gated, sized tree, its closure and sign-off, the 115 MHz ECO
+# rounds and their sign-off, the project's own scripts on both revisions, the register names against 1.2, the
+# metal-change rehearsal on scratch copies of both databases, and the views of both, held to 1.2's pins and abstract.
+REVISIONS_20 := closure $(ECO115_LAST)
+checks_spef_closure := build/signoff/full/parasitics/slow_1p08V_125C.spef
+checks_spef_$(ECO115_LAST) := build/signoff/eco115/parasitics/slow_1p08V_125C.spef
+
+signoff: place backend eco signoff-full check-floorplan check-reset-x checks-selftest registers-r12 registers-selftest
 	$(MAKE) eco115
 	$(MAKE) signoff-eco115
-	$(MAKE) views REVISION_VARIANTS="closure eco115_r2"
-	@tail -qn1 build/signoff_full.log build/signoff_eco115.log
+	$(foreach revision,$(REVISIONS_20),$(MAKE) check-scan check-clock check-spare-distance check-trunk-rule \
+	  CHECKS_VARIANT=$(revision) CHECKS_THREADS=8 SPARE_LIST=build/checks/spares/$(revision).txt \
+	  SPARE_DISTANCE_LIMIT=450 CLOCK_SPEF=$(abspath $(checks_spef_$(revision)))$(newline))
+	$(MAKE) trunk-rule-selftest CHECKS_VARIANT=closure
+	$(MAKE) rehearsal
+	$(MAKE) views views-selftest views-release-1.2 REVISION_VARIANTS="$(REVISIONS_20)" VIEWS_CPUS=0-13
+	$(MAKE) power-groups POWER_VARIANT=closure POWER_SIGNOFF=build/signoff/full
+	$(MAKE) power-groups POWER_VARIANT=$(ECO115_LAST) POWER_SIGNOFF=build/signoff/eco115
+	@tail -qn1 build/signoff_full.log build/signoff_eco115.log $(foreach variant,$(REHEARSAL_VARIANTS),build/signoff_$(variant).log)
+	@test "$$(cat $(foreach variant,$(REHEARSAL_VARIANTS),build/signoff_$(variant).rc) | tr -d '\n')" = 00
 	@test "$$(tail -qn1 build/signoff_full.log build/signoff_eco115.log | grep -c '^SIGNOFF PASS')" = 2
 
 # Earlier releases, each rebuilt from its release commit in a worktree under build/ by that commit's own make

@@ -358,3 +358,67 @@ The same review asked that the content stamps which replace make's dates leave o
 both 1.1 repair rounds and the views depend on those stamps. Sign-off run again on an unchanged database therefore
 remakes none of them: a second ``make signoff`` in the built checkout of release 1.2's clean run signed off again,
 found every stamp unchanged and rewrote no database (release record).
+
+Low-power review (release 2.0)
+------------------------------
+
+The plan of release 2.0, a new layout of revision 1.2 with register-bank clock gates, a clock tree sized for power
+and the spare fabric placed in the flow, was read against the requirements and the project as built at release 1.2
+(specification, interface, RTL, the clock-tree scripts and records, the spare and metal-change scripts, the 1.2
+configurations and the 1.2 testbench). CLEAR_COUNTERS, the resets alone and together, frame starts, the divider and
+scan shift were worked through the gating rule and gave no failing case. The covers below are those of the release
+run of 2.0. A cover that has not yet run there is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - With the trunk's non-default rule kept, the route step of a metal change destroys and reroutes every ruled
+       net, so every metal change reroutes the trunk. In 1.2's first trial that took 115 MHz setup from +0.034 to
+       -0.173 ns and hold to -0.098 ns with no sizing allowed. The metal stage also found its clock leaf through a
+       counter register, which 2.0 may gate, and a read-data register by a name that changes when the hold
+       multiplexer goes.
+     - A metal change reroutes only what it changes, or each revision's closure keeps a stated reserve for a full
+       reroute of the ruled nets. A rehearsal on a scratch copy of each 2.0 database (ID minor revision in metal, one
+       spare flop on a leaf found from the ``clk`` port through no gate, to the core reset and into a scan chain)
+       passes slack, frozen with ``base_layers``, and antenna in ``make signoff``.
+     - The rehearsal's checks in the release run (open). On a trial database with the rule kept, a full reroute of
+       the 323 ruled nets moved slack on untouched paths by -172 to +40 ps
+   * - P2
+     - moderate
+     - Synthesized flop names carry the cell type (``$_DFFE_PN0P_``). With the hold multiplexer gone a register
+       becomes ``$_DFF_PN0_``, so a whole-name comparison reports every gated register lost and added and hides a
+       real loss.
+     - The comparison strips the type, reports a type change once per bank, and fails on any other lost name or on
+       a change beyond the enable.
+     - ``make registers-r12``: 6,073 registers of 1.2 kept, 3,082 in 48 banks with a new cell type, 25 added, and
+       ``make registers-selftest`` with its three cases (pass)
+   * - P3
+     - moderate
+     - Duty measured as value changes selects banks that load every cycle and change rarely (search_array's totals
+       and differences on a blank tile, csr's counters). Their gates stay open, and the predicted saving never
+       appears at sign-off.
+     - Duty is the share of cycles in which the planned enable is true, simulated on the 1.2 RTL with the workload,
+       beside the value-change share. ``clk_ctl`` registers count at half rate.
+     - runs/power.rst: the prediction by bank against the sign-off power figure (open until the release run)
+   * - P4
+     - moderate
+     - A second gate on a gated unit's branch adds 0.15 to 0.3 ns at slow, since the gate cannot drive a leaf within
+       the 150 ps pin slew at typical and needs a buffer below it, and downsizing a leaf from ``buf_16`` to ``buf_4``
+       adds about 0.085 ns, against 0.436 ns of insertion headroom and 83 ps of skew headroom in 1.2. The 115 MHz ECO
+       cannot touch the tree.
+     - A latency budget per clock path before the RTL. No register sits behind two gates: a bank gate in a gated
+       unit takes the unit's activity into its enable and hangs from the ungated tree.
+     - The clock-tree check and sign-off's ``clocks`` on both 2.0 revisions, and the budget against the result in
+       runs/power.rst (open)
+
+The same review asked that the power goals be written as 0.85 of 1.2's figures (33.29 and 34.82 mW), that the
+115 MHz workload keep its period, that the base aim below its goal since the ECO cannot cut clock power, and that
+release 1.2 get a full SHA-1 list checked against its recorded prefixes.

@@ -193,3 +193,27 @@ views: $(foreach revision,$(REVISION_VARIANTS),views-$(revision))
 	  echo "views: pin order of $$revision equals $(firstword $(REVISION_VARIANTS))"; \
 	done
 	@ls -l $(foreach revision,$(REVISION_VARIANTS),$(VIEWS_WORK)/$(revision))
+
+# Release 2.0 keeps release 1.2's pins, pin order and abstract, antenna figures aside. The references come from the
+# views of a rebuild of 1.2 (make release-1.2). A pin moved in a copy of the abstract must fail the comparison.
+.PHONY: views-release-1.2
+
+views-release-1.2: $(foreach revision,$(REVISION_VARIANTS),views-$(revision))
+	$(foreach revision,$(REVISION_VARIANTS),cmp releases/release_1.2.pins $(VIEWS_WORK)/$(revision)/elaenia_aoi.pins && \
+	  echo "PIN ORDER PASS: $(revision) equals release 1.2" && \
+	  $(VIEWS_PYTHON) scripts/abstract_compare.py --lef $(VIEWS_WORK)/$(revision)/elaenia_aoi.lef \
+	    --reference-digest releases/release_1.2_abstract.sha1$(newline))
+	sed -f tests/cases/views_moved_pin.sed $(VIEWS_WORK)/$(firstword $(REVISION_VARIANTS))/elaenia_aoi.lef \
+	  > $(VIEWS_WORK)/work/views_moved_pin.lef
+	@expected="$$(head -1 tests/cases/views_moved_pin.sed | sed 's/^# expect: //')"; \
+	if $(VIEWS_PYTHON) scripts/abstract_compare.py --lef $(VIEWS_WORK)/work/views_moved_pin.lef \
+	  --reference-digest releases/release_1.2_abstract.sha1 > $(VIEWS_WORK)/work/views_moved_pin.log 2>&1; then \
+	  echo "FAIL tests/cases/views_moved_pin.sed: the comparison passed"; exit 1; fi; \
+	grep -qF "$$expected" $(VIEWS_WORK)/work/views_moved_pin.log || \
+	  { echo "FAIL tests/cases/views_moved_pin.sed: no '$$expected'"; exit 1; }; \
+	echo "ok tests/cases/views_moved_pin.sed: $$expected"
+
+define newline
+
+
+endef

@@ -67,6 +67,11 @@ reason = "scan flops and chains are added after synthesis, on the RTL's own scan
 [power]
 workload = "test=workload"
 
+# Release 2.0 draws at least 15% less than release 1.2's 39.17 mW at 110 MHz on the workload.
+[[goal]]
+figure = "power_mw"
+max = 33.29
+
 # mask runs of revision 1.1 and the runs of the output held flag of revision 1.2, beside the twelve runs of the bench
 [[extra_bench]]
 top = "elaenia_aoi_tb"
