@@ -389,8 +389,10 @@ run of 2.0. A cover that has not yet run there is marked open.
        reroute of the ruled nets. A rehearsal on a scratch copy of each 2.0 database (ID minor revision in metal, one
        spare flop on a leaf found from the ``clk`` port through no gate, to the core reset and into a scan chain)
        passes slack, frozen with ``base_layers``, and antenna in ``make signoff``.
-     - The rehearsal's checks in the release run (open). On a trial database with the rule kept, a full reroute of
-       the 323 ruled nets moved slack on untouched paths by -172 to +40 ps
+     - The rehearsal's checks in the release run (open). The route step of a metal change holds every ruled net that
+       the change does not touch at its width and wires. On a trial database with the rule on 323 nets, the full
+       reroute gave 263 of them new wires. With the nets held, only the 28 changed nets and three neighbours were
+       rerouted, every ruled net kept its wires, and endpoints off the changed nets moved by at most 4.3 ps
    * - P2
      - moderate
      - Synthesized flop names carry the cell type (``$_DFFE_PN0P_``). With the hold multiplexer gone a register
