@@ -40,7 +40,8 @@ for row in power_rows:
     power[row[name_key]] = float(row[total_key]) * scale
     masters[row[name_key]] = row[master_key]
 
-census = {row["instance"]: row for row in read_table(args.census)}
+# The database escapes brackets in names, and sign-off does not.
+census = {row["instance"].replace("\\", ""): row for row in read_table(args.census)}
 missing = [name for name in census if name not in power]
 if missing:
     sys.exit(f"{len(missing)} census cells have no power row, first {missing[0]}")
