@@ -236,3 +236,37 @@ every cycle, with its share of a head, costs about 5 uW.
 The two clock levers overlap where a gated leaf is also downsized, so we expect the result between 26 and 30 mW.
 That is under the goal of 33.29 mW with room for the 115 MHz revision, whose ECO adds about 1.8 mW by the period
 alone.
+
+Layout of 2.0: first pass
+-------------------------
+
+The first pass of the 2.0 base runs the committed flow from synthesis on 15 cores shared with a rebuild of release
+1.2, and records each decision here as it was made.
+
+*Synthesis.* 139 clock gates (six of 1.2 and 133 new), 6,098 flops and 36,637 logic cells without buffers and ties,
+against 6,073 flops and 42,817 cells in 1.2: the hold multiplexers of the gated banks went with their gates. The
+register comparison with 1.2's own synthesis (``make registers-r12``) kept all 6,073 names, found 3,082 flops in 48
+banks with a new cell type and 25 added.
+
+*Outline.* The floorplan first sized the core from the smaller netlist and made the die 36 um narrower, which moved
+the SRAMs and left the spare flop of cluster 15 off its row. The outline is now release 1.2's, fixed, at 46.6% of the
+core at the floorplan.
+
+*Tree.* The clock gates were first given one head each at their nearest trunk buffer, and then one head per group
+of gates in a 300 um square (139 gates under 20 heads). The tree builder refused the gated nets named from generate
+loops (``CTS-0056``), which left them unbuilt and the insertion at 9 ns, so those nets lose their brackets ahead of it.
+With one balance branch per group of gates, a head that fed a gate of 200 flops and one of 10 had a spread of its
+own, and the placement estimate gave 2.976 ns of insertion and 0.729 ns of skew. With each gate a branch of its own,
+inner tree buffers kept at ``buf_8`` or more and leaves sized down to ``buf_4``, it gave 2.921 ns and 0.556 ns
+(``make check-clock`` on the tree database, platform wire estimate, which read 2.667 ns for release 1.0's tree whose
+extracted insertion is 2.264 ns). Setup after the tree was +0.296 ns at slow and hold +0.080 ns at fast.
+
+*Global route.* With every clock net that reaches no scan flop ruled (518 nets, 174 of them the balance pads' short
+nets beside their gates), the global route did not clear the blob channel's west mouth in six rounds of 50
+iterations. Ruling only nets of 50 um or more (224) and then only the trunk's own buffers with their heads and splits
+(128) still left the mouth over, and the router began to drop the rule from nets there (``GRT-0273``). Held at
+Metal4 and Metal5, the gated trees crowd the mouth, and let down to Metal2 they crowded the whole east side more
+(overflow 4,487 after 20 iterations). A Metal3 reserve of 30% in place of 40% brought the mouth down to about 80
+tracks over in 50 gcells, about 30 of which have no horizontal capacity at all under the Metal5 straps of the blob
+banks. The rule now covers the trunk itself, from the root along the spine and the branches to the taps (8 nets),
+and the global route ends after 30 iterations with what is left at the mouth for the detailed router.

@@ -1,39 +1,21 @@
-# Clock trunk nets: clock nets that reach no scan flop and span at least 50 um, such as the root, the trunk, the
-# taps, the heads and the nets into the gates and SRAMs. The global route gives them the rule clock_trunk, and the
-# trunk rule check looks for it. A balance pad's short net beside its gate is left to the signal rules, so that
-# the gates' pads do not crowd Metal4 and Metal5 at double width.
+# Clock trunk nets: the clk port's net and the nets that the trunk's own buffers drive, from the root along the
+# spine and the branches to the taps. The global route gives them the rule clock_trunk, and the trunk rule check
+# looks for it. The heads below the trunk (clusters, gates, SRAMs), the fanout splits and the trees keep the signal
+# rules: in 2.0 the trunk buffer at the blob channel feeds most of the gates' heads, and with their nets ruled too
+# the global router could not clear the channel's mouth and dropped the rule from some of them.
 proc clock_trunk_nets {block} {
-  set least [expr {50 * [$block getDbUnitsPerMicron]}]
   set nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    set leaf 0
-    set xs {}
-    set ys {}
+    set trunk [expr {[llength [$net getBTerms]] > 0}]
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 1
-        break
-      }
-      lassign [$iterm getAvgXY] - x y
-      lappend xs $x
-      lappend ys $y
-    }
-    foreach bterm [$net getBTerms] {
-      foreach pin [$bterm getBPins] {
-        set box [$pin getBBox]
-        lappend xs [$box xMin]
-        lappend ys [$box yMin]
+      if {[$iterm isOutputSignal] && [regexp {^clock_(root|trunk_\d+)$} [[$iterm getInst] getName]]} {
+        set trunk 1
       }
     }
-    if {$leaf || [llength $xs] < 2} {
-      continue
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span >= $least} {
+    if {$trunk} {
       lappend nets $net
     }
   }

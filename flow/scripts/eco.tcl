@@ -361,21 +361,25 @@ set rerouted [dict create]
 foreach net $::rehung {
   dict set rerouted [$net getName] $net
 }
+# The global router drops the rule from a trunk net that it cannot fit at double width, so every trunk net gets
+# clock_trunk back here and is routed again with it.
+source [file join [file dirname [info script]] clock_trunk_nets.tcl]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+  error "no rule clock_trunk in the routed database"
+}
+foreach net [clock_trunk_nets $block] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    $net setNonDefaultRule $trunk_rule
+    utl::info FLW 935 "[$net getName] gets clock_trunk back."
+  }
+}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     dict set rerouted [$net getName] $net
   }
 }
 
-# Sign-off's LVS of the routed base found these two nets shorted beside the pins of _117434_, while the
-# router's own check and DRC were clean. Routed again, they passed.
-foreach name {_036895_ _036897_} {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "no net $name to route again"
-  }
-  dict set rerouted $name $net
-}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]

@@ -1,8 +1,7 @@
 # Clock trunk wiring and SRAM pin diodes, ahead of global routing
 
 # clock trunk
-# Trunk nets (clock_trunk_nets.tcl) route on Metal4 and Metal5 at twice the width and spacing. The leaf
-# nets keep the signal layers.
+# Trunk nets (clock_trunk_nets.tcl) route on Metal4 and Metal5 at twice the width and spacing.
 source [file join [file dirname [info script]] clock_trunk_nets.tcl]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
@@ -21,7 +20,7 @@ utl::info FLW 910 "Clock trunk: $trunk_nets nets on Metal4 and Metal5 with rule 
 # channel alone made it worse (overflow over 100 gcells, many at the banks' west ends). With 60% of
 # Metal3 everywhere the mouth still lacked a track in 3 to 5 gcells, so Metal5, which carries a tenth of
 # the wiring, gives up its reserve too.
-set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal5 0.0
 
 # SRAM pin diodes
