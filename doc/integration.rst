@@ -17,7 +17,15 @@ of ``CONTROL`` and reads minor revision 1 in ``ID`` (interface, Registers), and 
 functional ECO, followed by a repair round on sign-off's extraction of the patched database. Release 1.2 adds
 ``STATUS.OUTPUT_HELD`` and reads minor revision 2 in ``ID``, and is made in metal alone on spare cells that each 1.1
 database receives first (see Spare cells below). Release 1.2 is the one to integrate (release record). Releases
-1.0 and 1.1 stay buildable with ``make release-1.0`` and ``make release-1.1``.
+1.0, 1.1 and 1.2 stay buildable with ``make release-1.0``, ``make release-1.1`` and ``make release-1.2``, each from its
+release commit.
+
+Release 2.0, in work and not yet signed off, is a new layout of revision 1.2 to drop in where 1.2 was: the same
+function, ports, pins, pin order, outline and SRAM placement, and a LEF abstract equal to 1.2's but for antenna
+figures, at no more than 85% of 1.2's power on the workload in each revision. Its clock gates and sized tree change
+the clock insertion delay at the registers, which stays within the specification's 2.7 ns, and the Liberty views
+will carry the new timing. Its spare fabric is 1.2's, placed by the flow ahead of the clock tree, so a later metal
+change finds the same cells at the same sites.
 
 .. list-table::
    :header-rows: 1

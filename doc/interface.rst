@@ -336,7 +336,8 @@ frame and used for that whole frame, so software may write them at any time.
      - RO
      - 0xAE1A2102
      - Bits 7:0 give the search range *R* (2). Bits 11:8 give the major and bits 15:12 the minor revision, so ID reads
-       0xAE1A0102 in revision 1.0, 0xAE1A1102 in revision 1.1 and 0xAE1A2102 in revision 1.2. Bits 31:16 read
+       0xAE1A0102 in revision 1.0, 0xAE1A1102 in revision 1.1 and 0xAE1A2102 in revision 1.2, which release
+       2.0, a new layout of revision 1.2, also reads. Bits 31:16 read
        0xAE1A
    * - 0x04
      - ``CONTROL``
