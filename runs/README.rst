@@ -461,3 +461,25 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - 0
      - as above
      - release.rst
+   * - 2.0 trial: release 1.0's placement with the tree sized by load and the spare fabric ahead of it
+     - 1aae1b1 (flow), 1.0 netlist
+     - GDS, ``signoff run --only power`` (39.157 mW for the 1.0 base without them)
+     - -
+     - -
+     - -
+     - -
+     - not run
+     - 31.635 mW
+     - power.rst
+   * - 2.0 base, first pass
+     - 3f492e2 (RTL), 517dcd7 to 1e2905c (flow)
+     - synthesis 6,098 flops and 139 gates; placement (flow constraints -0.083 ns); tree +0.296 ns setup, +0.080 ns
+       hold; global route with 80 tracks of overflow at the blob channel's mouth, detailed routing not reached by the
+       end of the session
+     - -0.083 at placement
+     - -0.169
+     - +0.080 after the tree
+     - 80 (global route)
+     - not run
+     - 36,637 logic cells, 575,466 um2 at synthesis
+     - power.rst
