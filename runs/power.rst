@@ -270,3 +270,10 @@ Metal4 and Metal5, the gated trees crowd the mouth, and let down to Metal2 they 
 tracks over in 50 gcells, about 30 of which have no horizontal capacity at all under the Metal5 straps of the blob
 banks. The rule now covers the trunk itself, from the root along the spine and the branches to the taps (8 nets),
 and the global route ends after 30 iterations with what is left at the mouth for the detailed router.
+
+The first global route of that setting took 497 s and ended with 80 tracks of overflow, having dropped the rule from
+two trunk nets at the mouth (``clock_trunk_3_net``, ``clock_trunk_4_net``). Repair after it inserted 117 buffers and
+resized 12 cells, and its incremental reroute had run for more than 30 minutes without a result when the session
+ended, so detailed routing, the closure and every sign-off figure of the 2.0 layout are still open. The next pass
+starts from that global route: the gates that now hang from the trunk buffer inside the blob channel should take a
+trunk buffer outside it, so that their heads' wires stay out of the mouth.
