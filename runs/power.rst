@@ -12,8 +12,8 @@ Where the power goes
 We grouped sign-off's instance table (``power/instances.tsv``) with a census of the clock network, which walks from
 the ``clk`` port through buffers and gates and records each cell's level and the gate above it
 (``scripts/power/clock_census.tcl``, ``scripts/power/power_groups.py``, ``make power-groups``). The figures below are
-of release 1.0's routed base (the rebuild of 540321a, ``base`` variant, ``signoff run --only power``, 39.157 mW),
-whose tree and registers are those of 1.2's but for one flop. The 1.2 database's own grouping follows in the results.
+of release 1.2's routed base (``r12_base`` of the rebuild of 540321a, whose sign-off gave 39.173 mW). Release 1.0's
+base, grouped the same way before the rebuild reached 1.2, gave the same groups within 0.1 mW (39.157 mW).
 
 .. list-table::
    :header-rows: 1
@@ -24,30 +24,30 @@ whose tree and registers are those of 1.2's but for one flop. The 1.2 database's
      - mW
    * - Clock tree: buffers, pads and gates on the clock network
      - 1,732
-     - 15.24
+     - 15.14
    * - of which the two lowest buffer levels (10 and 11 below the port)
      - 1,303
-     - 10.37
+     - 10.23
    * - of which below no gate
      - 670
-     - 11.85
+     - 11.75
    * - Flops
-     - 6,074
-     - 11.27
+     - 6,093
+     - 11.34
    * - of which on the free-running ``clk``
-     - 1,830
-     - 8.00
+     - 1,847
+     - 8.07
    * - SRAMs: four ring banks, two live banks, two blob banks
      - 8
      - 11.00
    * - Other buffers and inverters
-     - 13,553
-     - 0.87
+     - 14,447
+     - 0.98
    * - Logic
-     - 33,814
-     - 0.78
+     - 34,314
+     - 0.72
 
-Every tree buffer below our trunk is ``sg13g2_buf_16`` (1,321 of them, 14.58 mW), although a leaf drives eight
+Every tree buffer below our trunk is ``sg13g2_buf_16`` (1,321 of them, 14.48 mW), although a leaf drives eight
 flops within 60 um. Flops on ``clk`` draw 4.4 uW each and those behind the unit gates a fifth of that. Each ring
 bank draws 1.8 mW and each live bank as much, the blob banks 0.12 mW.
 
@@ -225,7 +225,7 @@ every cycle, with its share of a head, costs about 5 uW.
    * - 133 bank gates, 1,810 fewer flop clock edges per cycle, less the gates' own clock
      - 6.0 mW
    * - Tree sized by load below the trunk (placement estimate: the clock group from 34.0 to 18.0 mW at default
-       activity; on the workload, where gated branches toggle less, taken as 40% of 15.2 mW)
+       activity; on the workload, where gated branches toggle less, taken as 40% of 15.1 mW)
      - 6.1 mW
    * - Ring reads cut by a third (about 4 mW per access per cycle on each bank, from the live and ring banks'
        figures)
