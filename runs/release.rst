@@ -1,6 +1,38 @@
 Releases
 ========
 
+Release 2.0 (in work)
+---------------------
+
+Release 2.0 has no release commit yet. Its plan, the analysis of 1.2 that chose it, and the first pass of its
+layout are in runs/power.rst. Its ``make signoff`` builds 2.0 only, and the earlier releases are rebuilt from their
+own commits.
+
+Rebuild of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make release-1.2`` ran once, from commit b978e63, which makes a worktree of 540321a under ``build/`` and runs that
+commit's own ``make signoff`` there. It started at 07:53:34 on 2026-12-26 on the machine's 15 cores, shared with the
+2.0 work, and its ``make signoff`` ended at 12:18:31 (4 hours 25 minutes) with exit 0:
+
+- release 1.0's four databases ``OK`` against their list, and ``SIGNOFF PASS elaenia_aoi: 29 passed``;
+- release 1.1's four databases ``OK``, and the 1.2 synthesis with every 1.1 register name and one added;
+- both spares checks ``SIGNOFF PARTIAL ... 10 passed``, nothing failed, and ``SPARE DISTANCE PASS: worst 438.9 um``;
+- ``SIGNOFF PASS elaenia_aoi_r12: 31 passed`` and ``SIGNOFF PASS elaenia_aoi_eco_r12: 31 passed``;
+- the project's own scripts on both 1.2 databases: ``CLOCK TREE PASS`` at 2.264/0.517 ns and 2.276/0.530 ns,
+  ``SCAN SHIFT PASS: 8 chains, 6073 flops, 31 spare flops``, ``RESET X PASS`` with the flag register, and the strict
+  antenna deck at 0 items on both GDS;
+- the views of both 1.2 revisions with their bad-input tests.
+
+The worktree has no lock beside it, so sign-off reported ``lock`` as not applicable: 29 and 31 checks passed where
+the clean run of 540321a counted 30 and 32. Every other figure equals that run's. The rebuild's 14 databases matched
+the lists in ``releases/``: the eight of 1.0 and 1.1 by full SHA-1, and the six new ones of 1.2 by the eight-digit
+prefixes that the clean run recorded (``14 databases compared, 0 failed``), and the changed list of
+``tests/cases/release_changed.sha1`` was rejected (``FAILED``). The full SHA-1 of the six 1.2 databases is now
+``releases/release_1.2.sha1``. The rebuild's pin order file is ``releases/release_1.2.pins``, and the SHA-1 of its
+abstract without antenna lines, the same for both revisions, is ``releases/release_1.2_abstract.sha1``: 2.0's views
+are held to both.
+
 Release 1.2
 -----------
 

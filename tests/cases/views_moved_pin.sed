@@ -1,2 +1,2 @@
 # expect: ABSTRACT FAIL
-0,/ RECT /s/ RECT \([0-9]\)/ RECT 1\1/
+0,/^ *RECT /s/^\( *RECT  *\)\([0-9]\)/\11\2/
