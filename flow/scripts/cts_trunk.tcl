@@ -227,13 +227,16 @@ proc cluster_heads {iterms input_net prefix} {
 
 # heads
 # Flops and SRAMs hang on the tap of their region. Each SRAM gets a head buffer beside its clock pins.
-# Clock gates hang from the nearest trunk buffer, ahead of the taps, because a gate makes its branch
-# deeper.
+# Clock gates hang from the nearest trunk buffer outside the channels, ahead of the taps, because a gate
+# makes its branch deeper.
 set flops [dict create]
 set srams [dict create]
 set sram_regions [dict create]
 set gate_heads {}
 set gates [dict create]
+# The last trunk buffer of a run stands in its channel, and the heads' wires from there crowded the blob channel's
+# mouth past what the global router could clear, so the gates hang from the buffers before it.
+set tap_nets [dict values $tap_inputs]
 foreach sink $sinks {
   lassign $sink iterm kind x y
   set region [nearest_tap $tap_places $x $y]
@@ -250,6 +253,9 @@ foreach sink $sinks {
       set best ""
       foreach point $::trunk_points {
         lassign $point trunk_x trunk_y trunk_net
+        if {$trunk_net in $tap_nets} {
+          continue
+        }
         set distance [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
         if {$best eq "" || $distance < $best_distance} {
           set best $point

@@ -17,7 +17,7 @@ review table in [doc/design_review.rst](doc/design_review.rst). Runs and their r
 (115 MHz). The picture above is its 110 MHz revision. Its record, and those of releases 1.1 (34cfa25) and 1.0
 (627399d), are in runs/release.rst. `make release-1.0`, `make release-1.1` and `make release-1.2` rebuild each from
 its release commit in a worktree under `build/` with that commit's own `make signoff`, and compare its databases by
-SHA-1 with the lists in `releases/`.
+SHA-1 with the lists in `releases/`. `make release-1.2` ran once on 2026-12-26: exit 0, both 1.2 revisions at `SIGNOFF PASS`, and all 14 databases equal to the lists (runs/release.rst).
 
 **Release 2.0 is in work on main and not signed off.** It is a new layout of specification revision 1.2 with the
 same function, ports, pins, outline and SRAM placement, built to draw at least 15% less power: 133 register-bank
