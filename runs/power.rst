@@ -277,3 +277,11 @@ resized 12 cells, and its incremental reroute had run for more than 30 minutes w
 ended, so detailed routing, the closure and every sign-off figure of the 2.0 layout are still open. The next pass
 starts from that global route: the gates that now hang from the trunk buffer inside the blob channel should take a
 trunk buffer outside it, so that their heads' wires stay out of the mouth.
+
+A second pass took the gates off the trunk buffers at the ends of the runs, which stand in the channels, so that
+they hang from the buffers before them (139 gates under 18 heads; 1,116 ``buf_4``, 271 ``buf_8`` and 185
+``buf_16`` below the trunk). The tree's placement estimate read 2.960 ns of insertion and 0.540 ns of skew, latest at
+blob_table's capture registers (``make check-clock``), and setup after the tree +0.230 ns, hold +0.080 ns. Its first
+global route ended with 56 tracks of overflow and kept the rule on all 8 trunk nets, and its incremental reroute
+after repair again ran for more than 20 minutes without a result before the session's landing. Detailed routing was
+not reached in either pass.
