@@ -39,23 +39,23 @@ commit of its sources.
 | Outline, SRAMs, pins | those of 1.2 | die 2485.92 x 1553.58 um, SRAMs at 1.2's places, 46.6% at the floorplan; floorplan and scan check pass | `make check-floorplan` on the 2.0 placement, 517dcd7 |
 | Scan shift | every working register on a chain | 8 chains, 6,098 flops | `make check-scan` on the 2.0 placement |
 | Four-state reset | control outputs known after reset | pass (10 outputs) | `make check-reset-x` on the 2.0 synthesis |
-| Clock insertion, skew | at most 2.7 ns and 0.6 ns | 2.921 ns and 0.556 ns by the platform's placement estimate of the tree, which read 2.667 ns for release 1.0's tree (2.264 ns extracted); not extracted | `make check-clock` on the 2.0 tree database |
-| Core clock | 110 MHz, slow corner | setup +0.296 ns and hold +0.080 ns after the tree (flow constraints, estimated wires); routed timing not reached | flow log of the tree stage |
+| Clock insertion, skew | at most 2.7 ns and 0.6 ns | 2.960 ns and 0.540 ns by the platform's placement estimate of the tree, which read 2.667 ns for release 1.0's tree (2.264 ns extracted); not extracted | `make check-clock` on the tree database of 3199ad8's flow |
+| Core clock | 110 MHz, slow corner | setup +0.230 ns and hold +0.080 ns after the tree (flow constraints, estimated wires); routed timing not reached | flow log of the tree stage, 3199ad8 |
 | Metal-change rehearsal | slack, frozen with base layers, antenna on a scratch copy of each 2.0 database | on a trial database with the trunk ruled: frozen 7 of 7, antenna and routing pass, all 323 ruled nets kept, untouched endpoints within 4.3 ps | `eco/spares/rehearsal.tcl` on the trial database |
 
 Release 1.2's figures are in runs/release.rst, and the table of every run is in runs/README.rst.
 
 ## Open
 
-- Release 2.0 is not signed off. The first pass of the base reached global routing, which at the blob channel's west
-  mouth keeps an overflow that no number of congestion iterations removed (about 30 gcells with no horizontal
-  capacity under the SRAMs' Metal5 straps), and its incremental reroute after repair had not finished when the
-  session ended. Detailed routing, the closure ECO, the 115 MHz ECO, the rehearsal on 2.0 databases, the views and
+- Release 2.0 is not signed off. Two passes of the base reached global routing, which at the blob channel's west
+  mouth keeps an overflow that no number of congestion iterations removed (56 to 80 tracks, about 30 gcells of it
+  with no horizontal capacity under the SRAMs' Metal5 straps), and in both the incremental reroute after repair
+  ran for more than 20 minutes without a result. Detailed routing, the closure ECO, the 115 MHz ECO, the rehearsal on 2.0 databases, the views and
   every sign-off check on a 2.0 layout are still to run (runs/power.rst).
 - In 2.0 the trunk rule covers the trunk's own 8 nets, where 1.1 ruled 318 clock nets: with the gates' heads and
   splits ruled, the global router could not fit the blob channel's mouth and dropped the rule from some nets
   (`GRT-0273`). The closure ECO gives a trunk net its rule back; that is not yet seen in a run.
-- The placement estimate of the 2.0 tree reads 2.921 ns of insertion, over the 2.7 ns limit; the extracted figure of
+- The placement estimate of the 2.0 tree reads 2.960 ns of insertion, over the 2.7 ns limit; the extracted figure of
   release 1.0's tree was 0.40 ns under its estimate, and the 2.0 figure has to be measured.
 - Mutants of the gating logic that survive: 4 (the tile place 1 of `def_tx` loaded when no tile ends, whose fields
   are stable until they are read) and 22 (`queue_shift_y` without its reset, a gated bank that always loads before
