@@ -483,3 +483,14 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - not run
      - 36,637 logic cells, 575,466 um2 at synthesis
      - power.rst
+   * - 2.0 base, second pass (gates off the channels' trunk buffers)
+     - 3199ad8
+     - tree +0.230 ns setup, +0.080 ns hold; global route with 56 tracks of overflow at the blob channel's mouth, its
+       incremental reroute after repair unfinished after 20 minutes
+     - +0.230 after the tree
+     - 0.000
+     - +0.080 after the tree
+     - 56 (global route)
+     - not run
+     - as above
+     - power.rst
