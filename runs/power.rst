@@ -285,3 +285,10 @@ blob_table's capture registers (``make check-clock``), and setup after the tree 
 global route ended with 56 tracks of overflow and kept the rule on all 8 trunk nets, and its incremental reroute
 after repair again ran for more than 20 minutes without a result before the session's landing. Detailed routing was
 not reached in either pass.
+
+The incremental global routes that the flow runs after each repair take neither the stage's congestion iterations
+nor its leave to end with congestion: each ran 50 iterations per rule that it dropped, and the one after power
+recovery stopped the stage (``GRT-0116``) in a trial without the repairs at global route. The hook now gives every
+incremental end the stage's settings. In a third trial from the second pass's tree, without those repairs, the
+global route and power recovery finished in 4 minutes with the same 56 tracks of overflow, and antenna repair placed
+702 diodes for 150 violations; its detailed routing had not ended at the session's landing.

@@ -14,6 +14,20 @@ foreach net [clock_trunk_nets $block] {
 }
 utl::info FLW 910 "Clock trunk: $trunk_nets nets on Metal4 and Metal5 with rule clock_trunk."
 
+# incremental routes
+# The flow's incremental global routes after repair take neither the stage's congestion iterations nor its leave to
+# end with congestion, so with the overflow at the blob channel's mouth they iterated for over 20 minutes and then
+# stopped the stage (GRT-0116). Each incremental end gets the stage's settings.
+if {[info commands ::global_route_stage] eq ""} {
+  rename ::global_route ::global_route_stage
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args} {
+      lappend args -allow_congestion -congestion_iterations 30
+    }
+    ::global_route_stage {*}$args
+  }
+}
+
 # blob channel
 # Every net of the two blob banks leaves their 80 um channel by its west mouth. With the tree built, the
 # mouth overflowed by one to three horizontal tracks in about 20 gcells. A lower Metal3 reserve over the
