@@ -291,4 +291,4 @@ nor its leave to end with congestion: each ran 50 iterations per rule that it dr
 recovery stopped the stage (``GRT-0116``) in a trial without the repairs at global route. The hook now gives every
 incremental end the stage's settings. In a third trial from the second pass's tree, without those repairs, the
 global route and power recovery finished in 4 minutes with the same 56 tracks of overflow, and antenna repair placed
-702 diodes for 150 violations; its detailed routing had not ended at the session's landing.
+702 diodes for 150 violations and was still in its later rounds, each an incremental route of 30 iterations, at the session's landing, so detailed routing did not start.
