@@ -50,7 +50,8 @@ Release 1.2's figures are in runs/release.rst, and the table of every run is in 
 - Release 2.0 is not signed off. Two passes of the base reached global routing, which at the blob channel's west
   mouth keeps an overflow that no number of congestion iterations removed (56 to 80 tracks, about 30 gcells of it
   with no horizontal capacity under the SRAMs' Metal5 straps), and in both the incremental reroute after repair
-  ran for more than 20 minutes without a result. Detailed routing, the closure ECO, the 115 MHz ECO, the rehearsal on 2.0 databases, the views and
+  ran for more than 20 minutes without a result. With the incremental routes given the stage's settings, a third
+  trial reached antenna repair (702 diodes) but not detailed routing. Detailed routing, the closure ECO, the 115 MHz ECO, the rehearsal on 2.0 databases, the views and
   every sign-off check on a 2.0 layout are still to run (runs/power.rst).
 - In 2.0 the trunk rule covers the trunk's own 8 nets, where 1.1 ruled 318 clock nets: with the gates' heads and
   splits ruled, the global router could not fit the blob channel's mouth and dropped the rule from some nets
