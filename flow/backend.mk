@@ -24,10 +24,8 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export ELAENIA_FLOW_SDC := $(SDC_FILE)
 
 # global routing
-# At the blob channel's west mouth about 30 gcells of zero horizontal capacity (the banks' halo under the Metal5
-# straps) keep an overflow of one or two tracks that no number of congestion iterations removed in 2.0, and 25 more
-# hold one or two tracks over. Global routing therefore ends after 30 iterations and leaves that overflow to the
-# detailed router.
+# The global route ends after 30 congestion iterations even if a few gcells are still over, and leaves them to the
+# detailed router. Release 2.0 has none left with no reserve on Metal3 (route_global_pre.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_global_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

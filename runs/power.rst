@@ -292,3 +292,52 @@ recovery stopped the stage (``GRT-0116``) in a trial without the repairs at glob
 incremental end the stage's settings. In a third trial from the second pass's tree, without those repairs, the
 global route and power recovery finished in 4 minutes with the same 56 tracks of overflow, and antenna repair placed
 702 diodes for 150 violations and was still in its later rounds, each an incremental route of 30 iterations, at the session's landing, so detailed routing did not start.
+
+A fourth pass started from the second pass's tree and looked at the global route before changing it. Of the nets
+across the blob channel's west mouth, 22 were clock nets and 149 signal nets, against 6 and 122 in release 1.0's
+tree: the labeler's slot gates and blob_table's capture gate have leaf nets with sinks on both sides of the mouth,
+and every clock net below the trunk routes on Metal4 and Metal5 only. The same tree database was routed globally
+with each setting alone (30 congestion iterations, 4 threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal3 reserve
+     - Clock layers below the trunk
+     - Overflow (gcells)
+   * - 30%
+     - Metal4-Metal5
+     - 56 (39)
+   * - 30%
+     - Metal2-Metal5
+     - 74 (55)
+   * - 30%
+     - Metal3-Metal5
+     - 79 (66)
+   * - 40%
+     - Metal2-Metal5
+     - 181 (126)
+   * - 20%
+     - Metal4-Metal5
+     - 26 (25)
+   * - 15%
+     - Metal4-Metal5
+     - 4 (4)
+   * - none
+     - Metal4-Metal5
+     - 0
+
+The flow's stage with a 15% reserve ended its first route with 3 tracks over, two of them at SRAM pins beside the
+banks' corners in gcells with no horizontal capacity, and its repairs went through (141 buffers for slew and
+capacitance, then setup and hold). Antenna repair then placed 835 diodes, and its own reroute, which takes neither
+the stage's iterations nor its leave to end with congestion, stopped the stage after 27 minutes (``GRT-0232``).
+Without a reserve on Metal3 the first route had no overflow (15.7% of the routing resources used) and took 66 s,
+repair added 150 buffers for slew and capacitance and 177 for setup, and antenna repair ended at 0 violations
+after 169 jumpers, 494 diodes and 5 more jumpers. The stage took about 17 minutes. Its timing by the global-route
+estimate, which reads about 0.6 ns worse than extraction, was -0.260 ns at 39 endpoints, the worst at the labeler's
+write data registers that stand north of blob bank A while the bank's pins face the channel.
+
+Many nets go round an SRAM in this floorplan. Measured as guide length more than twice the pins' half perimeter
+plus 200 um, 215 nets of the 2.0 tree database detour (104 of them around the blob banks), against 116 in release
+1.0 (40 around the blob banks). The placer does not see the SRAMs as routing obstacles, so the capture registers of
+blob bank A's read data and the labeler's write data registers sit north of the bank, across it from its pins.

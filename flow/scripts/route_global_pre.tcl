@@ -29,12 +29,15 @@ if {[info commands ::global_route_stage] eq ""} {
 }
 
 # blob channel
-# Every net of the two blob banks leaves their 80 um channel by its west mouth. With the tree built, the
-# mouth overflowed by one to three horizontal tracks in about 20 gcells. A lower Metal3 reserve over the
-# channel alone made it worse (overflow over 100 gcells, many at the banks' west ends). With 60% of
-# Metal3 everywhere the mouth still lacked a track in 3 to 5 gcells, so Metal5, which carries a tenth of
-# the wiring, gives up its reserve too.
-set_global_routing_layer_adjustment Metal3 0.30
+# Every net of the two blob banks leaves their 80 um channel by its west mouth. With release 1.0's tree the
+# mouth overflowed by one to three horizontal tracks in about 20 gcells, which a Metal3 reserve of 40% in
+# place of 50% and no reserve on Metal5 cleared. Release 2.0's gated trees put 22 clock nets and 149 signal
+# nets across the mouth (1.0: 6 and 122). From 2.0's tree database, a Metal3 reserve of 30% left 56 tracks
+# of overflow there, 20% left 26 and 15% left 3, two of them at SRAM pins in gcells of no horizontal capacity
+# beside the banks' corners, which the antenna repair's own reroute then refused (GRT-0232). Letting the leaf
+# clock nets down to Metal2 or Metal3 did not help. Without a reserve on Metal3 the global route has no
+# overflow, at 17% of the routing resources used overall.
+set_global_routing_layer_adjustment Metal3 0.0
 set_global_routing_layer_adjustment Metal5 0.0
 
 # SRAM pin diodes
