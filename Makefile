@@ -52,6 +52,7 @@ include eco/eco.mk
 include eco/spares/rehearsal.mk
 include flow/views.mk
 include power.mk
+include tests/units/units.mk
 
 # full rebuild to GDS and the whole sign-off, hours, outside CI
 # Release 2.0: the base with the spare fabric and the gated, sized tree, its closure and sign-off, the 115 MHz ECO

@@ -42,6 +42,7 @@ module argmin_tb;
   tracker u_tracker (
     .clk          (clk),
     .reset_n      (reset_n),
+    .test_mode    (1'b0),
     .best_valid   (best_valid),
     .best_dx      (best_dx),
     .best_dy      (best_dy),

@@ -11,6 +11,7 @@ module csr_tb;
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
   logic          ctl_rst_n = 1'b0;
+  logic          test_mode = 1'b0;
   logic          clk_ctl;
   logic          ctl_phase;
   logic          core_reset_n;
@@ -34,6 +35,8 @@ module csr_tb;
   logic [31:0]   s_csr_rdata;
   logic [1:0]    s_csr_rresp;
   frame_config_t frame_config;
+  logic          mask_extra;
+  logic          mask_missing;
 
   logic          frame_event = 1'b0;
   logic          pixel_line_error = 1'b0;
@@ -47,12 +50,13 @@ module csr_tb;
   logic          band_active = 1'b0;
   logic          status_waiting = 1'b0;
   logic          ref_frame_queued = 1'b0;
+  logic          output_held_cycle = 1'b0;
 
   clk_rst u_clk_rst (
     .clk            (clk),
     .rst_n          (rst_n),
     .ctl_rst_n      (ctl_rst_n),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .clk_ctl        (clk_ctl),
     .ctl_phase      (ctl_phase),
     .core_reset_n   (core_reset_n),
@@ -232,7 +236,7 @@ module csr_tb;
 
     // writes, strobes and reserved bits
     expect_write(REG_CONTROL, 32'hFFFF_FFFD, 4'hF, OKAY);
-    expect_read(REG_CONTROL, 32'd1, OKAY);
+    expect_read(REG_CONTROL, 32'hD, OKAY);
     expect_write(REG_PIXEL_THRESHOLD, 32'hFFFF_FF37, 4'hF, OKAY);
     expect_read(REG_PIXEL_THRESHOLD, 32'h37, OKAY);
     expect_write(REG_PIXEL_THRESHOLD, 32'h0000_0055, 4'hE, OKAY);

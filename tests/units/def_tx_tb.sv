@@ -28,10 +28,12 @@ module def_tx_tb;
   logic                         tile_skipped_event;
   logic                         band_done;
   logic                         status_waiting;
+  logic [1:0]                   frame_masks [MASK_FRAMES] = '{default: 2'b00};
 
   blob_table u_table (
     .clk               (clk),
     .reset_n           (reset_n),
+    .test_mode         (1'b0),
     .scan_en           (1'b0),
     .blob_write        (blob_write),
     .blob_write_address(blob_write_address),
@@ -49,6 +51,7 @@ module def_tx_tb;
     .tile_done_info     (tile_done_info),
     .tile_blobs         (tile_blobs),
     .tile_overflow      (tile_overflow),
+    .frame_masks        (frame_masks),
     .half_free          (half_free),
     .blob_read          (blob_read),
     .blob_read_address  (blob_read_address),

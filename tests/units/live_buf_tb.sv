@@ -22,6 +22,7 @@ module live_buf_tb;
   live_buf dut (
     .clk               (clk),
     .reset_n           (reset_n),
+    .test_mode         (1'b0),
     .scan_en           (1'b0),
     .live_write        (live_write),
     .live_write_bank   (live_write_bank),

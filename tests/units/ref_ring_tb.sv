@@ -24,6 +24,7 @@ module ref_ring_tb;
   ref_ring dut (
     .clk               (clk),
     .reset_n           (reset_n),
+    .test_mode         (1'b0),
     .scan_en           (1'b0),
     .ring_write        (ring_write),
     .ring_write_odd    (ring_write_odd),

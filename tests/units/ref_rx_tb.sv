@@ -6,6 +6,7 @@ module ref_rx_tb;
 
   logic        clk = 1'b0;
   logic        reset_n = 1'b0;
+  logic        test_mode = 1'b0;
   logic [63:0] s_ref_tdata = '0;
   logic        s_ref_tvalid = 1'b0;
   logic        s_ref_tlast = 1'b0;

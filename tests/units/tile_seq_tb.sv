@@ -98,6 +98,7 @@ module tile_seq_tb;
   tile_seq dut (
     .clk                 (clk),
     .reset_n             (reset_n),
+    .test_mode           (1'b0),
     .band_start          (band_start),
     .band_start_bank     (band_start_bank),
     .band_ready          (band_ready),
@@ -140,6 +141,7 @@ module tile_seq_tb;
   ref_ring u_ref_ring (
     .clk               (clk),
     .reset_n           (reset_n),
+    .test_mode         (1'b0),
     .scan_en           (1'b0),
     .ring_write        (ring_write),
     .ring_write_odd    (ring_write_odd),
@@ -156,6 +158,7 @@ module tile_seq_tb;
   live_buf u_live_buf (
     .clk               (clk),
     .reset_n           (reset_n),
+    .test_mode         (1'b0),
     .scan_en           (1'b0),
     .live_write        (live_write),
     .live_write_bank   (live_write_bank),
@@ -198,6 +201,7 @@ module tile_seq_tb;
   tracker u_tracker (
     .clk          (clk),
     .reset_n      (reset_n),
+    .test_mode    (1'b0),
     .best_valid   (best_valid),
     .best_dx      (best_dx),
     .best_dy      (best_dy),
