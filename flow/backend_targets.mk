@@ -45,46 +45,64 @@ $(FLOW_REPORTS)/backend_stage_times.txt: $(FLOW_RESULTS)/6_final.gds
 	$(FLOW_PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(BACKEND_LOGS) 2>/dev/null | grep -v "No elapsed" > $@
 
 # closure ECO
-# Repair with extracted parasitics on a copy of the routed database, in a variant of its own, then the
-# flow's own final report and GDS.
+# Repair with sign-off's extraction on a copy of the routed database, in a variant of its own, then the flow's own
+# final report and GDS. Repair places new nets by estimate, and some of them run round an SRAM once routed, so a
+# later round repairs the one before from sign-off's extraction of it.
+CLOSURE_ROUNDS := closure_r1 closure_r2 closure
+closure_start_closure_r1 := base
+closure_spef_closure_r1 := build/signoff/base/parasitics
+closure_start_closure_r2 := closure_r1
+closure_spef_closure_r2 := build/signoff/closure_r1_slack/parasitics
+closure_start_closure := closure_r2
+closure_spef_closure := build/signoff/closure_r2_slack/parasitics
 ECO_VARIANT := closure
-ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/elaenia_aoi/$(ECO_VARIANT)
-ECO_ORFS = TMPDIR=/tmp taskset -c $(BACKEND_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8
+CLOSURE_DESIGN := $(FLOW_WORK)/results/ihp-sg13g2/elaenia_aoi
+ECO_RESULTS := $(CLOSURE_DESIGN)/$(ECO_VARIANT)
+ECO_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+CLOSURE_ORFS = TMPDIR=/tmp taskset -c $(BACKEND_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=8
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-# sign-off's extraction of the routed base, by its slack check alone
+# sign-off's extraction of a database, by its slack check alone
 # Its verdict is no sign-off and is not judged here: only the parasitics are used.
-ECO_SPEF_DIR := build/signoff/base/parasitics
-ECO_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+define closure_extraction
+$(foreach corner,$(ECO_CORNERS),build/signoff/$(2)/parasitics/$(corner).spef) &: $(CLOSURE_DESIGN)/$(1)/6_final.gds
+	-taskset -c $(BACKEND_CPUS) signoff run signoff/elaenia_aoi.toml -D eco=$(1) --only slack -j 8 \
+	  --out build/signoff/$(2) > build/signoff_$(2).log 2>&1
+	tail -3 build/signoff_$(2).log
+	$(foreach corner,$(ECO_CORNERS),test -s build/signoff/$(2)/parasitics/$(corner).spef && ) true
+endef
 
-$(foreach corner,$(ECO_CORNERS),$(ECO_SPEF_DIR)/$(corner).spef) &: $(FLOW_RESULTS)/6_final.gds
-	-taskset -c $(BACKEND_CPUS) signoff run signoff/elaenia_aoi.toml -D eco=base --only slack -j 8 \
-	  --out build/signoff/base > build/signoff_base.log 2>&1
-	tail -3 build/signoff_base.log
-	test -s $(ECO_SPEF_DIR)/slow_1p08V_125C.spef && test -s $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+$(eval $(call closure_extraction,base,base))
+$(eval $(call closure_extraction,closure_r1,closure_r1_slack))
+$(eval $(call closure_extraction,closure_r2,closure_r2_slack))
 
-ECO_SPEF_STAMPS := $(call stamp,$(foreach corner,$(ECO_CORNERS),$(ECO_SPEF_DIR)/$(corner).spef))
-.SECONDARY: $(ECO_SPEF_STAMPS)
+define closure_round
+$(CLOSURE_DESIGN)/$(1)/6_1_fill.odb: $(CLOSURE_DESIGN)/$(closure_start_$(1))/6_final.odb flow/scripts/eco.tcl \
+  $(call stamp,$(foreach corner,$(ECO_CORNERS),$(closure_spef_$(1))/$(corner).spef))
+	@mkdir -p $$(@D)
+	cp $(CLOSURE_DESIGN)/$(closure_start_$(1))/6_final.odb $$(@D)/5_eco_in.odb
+	cp $(CLOSURE_DESIGN)/$(closure_start_$(1))/6_final.sdc $$(@D)/5_eco_in.sdc
+	rm -f $$@
+	ECO_SPEF_DIR=$(abspath $(closure_spef_$(1))) $(CLOSURE_ORFS) FLOW_VARIANT=$(1) \
+	  run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_eco
+	test -f $$@
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/scripts/eco.tcl $(ECO_SPEF_STAMPS)
-	@mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
-	rm -f $@
-	ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) \
-	  RUN_LOG_NAME_STEM=5_eco
-	test -f $@
+$(CLOSURE_DESIGN)/$(1)/6_final.odb: $(CLOSURE_DESIGN)/$(1)/6_1_fill.odb
+	cp $$(@D)/6_1_fill.sdc $$(@D)/6_final.sdc
+	$(CLOSURE_ORFS) FLOW_VARIANT=$(1) do-6_report
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-6_report
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
-	$(ECO_ORFS) do-gds
-	IMAGE_ODB=$(abspath $<) IMAGE_PNG=$(abspath $(FLOW_WORK))/reports/ihp-sg13g2/elaenia_aoi/$(ECO_VARIANT)/final.png \
+$(CLOSURE_DESIGN)/$(1)/6_final.gds: $(CLOSURE_DESIGN)/$(1)/6_final.odb
+	$(CLOSURE_ORFS) FLOW_VARIANT=$(1) do-gds
+	IMAGE_ODB=$(abspath $(CLOSURE_DESIGN))/$(1)/6_final.odb \
+	  IMAGE_PNG=$(abspath $(FLOW_WORK))/reports/ihp-sg13g2/elaenia_aoi/$(1)/final.png \
 	  IMAGE_RESOLUTION=2 $(BACKEND_OPENROAD) flow/scripts/layout_image.tcl
+endef
+
+$(foreach round,$(CLOSURE_ROUNDS),$(eval $(call closure_round,$(round))))
+.SECONDARY: $(call stamp,$(foreach round,$(CLOSURE_ROUNDS),\
+  $(foreach corner,$(ECO_CORNERS),$(closure_spef_$(round))/$(corner).spef)))
 
 # full sign-off on the closure database
 # The verdict is kept and judged at the end of make signoff, so that a failing check still leaves the
@@ -101,5 +119,5 @@ SRAM_LEFS = $(foreach macro,$(shell $(FLOW_PYTHON) -c "import json; print(' '.jo
 
 $(FLOW_REPORTS)/congestion.png: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CHECK)/3_place.def scripts/congestion_map.py
 	$(FLOW_PYTHON) scripts/congestion_map.py --guides $(FLOW_RESULTS)/route.guide --def $(FLOW_CHECK)/3_place.def \
-	  --lef $(SRAM_LEFS) --adjust Metal2=0.65 Metal3=0.40 Metal4=0.15 Metal5=0.0 \
+	  --lef $(SRAM_LEFS) --adjust Metal2=0.65 Metal3=0.0 Metal4=0.15 Metal5=0.0 \
 	  --png $@ --report $(FLOW_REPORTS)/congestion.txt

@@ -237,7 +237,8 @@ proc fix_clock_sinks {} {
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
         -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
         -buffer_name eco_clock_$added -net_name eco_clock_net_$added
-      set new_net [$block findNet eco_clock_net_$added]
+      # insert_buffer may append a number to the net name it is given, so the net is taken from a load
+      set new_net [[lindex $stranded 0] getNet]
       $new_net setSigType CLOCK
       utl::info FLW 932 "[llength $stranded] far registers of $name get a leaf buffer of their own."
       lappend ::rehung $net $new_net
@@ -245,6 +246,38 @@ proc fix_clock_sinks {} {
     }
   }
   utl::info FLW 933 "$moved_leaves leaf buffers moved, $rehung registers moved to another leaf, $added leaf buffers added."
+}
+
+# clock gates across a macro
+# A gate placed on the far side of an SRAM from the buffer below it drives the wire round the macro itself
+# (blob_table's capture gate in 2.0: 296 fF, 1.86 ns of slew and its branch 1.8 ns late at the slow corner). That
+# buffer moves beside the gate as a buf_16, so that a clock buffer drives the long wire.
+proc fix_gate_outputs {} {
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster sg13g2_buf_16]
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {
+      continue
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set net [[$gate findITerm GCLK] getNet]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[$load getMaster] getName]]} {
+        continue
+      }
+      lassign [$load getLocation] x y
+      if {![across_macro $gate_x $gate_y $x $y]} {
+        continue
+      }
+      $load setLocation $gate_x $gate_y
+      $load swapMaster $strong
+      utl::info FLW 939 "[$load getName] moves beside [$gate getName] across a macro, as sg13g2_buf_16."
+      incr moved
+    }
+  }
+  utl::info FLW 939 "$moved buffers below clock gates moved."
 }
 
 # SRAM read data
@@ -285,10 +318,23 @@ proc buffer_macro_outputs {} {
 # routed afterwards, and the margins are for them.
 set before [cell_state]
 remove_fillers
+
+# new buffers
+# A net that repair makes is estimated from placement until it is routed, and some of them then run round a bank:
+# a buf_1 that repair put on a select tree drove 163 fF once routed (0.84 ns). New and resized buffers are buf_4 or
+# stronger.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 global_route -start_incremental
+fix_gate_outputs
 fix_clock_sinks
 buffer_macro_outputs
+
+# test_mode
+# The constant on test_mode hides its net from repair, and in 2.0 it reaches 139 gates and their antenna diodes
+# (582 pins, 9.8 ns of slew at sign-off's slow corner), so repair sees that net without the constant.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 
 # long nets
 # The resizer's own wire estimate does not see a net that runs round a bank, so a strong buffer goes
