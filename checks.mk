@@ -119,7 +119,7 @@ check-spare-distance: $(SPARES_RESULTS)/$(CHECKS_VARIANT)/6_final.odb $(SPARE_LI
 	  DISTANCE_REPORT=$(abspath $(CHECKS_WORK))/spares/$(CHECKS_VARIANT)_distance.rpt $(SPARE_DISTANCE)
 
 # A working flop whose clock is tied must fail both checks with the list given. The spare database alone, made by the
-# same case, passes both. Its clock check runs with the limits opened, so that only the spare handling decides.
+# same case, passes both. The flow's own spares are in the tree database already, so the list holds them too. Its clock check runs with the limits opened, so that only the spare handling decides.
 SPARES_SELFTEST := $(CHECKS_WORK)/selftest_spares
 SPARES_SELFTEST_FULL = $(abspath $(SPARES_SELFTEST))
 
@@ -134,8 +134,8 @@ checks-selftest-spares: $(CLOCK_ODB) $(CLOCK_SDC)
 	for database in spare tied_clock; do \
 	  SPARES_ODB=$(SPARES_SELFTEST_FULL)/$$database.odb SPARES_OUT=$(SPARES_SELFTEST_FULL)/$$database.txt \
 	    $(CHECKS_OPENROAD) scripts/spare_flops.tcl || exit 1; \
-	  test "$$(cat $(SPARES_SELFTEST)/$$database.txt)" = spare_c99_flop || \
-	    { echo "FAIL the naming query on $$database.odb listed: $$(cat $(SPARES_SELFTEST)/$$database.txt)"; exit 1; }; \
+	  grep -qx spare_c99_flop $(SPARES_SELFTEST)/$$database.txt || \
+	    { echo "FAIL the naming query on $$database.odb missed spare_c99_flop: $$(cat $(SPARES_SELFTEST)/$$database.txt)"; exit 1; }; \
 	  NETLIST_ODB=$(SPARES_SELFTEST_FULL)/$$database.odb NETLIST_OUT=$(SPARES_SELFTEST_FULL)/$$database.v \
 	    $(CHECKS_OPENROAD) scripts/write_netlist.tcl || exit 1; \
 	done
