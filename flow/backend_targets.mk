@@ -48,13 +48,21 @@ $(FLOW_REPORTS)/backend_stage_times.txt: $(FLOW_RESULTS)/6_final.gds
 # Repair with sign-off's extraction on a copy of the routed database, in a variant of its own, then the flow's own
 # final report and GDS. Repair places new nets by estimate, and some of them run round an SRAM once routed, so a
 # later round repairs the one before from sign-off's extraction of it.
-CLOSURE_ROUNDS := closure_r1 closure_r2 closure
+CLOSURE_ROUNDS := closure_r1 closure_r2 closure_r3 closure_r4 closure_r5 closure_r6 closure
 closure_start_closure_r1 := base
 closure_spef_closure_r1 := build/signoff/base/parasitics
 closure_start_closure_r2 := closure_r1
 closure_spef_closure_r2 := build/signoff/closure_r1_slack/parasitics
-closure_start_closure := closure_r2
-closure_spef_closure := build/signoff/closure_r2_slack/parasitics
+closure_start_closure_r3 := closure_r2
+closure_spef_closure_r3 := build/signoff/closure_r2_slack/parasitics
+closure_start_closure_r4 := closure_r3
+closure_spef_closure_r4 := build/signoff/closure_r3_slack/parasitics
+closure_start_closure_r5 := closure_r4
+closure_spef_closure_r5 := build/signoff/closure_r4_slack/parasitics
+closure_start_closure_r6 := closure_r5
+closure_spef_closure_r6 := build/signoff/closure_r5_slack/parasitics
+closure_start_closure := closure_r6
+closure_spef_closure := build/signoff/closure_r6_slack/parasitics
 ECO_VARIANT := closure
 CLOSURE_DESIGN := $(FLOW_WORK)/results/ihp-sg13g2/elaenia_aoi
 ECO_RESULTS := $(CLOSURE_DESIGN)/$(ECO_VARIANT)
@@ -77,6 +85,10 @@ endef
 $(eval $(call closure_extraction,base,base))
 $(eval $(call closure_extraction,closure_r1,closure_r1_slack))
 $(eval $(call closure_extraction,closure_r2,closure_r2_slack))
+$(eval $(call closure_extraction,closure_r3,closure_r3_slack))
+$(eval $(call closure_extraction,closure_r4,closure_r4_slack))
+$(eval $(call closure_extraction,closure_r5,closure_r5_slack))
+$(eval $(call closure_extraction,closure_r6,closure_r6_slack))
 
 define closure_round
 $(CLOSURE_DESIGN)/$(1)/6_1_fill.odb: $(CLOSURE_DESIGN)/$(closure_start_$(1))/6_final.odb flow/scripts/eco.tcl \

@@ -341,3 +341,78 @@ Many nets go round an SRAM in this floorplan. Measured as guide length more than
 plus 200 um, 215 nets of the 2.0 tree database detour (104 of them around the blob banks), against 116 in release
 1.0 (40 around the blob banks). The placer does not see the SRAMs as routing obstacles, so the capture registers of
 blob bank A's read data and the labeler's write data registers sit north of the bank, across it from its pins.
+
+*Routed base.* From that global route the detailed router reached 0 violations in 10 minutes, and two rounds of
+antenna repair after it placed 79 diodes; the flow from synthesis to GDS took 44 minutes on 8 threads. Sign-off's
+power check on the routed base, with the workload's activity, read 19.337 mW against 39.17 mW for release 1.2's
+base, a saving of 51% where the plan predicted 36% (``signoff run --only power`` on the base of 65d03d6's flow).
+Its timing before the closure ECO was -2.696 ns of setup and -0.598 ns of hold at sign-off: nets that run round the
+ring and blob banks (up to 412 fF on a cell that drives them), and blob_table's capture gate, placed north of bank
+A, driving the wire round the bank to the buffer below it in the channel (296 fF, 1.86 ns of slew, its branch
+1.8 ns late).
+
+*Closure.* The closure ECO now runs in rounds, each from sign-off's extraction of the round before. Each round
+repairs what the one before left, since the nets that repair adds are estimated from placement until they are
+routed, and some of them then run round a bank. The rounds added, in the order that sign-off showed the need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step in the ECO
+     - Cause at sign-off
+   * - the buffer below a clock gate that stands across an SRAM moves beside the gate, as ``buf_16``
+     - blob_table's capture branch 1.8 ns late, hold -0.598 ns
+   * - repair sees test_mode's net without its constant
+     - 582 pins of test_mode (139 gates and their diodes) at 9.8 ns of slew
+   * - far registers of a leaf get a buffer for each side of a macro
+     - a leaf buffer put between two registers on opposite sides of the blob banks, 274 ps of clock slew
+   * - no new ``buf_1`` or ``buf_2``
+     - a ``buf_1`` from repair drove 163 fF once routed (0.84 ns)
+   * - a delay cell ahead of u_write_gate's clock pin, and one ahead of each of its leaves without a port register
+     - 29 blob_write_data registers up to 0.42 ns short, every path that they launch 2.7 ns to spare
+   * - a delay cell ahead of each leaf whose register is within 0.03 ns of missing setup, where the leaf's registers
+       launch with 0.5 ns to spare
+     - four slot_blob registers 0.02 to 0.04 ns short through five rounds
+   * - a delay cell at the D pin of each reset synchronizer's first stage
+     - hold from rst_n in shift mode, 3 ps short
+   * - the changed nets routed globally before setup repair
+     - ``RSZ-0074`` on a net that the round had changed and not yet routed
+
+.. list-table:: Sign-off after each round (``--only slack,electrical,clocks,power``)
+   :header-rows: 1
+
+   * - Round
+     - Setup (ns)
+     - Hold (ns)
+     - Other checks
+     - Power (mW)
+   * - 1
+     - -0.918 (57 endpoints)
+     - -0.140
+     - 586 slew pins, 6 capacitance pins, 4 clock pins
+     - 19.359
+   * - 2
+     - -0.845 (53)
+     - -0.183
+     - 10 slew pins, 2 clock pins
+     - 19.370
+   * - 3
+     - -0.417 (32)
+     - -0.003 (shift)
+     - pass
+     - 19.374
+   * - 4
+     - -0.034 (4)
+     - +0.088
+     - port skew 0.594 ns (limit 0.5)
+     - 19.377
+   * - 5
+     - -0.130 (11)
+     - +0.087
+     - pass
+     - 19.376
+   * - 6
+     - -0.041 (4)
+     - +0.088
+     - pass
+     - 19.376

@@ -120,6 +120,41 @@ proc centre {iterms} {
   list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
 }
 
+# registers in groups with no macro between any of them and the group's first, within 200 um of it
+proc side_groups {iterms} {
+  set reach [expr {200 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set groups {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set group [lindex $groups $index]
+      lassign [[[lindex $group 0] getInst] getLocation] first_x first_y
+      if {![across_macro $first_x $first_y $x $y] && abs($first_x - $x) + abs($first_y - $y) < $reach} {
+        lset groups $index [linsert $group end $iterm]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $iterm]
+    }
+  }
+  return $groups
+}
+
+# an instance by its sign-off name, whose brackets the database escapes
+proc block_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
 proc sink_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -169,7 +204,7 @@ proc fix_clock_sinks {} {
       utl::warn FLW 935 "Leaf $name has no register across a macro; its slew has another cause."
       continue
     }
-    if {$near_registers == 0} {
+    if {$near_registers == 0 && [llength [side_groups $far_sinks]] == 1} {
       lassign [centre $far_sinks] x y
       $buffer setLocation $x $y
       # the tree's dummy loads go along, so that the moved leaf keeps no long wire
@@ -227,20 +262,21 @@ proc fix_clock_sinks {} {
       lappend ::rehung $net $best
       incr rehung
     }
-    if {[llength $stranded]} {
-      lassign [centre $stranded] x y
+    # far registers on different sides of a macro get a leaf buffer for each side
+    foreach group [side_groups $stranded] {
+      lassign [centre $group] x y
       set microns [$block getDbUnitsPerMicron]
       set pins {}
-      foreach iterm $stranded {
+      foreach iterm $group {
         lappend pins [get_pins [sink_name $iterm]]
       }
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
         -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
         -buffer_name eco_clock_$added -net_name eco_clock_net_$added
       # insert_buffer may append a number to the net name it is given, so the net is taken from a load
-      set new_net [[lindex $stranded 0] getNet]
+      set new_net [[lindex $group 0] getNet]
       $new_net setSigType CLOCK
-      utl::info FLW 932 "[llength $stranded] far registers of $name get a leaf buffer of their own."
+      utl::info FLW 932 "[llength $group] far registers of $name get a leaf buffer of their own."
       lappend ::rehung $net $new_net
       incr added
     }
@@ -329,6 +365,173 @@ fix_gate_outputs
 fix_clock_sinks
 buffer_macro_outputs
 
+# useful skew for the labeler's write registers
+# u_write_gate's branch captures blob_write_data 0.3 ns before commit_end, which launches the labeler's deepest
+# path (about 8 ns of logic), and after the first rounds 29 of those registers still missed setup by up to 0.42 ns at
+# sign-off's slow corner, while every path that they launch had 2.7 ns to spare. A delay cell ahead of the gate's
+# clock pin takes the branch about 0.3 ns later there, and hold repair below covers the paths into the branch. The
+# branch ends two scan chains, whose last registers must stay within 0.5 ns of the mean arrival at the ports: a cell
+# of 0.6 ns (dlygate4sd3) put them 0.59 ns after it.
+set skew_cell [[ord::get_db] findMaster sg13g2_dlygate4sd2_1]
+set write_clock [get_pins u_labeler.u_write_gate.gate_cell/CLK]
+set write_driver [net_driver [[sta::sta_to_db_pin $write_clock] getNet]]
+if {[string match eco_skew* [$write_driver getName]]} {
+  if {[$write_driver getMaster] ne $skew_cell} {
+    $write_driver swapMaster $skew_cell
+    utl::info FLW 940 "[$write_driver getName] becomes [$skew_cell getName]."
+  }
+} else {
+  lassign [[block_inst u_labeler.u_write_gate.gate_cell] getLocation] x y
+  set microns [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell [$skew_cell getName] -load_pins $write_clock \
+    -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+    -buffer_name eco_skew_write -net_name eco_skew_write_net
+  set skew_net [[sta::sta_to_db_pin $write_clock] getNet]
+  $skew_net setSigType CLOCK
+  lappend ::rehung $skew_net
+  utl::info FLW 940 "u_write_gate's clock delayed by [[net_driver $skew_net] getName]."
+}
+
+# Two registers of that branch end scan chains and count as port registers, whose arrival sign-off holds within
+# 0.5 ns of the mean at the ports, so the branch as a whole gets no more than 0.3 ns. After that 11 write registers
+# still missed setup by up to 0.13 ns, so every leaf of the branch without a port register gets a further delay
+# cell at its input.
+set leaf_cell sg13g2_dlygate4sd1_1
+proc reaches_port {iterm direction {depth 0}} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth > 3} {
+    return 0
+  }
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {$direction eq "out" && [$other isInputSignal] && [reaches_port [$inst findITerm X] out [expr {$depth + 1}]]} {
+      return 1
+    }
+    if {$direction eq "in" && [$other isOutputSignal] && [reaches_port [$inst findITerm A] in [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set leaves {}
+set queue [list [[block_inst u_labeler.u_write_gate.gate_cell] findITerm GCLK]]
+while {[llength $queue]} {
+  set queue [lassign $queue driver_pin]
+  foreach iterm [[$driver_pin getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match sg13g2_buf* [[$load getMaster] getName]] || [string match eco_leaf* [$load getName]]} {
+      lappend queue [$load findITerm X]
+    } elseif {[is_register $iterm]} {
+      dict lappend leaves [[$driver_pin getInst] getName] $load
+    }
+  }
+}
+set delayed 0
+dict for {leaf registers} $leaves {
+  set leaf_inst [$block findInst $leaf]
+  if {[string match eco_leaf* $leaf] || [string match eco_leaf* [[net_driver [[$leaf_inst findITerm A] getNet]] getName]]} {
+    continue
+  }
+  set port_register ""
+  foreach register $registers {
+    if {[reaches_port [$register findITerm Q] out] || [reaches_port [$register findITerm SCD] in]} {
+      set port_register [$register getName]
+    }
+  }
+  if {$port_register ne ""} {
+    utl::info FLW 940 "Leaf $leaf keeps its clock, since $port_register is a port register."
+    continue
+  }
+  lassign [$leaf_inst getLocation] x y
+  set microns [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $leaf_cell -load_pins [get_pins [$leaf_inst getName]/A] \
+    -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+    -buffer_name eco_leaf_skew -net_name eco_leaf_skew_net
+  set leaf_net [[$leaf_inst findITerm A] getNet]
+  $leaf_net setSigType CLOCK
+  lappend ::rehung $leaf_net
+  incr delayed
+}
+utl::info FLW 940 "$delayed leaves of u_write_gate delayed by $leaf_cell."
+
+# useful skew at leaves
+# A register within 0.03 ns of missing setup or missing it by less than 0.1 ns, on a leaf whose registers all launch
+# with 0.5 ns to spare and hold with 0.1 ns, gets its leaf later by a delay cell. Four slot_blob registers of the labeler stayed 0.02 to
+# 0.04 ns short through five rounds of repair, on leaves whose registers launch with 1.88 ns or more to spare.
+# The endpoints are listed first, since a path found before an edit is stale after it.
+set skewed 0
+set near_misses {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.03] {
+  lappend near_misses [list [sta::sta_to_db_pin [get_property $path endpoint]] [get_property $path slack]]
+}
+foreach near_miss $near_misses {
+  lassign $near_miss endpoint slack
+  if {$slack < -0.1 || $endpoint eq "NULL" || ![is_register $endpoint]} {
+    continue
+  }
+  set leaf_net [[[$endpoint getInst] findITerm CLK] getNet]
+  set leaf_inst [net_driver $leaf_net]
+  if {$leaf_inst eq "" || ![string match sg13g2_buf* [[$leaf_inst getMaster] getName]]
+      || [string match eco_leaf* [[net_driver [[$leaf_inst findITerm A] getNet]] getName]]} {
+    continue
+  }
+  set fit 1
+  foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isInputSignal] || ![is_register $iterm]} {
+      continue
+    }
+    set register [$iterm getInst]
+    set name [$register getName]
+    if {[reaches_port [$register findITerm Q] out] || [reaches_port [$register findITerm SCD] in]
+        || [get_property [get_pins $name/Q] slack_max] < 0.5
+        || [get_property [get_pins $name/D] slack_min] < 0.1 || [get_property [get_pins $name/SCD] slack_min] < 0.1} {
+      set fit 0
+    }
+  }
+  if {!$fit} {
+    utl::info FLW 942 "[[$endpoint getInst] getName] has [format %.3f $slack] ns of setup slack, and its leaf cannot wait."
+    continue
+  }
+  lassign [$leaf_inst getLocation] x y
+  set microns [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins [$leaf_inst getName]/A] \
+    -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+    -buffer_name eco_leaf_skew -net_name eco_leaf_skew_net
+  set delayed_net [[$leaf_inst findITerm A] getNet]
+  $delayed_net setSigType CLOCK
+  lappend ::rehung $delayed_net
+  utl::info FLW 942 "Leaf [$leaf_inst getName] delayed for [[$endpoint getInst] getName], at [format %.3f $slack] ns of setup slack."
+  incr skewed
+}
+utl::info FLW 942 "$skewed leaves delayed for setup."
+
+# reset inputs in shift mode
+# Shift mode times hold from rst_n and ctl_rst_n into their synchronizers' first stages against the mean clock
+# arrival, which the flow constraints leave out, since both are asynchronous in function. In 2.0 the first stages
+# are clocked 0.34 ns after that mean and rst_n missed hold by 3 ps at sign-off, so each first stage gets a delay
+# cell at its D pin.
+foreach stage {u_clk_rst.u_core_reset_sync.first_stage$_DFF_P_ u_clk_rst.u_control_reset_sync.first_stage$_DFF_P_} {
+  set data [get_pins $stage/D]
+  if {[string match eco_reset* [[net_driver [[sta::sta_to_db_pin $data] getNet]] getName]]} {
+    continue
+  }
+  lassign [[block_inst $stage] getLocation] x y
+  set microns [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $data \
+    -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+    -buffer_name eco_reset_hold -net_name eco_reset_hold_net
+  utl::info FLW 940 "$stage/D delayed for hold in shift mode."
+}
+
 # test_mode
 # The constant on test_mode hides its net from repair, and in 2.0 it reaches 139 gates and their antenna diodes
 # (582 pins, 9.8 ns of slew at sign-off's slow corner), so repair sees that net without the constant.
@@ -379,7 +582,15 @@ utl::info FLW 936 "$inserted long nets buffered at their drivers."
 
 # The margins cover the nets that repair makes or changes, whose wires are estimated until they are
 # routed. Hold keeps 0.15 ns, which left 0.041 ns at sign-off's fast corner in the run before.
-repair_timing -setup -setup_margin 0.30 -repair_tns 100 -skip_pin_swap -verbose
+# Rebuffering follows a net's global route, and stopped on a net that the steps above had changed and not yet routed
+# (RSZ-0074 in the fifth round of 2.0), so those nets are routed globally first. Should it stop all the same,
+# repair goes on by sizing alone.
+global_route -end_incremental
+global_route -start_incremental
+if {[catch {repair_timing -setup -setup_margin 0.30 -repair_tns 100 -skip_pin_swap -verbose} message]} {
+  utl::warn FLW 941 "Setup repair stopped ($message); sizing only from here."
+  repair_timing -setup -setup_margin 0.30 -repair_tns 100 -skip_pin_swap -sequence unbuffer,sizeup -verbose
+}
 repair_timing -hold -hold_margin 0.15 -setup_margin 0.0 -verbose
 
 # legalization
