@@ -494,3 +494,24 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - not run
      - as above
      - power.rst
+   * - 2.0 base, fourth pass (no Metal3 reserve in the global route)
+     - 65d03d6
+     - global route without overflow in 17 minutes (-0.260 ns by its estimate), detailed route to 0 violations, GDS;
+       sign-off before the closure ECO, ``signoff run --only power`` 19.337 mW
+     - -2.696
+     - -
+     - -0.598
+     - 0
+     - 0 (router)
+     - 19.337 mW
+     - power.rst
+   * - 2.0 closure, seven rounds
+     - 1ed5c60 (flow)
+     - ``signoff run --only slack,electrical,clocks,power`` after each round; the last passes all four
+     - +0.049
+     - 0
+     - +0.088
+     - -
+     - -
+     - 19.376 mW
+     - power.rst

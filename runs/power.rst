@@ -416,3 +416,48 @@ routed, and some of them then run round a bank. The rounds added, in the order t
      - +0.088
      - pass
      - 19.376
+   * - 7
+     - +0.049
+     - +0.088
+     - pass
+     - 19.376
+
+*Power of the closure database.* By group (``make power-groups`` on the closure database, from the power check of
+that last run, against release 1.2's base from the same script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.2 base (mW)
+     - 2.0 closure (mW)
+   * - clock tree (gates included)
+     - 15.143
+     - 4.811
+   * - flops
+     - 11.338
+     - 4.079
+   * - SRAMs
+     - 10.996
+     - 8.969
+   * - logic
+     - 0.720
+     - 0.590
+   * - other buffers and inverters
+     - 0.975
+     - 0.927
+   * - total
+     - 39.173
+     - 19.376
+
+The tree fell by more than the plan's 6.1 mW for sizing and its share of the gates, because the leaves at
+``buf_4`` and the gated branches that stop between loads both count there. The SRAMs saved 2.0 mW, as predicted for
+the ring reads by need. The 115 MHz revision is not built, so its figure is not measured.
+
+*What the closure left open.* The project's clock check on the closure database reads 3.183 ns of insertion and
+1.284 ns of skew against 2.7 and 0.6 ns (mean 2.120 ns). Of the 131 sinks after 2.45 ns, 64 are blob_table's capture
+registers, whose branch runs from the gate north of bank A round the bank (3.03 ns without any skew cell), and 64
+are the labeler's write registers behind the skew cells that close setup there (3.18 ns). Sign-off's own clock
+checks (port skew, slew, tree) pass. The spare fabric keeps 1.2's sites, and 8 registers lie up to 465.8 um from a
+spare flop, over 450 um. At 115 MHz the closure database reads -0.346 ns of setup with 201 endpoints short
+(``make eco115-timing``), which the 115 MHz ECO rounds have still to take.

@@ -27,37 +27,44 @@ needs, and the spare fabric placed by the flow ahead of the tree. The plan and i
 
 ## Release 2.0: targets and results so far
 
-Release 2.0 has not reached a routed database yet, so nothing below is signed off. Each figure names its run and the
-commit of its sources.
+Release 2.0 has a routed and closed base at 110 MHz in a staged run, but no clean `make signoff` and no 115 MHz
+revision yet, so nothing below is signed off. Each figure names its run and the commit of its sources.
 
 | Target | Specification | Base 2.0 at 110 MHz | Run |
 |---|---|---|---|
 | Function | specification revision 1.2, locked testbench unchanged | bench 15 of 15 (12 runs, 4 mask runs, 5 runs of the held flag), `bench_tile_cycles=160`; coverage 99.5% lines, 97.7% branches; mutants 26 of 30 (86.7%, bar 85%) and 19 of 20 in control | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of 3f492e2 |
-| Register names | every 1.2 name kept, type changes reported once per bank | 6,073 kept, 3,082 flops in 48 banks without their enable, 25 added | `make registers-r12`, 045fe77 |
+| Register names | every 1.2 name kept, type changes reported once per bank | 6,073 kept, 3,082 flops in 48 banks without their enable, 25 added | `make registers-r12`, 1ed5c60 |
 | Size | about 32,000 cells, ceiling 64,000 | 36,637 logic cells, 6,098 flops, 139 clock gates (133 new) | synthesis of 3f492e2 |
-| Power | at most 33.29 mW (110 MHz) and 34.82 mW (115 MHz) on the workload | not measured on a 2.0 database; predicted 25.1 mW (runs/power.rst); the sized tree and the spare fabric alone on release 1.0's placement and netlist gave 31.635 mW against 39.157 mW | trial run on 1aae1b1's flow, `signoff run --only power` |
-| Outline, SRAMs, pins | those of 1.2 | die 2485.92 x 1553.58 um, SRAMs at 1.2's places, 46.6% at the floorplan; floorplan and scan check pass | `make check-floorplan` on the 2.0 placement, 517dcd7 |
-| Scan shift | every working register on a chain | 8 chains, 6,098 flops | `make check-scan` on the 2.0 placement |
-| Four-state reset | control outputs known after reset | pass (10 outputs) | `make check-reset-x` on the 2.0 synthesis |
-| Clock insertion, skew | at most 2.7 ns and 0.6 ns | 2.960 ns and 0.540 ns by the platform's placement estimate of the tree, which read 2.667 ns for release 1.0's tree (2.264 ns extracted); not extracted | `make check-clock` on the tree database of 3199ad8's flow |
-| Core clock | 110 MHz, slow corner | setup +0.230 ns and hold +0.080 ns after the tree (flow constraints, estimated wires); routed timing not reached | flow log of the tree stage, 3199ad8 |
-| Metal-change rehearsal | slack, frozen with base layers, antenna on a scratch copy of each 2.0 database | on a trial database with the trunk ruled: frozen 7 of 7, antenna and routing pass, all 323 ruled nets kept, untouched endpoints within 4.3 ps | `eco/spares/rehearsal.tcl` on the trial database |
+| Power | at most 33.29 mW (110 MHz) and 34.82 mW (115 MHz) on the workload | **19.376 mW** on the closure database (routed base 19.337 mW), against 39.17 mW for release 1.2; 115 MHz not built | `signoff run --only slack,electrical,clocks,power` on the closure database of 1ed5c60's flow |
+| Core clock | 110 MHz, slow corner | setup +0.049 ns, hold +0.088 ns at sign-off after seven closure rounds, with useful skew on the labeler's write branch and seven slot leaves | same run |
+| Sign-off | `SIGNOFF PASS` | the full run of the closure database is in runs/release.rst; the slack, electrical, clocks and power checks pass | same run |
+| Clock insertion, skew | at most 2.7 ns and 0.6 ns | **fail**: 3.183 ns and 1.284 ns (mean 2.120 ns); blob_table's capture branch reaches 3.03 ns and the write branch, with its skew cells, 3.18 ns | `make check-clock` on the closure database, extracted |
+| Spare flops | every register within 450 um of one | **fail**: 8 registers up to 465.8 um away (1.2: 438.9 um) | `make check-spare-distance` on the closure database |
+| Scan shift, reset, trunk rule | every working register on a chain; outputs known after reset; trunk ruled | 8 chains, 6,098 flops and 32 spare flops off the chains; reset pass (10 outputs); 8 trunk nets with their rule | `make check-scan check-reset-x check-trunk-rule`, closure database |
+| Outline, SRAMs, pins | those of 1.2 | die 2485.92 x 1553.58 um, SRAMs at 1.2's places, 47.0% at the floorplan; floorplan check passes | `make check-floorplan`, 1ed5c60 |
+| 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | not built; the closure database reads -0.346 ns at 115 MHz with 201 endpoints short | `make eco115-timing` on the closure database |
+| Metal-change rehearsal | slack, frozen with base layers, antenna on a scratch copy of each 2.0 database | not run on a 2.0 database; on a trial database with the trunk ruled: frozen 7 of 7, antenna and routing pass | `eco/spares/rehearsal.tcl` on the trial database |
 
-Release 1.2's figures are in runs/release.rst, and the table of every run is in runs/README.rst.
+The layout of the 2.0 closure database from 1ed5c60's flow is in [runs/routed_2.0.png](runs/routed_2.0.png). Release
+1.2's figures are in runs/release.rst, and the table of every run is in runs/README.rst.
 
 ## Open
 
-- Release 2.0 is not signed off. Two passes of the base reached global routing, which at the blob channel's west
-  mouth keeps an overflow that no number of congestion iterations removed (56 to 80 tracks, about 30 gcells of it
-  with no horizontal capacity under the SRAMs' Metal5 straps), and in both the incremental reroute after repair
-  ran for more than 20 minutes without a result. With the incremental routes given the stage's settings, a third
-  trial reached antenna repair (702 diodes) but not detailed routing. Detailed routing, the closure ECO, the 115 MHz ECO, the rehearsal on 2.0 databases, the views and
-  every sign-off check on a 2.0 layout are still to run (runs/power.rst).
-- In 2.0 the trunk rule covers the trunk's own 8 nets, where 1.1 ruled 318 clock nets: with the gates' heads and
-  splits ruled, the global router could not fit the blob channel's mouth and dropped the rule from some nets
-  (`GRT-0273`). The closure ECO gives a trunk net its rule back; that is not yet seen in a run.
-- The placement estimate of the 2.0 tree reads 2.960 ns of insertion, over the 2.7 ns limit; the extracted figure of
-  release 1.0's tree was 0.40 ns under its estimate, and the 2.0 figure has to be measured.
+- Release 2.0 is not signed off: the 115 MHz ECO rounds, the rehearsal and the views on 2.0 databases, and one
+  clean `make signoff` with both `--release` runs are still to run. The base and its closure were built in staged
+  runs: the closure rounds were added one at a time, each from a copy of the round before, so a clean run of the
+  committed flow has not yet built them in one go.
+- The clock tree misses the specification's insertion and skew (3.183 ns and 1.284 ns against 2.7 and 0.6).
+  blob_table's capture gate stands north of blob bank A with its registers in the channel, and its branch is the
+  latest even without skew (3.03 ns); the closure ECO's delay cells on the labeler's write branch, which close
+  setup there, take it to 3.18 ns. The tree itself needs rework (the capture gate's branch from an earlier buffer,
+  and the labeler's deepest path) before the skew cells can go.
+- Spare flops: 8 registers lie up to 465.8 um from a spare flop, over the 450 um limit; the spare sites are 1.2's.
+- Gates' enables and placement: many nets run round an SRAM (215 nets detour in the tree database, 116 in 1.0's),
+  since the placer does not see the SRAMs as routing obstacles. The global route holds no reserve on Metal3.
+- The ring's `window_known` marks window bits 39:36 known while 2.0 reads only the banks that the first 36 bits
+  need, so those bits are stale; no unit reads them, and the unit benches of ref_ring and tile_seq fail on them
+  (`make units`: 10 of 12 pass). Those two checks stay in as listed misses.
 - Mutants of the gating logic that survive: 4 (the tile place 1 of `def_tx` loaded when no tile ends, whose fields
   are stable until they are read) and 22 (`queue_shift_y` without its reset, a gated bank that always loads before
   it is read). Mutants 17, 18 and 101 survive outside the gating logic. The mutant score is 86.7% against a bar of
@@ -66,14 +73,9 @@ Release 1.2's figures are in runs/release.rst, and the table of every run is in 
   difference banks, argmin's levels, pix_rx's band information and write address, ref_rx's write and line counts,
   the six SRAM capture banks, tile_seq's queue entries, band geometry and centre, free-line, compare load and free
   candidates, tracker, and labeler's commit, write and capture banks. The bench cannot change, so these stand.
-- Gate enables in tile_seq are 5 to 17 logic levels deep and arrive at 2.1 to 3.7 ns on the unplaced netlist; the
-  gating checks of a routed database will tell.
 - compare's information queue (195 flops) and the labeler's banks behind `token_ready` stay on their unit gates,
-  since their enables are too deep; `tests/units` benches of csr, pix_rx, ref_rx and tile_seq lack the new
-  `test_mode` ports and no target runs them.
-- The spare fabric of 2.0 uses 1.2's sites, chosen off 1.1's tight paths; on the 2.0 placement 292 sites were taken
-  and 408 spares moved by up to 30 um. Their distance to every register is measured on the 2.0 database only in the
-  release run.
+  since their enables are too deep.
+- In 2.0 the trunk rule covers the trunk's own 8 nets, where 1.1 ruled 318 clock nets.
 - From earlier releases: 1.1 fault entries run only at a release; two mask-table mutants cannot be seen at the ports;
   the cause of RSZ-0074 in a 1.1 trial is not found; the mask table's depth rests on an argument; review findings F1
   to F7; the band budget has 3.3% of margin.
@@ -94,6 +96,11 @@ an unconstrained endpoint, a constraint that matches nothing, an illegal macro o
 --early` on the placed database, the floorplan and scan check with its bad-input tests, the scan shift simulation
 through all eight chains, and the four-state reset simulation. CI runs the same command (`.ci/run`).
 
+    make units units-selftest
+
+build and run the unit testbenches under `tests/units` in Verilator, one verdict a bench, and show that the runner
+fails on a broken unit. It is not part of `make test`, since the ref_ring and tile_seq benches fail (see Open).
+
     make power-activity-r12 power-activity
 
 count each bank's enable, change and clock shares and each SRAM port's accesses on the workload run, for release 1.2's
@@ -103,7 +110,7 @@ synthesis with the current one.
     make signoff
 
 builds release 2.0 from a clean checkout: placement, the tree with the spare fabric, routing and GDS, the closure ECO
-and its full sign-off, the 115 MHz ECO rounds and their sign-off, the project's own scripts on both revisions (scan
+(seven rounds, each from sign-off's extraction of the one before) and its full sign-off, the 115 MHz ECO rounds and their sign-off, the project's own scripts on both revisions (scan
 shift with the spare flops listed, four-state reset, clock tree, distance to the spare flops, the trunk's rule), the
 register comparison with 1.2, the metal-change rehearsal on scratch copies of both databases (`make rehearsal`), the
 views of both revisions held to 1.2's pins and abstract, and power by group. It fails unless both revisions end in
