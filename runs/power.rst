@@ -460,4 +460,6 @@ registers, whose branch runs from the gate north of bank A round the bank (3.03 
 are the labeler's write registers behind the skew cells that close setup there (3.18 ns). Sign-off's own clock
 checks (port skew, slew, tree) pass. The spare fabric keeps 1.2's sites, and 8 registers lie up to 465.8 um from a
 spare flop, over 450 um. At 115 MHz the closure database reads -0.346 ns of setup with 201 endpoints short
-(``make eco115-timing``), which the 115 MHz ECO rounds have still to take.
+(``make eco115-timing``), which the 115 MHz ECO rounds have still to take. A first round from it (``make
+eco115_r1``) moved 6 of 669 cells on failing paths, and its setup repair stopped after 312 iterations at -0.172 ns by
+its own estimate with ``GRT-0703`` (no routed segment at a pin), so that round has no database yet.

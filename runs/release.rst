@@ -4,9 +4,28 @@ Releases
 Release 2.0 (in work)
 ---------------------
 
-Release 2.0 has no release commit yet. Its plan, the analysis of 1.2 that chose it, and the first pass of its
-layout are in runs/power.rst. Its ``make signoff`` builds 2.0 only, and the earlier releases are rebuilt from their
-own commits.
+Release 2.0 has no release commit yet. Its plan, the analysis of 1.2 that chose it, and the passes of its layout
+are in runs/power.rst. Its ``make signoff`` builds 2.0 only, and the earlier releases are rebuilt from their own
+commits.
+
+Staged sign-off of the 2.0 base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base configuration was signed off once in a staged run: the closure database of 1ed5c60's flow, built round by
+round from copies of the round before, and ``signoff run signoff/elaenia_aoi.toml --record`` on it, from 17:16 to
+17:46 on 2026-12-26 on 8 of the machine's 15 cores.
+
+- ``SIGNOFF PASS elaenia_aoi: 30 passed; not applicable: frozen, rebuilt, levels, record`` (record not applicable
+  because the run wrote the figures, 21efcba);
+- setup +0.0488 ns and hold +0.0881 ns over every mode and corner, 37,546 timed endpoints;
+- power 19.376 mW on the workload (goal at most 33.29 mW), DRC, LVS, antenna, IR drop and equivalence pass;
+- faults 10 of 10 (13 more are planted only at a release), mutants and coverage as in the README.
+
+This is not the release run. No clean ``make signoff`` has built the seven closure rounds in one go, no ``--release``
+run has been made, and the 115 MHz revision, the rehearsal on 2.0 databases and the views are still to run. The
+project's own clock check fails on this database (3.183 ns of insertion and 1.284 ns of skew against 2.7 and
+0.6 ns), as does the spare distance (465.8 um against 450 um); scan shift (8 chains, 6,098 flops, 32 spare flops off
+the chains), four-state reset and the trunk rule pass.
 
 Rebuild of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -27,8 +27,8 @@ needs, and the spare fabric placed by the flow ahead of the tree. The plan and i
 
 ## Release 2.0: targets and results so far
 
-Release 2.0 has a routed and closed base at 110 MHz in a staged run, but no clean `make signoff` and no 115 MHz
-revision yet, so nothing below is signed off. Each figure names its run and the commit of its sources.
+Release 2.0 has a routed and closed base at 110 MHz, signed off in a staged run, but no clean `make signoff`, no
+release run and no 115 MHz revision yet, so release 2.0 is not signed off. Each figure names its run and the commit of its sources.
 
 | Target | Specification | Base 2.0 at 110 MHz | Run |
 |---|---|---|---|
@@ -37,12 +37,12 @@ revision yet, so nothing below is signed off. Each figure names its run and the 
 | Size | about 32,000 cells, ceiling 64,000 | 36,637 logic cells, 6,098 flops, 139 clock gates (133 new) | synthesis of 3f492e2 |
 | Power | at most 33.29 mW (110 MHz) and 34.82 mW (115 MHz) on the workload | **19.376 mW** on the closure database (routed base 19.337 mW), against 39.17 mW for release 1.2; 115 MHz not built | `signoff run --only slack,electrical,clocks,power` on the closure database of 1ed5c60's flow |
 | Core clock | 110 MHz, slow corner | setup +0.049 ns, hold +0.088 ns at sign-off after seven closure rounds, with useful skew on the labeler's write branch and seven slot leaves | same run |
-| Sign-off | `SIGNOFF PASS` | the full run of the closure database is in runs/release.rst; the slack, electrical, clocks and power checks pass | same run |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS elaenia_aoi: 30 passed` on the closure database, a staged run and not the release run (runs/release.rst) | `signoff run signoff/elaenia_aoi.toml --record` on the closure database of 1ed5c60's flow |
 | Clock insertion, skew | at most 2.7 ns and 0.6 ns | **fail**: 3.183 ns and 1.284 ns (mean 2.120 ns); blob_table's capture branch reaches 3.03 ns and the write branch, with its skew cells, 3.18 ns | `make check-clock` on the closure database, extracted |
 | Spare flops | every register within 450 um of one | **fail**: 8 registers up to 465.8 um away (1.2: 438.9 um) | `make check-spare-distance` on the closure database |
 | Scan shift, reset, trunk rule | every working register on a chain; outputs known after reset; trunk ruled | 8 chains, 6,098 flops and 32 spare flops off the chains; reset pass (10 outputs); 8 trunk nets with their rule | `make check-scan check-reset-x check-trunk-rule`, closure database |
 | Outline, SRAMs, pins | those of 1.2 | die 2485.92 x 1553.58 um, SRAMs at 1.2's places, 47.0% at the floorplan; floorplan check passes | `make check-floorplan`, 1ed5c60 |
-| 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | not built; the closure database reads -0.346 ns at 115 MHz with 201 endpoints short | `make eco115-timing` on the closure database |
+| 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | not built; the closure database reads -0.346 ns at 115 MHz with 201 endpoints short, and a first round (`make eco115_r1`) stopped in setup repair with `GRT-0703` at -0.172 ns by its own estimate | `make eco115-timing` on the closure database, 21efcba |
 | Metal-change rehearsal | slack, frozen with base layers, antenna on a scratch copy of each 2.0 database | not run on a 2.0 database; on a trial database with the trunk ruled: frozen 7 of 7, antenna and routing pass | `eco/spares/rehearsal.tcl` on the trial database |
 
 The layout of the 2.0 closure database from 1ed5c60's flow is in [runs/routed_2.0.png](runs/routed_2.0.png). Release
