@@ -213,7 +213,12 @@ global_route -start_incremental
 # session read 0 each time, so the margin is 0.25 ns.
 repair_design -slew_margin 20 -cap_margin 20
 # Pin swaps are left out, because sign-off's rtl check then loses the partners of merged registers.
-repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_pin_swap -verbose
+# Rebuffering can still stop on a net whose global route misses a pin (GRT-0703 in 2.0's first round), and repair
+# then goes on by sizing alone.
+if {[catch {repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_pin_swap -verbose} message]} {
+  utl::warn FLW 945 "Setup repair stopped ($message); sizing only from here."
+  repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_pin_swap -sequence unbuffer,sizeup -verbose
+}
 
 # rebuffer chains
 # Round 2 on 6bae2a0 ended with 41 new buffers in a row, each driving only the next, on one labeler

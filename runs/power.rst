@@ -462,4 +462,5 @@ checks (port skew, slew, tree) pass. The spare fabric keeps 1.2's sites, and 8 r
 spare flop, over 450 um. At 115 MHz the closure database reads -0.346 ns of setup with 201 endpoints short
 (``make eco115-timing``), which the 115 MHz ECO rounds have still to take. A first round from it (``make
 eco115_r1``) moved 6 of 669 cells on failing paths, and its setup repair stopped after 312 iterations at -0.172 ns by
-its own estimate with ``GRT-0703`` (no routed segment at a pin), so that round has no database yet.
+its own estimate with ``GRT-0703`` (no routed segment at a pin). Its fallback to sizing alone stopped on the same
+error, so that round has no database yet.
