@@ -28,7 +28,7 @@ project's own clock check fails on this database (3.183 ns of insertion and 1.28
 the chains), four-state reset and the trunk rule pass.
 
 The metal-change rehearsal on a scratch copy of that closure database (``make rehearsal_base
-signoff-rehearsal_base``, 76e3280) changed the ID's minor revision on 10 spare gates and joined ``spare_c02_flop``,
+signoff-rehearsal_base``, 76e3280) changed the ID's minor revision on 8 spare gates and joined ``spare_c02_flop``,
 106 um from read data bit 12, to a leaf of the ungated tree 378 um away, the core reset and a scan chain. Its 28
 changed nets were routed again in one router run, the 8 ruled trunk nets kept their rule, and the copy kept all
 200,357 instances. Sign-off's slack (setup +0.0488 ns, hold +0.0882 ns, as on the closure database), frozen with the

@@ -43,7 +43,7 @@ release run and no 115 MHz revision yet, so release 2.0 is not signed off. Each 
 | Scan shift, reset, trunk rule | every working register on a chain; outputs known after reset; trunk ruled | 8 chains, 6,098 flops and 32 spare flops off the chains; reset pass (10 outputs); 8 trunk nets with their rule | `make check-scan check-reset-x check-trunk-rule`, closure database |
 | Outline, SRAMs, pins | those of 1.2 | die 2485.92 x 1553.58 um, SRAMs at 1.2's places, 47.0% at the floorplan; floorplan check passes | `make check-floorplan`, 1ed5c60 |
 | 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | not built; the closure database reads -0.346 ns at 115 MHz with 201 endpoints short, and a first round (`make eco115_r1`) stopped in setup repair with `GRT-0703` at -0.172 ns by its own estimate | `make eco115-timing` on the closure database, 21efcba |
-| Metal-change rehearsal | slack, frozen with base layers, antenna on a scratch copy of each 2.0 database | base: slack (+0.0488/+0.0882 ns, as before the change), frozen 7 of 7, antenna and routing pass; 11 spare cells, 28 changed nets routed in one run, the 8 ruled nets kept; 115 MHz not built | `make rehearsal_base signoff-rehearsal_base` on the closure database, 76e3280 |
+| Metal-change rehearsal | slack, frozen with base layers, antenna on a scratch copy of each 2.0 database | base: slack (+0.0488/+0.0882 ns, as before the change), frozen 7 of 7, antenna and routing pass; 9 spare cells, 28 changed nets routed in one run, the 8 ruled nets kept; 115 MHz not built | `make rehearsal_base signoff-rehearsal_base` on the closure database, 76e3280 |
 
 The layout of the 2.0 closure database from 1ed5c60's flow is in [runs/routed_2.0.png](runs/routed_2.0.png). Release
 1.2's figures are in runs/release.rst, and the table of every run is in runs/README.rst.
