@@ -34,6 +34,11 @@ changed nets were routed again in one router run, the 8 ruled trunk nets kept th
 200,357 instances. Sign-off's slack (setup +0.0488 ns, hold +0.0882 ns, as on the closure database), frozen with the
 base layers (7 of 7), antenna and routing checks passed (exit 0).
 
+The views of the closure database (``make views-release-1.2 REVISION_VARIANTS=closure``) kept release 1.2's pin
+order (``PIN ORDER PASS: closure equals release 1.2``), and their LEF abstract without antenna lines differs from
+1.2's (``ABSTRACT FAIL``) in one value only: the obstruction on each of the six layers ends at x = 2483.665 um,
+where 1.2's ends at 2484.145 um. The writer takes that edge from the layout's extent.
+
 Rebuild of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -42,6 +42,7 @@ release run and no 115 MHz revision yet, so release 2.0 is not signed off. Each 
 | Spare flops | every register within 450 um of one | **fail**: 8 registers up to 465.8 um away (1.2: 438.9 um) | `make check-spare-distance` on the closure database |
 | Scan shift, reset, trunk rule | every working register on a chain; outputs known after reset; trunk ruled | 8 chains, 6,098 flops and 32 spare flops off the chains; reset pass (10 outputs); 8 trunk nets with their rule | `make check-scan check-reset-x check-trunk-rule`, closure database |
 | Outline, SRAMs, pins | those of 1.2 | die 2485.92 x 1553.58 um, SRAMs at 1.2's places, 47.0% at the floorplan; floorplan check passes | `make check-floorplan`, 1ed5c60 |
+| Views against 1.2 | pin order equal, LEF abstract equal but for antenna figures | pin order equal; abstract **differs**: its obstruction on each layer ends at x = 2483.665 um where 1.2's ends at 2484.145 um (inside 1.2's), all else equal | `make views-release-1.2 REVISION_VARIANTS=closure`, 2428514 |
 | 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | not built; the closure database reads -0.346 ns at 115 MHz with 201 endpoints short, and a first round (`make eco115_r1`) stopped in setup repair with `GRT-0703` at -0.172 ns by its own estimate | `make eco115-timing` on the closure database, 21efcba |
 | Metal-change rehearsal | slack, frozen with base layers, antenna on a scratch copy of each 2.0 database | base: slack (+0.0488/+0.0882 ns, as before the change), frozen 7 of 7, antenna and routing pass; 9 spare cells, 28 changed nets routed in one run, the 8 ruled nets kept; 115 MHz not built | `make rehearsal_base signoff-rehearsal_base` on the closure database, 76e3280 |
 
@@ -61,6 +62,8 @@ The layout of the 2.0 closure database from 1ed5c60's flow is in [runs/routed_2.
   setup there, take it to 3.18 ns. The tree itself needs rework (the capture gate's branch from an earlier buffer,
   and the labeler's deepest path) before the skew cells can go.
 - Spare flops: 8 registers lie up to 465.8 um from a spare flop, over the 450 um limit; the spare sites are 1.2's.
+- The abstract writer sets the obstruction from the layout's extent, so 2.0's ends 0.48 um short of 1.2's on the
+  east side and the abstract comparison with 1.2 fails, though the obstruction lies inside 1.2's.
 - Gates' enables and placement: many nets run round an SRAM (215 nets detour in the tree database, 116 in 1.0's),
   since the placer does not see the SRAMs as routing obstacles. The global route holds no reserve on Metal3.
 - The ring's `window_known` marks window bits 39:36 known while 2.0 reads only the banks that the first 36 bits
