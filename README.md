@@ -28,7 +28,8 @@ needs, and the spare fabric placed by the flow ahead of the tree. The plan and i
 ## Release 2.0: targets and results so far
 
 Release 2.0 has a routed and closed base at 110 MHz, signed off in a staged run, but no clean `make signoff`, no
-release run and no 115 MHz revision yet, so release 2.0 is not signed off. Each figure names its run and the commit of its sources.
+release run and no 115 MHz revision yet, so release 2.0 is not signed off. Each figure names its run and the
+commit of its sources.
 
 | Target | Specification | Base 2.0 at 110 MHz | Run |
 |---|---|---|---|
@@ -52,10 +53,10 @@ The layout of the 2.0 closure database from 1ed5c60's flow is in [runs/routed_2.
 ## Open
 
 - Release 2.0 is not signed off: the 115 MHz ECO rounds (the first round stops in setup repair with `GRT-0703`,
-  also with sizing alone), the 115 MHz rehearsal, the views on 2.0 databases, and one clean `make signoff` with both
-  `--release` runs are still to run. The base and its closure were built in staged
-  runs: the closure rounds were added one at a time, each from a copy of the round before, so a clean run of the
-  committed flow has not yet built them in one go.
+  also with sizing alone), the 115 MHz rehearsal and views, and one clean `make signoff` with both `--release` runs
+  are still to run. The base and its closure were built in staged runs: the closure rounds were added one at a time,
+  each from a copy of the round before and with the ECO script as it then stood, so a clean run of the committed
+  flow has not yet built them in one go.
 - The clock tree misses the specification's insertion and skew (3.183 ns and 1.284 ns against 2.7 and 0.6).
   blob_table's capture gate stands north of blob bank A with its registers in the channel, and its branch is the
   latest even without skew (3.03 ns); the closure ECO's delay cells on the labeler's write branch, which close
