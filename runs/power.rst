@@ -463,4 +463,5 @@ spare flop, over 450 um. At 115 MHz the closure database reads -0.346 ns of setu
 (``make eco115-timing``), which the 115 MHz ECO rounds have still to take. A first round from it (``make
 eco115_r1``) moved 6 of 669 cells on failing paths, and its setup repair stopped after 312 iterations at -0.172 ns by
 its own estimate with ``GRT-0703`` (no routed segment at a pin). Its fallback to sizing alone stopped on the same
-error, so that round has no database yet.
+error after 797 iterations, and so did a trial that also routed repair_design's nets globally before setup repair,
+so that round has no database yet.
