@@ -213,11 +213,13 @@ global_route -start_incremental
 # session read 0 each time, so the margin is 0.25 ns.
 repair_design -slew_margin 20 -cap_margin 20
 # Pin swaps are left out, because sign-off's rtl check then loses the partners of merged registers.
-# Rebuffering can still stop on a net whose global route misses a pin (GRT-0703 in 2.0's first round), and repair
-# then goes on by sizing alone.
-if {[catch {repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_pin_swap -verbose} message]} {
+# Buffer removal is left out too: with the global router working incrementally, a removed buffer left the joined
+# net's route short of a pin and stopped the session (GRT-0703 in 2.0's first round, in the sizing-only retry as
+# well, and in the closure's tree round when its delay cells were removed). Should repair stop all the same, it
+# goes on by sizing alone.
+if {[catch {repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose} message]} {
   utl::warn FLW 945 "Setup repair stopped ($message); sizing only from here."
-  repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_pin_swap -sequence unbuffer,sizeup -verbose
+  repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_pin_swap -sequence sizeup -verbose
 }
 
 # rebuffer chains
@@ -284,8 +286,10 @@ utl::info FLW 944 "[llength $chains] rebuffer chains of [llength $names] cells, 
   [tcl::mathfunc::max 0 {*}[lmap chain $chains {llength $chain}]]."
 # remove_buffers with no argument would strip every buffer, the clock tree's too.
 if {$::env(ECO115_REMOVE_CHAINS) && [llength $names]} {
+  global_route -end_incremental
   remove_buffers {*}$names
-  repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_pin_swap -skip_buffering -verbose
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_buffer_removal -verbose
   set left [concat {*}[rebuffer_chains $before]]
   if {[llength $left]} {
     error "[llength $left] cells still stand in rebuffer chains"
