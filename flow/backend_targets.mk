@@ -48,7 +48,7 @@ $(FLOW_REPORTS)/backend_stage_times.txt: $(FLOW_RESULTS)/6_final.gds
 # Repair with sign-off's extraction on a copy of the routed database, in a variant of its own, then the flow's own
 # final report and GDS. Repair places new nets by estimate, and some of them run round an SRAM once routed, so a
 # later round repairs the one before from sign-off's extraction of it.
-CLOSURE_ROUNDS := closure_r1 closure_r2 closure_r3 closure_r4 closure_r5 closure_r6 closure
+CLOSURE_ROUNDS := closure_r1 closure_r2 closure_r3 closure_r4 closure_r5 closure_r6 closure_r7 closure_r8 closure
 closure_start_closure_r1 := base
 closure_spef_closure_r1 := build/signoff/base/parasitics
 closure_start_closure_r2 := closure_r1
@@ -61,8 +61,16 @@ closure_start_closure_r5 := closure_r4
 closure_spef_closure_r5 := build/signoff/closure_r4_slack/parasitics
 closure_start_closure_r6 := closure_r5
 closure_spef_closure_r6 := build/signoff/closure_r5_slack/parasitics
-closure_start_closure := closure_r6
-closure_spef_closure := build/signoff/closure_r6_slack/parasitics
+closure_start_closure_r7 := closure_r6
+closure_spef_closure_r7 := build/signoff/closure_r6_slack/parasitics
+# The eighth round is the tree round (flow/scripts/eco_tree.tcl), and the rounds after it add no delay cell to the
+# tree (ECO_TREE in flow/scripts/eco.tcl).
+closure_start_closure_r8 := closure_r7
+closure_spef_closure_r8 := build/signoff/closure_r7_slack/parasitics
+closure_tree_closure_r8 := 1
+closure_start_closure := closure_r8
+closure_spef_closure := build/signoff/closure_r8_slack/parasitics
+closure_tree_closure := 2
 ECO_VARIANT := closure
 CLOSURE_DESIGN := $(FLOW_WORK)/results/ihp-sg13g2/elaenia_aoi
 ECO_RESULTS := $(CLOSURE_DESIGN)/$(ECO_VARIANT)
@@ -89,15 +97,18 @@ $(eval $(call closure_extraction,closure_r3,closure_r3_slack))
 $(eval $(call closure_extraction,closure_r4,closure_r4_slack))
 $(eval $(call closure_extraction,closure_r5,closure_r5_slack))
 $(eval $(call closure_extraction,closure_r6,closure_r6_slack))
+$(eval $(call closure_extraction,closure_r7,closure_r7_slack))
+$(eval $(call closure_extraction,closure_r8,closure_r8_slack))
 
 define closure_round
 $(CLOSURE_DESIGN)/$(1)/6_1_fill.odb: $(CLOSURE_DESIGN)/$(closure_start_$(1))/6_final.odb flow/scripts/eco.tcl \
+  flow/scripts/eco_tree.tcl \
   $(call stamp,$(foreach corner,$(ECO_CORNERS),$(closure_spef_$(1))/$(corner).spef))
 	@mkdir -p $$(@D)
 	cp $(CLOSURE_DESIGN)/$(closure_start_$(1))/6_final.odb $$(@D)/5_eco_in.odb
 	cp $(CLOSURE_DESIGN)/$(closure_start_$(1))/6_final.sdc $$(@D)/5_eco_in.sdc
 	rm -f $$@
-	ECO_SPEF_DIR=$(abspath $(closure_spef_$(1))) $(CLOSURE_ORFS) FLOW_VARIANT=$(1) \
+	ECO_SPEF_DIR=$(abspath $(closure_spef_$(1))) ECO_TREE=$(or $(closure_tree_$(1)),0) $(CLOSURE_ORFS) FLOW_VARIANT=$(1) \
 	  run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_eco
 	test -f $$@
 

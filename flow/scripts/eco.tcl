@@ -365,154 +365,172 @@ fix_gate_outputs
 fix_clock_sinks
 buffer_macro_outputs
 
-# useful skew for the labeler's write registers
-# u_write_gate's branch captures blob_write_data 0.3 ns before commit_end, which launches the labeler's deepest
-# path (about 8 ns of logic), and after the first rounds 29 of those registers still missed setup by up to 0.42 ns at
-# sign-off's slow corner, while every path that they launch had 2.7 ns to spare. A delay cell ahead of the gate's
-# clock pin takes the branch about 0.3 ns later there, and hold repair below covers the paths into the branch. The
-# branch ends two scan chains, whose last registers must stay within 0.5 ns of the mean arrival at the ports: a cell
-# of 0.6 ns (dlygate4sd3) put them 0.59 ns after it.
-set skew_cell [[ord::get_db] findMaster sg13g2_dlygate4sd2_1]
-set write_clock [get_pins u_labeler.u_write_gate.gate_cell/CLK]
-set write_driver [net_driver [[sta::sta_to_db_pin $write_clock] getNet]]
-if {[string match eco_skew* [$write_driver getName]]} {
-  if {[$write_driver getMaster] ne $skew_cell} {
-    $write_driver swapMaster $skew_cell
-    utl::info FLW 940 "[$write_driver getName] becomes [$skew_cell getName]."
-  }
-} else {
-  lassign [[block_inst u_labeler.u_write_gate.gate_cell] getLocation] x y
-  set microns [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell [$skew_cell getName] -load_pins $write_clock \
-    -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
-    -buffer_name eco_skew_write -net_name eco_skew_write_net
-  set skew_net [[sta::sta_to_db_pin $write_clock] getNet]
-  $skew_net setSigType CLOCK
-  lappend ::rehung $skew_net
-  utl::info FLW 940 "u_write_gate's clock delayed by [[net_driver $skew_net] getName]."
+# tree round
+# ECO_TREE is 0 in the rounds that build the closure up to its seventh, 1 in the tree round (eco_tree.tcl), and 2
+# in the rounds after it, which add no delay cell to the tree.
+if {![info exists ::env(ECO_TREE)] || $::env(ECO_TREE) ni {0 1 2}} {
+  error "ECO_TREE must be 0, 1 or 2"
+}
+if {$::env(ECO_TREE) > 0} {
+  source [file join [file dirname [info script]] eco_tree.tcl]
+}
+if {$::env(ECO_TREE) == 1} {
+  tree_round
+}
+if {$::env(ECO_TREE) == 2} {
+  tree_trim
 }
 
-# Two registers of that branch end scan chains and count as port registers, whose arrival sign-off holds within
-# 0.5 ns of the mean at the ports, so the branch as a whole gets no more than 0.3 ns. After that 11 write registers
-# still missed setup by up to 0.13 ns, so every leaf of the branch without a port register gets a further delay
-# cell at its input.
-set leaf_cell sg13g2_dlygate4sd1_1
-proc reaches_port {iterm direction {depth 0}} {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || $depth > 3} {
+if {$::env(ECO_TREE) == 0} {
+  # useful skew for the labeler's write registers
+  # u_write_gate's branch captures blob_write_data 0.3 ns before commit_end, which launches the labeler's deepest
+  # path (about 8 ns of logic), and after the first rounds 29 of those registers still missed setup by up to 0.42 ns at
+  # sign-off's slow corner, while every path that they launch had 2.7 ns to spare. A delay cell ahead of the gate's
+  # clock pin takes the branch about 0.3 ns later there, and hold repair below covers the paths into the branch. The
+  # branch ends two scan chains, whose last registers must stay within 0.5 ns of the mean arrival at the ports: a cell
+  # of 0.6 ns (dlygate4sd3) put them 0.59 ns after it.
+  set skew_cell [[ord::get_db] findMaster sg13g2_dlygate4sd2_1]
+  set write_clock [get_pins u_labeler.u_write_gate.gate_cell/CLK]
+  set write_driver [net_driver [[sta::sta_to_db_pin $write_clock] getNet]]
+  if {[string match eco_skew* [$write_driver getName]]} {
+    if {[$write_driver getMaster] ne $skew_cell} {
+      $write_driver swapMaster $skew_cell
+      utl::info FLW 940 "[$write_driver getName] becomes [$skew_cell getName]."
+    }
+  } else {
+    lassign [[block_inst u_labeler.u_write_gate.gate_cell] getLocation] x y
+    set microns [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell [$skew_cell getName] -load_pins $write_clock \
+      -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+      -buffer_name eco_skew_write -net_name eco_skew_write_net
+    set skew_net [[sta::sta_to_db_pin $write_clock] getNet]
+    $skew_net setSigType CLOCK
+    lappend ::rehung $skew_net
+    utl::info FLW 940 "u_write_gate's clock delayed by [[net_driver $skew_net] getName]."
+  }
+
+  # Two registers of that branch end scan chains and count as port registers, whose arrival sign-off holds within
+  # 0.5 ns of the mean at the ports, so the branch as a whole gets no more than 0.3 ns. After that 11 write registers
+  # still missed setup by up to 0.13 ns, so every leaf of the branch without a port register gets a further delay
+  # cell at its input.
+  set leaf_cell sg13g2_dlygate4sd1_1
+  proc reaches_port {iterm direction {depth 0}} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $depth > 3} {
+      return 0
+    }
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {$direction eq "out" && [$other isInputSignal] && [reaches_port [$inst findITerm X] out [expr {$depth + 1}]]} {
+        return 1
+      }
+      if {$direction eq "in" && [$other isOutputSignal] && [reaches_port [$inst findITerm A] in [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
     return 0
   }
-  if {[llength [$net getBTerms]]} {
-    return 1
+  set leaves {}
+  set queue [list [[block_inst u_labeler.u_write_gate.gate_cell] findITerm GCLK]]
+  while {[llength $queue]} {
+    set queue [lassign $queue driver_pin]
+    foreach iterm [[$driver_pin getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match sg13g2_buf* [[$load getMaster] getName]] || [string match eco_leaf* [$load getName]]} {
+        lappend queue [$load findITerm X]
+      } elseif {[is_register $iterm]} {
+        dict lappend leaves [[$driver_pin getInst] getName] $load
+      }
+    }
   }
-  foreach other [$net getITerms] {
-    set inst [$other getInst]
-    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+  set delayed 0
+  dict for {leaf registers} $leaves {
+    set leaf_inst [$block findInst $leaf]
+    if {[string match eco_leaf* $leaf] || [string match eco_leaf* [[net_driver [[$leaf_inst findITerm A] getNet]] getName]]} {
       continue
     }
-    if {$direction eq "out" && [$other isInputSignal] && [reaches_port [$inst findITerm X] out [expr {$depth + 1}]]} {
-      return 1
+    set port_register ""
+    foreach register $registers {
+      if {[reaches_port [$register findITerm Q] out] || [reaches_port [$register findITerm SCD] in]} {
+        set port_register [$register getName]
+      }
     }
-    if {$direction eq "in" && [$other isOutputSignal] && [reaches_port [$inst findITerm A] in [expr {$depth + 1}]]} {
-      return 1
-    }
-  }
-  return 0
-}
-set leaves {}
-set queue [list [[block_inst u_labeler.u_write_gate.gate_cell] findITerm GCLK]]
-while {[llength $queue]} {
-  set queue [lassign $queue driver_pin]
-  foreach iterm [[$driver_pin getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {$port_register ne ""} {
+      utl::info FLW 940 "Leaf $leaf keeps its clock, since $port_register is a port register."
       continue
     }
-    set load [$iterm getInst]
-    if {[string match sg13g2_buf* [[$load getMaster] getName]] || [string match eco_leaf* [$load getName]]} {
-      lappend queue [$load findITerm X]
-    } elseif {[is_register $iterm]} {
-      dict lappend leaves [[$driver_pin getInst] getName] $load
-    }
+    lassign [$leaf_inst getLocation] x y
+    set microns [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $leaf_cell -load_pins [get_pins [$leaf_inst getName]/A] \
+      -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+      -buffer_name eco_leaf_skew -net_name eco_leaf_skew_net
+    set leaf_net [[$leaf_inst findITerm A] getNet]
+    $leaf_net setSigType CLOCK
+    lappend ::rehung $leaf_net
+    incr delayed
   }
-}
-set delayed 0
-dict for {leaf registers} $leaves {
-  set leaf_inst [$block findInst $leaf]
-  if {[string match eco_leaf* $leaf] || [string match eco_leaf* [[net_driver [[$leaf_inst findITerm A] getNet]] getName]]} {
-    continue
-  }
-  set port_register ""
-  foreach register $registers {
-    if {[reaches_port [$register findITerm Q] out] || [reaches_port [$register findITerm SCD] in]} {
-      set port_register [$register getName]
-    }
-  }
-  if {$port_register ne ""} {
-    utl::info FLW 940 "Leaf $leaf keeps its clock, since $port_register is a port register."
-    continue
-  }
-  lassign [$leaf_inst getLocation] x y
-  set microns [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $leaf_cell -load_pins [get_pins [$leaf_inst getName]/A] \
-    -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
-    -buffer_name eco_leaf_skew -net_name eco_leaf_skew_net
-  set leaf_net [[$leaf_inst findITerm A] getNet]
-  $leaf_net setSigType CLOCK
-  lappend ::rehung $leaf_net
-  incr delayed
-}
-utl::info FLW 940 "$delayed leaves of u_write_gate delayed by $leaf_cell."
+  utl::info FLW 940 "$delayed leaves of u_write_gate delayed by $leaf_cell."
 
-# useful skew at leaves
-# A register within 0.03 ns of missing setup or missing it by less than 0.1 ns, on a leaf whose registers all launch
-# with 0.5 ns to spare and hold with 0.1 ns, gets its leaf later by a delay cell. Four slot_blob registers of the labeler stayed 0.02 to
-# 0.04 ns short through five rounds of repair, on leaves whose registers launch with 1.88 ns or more to spare.
-# The endpoints are listed first, since a path found before an edit is stale after it.
-set skewed 0
-set near_misses {}
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.03] {
-  lappend near_misses [list [sta::sta_to_db_pin [get_property $path endpoint]] [get_property $path slack]]
-}
-foreach near_miss $near_misses {
-  lassign $near_miss endpoint slack
-  if {$slack < -0.1 || $endpoint eq "NULL" || ![is_register $endpoint]} {
-    continue
+  # useful skew at leaves
+  # A register within 0.03 ns of missing setup or missing it by less than 0.1 ns, on a leaf whose registers all launch
+  # with 0.5 ns to spare and hold with 0.1 ns, gets its leaf later by a delay cell. Four slot_blob registers of the labeler stayed 0.02 to
+  # 0.04 ns short through five rounds of repair, on leaves whose registers launch with 1.88 ns or more to spare.
+  # The endpoints are listed first, since a path found before an edit is stale after it.
+  set skewed 0
+  set near_misses {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.03] {
+    lappend near_misses [list [sta::sta_to_db_pin [get_property $path endpoint]] [get_property $path slack]]
   }
-  set leaf_net [[[$endpoint getInst] findITerm CLK] getNet]
-  set leaf_inst [net_driver $leaf_net]
-  if {$leaf_inst eq "" || ![string match sg13g2_buf* [[$leaf_inst getMaster] getName]]
-      || [string match eco_leaf* [[net_driver [[$leaf_inst findITerm A] getNet]] getName]]} {
-    continue
-  }
-  set fit 1
-  foreach iterm [$leaf_net getITerms] {
-    if {![$iterm isInputSignal] || ![is_register $iterm]} {
+  foreach near_miss $near_misses {
+    lassign $near_miss endpoint slack
+    if {$slack < -0.1 || $endpoint eq "NULL" || ![is_register $endpoint]} {
       continue
     }
-    set register [$iterm getInst]
-    set name [$register getName]
-    if {[reaches_port [$register findITerm Q] out] || [reaches_port [$register findITerm SCD] in]
-        || [get_property [get_pins $name/Q] slack_max] < 0.5
-        || [get_property [get_pins $name/D] slack_min] < 0.1 || [get_property [get_pins $name/SCD] slack_min] < 0.1} {
-      set fit 0
+    set leaf_net [[[$endpoint getInst] findITerm CLK] getNet]
+    set leaf_inst [net_driver $leaf_net]
+    if {$leaf_inst eq "" || ![string match sg13g2_buf* [[$leaf_inst getMaster] getName]]
+        || [string match eco_leaf* [[net_driver [[$leaf_inst findITerm A] getNet]] getName]]} {
+      continue
     }
+    set fit 1
+    foreach iterm [$leaf_net getITerms] {
+      if {![$iterm isInputSignal] || ![is_register $iterm]} {
+        continue
+      }
+      set register [$iterm getInst]
+      set name [$register getName]
+      if {[reaches_port [$register findITerm Q] out] || [reaches_port [$register findITerm SCD] in]
+          || [get_property [get_pins $name/Q] slack_max] < 0.5
+          || [get_property [get_pins $name/D] slack_min] < 0.1 || [get_property [get_pins $name/SCD] slack_min] < 0.1} {
+        set fit 0
+      }
+    }
+    if {!$fit} {
+      utl::info FLW 942 "[[$endpoint getInst] getName] has [format %.3f $slack] ns of setup slack, and its leaf cannot wait."
+      continue
+    }
+    lassign [$leaf_inst getLocation] x y
+    set microns [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins [$leaf_inst getName]/A] \
+      -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+      -buffer_name eco_leaf_skew -net_name eco_leaf_skew_net
+    set delayed_net [[$leaf_inst findITerm A] getNet]
+    $delayed_net setSigType CLOCK
+    lappend ::rehung $delayed_net
+    utl::info FLW 942 "Leaf [$leaf_inst getName] delayed for [[$endpoint getInst] getName], at [format %.3f $slack] ns of setup slack."
+    incr skewed
   }
-  if {!$fit} {
-    utl::info FLW 942 "[[$endpoint getInst] getName] has [format %.3f $slack] ns of setup slack, and its leaf cannot wait."
-    continue
-  }
-  lassign [$leaf_inst getLocation] x y
-  set microns [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins [$leaf_inst getName]/A] \
-    -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
-    -buffer_name eco_leaf_skew -net_name eco_leaf_skew_net
-  set delayed_net [[$leaf_inst findITerm A] getNet]
-  $delayed_net setSigType CLOCK
-  lappend ::rehung $delayed_net
-  utl::info FLW 942 "Leaf [$leaf_inst getName] delayed for [[$endpoint getInst] getName], at [format %.3f $slack] ns of setup slack."
-  incr skewed
+  utl::info FLW 942 "$skewed leaves delayed for setup."
 }
-utl::info FLW 942 "$skewed leaves delayed for setup."
 
 # reset inputs in shift mode
 # Shift mode times hold from rst_n and ctl_rst_n into their synchronizers' first stages against the mean clock
@@ -587,9 +605,15 @@ utl::info FLW 936 "$inserted long nets buffered at their drivers."
 # repair goes on by sizing alone.
 global_route -end_incremental
 global_route -start_incremental
-if {[catch {repair_timing -setup -setup_margin 0.30 -repair_tns 100 -skip_pin_swap -verbose} message]} {
+# From the tree round on, repair removes no buffer: a removal with the global router working incrementally stops
+# the session (GRT-0703), as it did in the tree round's first run and in the 115 MHz round.
+set repair_options {}
+if {$::env(ECO_TREE) > 0} {
+  lappend repair_options -skip_buffer_removal
+}
+if {[catch {repair_timing -setup -setup_margin 0.30 -repair_tns 100 -skip_pin_swap {*}$repair_options -verbose} message]} {
   utl::warn FLW 941 "Setup repair stopped ($message); sizing only from here."
-  repair_timing -setup -setup_margin 0.30 -repair_tns 100 -skip_pin_swap -sequence unbuffer,sizeup -verbose
+  repair_timing -setup -setup_margin 0.30 -repair_tns 100 -skip_pin_swap -sequence sizeup -verbose
 }
 repair_timing -hold -hold_margin 0.15 -setup_margin 0.0 -verbose
 
