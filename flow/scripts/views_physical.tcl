@@ -4,8 +4,43 @@ read_db $::env(VIEWS_ODB)
 
 # abstract
 # Every layer that carries our shapes is blocked over the block, TopMetal1 with the supply straps too, so the chip
-# crosses the block on TopMetal2 only.
-write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF_OUT)
+# crosses the block on TopMetal2 only. The writer blocks the extent of the layout's shapes, and the router's wires in
+# the east margin set it: release 1.2's ended at x = 2484.145 um, 2.0's at 2483.665 um. Release 2.0 keeps release
+# 1.2's abstract, so each layer's obstruction becomes 1.2's rectangle, once the written one is seen to lie inside it.
+set abstract_obstruction {0 0 2484.145 1553.58}
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF_OUT).written
+set handle [open $::env(VIEWS_LEF_OUT).written]
+set written [split [read $handle] \n]
+close $handle
+set lines {}
+set in_obstruction 0
+set replaced 0
+foreach line $written {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obstruction 1
+  } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+    set in_obstruction 0
+  } elseif {$in_obstruction && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)( ;\s*)$} $line -> head x0 y0 x1 y1 tail]} {
+    lassign $abstract_obstruction ox0 oy0 ox1 oy1
+    if {$x0 < $ox0 || $y0 < $oy0 || $x1 > $ox1 || $y1 > $oy1} {
+      error "abstract obstruction $x0 $y0 $x1 $y1 lies outside release 1.2's ($abstract_obstruction)"
+    }
+    set line "$head[join $abstract_obstruction { }]$tail"
+    incr replaced
+  } elseif {$in_obstruction} {
+    if {![regexp {^\s*LAYER \S+ ;\s*$} $line]} {
+      error "abstract: unparsed obstruction line '$line'"
+    }
+  }
+  lappend lines $line
+}
+if {!$replaced} {
+  error "abstract: no obstruction rectangle written"
+}
+set handle [open $::env(VIEWS_LEF_OUT) w]
+puts -nonewline $handle [join $lines \n]
+close $handle
+utl::info FLW 970 "Abstract: $replaced obstruction rectangles set to release 1.2's ($abstract_obstruction)."
 
 # netlist without supply pins
 # Cells without a signal pin (fill and decap) are left out, since the chip's timing and simulation need only the logic.
