@@ -64,7 +64,7 @@ closure_spef_closure_r6 := build/signoff/closure_r5_slack/parasitics
 closure_start_closure_r7 := closure_r6
 closure_spef_closure_r7 := build/signoff/closure_r6_slack/parasitics
 # The eighth round is the tree round (flow/scripts/eco_tree.tcl), and the rounds after it add no delay cell to the
-# tree (ECO_TREE in flow/scripts/eco.tcl).
+# tree (ECO_TREE in flow/scripts/eco.tcl). The first seven do not read eco_tree.tcl and do not depend on it.
 closure_start_closure_r8 := closure_r7
 closure_spef_closure_r8 := build/signoff/closure_r7_slack/parasitics
 closure_tree_closure_r8 := 1
@@ -102,7 +102,7 @@ $(eval $(call closure_extraction,closure_r8,closure_r8_slack))
 
 define closure_round
 $(CLOSURE_DESIGN)/$(1)/6_1_fill.odb: $(CLOSURE_DESIGN)/$(closure_start_$(1))/6_final.odb flow/scripts/eco.tcl \
-  flow/scripts/eco_tree.tcl \
+  $(if $(closure_tree_$(1)),flow/scripts/eco_tree.tcl) \
   $(call stamp,$(foreach corner,$(ECO_CORNERS),$(closure_spef_$(1))/$(corner).spef))
 	@mkdir -p $$(@D)
 	cp $(CLOSURE_DESIGN)/$(closure_start_$(1))/6_final.odb $$(@D)/5_eco_in.odb
