@@ -423,32 +423,40 @@ routed, and some of them then run round a bank. The rounds added, in the order t
      - 19.376
 
 *Power of the closure database.* By group (``make power-groups`` on the closure database, from the power check of
-that last run, against release 1.2's base from the same script):
+that last run, against release 1.2's base from the same script; the one-go build's column is from its full sign-off,
+described below):
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - 1.2 base (mW)
-     - 2.0 closure (mW)
+     - 2.0 closure, staged (mW)
+     - 2.0 closure, one-go build (mW)
    * - clock tree (gates included)
      - 15.143
      - 4.811
+     - 4.920
    * - flops
      - 11.338
      - 4.079
+     - 4.075
    * - SRAMs
      - 10.996
+     - 8.969
      - 8.969
    * - logic
      - 0.720
      - 0.590
+     - 0.592
    * - other buffers and inverters
      - 0.975
      - 0.927
+     - 0.916
    * - total
      - 39.173
      - 19.376
+     - 19.473
 
 The tree fell by more than the plan's 6.1 mW for sizing and its share of the gates, because the leaves at
 ``buf_4`` and the gated branches that stop between loads both count there. The SRAMs saved 2.0 mW, as predicted for
@@ -465,3 +473,100 @@ eco115_r1``) moved 6 of 669 cells on failing paths, and its setup repair stopped
 its own estimate with ``GRT-0703`` (no routed segment at a pin). Its fallback to sizing alone stopped on the same
 error after 797 iterations, and so did a trial that also routed repair_design's nets globally before setup repair,
 so that round has no database yet.
+
+*Tree round and trim round.* Two rounds follow the seven (``ECO_TREE`` in flow/scripts/eco.tcl, steps in
+flow/scripts/eco_tree.tcl), since after the seventh the project's clock check read 3.108 ns of insertion and
+1.241 ns of skew: the write branch behind its skew cells, two of its registers at 3.09 and 3.11 ns. The eighth round (the tree round) removes every leaf skew cell (53) and the far-register
+buffers that drive only another one, moves clock buffers that stand across an SRAM from their driver back beside
+it (2), gives launch-critical registers (less than 0.493 ns of setup slack on what they launch, the 115 MHz
+revision's 0.393 ns less period and 0.1 ns) an earlier clock from higher up their own branch, no earlier than the
+tree's earliest register (13 of 24), and steps down the pad ahead of one gate whose registers launch such paths. Its
+setup repair removes no buffer, since a removal while the global router works incrementally stops the session
+(``GRT-0703``). The ninth round (the trim round, the closure database) works on the eighth's extraction: three early
+delays a step down, two far-register buffers of the write branch fed from its gate's first net, the write gate's
+skew cell down from ``dlygate4sd2`` to ``dlygate4sd1``, and a delay cell or a larger pad ahead of 29 gates whose
+registers capture paths with less than 0.493 ns, each within a ceiling of the earliest register plus 0.55 ns.
+
+*The closure in one make run.* A clean build of the flow of 155184a (``make place backend eco`` from an empty
+``build/`` on 8 pinned threads, 20:37 to 23:56 on 2026-12-26) built the base and all nine rounds in one go. The base
+reproduced the earlier base's sign-off figures exactly (setup -2.696 ns, hold -0.598 ns). The rounds did not
+reproduce the staged ones, since every round now runs the whole script, steps of later rounds included:
+
+.. list-table:: Sign-off's slack check after each round of the one-go build (``--only slack``)
+   :header-rows: 1
+
+   * - Round
+     - Setup (ns)
+     - Hold (ns)
+     - Round's time (min)
+   * - base
+     - -2.696
+     - -0.598
+     - 62 to GDS
+   * - 1
+     - -1.084 (33 endpoints)
+     - -0.042
+     - 26
+   * - 2
+     - -0.381 (2)
+     - +0.071
+     - 26
+   * - 3
+     - +0.064
+     - -0.087 (2, ring write data)
+     - 9
+   * - 4 to 7
+     - +0.064
+     - +0.071
+     - 9 to 10 each
+   * - 8 (tree)
+     - +0.066
+     - +0.028
+     - 11
+   * - 9 (trim, closure)
+     - +0.272 (full sign-off)
+     - +0.078
+     - 12
+
+In rounds 4 to 7 setup repair stopped at once on ``RSZ-0074`` (a global route that reaches 2 of a net's 8 pins),
+and the sizing that follows found nothing more: round 4 repaired round 3's two hold misses, and rounds 5 to 7
+changed no figure. They cost about 33 minutes of a clean run and are kept so that the chain stays the one that was
+measured. Sign-off's full run on the closure database (``signoff run signoff/elaenia_aoi.toml --record``) ended in
+``SIGNOFF PASS elaenia_aoi: 30 passed`` with setup +0.272 ns, hold +0.078 ns and 19.473 mW; the trim round's capture
+delays account for the rise from +0.066 ns.
+
+.. list-table:: The project's clock check on the one-go build's rounds, slow corner, each with its extraction
+   :header-rows: 1
+
+   * - Database
+     - Earliest register (ns)
+     - Mean (ns)
+     - Insertion (ns)
+     - Skew (ns)
+   * - round 6 (as round 7)
+     - 1.867
+     - 2.103
+     - 3.108
+     - 1.241
+   * - round 8 (tree)
+     - 1.867
+     - 2.100
+     - 2.634
+     - 0.767
+   * - round 9 (closure)
+     - 1.870
+     - 2.133
+     - 2.532
+     - 0.662
+
+The closure's tree meets the 2.7 ns insertion limit and misses the 0.6 ns skew limit by 62 ps. Its latest registers
+are the labeler's write branch (60 registers after 2.4 ns, up to 2.532 ns), which stays late for the setup of the
+commit paths that it captures, and 25 slot registers behind the capture delays; its earliest are csr's counters,
+def_tx's tile and FIFO banks and tile_seq's queue (1.87 to 1.95 ns). At 115 MHz the closure database reads
+-0.123 ns of setup with 18 endpoints short (``make eco115-timing``), against -0.346 ns and 201 for the staged
+closure, since the tree round clocks the commit registers earlier. The two 115 MHz rounds from it (``make eco115``)
+read -0.809 ns after round 1 and -0.728 ns after round 2 (45 endpoints, ``commit_end`` to ``blob_write_data``):
+round 1's setup repair strung 5 rebuffer chains of 46 cells (the longest 24) on the commit paths, and round 2
+removes only the chains that its own repair builds, so about 25 of round 1's rebuffer cells stand in series on the
+worst path (2.9 ns of the path's delay). The rounds changed 0.64% of the closure's cells at most, and the round-2
+database passes every other check of its full sign-off.

@@ -27,44 +27,47 @@ needs, and the spare fabric placed by the flow ahead of the tree. The plan and i
 
 ## Release 2.0: targets and results so far
 
-Release 2.0 has a routed and closed base at 110 MHz, signed off in a staged run, but no clean `make signoff`, no
-release run and no 115 MHz revision yet, so release 2.0 is not signed off. Each figure names its run and the
-commit of its sources.
+Release 2.0 has a base at 110 MHz that passes sign-off, built in one make run from an empty `build/` of the flow of
+155184a: placement, the tree, routing and the nine closure rounds (`make place backend eco`, 20:37 to 23:56 on
+2026-12-26), then its full sign-off. There is no clean `make signoff` of a release commit and no release run yet,
+the clock tree misses the skew limit by 62 ps, and the 115 MHz revision does not yet meet setup, so release 2.0 is
+not signed off. Each figure names its run; "the one-go build" is the run above.
 
 | Target | Specification | Base 2.0 at 110 MHz | Run |
 |---|---|---|---|
-| Function | specification revision 1.2, locked testbench unchanged | bench 15 of 15 (12 runs, 4 mask runs, 5 runs of the held flag), `bench_tile_cycles=160`; coverage 99.5% lines, 97.7% branches; mutants 26 of 30 (86.7%, bar 85%) and 19 of 20 in control | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of 3f492e2 |
-| Register names | every 1.2 name kept, type changes reported once per bank | 6,073 kept, 3,082 flops in 48 banks without their enable, 25 added | `make registers-r12`, 1ed5c60 |
-| Size | about 32,000 cells, ceiling 64,000 | 36,637 logic cells, 6,098 flops, 139 clock gates (133 new) | synthesis of 3f492e2 |
-| Power | at most 33.29 mW (110 MHz) and 34.82 mW (115 MHz) on the workload | **19.376 mW** on the closure database (routed base 19.337 mW), against 39.17 mW for release 1.2; 115 MHz not built | `signoff run --only slack,electrical,clocks,power` on the closure database of 1ed5c60's flow |
-| Core clock | 110 MHz, slow corner | setup +0.049 ns, hold +0.088 ns at sign-off after seven closure rounds, with useful skew on the labeler's write branch and seven slot leaves | same run |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS elaenia_aoi: 30 passed` on the closure database, a staged run and not the release run (runs/release.rst) | `signoff run signoff/elaenia_aoi.toml --record` on the closure database of 1ed5c60's flow |
-| Clock insertion, skew | at most 2.7 ns and 0.6 ns | **fail**: 3.183 ns and 1.284 ns (mean 2.120 ns); blob_table's capture branch reaches 3.03 ns and the write branch, with its skew cells, 3.18 ns | `make check-clock` on the closure database, extracted |
-| Spare flops | every register within 450 um of one | **fail**: 8 registers up to 465.8 um away (1.2: 438.9 um) | `make check-spare-distance` on the closure database |
+| Function | specification revision 1.2, locked testbench unchanged | bench 15 of 15 (12 runs, 4 mask runs, 5 runs of the held flag), `bench_tile_cycles=160`; coverage 99.5% lines, 97.7% branches; mutants 86.7% (bar 85%) and 95.0% in control; gate-level 24 of 24; faults 10 of 10 | full sign-off of the one-go build's closure database |
+| Register names | every 1.2 name kept, type changes reported once per bank | 6,073 kept, 3,082 flops in 48 banks with a new cell type, 25 added | `make registers-r12` in the one-go build |
+| Size | about 32,000 cells, ceiling 64,000 | 45,611 cells at synthesis (36,637 logic cells, 6,098 flops, 139 clock gates, 133 of them new) | same full sign-off |
+| Power | at most 33.29 mW (110 MHz) and 34.82 mW (115 MHz) on the workload | **19.473 mW** at 110 MHz (clock tree 4.920, flops 4.075, SRAMs 8.969, logic 0.592, other buffers 0.916), against 39.17 mW for release 1.2; 115 MHz in the row below | same full sign-off; `make power-groups` |
+| Core clock | 110 MHz, slow corner | setup **+0.272 ns**, hold +0.078 ns | same full sign-off |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS elaenia_aoi: 30 passed` (frozen, rebuilt, levels and record not applicable), DRC and LVS included; not the release run | `signoff run signoff/elaenia_aoi.toml --record` on the closure database |
+| Clock insertion, skew | at most 2.7 ns and 0.6 ns | insertion 2.532 ns; skew **fail**: 0.662 ns (earliest register 1.870 ns, mean 2.133 ns), the labeler's write branch latest | `make check-clock` on the closure database with sign-off's extraction |
+| Spare flops | every register within 450 um of one | **fail**: 8 registers up to 465.8 um away (1.2: 438.9 um) | `make check-spare-distance`, closure database |
 | Scan shift, reset, trunk rule | every working register on a chain; outputs known after reset; trunk ruled | 8 chains, 6,098 flops and 32 spare flops off the chains; reset pass (10 outputs); 8 trunk nets with their rule | `make check-scan check-reset-x check-trunk-rule`, closure database |
-| Outline, SRAMs, pins | those of 1.2 | die 2485.92 x 1553.58 um, SRAMs at 1.2's places, 47.0% at the floorplan; floorplan check passes | `make check-floorplan`, 1ed5c60 |
-| Views against 1.2 | pin order equal, LEF abstract equal but for antenna figures | pin order equal; abstract **differs**: its obstruction on each layer ends at x = 2483.665 um where 1.2's ends at 2484.145 um (inside 1.2's), all else equal | `make views-release-1.2 REVISION_VARIANTS=closure`, 2428514 |
-| 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | not built; the closure database reads -0.346 ns at 115 MHz with 201 endpoints short, and a first round (`make eco115_r1`) stopped in setup repair with `GRT-0703` at -0.172 ns by its own estimate | `make eco115-timing` on the closure database, 21efcba |
-| Metal-change rehearsal | slack, frozen with base layers, antenna on a scratch copy of each 2.0 database | base: slack (+0.0488/+0.0882 ns, as before the change), frozen 7 of 7, antenna and routing pass; 9 spare cells, 28 changed nets routed in one run, the 8 ruled nets kept; 115 MHz not built | `make rehearsal_base signoff-rehearsal_base` on the closure database, 76e3280 |
+| Outline, SRAMs, pins | those of 1.2 | die 2485.92 x 1553.58 um, SRAMs at 1.2's places; floorplan check passes | `make check-floorplan`, 1ed5c60 |
+| Views against 1.2 | pin order equal, LEF abstract equal but for antenna figures | pin order equal; abstract equal to 1.2's but for antenna figures (`ABSTRACT PASS`), its obstruction now set to 1.2's rectangle once the written one is seen inside it; 115 MHz views not built | `make views views-selftest views-release-1.2 REVISION_VARIANTS=closure` on the closure database |
+| 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | **fail**: the closure database itself reads -0.123 ns at 115 MHz (18 endpoints); after two ECO rounds, setup -0.728 ns (45 endpoints, commit_end to blob_write_data), hold met, every other check of the run passes (frozen 6 of 6); cause: a serial chain of about 25 `rebuffer` cells on that path from before round 2, which round 2 does not remove, since it removes only the chains that its own repair builds | `make eco115`, then `signoff run signoff/elaenia_aoi_eco.toml --record` on round 2; `make eco115-timing` on the closure database |
+| Metal-change rehearsal | slack, frozen with base layers, antenna on a scratch copy of each 2.0 database | REHEARSAL_ROW | REHEARSAL_RUN |
 
-The layout of the 2.0 closure database from 1ed5c60's flow is in [runs/routed_2.0.png](runs/routed_2.0.png). Release
-1.2's figures are in runs/release.rst, and the table of every run is in runs/README.rst.
+The layout of the closure database is in [runs/routed_2.0.png](runs/routed_2.0.png). Release 1.2's figures are in
+runs/release.rst, and the table of every run is in runs/README.rst.
 
 ## Open
 
-- Release 2.0 is not signed off: the 115 MHz ECO rounds (the first round stops in setup repair with `GRT-0703`,
-  also with sizing alone), the 115 MHz rehearsal and views, and one clean `make signoff` with both `--release` runs
-  are still to run. The base and its closure were built in staged runs: the closure rounds were added one at a time,
-  each from a copy of the round before and with the ECO script as it then stood, so a clean run of the committed
-  flow has not yet built them in one go.
-- The clock tree misses the specification's insertion and skew (3.183 ns and 1.284 ns against 2.7 and 0.6).
-  blob_table's capture gate stands north of blob bank A with its registers in the channel, and its branch is the
-  latest even without skew (3.03 ns); the closure ECO's delay cells on the labeler's write branch, which close
-  setup there, take it to 3.18 ns. The tree itself needs rework (the capture gate's branch from an earlier buffer,
-  and the labeler's deepest path) before the skew cells can go.
+- Release 2.0 is not signed off: the 115 MHz revision misses setup, the tree misses its skew limit, and one clean
+  `make signoff` of a release commit with both `--release` runs is still to run. The one-go build took 3 hours
+  19 minutes to the closure database; with both full sign-offs, the 115 MHz rounds, the rehearsals and the views, a
+  clean `make signoff` is estimated at about six hours, so it needs the two revisions' stages run side by side.
+- 115 MHz: the closure database reads -0.123 ns (18 endpoints), but the ECO rounds make it worse (-0.728 ns after
+  round 2). Round 1's setup repair strings rebuffer chains (5 chains of 46 cells, the longest 24) on the labeler's
+  commit paths, which read -0.809 ns once routed; round 2 removes only the chains that its own repair builds, so
+  round 1's stay on the worst path. The 115 MHz rehearsal and views wait for a passing revision.
+- The clock tree meets its insertion limit (2.532 ns) and misses skew by 62 ps (0.662 ns against 0.6): the labeler's
+  write branch stays late for the setup of the commit paths that it captures, and csr's counters, def_tx's banks and
+  tile_seq's queue are the earliest (1.870 ns).
+- Closure rounds 5 to 7 changed nothing in the one-go build (setup repair stops at once on `RSZ-0074`, a global
+  route that reaches 2 of a net's 8 pins), and cost about 33 minutes of it.
 - Spare flops: 8 registers lie up to 465.8 um from a spare flop, over the 450 um limit; the spare sites are 1.2's.
-- The abstract writer sets the obstruction from the layout's extent, so 2.0's ends 0.48 um short of 1.2's on the
-  east side and the abstract comparison with 1.2 fails, though the obstruction lies inside 1.2's.
 - Gates' enables and placement: many nets run round an SRAM (215 nets detour in the tree database, 116 in 1.0's),
   since the placer does not see the SRAMs as routing obstacles. The global route holds no reserve on Metal3.
 - The ring's `window_known` marks window bits 39:36 known while 2.0 reads only the banks that the first 36 bits
