@@ -515,3 +515,24 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - -
      - 19.376 mW
      - power.rst
+   * - 2.0 one-go build: base and nine closure rounds from an empty build/
+     - 155184a (flow)
+     - ``make place backend eco`` in 3 h 19 min; full ``signoff run --record`` on the closure database:
+       ``SIGNOFF PASS elaenia_aoi: 30 passed``; clock check 2.532 ns insertion, 0.662 ns skew (fail)
+     - +0.272
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 19.473 mW
+     - power.rst, release.rst
+   * - 2.0 at 115 MHz, two ECO rounds from the one-go closure
+     - 155184a
+     - ``make eco115``; round 1 -0.809 ns by its slack check, round 2 -0.728 ns (45 endpoints) at its full sign-off
+     - -0.728
+     - -8.615
+     - hold met
+     - -
+     - -
+     - -
+     - power.rst, release.rst

@@ -8,6 +8,35 @@ Release 2.0 has no release commit yet. Its plan, the analysis of 1.2 that chose 
 are in runs/power.rst. Its ``make signoff`` builds 2.0 only, and the earlier releases are rebuilt from their own
 commits.
 
+One-go build and sign-off of the 2.0 base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a new machine, with an empty ``build/`` under ``/var/cache``, ``make place``, ``make backend`` and ``make eco``
+of the flow of 155184a built the base and the nine closure rounds in one go on 8 pinned threads, from 20:37 to 23:56
+on 2026-12-26 (synthesis and placement 15 minutes, tree, routing and GDS 47, the rounds 2 hours 17; each round's
+figures and time are in runs/power.rst). Then, from 23:59 to 01:00, ``signoff run signoff/elaenia_aoi.toml --record
+-j 7`` on the closure database:
+
+- ``SIGNOFF PASS elaenia_aoi: 30 passed; not applicable: frozen, rebuilt, levels, record``;
+- setup +0.2722 ns and hold +0.0780 ns over every mode and corner, 37,550 timed endpoints;
+- power 19.473 mW on the workload (goal at most 33.29 mW); DRC (54 minutes on 7 cores), LVS, antenna, IR drop and
+  equivalence pass; faults 10 of 10 (13 more are planted only at a release); mutants 86.7%, coverage 99.5% lines
+  and 97.7% branches.
+
+The project's own scripts on the closure database: scan shift passes (8 chains, 6,098 flops, 32 spare flops off the
+chains), four-state reset passes, the trunk rule passes (8 nets) with its selftest, the clock check fails on skew
+(insertion 2.532 ns, skew 0.662 ns against 2.7 and 0.6 ns) and the spare distance fails (465.8 um against 450 um).
+The views (``make views views-selftest views-release-1.2 REVISION_VARIANTS=closure``) pass: ``PIN ORDER PASS:
+closure equals release 1.2`` and ``ABSTRACT PASS`` against 1.2's digest. The rehearsal (``make rehearsal_base
+signoff-rehearsal_base``) changed the ID's minor revision on 8 spare gates and joined ``spare_c02_flop`` to a leaf of
+the ungated tree, the core reset and a scan chain, routed its 28 changed nets in one router run with the 8 ruled
+nets kept, and passed slack (+0.2722/+0.0780 ns), frozen with base layers (7 of 7), antenna and routing.
+
+The 115 MHz revision from this closure (``make eco115``, two rounds, 00:01 to 00:46) does not pass:
+``signoff run signoff/elaenia_aoi_eco.toml --record`` on round 2 fails slack at -0.728 ns (45 endpoints) while
+every other check that had ended by the time of this record passed (frozen 6 of 6 among them). The cause is in
+runs/power.rst. This is not the release run.
+
 Staged sign-off of the 2.0 base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -47,7 +47,7 @@ not signed off. Each figure names its run; "the one-go build" is the run above.
 | Outline, SRAMs, pins | those of 1.2 | die 2485.92 x 1553.58 um, SRAMs at 1.2's places; floorplan check passes | `make check-floorplan`, 1ed5c60 |
 | Views against 1.2 | pin order equal, LEF abstract equal but for antenna figures | pin order equal; abstract equal to 1.2's but for antenna figures (`ABSTRACT PASS`), its obstruction now set to 1.2's rectangle once the written one is seen inside it; 115 MHz views not built | `make views views-selftest views-release-1.2 REVISION_VARIANTS=closure` on the closure database |
 | 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | **fail**: the closure database itself reads -0.123 ns at 115 MHz (18 endpoints); after two ECO rounds, setup -0.728 ns (45 endpoints, commit_end to blob_write_data), hold met, every other check of the run passes (frozen 6 of 6); cause: a serial chain of about 25 `rebuffer` cells on that path from before round 2, which round 2 does not remove, since it removes only the chains that its own repair builds | `make eco115`, then `signoff run signoff/elaenia_aoi_eco.toml --record` on round 2; `make eco115-timing` on the closure database |
-| Metal-change rehearsal | slack, frozen with base layers, antenna on a scratch copy of each 2.0 database | REHEARSAL_ROW | REHEARSAL_RUN |
+| Metal-change rehearsal | slack, frozen with base layers, antenna on a scratch copy of each 2.0 database | base: slack (+0.2722/+0.0780 ns, as before the change), frozen 7 of 7, antenna and routing pass; 8 spare gates and one spare flop, the flop on a leaf 378 um away whose path to `clk` passes no gate, joined to the core reset and a scan chain, 28 changed nets routed in one router run, the 8 ruled nets kept; 115 MHz not run, since that revision does not pass | `make rehearsal_base signoff-rehearsal_base` on the closure database |
 
 The layout of the closure database is in [runs/routed_2.0.png](runs/routed_2.0.png). Release 1.2's figures are in
 runs/release.rst, and the table of every run is in runs/README.rst.
