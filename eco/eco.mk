@@ -14,7 +14,7 @@ ECO115_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 eco115_start_eco115_r1 := closure
 eco115_spef_eco115_r1 := build/signoff/full/parasitics
 eco115_start_eco115_r2 := eco115_r1
-# Round 2 removes the rebuffer chains that its repair builds (eco/eco115.tcl, rebuffer chains).
+# Round 2 removes every rebuffer chain of its database, round 1's included (eco/eco115.tcl, rebuffer chains).
 eco115_chains_eco115_r2 := 1
 eco115_spef_eco115_r2 := build/signoff/eco115_r1_slack/parasitics
 

@@ -225,9 +225,10 @@ if {[catch {repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_pin_sw
 # rebuffer chains
 # Round 2 on 6bae2a0 ended with 41 new buffers in a row, each driving only the next, on one labeler
 # path (sign-off read -1.062 ns there where this session read the path as met). Where the round asks
-# for it (ECO115_REMOVE_CHAINS = 1), every run of three or more new rebuffer cells of that kind is
-# removed, and the resizer repairs the paths again by buffer removal, sizing and cloning, without
-# new buffers. Round 1 keeps its chains (4 chains of 29 cells, longest 10, on the closure database):
+# for it (ECO115_REMOVE_CHAINS = 1), every run of three or more rebuffer cells of that kind is
+# removed (the proc counts the cells that are not in 'before'; given an empty list, every rebuffer
+# cell of the database), and the resizer repairs the paths again by sizing and cloning, without new
+# buffers. Round 1 keeps its chains (4 chains of 29 cells, longest 10, on the closure database):
 # with them removed, round 2's resizer stopped at once on the round-1 database (RSZ-0074, a global
 # route of a round-1 buffer's net that reached one of its two loads), also after a full global
 # route and with that net set dont_touch (runs/eco.rst).
@@ -280,7 +281,10 @@ proc rebuffer_chains {before} {
   return $chains
 }
 
-set chains [rebuffer_chains $before]
+# Every rebuffer chain of the database counts, those of the rounds before included: with only the round's own,
+# round 2 left round 1's chains in place, and about 25 of their cells stood in series on the worst path (-0.728 ns
+# at sign-off; with all chains removed, -0.543 ns by the slack check).
+set chains [rebuffer_chains {}]
 set names [concat {*}$chains]
 utl::info FLW 944 "[llength $chains] rebuffer chains of [llength $names] cells, longest\
   [tcl::mathfunc::max 0 {*}[lmap chain $chains {llength $chain}]]."
@@ -290,7 +294,7 @@ if {$::env(ECO115_REMOVE_CHAINS) && [llength $names]} {
   remove_buffers {*}$names
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_buffer_removal -verbose
-  set left [concat {*}[rebuffer_chains $before]]
+  set left [concat {*}[rebuffer_chains {}]]
   if {[llength $left]} {
     error "[llength $left] cells still stand in rebuffer chains"
   }

@@ -15,21 +15,21 @@ elaenia_aoi,synth_cells,45611
 elaenia_aoi,timed_endpoints,37550
 elaenia_aoi,wire_length_um,2.96125e+06
 elaenia_aoi_eco,bench_tile_cycles,160
-elaenia_aoi_eco,cell_area_um2,901414
+elaenia_aoi_eco,cell_area_um2,858273
 elaenia_aoi_eco,core_area_um2,3.77483e+06
 elaenia_aoi_eco,die_area_um2,3.86208e+06
 elaenia_aoi_eco,die_aspect,1.60012
-elaenia_aoi_eco,disturbed_share,0.011311
-elaenia_aoi_eco,excepted_endpoints,8
+elaenia_aoi_eco,disturbed_share,0.00923389
+elaenia_aoi_eco,excepted_endpoints,16
 elaenia_aoi_eco,exceptions,5
-elaenia_aoi_eco,hold_slack_ns,0.066108
+elaenia_aoi_eco,hold_slack_ns,0.083655
 elaenia_aoi_eco,max_delays_ns,8.6957
 elaenia_aoi_eco,period_ns,8.6957
-elaenia_aoi_eco,power_mw,40.8117
-elaenia_aoi_eco,setup_slack_ns,0.01501
-elaenia_aoi_eco,synth_cells,91163
-elaenia_aoi_eco,timed_endpoints,37016
-elaenia_aoi_eco,wire_length_um,2.99132e+06
+elaenia_aoi_eco,power_mw,20.3604
+elaenia_aoi_eco,setup_slack_ns,-0.727894
+elaenia_aoi_eco,synth_cells,45611
+elaenia_aoi_eco,timed_endpoints,37550
+elaenia_aoi_eco,wire_length_um,2.9653e+06
 elaenia_aoi_eco_r11,bench_tile_cycles,160
 elaenia_aoi_eco_r11,cell_area_um2,903533
 elaenia_aoi_eco_r11,core_area_um2,3.77483e+06
