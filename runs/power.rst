@@ -569,4 +569,7 @@ read -0.809 ns after round 1 and -0.728 ns after round 2 (45 endpoints, ``commit
 round 1's setup repair strung 5 rebuffer chains of 46 cells (the longest 24) on the commit paths, and round 2
 removes only the chains that its own repair builds, so about 25 of round 1's rebuffer cells stand in series on the
 worst path (2.9 ns of the path's delay). The rounds changed 0.64% of the closure's cells at most, and the round-2
-database passes every other check of its full sign-off.
+database passes every other check of its full sign-off. Round 2 now removes every rebuffer chain of its database (571fee0): from the same round-1
+database and extraction it removed 12 chains of 99 cells (0.73% of the closure's cells changed) and read -0.543 ns
+with 33 endpoints short by sign-off's slack check (TNS -2.824 ns against -8.615 ns); that database has had no full
+sign-off.

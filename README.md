@@ -46,7 +46,7 @@ not signed off. Each figure names its run; "the one-go build" is the run above.
 | Scan shift, reset, trunk rule | every working register on a chain; outputs known after reset; trunk ruled | 8 chains, 6,098 flops and 32 spare flops off the chains; reset pass (10 outputs); 8 trunk nets with their rule | `make check-scan check-reset-x check-trunk-rule`, closure database |
 | Outline, SRAMs, pins | those of 1.2 | die 2485.92 x 1553.58 um, SRAMs at 1.2's places; floorplan check passes | `make check-floorplan`, 1ed5c60 |
 | Views against 1.2 | pin order equal, LEF abstract equal but for antenna figures | pin order equal; abstract equal to 1.2's but for antenna figures (`ABSTRACT PASS`), its obstruction now set to 1.2's rectangle once the written one is seen inside it; 115 MHz views not built | `make views views-selftest views-release-1.2 REVISION_VARIANTS=closure` on the closure database |
-| 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | **fail**: the closure database itself reads -0.123 ns at 115 MHz (18 endpoints); after two ECO rounds, setup -0.728 ns (45 endpoints, commit_end to blob_write_data), hold met, every other check of the run passes (frozen 6 of 6); cause: a serial chain of about 25 `rebuffer` cells on that path from before round 2, which round 2 does not remove, since it removes only the chains that its own repair builds | `make eco115`, then `signoff run signoff/elaenia_aoi_eco.toml --record` on round 2; `make eco115-timing` on the closure database |
+| 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | **fail**: the closure database itself reads -0.123 ns at 115 MHz (18 endpoints). Two ECO rounds with round 2 removing only its own rebuffer chains: setup -0.728 ns (45 endpoints, commit_end to blob_write_data), every other check passing (30 passed, 20.36 mW, disturbed share 0.92%); about 25 of round 1's rebuffer cells stood in series on the worst path. Round 2 as now committed, removing every chain (0.73% of cells changed): -0.543 ns (33 endpoints) by the slack check | `make eco115`, then `signoff run signoff/elaenia_aoi_eco.toml --record` on round 2; the committed round 2 staged from the same round 1 on 571fee0, `signoff run --only slack`; `make eco115-timing` on the closure database |
 | Metal-change rehearsal | slack, frozen with base layers, antenna on a scratch copy of each 2.0 database | base: slack (+0.2722/+0.0780 ns, as before the change), frozen 7 of 7, antenna and routing pass; 8 spare gates and one spare flop, the flop on a leaf 378 um away whose path to `clk` passes no gate, joined to the core reset and a scan chain, 28 changed nets routed in one router run, the 8 ruled nets kept; 115 MHz not run, since that revision does not pass | `make rehearsal_base signoff-rehearsal_base` on the closure database |
 
 The layout of the closure database is in [runs/routed_2.0.png](runs/routed_2.0.png). Release 1.2's figures are in
@@ -58,10 +58,13 @@ runs/release.rst, and the table of every run is in runs/README.rst.
   `make signoff` of a release commit with both `--release` runs is still to run. The one-go build took 3 hours
   19 minutes to the closure database; with both full sign-offs, the 115 MHz rounds, the rehearsals and the views, a
   clean `make signoff` is estimated at about six hours, so it needs the two revisions' stages run side by side.
-- 115 MHz: the closure database reads -0.123 ns (18 endpoints), but the ECO rounds make it worse (-0.728 ns after
-  round 2). Round 1's setup repair strings rebuffer chains (5 chains of 46 cells, the longest 24) on the labeler's
-  commit paths, which read -0.809 ns once routed; round 2 removes only the chains that its own repair builds, so
-  round 1's stay on the worst path. The 115 MHz rehearsal and views wait for a passing revision.
+- 115 MHz: the closure database reads -0.123 ns (18 endpoints), but the ECO rounds make it worse. Round 1's setup
+  repair strings rebuffer chains (5 chains of 46 cells, the longest 24) on the labeler's commit paths, which read
+  -0.809 ns once routed; round 2 removed only its own chains and read -0.728 ns at its full sign-off. Round 2 now
+  removes every chain and reads -0.543 ns (33 endpoints, from tail_discard and commit_end to blob_write_data) by the
+  slack check in a staged run; that round has had no full sign-off. Setup repair that adds buffers on these paths
+  loses at routing what it gains by estimate, so a round that repairs by sizing alone from the closure database is
+  the next step. The 115 MHz rehearsal and views wait for a passing revision.
 - The clock tree meets its insertion limit (2.532 ns) and misses skew by 62 ps (0.662 ns against 0.6): the labeler's
   write branch stays late for the setup of the commit paths that it captures, and csr's counters, def_tx's banks and
   tile_seq's queue are the earliest (1.870 ns).
