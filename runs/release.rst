@@ -50,7 +50,7 @@ round from copies of the round before, and ``signoff run signoff/elaenia_aoi.tom
 - power 19.376 mW on the workload (goal at most 33.29 mW), DRC, LVS, antenna, IR drop and equivalence pass;
 - faults 10 of 10 (13 more are planted only at a release), mutants and coverage as in the README.
 
-This is not the release run. No clean ``make signoff`` has built the seven closure rounds in one go, no ``--release``
+This is not the release run. At the time of this staged run no make run had built the closure rounds in one go (see the one-go build above), no ``--release``
 run has been made, and the 115 MHz revision, the rehearsal on 2.0 databases and the views are still to run. The
 project's own clock check fails on this database (3.183 ns of insertion and 1.284 ns of skew against 2.7 and
 0.6 ns), as does the spare distance (465.8 um against 450 um); scan shift (8 chains, 6,098 flops, 32 spare flops off

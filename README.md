@@ -121,7 +121,7 @@ synthesis with the current one.
     make signoff
 
 builds release 2.0 from a clean checkout: placement, the tree with the spare fabric, routing and GDS, the closure ECO
-(seven rounds, each from sign-off's extraction of the one before) and its full sign-off, the 115 MHz ECO rounds and their sign-off, the project's own scripts on both revisions (scan
+(nine rounds, each from sign-off's extraction of the one before, the eighth and ninth for the tree) and its full sign-off, the 115 MHz ECO rounds and their sign-off, the project's own scripts on both revisions (scan
 shift with the spare flops listed, four-state reset, clock tree, distance to the spare flops, the trunk's rule), the
 register comparison with 1.2, the metal-change rehearsal on scratch copies of both databases (`make rehearsal`), the
 views of both revisions held to 1.2's pins and abstract, and power by group. It fails unless both revisions end in
