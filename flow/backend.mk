@@ -6,9 +6,9 @@
 # limit of 8 binds the clock too, so leaf clusters hold at most 8 sinks. Trunk buffers stand 700 um
 # apart, which the Metal4 and Metal5 wire model favours over the shorter spans that suit the lower layers.
 # spare fabric
-# Release 1.2's cluster list, placed by cts_trunk.tcl ahead of the trunk
+# The cluster list of the 2.0 placed database (make spares-fabric), placed by cts_trunk.tcl ahead of the trunk
 export SPARES_CLUSTERS = $(PROJECT_ROOT)/eco/spares/clusters.tsv
-export SPARES_CLUSTER_COUNT = 32
+export SPARES_CLUSTER_COUNT = 33
 
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_trunk.tcl
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16

@@ -48,7 +48,7 @@ $(FLOW_REPORTS)/backend_stage_times.txt: $(FLOW_RESULTS)/6_final.gds
 # Repair with sign-off's extraction on a copy of the routed database, in a variant of its own, then the flow's own
 # final report and GDS. Repair places new nets by estimate, and some of them run round an SRAM once routed, so a
 # later round repairs the one before from sign-off's extraction of it.
-CLOSURE_ROUNDS := closure_r1 closure_r2 closure_r3 closure_r4 closure_r5 closure_r6 closure_r7 closure_r8 closure
+CLOSURE_ROUNDS := closure_r1 closure_r2 closure_r3 closure_r4 closure_r5 closure_r6 closure
 closure_start_closure_r1 := base
 closure_spef_closure_r1 := build/signoff/base/parasitics
 closure_start_closure_r2 := closure_r1
@@ -57,19 +57,20 @@ closure_start_closure_r3 := closure_r2
 closure_spef_closure_r3 := build/signoff/closure_r2_slack/parasitics
 closure_start_closure_r4 := closure_r3
 closure_spef_closure_r4 := build/signoff/closure_r3_slack/parasitics
+# The fifth round is the tree round (flow/scripts/eco_tree.tcl), and the two after it trim the tree's late branches
+# and add no delay cell to it (ECO_TREE in flow/scripts/eco.tcl). The first four do not read eco_tree.tcl and do not
+# depend on it. In the one-go build of 155184a, rounds 5 to 7 of the seven before the tree round changed nothing
+# (setup repair stopped at once on RSZ-0074 and sizing found no move), and the one trim round left the labeler's
+# write branch 0.13 ns later than its estimate (skew 0.662 ns against 0.6): the second trim round starts from
+# sign-off's extraction of the first.
 closure_start_closure_r5 := closure_r4
 closure_spef_closure_r5 := build/signoff/closure_r4_slack/parasitics
+closure_tree_closure_r5 := 1
 closure_start_closure_r6 := closure_r5
 closure_spef_closure_r6 := build/signoff/closure_r5_slack/parasitics
-closure_start_closure_r7 := closure_r6
-closure_spef_closure_r7 := build/signoff/closure_r6_slack/parasitics
-# The eighth round is the tree round (flow/scripts/eco_tree.tcl), and the rounds after it add no delay cell to the
-# tree (ECO_TREE in flow/scripts/eco.tcl). The first seven do not read eco_tree.tcl and do not depend on it.
-closure_start_closure_r8 := closure_r7
-closure_spef_closure_r8 := build/signoff/closure_r7_slack/parasitics
-closure_tree_closure_r8 := 1
-closure_start_closure := closure_r8
-closure_spef_closure := build/signoff/closure_r8_slack/parasitics
+closure_tree_closure_r6 := 2
+closure_start_closure := closure_r6
+closure_spef_closure := build/signoff/closure_r6_slack/parasitics
 closure_tree_closure := 2
 ECO_VARIANT := closure
 CLOSURE_DESIGN := $(FLOW_WORK)/results/ihp-sg13g2/elaenia_aoi
@@ -97,8 +98,6 @@ $(eval $(call closure_extraction,closure_r3,closure_r3_slack))
 $(eval $(call closure_extraction,closure_r4,closure_r4_slack))
 $(eval $(call closure_extraction,closure_r5,closure_r5_slack))
 $(eval $(call closure_extraction,closure_r6,closure_r6_slack))
-$(eval $(call closure_extraction,closure_r7,closure_r7_slack))
-$(eval $(call closure_extraction,closure_r8,closure_r8_slack))
 
 define closure_round
 $(CLOSURE_DESIGN)/$(1)/6_1_fill.odb: $(CLOSURE_DESIGN)/$(closure_start_$(1))/6_final.odb flow/scripts/eco.tcl \
@@ -144,3 +143,30 @@ $(FLOW_REPORTS)/congestion.png: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CHECK)/3_plac
 	$(FLOW_PYTHON) scripts/congestion_map.py --guides $(FLOW_RESULTS)/route.guide --def $(FLOW_CHECK)/3_place.def \
 	  --lef $(SRAM_LEFS) --adjust Metal2=0.65 Metal3=0.0 Metal4=0.15 Metal5=0.0 \
 	  --png $@ --report $(FLOW_REPORTS)/congestion.txt
+
+# spare fabric
+# The cluster list is committed with its generator. This target surveys the placed database (placement's wire
+# estimate, the 115 MHz revision's flow constraints, so that the keep-outs cover the cells that are tight there) and
+# writes the list again into the build folder for comparison. The placed database holds no spare yet, so the list
+# does not depend on itself.
+SPARES_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SPARES_MACROS := $(shell $(FLOW_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['macros']))")
+SPARES_CLUSTER_COUNT := $(shell sed -n 's/^export SPARES_CLUSTER_COUNT = //p' flow/backend.mk)
+
+build/spares/survey_placed.tsv: $(FLOW_PLACED) eco/spares/survey.tcl eco/constraints/flow.sdc eco/constraints/func.sdc
+	@mkdir -p $(@D)
+	SURVEY_ODB=$(abspath $<) SURVEY_SDC=$(abspath eco/constraints/flow.sdc) ECO115_CONSTRAINTS=$(abspath eco/constraints) \
+	  SURVEY_SPEF_DIR=placement SURVEY_OUT=$(abspath $@) \
+	  SURVEY_SLOW_LIBERTY="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(foreach macro,$(SPARES_MACROS),$(SPARES_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)" \
+	  SURVEY_FAST_LIBERTY="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	  $(foreach macro,$(SPARES_MACROS),$(SPARES_KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)" \
+	  TMPDIR=/tmp taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -threads 4 -exit eco/spares/survey.tcl \
+	  > build/spares/survey_placed.log 2>&1
+
+.PHONY: spares-fabric
+spares-fabric: build/spares/survey_placed.tsv eco/spares/fabric.py
+	$(FLOW_PYTHON) eco/spares/fabric.py --survey $< --origin "the 2.0 placed database" \
+	  --sram-lef $(foreach macro,$(SPARES_MACROS),$(SPARES_KIT)/sg13g2_sram/lef/$(macro).lef) \
+	  --clusters $(SPARES_CLUSTER_COUNT) --halo 20 --pin-channel 60 --slack 0.1 --clearance 4 --out build/spares/clusters.tsv
+	diff eco/spares/clusters.tsv build/spares/clusters.tsv

@@ -1,5 +1,5 @@
-# Site survey of a routed database for the spare fabric: rows, macros, and every cell with its worst setup and
-# hold slack on sign-off's parasitics at the slow and fast corners
+# Site survey of a database for the spare fabric: rows, macros, and every cell with its worst setup and hold slack at
+# the slow and fast corners, on sign-off's parasitics of a routed database or on placement's estimate
 
 foreach name {SURVEY_ODB SURVEY_SDC SURVEY_SPEF_DIR SURVEY_SLOW_LIBERTY SURVEY_FAST_LIBERTY SURVEY_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -16,9 +16,17 @@ foreach liberty $::env(SURVEY_FAST_LIBERTY) {
 }
 read_db $::env(SURVEY_ODB)
 read_sdc $::env(SURVEY_SDC)
-set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(SURVEY_SPEF_DIR)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(SURVEY_SPEF_DIR)/fast_1p32V_m40C.spef
+# A placed database has no extraction: SURVEY_SPEF_DIR = placement estimates its wires from placement with the
+# platform's layer values, as the flow does.
+if {$::env(SURVEY_SPEF_DIR) eq "placement"} {
+  # The clocks stay ideal, since the tree is not built.
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  read_spef -corner slow $::env(SURVEY_SPEF_DIR)/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(SURVEY_SPEF_DIR)/fast_1p32V_m40C.spef
+}
 report_wns
 report_worst_slack -min
 

@@ -366,7 +366,7 @@ fix_clock_sinks
 buffer_macro_outputs
 
 # tree round
-# ECO_TREE is 0 in the rounds that build the closure up to its seventh, 1 in the tree round (eco_tree.tcl), and 2
+# ECO_TREE is 0 in the rounds that build the closure up to its fourth, 1 in the tree round (eco_tree.tcl), and 2
 # in the rounds after it, which add no delay cell to the tree.
 if {![info exists ::env(ECO_TREE)] || $::env(ECO_TREE) ni {0 1 2}} {
   error "ECO_TREE must be 0, 1 or 2"
