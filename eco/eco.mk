@@ -14,9 +14,13 @@ ECO115_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 eco115_start_eco115_r1 := closure
 eco115_spef_eco115_r1 := build/signoff/full/parasitics
 eco115_start_eco115_r2 := eco115_r1
-# Round 2 removes every rebuffer chain of its database, round 1's included (eco/eco115.tcl, rebuffer chains).
-eco115_chains_eco115_r2 := 1
 eco115_spef_eco115_r2 := build/signoff/eco115_r1_slack/parasitics
+# Both rounds are sizing rounds (eco/eco115.tcl, ECO115_SIZING): series buffers on failing paths go where their paths
+# gain, and cells are resized, with no buffer added. The one-go build's buffering rounds lost at sign-off what they
+# gained by estimate (-0.123 ns before round 1, -0.809 after it, -0.543 after a round 2 that removed every rebuffer
+# chain), while sizing alone read -0.084 ns there as the session had estimated.
+eco115_sizing_eco115_r1 := 1
+eco115_sizing_eco115_r2 := 1
 
 .PHONY: eco115 signoff-eco115 eco115-timing $(foreach round,$(ECO115_ROUNDS),$(round) signoff-$(round))
 
@@ -36,12 +40,13 @@ $(1): $(ECO115_DESIGN)/$(1)/6_final.gds
 # repair, legalization, rerouting of the changed nets and fill
 $(ECO115_DESIGN)/$(1)/6_1_fill.odb: $(ECO115_DESIGN)/$(eco115_start_$(1))/6_final.odb \
   $(call stamp,$(foreach corner,$(ECO115_CORNERS),$(eco115_spef_$(1))/$(corner).spef)) \
-  eco/eco115.tcl eco/constraints/flow.sdc eco/constraints/func.sdc
+  eco/eco115.tcl flow/scripts/series_buffers.tcl eco/constraints/flow.sdc eco/constraints/func.sdc
 	@mkdir -p $$(@D)
 	cp $(ECO115_DESIGN)/$(eco115_start_$(1))/6_final.odb $$(@D)/5_eco_in.odb
 	cp eco/constraints/flow.sdc $$(@D)/5_eco_in.sdc
 	rm -f $$@
-	ECO115_SPEF_DIR=$(abspath $(eco115_spef_$(1))) ECO115_REMOVE_CHAINS=$(or $(eco115_chains_$(1)),0) $(ECO115_ORFS) FLOW_VARIANT=$(1) \
+	ECO115_SPEF_DIR=$(abspath $(eco115_spef_$(1))) ECO115_REMOVE_CHAINS=$(or $(eco115_chains_$(1)),0) \
+	  ECO115_SIZING=$(or $(eco115_sizing_$(1)),0) $(ECO115_ORFS) FLOW_VARIANT=$(1) \
 	  run RUN_SCRIPT=$(abspath eco/eco115.tcl) RUN_LOG_NAME_STEM=5_eco115
 	test -f $$@
 

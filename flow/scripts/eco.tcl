@@ -611,6 +611,9 @@ set repair_options {}
 if {$::env(ECO_TREE) > 0} {
   lappend repair_options -skip_buffer_removal
 }
+# Series buffers on the paths under the margin go first where their paths gain (flow/scripts/series_buffers.tcl).
+source [file join [file dirname [info script]] series_buffers.tcl]
+series_buffers 0.30
 if {[catch {repair_timing -setup -setup_margin 0.30 -repair_tns 100 -skip_pin_swap {*}$repair_options -verbose} message]} {
   utl::warn FLW 941 "Setup repair stopped ($message); sizing only from here."
   repair_timing -setup -setup_margin 0.30 -repair_tns 100 -skip_pin_swap -sequence sizeup -verbose
