@@ -220,7 +220,7 @@ repair_design -slew_margin 20 -cap_margin 20
 # series buffers on failing paths (flow/scripts/series_buffers.tcl)
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow scripts series_buffers.tcl]
 if {$::env(ECO115_SIZING)} {
-  series_buffers 0.10
+  series_buffers 0.10 1
   report_tns
   report_wns
 }

@@ -11,6 +11,36 @@
 # A joined net whose pins' bounding box meets a macro would run round it once routed (write_info of the labeler,
 # 260 um across a bank of the blob table, took its global route over the SRAM and left 200 shorts with its supply
 # pins in the first trial), so such a buffer stays.
+# With walls set (the 115 MHz rounds), only a macro that stands across the straight way from the net's driver to the
+# new load counts, as a wall that spans the pair's box in one direction and meets it in the other, since a
+# route can pass a macro that leaves one side of the box free.
+proc series_wall {driver load} {
+  lassign [$driver getAvgXY] found_driver x0 y0
+  lassign [$load getAvgXY] found_load x1 y1
+  if {!$found_driver || !$found_load} {
+    return 1
+  }
+  set bx0 [expr {min($x0, $x1)}]
+  set bx1 [expr {max($x0, $x1)}]
+  set by0 [expr {min($y0, $y1)}]
+  set by1 [expr {max($y0, $y1)}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set mx0 [$box xMin]
+    set mx1 [$box xMax]
+    set my0 [$box yMin]
+    set my1 [$box yMax]
+    if {($mx0 <= $bx0 && $mx1 >= $bx1 && $my0 < $by1 && $my1 > $by0)
+        || ($my0 <= $by0 && $my1 >= $by1 && $mx0 < $bx1 && $mx1 > $bx0)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc series_crosses_macro {nets extra} {
   set xs {}
   set ys {}
@@ -51,7 +81,7 @@ proc series_crosses_macro {nets extra} {
 
 # A pass takes the buffers of the worst paths first, at most 200, since each removal costs an incremental global
 # route and a timing update.
-proc series_buffers_pass {margin} {
+proc series_buffers_pass {margin walls} {
   set block [ord::get_db_block]
   set candidates [dict create]
   set started [clock seconds]
@@ -115,7 +145,15 @@ proc series_buffers_pass {margin} {
       continue
     }
     set load [lindex $loads 0]
-    if {[series_crosses_macro [list [[$inst findITerm A] getNet]] [list $load]]} {
+    set input_net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$walls ? ($driver eq "" || [series_wall $driver $load])
+        : [series_crosses_macro [list $input_net] [list $load]]} {
       utl::info FLW 946 "$name kept: its joined net would cross a macro."
       incr crossing
       continue
@@ -149,9 +187,9 @@ proc series_buffers_pass {margin} {
   return $removed
 }
 
-proc series_buffers {margin} {
+proc series_buffers {margin {walls 0}} {
   for {set pass 0} {$pass < 3} {incr pass} {
-    if {[series_buffers_pass $margin] == 0} {
+    if {[series_buffers_pass $margin $walls] == 0} {
       break
     }
   }
