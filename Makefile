@@ -62,20 +62,34 @@ REVISIONS_20 := closure $(ECO115_LAST)
 checks_spef_closure := build/signoff/full/parasitics/slow_1p08V_125C.spef
 checks_spef_$(ECO115_LAST) := build/signoff/eco115/parasitics/slow_1p08V_125C.spef
 
-signoff: place backend eco signoff-full check-floorplan check-reset-x checks-selftest registers-r12 registers-selftest
-	$(MAKE) eco115
-	$(MAKE) signoff-eco115
-	$(foreach revision,$(REVISIONS_20),$(MAKE) check-scan check-clock check-spare-distance check-trunk-rule \
-	  CHECKS_VARIANT=$(revision) CHECKS_THREADS=8 SPARE_LIST=build/checks/spares/$(revision).txt \
-	  SPARE_DISTANCE_LIMIT=450 CLOCK_SPEF=$(abspath $(checks_spef_$(revision)))$(newline))
+# The two revisions' stages after the closure run side by side, each on cores of its own: the base's full sign-off,
+# its own scripts and its rehearsal on cores 0 to 6, and the 115 MHz rounds (from a slack-only extraction of the
+# closure database), their sign-off, own scripts and rehearsal on cores 7 to 14. Run one after the other they took
+# about 3 h 40 min after the closure; side by side they take the longer of the two, about 2 h.
+signoff: place backend eco check-floorplan check-reset-x checks-selftest registers-r12 registers-selftest
+	$(MAKE) -j2 signoff-side-closure signoff-side-$(ECO115_LAST)
 	$(MAKE) trunk-rule-selftest CHECKS_VARIANT=closure
-	$(MAKE) rehearsal
 	$(MAKE) views views-selftest views-release-1.2 REVISION_VARIANTS="$(REVISIONS_20)" VIEWS_CPUS=0-13
 	$(MAKE) power-groups POWER_VARIANT=closure POWER_SIGNOFF=build/signoff/full
 	$(MAKE) power-groups POWER_VARIANT=$(ECO115_LAST) POWER_SIGNOFF=build/signoff/eco115
 	@tail -qn1 build/signoff_full.log build/signoff_eco115.log $(foreach variant,$(REHEARSAL_VARIANTS),build/signoff_$(variant).log)
 	@test "$$(cat $(foreach variant,$(REHEARSAL_VARIANTS),build/signoff_$(variant).rc) | tr -d '\n')" = 00
 	@test "$$(tail -qn1 build/signoff_full.log build/signoff_eco115.log | grep -c '^SIGNOFF PASS')" = 2
+
+own_checks = $(MAKE) check-scan check-clock check-spare-distance check-trunk-rule CHECKS_VARIANT=$(1) CHECKS_THREADS=$(2) \
+  SPARE_LIST=build/checks/spares/$(1).txt SPARE_DISTANCE_LIMIT=450 CLOCK_SPEF=$(abspath $(checks_spef_$(1)))
+
+.PHONY: signoff-side-closure signoff-side-$(ECO115_LAST)
+signoff-side-closure:
+	$(MAKE) signoff-full SIGNOFF_FULL_CPUS=0-6 SIGNOFF_FULL_THREADS=7
+	taskset -c 0-6 $(call own_checks,closure,7)
+	$(MAKE) signoff-rehearsal_base
+
+signoff-side-$(ECO115_LAST):
+	$(MAKE) eco115 ECO115_CPUS=7-14 ECO115_THREADS=8
+	$(MAKE) signoff-eco115 ECO115_CPUS=7-14 ECO115_THREADS=8
+	taskset -c 7-14 $(call own_checks,$(ECO115_LAST),8)
+	$(MAKE) signoff-rehearsal_eco115
 
 # Earlier releases, each rebuilt from its release commit in a worktree under build/ by that commit's own make
 # signoff, its databases compared by SHA-1 with the lists under releases/

@@ -6,13 +6,14 @@ ECO115_DESIGN := $(FLOW_WORK)/results/ihp-sg13g2/elaenia_aoi
 
 # rounds
 # Each round starts from the database before it, with sign-off's parasitics of that database: round 1
-# from the closure database and the full sign-off's extraction, round 2 from round 1 and the
-# extraction of a slack-only sign-off run of it. The full sign-off of round 1 runs beside round 2.
+# from the closure database and a slack-only sign-off run's extraction of it (the same extraction as the full
+# sign-off's, which make signoff runs beside the rounds), round 2 from round 1 and the extraction of a slack-only
+# sign-off run of it.
 ECO115_ROUNDS := eco115_r1 eco115_r2
 ECO115_LAST := $(lastword $(ECO115_ROUNDS))
 ECO115_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 eco115_start_eco115_r1 := closure
-eco115_spef_eco115_r1 := build/signoff/full/parasitics
+eco115_spef_eco115_r1 := build/signoff/closure_slack/parasitics
 eco115_start_eco115_r2 := eco115_r1
 eco115_spef_eco115_r2 := build/signoff/eco115_r1_slack/parasitics
 # Both rounds are sizing rounds (eco/eco115.tcl, ECO115_SIZING): series buffers on failing paths go where their paths

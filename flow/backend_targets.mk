@@ -98,6 +98,8 @@ $(eval $(call closure_extraction,closure_r3,closure_r3_slack))
 $(eval $(call closure_extraction,closure_r4,closure_r4_slack))
 $(eval $(call closure_extraction,closure_r5,closure_r5_slack))
 $(eval $(call closure_extraction,closure_r6,closure_r6_slack))
+# the closure database's, from which the 115 MHz rounds start while its full sign-off runs beside them
+$(eval $(call closure_extraction,closure,closure_slack))
 
 define closure_round
 $(CLOSURE_DESIGN)/$(1)/6_1_fill.odb: $(CLOSURE_DESIGN)/$(closure_start_$(1))/6_final.odb flow/scripts/eco.tcl \
@@ -130,8 +132,10 @@ $(foreach round,$(CLOSURE_ROUNDS),$(eval $(call closure_round,$(round))))
 # full sign-off on the closure database
 # The verdict is kept and judged at the end of make signoff, so that a failing check still leaves the
 # parasitics and the reports for the next stages.
+SIGNOFF_FULL_CPUS ?= $(BACKEND_CPUS)
+SIGNOFF_FULL_THREADS ?= 8
 signoff-full: $(ECO_RESULTS)/6_final.gds
-	taskset -c $(BACKEND_CPUS) signoff run signoff/elaenia_aoi.toml -j 8 --out build/signoff/full \
+	taskset -c $(SIGNOFF_FULL_CPUS) signoff run signoff/elaenia_aoi.toml -j $(SIGNOFF_FULL_THREADS) --out build/signoff/full \
 	  > build/signoff_full.log 2>&1; echo $$? > build/signoff_full.rc
 	tail -1 build/signoff_full.log
 

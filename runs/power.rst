@@ -573,3 +573,48 @@ database passes every other check of its full sign-off. Round 2 now removes ever
 database and extraction it removed 12 chains of 99 cells (0.73% of the closure's cells changed) and read -0.543 ns
 with 33 endpoints short by sign-off's slack check (TNS -2.824 ns against -8.615 ns); that database has had no full
 sign-off.
+
+*Sizing rounds at 115 MHz.* Rounds that add buffers by estimate lose them once routed, while a resized cell keeps its
+wires, so the 115 MHz rounds now resize and add no buffer (``ECO115_SIZING`` in eco/eco115.tcl). The resizer's own
+buffer removal cannot run on these databases (``RSZ-0074``: it builds a net's tree from its detailed route, and
+``_03663_``, the labeler's select net on the worst path, reaches one of its pins there, also after its wire was
+destroyed and routed again, after a full global route, and with the net or its driver set dont_touch;
+``GRT-0703`` with the router working incrementally), so flow/scripts/series_buffers.tcl removes them one at a time
+with the router stopped: a buffer on a path under the margin whose output drives a single input goes, and goes back
+where its load's slack gains nothing. The paths of the one-go closure ran through many such buffers (the worst, from
+``tail_discard`` to ``blob_write_data[47]``, through fifteen). Staged from the one-go closure database on 7 threads, each
+read by sign-off's slack check:
+
+.. list-table:: 115 MHz sizing rounds on the one-go closure database (``signoff run --only slack``)
+   :header-rows: 1
+
+   * - Round
+     - Setup (ns)
+     - Endpoints short
+     - Cells changed
+   * - closure database as it stands
+     - -0.123
+     - 18
+     - -
+   * - sizing alone (19 cells resized)
+     - -0.084
+     - 12
+     - 0.07%
+   * - series buffers (27 removed, 5 put back) and sizing, 6d0dcb1
+     - -0.034
+     - 2
+     - 0.11%
+   * - the same again from that database, 6e77ad3
+     - -0.024
+     - 2
+     - 0.01% more
+
+Each round read within 15 ps of its own session's estimate. A first trial that kept no macro test removed 45
+buffers, among them those of the labeler's ``write_info`` nets, 260 um across a bank of the blob table from their
+drivers to ``blob_write_data``: the global route took them over the SRAM and the detailed router was left with about
+200 shorts with its supply pins after 17 iterations, so that trial was stopped. The closure rounds now keep any
+buffer whose joined net's box meets a macro, and the 115 MHz rounds keep one only where a macro stands across the
+straight way from driver to load. What is left short on this database is two ``blob_write_data`` registers whose data
+cross a bank of the blob table behind a ``buf_16`` that drives 314 fF (0.38 ns of slew at the register, 0.44 ns of
+setup time) after an ``o21ai_1``, which has no larger size in the kit. These rounds ran on the one-go database and are
+not the revision.
