@@ -353,6 +353,17 @@ proc buffer_macro_outputs {} {
 # Unchanged nets carry sign-off's parasitics; new and changed nets are estimated from placement and
 # routed afterwards, and the margins are for them.
 set before [cell_state]
+# Pins of every net, so that a net whose pins change is routed again whatever changed it.
+proc net_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set state [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $state
+}
+set nets_before [net_state]
 remove_fillers
 
 # new buffers
@@ -638,12 +649,26 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # rerouting
-# Every net on a new, resized or moved cell, every clock net that a register left or joined, and every
-# net with a non-default rule is routed again. The router left 43 trunk nets open when it kept their
+# Every net on a new, resized or moved cell, every clock net that a register left or joined, every net that a series
+# buffer's removal joined, and every net with a non-default rule is routed again. The router left 43 trunk nets open when it kept their
 # wires. The other wires stay as they are.
 set rerouted [dict create]
 foreach net $::rehung {
   dict set rerouted [$net getName] $net
+}
+foreach name $::series_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set rerouted $name $net
+  }
+}
+dict for {name pins} [net_state] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set rerouted $name $net
+    }
+  }
 }
 # The global router drops the rule from a trunk net that it cannot fit at double width, so every trunk net gets
 # clock_trunk back here and is routed again with it.

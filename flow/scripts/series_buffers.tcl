@@ -167,6 +167,8 @@ proc series_buffers_pass {margin walls} {
     remove_buffers $name
     global_route -start_incremental
     set after [get_property [get_pins $load_pin] slack_max]
+    set joined [[$load getNet] getName]
+    lappend ::series_nets $joined
     if {$after > $before + 0.001} {
       incr removed
       utl::info FLW 946 [format "%s (%s) removed: %s %.3f to %.3f ns." $name $master $load_pin $before $after]
@@ -178,6 +180,7 @@ proc series_buffers_pass {margin walls} {
         insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $load_pin] -location $location \
           -buffer_name series_kept -net_name series_kept_net
       }
+      lappend ::series_nets [[$load getNet] getName]
       incr restored
       utl::info FLW 946 [format "%s (%s) kept: %s %.3f ns without it against %.3f." $name $master $load_pin $after $before]
     }
@@ -187,6 +190,10 @@ proc series_buffers_pass {margin walls} {
   return $removed
 }
 
+# The names of the nets whose pins a removal or a put-back changed, for the round to route again (a joined net keeps
+# the wire of one of its two nets, which the detailed router then finds open: DRT-0206 in the first closure round
+# that removed buffers).
+set ::series_nets {}
 proc series_buffers {margin {walls 0}} {
   for {set pass 0} {$pass < 3} {incr pass} {
     if {[series_buffers_pass $margin $walls] == 0} {
