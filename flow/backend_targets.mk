@@ -103,7 +103,6 @@ $(eval $(call closure_extraction,closure,closure_slack))
 
 define closure_round
 $(CLOSURE_DESIGN)/$(1)/6_1_fill.odb: $(CLOSURE_DESIGN)/$(closure_start_$(1))/6_final.odb flow/scripts/eco.tcl \
-  flow/scripts/series_buffers.tcl \
   $(if $(closure_tree_$(1)),flow/scripts/eco_tree.tcl) \
   $(call stamp,$(foreach corner,$(ECO_CORNERS),$(closure_spef_$(1))/$(corner).spef))
 	@mkdir -p $$(@D)

@@ -622,9 +622,6 @@ set repair_options {}
 if {$::env(ECO_TREE) > 0} {
   lappend repair_options -skip_buffer_removal
 }
-# Series buffers on the paths under the margin go first where their paths gain (flow/scripts/series_buffers.tcl).
-source [file join [file dirname [info script]] series_buffers.tcl]
-series_buffers 0.30
 if {[catch {repair_timing -setup -setup_margin 0.30 -repair_tns 100 -skip_pin_swap {*}$repair_options -verbose} message]} {
   utl::warn FLW 941 "Setup repair stopped ($message); sizing only from here."
   repair_timing -setup -setup_margin 0.30 -repair_tns 100 -skip_pin_swap -sequence sizeup -verbose
@@ -649,18 +646,12 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # rerouting
-# Every net on a new, resized or moved cell, every clock net that a register left or joined, every net that a series
-# buffer's removal joined, and every net with a non-default rule is routed again. The router left 43 trunk nets open when it kept their
+# Every net on a new, resized or moved cell, every clock net that a register left or joined, every net whose pins
+# changed (a removed buffer joins two nets), and every net with a non-default rule is routed again. The router left 43 trunk nets open when it kept their
 # wires. The other wires stay as they are.
 set rerouted [dict create]
 foreach net $::rehung {
   dict set rerouted [$net getName] $net
-}
-foreach name $::series_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set rerouted $name $net
-  }
 }
 dict for {name pins} [net_state] {
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {

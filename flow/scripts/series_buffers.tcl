@@ -1,4 +1,4 @@
-# Series buffers on failing paths, for the closure and 115 MHz ECO rounds
+# Series buffers on failing paths, for the 115 MHz ECO rounds
 #
 # A buffer on a path that misses the round's margin, whose output drives a single input, goes where that path then
 # gains. The paths of the one-go build's closure database ran through many buffers of one load each, left by the
@@ -192,7 +192,7 @@ proc series_buffers_pass {margin walls} {
 
 # The names of the nets whose pins a removal or a put-back changed, for the round to route again (a joined net keeps
 # the wire of one of its two nets, which the detailed router then finds open: DRT-0206 in the first closure round
-# that removed buffers).
+# that removed buffers, in a trial that ran this step in the closure rounds).
 set ::series_nets {}
 proc series_buffers {margin {walls 0}} {
   for {set pass 0} {$pass < 3} {incr pass} {
