@@ -24,8 +24,9 @@ Release 2.0, in work and not yet signed off, is a new layout of revision 1.2 to 
 function, ports, pins, pin order, outline and SRAM placement, and a LEF abstract equal to 1.2's but for antenna
 figures, at no more than 85% of 1.2's power on the workload in each revision. Its clock gates and sized tree change
 the clock insertion delay at the registers, which stays within the specification's 2.7 ns, and the Liberty views
-will carry the new timing. Its spare fabric is 1.2's, placed by the flow ahead of the clock tree, so a later metal
-change finds the same cells at the same sites.
+will carry the new timing. Its spare fabric has 1.2's mix of cells in 33 clusters (1.2: 32), on sites chosen from
+2.0's own placed database and placed by the flow ahead of the clock tree, so the clusters do not stand where 1.2's
+did; both 2.0 revisions have them at the same sites.
 
 .. list-table::
    :header-rows: 1
@@ -332,9 +333,10 @@ the divider too, and takes the reset synchronizers out of the path. The eight ch
 Spare cells
 -----------
 
-From release 1.2 both layout revisions carry 32 clusters of spare cells, so that a change found once the base layers
-are fixed can be made in metal alone. The clusters sit at the same places in both revisions, on sites that were free
-in both, so one metal fix serves both. They are spread over the standard-cell area and are denser by csr, def_tx,
+From release 1.2 both layout revisions carry clusters of spare cells (32 in 1.2, 33 in 2.0), so that a change found
+once the base layers are fixed can be made in metal alone. The clusters sit at the same places in both revisions of
+a release, so one metal fix serves both: in 1.2 on sites that were free in both 1.1 layouts, in 2.0 on sites free in
+its placed database, ahead of the tree (``make spares-fabric`` writes the list again from it). They are spread over the standard-cell area and are denser by csr, def_tx,
 pix_rx, ref_rx, the labeler's control, the tracker and the argmin. They keep out of the macro halos (20 um), out of the
 channels in front of the SRAM pins (60 um deep), where the routing is tight, and 4 um away from every cell on a path
 with less than 100 ps of setup slack at 115 MHz. Every register lies within 450 um (Manhattan) of a spare flop, and

@@ -539,7 +539,8 @@ synthesis, and placed cell area after placement. Records of single runs are in t
    * - 2.0 at 115 MHz, sizing rounds staged on the one-go closure (trial of the committed rounds)
      - 6d0dcb1, third round 6e77ad3
      - sizing alone: -0.084 ns (12 endpoints); series buffers and sizing: -0.034 ns (2), then from that -0.024 ns (2);
-       each by ``signoff run --only slack``; 0.14% and 0.01% of cells changed
+       each by ``signoff run --only slack``; 0.14% and 0.01% of cells changed; full sign-off of the third: 30 passed,
+       slack and record failed, 20.357 mW, disturbed share 0.11%
      - -0.024
      - -0.047
      - +0.078

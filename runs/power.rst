@@ -616,5 +616,9 @@ drivers to ``blob_write_data``: the global route took them over the SRAM and the
 buffer whose joined net's box meets a macro, and the 115 MHz rounds keep one only where a macro stands across the
 straight way from driver to load. What is left short on this database is two ``blob_write_data`` registers whose data
 cross a bank of the blob table behind a ``buf_16`` that drives 314 fF (0.38 ns of slew at the register, 0.44 ns of
-setup time) after an ``o21ai_1``, which has no larger size in the kit. These rounds ran on the one-go database and are
-not the revision.
+setup time) after an ``o21ai_1``, which has no larger size in the kit. The third round's database had a full
+sign-off (``signoff run signoff/elaenia_aoi_eco.toml -D round=eco115_s3 -j 7``, 05:47 to 06:50 on 2026-12-27):
+``SIGNOFF FAIL elaenia_aoi_eco: 30 passed; failed: slack, record``, with setup -0.024 ns (2 endpoints), hold
++0.078 ns, frozen 6 of 6, equivalence, DRC, LVS, antenna and routing passing, 20.357 mW on the workload (goal at most
+34.82 mW) and a disturbed share of 0.11% of the closure's cells (goal at most 4%); record fails because the recorded
+figures are those of the earlier round 2. These rounds ran on the one-go database and are not the revision.
