@@ -621,4 +621,11 @@ sign-off (``signoff run signoff/elaenia_aoi_eco.toml -D round=eco115_s3 -j 7``, 
 ``SIGNOFF FAIL elaenia_aoi_eco: 30 passed; failed: slack, record``, with setup -0.024 ns (2 endpoints), hold
 +0.078 ns, frozen 6 of 6, equivalence, DRC, LVS, antenna and routing passing, 20.357 mW on the workload (goal at most
 34.82 mW) and a disturbed share of 0.11% of the closure's cells (goal at most 4%); record fails because the recorded
-figures are those of the earlier round 2. These rounds ran on the one-go database and are not the revision.
+figures are those of the earlier round 2. The metal-change rehearsal on a scratch copy of that database (``make
+signoff-rehearsal_eco115 rehearsal_start_rehearsal_eco115=eco115_s3``, 06:51 to 07:08) changed the ID's minor
+revision on spares as in the base and passed frozen, antenna and routing; its slack check read -0.024309 ns, the
+database's own figure to the picosecond, so the change cost no setup, and failed with it. Its views (``make views
+views-release-1.2 REVISION_VARIANTS="closure eco115_s3" VIEWS_SIGNOFF_eco115_s3=build/signoff/eco115_s3_full``, each
+corner's timing view in a session of its own) gave ``PIN ORDER PASS: eco115_s3 equals release 1.2`` and ``ABSTRACT
+PASS`` against 1.2's digest, with 323 pins carrying their antenna figures and limits. These rounds ran on the one-go
+database and are not the revision.
