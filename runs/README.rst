@@ -536,6 +536,17 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - -
      - -
      - power.rst, release.rst
+   * - 2.0 staged build of the current flow from the one-go placement (33 spare clusters, seven closure rounds)
+     - 6f7193b
+     - ``make backend eco`` in a second checkout; base -1.956 ns, spare distance 432.2 um (pass); rounds by the slack
+       check in release.rst; closure +0.155/+0.096 ns by the slack check, clock check 2.602 ns insertion and 0.708 ns skew (fail), spare distance 432.2 um (pass); no full sign-off
+     - +0.155
+     - -
+     - +0.096
+     - 0
+     - -
+     - -
+     - release.rst
    * - 2.0 at 115 MHz, sizing rounds staged on the one-go closure (trial of the committed rounds)
      - 6d0dcb1, third round 6e77ad3
      - sizing alone: -0.084 ns (12 endpoints); series buffers and sizing: -0.034 ns (2), then from that -0.024 ns (2);

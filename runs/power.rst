@@ -629,3 +629,10 @@ views-release-1.2 REVISION_VARIANTS="closure eco115_s3" VIEWS_SIGNOFF_eco115_s3=
 corner's timing view in a session of its own) gave ``PIN ORDER PASS: eco115_s3 equals release 1.2`` and ``ABSTRACT
 PASS`` against 1.2's digest, with 323 pins carrying their antenna figures and limits. These rounds ran on the one-go
 database and are not the revision.
+
+*Fabric and rounds of the current flow.* Two causes of the one-go build's misses are taken out in the flow: the spare
+fabric is chosen from the 2.0 placed database (``make spares-fabric``, 33 clusters; 32 left registers of the ring
+465.8 um from a spare flop), and the closure has seven rounds: four of repair (rounds 5 to 7 of the one-go build
+changed nothing), the tree round, and two trim rounds, the second on sign-off's extraction of the first, since the
+one trim round left the write branch 0.13 ns later than it had estimated. The staged build of this flow from the
+one-go placement and its figures are in runs/release.rst.

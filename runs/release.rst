@@ -8,6 +8,78 @@ Release 2.0 has no release commit yet. Its plan, the analysis of 1.2 that chose 
 are in runs/power.rst. Its ``make signoff`` builds 2.0 only, and the earlier releases are rebuilt from their own
 commits.
 
+Staged build of the current flow from the one-go placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On 2026-12-27, in a second checkout with its own ``build/`` under ``/var/cache``, the one-go build's synthesis,
+floorplan and placement were copied in and ``make backend`` and ``make eco`` of the current flow ran from there on 8
+pinned threads (cores 7 to 14). Its changes against the one-go flow: the spare fabric chosen from the 2.0 placed
+database (``make spares-fabric``: 33 clusters, 660 cells, every register within 432 um of a spare flop by the
+generator's measure), the closure in seven rounds (four of repair, the tree round and two trim rounds), and every net
+whose pins changed routed again in each round.
+
+- Tree, routing and GDS: 04:25 after a start at 03:15 (tree 11 minutes, global route 25, detailed route 29; the
+  global route's timing repair took 18 minutes where the one-go build's took 7). The spare fabric went in with no
+  site taken and no spare moved. Base: setup -1.956 ns (157 endpoints), hold -0.464 ns by sign-off's slack check
+  (the one-go base: -2.696 and -0.598 ns); ``make check-spare-distance`` on it: ``SPARE DISTANCE PASS: worst
+  432.2 um, limit 450 um``.
+- A first start of the rounds with the series-buffer step in them read -1.957 ns after round 1 and stopped in
+  round 2 (signal 11 in the timer after a removal); an earlier one stopped in round 1's detailed route
+  (``DRT-0206`` on joined nets that kept half of their old wire), which the routing of every net whose pins changed
+  now prevents. The rounds were started again without the step at 05:47.
+
+.. list-table:: Rounds of the staged build, each by sign-off's slack check on its own extraction
+   :header-rows: 1
+
+   * - Database
+     - Setup (ns)
+     - Hold (ns)
+     - Clock check: insertion, skew (ns)
+     - GDS written
+   * - base
+     - -1.956 (157 endpoints)
+     - -0.464
+     -
+     - 04:25
+   * - round 1
+     - -0.325
+     - -0.009
+     -
+     - 06:44 (57 minutes from 05:47, five detailed routes for antennas)
+   * - round 2
+     - +0.047
+     - -0.025 (1 endpoint, ring write address)
+     -
+     - 07:05
+   * - round 3
+     - +0.047
+     - +0.082
+     -
+     - 07:25
+   * - round 4
+     - +0.047
+     - +0.082
+     -
+     - 07:39 (setup repair stopped at once on ``RSZ-0074``, sizing found nothing)
+   * - round 5 (tree)
+     - +0.060
+     - +0.038
+     - 2.675, 0.773
+     - 07:59
+   * - round 6 (first trim)
+     - +0.251
+     - +0.073
+     - 2.600, 0.706 (earliest ``u_ref_ring.column_2``, latest ``blob_write_data``)
+     - 08:17
+   * - closure (second trim)
+     - +0.155
+     - +0.096
+     - 2.602, 0.708 (fail; spare distance 432.2 um, pass)
+     - 08:31
+
+This is not the release run: the base's full sign-off, the 115 MHz rounds on this closure, the own scripts on both
+revisions, the rehearsals and the views did not run on it in this session.
+
 One-go build and sign-off of the 2.0 base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

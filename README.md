@@ -5,7 +5,7 @@ tile of a line-scan camera's image with the CAD reference of the board, tracking
 marks extra and missing copper, and reports the marks as blobs on an AXI4-Stream. It is one flat block in IHP SG13G2
 with eight SRAMs, closed at 110 MHz and raised to 115 MHz by timing ECO.
 
-![Routed layout](runs/routed.png)
+![Routed layout of the 2.0 base](runs/routed_2.0.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and records in
 [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst) and the
@@ -14,65 +14,69 @@ review table in [doc/design_review.rst](doc/design_review.rst). Runs and their r
 ## Releases
 
 **Release 1.2 (540321a) is the current release**, signed off in both revisions at 39.17 mW (110 MHz) and 40.97 mW
-(115 MHz). The picture above is its 110 MHz revision. Its record, and those of releases 1.1 (34cfa25) and 1.0
-(627399d), are in runs/release.rst. `make release-1.0`, `make release-1.1` and `make release-1.2` rebuild each from
-its release commit in a worktree under `build/` with that commit's own `make signoff`, and compare its databases by
-SHA-1 with the lists in `releases/`. `make release-1.2` ran once on 2026-12-26: exit 0, both 1.2 revisions at `SIGNOFF PASS`, and all 14 databases equal to the lists (runs/release.rst).
+(115 MHz). Its record, and those of releases 1.1 (34cfa25) and 1.0 (627399d), are in runs/release.rst. `make
+release-1.0`, `make release-1.1` and `make release-1.2` rebuild each from its release commit in a worktree under
+`build/` and compare its databases by SHA-1 with the lists in `releases/`; `make release-1.2` ran once on 2026-12-26
+(exit 0, all 14 databases equal to the list).
 
 **Release 2.0 is in work on main and not signed off.** It is a new layout of specification revision 1.2 with the
 same function, ports, pins, outline and SRAM placement, built to draw at least 15% less power: 133 register-bank
-clock gates in the RTL, a clock tree whose buffers are sized by load, ring SRAM reads only of the banks that a window
-needs, and the spare fabric placed by the flow ahead of the tree. The plan and its prediction are in runs/power.rst.
-`make signoff` builds release 2.0 only.
+clock gates, a clock tree sized by load, ring SRAM reads of only the banks that a window needs, and the spare fabric
+placed by the flow ahead of the tree. The plan and its prediction are in runs/power.rst. `make signoff` builds 2.0
+only.
 
-## Release 2.0: targets and results so far
+## Release 2.0: targets and results
 
-Release 2.0 has a base at 110 MHz that passes sign-off, built in one make run from an empty `build/` of the flow of
-155184a: placement, the tree, routing and the nine closure rounds (`make place backend eco`, 20:37 to 23:56 on
-2026-12-26), then its full sign-off. There is no clean `make signoff` of a release commit and no release run yet,
-the clock tree misses the skew limit by 62 ps, and the 115 MHz revision does not yet meet setup, so release 2.0 is
-not signed off. Each figure names its run; "the one-go build" is the run above.
+Release 2.0 has no release run yet, and its figures come from two builds. The one-go build is `make place backend
+eco` of the flow of 155184a from an empty `build/` (2026-12-26), whose closure database passes sign-off at 110 MHz.
+The staged build is the current flow (6f7193b) from that build's placed database on: the spare fabric chosen from
+that placed database, the tree, routing and the seven closure rounds (`make backend eco` in a second checkout,
+2026-12-27). Each figure names its build and run.
 
-| Target | Specification | Base 2.0 at 110 MHz | Run |
+| Target | Specification | Result | Run |
 |---|---|---|---|
-| Function | specification revision 1.2, locked testbench unchanged | bench 15 of 15 (12 runs, 4 mask runs, 5 runs of the held flag), `bench_tile_cycles=160`; coverage 99.5% lines, 97.7% branches; mutants 86.7% (bar 85%) and 95.0% in control; gate-level 24 of 24; faults 10 of 10 | full sign-off of the one-go build's closure database |
-| Register names | every 1.2 name kept, type changes reported once per bank | 6,073 kept, 3,082 flops in 48 banks with a new cell type, 25 added | `make registers-r12` in the one-go build |
-| Size | about 32,000 cells, ceiling 64,000 | 45,611 cells at synthesis (36,637 logic cells, 6,098 flops, 139 clock gates, 133 of them new) | same full sign-off |
-| Power | at most 33.29 mW (110 MHz) and 34.82 mW (115 MHz) on the workload | **19.473 mW** at 110 MHz (clock tree 4.920, flops 4.075, SRAMs 8.969, logic 0.592, other buffers 0.916), against 39.17 mW for release 1.2; 115 MHz in the row below | same full sign-off; `make power-groups` |
-| Core clock | 110 MHz, slow corner | setup **+0.272 ns**, hold +0.078 ns | same full sign-off |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS elaenia_aoi: 30 passed` (frozen, rebuilt, levels and record not applicable), DRC and LVS included; not the release run | `signoff run signoff/elaenia_aoi.toml --record` on the closure database |
-| Clock insertion, skew | at most 2.7 ns and 0.6 ns | insertion 2.532 ns; skew **fail**: 0.662 ns (earliest register 1.870 ns, mean 2.133 ns), the labeler's write branch latest | `make check-clock` on the closure database with sign-off's extraction |
-| Spare flops | every register within 450 um of one | **fail**: 8 registers up to 465.8 um away (1.2: 438.9 um) | `make check-spare-distance`, closure database |
-| Scan shift, reset, trunk rule | every working register on a chain; outputs known after reset; trunk ruled | 8 chains, 6,098 flops and 32 spare flops off the chains; reset pass (10 outputs); 8 trunk nets with their rule | `make check-scan check-reset-x check-trunk-rule`, closure database |
-| Outline, SRAMs, pins | those of 1.2 | die 2485.92 x 1553.58 um, SRAMs at 1.2's places; floorplan check passes | `make check-floorplan`, 1ed5c60 |
-| Views against 1.2 | pin order equal, LEF abstract equal but for antenna figures | pin order equal; abstract equal to 1.2's but for antenna figures (`ABSTRACT PASS`), its obstruction now set to 1.2's rectangle once the written one is seen inside it; 115 MHz views not built | `make views views-selftest views-release-1.2 REVISION_VARIANTS=closure` on the closure database |
-| 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | **fail**: the closure database itself reads -0.123 ns at 115 MHz (18 endpoints). Two ECO rounds with round 2 removing only its own rebuffer chains: setup -0.728 ns (45 endpoints, commit_end to blob_write_data), every other check passing (30 passed, 20.36 mW, disturbed share 0.92%); about 25 of round 1's rebuffer cells stood in series on the worst path. Round 2 as now committed, removing every chain (0.73% of cells changed): -0.543 ns (33 endpoints) by the slack check | `make eco115`, then `signoff run signoff/elaenia_aoi_eco.toml --record` on round 2; the committed round 2 staged from the same round 1 on 571fee0, `signoff run --only slack`; `make eco115-timing` on the closure database |
-| Metal-change rehearsal | slack, frozen with base layers, antenna on a scratch copy of each 2.0 database | base: slack (+0.2722/+0.0780 ns, as before the change), frozen 7 of 7, antenna and routing pass; 8 spare gates and one spare flop, the flop on a leaf 378 um away whose path to `clk` passes no gate, joined to the core reset and a scan chain, 28 changed nets routed in one router run, the 8 ruled nets kept; 115 MHz not run, since that revision does not pass | `make rehearsal_base signoff-rehearsal_base` on the closure database |
-
-The layout of the closure database is in [runs/routed_2.0.png](runs/routed_2.0.png). Release 1.2's figures are in
-runs/release.rst, and the table of every run is in runs/README.rst.
+| Function | specification revision 1.2, locked testbench unchanged | bench 15 of 15 (12 runs, 4 mask runs, 5 runs of the held flag), `bench_tile_cycles=160`; coverage 99.5% lines, 97.7% branches; mutants 86.7% (bar 85%), 95.0% in control; gate-level 24 of 24; faults 10 of 10 | full sign-off of the one-go closure database |
+| Register names | every 1.2 name kept, type changes reported once per bank | 6,073 kept, 3,082 flops in 48 banks with a new cell type, 25 added | `make registers-r12`, one-go build |
+| Size | about 32,000 cells, ceiling 64,000 | 45,611 cells at synthesis (36,637 logic cells, 6,098 flops, 139 clock gates) | same full sign-off |
+| Power | at most 33.29 mW (110 MHz) and 34.82 mW (115 MHz) on the workload | **19.473 mW** at 110 MHz (release 1.2: 39.17 mW); **20.357 mW** at 115 MHz on a staged sizing round (1.2: 40.97 mW) | full sign-offs of the one-go closure and of the third staged 115 MHz round |
+| Core clock, 110 MHz | setup and hold met at every corner | one-go: setup **+0.272 ns**, hold +0.078 ns; staged closure: setup +0.155 ns, hold +0.096 ns (slack check only, no full sign-off yet) | one-go full sign-off; staged: `signoff run --only slack` on each round |
+| Sign-off, 110 MHz | `SIGNOFF PASS` | one-go: `SIGNOFF PASS elaenia_aoi: 30 passed`, DRC and LVS included; not the release run | `signoff run signoff/elaenia_aoi.toml --record` |
+| 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | **fail**, best -0.024 ns (2 endpoints): three sizing rounds staged on the one-go closure (-0.123 ns before); full sign-off of the third: 30 passed, slack (and record) failed, 0.11% of cells changed; the committed rounds have not run on the staged closure | `signoff run signoff/elaenia_aoi_eco.toml`; runs/power.rst |
+| Clock insertion, skew | at most 2.7 ns and 0.6 ns | one-go: insertion 2.532 ns, skew **fail** 0.662 ns; staged closure: insertion 2.602 ns, skew **fail** 0.708 ns (0.706 ns after the first trim round) | `make check-clock` with sign-off's extraction |
+| Spare flops | every register within 450 um of one | one-go (1.2's sites): **fail**, 465.8 um; staged (33 clusters from the 2.0 placed database): **432.2 um** on its base and closure databases | `make check-spare-distance` |
+| Scan shift, reset, trunk rule | every working register on a chain; outputs known after reset; trunk ruled | one-go: 8 chains, 6,098 flops, 32 spare flops off the chains; reset pass (10 outputs); 8 trunk nets with their rule | `make check-scan check-reset-x check-trunk-rule`, one-go closure |
+| Outline, SRAMs, pins | those of 1.2 | die 2485.92 x 1553.58 um, SRAMs at 1.2's places; floorplan check passes | `make check-floorplan` |
+| Views against 1.2 | pin order equal, LEF abstract equal but for antenna figures | `PIN ORDER PASS` and `ABSTRACT PASS` for the one-go closure and for the third staged 115 MHz round | `make views views-release-1.2` |
+| Metal-change rehearsal | slack, frozen with base layers, antenna on a scratch copy of each 2.0 database | one-go base: slack (+0.2722/+0.0780 ns, as before the change), frozen 7 of 7, antenna and routing pass; third staged 115 MHz round: frozen, antenna and routing pass, slack unchanged at -0.024 ns and so failing | `make signoff-rehearsal_base`, `make signoff-rehearsal_eco115` |
 
 ## Open
 
-- Release 2.0 is not signed off: the 115 MHz revision misses setup, the tree misses its skew limit, and one clean
-  `make signoff` of a release commit with both `--release` runs is still to run. The one-go build took 3 hours
-  19 minutes to the closure database; with both full sign-offs, the 115 MHz rounds, the rehearsals and the views, a
-  clean `make signoff` is estimated at about six hours, so it needs the two revisions' stages run side by side.
-- 115 MHz: the closure database reads -0.123 ns (18 endpoints), but the ECO rounds make it worse. Round 1's setup
-  repair strings rebuffer chains (5 chains of 46 cells, the longest 24) on the labeler's commit paths, which read
-  -0.809 ns once routed; round 2 removed only its own chains and read -0.728 ns at its full sign-off. Round 2 now
-  removes every chain and reads -0.543 ns (33 endpoints, from tail_discard and commit_end to blob_write_data) by the
-  slack check in a staged run; that round has had no full sign-off. Setup repair that adds buffers on these paths
-  loses at routing what it gains by estimate, so a round that repairs by sizing alone from the closure database is
-  the next step. The 115 MHz rehearsal and views wait for a passing revision.
-- The clock tree meets its insertion limit (2.532 ns) and misses skew by 62 ps (0.662 ns against 0.6): the labeler's
-  write branch stays late for the setup of the commit paths that it captures, and csr's counters, def_tx's banks and
-  tile_seq's queue are the earliest (1.870 ns).
-- Closure rounds 5 to 7 changed nothing in the one-go build (setup repair stops at once on `RSZ-0074`, a global
-  route that reaches 2 of a net's 8 pins), and cost about 33 minutes of it.
-- Spare flops: 8 registers lie up to 465.8 um from a spare flop, over the 450 um limit; the spare sites are 1.2's.
-- Gates' enables and placement: many nets run round an SRAM (215 nets detour in the tree database, 116 in 1.0's),
-  since the placer does not see the SRAMs as routing obstacles. The global route holds no reserve on Metal3.
+- Release 2.0 is not signed off. No build of the current flow has run from placement through both revisions, and
+  there is no clean `make signoff` of a release commit and no `--release` run. The staged build of the current flow
+  reached its closure database in this session (setup +0.155 ns, hold +0.096 ns by the slack check); its full sign-offs, 115 MHz rounds, rehearsals and views are still to
+  run. In the staged build the tree and routing took 70 minutes and the seven rounds about 2 h 45 min; with
+  placement and the two revisions side by side after the closure (about 2 h), a clean `make signoff` comes to
+  about 6 h, more than a session leaves once its records are written, so a run that drops a round that changes
+  nothing (round 4 here) or a faster router setting is needed before the release run.
+- 115 MHz: the best revision so far is -0.024 ns short (2 endpoints, 0.047 ns in all), from three sizing rounds on
+  the one-go closure. What is left is two `blob_write_data` registers whose data cross a bank of the blob table
+  behind a `buf_16` that drives 314 fF after an `o21ai_1`, which has no larger size. Rounds that add buffers lost at
+  routing what they gained by estimate (-0.809 and -0.728 ns), and the resizer cannot remove buffers on these
+  routed databases (`RSZ-0074`, `GRT-0703`), so series buffers are removed one at a time by the project's own step.
+  The committed rounds have not yet run on a closure of the current flow.
+- Clock skew: the one-go closure misses the 0.6 ns limit by 62 ps (the labeler's write branch late for the commit
+  paths that it captures, csr's counters, def_tx's banks and tile_seq's queue earliest). The current flow trims the
+  late branches in two rounds, the second on sign-off's extraction of the first, and its staged closure still
+  misses, at 0.708 ns: the second trim round changed nothing (0.706 ns before it), with the labeler's write branch
+  at 2.60 ns and the ring's `column_2` registers earliest at 1.894 ns. The trim steps only shorten delay cells ahead
+  of gates, and the write branch's latest registers sit behind clock buffers that they do not reach.
+- Series-buffer removal in the closure rounds was tried and taken out: round 1 with it read -1.957 ns (against
+  -0.325 ns without), and round 2 stopped in the timer with signal 11 after a removal.
+- `RSZ-0074`: the resizer builds a net's tree from its detailed route, and on some nets (the labeler's select net
+  `_03663_` among them) that route reaches one of its pins, also after the net was routed again; the cause inside
+  the tool is not found. It stops setup repair in the later closure rounds.
+- Gates' enables and placement: many nets run round an SRAM, since the placer does not see the SRAMs as routing
+  obstacles. The global route holds no reserve on Metal3.
 - The ring's `window_known` marks window bits 39:36 known while 2.0 reads only the banks that the first 36 bits
   need, so those bits are stale; no unit reads them, and the unit benches of ref_ring and tile_seq fail on them
   (`make units`: 10 of 12 pass). Those two checks stay in as listed misses.
@@ -88,8 +92,7 @@ runs/release.rst, and the table of every run is in runs/README.rst.
   since their enables are too deep.
 - In 2.0 the trunk rule covers the trunk's own 8 nets, where 1.1 ruled 318 clock nets.
 - From earlier releases: 1.1 fault entries run only at a release; two mask-table mutants cannot be seen at the ports;
-  the cause of RSZ-0074 in a 1.1 trial is not found; the mask table's depth rests on an argument; review findings F1
-  to F7; the band budget has 3.3% of margin.
+  the mask table's depth rests on an argument; review findings F1 to F7; the band budget has 3.3% of margin.
 
 ## Tools
 
@@ -116,13 +119,16 @@ fails on a broken unit. It is not part of `make test`, since the ref_ring and ti
 
 count each bank's enable, change and clock shares and each SRAM port's accesses on the workload run, for release 1.2's
 RTL (from commit b978e63) and for the sources as they stand. `make registers-r12` compares the register names of 1.2's
-synthesis with the current one.
+synthesis with the current one. `make spares-fabric` writes the spare cluster list again from a survey of the placed
+database and compares it with the committed one.
 
     make signoff
 
 builds release 2.0 from a clean checkout: placement, the tree with the spare fabric, routing and GDS, the closure ECO
-(nine rounds, each from sign-off's extraction of the one before, the eighth and ninth for the tree) and its full sign-off, the 115 MHz ECO rounds and their sign-off, the project's own scripts on both revisions (scan
-shift with the spare flops listed, four-state reset, clock tree, distance to the spare flops, the trunk's rule), the
-register comparison with 1.2, the metal-change rehearsal on scratch copies of both databases (`make rehearsal`), the
-views of both revisions held to 1.2's pins and abstract, and power by group. It fails unless both revisions end in
+(seven rounds, each from sign-off's extraction of the one before: four of repair, the tree round and two that trim
+the tree's late branches), and then the two revisions side by side: the base's full sign-off, its own scripts and its
+metal-change rehearsal on cores 0 to 6, and the two 115 MHz sizing rounds, their sign-off, own scripts and rehearsal
+on cores 7 to 14. The project's own scripts are scan shift with the spare flops listed, four-state reset, the clock
+tree, the distance to the spare flops and the trunk's rule. Then come the register comparison with 1.2, the views
+of both revisions held to 1.2's pins and abstract, and power by group. It fails unless both revisions end in
 `SIGNOFF PASS` and both rehearsals pass their checks.
