@@ -67,9 +67,10 @@ that placed database, the tree, routing and the seven closure rounds (`make back
 - Clock skew: the one-go closure misses the 0.6 ns limit by 62 ps (the labeler's write branch late for the commit
   paths that it captures, csr's counters, def_tx's banks and tile_seq's queue earliest). The current flow trims the
   late branches in two rounds, the second on sign-off's extraction of the first, and its staged closure still
-  misses, at 0.708 ns: the second trim round changed nothing (0.706 ns before it), with the labeler's write branch
-  at 2.60 ns and the ring's `column_2` registers earliest at 1.894 ns. The trim steps only shorten delay cells ahead
-  of gates, and the write branch's latest registers sit behind clock buffers that they do not reach.
+  misses, at 0.708 ns (0.706 ns after the first trim round), the latest registers at 2.60 ns and the ring's
+  `column_2` registers earliest at 1.894 ns. By the closure round's log, the slot gates that the first trim round
+  delayed for capture (a `buf_4` ahead of each) end at up to 2.59 ns, over its 2.444 ns ceiling, and its trim step
+  steps down delay cells only, not a `buf_4`: the capture delays of one trim round are what the next cannot trim.
 - Series-buffer removal in the closure rounds was tried and taken out: round 1 with it read -1.957 ns (against
   -0.325 ns without), and round 2 stopped in the timer with signal 11 after a removal.
 - `RSZ-0074`: the resizer builds a net's tree from its detailed route, and on some nets (the labeler's select net
