@@ -157,7 +157,9 @@ loads 20 fF.
 
 The camera stream cannot be held off, and ``s_pix_tready`` is only a status. The reference reader must deliver one beat
 per cycle whenever ``s_ref_tready`` is high, because the ring is refilled between bands at that rate, and a reference
-frame must have as many lines as its live frame. The defect stream may be held off for any time. Records are then
+frame must have as many lines as its live frame. After a restart the source may finish the cut frame's reference frame,
+or end it at any beat by starting the next one. A ``tuser`` inside a line counts one line error, one at a line start
+none. The defect stream may be held off for any time. Records are then
 dropped and counted, and each band is still covered by one status record.
 
 The signal pins sit on the die edge, on Metal2 on the south and north edges and on Metal3 on the west edge. The east

@@ -147,24 +147,29 @@ The receiver is idle after reset and after the last line of a frame. An idle rec
      - Outcome
    * - ``tuser`` on a beat inside a frame
      - The frame restarts at that beat as a new frame, which is counted and numbered as one. The band being filled
-       is dropped without a status record, and one line error is counted. The cut frame keeps its reference frame,
-       so the reference source must start a new reference frame for the restarted one
+       is dropped without a status record, and one line error is counted. The restarted frame's band 0 takes the
+       dropped band's bank, so the band before it keeps running. The cut frame keeps its reference frame, so the
+       reference source must start a new reference frame for the restarted one
    * - ``tlast`` before beat 127
      - The line ends at that beat. One line error is counted. The pixels not received are undefined, and the band's
        status record has its input error flag set
    * - No ``tlast`` on beat 127
      - The line ends at beat 127. One line error is counted, the following beats are discarded up to and including the
-       next ``tlast``, and the band's input error flag is set
+       next ``tlast``, and the band's input error flag is set. A beat with ``tuser`` among them restarts the frame, as
+       inside a frame. On the last line of a frame the receiver becomes idle instead, and takes the next ``tuser``
    * - Frame with ``CONTROL.ENABLE`` low at its first beat
-     - The whole frame is discarded. No record is sent and the frame is not counted. The reference source must send no
-       reference frame for it, since reference frames pair with counted live frames in order
+     - The whole frame is discarded. No record is sent and the frame is not counted. Its lines are not checked, and no
+       line error is counted. The reference source must send no reference frame for it, since reference frames pair
+       with counted live frames in order
 
 Reference stream
 ----------------
 
 A reference line is 1024 one-bit pixels in 16 beats, ``s_ref_tlast`` marks beat 15 and ``s_ref_tuser`` marks the first
 beat of a reference frame. Reference frame *n* after a core reset is paired with live frame *n* after that reset, so the
-two frames must have the same number of lines. The source must deliver one beat per cycle while ``s_ref_tready`` is high,
+two frames must have the same number of lines. After a restart the source may finish the cut frame's reference frame,
+or end it at any beat by starting the next one. A ``tuser`` inside a line counts one line error, one at a line start
+none. The source must deliver one beat per cycle while ``s_ref_tready`` is high,
 because the ring is refilled between bands at that rate.
 
 ``s_ref_tready`` is low in reset, while the ring row that the next line needs is still in use, and while four reference
@@ -179,7 +184,7 @@ Records
 -------
 
 Every record is one 64-bit beat. Its type is in bits 63:62. The frame field is the frame count since the last core
-reset, modulo 16. Tiles are numbered 0 to 31 from the left of the line, and bands 0 to ``BANDS`` - 1 from the top of the
+reset, modulo 16. The first frame after a core reset is frame 0. Tiles are numbered 0 to 31 from the left of the line, and bands 0 to ``BANDS`` - 1 from the top of the
 frame.
 
 .. list-table:: Blob record (type 0)
@@ -311,7 +316,7 @@ skipped tiles are not affected, so a tile that overflows still produces its over
 With both classes masked, a frame produces only overflow and status records.
 
 A record is dropped, and counted as dropped, when the output FIFO (8 records) is full, or while a status record is
-waiting to be sent. A status record waits outside the FIFO until every record before it has been sent. While it waits,
+waiting to be sent. The FIFO's 8 records include the one offered on ``m_def_``. A status record waits outside the FIFO until every record before it has been sent. While it waits,
 the statuses of further bands that end are merged into a second status, which counts their bands in the ``bands`` field
 and is sent next. So every band is covered by exactly one status record, and its records come before that status record.
 
@@ -372,8 +377,11 @@ frame and used for that whole frame, so software may write them at any time.
      - RO
      - 0
      - Bit 0 live frame in progress, bit 1 band in progress, bit 2 status record waiting, bit 3 reference frame queue
-       not empty, bit 4 ``OUTPUT_HELD``: the output was held off since the last clear (see below). Bit 4 is new in
-       revision 1.2; revisions 1.0 and 1.1 read it as 0
+       not empty, bit 4 ``OUTPUT_HELD``: the output was held off since the last clear (see below). Bit 0 is set while
+       a counted frame is being received, from its first beat until its last line ends. A discarded frame does not
+       set it. Bit 1 is set from the time a band is complete in its live bank until its last compare read or skipped
+       tile. Bit 3 is set from a reference frame's first beat until the first band of its live frame is complete, or
+       that live frame is cut. Bit 4 is new in revision 1.2; revisions 1.0 and 1.1 read it as 0
    * - 0x20
      - ``FRAMES``
      - RO
@@ -442,6 +450,9 @@ Where requests meet
    * - A counter event in a cycle in which ``CLEAR_COUNTERS`` acts
      - The clear wins. The clear acts in both ``clk`` cycles of the ``clk_ctl`` cycle after the write is accepted, and
        events in those two cycles are not counted
+   * - A ``CLEAR_COUNTERS`` write accepted at the ``clk_ctl`` edge at which the synchronized control reset asserts
+     - The clear does not act. If the reset asserts one ``clk`` edge later or after, the clear acts, in its first
+       ``clk`` cycle at least, on every counter and ``OUTPUT_HELD`` together
    * - A held cycle of ``m_def_`` in a cycle in which ``CLEAR_COUNTERS`` acts
      - The clear wins, as for the counters. ``OUTPUT_HELD`` is 0 after the clear's two ``clk`` cycles, and a held
        cycle after them sets it again. So a sink that still holds the output during the clear leaves the flag set
@@ -493,8 +504,9 @@ its AXI4-Lite port and the divider. Each reset is synchronized to ``clk`` by two
      - 4 ``clk`` cycles
      - Flushes the pipeline, the ring, the reference frame queue, the output FIFO, the counters and
        ``OUTPUT_HELD``. ``s_pix_tready``, ``s_ref_tready`` and ``m_def_tvalid`` are low while it is asserted.
-       Registers in ``csr`` keep their values. After release both receivers wait for ``tuser`` and the frame count
-       restarts at 0
+       Registers in ``csr`` keep their values. ``s_pix_tready`` and ``s_ref_tready`` rise at the first ``clk`` edge
+       after the synchronized release, three edges after the pin rises. After release both receivers wait for
+       ``tuser`` and the frame count restarts at 0
    * - ``ctl_rst_n``
      - 4 ``clk`` cycles
      - Returns every register to its reset value and stops ``clk_ctl``. The AXI4-Lite readies and valids are low while
