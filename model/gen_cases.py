@@ -953,6 +953,25 @@ def sparse_rows(rng):
     return [frame]
 
 
+def cut_frames(rng):
+    # Frames for restarts and discarded frames: A and E share a three-band board, the cut frames B and C another,
+    # then two one-band boards (F, also played as the discarded frame, and G) and a two-band board for a band cut at
+    # its deadline. The testbench decides which frames are cut.
+    frames = [board_frame(rng, FrameConfig(bands=3), 34), board_frame(rng, FrameConfig(bands=3), 34),
+              board_frame(rng, FrameConfig(bands=1), 12), board_frame(rng, FrameConfig(bands=1), 12),
+              board_frame(rng, FrameConfig(bands=2), 24)]
+    board_case("cut_frames", frames)
+    require(all(len(band) > 4 for frame in frames for band in frame.bands), "cut_frames: a band with few records")
+
+    # a frame paired with the reference of the frame cut before it must lose or change records
+    for index, other in ((0, 1), (3, 2)):
+        frame = frames[index]
+        changed = model.process_frame(frame.pixels, frames[other].reference, frame.config, index)
+        require([list(band) for band in changed] != [list(band) for band in frame.bands],
+                f"cut_frames: frame {index} gives the same records with the reference of frame {other}")
+    return frames
+
+
 # class masks
 
 MASK_ORDER = ((False, False), (True, False), (False, True), (True, True))
@@ -1192,6 +1211,7 @@ CASES = {
     "mask_change": (mask_change, 26),
     "mask_overflow": (mask_overflow, 24),
     "mask_held": (mask_held, 25),
+    "cut_frames": (cut_frames, 41),
     "held_set": (held_set, 31),
     "held_clear": (held_clear, 32),
     "held_drained": (held_drained, 33),

@@ -72,7 +72,8 @@ workload = "test=workload"
 figure = "power_mw"
 max = 33.29
 
-# mask runs of revision 1.1 and the runs of the output held flag of revision 1.2, beside the twelve runs of the bench
+# mask runs of revision 1.1, the runs of the output held flag of revision 1.2 and the run of cut frames, beside the
+# twelve runs of the bench
 [[extra_bench]]
 top = "elaenia_aoi_tb"
 files = ["tb/elaenia_aoi_tb.sv"]
@@ -80,7 +81,7 @@ inc = ["tb"]
 plusargs = [
   "+test=mask_classes +seed=21", "+test=mask_change +seed=22", "+test=mask_overflow +seed=23",
   "+test=mask_held +seed=24", "+test=held_set", "+test=held_clear", "+test=held_drained", "+test=held_resets",
-  "+test=held_none",
+  "+test=held_none", "+test=cut_frames",
 ]
 
 # Hand-made mutants of the mask logic of revision 1.1 and of the output held flag of revision 1.2. Those of the
