@@ -371,9 +371,11 @@ frame and used for that whole frame, so software may write them at any time.
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 live frame in progress, bit 1 band in progress, bit 2 status record waiting, bit 3 reference frame queue
-       not empty, bit 4 ``OUTPUT_HELD``: the output was held off since the last clear (see below). Bit 4 is new in
-       revision 1.2; revisions 1.0 and 1.1 read it as 0
+     - Bit 0 live frame in progress, bit 1 band in progress, bit 2 status record waiting, bit 3 reference frame
+       waiting (from a reference frame's first beat until the first band of its live frame is complete and the bands
+       before it are done, or until that live frame is cut before its first band is complete), bit 4 ``OUTPUT_HELD``:
+       the output was held off since the last clear (see below). Bit 4 is new in revision 1.2; revisions 1.0 and 1.1
+       read it as 0
    * - 0x20
      - ``FRAMES``
      - RO

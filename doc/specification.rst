@@ -166,8 +166,9 @@ zeros and an unknown flag for columns outside the image.
 Band *b* of a frame needs the reference lines from max(0, 32 *b* - D) to min(32 x ``BANDS`` - 1, 32 *b* + 31 + D) of that
 frame, where D = 6 + R + 1 = 9, because the compare reads one row beyond the largest shift. Rows outside the image are
 never read: the read enable stays low and the window reads as zeros, unknown. A reference line *L* may be written once no
-band that is running or waiting needs line *L* - 64. The two ports therefore never meet on one address, since a line is
-read only after it has been written completely and is overwritten only after its last read.
+band needs line *L* - 64, that is no band that is running or waiting and no band still to come from a live frame that
+has not ended or been cut. The two ports therefore never meet on one address, since a line is read only after it has
+been written completely and is overwritten only after its last read.
 
 Search array
 ~~~~~~~~~~~~
@@ -236,6 +237,17 @@ adds beyond band *k* after band *k*'s last compare read, and writing them takes 
 A band must finish before its live bank is refilled. When the live receiver accepts the first beat of band *k* + 2,
 which goes into band *k*'s bank, band *k* stops. Every tile of band *k* whose compare pass has not issued its last read is
 skipped. It produces no record and counts in the status record's skipped field and in ``TILES_SKIPPED``.
+
+A restart, or a frame that ``ENABLE`` discards, cuts the frame that the live receiver is filling (interface, Live pixel
+stream). The band being filled is dropped and the cut frame adds no further band, which ``pix_rx`` reports with
+``frame_closed``. The rows that the dropped band would have needed are free as soon as the bands before it are done. A
+frame cut before its first band is complete adds no band at all, but it is counted, so its reference frame still
+arrives. ``tile_seq`` drops that reference frame's entry from the queue once the cut is known and the entry has arrived,
+and its lines go into the ring as they come. Until the cut the frame is open, and its reference is held like any other
+at the row of its line 0, which its band 0 would need. For example, with ``BANDS`` 3 a frame cut 34 beats into its live
+line 12 has 64 lines of its reference in the ring by then. Its line 64 waits for the cut, and the rest follows at one
+beat per cycle a few cycles later. Live frames and reference frames are counted modulo 16 for the pairing, so the
+reference stream may trail the camera by at most 14 counted frames.
 
 Throughput budget
 ~~~~~~~~~~~~~~~~~
@@ -471,6 +483,9 @@ Live path
    * - ``band_ready`` (pulse), ``band_ready_info`` (``band_info_t``)
      - pix_rx, tile_seq
      - A band is complete in its bank, with its frame's configuration
+   * - ``frame_closed`` (pulse)
+     - pix_rx, tile_seq
+     - A counted frame adds no further band: with the ``band_ready`` of its last band, or alone when a ``tuser`` cuts it
    * - ``live_read``, ``live_read_bank``, ``live_read_address[8:0]``, ``live_read_half``
      - tile_seq, live_buf
      - Read request. ``live_row[31:0]`` follows ``READ_LATENCY`` (3) cycles later, bits 32 x half + 31 to 32 x half of
@@ -497,7 +512,9 @@ Reference path
      - Number of reference lines completely written since the core reset (modulo 2\ :sup:`16`)
    * - ``ref_frame_valid``, ``ref_frame_base[15:0]``, ``ref_frame_pop`` (pulse)
      - ref_rx, tile_seq (pop back)
-     - Head of the 4-entry queue of reference frame starts, as line numbers. ``tile_seq`` pops one for each live frame
+     - Head of the 4-entry queue of reference frame starts, as line numbers. ``tile_seq`` pops one for each live frame,
+       when the frame's first band is the oldest band held or, for a frame cut before its first band, once the cut is
+       known and the entry has arrived
    * - ``ring_free_line[15:0]``
      - tile_seq, ref_rx
      - Lowest line still needed. Line *L* may be written while (*L* - ``ring_free_line``) mod 2\ :sup:`16` < 64.
@@ -604,8 +621,8 @@ search array takes no ``window_known``.
 The deadline acts one cycle after ``band_start``, so a slot prepared in that cycle still goes out. ``pix_rx`` writes the
 first word of a band at least seven cycles after ``band_start``, which leaves the reads in flight time to finish. A
 band's tile-0 center is committed when tile 0's compare pass completes, so a skipped tile 0 leaves it unchanged.
-``ring_free_line`` moves up to three cycles after the event that frees the lines, and never passes the lines already
-written.
+``ring_free_line`` moves up to three cycles after the band event that frees the lines and up to four after
+``frame_closed``, and never passes the lines already written.
 
 Registers and clocks
 ~~~~~~~~~~~~~~~~~~~~

@@ -86,6 +86,7 @@ module elaenia_aoi
   logic [63:0]   live_write_data;
   logic          band_start;
   logic          band_start_bank;
+  logic          frame_closed;
   logic          band_ready;
   band_info_t    band_ready_info;
   logic          live_read;
@@ -115,6 +116,7 @@ module elaenia_aoi
     .live_write_data   (live_write_data),
     .band_start        (band_start),
     .band_start_bank   (band_start_bank),
+    .frame_closed      (frame_closed),
     .band_ready        (band_ready),
     .band_ready_info   (band_ready_info),
     .frame_masks       (frame_masks),
@@ -230,6 +232,7 @@ module elaenia_aoi
     .test_mode           (test_mode),
     .band_start          (band_start),
     .band_start_bank     (band_start_bank),
+    .frame_closed        (frame_closed),
     .band_ready          (band_ready),
     .band_ready_info     (band_ready_info),
     .ref_lines_written   (ref_lines_written),

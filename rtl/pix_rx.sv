@@ -31,6 +31,7 @@ module pix_rx
   // bands
   output logic          band_start,
   output logic          band_start_bank,
+  output logic          frame_closed,
   output logic          band_ready,
   output band_info_t    band_ready_info,
   output logic [1:0]    frame_masks [MASK_FRAMES],
@@ -285,13 +286,16 @@ module pix_rx
   end
 
   // band handover
+  // frame_closed comes with the last band's band_ready, or alone when a tuser cuts the frame.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       band_start <= 1'b0;
       band_ready <= 1'b0;
+      frame_closed <= 1'b0;
     end else begin
       band_start <= band_first_beat;
       band_ready <= band_end;
+      frame_closed <= frame_end | restart_error;
     end
   end
 

@@ -1,8 +1,8 @@
 // Reference stream receiver.
 // Each accepted beat is written into the ring at {line[5:0], beat[3:1]}, in the even or odd banks by beat[0], where the
 // line count runs on across frames. The first line of every reference frame is queued for tile_seq, which pops it when
-// the paired live frame starts. The receiver holds tready low while the frame queue is full and, at the start of a
-// line, while that line's ring row is still needed by a band.
+// the paired live frame's first band is due, or once that frame is cut before it. The receiver holds tready low while
+// the frame queue is full and, at the start of a line, while that line's ring row is still needed by a band.
 module ref_rx
   import elaenia_pkg::*;
 (

@@ -13,6 +13,7 @@ module tile_seq
   // bands from the live receiver
   input  logic                         band_start,
   input  logic                         band_start_bank,
+  input  logic                         frame_closed,
   input  logic                         band_ready,
   input  band_info_t                   band_ready_info,
 
@@ -157,15 +158,43 @@ module tile_seq
     end
   end
 
+  // live frames that add no more bands
+  // Frames close in order, each with its last band or when a tuser cuts it.
+  logic [3:0] frames_closed;
+  logic       frames_closed_clk;
+
+  clock_gate u_frames_closed_gate (
+    .clk        (clk),
+    .enable     (frame_closed),
+    .test_enable(test_mode),
+    .gated_clk  (frames_closed_clk)
+  );
+
+  always_ff @(posedge frames_closed_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      frames_closed <= '0;
+    end else begin
+      frames_closed <= frames_closed + 4'd1;
+    end
+  end
+
   // reference frame pairing
   // Reference frame n pairs with live frame n. Queued frames older than the oldest band's frame are
-  // popped and dropped on the way to its own.
+  // popped and dropped on the way to its own. While no band is held, the head is dropped as soon as its
+  // live frame has closed, since a frame cut before its first band adds none. Frame numbers are compared
+  // modulo 16, so the reference may trail the camera by at most 14 frames.
   logic [3:0]                 frames_popped;
+  logic [3:0]                 frames_unpaired;
+  logic                       base_frame_open;
+  logic                       head_closed;
   logic [LINE_COUNT_BITS-1:0] frame_base;
   logic                       oldest_paired;
 
+  assign frames_unpaired = frames_closed - frames_popped;
+  assign base_frame_open = frames_unpaired == 4'hF;
+  assign head_closed = (frames_unpaired != 4'h0) & ~base_frame_open;
   assign oldest_paired = (oldest_frame + 4'd1) == frames_popped;
-  assign ref_frame_pop = oldest_valid & ~oldest_paired & ref_frame_valid;
+  assign ref_frame_pop = ref_frame_valid & (oldest_valid ? ~oldest_paired : head_closed);
 
   logic frame_clk;
 
@@ -217,6 +246,8 @@ module tile_seq
   // The free line only moves forward. It moves to the first line of the next band when a band ends, to the
   // first line of a waiting band, and along with the written lines while the oldest band still waits for
   // its reference frame, since every line written then belongs to a frame that no band needs any more.
+  // With no band held and the paired frame closed, no band needs a line below the head of the queue, or
+  // below the written lines when the queue is empty. That frees the rows of a band that a cut dropped.
   // It never passes the written lines, or the receiver's distance to it would wrap and stop the ring.
   logic [LINE_COUNT_BITS-1:0] free_candidate;
   logic                       free_update;
@@ -232,6 +263,9 @@ module tile_seq
       free_update = 1'b1;
     end else if (oldest_valid && !oldest_paired && !ref_frame_valid) begin
       free_update = 1'b1;
+    end else if (!oldest_valid && !base_frame_open) begin
+      free_candidate = ref_frame_valid ? ref_frame_base : ref_lines_written;
+      free_update = free_candidate != ring_free_line;
     end
   end
 
