@@ -983,14 +983,17 @@ module tile_seq
 
   // tracking loop
   // The search array accumulates a row two cycles after it arrives with search_last. The next tile's first
-  // row must be presented within eight cycles of that accumulation, unless the band has been cut.
+  // row must be presented within eight cycles of that accumulation, unless that row's band has been cut.
+  // A band cut near its end can finish and hand over to the next band within the window, so the check is
+  // also excused when the oldest bank, which turns only at the end of a band, has turned since that row.
   localparam int ACCUMULATE_DELAY = 2;
   localparam int LOOP_LIMIT = 8;
 
   // verilator lint_off SYNCASYNCNET
   assert property (@(posedge clk) disable iff (!reset_n)
     $past(search_last && !search_tile_last, ACCUMULATE_DELAY + LOOP_LIMIT)
-      |-> (search_state == SEARCH_READ && search_row != '0) || !band_running || band_cut);
+      |-> (search_state == SEARCH_READ && search_row != '0) || !band_running || band_cut
+          || oldest_bank != $past(oldest_bank, ACCUMULATE_DELAY + LOOP_LIMIT));
 
   // registered start test and the compare gates
   assert property (@(posedge clk) disable iff (!reset_n)
