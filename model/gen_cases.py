@@ -1109,6 +1109,30 @@ def mask_held(rng):
     return frames
 
 
+def mask_restarts(rng):
+    # A two-band board with extra copper masked and a blob of extra copper in every tile of band 0, then a one-band
+    # board without masks. The testbench cuts the first frame in its band 1 and restarts eight times after it.
+    config = FrameConfig(bands=2, area_extra=1, area_missing=1, mask_extra=True)
+    lines = 2 * BAND_LINES
+    plan = Plan(lines, random_board(rng, lines), random_stretch(rng))
+    for tile in range(model.TILES_PER_BAND):
+        spot = (TILE_SIZE * tile + rng.randint(8, 12), rng.randint(8, 12))
+        plant_blob(plan, rng, EXTRA, rng.randint(2, 8), at=spot)
+    plant_mix(plan, rng, 24)
+    masked = render(plan, rng, config)
+    plain = board_frame(rng, FrameConfig(bands=1, area_extra=1, area_missing=1), 30)
+    frames = board_case("mask_restarts", [masked, plain])
+
+    unmasked = Frame(replace(config, mask_extra=False), masked.pixels, masked.reference, masked.defects)
+    check_masks("mask_restarts", [unmasked, Frame(config, masked.pixels, masked.reference)])
+    tiles = {fields["tile"] for fields in map(model.decode_record, unmasked.bands[0])
+             if fields["type"] == model.RECORD_BLOB and fields["mark_class"] == EXTRA}
+    require(tiles == set(range(model.TILES_PER_BAND)), "mask_restarts: a tile of band 0 has no extra copper record")
+    require(all(blob_fields(plain, mark_class) for mark_class in (EXTRA, MISSING)),
+            "mask_restarts: the frame without masks lacks records of a class")
+    return frames
+
+
 # OUTPUT_HELD (revision 1.2)
 
 class StepCase(list):
@@ -1192,6 +1216,7 @@ CASES = {
     "mask_change": (mask_change, 26),
     "mask_overflow": (mask_overflow, 24),
     "mask_held": (mask_held, 25),
+    "mask_restarts": (mask_restarts, 28),
     "held_set": (held_set, 31),
     "held_clear": (held_clear, 32),
     "held_drained": (held_drained, 33),

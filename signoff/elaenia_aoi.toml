@@ -79,8 +79,8 @@ files = ["tb/elaenia_aoi_tb.sv"]
 inc = ["tb"]
 plusargs = [
   "+test=mask_classes +seed=21", "+test=mask_change +seed=22", "+test=mask_overflow +seed=23",
-  "+test=mask_held +seed=24", "+test=held_set", "+test=held_clear", "+test=held_drained", "+test=held_resets",
-  "+test=held_none",
+  "+test=mask_held +seed=24", "+test=mask_restarts", "+test=held_set", "+test=held_clear", "+test=held_drained",
+  "+test=held_resets", "+test=held_none",
 ]
 
 # Hand-made mutants of the mask logic of revision 1.1 and of the output held flag of revision 1.2. Those of the

@@ -4,7 +4,7 @@ PYTHON ?= python3
 MASK_RUNS_DESIGN ?= design.json
 MASK_RUNS_CONFIG ?= signoff/elaenia_aoi.toml
 MASK_RUNS_BUILD ?= build/mask_runs
-MASK_RUNS := mask_classes mask_change mask_overflow mask_held
+MASK_RUNS := mask_classes mask_change mask_overflow mask_held mask_restarts
 
 .PHONY: mask-runs
 
