@@ -88,9 +88,9 @@ band. So a frame is processed with one configuration from its first beat to its 
 control reset does meanwhile.
 
 Revision 1.1 adds the class masks ``MASK_EXTRA`` and ``MASK_MISSING`` (interface, Registers), so that inspection
-software can report one class of defect per pass on some board layers. They are latched at the same beat, and a frame
-with a class masked produces no blob record of that class. Because the band's copy of the configuration keeps its 1.0
-layout, the masks take a path of their own (Records out).
+software can report one class of defect per pass on some board layers. They are latched at the same beat and stored
+with each band like the rest of the configuration, and a frame with a class masked produces no blob record of that
+class (Records out).
 
 Units and data flow
 -------------------
@@ -210,14 +210,12 @@ Records out
 records into an 8-record FIFO toward ``m_def_``. It keeps the band status outside the FIFO as the interface document
 describes. ``m_def_tready`` never reaches the camera path.
 
-In revision 1.1, ``pix_rx`` writes the two masks at a frame's first beat into a table of eight entries, indexed by the
-low three bits of the frame number. ``def_tx`` reads the entry of the finishing tile's frame and clears a blob's offer
-when its class is masked, ahead of the FIFO and the counts. Eight entries are enough because at most four frames are in
-flight between the live receiver and ``def_tx``. ``tile_seq`` holds the bands of the two live banks, a band that is
-still being read when the receiver starts on its bank is cut, and the compare, the labeler and ``def_tx`` hold only a
-few tiles between them, all of bands that ``tile_seq`` has held. With one-band frames that makes the receiver's frame,
-the two banks' frames and one frame draining below them. The masks stay out of the compare and the labeler, whose paths
-set the clock of both revisions.
+``def_tx`` clears a blob's offer when its class is masked in the finishing tile's own copy of the configuration,
+ahead of the FIFO and the counts, so a masked blob is neither sent nor dropped. The two mask bits reach it with the
+tile, as the area thresholds do. A table of masks by frame number would need a bound on the frame numbers in flight,
+and there is none: a restart counts a new frame without adding a band, so any number of frame starts can fall within
+one band's processing. In the compare and the labeler the bits only ride in the tile's information registers and enter
+no logic, so they add no path to the units that set the clock.
 
 In revision 1.2, ``csr`` keeps ``STATUS.OUTPUT_HELD`` (interface, Registers) in one register on ``clk`` beside the
 counters. It is reset by the core reset and cleared by the counters' ``clear_counters``, and only the held-cycle term,

@@ -37,8 +37,6 @@ module csr
 
   // register values
   output frame_config_t frame_config,
-  output logic          mask_extra,
-  output logic          mask_missing,
 
   // counter events, on clk
   input  logic          frame_event,
@@ -78,8 +76,12 @@ module csr
   logic [5:0]  bands;
   logic [10:0] area_extra;
   logic [10:0] area_missing;
+  logic        mask_extra;
+  logic        mask_missing;
   logic        clear_counters;
 
+  assign frame_config.mask_missing = mask_missing;
+  assign frame_config.mask_extra = mask_extra;
   assign frame_config.enable = enable;
   assign frame_config.pixel_threshold = pixel_threshold;
   assign frame_config.bands = bands;

@@ -17,7 +17,6 @@ module def_tx
   // verilator lint_on UNUSEDSIGNAL
   input  logic [7:0]                   tile_blobs,
   input  logic                         tile_overflow,
-  input  logic [1:0]                   frame_masks [MASK_FRAMES],
   output logic [1:0]                   half_free,
 
   // blob table reads, data two cycles after the request
@@ -55,6 +54,8 @@ module def_tx
     logic [SHIFT_BITS-1:0] shift_y;
     logic [AREA_BITS-1:0]  area_extra;
     logic [AREA_BITS-1:0]  area_missing;
+    logic                  mask_extra;
+    logic                  mask_missing;
     logic                  line_error;
     logic                  skipped;
     logic                  overflow;
@@ -166,6 +167,8 @@ module def_tx
     shift_y: tile_done_info.shift_y,
     area_extra: tile_done_info.band_info.config_data.area_extra,
     area_missing: tile_done_info.band_info.config_data.area_missing,
+    mask_extra: tile_done_info.band_info.config_data.mask_extra,
+    mask_missing: tile_done_info.band_info.config_data.mask_missing,
     line_error: tile_done_info.band_info.line_error,
     skipped: tile_done_info.skipped,
     overflow: tile_overflow,
@@ -277,7 +280,6 @@ module def_tx
   logic [AREA_BITS-1:0] blob_area;
   logic [3:0]           blob_edges;
   logic                 blob_passes;
-  logic [1:0]           blob_frame_masks;
   logic                 blob_masked;
   logic                 offer;
   logic [63:0]          offer_data;
@@ -290,8 +292,7 @@ module def_tx
   assign blob_edges = blob_read_data[14:11];
   assign blob_passes = (blob_edges != 4'd0) | (blob_area >= (blob_class ? finishing.area_missing : finishing.area_extra));
 
-  assign blob_frame_masks = frame_masks[finishing.frame[2:0]];
-  assign blob_masked = blob_class ? blob_frame_masks[1] : blob_frame_masks[0];
+  assign blob_masked = blob_class ? finishing.mask_missing : finishing.mask_extra;
 
   assign offer = (read_pipe[1] & blob_passes & ~blob_masked) | (tile_at_once & finishing.overflow & ~finishing.skipped);
   assign offer_data = read_pipe[1] ? blob_read_data

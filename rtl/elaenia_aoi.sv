@@ -77,9 +77,6 @@ module elaenia_aoi
 
   // live path
   frame_config_t frame_config;
-  logic          mask_extra;
-  logic          mask_missing;
-  logic [1:0]    frame_masks [MASK_FRAMES];
   logic          live_write;
   logic          live_write_bank;
   logic [8:0]    live_write_address;
@@ -107,8 +104,6 @@ module elaenia_aoi
     .s_pix_tuser       (s_pix_tuser),
     .s_pix_tready      (s_pix_tready),
     .frame_config      (frame_config),
-    .mask_extra        (mask_extra),
-    .mask_missing      (mask_missing),
     .live_write        (live_write),
     .live_write_bank   (live_write_bank),
     .live_write_address(live_write_address),
@@ -117,7 +112,6 @@ module elaenia_aoi
     .band_start_bank   (band_start_bank),
     .band_ready        (band_ready),
     .band_ready_info   (band_ready_info),
-    .frame_masks       (frame_masks),
     .frame_event       (frame_event),
     .pixel_line_error  (pixel_line_error),
     .frame_active      (frame_active)
@@ -404,7 +398,6 @@ module elaenia_aoi
     .tile_done_info     (tile_done_info),
     .tile_blobs         (tile_blobs),
     .tile_overflow      (tile_overflow),
-    .frame_masks        (frame_masks),
     .half_free          (half_free),
     .blob_read          (blob_read),
     .blob_read_address  (blob_read_address),
@@ -451,8 +444,6 @@ module elaenia_aoi
     .s_csr_rdata        (s_csr_rdata),
     .s_csr_rresp        (s_csr_rresp),
     .frame_config       (frame_config),
-    .mask_extra         (mask_extra),
-    .mask_missing       (mask_missing),
     .frame_event        (frame_event),
     .pixel_line_error   (pixel_line_error),
     .ref_line_error     (ref_line_error),

@@ -59,6 +59,8 @@ package elaenia_pkg;
 
   // configuration of one frame, latched by pix_rx at the frame's first beat
   typedef struct packed {
+    logic        mask_missing;
+    logic        mask_extra;
     logic        enable;
     logic [7:0]  pixel_threshold;
     logic [5:0]  bands;
@@ -83,9 +85,6 @@ package elaenia_pkg;
     logic [SHIFT_BITS-1:0] shift_y;
     logic                  skipped;
   } tile_info_t;
-
-  // class masks of recent frames, by the low bits of the frame number
-  localparam int MASK_FRAMES = 8;
 
   // fixed read latency of the live banks and the ring, request to registered data
   localparam int READ_LATENCY = 3;

@@ -19,8 +19,6 @@ module pix_rx
 
   // register values
   input  frame_config_t frame_config,
-  input  logic          mask_extra,
-  input  logic          mask_missing,
 
   // live bank writes
   output logic          live_write,
@@ -33,7 +31,6 @@ module pix_rx
   output logic          band_start_bank,
   output logic          band_ready,
   output band_info_t    band_ready_info,
-  output logic [1:0]    frame_masks [MASK_FRAMES],
 
   // events and status
   output logic          frame_event,
@@ -177,20 +174,6 @@ module pix_rx
       frame_number <= '1;
     end else if (frame_start) begin
       frame_number <= frame_number + 1'b1;
-    end
-  end
-
-  // class masks of the recent frames
-  // The band's copy of the configuration keeps its 1.0 layout, so the masks are kept here by frame number, {missing,
-  // extra}, and def_tx looks them up. At most four frames are in flight below the receiver. The table shares the
-  // frame bank's clock and keeps its entry select.
-  always_ff @(posedge frame_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      for (int i = 0; i < MASK_FRAMES; i++) begin
-        frame_masks[i] <= 2'b00;
-      end
-    end else begin
-      frame_masks[3'(frame_number + 1'b1)] <= {mask_missing, mask_extra};
     end
   end
 

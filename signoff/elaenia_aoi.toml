@@ -85,8 +85,7 @@ plusargs = [
 
 # Hand-made mutants of the mask logic of revision 1.1 and of the output held flag of revision 1.2. Those of the
 # masks cost some 6 minutes a configuration and run at a release only. The flag's mutants that only the held runs of
-# the extra bench see run them by command. Two mutants of the mask table change no port and have no entry
-# (Top-level testbench, Mask runs).
+# the extra bench see run them by command.
 [[fault]]
 name = "csr_mask_write_swap"
 patch = "tests/faults/csr_mask_write_swap.patch"
@@ -119,22 +118,15 @@ says = "CONTROL after a core reset"
 release = true
 
 [[fault]]
-name = "pix_rx_mask_index"
-patch = "tests/faults/pix_rx_mask_index.patch"
+name = "pix_rx_mask_frame"
+patch = "tests/faults/pix_rx_mask_frame.patch"
 command = "make --no-print-directory -f tests/faults/runs.mk mask-runs"
 says = "unexpected record blob"
 release = true
 
 [[fault]]
-name = "pix_rx_mask_swap"
-patch = "tests/faults/pix_rx_mask_swap.patch"
-command = "make --no-print-directory -f tests/faults/runs.mk mask-runs"
-says = "unexpected record blob"
-release = true
-
-[[fault]]
-name = "pix_rx_mask_depth"
-patch = "tests/faults/pix_rx_mask_depth.patch"
+name = "csr_mask_config_swap"
+patch = "tests/faults/csr_mask_config_swap.patch"
 command = "make --no-print-directory -f tests/faults/runs.mk mask-runs"
 says = "unexpected record blob"
 release = true

@@ -53,11 +53,9 @@ bind pix_rx bank_activity #(.NAME("pix_rx.word_slot7"), .FLOPS(8), .WIDTH(8)) u_
 bind pix_rx bank_activity #(.NAME("pix_rx.write_address"), .FLOPS(10), .WIDTH(10)) u_activity_write_address (
   .clk(clk), .sample_clk(clk), .enable(write_load),
   .value({live_write_bank, live_write_address}));
-bind pix_rx bank_activity #(.NAME("pix_rx.frame"), .FLOPS(53), .WIDTH(53)) u_activity_frame (
-  .clk(clk), .sample_clk(clk), .enable(frame_start),
-  .value({frame_settings, frame_masks[0], frame_masks[1], frame_masks[2], frame_masks[3],
-          frame_masks[4], frame_masks[5], frame_masks[6], frame_masks[7]}));
-bind pix_rx bank_activity #(.NAME("pix_rx.band_info"), .FLOPS(49), .WIDTH(49)) u_activity_band_info (
+bind pix_rx bank_activity #(.NAME("pix_rx.frame"), .FLOPS(39), .WIDTH(39)) u_activity_frame (
+  .clk(clk), .sample_clk(clk), .enable(frame_start), .value(frame_settings));
+bind pix_rx bank_activity #(.NAME("pix_rx.band_info"), .FLOPS(51), .WIDTH(51)) u_activity_band_info (
   .clk(clk), .sample_clk(clk), .enable(band_end), .value(band_ready_info));
 
 // ref_rx

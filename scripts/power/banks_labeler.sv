@@ -65,10 +65,10 @@ endmodule
 bind labeler bank_activity #(.NAME("labeler.unit"), .FLOPS(2052), .WIDTH(1)) u_activity_unit (
   .clk(clk), .sample_clk(clk), .enable(active), .value(active));
 
-bind labeler bank_activity #(.NAME("labeler.skid"), .FLOPS(136), .WIDTH(136)) u_activity_skid (
+bind labeler bank_activity #(.NAME("labeler.skid"), .FLOPS(138), .WIDTH(138)) u_activity_skid (
   .clk(clk), .sample_clk(clk), .enable(skid_load), .value(skid_beat));
 
-bind labeler bank_activity #(.NAME("labeler.row"), .FLOPS(136), .WIDTH(136)) u_activity_row (
+bind labeler bank_activity #(.NAME("labeler.row"), .FLOPS(138), .WIDTH(138)) u_activity_row (
   .clk(clk), .sample_clk(gated_clk), .enable(active & load),
   .value({row_y, row_last, row_adjacent, active_info, above_marks[0], above_marks[1]}));
 
@@ -146,7 +146,7 @@ bind labeler bank_activity #(.NAME("labeler.blob_count"), .FLOPS(16), .WIDTH(16)
   .clk(clk), .sample_clk(gated_clk), .enable(active & (write_valid | (load & beat.first))),
   .value({blob_count[0], blob_count[1]}));
 
-bind labeler bank_activity #(.NAME("labeler.tail"), .FLOPS(67), .WIDTH(67)) u_activity_tail (
+bind labeler bank_activity #(.NAME("labeler.tail"), .FLOPS(69), .WIDTH(69)) u_activity_tail (
   .clk(clk), .sample_clk(clk), .enable(tail_load),
   .value({tail_info, tail_overflow, tail_discard, tail_parity}));
 
@@ -161,10 +161,10 @@ bind labeler bank_activity #(.NAME("labeler.outside_unit"), .FLOPS(0), .WIDTH(1)
 bind def_tx bank_activity #(.NAME("def_tx.unit"), .FLOPS(826), .WIDTH(1)) u_activity_unit (
   .clk(clk), .sample_clk(clk), .enable(active), .value(active));
 
-bind def_tx bank_activity #(.NAME("def_tx.tiles_0"), .FLOPS(58), .WIDTH(58)) u_activity_tiles_0 (
+bind def_tx bank_activity #(.NAME("def_tx.tiles_0"), .FLOPS(60), .WIDTH(60)) u_activity_tiles_0 (
   .clk(clk), .sample_clk(clk), .enable(tiles_0_load), .value(tiles[0]));
 
-bind def_tx bank_activity #(.NAME("def_tx.tiles_1"), .FLOPS(58), .WIDTH(58)) u_activity_tiles_1 (
+bind def_tx bank_activity #(.NAME("def_tx.tiles_1"), .FLOPS(60), .WIDTH(60)) u_activity_tiles_1 (
   .clk(clk), .sample_clk(clk), .enable(tiles_1_load), .value(tiles[1]));
 
 bind def_tx def_tx_fifo_activity u_activity_fifo (

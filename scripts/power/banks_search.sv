@@ -113,7 +113,7 @@ bind compare bank_activity #(.NAME("compare.neighbourhood"), .FLOPS(128), .WIDTH
   .value     ({above_any, above_all, middle_any, middle_all})
 );
 
-bind compare bank_activity #(.NAME("compare.info"), .FLOPS(195), .WIDTH(195)) u_activity_info (
+bind compare bank_activity #(.NAME("compare.info"), .FLOPS(201), .WIDTH(201)) u_activity_info (
   .clk       (clk),
   .sample_clk(gated_clk),
   .enable    (active & (tile_valid | info_pop)),

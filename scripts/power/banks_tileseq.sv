@@ -1,10 +1,10 @@
 // Register banks of tile_seq and tracker, and the read requests that tile_seq issues to the ring and the live banks
 
 // band slots, one per live bank
-bind tile_seq bank_activity #(.NAME("tile_seq.bank_info_0"), .FLOPS(49), .WIDTH(49)) u_activity_bank_info_0 (
+bind tile_seq bank_activity #(.NAME("tile_seq.bank_info_0"), .FLOPS(51), .WIDTH(51)) u_activity_bank_info_0 (
   .clk(clk), .sample_clk(bank_info_clk[0]), .enable(bank_info_load[0]),
   .value(bank_info[0]));
-bind tile_seq bank_activity #(.NAME("tile_seq.bank_info_1"), .FLOPS(49), .WIDTH(49)) u_activity_bank_info_1 (
+bind tile_seq bank_activity #(.NAME("tile_seq.bank_info_1"), .FLOPS(51), .WIDTH(51)) u_activity_bank_info_1 (
   .clk(clk), .sample_clk(bank_info_clk[1]), .enable(bank_info_load[1]),
   .value(bank_info[1]));
 

@@ -35,8 +35,6 @@ module csr_tb;
   logic [31:0]   s_csr_rdata;
   logic [1:0]    s_csr_rresp;
   frame_config_t frame_config;
-  logic          mask_extra;
-  logic          mask_missing;
 
   logic          frame_event = 1'b0;
   logic          pixel_line_error = 1'b0;
@@ -214,7 +212,7 @@ module csr_tb;
     expect_read(REG_BANDS, 32'd32, OKAY);
     expect_read(REG_AREA_EXTRA, 32'd4, OKAY);
     expect_read(REG_AREA_MISSING, 32'd4, OKAY);
-    check(frame_config == {1'b0, 8'd128, 6'd32, 11'd4, 11'd4}, $sformatf("%s: frame_config", step));
+    check(frame_config == {2'b00, 1'b0, 8'd128, 6'd32, 11'd4, 11'd4}, $sformatf("%s: frame_config", step));
   endtask
 
   initial begin
@@ -251,7 +249,7 @@ module csr_tb;
     expect_read(REG_AREA_EXTRA, 32'h723, OKAY);
     expect_write(REG_AREA_MISSING, 32'h0000_0456, 4'h3, OKAY);
     expect_read(REG_AREA_MISSING, 32'h456, OKAY);
-    check(frame_config == {1'b1, 8'h37, 6'd1, 11'h723, 11'h456}, "frame_config after writes");
+    check(frame_config == {2'b11, 1'b1, 8'h37, 6'd1, 11'h723, 11'h456}, "frame_config after writes");
 
     // errors
     expect_write(REG_ID, 32'h0, 4'hF, SLVERR);

@@ -28,7 +28,6 @@ module def_tx_tb;
   logic                         tile_skipped_event;
   logic                         band_done;
   logic                         status_waiting;
-  logic [1:0]                   frame_masks [MASK_FRAMES] = '{default: 2'b00};
 
   blob_table u_table (
     .clk               (clk),
@@ -51,7 +50,6 @@ module def_tx_tb;
     .tile_done_info     (tile_done_info),
     .tile_blobs         (tile_blobs),
     .tile_overflow      (tile_overflow),
-    .frame_masks        (frame_masks),
     .half_free          (half_free),
     .blob_read          (blob_read),
     .blob_read_address  (blob_read_address),

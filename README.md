@@ -92,8 +92,8 @@ that placed database, the tree, routing and the seven closure rounds (`make back
 - compare's information queue (195 flops) and the labeler's banks behind `token_ready` stay on their unit gates,
   since their enables are too deep.
 - In 2.0 the trunk rule covers the trunk's own 8 nets, where 1.1 ruled 318 clock nets.
-- From earlier releases: 1.1 fault entries run only at a release; two mask-table mutants cannot be seen at the ports;
-  the mask table's depth rests on an argument; review findings F1 to F7; the band budget has 3.3% of margin.
+- From earlier releases: 1.1 fault entries run only at a release; review findings F1 to F7; the band budget has 3.3%
+  of margin.
 
 ## Tools
 
