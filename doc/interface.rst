@@ -408,7 +408,8 @@ frame and used for that whole frame, so software may write them at any time.
      - ``LINE_ERRORS``
      - RO
      - 0
-     - Line errors on both streams
+     - Line errors on both streams, each counted on its own. A beat with ``tuser`` inside a live frame or a
+       reference line and ``tlast`` before the line's last beat counts two
 
 The counters are 32 bits wide, count on ``clk`` so that no event is missed, and stop at 0xFFFFFFFF. Reads of any other
 offset return 0 with ``DECERR``, and writes to them are ignored with ``DECERR``. Writes to a read-only register are

@@ -473,9 +473,9 @@ Live path
      - tile_seq, live_buf
      - Read request. ``live_row[31:0]`` follows ``READ_LATENCY`` (3) cycles later, bits 32 x half + 31 to 32 x half of
        the word
-   * - ``frame_event``, ``pixel_line_error`` (pulses), ``frame_active``
+   * - ``frame_event`` (pulse), ``pixel_line_errors[1:0]``, ``frame_active``
      - pix_rx, csr
-     - Counter events and status
+     - Counter events (the line errors of one beat, 0 to 2) and status
 
 Reference path
 ~~~~~~~~~~~~~~
@@ -510,9 +510,9 @@ Reference path
    * - ``window_data[39:0]``, ``window_known[39:0]``
      - ref_ring, search_array and compare
      - The window ``READ_LATENCY`` cycles after its slot, bit *i* is column start + *i*
-   * - ``ref_line_error`` (pulse), ``ref_frame_queued``
+   * - ``ref_line_errors[1:0]``, ``ref_frame_queued``
      - ref_rx, csr
-     - Counter event and status
+     - The line errors of one beat (0 to 2) and status
 
 Search and tracking
 ~~~~~~~~~~~~~~~~~~~

@@ -40,8 +40,8 @@ module csr
 
   // counter events, on clk
   input  logic          frame_event,
-  input  logic          pixel_line_error,
-  input  logic          ref_line_error,
+  input  logic [1:0]    pixel_line_errors,
+  input  logic [1:0]    ref_line_errors,
   input  logic          record_sent,
   input  logic          record_dropped,
   input  logic          tile_overflow_event,
@@ -206,21 +206,21 @@ module csr
   // verilator lint_off MULTIDRIVEN
   logic [31:0] counter [COUNTERS];
   // verilator lint_on MULTIDRIVEN
-  logic [1:0]  increment [COUNTERS];
+  logic [2:0]  increment [COUNTERS];
 
-  assign increment[COUNT_FRAMES] = {1'b0, frame_event};
-  assign increment[COUNT_BANDS_DONE] = {1'b0, band_done};
-  assign increment[COUNT_RECORDS_SENT] = {1'b0, record_sent};
-  assign increment[COUNT_RECORDS_DROPPED] = {1'b0, record_dropped};
-  assign increment[COUNT_TILES_OVERFLOW] = {1'b0, tile_overflow_event};
-  assign increment[COUNT_TILES_SKIPPED] = {1'b0, tile_skipped_event};
-  assign increment[COUNT_LINE_ERRORS] = {1'b0, pixel_line_error} + {1'b0, ref_line_error};
+  assign increment[COUNT_FRAMES] = {2'd0, frame_event};
+  assign increment[COUNT_BANDS_DONE] = {2'd0, band_done};
+  assign increment[COUNT_RECORDS_SENT] = {2'd0, record_sent};
+  assign increment[COUNT_RECORDS_DROPPED] = {2'd0, record_dropped};
+  assign increment[COUNT_TILES_OVERFLOW] = {2'd0, tile_overflow_event};
+  assign increment[COUNT_TILES_SKIPPED] = {2'd0, tile_skipped_event};
+  assign increment[COUNT_LINE_ERRORS] = {1'b0, pixel_line_errors} + {1'b0, ref_line_errors};
 
   // saturating at all ones
   // Each counter adds in two halves. The carry into the upper half and the saturation are decided by comparing the
   // lower half and the step, so that no carry ripples through all 32 bits. A counter's clock runs only in a cycle
   // with its event or the clear, so the step is never zero and no hold path is left.
-  logic [1:0]  step [COUNTERS];
+  logic [2:0]  step [COUNTERS];
   logic [15:0] lower_sum [COUNTERS];
   logic        lower_carry [COUNTERS];
   logic [15:0] upper_sum [COUNTERS];
@@ -228,10 +228,9 @@ module csr
 
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin
-      step[i] = (increment[i] == 2'd2) ? 2'd2 : 2'd1;
-      lower_sum[i] = counter[i][15:0] + {14'd0, step[i]};
-      lower_carry[i] = ((step[i] == 2'd1) & (counter[i][15:0] == 16'hFFFF))
-                     | ((step[i] == 2'd2) & (counter[i][15:1] == 15'h7FFF));
+      step[i] = (increment[i] == 3'd0) ? 3'd1 : increment[i];
+      lower_sum[i] = counter[i][15:0] + {13'd0, step[i]};
+      lower_carry[i] = (counter[i][15:2] == 14'h3FFF) & (({1'b0, counter[i][1:0]} + step[i]) >= 3'd4);
       upper_sum[i] = counter[i][31:16] + {15'd0, lower_carry[i]};
       saturate[i] = lower_carry[i] & (counter[i][31:16] == 16'hFFFF);
     end
@@ -242,7 +241,7 @@ module csr
     logic counter_load;
     logic counter_clk;
 
-    assign counter_load = clear_counters | (increment[i] != 2'd0);
+    assign counter_load = clear_counters | (increment[i] != 3'd0);
 
     clock_gate u_counter_gate (
       .clk        (clk),

@@ -91,7 +91,7 @@ module elaenia_aoi
   logic          live_read_half;
   logic [TILE_SIZE-1:0] live_row;
   logic          frame_event;
-  logic          pixel_line_error;
+  logic [1:0]    pixel_line_errors;
   logic          frame_active;
 
   pix_rx u_pix_rx (
@@ -113,7 +113,7 @@ module elaenia_aoi
     .band_ready        (band_ready),
     .band_ready_info   (band_ready_info),
     .frame_event       (frame_event),
-    .pixel_line_error  (pixel_line_error),
+    .pixel_line_errors (pixel_line_errors),
     .frame_active      (frame_active)
   );
 
@@ -149,7 +149,7 @@ module elaenia_aoi
   logic [10:0]                ring_read_column;
   logic [WINDOW_BITS-1:0]     window_data;
   logic [WINDOW_BITS-1:0]     window_known;
-  logic                       ref_line_error;
+  logic [1:0]                 ref_line_errors;
   logic                       ref_frame_queued;
 
   ref_rx u_ref_rx (
@@ -170,7 +170,7 @@ module elaenia_aoi
     .ref_frame_base    (ref_frame_base),
     .ref_frame_pop     (ref_frame_pop),
     .ring_free_line    (ring_free_line),
-    .ref_line_error    (ref_line_error),
+    .ref_line_errors   (ref_line_errors),
     .ref_frame_queued  (ref_frame_queued)
   );
 
@@ -445,8 +445,8 @@ module elaenia_aoi
     .s_csr_rresp        (s_csr_rresp),
     .frame_config       (frame_config),
     .frame_event        (frame_event),
-    .pixel_line_error   (pixel_line_error),
-    .ref_line_error     (ref_line_error),
+    .pixel_line_errors  (pixel_line_errors),
+    .ref_line_errors    (ref_line_errors),
     .record_sent        (record_sent),
     .record_dropped     (record_dropped),
     .tile_overflow_event(tile_overflow_event),

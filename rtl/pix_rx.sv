@@ -34,7 +34,7 @@ module pix_rx
 
   // events and status
   output logic          frame_event,
-  output logic          pixel_line_error,
+  output logic [1:0]    pixel_line_errors,
   output logic          frame_active
 );
 
@@ -308,13 +308,14 @@ module pix_rx
   end
 
   // events and status
+  // A tuser inside a frame that also has tlast ends the new frame's line 0 early, so one beat can hold two errors.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       frame_event <= 1'b0;
-      pixel_line_error <= 1'b0;
+      pixel_line_errors <= 2'd0;
     end else begin
       frame_event <= frame_start;
-      pixel_line_error <= tlast_error | restart_error;
+      pixel_line_errors <= {1'b0, tlast_error} + {1'b0, restart_error};
     end
   end
 

@@ -33,7 +33,7 @@ module ref_rx
   input  logic [LINE_COUNT_BITS-1:0] ring_free_line,
 
   // events and status
-  output logic                       ref_line_error,
+  output logic [1:0]                 ref_line_errors,
   output logic                       ref_frame_queued
 );
 
@@ -243,11 +243,13 @@ module ref_rx
   end
 
   // events
+  // A tuser inside a line ends the new frame's first line early when the beat also has tlast, so a beat can count two
+  // errors.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      ref_line_error <= 1'b0;
+      ref_line_errors <= 2'd0;
     end else begin
-      ref_line_error <= tlast_error | restart_error;
+      ref_line_errors <= {1'b0, tlast_error} + {1'b0, restart_error};
     end
   end
 

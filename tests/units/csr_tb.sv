@@ -37,8 +37,8 @@ module csr_tb;
   frame_config_t frame_config;
 
   logic          frame_event = 1'b0;
-  logic          pixel_line_error = 1'b0;
-  logic          ref_line_error = 1'b0;
+  logic [1:0]    pixel_line_errors = 2'd0;
+  logic [1:0]    ref_line_errors = 2'd0;
   logic          record_sent = 1'b0;
   logic          record_dropped = 1'b0;
   logic          tile_overflow_event = 1'b0;
@@ -193,16 +193,29 @@ module csr_tb;
     end
   end
 
-  // events on clk
+  // events on clk, one line error of a stream for bits 2 and 1
   task automatic pulse_events(input int cycles, input logic [7:0] which);
     repeat (cycles) begin
       @(negedge clk);
-      {band_done, tile_skipped_event, tile_overflow_event, record_dropped, record_sent, ref_line_error,
-       pixel_line_error, frame_event} = which;
+      {band_done, tile_skipped_event, tile_overflow_event, record_dropped, record_sent} = which[7:3];
+      ref_line_errors = {1'b0, which[2]};
+      pixel_line_errors = {1'b0, which[1]};
+      frame_event = which[0];
     end
     @(negedge clk);
-    {band_done, tile_skipped_event, tile_overflow_event, record_dropped, record_sent, ref_line_error,
-     pixel_line_error, frame_event} = '0;
+    {band_done, tile_skipped_event, tile_overflow_event, record_dropped, record_sent, frame_event} = '0;
+    ref_line_errors = 2'd0;
+    pixel_line_errors = 2'd0;
+  endtask
+
+  // line errors of one cycle, up to two a stream
+  task automatic pulse_line_errors(input logic [1:0] pixel, input logic [1:0] reference);
+    @(negedge clk);
+    pixel_line_errors = pixel;
+    ref_line_errors = reference;
+    @(negedge clk);
+    pixel_line_errors = 2'd0;
+    ref_line_errors = 2'd0;
   endtask
 
   task automatic check_defaults(input string step);
@@ -389,11 +402,23 @@ module csr_tb;
       end
     join
 
+    // steps of three and four line errors, with the carry into the upper half
+    @(negedge clk);
+    dut.counter[6] = 32'h0000_FFFE;
+    pulse_line_errors(2'd2, 2'd2);
+    check(dut.counter[6] == 32'h0001_0002, "four line errors over the carry");
+    dut.counter[6] = 32'h0000_FFFC;
+    pulse_line_errors(2'd1, 2'd2);
+    check(dut.counter[6] == 32'h0000_FFFF, "three line errors below the carry");
+
     // saturation
     @(negedge clk);
     dut.counter[6] = 32'hFFFF_FFFD;
     pulse_events(1, 8'b0000_0110);
     check(dut.counter[6] == 32'hFFFF_FFFF, "saturation from two events");
+    dut.counter[6] = 32'hFFFF_FFFD;
+    pulse_line_errors(2'd2, 2'd2);
+    check(dut.counter[6] == 32'hFFFF_FFFF, "saturation from four events");
     pulse_events(3, 8'b0000_0100);
     expect_read(REG_LINE_ERRORS, 32'hFFFF_FFFF, OKAY);
 

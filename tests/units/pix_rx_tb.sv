@@ -22,7 +22,7 @@ module pix_rx_tb;
   logic          band_ready;
   band_info_t    band_ready_info;
   logic          frame_event;
-  logic          pixel_line_error;
+  logic [1:0]    pixel_line_errors;
   logic          frame_active;
 
   pix_rx dut (.*);
@@ -86,7 +86,7 @@ module pix_rx_tb;
         end
       end
       if (frame_event) frames_seen++;
-      if (pixel_line_error) line_errors_seen++;
+      line_errors_seen += int'(pixel_line_errors);
     end
   end
 

@@ -21,7 +21,7 @@ module ref_rx_tb;
   logic [15:0] ref_frame_base;
   logic        ref_frame_pop = 1'b0;
   logic [15:0] ring_free_line = '0;
-  logic        ref_line_error;
+  logic [1:0]  ref_line_errors;
   logic        ref_frame_queued;
 
   ref_rx dut (.*);
@@ -85,7 +85,7 @@ module ref_rx_tb;
                                                          queue[0]));
       end
       check(s_ref_tready == expected_ready, "s_ref_tready");
-      if (ref_line_error) line_errors_seen++;
+      line_errors_seen += int'(ref_line_errors);
 
       // ring writes
       if (ring_write) begin
