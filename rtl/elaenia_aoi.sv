@@ -77,9 +77,6 @@ module elaenia_aoi
 
   // live path
   frame_config_t frame_config;
-  logic          mask_extra;
-  logic          mask_missing;
-  logic [1:0]    frame_masks [MASK_FRAMES];
   logic          live_write;
   logic          live_write_bank;
   logic [8:0]    live_write_address;
@@ -95,7 +92,7 @@ module elaenia_aoi
   logic          live_read_half;
   logic [TILE_SIZE-1:0] live_row;
   logic          frame_event;
-  logic          pixel_line_error;
+  logic [1:0]    pixel_line_errors;
   logic          frame_active;
 
   pix_rx u_pix_rx (
@@ -108,8 +105,6 @@ module elaenia_aoi
     .s_pix_tuser       (s_pix_tuser),
     .s_pix_tready      (s_pix_tready),
     .frame_config      (frame_config),
-    .mask_extra        (mask_extra),
-    .mask_missing      (mask_missing),
     .live_write        (live_write),
     .live_write_bank   (live_write_bank),
     .live_write_address(live_write_address),
@@ -119,9 +114,8 @@ module elaenia_aoi
     .frame_closed      (frame_closed),
     .band_ready        (band_ready),
     .band_ready_info   (band_ready_info),
-    .frame_masks       (frame_masks),
     .frame_event       (frame_event),
-    .pixel_line_error  (pixel_line_error),
+    .pixel_line_errors (pixel_line_errors),
     .frame_active      (frame_active)
   );
 
@@ -157,7 +151,7 @@ module elaenia_aoi
   logic [10:0]                ring_read_column;
   logic [WINDOW_BITS-1:0]     window_data;
   logic [WINDOW_BITS-1:0]     window_known;
-  logic                       ref_line_error;
+  logic [1:0]                 ref_line_errors;
   logic                       ref_frame_queued;
 
   ref_rx u_ref_rx (
@@ -178,7 +172,7 @@ module elaenia_aoi
     .ref_frame_base    (ref_frame_base),
     .ref_frame_pop     (ref_frame_pop),
     .ring_free_line    (ring_free_line),
-    .ref_line_error    (ref_line_error),
+    .ref_line_errors   (ref_line_errors),
     .ref_frame_queued  (ref_frame_queued)
   );
 
@@ -407,7 +401,6 @@ module elaenia_aoi
     .tile_done_info     (tile_done_info),
     .tile_blobs         (tile_blobs),
     .tile_overflow      (tile_overflow),
-    .frame_masks        (frame_masks),
     .half_free          (half_free),
     .blob_read          (blob_read),
     .blob_read_address  (blob_read_address),
@@ -454,11 +447,9 @@ module elaenia_aoi
     .s_csr_rdata        (s_csr_rdata),
     .s_csr_rresp        (s_csr_rresp),
     .frame_config       (frame_config),
-    .mask_extra         (mask_extra),
-    .mask_missing       (mask_missing),
     .frame_event        (frame_event),
-    .pixel_line_error   (pixel_line_error),
-    .ref_line_error     (ref_line_error),
+    .pixel_line_errors  (pixel_line_errors),
+    .ref_line_errors    (ref_line_errors),
     .record_sent        (record_sent),
     .record_dropped     (record_dropped),
     .tile_overflow_event(tile_overflow_event),

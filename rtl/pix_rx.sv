@@ -19,8 +19,6 @@ module pix_rx
 
   // register values
   input  frame_config_t frame_config,
-  input  logic          mask_extra,
-  input  logic          mask_missing,
 
   // live bank writes
   output logic          live_write,
@@ -34,11 +32,10 @@ module pix_rx
   output logic          frame_closed,
   output logic          band_ready,
   output band_info_t    band_ready_info,
-  output logic [1:0]    frame_masks [MASK_FRAMES],
 
   // events and status
   output logic          frame_event,
-  output logic          pixel_line_error,
+  output logic [1:0]    pixel_line_errors,
   output logic          frame_active
 );
 
@@ -181,20 +178,6 @@ module pix_rx
     end
   end
 
-  // class masks of the recent frames
-  // The band's copy of the configuration keeps its 1.0 layout, so the masks are kept here by frame number, {missing,
-  // extra}, and def_tx looks them up. At most four frames are in flight below the receiver. The table shares the
-  // frame bank's clock and keeps its entry select.
-  always_ff @(posedge frame_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      for (int i = 0; i < MASK_FRAMES; i++) begin
-        frame_masks[i] <= 2'b00;
-      end
-    end else begin
-      frame_masks[3'(frame_number + 1'b1)] <= {mask_missing, mask_extra};
-    end
-  end
-
   // band bank and error flag
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -329,13 +312,14 @@ module pix_rx
   end
 
   // events and status
+  // A tuser inside a frame that also has tlast ends the new frame's line 0 early, so one beat can hold two errors.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       frame_event <= 1'b0;
-      pixel_line_error <= 1'b0;
+      pixel_line_errors <= 2'd0;
     end else begin
       frame_event <= frame_start;
-      pixel_line_error <= tlast_error | restart_error;
+      pixel_line_errors <= {1'b0, tlast_error} + {1'b0, restart_error};
     end
   end
 

@@ -35,12 +35,10 @@ module csr_tb;
   logic [31:0]   s_csr_rdata;
   logic [1:0]    s_csr_rresp;
   frame_config_t frame_config;
-  logic          mask_extra;
-  logic          mask_missing;
 
   logic          frame_event = 1'b0;
-  logic          pixel_line_error = 1'b0;
-  logic          ref_line_error = 1'b0;
+  logic [1:0]    pixel_line_errors = 2'd0;
+  logic [1:0]    ref_line_errors = 2'd0;
   logic          record_sent = 1'b0;
   logic          record_dropped = 1'b0;
   logic          tile_overflow_event = 1'b0;
@@ -195,16 +193,29 @@ module csr_tb;
     end
   end
 
-  // events on clk
+  // events on clk, one line error of a stream for bits 2 and 1
   task automatic pulse_events(input int cycles, input logic [7:0] which);
     repeat (cycles) begin
       @(negedge clk);
-      {band_done, tile_skipped_event, tile_overflow_event, record_dropped, record_sent, ref_line_error,
-       pixel_line_error, frame_event} = which;
+      {band_done, tile_skipped_event, tile_overflow_event, record_dropped, record_sent} = which[7:3];
+      ref_line_errors = {1'b0, which[2]};
+      pixel_line_errors = {1'b0, which[1]};
+      frame_event = which[0];
     end
     @(negedge clk);
-    {band_done, tile_skipped_event, tile_overflow_event, record_dropped, record_sent, ref_line_error,
-     pixel_line_error, frame_event} = '0;
+    {band_done, tile_skipped_event, tile_overflow_event, record_dropped, record_sent, frame_event} = '0;
+    ref_line_errors = 2'd0;
+    pixel_line_errors = 2'd0;
+  endtask
+
+  // line errors of one cycle, up to two a stream
+  task automatic pulse_line_errors(input logic [1:0] pixel, input logic [1:0] reference);
+    @(negedge clk);
+    pixel_line_errors = pixel;
+    ref_line_errors = reference;
+    @(negedge clk);
+    pixel_line_errors = 2'd0;
+    ref_line_errors = 2'd0;
   endtask
 
   task automatic check_defaults(input string step);
@@ -214,7 +225,7 @@ module csr_tb;
     expect_read(REG_BANDS, 32'd32, OKAY);
     expect_read(REG_AREA_EXTRA, 32'd4, OKAY);
     expect_read(REG_AREA_MISSING, 32'd4, OKAY);
-    check(frame_config == {1'b0, 8'd128, 6'd32, 11'd4, 11'd4}, $sformatf("%s: frame_config", step));
+    check(frame_config == {2'b00, 1'b0, 8'd128, 6'd32, 11'd4, 11'd4}, $sformatf("%s: frame_config", step));
   endtask
 
   initial begin
@@ -251,7 +262,7 @@ module csr_tb;
     expect_read(REG_AREA_EXTRA, 32'h723, OKAY);
     expect_write(REG_AREA_MISSING, 32'h0000_0456, 4'h3, OKAY);
     expect_read(REG_AREA_MISSING, 32'h456, OKAY);
-    check(frame_config == {1'b1, 8'h37, 6'd1, 11'h723, 11'h456}, "frame_config after writes");
+    check(frame_config == {2'b11, 1'b1, 8'h37, 6'd1, 11'h723, 11'h456}, "frame_config after writes");
 
     // errors
     expect_write(REG_ID, 32'h0, 4'hF, SLVERR);
@@ -391,11 +402,23 @@ module csr_tb;
       end
     join
 
+    // steps of three and four line errors, with the carry into the upper half
+    @(negedge clk);
+    dut.counter[6] = 32'h0000_FFFE;
+    pulse_line_errors(2'd2, 2'd2);
+    check(dut.counter[6] == 32'h0001_0002, "four line errors over the carry");
+    dut.counter[6] = 32'h0000_FFFC;
+    pulse_line_errors(2'd1, 2'd2);
+    check(dut.counter[6] == 32'h0000_FFFF, "three line errors below the carry");
+
     // saturation
     @(negedge clk);
     dut.counter[6] = 32'hFFFF_FFFD;
     pulse_events(1, 8'b0000_0110);
     check(dut.counter[6] == 32'hFFFF_FFFF, "saturation from two events");
+    dut.counter[6] = 32'hFFFF_FFFD;
+    pulse_line_errors(2'd2, 2'd2);
+    check(dut.counter[6] == 32'hFFFF_FFFF, "saturation from four events");
     pulse_events(3, 8'b0000_0100);
     expect_read(REG_LINE_ERRORS, 32'hFFFF_FFFF, OKAY);
 

@@ -13,8 +13,6 @@ module pix_rx_tb;
   logic          s_pix_tuser = 1'b0;
   logic          s_pix_tready;
   frame_config_t frame_config;
-  logic          mask_extra = 1'b0;
-  logic          mask_missing = 1'b0;
   logic          live_write;
   logic          live_write_bank;
   logic [8:0]    live_write_address;
@@ -23,9 +21,8 @@ module pix_rx_tb;
   logic          band_start_bank;
   logic          band_ready;
   band_info_t    band_ready_info;
-  logic [1:0]    frame_masks [MASK_FRAMES];
   logic          frame_event;
-  logic          pixel_line_error;
+  logic [1:0]    pixel_line_errors;
   logic          frame_active;
 
   pix_rx dut (.*);
@@ -89,7 +86,7 @@ module pix_rx_tb;
         end
       end
       if (frame_event) frames_seen++;
-      if (pixel_line_error) line_errors_seen++;
+      line_errors_seen += int'(pixel_line_errors);
     end
   end
 
