@@ -627,6 +627,11 @@ def alternating(rows, first, last):
     return {y: sum(1 << x for x in range(first, last + 1) if (x + y) % 2 == 0) for y in rows}
 
 
+def spaced_dots(first, step, count):
+    """One row of count single pixels, step columns apart from column first."""
+    return sum(1 << x for x in range(first, first + step * count, step))
+
+
 def separate_blobs(count, rows, first, last):
     """Blobs of two pixels, one run each, on every other row."""
     marks = {}
@@ -953,6 +958,51 @@ def sparse_rows(rng):
     return [frame]
 
 
+def overflow_tiles(rng):
+    # Every tile overflows, on a blank reference. The first frame has the checkerboard of 16 runs a row in every
+    # tile. The second has 129 runs in band 0 (15 bars on rows 1 to 8, 8 dots on row 9 and the 129th run alone on
+    # row 20), 160 in band 1 (5 bars of the full height) and 129 in band 2 (4 bars on rows 0 to 29 and 9 dots on row
+    # 30). The first and last rows of a frame and its outer columns face the unknown reference and get no marks.
+    config = FrameConfig(bands=3)
+    lines = BAND_LINES * config.bands
+    checkerboard = alternating(range(BAND_LINES), 0, TILE_SIZE - 1)
+    layouts = [
+        {**{y: spaced_dots(1, 2, 15) for y in range(1, 9)}, 9: spaced_dots(1, 2, 8), 20: spaced_dots(16, 1, 1)},
+        {y: spaced_dots(3, 6, 5) for y in range(BAND_LINES)},
+        {**{y: spaced_dots(4, 8, 4) for y in range(30)}, 30: spaced_dots(2, 3, 9)},
+    ]
+    runs_wanted = [None, [129, 160, 129]]
+
+    frames = []
+    for index, band_marks in enumerate([[checkerboard] * 3, layouts]):
+        live = []
+        for marks in band_marks:
+            live += tile_rows({tile: marks for tile in range(32)})
+        frame = Frame(config, grey_lines(rng, live), [0] * lines)
+        frame.compute(index)
+        frames.append(frame)
+
+        for band, records in enumerate(frame.bands):
+            for tile in records.tiles:
+                where = f"overflow_tiles: frame {index}, band {band}, tile {tile.tile}"
+                drawn = []
+                for y in range(BAND_LINES):
+                    row = band_marks[band].get(y, 0)
+                    if band * BAND_LINES + y in (0, lines - 1):
+                        row = 0
+                    if tile.tile == 0:
+                        row &= ~1
+                    if tile.tile == 31:
+                        row &= ~(1 << (TILE_SIZE - 1))
+                    drawn.append(row)
+                require(tile.shift == (0, 0), f"{where} is not aligned at (0, 0)")
+                require(tile.extra == drawn and not any(tile.missing), f"{where} is not marked as drawn")
+                require(tile.overflow and len(tile.records) == 1, f"{where} does not give one overflow record")
+                if runs_wanted[index]:
+                    require(tile.runs == runs_wanted[index][band], f"{where} has {tile.runs} runs")
+    return frames
+
+
 # class masks
 
 MASK_ORDER = ((False, False), (True, False), (False, True), (True, True))
@@ -1188,6 +1238,7 @@ CASES = {
     "near_ties": (near_ties, 19),
     "label_hazards": (label_hazards, 20),
     "sparse_rows": (sparse_rows, 21),
+    "overflow_tiles": (overflow_tiles, 41),
     "mask_classes": (mask_classes, 22),
     "mask_change": (mask_change, 26),
     "mask_overflow": (mask_overflow, 24),
