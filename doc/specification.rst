@@ -130,7 +130,8 @@ Units and data flow
      - Tile shift and next center, clamped
      -
    * - ``compare``
-     - 3 x 3 dilate and erode of the aligned reference, extra and missing marks, 4-row mark FIFO
+     - 3 x 3 dilate and erode of the aligned reference, extra and missing marks, 4-row mark FIFO, run count of
+       each pass
      -
    * - ``labeler``
      - Run-based 8-connected labeling of each class within a tile
@@ -193,6 +194,13 @@ Each read after the first two produces one row of marks (extra and missing, 32 b
 labeler. The compare issues no read while that FIFO and the reads in flight would overflow it, so it runs at the
 labeler's pace.
 
+The compare also counts the runs of the rows that it produces. Once a tile has more than 128, the labeler will report
+it by one overflow record whatever its other rows hold, so ``tile_seq`` makes the next read of the pass its last and
+skips the rows in between. The count is registered twice and reaches ``tile_seq`` five cycles after the read of its
+row, so a few more rows of the tile may be read meanwhile. They reach the labeler after the 129th run and are dropped
+there, together with the marks of the last read. Both units keep a pass bit that toggles with every tile that is
+compared, so that the count of a pass that has ended cannot end the next one.
+
 Labeler and blob table
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -201,7 +209,7 @@ previous row still touches) in registers, merges blobs there when a run joins tw
 when it closes, at the next free index of its tile's half. The labeler only writes port A and ``def_tx`` only reads port
 B. The labeler starts tile *n* only after ``def_tx`` has finished reading tile *n* - 2, which used the same half. The
 compare stalls meanwhile through the mark FIFO. After the 129th run of a tile, the labeler discards the rest of the tile
-and reports it as overflow.
+(the few rows that were read before the compare ended its pass) and reports it as overflow.
 
 Records out
 ~~~~~~~~~~~
@@ -242,12 +250,37 @@ Throughput budget
 
 The band period is 5120 cycles, and 288 of them (352 at R = 4) go to the ring refill, which leaves 4832 (4768). The
 first search takes about 80 cycles (88 at R = 4) before the first compare starts, and later searches share the ports
-with the compares. The labeler alone takes about 131 cycles for a tile of 128 runs. Through compare, labeler and
-``def_tx`` together, worst-case tiles take 143.5 cycles on average and 151 at most, because a run can wait for a free
-blob slot and a tile for ``def_tx`` to free its half of the table. A band of worst-case tiles therefore takes about
-80 + 32 x 143.5 = 4672 cycles, which leaves 160 cycles (3.3%) at R = 2 and about 90 (1.9%) at R = 4. That is less than
-the plan's 8%, and it holds only for sustained worst-case tiles, which real boards do not produce. A tile that needs more
-(a late reference, say) is skipped at the deadline, never stalls the camera.
+with the compares. The labeler alone takes about 131 cycles for a tile of 128 runs. An overflow tile costs about the
+same, whatever the number of its runs (up to 1024 over both classes), because its compare pass ends a few reads after
+the row of its 129th run. The labeler then takes 128 runs and drops a few rows. The table gives the cycles
+from the first row of a tile in the labeler to the first row of the next, as measured in the testbench's run
+``dense_runs`` (cases ``dense_runs`` and ``overflow_tiles``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tile
+     - R = 2
+     - R = 4
+   * - 128 runs
+     - 129 to 147, 136 on average
+     - 129 to 147, 137 on average
+   * - 129 runs, overflow
+     - 131 to 142, 134 on average
+     - 131 to 142, 134 on average
+   * - 160 runs, overflow
+     - 132 to 140, 136 on average
+     - 131 to 137, 134 on average
+   * - 512 runs, overflow
+     - 131 to 142, 133 on average
+     - 131 to 143, 133 on average
+
+Through compare, labeler and ``def_tx`` together, worst-case tiles take 143.5 cycles on average and 151 at most,
+because a run can wait for a free blob slot and a tile for ``def_tx`` to free its half of the table. A band of
+worst-case tiles therefore takes about 80 + 32 x 143.5 = 4672 cycles, which leaves 160 cycles (3.3%) at R = 2 and about
+90 (1.9%) at R = 4. That is less than the plan's 8%, and it holds only for sustained worst-case tiles, which real boards
+do not produce. A tile that needs more (a late reference, say) is skipped at the deadline, never stalls the camera.
 
 For the camera this means that the line period of 160 cycles is also the block's floor. A camera that sends its lines
 3.3% faster than that (about 155 cycles a line at R = 2), or a band of sustained worst-case tiles whose runs each wait
@@ -559,6 +592,11 @@ Marks, blobs and records
    * - ``compare_ready``
      - compare, tile_seq
      - A compare read may be issued in this cycle. The compare accounts for the reads in flight
+   * - ``compare_overflow``, ``compare_pass``
+     - compare, tile_seq
+     - The pass whose bit is ``compare_pass`` has more than 128 runs. ``compare_overflow`` clears and ``compare_pass``
+       toggles when the first read of the next pass reaches the compare. ``tile_seq`` keeps its own copy of the bit,
+       which toggles when that read is issued
    * - ``compare_window_valid``, ``compare_live_valid``, ``compare_first``, ``compare_last``
      - tile_seq, compare
      - Aligned with ``window_data`` and ``live_row``, as for the search

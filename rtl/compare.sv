@@ -2,7 +2,8 @@
 // Every compare read brings one reference window row, and from the third read of a tile on also the live row whose
 // neighbourhood is the last three windows. Rows with marks, and the tile's last row, enter a 4-row FIFO toward the
 // labeler with their row number, and empty rows are dropped there so that the labeler spends no cycle on them. A
-// skipped or cut tile becomes a single end beat, and the tile information travels in a queue beside the FIFO.
+// skipped or cut tile becomes a single end beat, and the tile information travels in a queue beside the FIFO. The
+// runs of each pass are counted, so that tile_seq can end the pass of an overflow tile early.
 module compare
   import elaenia_pkg::*;
 (
@@ -23,6 +24,8 @@ module compare
   input  logic [TILE_SIZE-1:0]   live_row,
   input  logic                   tile_valid,
   input  tile_info_t             tile_info,
+  output logic                   compare_overflow,
+  output logic                   compare_pass,
 
   // marks toward the labeler
   output logic                   mark_valid,
@@ -104,6 +107,100 @@ module compare
       above_all <= middle_all;
       middle_any <= window_any;
       middle_all <= window_all;
+    end
+  end
+
+  // run count of the pass
+  // An overflow tile is reported by one record, so once a pass has more than MAX_RUNS runs, compare_overflow tells
+  // tile_seq to issue its last read next. The run starts of a row are counted in groups of eight columns at the edge
+  // that pushes the row, and the groups are added to the pass's count at the next edge, which keeps both stages about
+  // as deep as the mark path. A row with runs is pushed, so the gate is still open for that second edge. The flag
+  // stays set until the next pass starts, and compare_pass toggles with every pass, as tile_seq's copy does at the
+  // pass's first read, so that a flag seen after its pass has ended cannot end the next one.
+  localparam int GROUP_COLUMNS = 8;
+  localparam int GROUPS = 2 * TILE_SIZE / GROUP_COLUMNS;
+  localparam int GROUP_RUN_BITS = $clog2(GROUP_COLUMNS / 2 + 1);
+  localparam int ROW_RUN_BITS = $clog2(TILE_SIZE + 1);
+  localparam int TILE_RUN_BITS = $clog2(MAX_RUNS + TILE_SIZE + 1);
+
+  typedef logic [GROUPS-1:0][GROUP_RUN_BITS-1:0] group_runs_t;
+
+  // run starts of each group of a row, extra copper in the low half
+  function automatic group_runs_t count_groups(input logic [TILE_SIZE-1:0] extra,
+                                               input logic [TILE_SIZE-1:0] missing);
+    logic [2*TILE_SIZE-1:0]    starts;
+    logic [GROUP_RUN_BITS-1:0] sums [GROUP_COLUMNS];
+    group_runs_t               groups;
+    starts = {missing & ~{missing[TILE_SIZE-2:0], 1'b0}, extra & ~{extra[TILE_SIZE-2:0], 1'b0}};
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int x = 0; x < GROUP_COLUMNS; x++) begin
+        sums[x] = GROUP_RUN_BITS'(starts[GROUP_COLUMNS*g+x]);
+      end
+      for (int width = GROUP_COLUMNS / 2; width > 0; width = width / 2) begin
+        for (int i = 0; i < width; i++) begin
+          sums[i] = sums[2*i] + sums[2*i+1];
+        end
+      end
+      groups[g] = sums[0];
+    end
+    return groups;
+  endfunction
+
+  // runs of a row, by a balanced tree of its groups
+  function automatic logic [ROW_RUN_BITS-1:0] count_row(input group_runs_t groups);
+    logic [ROW_RUN_BITS-1:0] sums [GROUPS];
+    for (int g = 0; g < GROUPS; g++) begin
+      sums[g] = ROW_RUN_BITS'(groups[g]);
+    end
+    for (int width = GROUPS / 2; width > 0; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        sums[i] = sums[2*i] + sums[2*i+1];
+      end
+    end
+    return sums[0];
+  endfunction
+
+  group_runs_t              group_runs;
+  logic                     group_runs_valid;
+  logic [TILE_RUN_BITS-1:0] tile_runs;
+  logic [TILE_RUN_BITS-1:0] runs_total;
+
+  assign runs_total = tile_runs + TILE_RUN_BITS'(count_row(group_runs));
+
+  // group counts, loaded with live rows only
+  logic group_clk;
+
+  clock_gate u_group_gate (
+    .clk        (clk),
+    .enable     (compare_live_valid),
+    .test_enable(test_mode),
+    .gated_clk  (group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      group_runs <= '0;
+    end else begin
+      group_runs <= count_groups(row_extra, row_missing);
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      group_runs_valid <= 1'b0;
+      tile_runs <= '0;
+      compare_overflow <= 1'b0;
+      compare_pass <= 1'b0;
+    end else begin
+      group_runs_valid <= compare_live_valid;
+      if (compare_window_valid & compare_first) begin
+        tile_runs <= '0;
+        compare_overflow <= 1'b0;
+        compare_pass <= ~compare_pass;
+      end else if (group_runs_valid & ~compare_overflow) begin
+        tile_runs <= runs_total;
+        compare_overflow <= runs_total > TILE_RUN_BITS'(MAX_RUNS);
+      end
     end
   end
 

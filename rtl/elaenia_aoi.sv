@@ -222,6 +222,8 @@ module elaenia_aoi
   logic                         compare_last;
   logic                         tile_valid;
   tile_info_t                   tile_info;
+  logic                         compare_overflow;
+  logic                         compare_pass;
   logic                         band_active;
 
   tile_seq u_tile_seq (
@@ -264,6 +266,8 @@ module elaenia_aoi
     .compare_last        (compare_last),
     .tile_valid          (tile_valid),
     .tile_info           (tile_info),
+    .compare_overflow    (compare_overflow),
+    .compare_overflow_pass(compare_pass),
     .band_active         (band_active)
   );
 
@@ -351,6 +355,8 @@ module elaenia_aoi
     .live_row            (live_row),
     .tile_valid          (tile_valid),
     .tile_info           (tile_info),
+    .compare_overflow    (compare_overflow),
+    .compare_pass        (compare_pass),
     .mark_valid          (mark_valid),
     .mark_ready          (mark_ready),
     .mark_extra          (mark_extra),

@@ -57,6 +57,8 @@ module tile_seq
   output logic                         compare_last,
   output logic                         tile_valid,
   output tile_info_t                   tile_info,
+  input  logic                         compare_overflow,
+  input  logic                         compare_overflow_pass,
 
   // status
   output logic                         band_active
@@ -719,6 +721,26 @@ module tile_seq
     end
   end
 
+  // overflow tiles
+  // Once the compare has counted more than MAX_RUNS runs in the pass, the next read is made the pass's last, which
+  // ends the tile as usual. It reads the next row of the tile, which is resident, and its marks are dropped with the
+  // rest of the tile. The pass bit is compared because the flag is set a few cycles after its row was read and stays
+  // set until the compare sees the next pass, which may already run here. A pass whose first read is still waiting
+  // has not toggled the bit, so it is left alone.
+  logic compare_pass;
+  logic overflow_jump;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      compare_pass <= 1'b0;
+    end else if (tile_valid & ~slot_token) begin
+      compare_pass <= ~compare_pass;
+    end
+  end
+
+  assign overflow_jump = compare_overflow & (compare_overflow_pass == compare_pass)
+                       & (compare_state == COMPARE_READ) & (compare_row != '0);
+
   // compare tile start and row counters
   // band_begin and skip_begin, which take priority over both loads, need band_running low, and the compare
   // leaves IDLE only while a band runs, so the enables leave them out to stay shallow.
@@ -730,7 +752,7 @@ module tile_seq
 
   assign compare_start = (compare_state == COMPARE_LOAD) & ~band_cut & compare_shift_ready;
   assign compare_step = (compare_state == COMPARE_READ) & compare_accept;
-  assign compare_rows_load = compare_start | compare_step;
+  assign compare_rows_load = compare_start | compare_step | overflow_jump;
 
   clock_gate u_compare_load_gate (
     .clk        (clk),
@@ -768,9 +790,9 @@ module tile_seq
       compare_band_row <= load_band_row;
       compare_line <= band_line + load_band_row[5:0];
     end else begin
-      compare_row <= compare_row + ROW_BITS'(1);
-      compare_band_row <= compare_band_row + band_row_t'(1);
-      compare_line <= compare_line + 6'd1;
+      compare_row <= overflow_jump ? ROW_BITS'(COMPARE_READS - 1) : compare_row + ROW_BITS'(1);
+      compare_band_row <= compare_band_row + band_row_t'(compare_accept);
+      compare_line <= compare_line + 6'(compare_accept);
     end
   end
 
@@ -786,7 +808,7 @@ module tile_seq
   logic                 prepare_compare;
   logic                 prepare_token;
 
-  assign compare_row_next = compare_row + ROW_BITS'(compare_accept);
+  assign compare_row_next = overflow_jump ? ROW_BITS'(COMPARE_READS - 1) : compare_row + ROW_BITS'(compare_accept);
   assign compare_band_row_next = compare_band_row + band_row_t'(compare_accept);
   assign compare_line_next = compare_line + 6'(compare_accept);
   assign token_tile_next = compare_tile + TILE_BITS'(token_accept);
