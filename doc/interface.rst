@@ -476,8 +476,8 @@ Where requests meet
    * - ``MASK_EXTRA`` and ``MASK_MISSING`` both set
      - The frame produces no blob record. Its overflow records and band status records are produced as usual
    * - ``rst_n`` during a frame with a class masked
-     - The frame is flushed, and the stored masks of every frame return to 0. ``CONTROL`` keeps its value, so the next
-       frame latches the masks again
+     - The frame is flushed with the masks that its bands carry. ``CONTROL`` keeps its value, so the next frame
+       latches the masks again
    * - ``ctl_rst_n`` during a frame with a class masked
      - ``CONTROL`` returns to 0, but the running frame keeps the masks that it latched. The next frame runs unmasked
    * - ``rst_n`` while ``OUTPUT_HELD`` is set or the output is held
