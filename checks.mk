@@ -203,6 +203,7 @@ $(ANTENNA_WORK)/summary.txt: $(ANTENNA_WORK)/strict.lyrdb $(CHECKS_RESULTS)/6_fi
 REGISTERS_BEFORE ?=
 REGISTERS_AFTER ?=
 REGISTERS_ADDED ?= 0
+REGISTERS_REMOVED ?=
 REGISTERS = $(CHECKS_PYTHON) scripts/registers.py
 REGISTERS_SELFTEST_NETLIST ?= $(CHECKS_RESULTS)/1_2_yosys.v
 
@@ -211,7 +212,8 @@ REGISTERS_SELFTEST_NETLIST ?= $(CHECKS_RESULTS)/1_2_yosys.v
 registers: $(REGISTERS_BEFORE) $(REGISTERS_AFTER)
 	@test -n "$(REGISTERS_BEFORE)" -a -n "$(REGISTERS_AFTER)" || \
 	  { echo "registers: set REGISTERS_BEFORE and REGISTERS_AFTER to two synthesized netlists"; exit 1; }
-	$(REGISTERS) --before $(REGISTERS_BEFORE) --after $(REGISTERS_AFTER) --added $(REGISTERS_ADDED)
+	$(REGISTERS) --before $(REGISTERS_BEFORE) --after $(REGISTERS_AFTER) --added $(REGISTERS_ADDED) \
+	  $(if $(REGISTERS_REMOVED),--removed $(REGISTERS_REMOVED))
 
 # A renamed flop must fail even when any number of names may be added, and so must a flop whose reset value changes.
 # A bank whose cell type changes by its enable alone must pass and be reported once.
@@ -227,6 +229,8 @@ registers-selftest: $(REGISTERS_SELFTEST_NETLIST)
 	  $(REGISTERS) --before $< --after $(CHECKS_SELFTEST)/registers_lost_name.v --added any)
 	$(call expect_failure,tests/cases/registers_reset_change.sed,\
 	  $(REGISTERS) --before $< --after $(CHECKS_SELFTEST)/registers_reset_change.v --added any)
+	$(call expect_failure,tests/cases/registers_removed_unmatched.txt,\
+	  $(REGISTERS) --before $< --after $< --added any --removed tests/cases/registers_removed_unmatched.txt)
 	@expected="$$(head -1 tests/cases/registers_type_change.sed | sed 's/^# expect: //')"; \
 	log=$(CHECKS_SELFTEST)/registers_type_change.sed.log; \
 	$(REGISTERS) --before $< --after $(CHECKS_SELFTEST)/registers_type_change.v --added 0 > $$log 2>&1 || \

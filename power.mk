@@ -56,4 +56,5 @@ $(R12_SYNTH): $(R12_SOURCE)/design.json flow/config.mk
 	  synth
 
 registers-r12: $(R12_SYNTH) $(FLOW_RESULTS)/1_2_yosys.v
-	$(MAKE) registers REGISTERS_BEFORE=$(R12_SYNTH) REGISTERS_AFTER=$(FLOW_RESULTS)/1_2_yosys.v REGISTERS_ADDED=any
+	$(MAKE) registers REGISTERS_BEFORE=$(R12_SYNTH) REGISTERS_AFTER=$(FLOW_RESULTS)/1_2_yosys.v REGISTERS_ADDED=any \
+	  REGISTERS_REMOVED=releases/registers_2.0_removed.txt

@@ -52,13 +52,34 @@ def added_count(text):
     return int(text)
 
 
+def matches(pattern, name):
+    # '*' is the only wildcard, so brackets stand for themselves
+    return re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), name) is not None
+
+
+def removed_patterns(path):
+    # one pattern a line, then '#' and the reason
+    patterns = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            pattern, _, reason = line.partition("#")
+            if not pattern.strip() or not reason.strip():
+                sys.exit(f"registers: {path}:{number} needs a pattern and a reason")
+            patterns[pattern.strip()] = reason.strip()
+    return patterns
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--before", required=True, help="netlist of the earlier revision")
     parser.add_argument("--after", required=True, help="netlist of the later revision")
     parser.add_argument("--added", type=added_count, required=True,
                         help="number of registers that the later one adds, or 'any'")
+    parser.add_argument("--removed", help="list of name patterns that the later revision removes, each with a reason")
     arguments = parser.parse_args()
+    removed = removed_patterns(arguments.removed) if arguments.removed else {}
 
     before = flops(arguments.before)
     after = flops(arguments.after)
@@ -66,6 +87,9 @@ def main():
     print(f"registers: {len(after)} flops in {arguments.after}")
 
     lost = sorted(set(before) - set(after))
+    listed = {pattern: [name for name in lost if matches(pattern, name)] for pattern in removed}
+    lost = [name for name in lost if not any(name in names for names in listed.values())]
+    unmatched = [pattern for pattern, names in listed.items() if not names]
     added = sorted(set(after) - set(before))
     changes = defaultdict(lambda: defaultdict(int))
     other = []
@@ -81,6 +105,8 @@ def main():
         print(f"registers: type change {name}: {flop_count} flops, {kinds}")
     for name in added:
         print(f"registers: added {name}{after[name]}")
+    for pattern, names in listed.items():
+        print(f"registers: removed {pattern}: {len(names)} flops ({removed[pattern]})")
     for name in lost:
         print(f"registers: LOST {name}{before[name]}")
     for name in other:
@@ -91,6 +117,8 @@ def main():
     if lost:
         failures.append(f"{len(lost)} of {len(before)} registers of the earlier revision are missing from the later"
                         " one")
+    if unmatched:
+        failures.append(f"{len(unmatched)} listed removals match no lost register ({', '.join(unmatched)})")
     if other:
         failures.append(f"{len(other)} registers changed their clock or reset, not only their enable")
     if arguments.added is not None and len(added) != arguments.added:
@@ -100,8 +128,9 @@ def main():
         sys.exit(1)
     changed = sum(sum(types.values()) for types in changes.values())
     banks = f"{len(changes)} bank" + ("" if len(changes) == 1 else "s")
-    print(f"REGISTERS PASS: {len(before)} registers kept, {changed} of them in {banks} with a new cell type,"
-          f" {len(added)} added")
+    kept = len(before) - sum(len(names) for names in listed.values())
+    print(f"REGISTERS PASS: {kept} registers kept, {changed} of them in {banks} with a new cell type,"
+          f" {len(added)} added, {len(before) - kept} removed as listed")
 
 
 if __name__ == "__main__":
