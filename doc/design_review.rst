@@ -400,8 +400,10 @@ run of 2.0. A cover that has not yet run there is marked open.
        real loss.
      - The comparison strips the type, reports a type change once per bank, and fails on any other lost name or on
        a change beyond the enable.
-     - ``make registers-r12``: 6,073 registers of 1.2 kept, 3,082 in 48 banks with a new cell type, 25 added, and
-       ``make registers-selftest`` with its three cases (pass)
+     - ``make registers-r12``: of 1.2's 6,073 registers 6,053 kept, 3,081 in 48 banks with a new cell type, 96
+       added, and the 20 that the repairs of revision 1.2 remove listed with their reasons in
+       ``releases/registers_2.0_removed.txt``. ``make registers-selftest`` with its four cases, one a stale line of
+       that list (pass)
    * - P3
      - moderate
      - Duty measured as value changes selects banks that load every cycle and change rarely (search_array's totals
