@@ -272,6 +272,7 @@ proc early_clocks {bar floor} {
 # pad of the tree's balance or the write branch's skew cell), gets a smaller cell there, one step at a time down
 # dlygate4sd3, dlygate4sd2, dlygate4sd1 and buf_2 (about 0.63, 0.35, 0.25 and 0.12 ns at the slow corner), until its
 # latest register fits, as long as its earliest stays at or above the floor.
+set ::trimmed_gates {}
 set ::pad_steps {sg13g2_dlygate4sd3_1 0.63 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.12}
 # register and SRAM clock pins below a clock gate
 proc branch_sinks {gate} {
@@ -374,6 +375,7 @@ proc early_branches {floor} {
 proc trim_late_branches {floor ceiling} {
   set block [ord::get_db_block]
   set trimmed 0
+  set removals {}
   foreach gate [$block getInsts] {
     if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {
       continue
@@ -391,6 +393,20 @@ proc trim_late_branches {floor ceiling} {
     }
     set master [[$pad getMaster] getName]
     set index [lsearch -exact $::pad_steps $master]
+
+    # A capture buf_4 from an earlier round has no smaller step, so it goes where the branch's earliest register
+    # stays at or above the floor. The staged closure kept one 0.146 ns over the ceiling for want of this.
+    if {$index < 0 && [string match eco_late* [$pad getName]] && $master eq "sg13g2_buf_4"} {
+      if {$low - 0.12 < $floor} {
+        utl::info FLW 955 [format "%s ends at %.3f ns, over the ceiling; its earliest register (%.3f ns) leaves no room." \
+          [$gate getName] $high $low]
+        continue
+      }
+      lappend removals [list [$pad getName] $gate]
+      lappend ::trimmed_gates [$gate getName]
+      utl::info FLW 955 [format "%s ended at %.3f ns (earliest %.3f ns): %s goes." [$gate getName] $high $low [$pad getName]]
+      continue
+    }
     if {$index < 0} {
       utl::info FLW 955 [format "%s ends at %.3f ns, over the ceiling, behind %s (%s)." [$gate getName] $high [$pad getName] $master]
       continue
@@ -417,7 +433,19 @@ proc trim_late_branches {floor ceiling} {
       [$pad getName] $chosen]
     incr trimmed
   }
-  utl::info FLW 955 "$trimmed clock gate pads trimmed."
+
+  # removals with the router stopped (GRT-0703 otherwise, as in the tree round)
+  if {[llength $removals]} {
+    global_route -end_incremental
+    remove_buffers {*}[lmap removal $removals {lindex $removal 0}]
+    global_route -start_incremental
+    foreach removal $removals {
+      set net [[[lindex $removal 1] findITerm CLK] getNet]
+      $net setSigType CLOCK
+      lappend ::rehung $net
+    }
+  }
+  utl::info FLW 955 "$trimmed clock gate pads trimmed, [llength $removals] capture buffers removed."
 }
 
 # late branches for capture
@@ -430,7 +458,7 @@ proc late_branches {bar ceiling} {
   set microns [$block getDbUnitsPerMicron]
   set delayed 0
   foreach gate [$block getInsts] {
-    if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {
+    if {![string match sg13g2_slgcp* [[$gate getMaster] getName]] || [$gate getName] in $::trimmed_gates} {
       continue
     }
     set capture 1e9
