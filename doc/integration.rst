@@ -24,7 +24,7 @@ Release 2.0, in work and not yet signed off, is a new layout of revision 1.2 to 
 function, ports, pins, pin order, outline and SRAM placement, and a LEF abstract equal to 1.2's but for antenna
 figures, at no more than 85% of 1.2's power on the workload in each revision. Its clock gates and sized tree change
 the clock insertion delay at the registers, which stays within the specification's 2.7 ns, and the Liberty views
-will carry the new timing. Its spare fabric has 1.2's mix of cells in 33 clusters (1.2: 32), on sites chosen from
+will carry the new timing. Its spare fabric has 1.2's mix of cells in 34 clusters (1.2: 32), on sites chosen from
 2.0's own placed database and placed by the flow ahead of the clock tree, so the clusters do not stand where 1.2's
 did; both 2.0 revisions have them at the same sites.
 

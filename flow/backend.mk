@@ -8,7 +8,7 @@
 # spare fabric
 # The cluster list of the 2.0 placed database (make spares-fabric), placed by cts_trunk.tcl ahead of the trunk
 export SPARES_CLUSTERS = $(PROJECT_ROOT)/eco/spares/clusters.tsv
-export SPARES_CLUSTER_COUNT = 33
+export SPARES_CLUSTER_COUNT = 34
 
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_trunk.tcl
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
