@@ -66,6 +66,45 @@ check-clock: $(CLOCK_ODB) $(CLOCK_SDC)
 	  { grep -v STA-1212 $(CHECKS_WORK)/clock/$(CHECKS_VARIANT).log; exit 1; }
 	@cat $(CHECKS_WORK)/clock/$(CHECKS_VARIANT).rpt
 
+# reset assertion through clear arcs
+# Each sign-off corner is timed in a session of its own, on the routed database with sign-off's extraction of it at
+# that corner and the functional constraints of its revision.
+RESET_ARCS_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+RESET_ARCS_SDC ?= flow/constraints/func.sdc
+RESET_ARCS_SPEF_DIR ?=
+RESET_ARCS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+RESET_ARCS_WORK = $(CHECKS_WORK)/reset_arcs/$(CHECKS_VARIANT)
+# The SRAMs' fast view is characterized at -55 C.
+reset_arcs_liberty = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
+  $(foreach macro,$(CHECKS_MACROS),$(CHECKS_KIT)/sg13g2_sram/lib/$(macro)_$(subst m40C,m55C,$(1)).lib)
+RESET_ARCS = $(CHECKS_OPENROAD) scripts/reset_arcs.tcl
+
+# A corner whose session fails leaves no verdict, and the last step fails on it after every corner has run.
+define reset_arcs_corner
+	-RESET_ARCS_ODB=$(abspath $(RESET_ARCS_ODB)) RESET_ARCS_SDC=$(abspath $(RESET_ARCS_SDC)) RESET_ARCS_CORNER=$(1) \
+	  RESET_ARCS_LIBERTY="$(call reset_arcs_liberty,$(1))" RESET_ARCS_SPEF=$(abspath $(RESET_ARCS_SPEF_DIR))/$(1).spef \
+	  RESET_ARCS_REPORT=$(abspath $(RESET_ARCS_WORK))/$(1).rpt $(RESET_ARCS) > $(RESET_ARCS_WORK)/$(1).log 2>&1 || \
+	  { grep -v STA-1212 $(RESET_ARCS_WORK)/$(1).log | tail -20; exit 1; }
+
+endef
+
+.PHONY: check-reset-arcs
+
+check-reset-arcs: $(RESET_ARCS_ODB) $(RESET_ARCS_SDC)
+	@test -n "$(RESET_ARCS_SPEF_DIR)" || \
+	  { echo "check-reset-arcs: set RESET_ARCS_SPEF_DIR to sign-off's parasitics of the database"; exit 1; }
+	@mkdir -p $(RESET_ARCS_WORK)
+	@rm -f $(RESET_ARCS_WORK)/*.rpt
+	$(foreach corner,$(RESET_ARCS_CORNERS),$(call reset_arcs_corner,$(corner)))
+	@for corner in $(RESET_ARCS_CORNERS); do \
+	  grep -qs '^RESET ARCS' $(RESET_ARCS_WORK)/$$corner.rpt || \
+	    echo "RESET ARCS FAIL at $$corner: the session stopped (see $(RESET_ARCS_WORK)/$$corner.log)" \
+	    > $(RESET_ARCS_WORK)/$$corner.rpt; \
+	  cat $(RESET_ARCS_WORK)/$$corner.rpt; \
+	done
+	@! grep -h '^RESET ARCS' $(foreach corner,$(RESET_ARCS_CORNERS),$(RESET_ARCS_WORK)/$(corner).rpt) | \
+	  grep -v '^RESET ARCS PASS'
+
 # bad inputs
 # Each case must make its check fail, with the message on the case's first line.
 CHECKS_SELFTEST := $(CHECKS_WORK)/selftest
@@ -83,6 +122,23 @@ checks-selftest: checks-selftest-placed $(CLOCK_ODB) $(CLOCK_SDC)
 	$(call expect_failure,tests/cases/scripts_clock_tight_limits.env,\
 	  $(CLOCK_TREE) env $$(sed 1d tests/cases/scripts_clock_tight_limits.env) \
 	  CLOCK_REPORT=$(abspath $(CHECKS_SELFTEST))/clock_tight_limits.rpt $(CHECKS_OPENROAD) scripts/clock_tree.tcl)
+
+# The reset arcs cases use the tree database with placement's estimate of the wires, at the slow corner.
+RESET_ARCS_SELFTEST = RESET_ARCS_ODB=$(abspath $(CLOCK_ODB)) RESET_ARCS_CORNER=slow_1p08V_125C \
+  RESET_ARCS_LIBERTY="$(call reset_arcs_liberty,slow_1p08V_125C)" RESET_ARCS_SPEF=placement
+
+checks-selftest: checks-selftest-reset-arcs
+
+.PHONY: checks-selftest-reset-arcs
+
+checks-selftest-reset-arcs: $(CLOCK_ODB)
+	@mkdir -p $(CHECKS_SELFTEST)
+	$(call expect_failure,tests/cases/scripts_reset_arcs_uncertainty.sdc,\
+	  $(RESET_ARCS_SELFTEST) RESET_ARCS_SDC=$(abspath tests/cases/scripts_reset_arcs_uncertainty.sdc) \
+	  RESET_ARCS_REPORT=$(abspath $(CHECKS_SELFTEST))/reset_arcs_uncertainty.rpt $(RESET_ARCS))
+	$(call expect_failure,tests/cases/scripts_reset_arcs_disabled.sdc,\
+	  $(RESET_ARCS_SELFTEST) RESET_ARCS_SDC=$(abspath tests/cases/scripts_reset_arcs_disabled.sdc) \
+	  RESET_ARCS_REPORT=$(abspath $(CHECKS_SELFTEST))/reset_arcs_disabled.rpt $(RESET_ARCS))
 
 checks-selftest-placed: $(SCAN_NETLIST) $(RESET_NETLIST)
 	@mkdir -p $(CHECKS_SELFTEST)
