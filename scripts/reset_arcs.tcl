@@ -51,16 +51,34 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 
-# A SPEF of another database leaves nets without parasitics.
+# A SPEF of another database leaves loaded nets without parasitics. Drivers with no load (spare cells, unread SRAM
+# outputs and inputs) have none in any extraction.
 if {$spef ne "placement"} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    error "no annotation count in: $annotation"
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> \
+    count names partial]} {
+    error "no annotation counts in: $annotation"
   }
-  if {$unannotated > 0} {
-    error "$unannotated drivers have no parasitics in $spef"
+  set bare {}
+  foreach name [split [string trim $names] \n] {
+    set name [string trim $name]
+    set driver [get_pins -quiet $name]
+    if {$driver ne ""} {
+      set net [get_nets -quiet -of_objects $driver]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
+      lappend bare $name
+    }
+  }
+  if {[llength $bare]} {
+    error "[llength $bare] loaded drivers have no parasitics in $spef, the first [lindex $bare 0]"
+  }
+  if {$partial > 0} {
+    error "$partial drivers are partly annotated in $spef"
   }
 }
 
