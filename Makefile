@@ -61,6 +61,8 @@ include tests/units/units.mk
 REVISIONS_20 := closure $(ECO115_LAST)
 checks_spef_closure := build/signoff/full/parasitics/slow_1p08V_125C.spef
 checks_spef_$(ECO115_LAST) := build/signoff/eco115/parasitics/slow_1p08V_125C.spef
+checks_sdc_closure := flow/constraints/func.sdc
+checks_sdc_$(ECO115_LAST) := eco/constraints/func.sdc
 
 # The two revisions' stages after the closure run side by side, each on cores of its own: the base's full sign-off,
 # its own scripts and its rehearsal on cores 0 to 6, and the 115 MHz rounds (from a slack-only extraction of the
@@ -76,8 +78,10 @@ signoff: place backend eco check-floorplan check-reset-x checks-selftest registe
 	@test "$$(cat $(foreach variant,$(REHEARSAL_VARIANTS),build/signoff_$(variant).rc) | tr -d '\n')" = 00
 	@test "$$(tail -qn1 build/signoff_full.log build/signoff_eco115.log | grep -c '^SIGNOFF PASS')" = 2
 
-own_checks = $(MAKE) check-scan check-clock check-spare-distance check-trunk-rule CHECKS_VARIANT=$(1) CHECKS_THREADS=$(2) \
-  SPARE_LIST=build/checks/spares/$(1).txt SPARE_DISTANCE_LIMIT=450 CLOCK_SPEF=$(abspath $(checks_spef_$(1)))
+# Each check runs even when one before it fails.
+own_checks = $(MAKE) -k check-scan check-clock check-spare-distance check-trunk-rule check-reset-arcs CHECKS_VARIANT=$(1) \
+  CHECKS_THREADS=$(2) SPARE_LIST=build/checks/spares/$(1).txt SPARE_DISTANCE_LIMIT=450 \
+  CLOCK_SPEF=$(abspath $(checks_spef_$(1))) RESET_ARCS_SPEF_DIR=$(dir $(checks_spef_$(1))) RESET_ARCS_SDC=$(checks_sdc_$(1))
 
 .PHONY: signoff-side-closure signoff-side-$(ECO115_LAST)
 signoff-side-closure:
