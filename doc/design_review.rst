@@ -86,8 +86,11 @@ First review
    * - R12
      - moderate
      - An asynchronous control reset just before the latching edge could give a mix of old values and defaults.
-     - Both resets assert and release on a ``clk`` edge.
-     - Run resets_control, reset in each cycle around a frame start (pass)
+     - Both resets assert and release on a ``clk`` edge, and the values of the registers that they clear must settle
+       before the next ``clk`` edge.
+     - Run resets_control, reset in each cycle around a frame start (pass). The reset arcs check
+       (``make check-reset-arcs``) on each routed revision at every corner: open, -4.154 ns at the slow corner on the
+       routed base of the current RTL (runs/reset_arcs.rst)
    * - R13
      - moderate
      - A defect split by a tile border became two blobs under the threshold and was not reported.

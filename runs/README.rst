@@ -559,3 +559,15 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - -
      - -
      - power.rst
+   * - Reset arcs check on the routed base of the current RTL, before the closure rounds
+     - df069ca
+     - ``make check-reset-arcs`` with sign-off's slack-only extraction, at 110 MHz and at 8.6957 ns; fail at slow
+       (control reset to ``pix_rx``, core reset to ``s_csr_rdata``), pass at typical and fast; WNS at 8.6957 ns
+       -4.549 ns
+     - -4.154
+     - -
+     - +1.033 (fast)
+     - -
+     - -
+     - -
+     - reset_arcs.rst

@@ -1,0 +1,114 @@
+Reset assertion through the clear arcs
+======================================
+
+When a synchronized reset asserts, the registers that it clears change in the ``clk`` cycle after the synchronizer's
+edge, and the registers of the other reset and the SRAMs sample them at the next edge. Sign-off does not time these
+paths, because OpenSTA leaves clear and preset arcs out unless ``sta_preset_clear_arcs_enabled`` is set, and a path
+through one reads "No paths found". ``make check-reset-arcs`` (``scripts/reset_arcs.tcl``) sets the variable and times
+them at each sign-off corner in a session of its own.
+
+It first ran on the routed base of the current RTL, the layout of df069ca's flow before the closure rounds, with
+sign-off's slack-only extraction of that database (``signoff run signoff/elaenia_aoi.toml --only slack``, which read
+setup -1.956 ns and hold -0.464 ns there). It ran with the base's functional constraints (110 MHz) and with those of
+the 115 MHz revision (8.6957 ns) on the same database, since no 115 MHz database of the current RTL exists yet.
+
+Result
+------
+
+The check fails at the slow corner in both revisions and passes at the typical and fast corners::
+
+    RESET ARCS FAIL at slow_1p08V_125C: setup -4.154 ns at u_pix_rx.band[5]$_DFFE_PN0P_/D (control reset), hold +2.969 ns at u_live_buf.u_bank0.macro/A_ADDR[1] (core reset)
+    RESET ARCS PASS at typ_1p20V_25C: setup +0.977 ns at u_pix_rx.band[5]$_DFFE_PN0P_/D (control reset), hold +1.691 ns at u_live_buf.u_bank1.macro/A_DIN[27] (core reset)
+    RESET ARCS PASS at fast_1p32V_m40C: setup +3.865 ns at u_pix_rx.band[5]$_DFFE_PN0P_/D (control reset), hold +1.033 ns at u_live_buf.u_bank1.macro/A_DIN[27] (core reset)
+
+Worst slack of each group in ns. Hold does not depend on the period, so the hold figures are those of both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset, endpoints
+     - Endpoints
+     - Setup slow, 110 / 115 MHz
+     - Setup typical, 110 / 115 MHz
+     - Setup fast, 110 / 115 MHz
+     - Hold slow, typical, fast
+   * - control, core (``pix_rx``)
+     - 182
+     - **-4.154** / **-4.549**
+     - +0.977 / +0.582
+     - +3.865 / +3.470
+     - +4.806, +2.937, +1.923
+   * - control, ``csr`` (counters and their gates)
+     - 238
+     - +0.938 / +0.543
+     - +4.049 / +3.654
+     - +5.731 / +5.336
+     - +4.936, +2.975, +1.938
+   * - core, ``csr`` (``s_csr_rdata``)
+     - 42
+     - **-1.119** / **-1.514**
+     - +2.806 / +2.411
+     - +4.929 / +4.534
+     - +4.672, +2.718, +1.690
+   * - core, SRAM pins
+     - 457
+     - +0.446 / +0.051
+     - +3.916 / +3.521
+     - +5.715 / +5.320
+     - +2.969, +1.691, +1.033
+
+At the slow corner and 110 MHz, 115 endpoints of ``pix_rx`` (``live_write_data``, ``beat``, ``band``, ``line``,
+``band_ready_info``, the word slot gates) miss from the control reset and 9 bits of ``s_csr_rdata`` from the core
+reset. Besides the endpoints in the table, the core reset reaches 11,658 that it holds in reset and the control reset
+149, and those are left out. Output ports are reported and not judged. Their worst setup slack at slow is -7.169 ns
+(``s_csr_rdata[24]``, timed from ``clk`` against ``clk_ctl`` with half of ``clk_ctl``'s period as output delay) and
+-1.813 ns (``m_def_tdata[32]``).
+
+Cause
+-----
+
+The worst path from the control reset, at the slow corner::
+
+    1.94  u_clk_rst.u_control_reset_sync.data_out$_DFF_P_/CLK
+    2.27  .../Q
+    4.88  hold22818/X (sg13g2_dlygate4sd3_1), the fourth of four delay cells
+    5.14  _68276_/Y (sg13g2_o21ai_1), the test-mode multiplexer
+    5.80  u_clk_rst.csr_release$_DFF_PN0_/Q, through its clear arc
+    7.27  place18026/X, the csr reset tree
+    7.81  u_csr.enable$_DFFE_PN0P_/Q, through its clear arc
+   14.56  u_pix_rx.band[5]$_DFFE_PN0P_/D, after 25 gates
+   10.41  required (next clk edge 9.09, clock arrival 1.80, uncertainty and setup)
+
+Three delays add up here. Hold repair put four delay cells (2.61 ns) on the synchronizer's output, ahead of its fork
+to ``csr_release`` and to its scan neighbour ``u_csr.s_csr_bresp[0]`` on ``clk_ctl``, so the reset carries them. It
+then passes ``csr_release``'s clear arc, the csr reset tree and ``enable``'s clear arc (2.67 ns from the multiplexer).
+The logic from ``enable`` to ``pix_rx``'s frame state takes 6.75 ns, and as an ordinary ``clk_ctl`` to ``clk`` path,
+launched by the clock, it has +1.09 ns. From the core reset to ``s_csr_rdata[5]``, the path crosses six buffers of the
+core reset tree and a counter's clear arc, and then six delay cells (4.18 ns) that hold repair put on the counters'
+read path into ``clk_ctl``.
+
+Without the four cells on the control synchronizer's output the control path would still miss by about 1.5 ns. The
+read path's cells leave the counter's ordinary path to ``s_csr_rdata[5]`` +1.84 ns of hold at the fast corner in mode
+func, so some may serve the scan shift paths, which were not traced. Sizing cannot recover 4 ns on these paths, so
+bounding them with the check does not hold on this layout, and the registers would need to be designed not to sample
+a value in the cycle in which its register is being cleared.
+
+Checks of the check
+-------------------
+
+Both bad-input cases of ``checks-selftest`` fail as they must, on the tree database (placement's estimate) and on this
+routed database::
+
+    ok tests/cases/scripts_reset_arcs_uncertainty.sdc: negative setup slack from the core reset to SRAM
+    ok tests/cases/scripts_reset_arcs_disabled.sdc: no hold path from the core reset through a clear arc to SRAM
+
+The extraction of this routed database read on the tree database stops the session (``8 loaded drivers have no
+parasitics``), and a missing SPEF stops each corner, which then fails with ``the session stopped``.
+
+Not checked
+-----------
+
+The closure rounds and the 115 MHz rounds of the current RTL have not been checked, because their databases did not
+exist yet. The 115 MHz figures above are those of the base database under the 115 MHz constraints. Scan data pins
+count as endpoints in mode func, although ``scan_en`` is 0 there, because the kit's flops time ``SCD`` without a
+condition. They never set a group's worst setup slack on this database.

@@ -71,6 +71,10 @@ that placed database, the tree, routing and the seven closure rounds (`make back
   `column_2` registers earliest at 1.894 ns. By the closure round's log, the slot gates that the first trim round
   delayed for capture (a `buf_4` ahead of each) end at up to 2.59 ns, over its 2.444 ns ceiling, and its trim step
   steps down delay cells only, not a `buf_4`: the capture delays of one trim round are what the next cannot trim.
+- Reset assertion: the paths from the reset synchronizers through the registers' clear arcs do not settle within one
+  `clk` period at the slow corner. On the routed base of the current RTL they have -4.154 ns of slack from the control
+  reset into `pix_rx` and -1.119 ns from the core reset into `s_csr_rdata` (-4.549 and -1.514 ns at 8.6957 ns), and
+  pass at the typical and fast corners (`make check-reset-arcs`, runs/reset_arcs.rst). Review finding R12 stays open.
 - Series-buffer removal in the closure rounds was tried and taken out: round 1 with it read -1.957 ns (against
   -0.325 ns without), and round 2 stopped in the timer with signal 11 after a removal.
 - `RSZ-0074`: the resizer builds a net's tree from its detailed route, and on some nets (the labeler's select net
