@@ -4,6 +4,7 @@
     "rtl/elaenia_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
+    "rtl/reset_mask.sv",
     "rtl/sram_1p_512x64.sv",
     "rtl/sram_2p_512x32.sv",
     "rtl/sram_2p_256x32.sv",

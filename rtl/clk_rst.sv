@@ -11,6 +11,7 @@ module clk_rst (
   output logic clk_ctl,
   output logic ctl_phase,
   output logic core_reset_n,
+  output logic control_reset_n,
   output logic csr_reset_n
 );
 
@@ -33,8 +34,6 @@ module clk_rst (
     .data_in (ctl_rst_n),
     .data_out(control_reset_synced)
   );
-
-  logic control_reset_n;
 
   assign core_reset_n = test_mode ? rst_n : core_reset_synced;
   assign control_reset_n = test_mode ? ctl_rst_n : control_reset_synced;

@@ -4,12 +4,15 @@
 // or the clear, and are reset by the core reset. Reads of the counters and of the status bits take the clk registers
 // directly, over a path that is timed in one clk period.
 // The output held flag of revision 1.2 sits beside the counters, on clk, with the same reset and clear.
+// A synchronized reset clears its registers in the clk cycle after the synchronizer's edge, too late for the next
+// edge, so the values that cross to the other reset read as their reset values while that reset is asserted.
 module csr
   import elaenia_pkg::*;
 (
   input  logic          clk,
   input  logic          clk_ctl,
   input  logic          core_reset_n,
+  input  logic          control_reset_n,
   input  logic          csr_reset_n,
   input  logic          test_mode,
 
@@ -80,13 +83,31 @@ module csr
   logic        mask_missing;
   logic        clear_counters;
 
-  assign frame_config.mask_missing = mask_missing;
-  assign frame_config.mask_extra = mask_extra;
-  assign frame_config.enable = enable;
-  assign frame_config.pixel_threshold = pixel_threshold;
-  assign frame_config.bands = bands;
-  assign frame_config.area_extra = area_extra;
-  assign frame_config.area_missing = area_missing;
+  // configuration toward the core
+  // csr_release clears these registers a clk cycle after the control reset's edge, and pix_rx samples them at the
+  // next edge, so while the synchronized reset is asserted the core takes the reset values from the reset itself.
+  localparam frame_config_t CONFIG_RESET = '{mask_missing: 1'b0, mask_extra: 1'b0, enable: 1'b0,
+                                             pixel_threshold: DEFAULT_PIXEL_THRESHOLD, bands: DEFAULT_BANDS,
+                                             area_extra: DEFAULT_AREA_EXTRA, area_missing: DEFAULT_AREA_MISSING};
+
+  frame_config_t config_registers;
+
+  assign config_registers.mask_missing = mask_missing;
+  assign config_registers.mask_extra = mask_extra;
+  assign config_registers.enable = enable;
+  assign config_registers.pixel_threshold = pixel_threshold;
+  assign config_registers.bands = bands;
+  assign config_registers.area_extra = area_extra;
+  assign config_registers.area_missing = area_missing;
+
+  reset_mask #(
+    .WIDTH      ($bits(frame_config_t)),
+    .RESET_VALUE(CONFIG_RESET)
+  ) u_config_mask (
+    .reset_n  (control_reset_n),
+    .value_in (config_registers),
+    .value_out(frame_config)
+  );
 
   // write handshake
   // awready and wready rise together in the cycle after both valids are seen with no response pending.
@@ -201,6 +222,14 @@ module csr
     end
   end
 
+  logic clear_seen;
+
+  reset_mask u_clear_mask (
+    .reset_n  (control_reset_n),
+    .value_in (clear_counters),
+    .value_out(clear_seen)
+  );
+
   // event counters
   // Slices on separate gated clocks keep the register's name. Verilator only simulates them more slowly.
   // verilator lint_off MULTIDRIVEN
@@ -241,7 +270,7 @@ module csr
     logic counter_load;
     logic counter_clk;
 
-    assign counter_load = clear_counters | (increment[i] != 3'd0);
+    assign counter_load = clear_seen | (increment[i] != 3'd0);
 
     clock_gate u_counter_gate (
       .clk        (clk),
@@ -253,7 +282,7 @@ module csr
     always_ff @(posedge counter_clk or negedge core_reset_n) begin
       if (!core_reset_n) begin
         counter[i] <= '0;
-      end else if (clear_counters) begin
+      end else if (clear_seen) begin
         counter[i] <= '0;
       end else if (saturate[i]) begin
         counter[i] <= '1;
@@ -273,7 +302,7 @@ module csr
     if (!core_reset_n) begin
       output_held <= 1'b0;
     end else begin
-      output_held <= ~clear_counters & (output_held | output_held_cycle);
+      output_held <= ~clear_seen & (output_held | output_held_cycle);
     end
   end
 
@@ -296,33 +325,47 @@ module csr
   end
 
   // read decode
+  // Words of registers on clk pass a mask, since the core reset clears them in the cycle after its edge and a read
+  // may be taken at the next one. All of them reset to 0.
   logic [5:0]  read_word;
+  logic [31:0] control_data;
+  logic [31:0] core_data;
+  logic [31:0] core_data_seen;
   logic [31:0] read_data;
   logic [1:0]  read_response;
 
   assign read_word = s_csr_araddr[7:2];
 
   always_comb begin
-    read_data = '0;
+    control_data = '0;
+    core_data = '0;
     read_response = RESPONSE_OKAY;
     case (read_word)
-      REG_ID[7:2]: read_data = ID_VALUE;
-      REG_CONTROL[7:2]: read_data[3:0] = {mask_missing, mask_extra, 1'b0, enable};
-      REG_PIXEL_THRESHOLD[7:2]: read_data[7:0] = pixel_threshold;
-      REG_BANDS[7:2]: read_data[5:0] = bands;
-      REG_AREA_EXTRA[7:2]: read_data[10:0] = area_extra;
-      REG_AREA_MISSING[7:2]: read_data[10:0] = area_missing;
-      REG_STATUS[7:2]: read_data[4:0] = {output_held, ref_frame_queued, status_waiting, band_active, frame_active};
-      REG_FRAMES[7:2]: read_data = counter[COUNT_FRAMES];
-      REG_BANDS_DONE[7:2]: read_data = counter[COUNT_BANDS_DONE];
-      REG_RECORDS_SENT[7:2]: read_data = counter[COUNT_RECORDS_SENT];
-      REG_RECORDS_DROPPED[7:2]: read_data = counter[COUNT_RECORDS_DROPPED];
-      REG_TILES_OVERFLOW[7:2]: read_data = counter[COUNT_TILES_OVERFLOW];
-      REG_TILES_SKIPPED[7:2]: read_data = counter[COUNT_TILES_SKIPPED];
-      REG_LINE_ERRORS[7:2]: read_data = counter[COUNT_LINE_ERRORS];
+      REG_ID[7:2]: control_data = ID_VALUE;
+      REG_CONTROL[7:2]: control_data[3:0] = {mask_missing, mask_extra, 1'b0, enable};
+      REG_PIXEL_THRESHOLD[7:2]: control_data[7:0] = pixel_threshold;
+      REG_BANDS[7:2]: control_data[5:0] = bands;
+      REG_AREA_EXTRA[7:2]: control_data[10:0] = area_extra;
+      REG_AREA_MISSING[7:2]: control_data[10:0] = area_missing;
+      REG_STATUS[7:2]: core_data[4:0] = {output_held, ref_frame_queued, status_waiting, band_active, frame_active};
+      REG_FRAMES[7:2]: core_data = counter[COUNT_FRAMES];
+      REG_BANDS_DONE[7:2]: core_data = counter[COUNT_BANDS_DONE];
+      REG_RECORDS_SENT[7:2]: core_data = counter[COUNT_RECORDS_SENT];
+      REG_RECORDS_DROPPED[7:2]: core_data = counter[COUNT_RECORDS_DROPPED];
+      REG_TILES_OVERFLOW[7:2]: core_data = counter[COUNT_TILES_OVERFLOW];
+      REG_TILES_SKIPPED[7:2]: core_data = counter[COUNT_TILES_SKIPPED];
+      REG_LINE_ERRORS[7:2]: core_data = counter[COUNT_LINE_ERRORS];
       default: read_response = RESPONSE_DECERR;
     endcase
   end
+
+  reset_mask #(.WIDTH(32)) u_core_read_mask (
+    .reset_n  (core_reset_n),
+    .value_in (core_data),
+    .value_out(core_data_seen)
+  );
+
+  assign read_data = control_data | core_data_seen;
 
   always_ff @(posedge clk_ctl or negedge csr_reset_n) begin
     if (!csr_reset_n) begin

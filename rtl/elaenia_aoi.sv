@@ -62,6 +62,7 @@ module elaenia_aoi
   // clocks and resets
   logic clk_ctl;
   logic core_reset_n;
+  logic control_reset_n;
   logic csr_reset_n;
 
   clk_rst u_clk_rst (
@@ -71,8 +72,9 @@ module elaenia_aoi
     .test_mode   (test_mode),
     .clk_ctl     (clk_ctl),
     .ctl_phase   (ctl_phase),
-    .core_reset_n(core_reset_n),
-    .csr_reset_n (csr_reset_n)
+    .core_reset_n   (core_reset_n),
+    .control_reset_n(control_reset_n),
+    .csr_reset_n    (csr_reset_n)
   );
 
   // live path
@@ -433,6 +435,7 @@ module elaenia_aoi
     .clk                (clk),
     .clk_ctl            (clk_ctl),
     .core_reset_n       (core_reset_n),
+    .control_reset_n    (control_reset_n),
     .csr_reset_n        (csr_reset_n),
     .test_mode          (test_mode),
     .s_csr_awvalid      (s_csr_awvalid),

@@ -11,8 +11,6 @@ module clk_rst_tb;
   logic ctl_phase;
   logic core_reset_n;
   logic control_reset_n;
-
-  assign control_reset_n = dut.control_reset_n;
   logic csr_reset_n;
 
   int errors = 0;
@@ -26,6 +24,7 @@ module clk_rst_tb;
     .clk_ctl        (clk_ctl),
     .ctl_phase      (ctl_phase),
     .core_reset_n   (core_reset_n),
+    .control_reset_n(control_reset_n),
     .csr_reset_n    (csr_reset_n)
   );
 

@@ -15,6 +15,7 @@ module csr_tb;
   logic          clk_ctl;
   logic          ctl_phase;
   logic          core_reset_n;
+  logic          control_reset_n;
   logic          csr_reset_n;
 
   logic          s_csr_awvalid = 1'b0;
@@ -58,6 +59,7 @@ module csr_tb;
     .clk_ctl        (clk_ctl),
     .ctl_phase      (ctl_phase),
     .core_reset_n   (core_reset_n),
+    .control_reset_n(control_reset_n),
     .csr_reset_n    (csr_reset_n)
   );
 
