@@ -213,37 +213,75 @@ proc endpoint_class {pin} {
 }
 
 sta::set_report_path_format full_clock_expanded
-set counts [dict create]
-set worst [dict create]
-set left_out [dict create]
-dict for {reset cell} $starts {
-  foreach side {max min} {
-    set check [expr {$side eq "max" ? "setup" : "hold"}]
-    set ends [sta::find_timing_paths -from $cell -through $outputs -path_delay $side -group_path_count 1000000 \
-      -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
-    foreach end $ends {
-      set pin [$end pin]
-      set class [endpoint_class $pin]
-      if {$class ne "port" && [holds $reset [$pin instance]]} {
-        dict incr left_out [list $reset $check]
-        continue
-      }
-      set group [list $reset $class $check]
-      dict incr counts $group
-      if {![dict exists $worst $group]} {
-        dict set worst $group [list [expr {[$end slack] * 1e9}] [get_full_name $pin]]
-        puts "\nWorst $check path from the $reset reset to $class"
-        sta::report_path_end $end
+proc collect_paths {show} {
+  global starts outputs counts worst left_out
+  set counts [dict create]
+  set worst [dict create]
+  set left_out [dict create]
+  dict for {reset cell} $starts {
+    foreach side {max min} {
+      set check [expr {$side eq "max" ? "setup" : "hold"}]
+      set ends [sta::find_timing_paths -from $cell -through $outputs -path_delay $side -group_path_count 1000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+      foreach end $ends {
+        set pin [$end pin]
+        set class [endpoint_class $pin]
+        if {$class ne "port" && [holds $reset [$pin instance]]} {
+          dict incr left_out [list $reset $check]
+          continue
+        }
+        set group [list $reset $class $check]
+        dict incr counts $group
+        if {![dict exists $worst $group]} {
+          dict set worst $group [list [expr {[$end slack] * 1e9}] [get_full_name $pin]]
+          if {$show} {
+            puts "\nWorst $check path from the $reset reset to $class"
+            sta::report_path_end $end
+          }
+        }
       }
     }
   }
 }
 
+# reset masks
+# The values that cross from one reset's registers to the other's (the configuration and the counter clear into the
+# core, the core's words into the read data) pass kit cells that take their reset values while the synchronized
+# reset is asserted. Without the masks held those crossings must show paths, so that holding them proves something.
+# With the reset input of every mask cell held at 0 they must show none, and what remains is judged by its slack.
+set masked [dict create control 0 core 0]
+set mask_pins {}
+foreach cell [get_cells -hierarchical *u_reset_mask_cell] {
+  set master [get_property $cell ref_name]
+  switch -glob -- $master {
+    sg13g2_and2_* { set pin [get_pins -of_objects $cell -filter "lib_pin_name==A"] }
+    sg13g2_mux2_* { set pin [get_pins -of_objects $cell -filter "lib_pin_name==S"] }
+    default { error "mask cell [get_full_name $cell] is a $master" }
+  }
+  set name [get_full_name $cell]
+  set reset [expr {[string match *u_core_read_mask* $name] ? "core" : "control"}]
+  dict incr masked $reset
+  lappend mask_pins $pin
+}
+dict for {reset count} $masked {
+  if {$count == 0} {
+    error "no reset mask cell of the $reset reset"
+  }
+}
+set designed_out {{control core} {control csr} {core csr}}
+
+collect_paths 0
+set unmasked $counts
+set_case_analysis 0 $mask_pins
+collect_paths 1
+
 # judgement
 # Output ports are reported but not judged. Every register and clock gate of the core that the core reset reaches
-# is one that it holds in reset, and the control reset clears no register whose value reaches an SRAM pin.
-set expected {{control core} {control csr} {core csr} {core SRAM}}
+# is one that it holds in reset, and the control reset clears no register whose value reaches an SRAM pin, so the
+# paths into SRAM pins are the ones left to time.
+set expected {{core SRAM}}
 set report [open $::env(RESET_ARCS_REPORT) w]
+set failures {}
 proc say {report line} {
   puts $line
   puts $report $line
@@ -251,8 +289,22 @@ proc say {report line} {
 
 say $report "Reset assertion through clear and preset arcs in $::env(RESET_ARCS_ODB) at $corner"
 say $report "constraints $::env(RESET_ARCS_SDC), parasitics $parasitics"
+say $report "reset mask cells held at their reset input: [dict get $masked control] of the control reset,\
+  [dict get $masked core] of the core reset"
+foreach group $designed_out {
+  lassign $group reset class
+  set before 0
+  foreach check {setup hold} {
+    if {[dict exists $unmasked [list $reset $class $check]]} {
+      set before [expr {max($before, [dict get $unmasked [list $reset $class $check]])}]
+    }
+  }
+  if {$before == 0} {
+    lappend failures "no path from the $reset reset through a clear arc to $class even with the masks free"
+  }
+  say $report "$reset reset to $class: $before endpoints with the masks free"
+}
 say $report [format "%-8s %-6s %-6s %9s %9s  %s" reset to check endpoints slack_ns "worst endpoint"]
-set failures {}
 set worst_of [dict create]
 foreach reset {control core} {
   foreach class {core csr SRAM port} {
