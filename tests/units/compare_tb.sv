@@ -25,6 +25,8 @@ module compare_tb;
   logic                       mark_first;
   logic                       mark_last;
   tile_info_t                 mark_info;
+  logic                       compare_overflow;
+  logic                       compare_pass;
 
   compare dut (
     .clk                 (clk),
@@ -40,6 +42,8 @@ module compare_tb;
     .live_row            (live_row),
     .tile_valid          (tile_valid),
     .tile_info           (tile_info),
+    .compare_overflow    (compare_overflow),
+    .compare_pass        (compare_pass),
     .mark_valid          (mark_valid),
     .mark_ready          (mark_ready),
     .mark_extra          (mark_extra),

@@ -19,6 +19,7 @@ module pix_rx_tb;
   logic [63:0]   live_write_data;
   logic          band_start;
   logic          band_start_bank;
+  logic          frame_closed;
   logic          band_ready;
   band_info_t    band_ready_info;
   logic          frame_event;

@@ -95,12 +95,14 @@ module tile_seq_tb;
 
   assign band_running = dut.band_running;
 
+  // No frame closes without its last band and no tile overflows here, so the unit keeps its earlier schedule.
   tile_seq dut (
     .clk                 (clk),
     .reset_n             (reset_n),
     .test_mode           (1'b0),
     .band_start          (band_start),
     .band_start_bank     (band_start_bank),
+    .frame_closed        (1'b0),
     .band_ready          (band_ready),
     .band_ready_info     (band_ready_info),
     .ref_lines_written   (ref_lines_written),
@@ -135,6 +137,8 @@ module tile_seq_tb;
     .compare_last        (compare_last),
     .tile_valid          (tile_valid),
     .tile_info           (tile_info),
+    .compare_overflow    (1'b0),
+    .compare_overflow_pass(1'b0),
     .band_active         (band_active)
   );
 
