@@ -86,11 +86,12 @@ First review
    * - R12
      - moderate
      - An asynchronous control reset just before the latching edge could give a mix of old values and defaults.
-     - Both resets assert and release on a ``clk`` edge, and the values of the registers that they clear must settle
-       before the next ``clk`` edge.
+     - Both resets assert and release on a ``clk`` edge. Values that cross from one reset's registers to the other's
+       read as their reset values while the synchronized reset is asserted, so none is sampled while it is cleared.
      - Run resets_control, reset in each cycle around a frame start (pass). The reset arcs check
-       (``make check-reset-arcs``) on each routed revision at every corner: open, -4.154 ns at the slow corner on the
-       routed base of the current RTL (runs/reset_arcs.rst)
+       (``make check-reset-arcs``) on each routed revision at every corner: no path through a clear arc across the
+       resets with the masks held, and slack on the paths into SRAM pins (open until the routed revisions of the
+       repaired RTL, runs/reset_arcs.rst)
    * - R13
      - moderate
      - A defect split by a tile border became two blobs under the threshold and was not reported.

@@ -346,14 +346,18 @@ synchronizer stages with one cycle of margin on each side. No pipeline or handsh
 is cleared asynchronously as soon as the synchronized reset asserts, and the control reset stops ``clk_ctl`` only after
 ``csr`` has been cleared.
 
-A register cleared this way changes in the ``clk`` cycle after the synchronizer's edge, and the registers of the other
-reset and the SRAMs sample it at the next edge (``pix_rx`` latches the ``csr`` registers, for example). These paths
-must settle within one ``clk`` period. Sign-off times recovery and removal at the clear pins, but its timer leaves the
-clear arcs out of its paths, so the project's reset arcs check (``make check-reset-arcs``) bounds them. On each routed
-revision, at the slow, typical and fast corners with sign-off's parasitics, it times every path from either
-synchronizer through a clear arc to a register, clock gate or SRAM pin for setup and hold, and fails on negative slack.
-An endpoint that the same reset holds in reset ignores its data and is left out, and so is a clock gate whose
-registers it all holds.
+A register cleared this way changes in the ``clk`` cycle after the synchronizer's edge, too late for the next edge.
+So no register samples a value across the resets in that cycle. ``csr`` passes the frame configuration and the
+counter clear toward the core, and the words of its ``clk`` registers (counters and ``STATUS``) toward the read data,
+through ``reset_mask``, one kit cell a bit, whose select is the synchronized reset itself. While that reset is asserted
+the crossing carries the reset value, which is also what the cleared registers settle to, so nothing changes at the
+ports and the select path is an ordinary timed path. Sign-off's timer leaves clear arcs out of its paths, so the
+project's reset arcs check (``make check-reset-arcs``) shows the rest. On each routed revision, at the slow, typical and
+fast corners with sign-off's parasitics, it times every path from either synchronizer through a clear arc, first with
+the masks free, where the crossings must show paths, then with every mask cell held at its reset input, where they
+must show none. What remains, the core reset's registers into the SRAM pins, is judged for setup and hold, and the
+check fails on negative slack. An endpoint that the same reset holds in reset ignores its data and is left out, and so
+is a clock gate whose registers it all holds.
 
 Scan is full: every register is a scan flop, in 8 chains balanced by placement. ``test_mode`` opens every clock gate,
 including the divider (so ``clk_ctl`` equals ``clk``), and takes the reset synchronizers out of the path. Each unit that

@@ -214,10 +214,11 @@ proc endpoint_class {pin} {
 
 sta::set_report_path_format full_clock_expanded
 proc collect_paths {show} {
-  global starts outputs counts worst left_out
+  global starts outputs counts worst left_out scan_left_out
   set counts [dict create]
   set worst [dict create]
   set left_out [dict create]
+  set scan_left_out [dict create]
   dict for {reset cell} $starts {
     foreach side {max min} {
       set check [expr {$side eq "max" ? "setup" : "hold"}]
@@ -228,6 +229,12 @@ proc collect_paths {show} {
         set class [endpoint_class $pin]
         if {$class ne "port" && [holds $reset [$pin instance]]} {
           dict incr left_out [list $reset $check]
+          continue
+        }
+
+        # A scan flop takes SCD only in shift, and scan_en is 0 in mode func, but the kit's flops time it always.
+        if {$class ne "port" && [get_property $pin lib_pin_name] eq "SCD"} {
+          dict incr scan_left_out [list $reset $check]
           continue
         }
         set group [list $reset $class $check]
@@ -336,6 +343,10 @@ foreach reset {control core} {
 dict for {key count} $left_out {
   lassign $key reset check
   say $report "$reset reset, $check: $count endpoints that it holds in reset left out"
+}
+dict for {key count} $scan_left_out {
+  lassign $key reset check
+  say $report "$reset reset, $check: $count scan data inputs (SCD) left out"
 }
 foreach failure $failures {
   say $report "FAIL $failure"
