@@ -75,7 +75,9 @@ signoff: place backend eco check-floorplan check-reset-x checks-selftest registe
 	$(MAKE) power-groups POWER_VARIANT=closure POWER_SIGNOFF=build/signoff/full
 	$(MAKE) power-groups POWER_VARIANT=$(ECO115_LAST) POWER_SIGNOFF=build/signoff/eco115
 	@tail -qn1 build/signoff_full.log build/signoff_eco115.log $(foreach variant,$(REHEARSAL_VARIANTS),build/signoff_$(variant).log)
+	@grep -h "PASS\|FAIL" build/own_checks_closure.log build/own_checks_$(ECO115_LAST).log | grep -v "^ok " || true
 	@test "$$(cat $(foreach variant,$(REHEARSAL_VARIANTS),build/signoff_$(variant).rc) | tr -d '\n')" = 00
+	@test "$$(cat build/own_checks_closure.rc build/own_checks_$(ECO115_LAST).rc | tr -d '\n')" = 00
 	@test "$$(tail -qn1 build/signoff_full.log build/signoff_eco115.log | grep -c '^SIGNOFF PASS')" = 2
 
 # Each check runs even when one before it fails.
@@ -86,13 +88,14 @@ own_checks = $(MAKE) -k check-scan check-clock check-spare-distance check-trunk-
 .PHONY: signoff-side-closure signoff-side-$(ECO115_LAST)
 signoff-side-closure:
 	$(MAKE) signoff-full SIGNOFF_FULL_CPUS=0-6 SIGNOFF_FULL_THREADS=7
-	taskset -c 0-6 $(call own_checks,closure,7)
+	taskset -c 0-6 $(call own_checks,closure,7) > build/own_checks_closure.log 2>&1; echo $$? > build/own_checks_closure.rc
 	$(MAKE) signoff-rehearsal_base
 
 signoff-side-$(ECO115_LAST):
 	$(MAKE) eco115 ECO115_CPUS=7-14 ECO115_THREADS=8
 	$(MAKE) signoff-eco115 ECO115_CPUS=7-14 ECO115_THREADS=8
-	taskset -c 7-14 $(call own_checks,$(ECO115_LAST),8)
+	taskset -c 7-14 $(call own_checks,$(ECO115_LAST),8) > build/own_checks_$(ECO115_LAST).log 2>&1; \
+	  echo $$? > build/own_checks_$(ECO115_LAST).rc
 	$(MAKE) signoff-rehearsal_eco115
 
 # Earlier releases, each rebuilt from its release commit in a worktree under build/ by that commit's own make
