@@ -7,15 +7,16 @@ paths, because OpenSTA leaves clear and preset arcs out unless ``sta_preset_clea
 through one reads "No paths found". ``make check-reset-arcs`` (``scripts/reset_arcs.tcl``) sets the variable and times
 them at each sign-off corner in a session of its own.
 
-It first ran on the routed base of the current RTL, the layout of df069ca's flow before the closure rounds, with
+It first ran on the routed base of the RTL before the repairs (9e6d62b), the layout of df069ca's flow before the
+closure rounds, with
 sign-off's slack-only extraction of that database (``signoff run signoff/elaenia_aoi.toml --only slack``, which read
 setup -1.956 ns and hold -0.464 ns there). It ran with the base's functional constraints (110 MHz) and with those of
-the 115 MHz revision (8.6957 ns) on the same database, since no 115 MHz database of the current RTL exists yet.
+the 115 MHz revision (8.6957 ns) on the same database, since no 115 MHz database of that RTL existed.
 
-Result
-------
+First result
+------------
 
-The check fails at the slow corner in both revisions and passes at the typical and fast corners::
+The check failed at the slow corner in both revisions and passes at the typical and fast corners::
 
     RESET ARCS FAIL at slow_1p08V_125C: setup -4.154 ns at u_pix_rx.band[5]$_DFFE_PN0P_/D (control reset), hold +2.969 ns at u_live_buf.u_bank0.macro/A_ADDR[1] (core reset)
     RESET ARCS PASS at typ_1p20V_25C: setup +0.977 ns at u_pix_rx.band[5]$_DFFE_PN0P_/D (control reset), hold +1.691 ns at u_live_buf.u_bank1.macro/A_DIN[27] (core reset)
@@ -87,11 +88,32 @@ launched by the clock, it has +1.09 ns. From the core reset to ``s_csr_rdata[5]`
 core reset tree and a counter's clear arc, and then six delay cells (4.18 ns) that hold repair put on the counters'
 read path into ``clk_ctl``.
 
-Without the four cells on the control synchronizer's output the control path would still miss by about 1.5 ns. The
-read path's cells leave the counter's ordinary path to ``s_csr_rdata[5]`` +1.84 ns of hold at the fast corner in mode
-func, so some may serve the scan shift paths, which were not traced. Sizing cannot recover 4 ns on these paths, so
-bounding them with the check does not hold on this layout, and the registers would need to be designed not to sample
-a value in the cycle in which its register is being cleared.
+Without the four cells on the control synchronizer's output the control path would still miss by about 1.5 ns, and
+sizing cannot recover 4 ns, so on this layout a check alone could not bound these paths.
+
+Design-out
+----------
+
+``csr`` now passes every value that crosses between the resets through ``reset_mask`` (b021eae): the frame
+configuration and the counter clear toward the core (40 cells on the control reset) and the words of its ``clk``
+registers toward the read data (32 cells on the core reset). Each cell takes the reset value while the synchronized
+reset is asserted, so no register samples a value in the cycle in which it is being cleared. The check holds the reset
+input of every mask cell at 0, and the crossings must then show no path. With the masks free they must show paths, so
+that holding them proves something. Scan data inputs (``SCD``) are left out, since ``scan_en`` is 0 in mode func.
+
+On the placed database of the repaired RTL (placement's estimate, no tree, slow corner)::
+
+    reset mask cells held at their reset input: 40 of the control reset, 32 of the core reset
+    control reset to core: 163 endpoints with the masks free
+    control reset to csr: 232 endpoints with the masks free
+    core reset to csr: 32 endpoints with the masks free
+    control reset, setup: 8 scan data inputs (SCD) left out
+    core reset, setup: 9 scan data inputs (SCD) left out
+
+With the masks held no path from either reset crosses to the other's registers, and the only judged group is the core
+reset's registers into SRAM pins (457 endpoints). Its hold figure before the tree (-35 ns) has no meaning, since the
+clocks there are not built, so the verdict of this run is not a result. The check's figures on the routed revisions of
+the repaired RTL come from ``make signoff``.
 
 Checks of the check
 -------------------
@@ -108,7 +130,5 @@ parasitics``), and a missing SPEF stops each corner, which then fails with ``the
 Not checked
 -----------
 
-The closure rounds and the 115 MHz rounds of the current RTL have not been checked, because their databases did not
-exist yet. The 115 MHz figures above are those of the base database under the 115 MHz constraints. Scan data pins
-count as endpoints in mode func, although ``scan_en`` is 0 there, because the kit's flops time ``SCD`` without a
-condition. They never set a group's worst setup slack on this database.
+The figures above the design-out come from the routed base of the RTL before the repairs, and its 115 MHz figures are
+that base database under the 115 MHz constraints. The mask design has been run on the placed database only.
