@@ -37,14 +37,16 @@ passes on the new one. The function revision stays 1.2 (``ID`` 0xAE1A2102), sinc
      - The check is also excused when the oldest bank has turned since the search row (b72a911)
      - ``cut_frames``, its last part
    * - Assertion of the synchronized resets untimed
-     - OpenSTA times no path through clear and preset arcs by default
-     - The project's own check times them at every corner on each routed revision
-     - ``make check-reset-arcs``
+     - OpenSTA times no path through clear and preset arcs by default, and the project's own check read -4.154 ns on
+       them at the slow corner of the routed base
+     - ``csr`` passes every value that crosses between the resets through a kit cell that takes the reset value
+       while the synchronized reset is asserted (b021eae)
+     - ``make check-reset-arcs`` (runs/reset_arcs.rst)
 
 Before and after
 ----------------
 
-The merged testbench run on the old RTL (the sources of 9e6d62b under the testbench of the repairs) and on the
+The testbench of the repairs run on the old RTL (the sources of 9e6d62b under the testbench of the repairs) and on the
 repaired RTL, both at R = 2, with ``python3 tb/run_bench.py --config signoff/elaenia_aoi.toml``:
 
 .. list-table::
@@ -110,11 +112,11 @@ took up to 153 cycles before the repair but skipped none.
 Function checks
 ---------------
 
-``signoff run signoff/elaenia_aoi.toml --only lock,design,bench,coverage,mutants -j 6`` on the merged sources
-(2026-12-27): ``SIGNOFF PARTIAL ... 5 passed``, bench 15 of 15, lines 99.7% and branches 98.3% over all runs (99.5%
-and 97.9% by the twelve alone), mutants 86.7% (survivors 5, 17, 18 and 22) and 95.0% in control (survivor 101). All 22
-fault entries, release entries included, on a scratch copy of the configuration without the release flags: ``faults
-22 of 22 items passed``. ``make registers-r12``: ``REGISTERS PASS: 6053 registers kept, 3081 of them in 48 banks with
+``signoff run signoff/elaenia_aoi.toml --only lock,design,bench,coverage,mutants -j 6`` on the sources with all six
+repairs (2026-12-27): ``SIGNOFF PARTIAL ... 5 passed``, bench 15 of 15, lines 99.7% and branches 98.3% over all runs
+(99.5% and 97.9% by the twelve alone), mutants 86.7% (survivors 5, 18, 19 and 23) and 95.0% in control (survivor 101).
+All 22 fault entries, release entries included, on a scratch copy of the configuration without the release flags and
+before the reset masks: ``faults 22 of 22 items passed``. ``make registers-r12``: ``REGISTERS PASS: 6053 registers kept, 3081 of them in 48 banks with
 a new cell type, 96 added, 20 removed as listed``.
 
 What went unchecked
