@@ -115,8 +115,8 @@ Function checks
 ``signoff run signoff/elaenia_aoi.toml --only lock,design,bench,coverage,mutants -j 6`` on the sources with all six
 repairs (2026-12-27): ``SIGNOFF PARTIAL ... 5 passed``, bench 15 of 15, lines 99.7% and branches 98.3% over all runs
 (99.5% and 97.9% by the twelve alone), mutants 86.7% (survivors 5, 18, 19 and 23) and 95.0% in control (survivor 101).
-All 22 fault entries, release entries included, on a scratch copy of the configuration without the release flags and
-before the reset masks: ``faults 22 of 22 items passed``. ``make registers-r12``: ``REGISTERS PASS: 6053 registers kept, 3081 of them in 48 banks with
+All 22 fault entries, release entries included, on a scratch copy of the configuration without the release flags:
+``faults 22 of 22 items passed`` (332 s), with nine patches of ``csr`` rewritten on the lines of the reset masks. ``make registers-r12``: ``REGISTERS PASS: 6053 registers kept, 3081 of them in 48 banks with
 a new cell type, 96 added, 20 removed as listed``.
 
 What went unchecked
