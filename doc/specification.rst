@@ -678,6 +678,6 @@ Registers and clocks
 
 ``csr`` runs its AXI4-Lite slave and registers on ``clk_ctl`` and keeps the counters on ``clk``, cleared by the core
 reset, and from revision 1.2 ``OUTPUT_HELD`` beside them. ``clk_rst`` gives ``clk_ctl``, ``ctl_phase``,
-``core_reset_n`` (``clk`` domain), ``control_reset_n`` (divider), ``csr_reset_n`` (``clk_ctl`` domain), all with
-``test_mode`` bypasses. Each unit that idles instantiates its own ``clock_gate`` with ``test_enable`` tied to
+``core_reset_n`` (``clk`` domain), ``control_reset_n`` (divider, and the select of ``csr``'s masks toward the core),
+``csr_reset_n`` (``clk_ctl`` domain), all with ``test_mode`` bypasses. Each unit that idles instantiates its own ``clock_gate`` with ``test_enable`` tied to
 ``test_mode``.
