@@ -21,8 +21,11 @@ database receives first (see Spare cells below). Release 1.2 is the one to integ
 release commit.
 
 Release 2.0, in work and not yet signed off, is a new layout of revision 1.2 to drop in where 1.2 was: the same
-function, ports, pins, pin order, outline and SRAM placement, and a LEF abstract equal to 1.2's but for antenna
-figures, at no more than 85% of 1.2's power on the workload in each revision. Its clock gates and sized tree change
+ports, pins, pin order, outline and SRAM placement, and a LEF abstract equal to 1.2's but for antenna figures, at no
+more than 85% of 1.2's power on the workload in each revision. Its function is 1.2's with six defects mended (the
+specification lists them under Revisions), which only inputs that 1.2 mishandled can tell apart: overflow tiles keep
+the camera's pace, a frame cut by a restart frees its ring rows and reference queue entry at once, a band's blobs
+always take their own frame's masks, and a beat with two line errors counts two. Its clock gates and sized tree change
 the clock insertion delay at the registers, which stays within the specification's 2.7 ns, and the Liberty views
 will carry the new timing. Its spare fabric has 1.2's mix of cells in 34 clusters (1.2: 32), on sites chosen from
 2.0's own placed database and placed by the flow ahead of the clock tree, so the clusters do not stand where 1.2's

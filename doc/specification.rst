@@ -477,16 +477,20 @@ The flip-flop names of the 1.1 and 1.2 syntheses are compared to show it: one na
    * - ``ID``
      - Bit 13 reads 1 and bit 12 reads 0 (minor revision 2)
 
-Release 2.0 is a new layout of revision 1.2 that keeps its function and ports, and ``ID`` still reads 0xAE1A2102:
-the release number names the layout and ``ID`` the function. The patches of 1.1 and 1.2 are folded into the RTL and
-testbench, and the 1.2 testbench is held fixed while the RTL changes for power alone. A register bank whose load
+Release 2.0 is a new layout of revision 1.2 that keeps its ports, and ``ID`` still reads 0xAE1A2102: the release
+number names the layout and ``ID`` the function. The patches of 1.1 and 1.2 are folded into the RTL and testbench.
+Besides the changes for power, the RTL of 2.0 mends six defects of revision 1.2 that were seen at the ports with legal
+input (overflow tiles slower than the camera, ring rows and queue entries held by cut frames, the mask table aliased by
+restarts, two line errors of one beat counted once, the tracking-loop assertion on a band cut at its deadline, and the
+untimed assertion of the synchronized resets), each with a testbench run that fails without it. A register bank whose load
 condition is true in well under half the cycles gets a clock gate of its own in its unit, with its test enable on
 ``test_mode`` and its clock from the free-running ``clk``, and loses its hold multiplexer, so that its flops take their
 new value at every edge that the gate passes. A bank in a unit that already has a gate takes the unit's activity term
 into its enable, and no register sits behind two gates. Every event that a bank must see (register writes,
 ``CLEAR_COUNTERS``, frame-start configuration latches, band and tile starts) opens its gate. The ring reads only the
 banks whose words a window takes. Register names are kept: the flip-flop names of the 1.2 and 2.0 syntheses are
-compared without Yosys's cell type, which changes where the multiplexer goes, and none is lost.
+compared without Yosys's cell type, which changes where the multiplexer goes, and none is lost but the 20 that the
+repairs remove, which ``releases/registers_2.0_removed.txt`` lists with their reasons.
 
 Verification plan
 -----------------
