@@ -90,8 +90,9 @@ First review
        read as their reset values while the synchronized reset is asserted, so none is sampled while it is cleared.
      - Run resets_control, reset in each cycle around a frame start (pass). The reset arcs check
        (``make check-reset-arcs``) on each routed revision at every corner: no path through a clear arc across the
-       resets with the masks held, and slack on the paths into SRAM pins (open until the routed revisions of the
-       repaired RTL, runs/reset_arcs.rst)
+       resets with the masks held, and slack on the paths into SRAM pins. On the routed closure of the repaired RTL no
+       path crosses, and the SRAM paths fail at the slow corner on one slow net, -0.836 ns at ``B_ADDR[5]`` of blob
+       table bank B (open, runs/reset_arcs.rst)
    * - R13
      - moderate
      - A defect split by a tile border became two blobs under the threshold and was not reported.

@@ -571,3 +571,37 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - -
      - -
      - reset_arcs.rst
+   * - repairs of revision 1.2, function checks and the before-and-after runs
+     - 33cd853
+     - testbench of the repairs on the old RTL: ``dense_runs``, ``line_errors``, ``mask_restarts`` and ``cut_frames``
+       fail; on the repaired RTL all 23 runs pass at R = 2 and R = 4; mutants 86.7%/95.0%, faults 22 of 22
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 46,276 cells at synthesis
+     - repairs.rst
+   * - reset arcs check with the reset masks
+     - 33cd853
+     - no path across the resets with the masks held, on the placed database and on the routed closure, where one slow
+       SRAM address net reads -0.836 ns at slow (+3.063 typical, +5.040 fast)
+     - -0.836
+     - -
+     - +2.698
+     - -
+     - -
+     - -
+     - reset_arcs.rst
+   * - 2.0 clean ``make signoff`` of the repaired RTL (34 spare clusters, seven closure rounds), stopped with the session
+     - 33cd853
+     - base -2.980/-0.178 ns; closure -0.625/+0.042 ns, clock check 2.952 ns insertion and 0.935 ns skew (fail), spare
+       distance 433.3 um (pass); full sign-off 28 passed, failed slack, electrical (2.388 ns slew on ``B_ADDR[5]``) and
+       record, 20.477 mW; 115 MHz rounds -0.867 and -0.899 ns
+     - -0.625
+     - -33.69
+     - +0.042
+     - -
+     - 0
+     - 882,288 um2
+     - release.rst

@@ -130,5 +130,17 @@ parasitics``), and a missing SPEF stops each corner, which then fails with ``the
 Not checked
 -----------
 
+On the routed closure of the repaired RTL (``make signoff`` of 33cd853, sign-off's full extraction), the masks held
+leave no path across the resets at any corner (163, 232 and 32 endpoints with them free), and the core reset's
+registers into SRAM pins read -0.836 ns at slow (``u_blob_table.u_word_b.macro/B_ADDR[5]``, the net that the full
+sign-off finds at 2.388 ns of slew), +3.063 ns at typical and +5.040 ns at fast::
+
+    RESET ARCS FAIL at slow_1p08V_125C: setup -0.836 ns at u_blob_table.u_word_b.macro/B_ADDR[5] (core reset), hold +2.698 ns at u_live_buf.u_bank1.macro/A_DIN[29] (core reset)
+    RESET ARCS PASS at typ_1p20V_25C: setup +3.063 ns at u_blob_table.u_word_b.macro/B_ADDR[5] (core reset), hold +1.600 ns at u_live_buf.u_bank1.macro/A_DIN[29] (core reset)
+    RESET ARCS PASS at fast_1p32V_m40C: setup +5.040 ns at u_blob_table.u_word_b.macro/B_ADDR[5] (core reset), hold +1.020 ns at u_live_buf.u_bank1.macro/A_DIN[29] (core reset)
+
+So what fails is the one slow net, not a crossing between the resets. The 115 MHz revision's own scripts had not run
+when the session ended.
+
 The figures above the design-out come from the routed base of the RTL before the repairs, and its 115 MHz figures are
 that base database under the 115 MHz constraints. The mask design has been run on the placed database only.

@@ -5,7 +5,7 @@ tile of a line-scan camera's image with the CAD reference of the board, tracking
 marks extra and missing copper, and reports the marks as blobs on an AXI4-Stream. It is one flat block in IHP SG13G2
 with eight SRAMs, closed at 110 MHz and raised to 115 MHz by timing ECO.
 
-![Routed layout of the 2.0 base](runs/routed_2.0.png)
+![Routed closure database of the repaired RTL, make signoff of 33cd853](runs/routed_2.0_repaired.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and records in
 [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst) and the
@@ -17,64 +17,66 @@ review table in [doc/design_review.rst](doc/design_review.rst). Runs and their r
 (115 MHz). Its record, and those of releases 1.1 (34cfa25) and 1.0 (627399d), are in runs/release.rst. `make
 release-1.0`, `make release-1.1` and `make release-1.2` rebuild each from its release commit in a worktree under
 `build/` and compare its databases by SHA-1 with the lists in `releases/`; `make release-1.2` ran once on 2026-12-26
-(exit 0, all 14 databases equal to the list).
+(exit 0, all 14 databases equal to the list). The functional ECO of 1.1 and the metal changes of 1.1 and 1.2 are not
+part of 2.0's build; their scripts and patches stand at those release commits, where these targets run them.
 
 **Release 2.0 is in work on main and not signed off.** It is a new layout of specification revision 1.2 with the
-same function, ports, pins, outline and SRAM placement, built to draw at least 15% less power: 133 register-bank
-clock gates, a clock tree sized by load, ring SRAM reads of only the banks that a window needs, and the spare fabric
-placed by the flow ahead of the tree. The plan and its prediction are in runs/power.rst. `make signoff` builds 2.0
-only.
+same ports, pins, outline and SRAM placement, built to draw at least 15% less power: 133 register-bank clock gates, a
+clock tree sized by load, ring SRAM reads of only the banks that a window needs, and the spare fabric placed by the
+flow ahead of the tree. The plan and its prediction are in runs/power.rst. Its RTL also mends six defects of revision
+1.2 that were seen at the ports with legal input, each with a testbench run that fails without its repair
+(runs/repairs.rst): overflow tiles slower than the camera, ring rows and reference queue entries held by frames cut by
+a restart, the mask table aliased by eight restarts, two line errors of one beat counted once, the tracking-loop
+assertion on a band cut at its deadline, and the untimed assertion of the synchronized resets, now designed out by
+masks on every value that crosses between the resets. `make signoff` builds 2.0 only.
 
 ## Release 2.0: targets and results
 
-Release 2.0 has no release run yet, and its figures come from two builds. The one-go build is `make place backend
-eco` of the flow of 155184a from an empty `build/` (2026-12-26), whose closure database passes sign-off at 110 MHz.
-The staged build is the current flow (6f7193b) from that build's placed database on: the spare fabric chosen from
-that placed database, the tree, routing and the seven closure rounds (`make backend eco` in a second checkout,
-2026-12-27). Each figure names its build and run.
+The figures of the repaired RTL come from the function checks of the sources and from the `make signoff` of 33cd853
+(the sources as they stand; later commits change documents and records only) in a clean clone with an empty
+`build/`, started on 2026-12-27 at 18:13. When this README was written it had built the closure (20:26), signed it
+off in full, run its own scripts and both 115 MHz rounds, and was in the 115 MHz full sign-off; the rehearsals, views
+and power groups had not run. The last column gives the layouts before the repairs for comparison (the one-go build
+of 155184a's flow and the staged build of 6f7193b's, recorded in runs/release.rst and runs/power.rst).
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Function | specification revision 1.2, locked testbench unchanged | bench 15 of 15 (12 runs, 4 mask runs, 5 runs of the held flag), `bench_tile_cycles=160`; coverage 99.5% lines, 97.7% branches; mutants 86.7% (bar 85%), 95.0% in control; gate-level 24 of 24; faults 10 of 10 | full sign-off of the one-go closure database |
-| Register names | every 1.2 name kept, type changes reported once per bank | 6,073 kept, 3,082 flops in 48 banks with a new cell type, 25 added | `make registers-r12`, one-go build |
-| Size | about 32,000 cells, ceiling 64,000 | 45,611 cells at synthesis (36,637 logic cells, 6,098 flops, 139 clock gates) | same full sign-off |
-| Power | at most 33.29 mW (110 MHz) and 34.82 mW (115 MHz) on the workload | **19.473 mW** at 110 MHz (release 1.2: 39.17 mW); **20.357 mW** at 115 MHz on a staged sizing round (1.2: 40.97 mW) | full sign-offs of the one-go closure and of the third staged 115 MHz round |
-| Core clock, 110 MHz | setup and hold met at every corner | one-go: setup **+0.272 ns**, hold +0.078 ns; staged closure: setup +0.155 ns, hold +0.096 ns (slack check only, no full sign-off yet) | one-go full sign-off; staged: `signoff run --only slack` on each round |
-| Sign-off, 110 MHz | `SIGNOFF PASS` | one-go: `SIGNOFF PASS elaenia_aoi: 30 passed`, DRC and LVS included; not the release run | `signoff run signoff/elaenia_aoi.toml --record` |
-| 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | **fail**, best -0.024 ns (2 endpoints): three sizing rounds staged on the one-go closure (-0.123 ns before); full sign-off of the third: 30 passed, slack (and record) failed, 0.11% of cells changed; the committed rounds have not run on the staged closure | `signoff run signoff/elaenia_aoi_eco.toml`; runs/power.rst |
-| Clock insertion, skew | at most 2.7 ns and 0.6 ns | one-go: insertion 2.532 ns, skew **fail** 0.662 ns; staged closure: insertion 2.602 ns, skew **fail** 0.708 ns (0.706 ns after the first trim round) | `make check-clock` with sign-off's extraction |
-| Spare flops | every register within 450 um of one | one-go (1.2's sites): **fail**, 465.8 um; staged (33 clusters from the 2.0 placed database): **432.2 um** on its base and closure databases | `make check-spare-distance` |
-| Scan shift, reset, trunk rule | every working register on a chain; outputs known after reset; trunk ruled | one-go: 8 chains, 6,098 flops, 32 spare flops off the chains; reset pass (10 outputs); 8 trunk nets with their rule | `make check-scan check-reset-x check-trunk-rule`, one-go closure |
-| Outline, SRAMs, pins | those of 1.2 | die 2485.92 x 1553.58 um, SRAMs at 1.2's places; floorplan check passes | `make check-floorplan` |
-| Views against 1.2 | pin order equal, LEF abstract equal but for antenna figures | `PIN ORDER PASS` and `ABSTRACT PASS` for the one-go closure and for the third staged 115 MHz round | `make views views-release-1.2` |
-| Metal-change rehearsal | slack, frozen with base layers, antenna on a scratch copy of each 2.0 database | one-go base: slack (+0.2722/+0.0780 ns, as before the change), frozen 7 of 7, antenna and routing pass; third staged 115 MHz round: frozen, antenna and routing pass, slack unchanged at -0.024 ns and so failing | `make signoff-rehearsal_base`, `make signoff-rehearsal_eco115` |
+| Target | Specification | Repaired RTL | Run | Before the repairs |
+|---|---|---|---|---|
+| Function | revision 1.2 with its six repairs, each with a run that fails without it | bench 15 of 15 items (12 runs, 5 mask runs, 5 runs of the held flag, `cut_frames`), `bench_tile_cycles=160`; coverage 99.7% lines, 98.3% branches (99.5% and 97.9% by the twelve alone); mutants 86.7% (bar 85%), 95.0% in control; gate-level 24 of 24; faults 22 of 22 with the release entries; all 23 runs pass at R = 2 and R = 4 | function checks of the sources; full sign-off of the closure | the same runs before the repairs fail in `dense_runs`, `line_errors`, `mask_restarts` and `cut_frames` (runs/repairs.rst) |
+| Register names | 1.2's names kept, type changes reported once per bank, removals listed with reasons | `REGISTERS PASS: 6053 registers kept, 3081 of them in 48 banks with a new cell type, 96 added, 20 removed as listed` | `make registers-r12` | 6,073 kept, 25 added |
+| Size | about 32,000 cells, ceiling 64,000 | 46,276 cell instances at synthesis, 6,149 flops and 141 clock gates among them | count of the synthesized netlist | 45,611 cells, 6,098 flops, 139 gates |
+| Power | at most 33.29 mW (110 MHz) and 34.82 mW (115 MHz) on the workload | **20.477 mW** at 110 MHz (release 1.2: 39.17 mW); 115 MHz not measured yet | full sign-off of the closure | 19.473 mW (one-go closure), 20.357 mW (staged 115 MHz round) |
+| Core clock, 110 MHz | setup and hold met at every corner | **fail**: setup -0.625 ns (170 of 12,895 endpoints, 33.69 ns in all, `commit_adjacent` into `blob_write_data`), hold +0.042 ns | full sign-off of the closure | one-go: +0.272 ns, +0.078 ns |
+| Electrical | slew, capacitance, fanout within the kit's limits | **fail**: one net drives `B_ADDR[5]` of both blob table banks at 2.388 ns of slew (limit 0.595 ns at slow), at every corner and mode | full sign-off of the closure | pass |
+| Sign-off, 110 MHz | `SIGNOFF PASS` | **fail**: `SIGNOFF FAIL elaenia_aoi (not signed off): 28 passed; failed: slack, electrical, record`. DRC (862 KLayout rules, 0 violations), LVS, antenna, IR, equivalence, gate-level simulation, faults 10 of 10 and goals pass; record fails on the figures that moved (setup, power 20.477 against 19.473 mW, cell area, excepted endpoints 8 against 16) | `signoff run signoff/elaenia_aoi.toml` in `make signoff` | one-go: `SIGNOFF PASS elaenia_aoi: 30 passed` |
+| 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | **fail**: round 1 -0.867 ns, round 2 -0.899 ns (201 of 12,895 endpoints, 88.76 ns in all, `commit_adjacent` into `blob_write_data`), from a closure that misses 110 MHz by 0.625 ns | slack check of round 1, full sign-off of round 2 | best -0.024 ns (2 endpoints), three sizing rounds staged on the one-go closure |
+| Clock insertion, skew | at most 2.7 ns and 0.6 ns | **fail**: insertion 2.952 ns, skew 0.935 ns (latest `u_labeler.slot_blob[566]`, earliest `u_labeler.current_labels[102]`); round 6 read 3.203 and 1.187 ns | `make check-clock` in the own scripts | one-go 2.532/0.662 ns, staged 2.602/0.708 ns |
+| Spare flops | every register within 450 um of one | 433.3 um on the closure (34 clusters from this RTL's placed database) | `make check-spare-distance` | 432.2 um (staged), 465.8 um (one-go) |
+| Reset assertion | no register samples a value while it is cleared | designed out by masks in `csr`: on the routed closure no path crosses between the resets with the masks held (163, 232 and 32 endpoints with them free); the core reset into SRAM pins **fails** at the slow corner, -0.836 ns at `B_ADDR[5]` of blob table bank B, the net with 2.388 ns of slew, and passes at typical (+3.063) and fast (+5.040) | `make check-reset-arcs` in the own scripts | -4.154 ns at the slow corner into `pix_rx` (routed base before the repairs) |
+| Scan shift, four-state reset, trunk rule | every working register on a chain; outputs known after reset; trunk ruled | 8 chains, 6,149 flops, 34 spare flops off the chains on the closure; reset pass (10 outputs); 8 trunk nets with their rule | own scripts of the closure; `make test` | 8 chains, 6,098 flops |
+| Outline, SRAMs, pins | those of 1.2 | floorplan check passes | `make check-floorplan` | the same |
+| Views, rehearsal | pins, pin order and abstract of 1.2; the metal-change rehearsal passes | not reached in this run | | pass on the one-go closure and the third staged 115 MHz round |
 
 ## Open
 
-- Release 2.0 is not signed off. No build of the current flow has run from placement through both revisions, and
-  there is no clean `make signoff` of a release commit and no `--release` run. The staged build of the current flow
-  reached its closure database in this session (setup +0.155 ns, hold +0.096 ns by the slack check); its full sign-offs, 115 MHz rounds, rehearsals and views are still to
-  run. In the staged build the tree and routing took 70 minutes and the seven rounds about 2 h 45 min; with
-  placement and the two revisions side by side after the closure (about 2 h), a clean `make signoff` comes to
-  about 6 h, more than a session leaves once its records are written, so a run that drops a round that changes
-  nothing (round 4 here) or a faster router setting is needed before the release run.
-- 115 MHz: the best revision so far is -0.024 ns short (2 endpoints, 0.047 ns in all), from three sizing rounds on
-  the one-go closure. What is left is two `blob_write_data` registers whose data cross a bank of the blob table
-  behind a `buf_16` that drives 314 fF after an `o21ai_1`, which has no larger size. Rounds that add buffers lost at
-  routing what they gained by estimate (-0.809 and -0.728 ns), and the resizer cannot remove buffers on these
-  routed databases (`RSZ-0074`, `GRT-0703`), so series buffers are removed one at a time by the project's own step.
-  The committed rounds have not yet run on a closure of the current flow.
-- Clock skew: the one-go closure misses the 0.6 ns limit by 62 ps (the labeler's write branch late for the commit
-  paths that it captures, csr's counters, def_tx's banks and tile_seq's queue earliest). The current flow trims the
-  late branches in two rounds, the second on sign-off's extraction of the first, and its staged closure still
-  misses, at 0.708 ns (0.706 ns after the first trim round), the latest registers at 2.60 ns and the ring's
-  `column_2` registers earliest at 1.894 ns. By the closure round's log, the slot gates that the first trim round
-  delayed for capture (a `buf_4` ahead of each) end at up to 2.59 ns, over its 2.444 ns ceiling, and its trim step
-  steps down delay cells only, not a `buf_4`: the capture delays of one trim round are what the next cannot trim.
-- Reset assertion: the paths from the reset synchronizers through the registers' clear arcs do not settle within one
-  `clk` period at the slow corner. On the routed base of the current RTL they have -4.154 ns of slack from the control
-  reset into `pix_rx` and -1.119 ns from the core reset into `s_csr_rdata` (-4.549 and -1.514 ns at 8.6957 ns), and
-  pass at the typical and fast corners (`make check-reset-arcs`, runs/reset_arcs.rst). Review finding R12 stays open.
+- Release 2.0 is not signed off, in either revision. The run of 33cd853 closed neither: the base's closure misses
+  setup by 0.625 ns (170 endpoints, the labeler's commit registers into `blob_write_data` and `slot_blob`), misses the
+  clock tree limits (2.952 ns insertion, 0.935 ns skew), and leaves one net at 2.388 ns of slew on `B_ADDR[5]` of both
+  blob table banks, which is also the one path that fails the reset arcs check (-0.836 ns at the slow corner). The
+  staged build of the RTL before the repairs closed setup at +0.155 ns from a base at -1.956 ns; this base started at
+  -2.980 ns, and round 1 lost 2.13 ns on a `dlygate4sd3_1` that fanout repair put on a 13-load net of
+  `commit_mask[7]`. The rounds took setup to -0.416 ns by round 4, and the tree and trim rounds lost 0.2 ns of it
+  again (runs/release.rst). The 115 MHz rounds end at -0.899 ns. The rehearsals, views and power groups of the
+  repaired RTL have not run, and no `--release` run has.
+- The trim rounds' removal of capture `buf_4` cells (6b131ae) found none to remove in this run; the late branches
+  are slot gates whose earliest register leaves no room and blob_table's capture branch (`blob_read_data[46]` at
+  3.203 ns after round 6).
+- 115 MHz: before the repairs the best revision was -0.024 ns short (2 endpoints), from three sizing rounds on the
+  one-go closure, where two `blob_write_data` registers take data across a bank of the blob table behind a `buf_16`
+  driving 314 fF after an `o21ai_1`, which has no larger size. The resizer cannot remove buffers on these routed
+  databases (`RSZ-0074`, `GRT-0703`), so series buffers are removed one at a time by the project's own step.
+- Clock skew before the repairs: the one-go closure missed the 0.6 ns limit at 0.662 ns and the staged closure at
+  0.708 ns, where the slot gates that the first trim round delayed for capture (a `buf_4` ahead of each) ended over
+  the next round's ceiling.
 - Series-buffer removal in the closure rounds was tried and taken out: round 1 with it read -1.957 ns (against
   -0.325 ns without), and round 2 stopped in the timer with signal 11 after a removal.
 - `RSZ-0074`: the resizer builds a net's tree from its detailed route, and on some nets (the labeler's select net
@@ -85,15 +87,23 @@ that placed database, the tree, routing and the seven closure rounds (`make back
 - The ring's `window_known` marks window bits 39:36 known while 2.0 reads only the banks that the first 36 bits
   need, so those bits are stale; no unit reads them, and the unit benches of ref_ring and tile_seq fail on them
   (`make units`: 10 of 12 pass). Those two checks stay in as listed misses.
-- Mutants of the gating logic that survive: 4 (the tile place 1 of `def_tx` loaded when no tile ends, whose fields
-  are stable until they are read) and 22 (`queue_shift_y` without its reset, a gated bank that always loads before
-  it is read). Mutants 17, 18 and 101 survive outside the gating logic. The mutant score is 86.7% against a bar of
-  85%.
+- Mutants that survive in the draw of the repaired sources: 5 (the tile place 1 of `def_tx` loaded when no tile ends,
+  whose fields are stable until they are read), 23 (`queue_shift_y` without its reset, a gated bank that always loads
+  before it is read), 18 and 19 (SRAM wrapper enables), and 101 in control. The scores are 86.7% (bar 85%) and 95.0%.
+- The deadline part of `cut_frames` reaches the window in which the old tracking-loop assertion fired only at a
+  reference delay of 2070 cycles (1775 at R = 4). A change of the search or compare schedule can move that window, and
+  the part would then pass without reaching it.
+- The 160-run overflow tiles of the defect report skipped 2 tiles there. The case's 160-run layout (five bars of full
+  height) took up to 153 cycles a tile before the repair and skipped none, so that figure is not reproduced.
+- `s_ref_tready` still waits while a frame is open and its band 0 may need the ring row that the next line reuses (B's
+  line 64 in `cut_frames`, about 938 cycles). The run allows that wait and requires it to end within 8 cycles of the
+  cut.
+- The tile timing figures of the overflow repair come from a print in scratch copies, not from a committed check.
 - A gate stuck open is invisible to the bench where the bank's old hold was redundant: search_array's live and
   difference banks, argmin's levels, pix_rx's band information and write address, ref_rx's write and line counts,
   the six SRAM capture banks, tile_seq's queue entries, band geometry and centre, free-line, compare load and free
-  candidates, tracker, and labeler's commit, write and capture banks. The bench cannot change, so these stand.
-- compare's information queue (195 flops) and the labeler's banks behind `token_ready` stay on their unit gates,
+  candidates, tracker, and labeler's commit, write and capture banks.
+- compare's information queue (201 flops) and the labeler's banks behind `token_ready` stay on their unit gates,
   since their enables are too deep.
 - In 2.0 the trunk rule covers the trunk's own 8 nets, where 1.1 ruled 318 clock nets.
 - From earlier releases: 1.1 fault entries run only at a release; review findings F1 to F7; the band budget has 3.3%
@@ -110,7 +120,7 @@ KLayout, and Python 3 with pytest (installed by `.ci/run`).
     make test
 
 runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on `signoff/elaenia_aoi.toml` (the
-twelve runs, the four mask runs and the five runs of the output held flag), the flow through placement (which stops on
+twelve runs, the five mask runs, the five runs of the output held flag and the run of cut frames), the flow through placement (which stops on
 an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, the floorplan and scan check with its bad-input tests, the scan shift simulation
 through all eight chains, and the four-state reset simulation. CI runs the same command (`.ci/run`).
@@ -134,6 +144,6 @@ builds release 2.0 from a clean checkout: placement, the tree with the spare fab
 the tree's late branches), and then the two revisions side by side: the base's full sign-off, its own scripts and its
 metal-change rehearsal on cores 0 to 6, and the two 115 MHz sizing rounds, their sign-off, own scripts and rehearsal
 on cores 7 to 14. The project's own scripts are scan shift with the spare flops listed, four-state reset, the clock
-tree, the distance to the spare flops and the trunk's rule. Then come the register comparison with 1.2, the views
+tree, the distance to the spare flops, the trunk's rule and the reset arcs at the three corners. Then come the register comparison with 1.2, the views
 of both revisions held to 1.2's pins and abstract, and power by group. It fails unless both revisions end in
-`SIGNOFF PASS` and both rehearsals pass their checks.
+`SIGNOFF PASS`, both rehearsals pass their checks and both revisions pass their own scripts.
