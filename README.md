@@ -48,7 +48,7 @@ of 155184a's flow and the staged build of 6f7193b's, recorded in runs/release.rs
 | Core clock, 110 MHz | setup and hold met at every corner | **fail**: setup -0.625 ns (170 of 12,895 endpoints, 33.69 ns in all, `commit_adjacent` into `blob_write_data`), hold +0.042 ns | full sign-off of the closure | one-go: +0.272 ns, +0.078 ns |
 | Electrical | slew, capacitance, fanout within the kit's limits | **fail**: one net drives `B_ADDR[5]` of both blob table banks at 2.388 ns of slew (limit 0.595 ns at slow), at every corner and mode | full sign-off of the closure | pass |
 | Sign-off, 110 MHz | `SIGNOFF PASS` | **fail**: `SIGNOFF FAIL elaenia_aoi (not signed off): 28 passed; failed: slack, electrical, record`. DRC (862 KLayout rules, 0 violations), LVS, antenna, IR, equivalence, gate-level simulation, faults 10 of 10 and goals pass; record fails on the figures that moved (setup, power 20.477 against 19.473 mW, cell area, excepted endpoints 8 against 16) | `signoff run signoff/elaenia_aoi.toml` in `make signoff` | one-go: `SIGNOFF PASS elaenia_aoi: 30 passed` |
-| 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | **fail**: round 1 -0.867 ns, round 2 -0.899 ns (201 of 12,895 endpoints, 88.76 ns in all, `commit_adjacent` into `blob_write_data`), from a closure that misses 110 MHz by 0.625 ns | slack check of round 1, full sign-off of round 2 | best -0.024 ns (2 endpoints), three sizing rounds staged on the one-go closure |
+| 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | **fail**: round 1 -0.867 ns, round 2 -0.899 ns (201 of 12,895 endpoints, 88.76 ns in all, `commit_adjacent` into `blob_write_data`), from a closure that misses 110 MHz by 0.625 ns; round 2's full sign-off, partial when the session ended: slack failed, electrical 19 of 19 (the sizing rounds mended the `B_ADDR[5]` slew), frozen 6 of 6, LVS, IR, equivalence and gate-level pass, DRC and faults still running | slack check of round 1, full sign-off of round 2 | best -0.024 ns (2 endpoints), three sizing rounds staged on the one-go closure |
 | Clock insertion, skew | at most 2.7 ns and 0.6 ns | **fail**: insertion 2.952 ns, skew 0.935 ns (latest `u_labeler.slot_blob[566]`, earliest `u_labeler.current_labels[102]`); round 6 read 3.203 and 1.187 ns | `make check-clock` in the own scripts | one-go 2.532/0.662 ns, staged 2.602/0.708 ns |
 | Spare flops | every register within 450 um of one | 433.3 um on the closure (34 clusters from this RTL's placed database) | `make check-spare-distance` | 432.2 um (staged), 465.8 um (one-go) |
 | Reset assertion | no register samples a value while it is cleared | designed out by masks in `csr`: on the routed closure no path crosses between the resets with the masks held (163, 232 and 32 endpoints with them free); the core reset into SRAM pins **fails** at the slow corner, -0.836 ns at `B_ADDR[5]` of blob table bank B, the net with 2.388 ns of slew, and passes at typical (+3.063) and fast (+5.040) | `make check-reset-arcs` in the own scripts | -4.154 ns at the slow corner into `pix_rx` (routed base before the repairs) |
