@@ -377,10 +377,10 @@ fix_clock_sinks
 buffer_macro_outputs
 
 # tree round
-# ECO_TREE is 0 in the rounds that build the closure up to its fourth, 1 in the tree round (eco_tree.tcl), and 2
-# in the rounds after it, which add no delay cell to the tree.
-if {![info exists ::env(ECO_TREE)] || $::env(ECO_TREE) ni {0 1 2}} {
-  error "ECO_TREE must be 0, 1 or 2"
+# ECO_TREE is 0 in the rounds that build the closure up to its fourth, 1 in the tree round (eco_tree.tcl), 2
+# in the rounds after it, which add no delay cell to the tree, and 3 in the final round (eco_final.tcl).
+if {![info exists ::env(ECO_TREE)] || $::env(ECO_TREE) ni {0 1 2 3}} {
+  error "ECO_TREE must be 0, 1, 2 or 3"
 }
 if {$::env(ECO_TREE) > 0} {
   source [file join [file dirname [info script]] eco_tree.tcl]
@@ -390,6 +390,12 @@ if {$::env(ECO_TREE) == 1} {
 }
 if {$::env(ECO_TREE) == 2} {
   tree_trim
+}
+# In the final round repair takes no delay cell as a buffer, and hold repair takes them again.
+if {$::env(ECO_TREE) == 3} {
+  source [file join [file dirname [info script]] eco_final.tcl]
+  final_round
+  set_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 }
 
 if {$::env(ECO_TREE) == 0} {
@@ -625,6 +631,9 @@ if {$::env(ECO_TREE) > 0} {
 if {[catch {repair_timing -setup -setup_margin 0.30 -repair_tns 100 -skip_pin_swap {*}$repair_options -verbose} message]} {
   utl::warn FLW 941 "Setup repair stopped ($message); sizing only from here."
   repair_timing -setup -setup_margin 0.30 -repair_tns 100 -skip_pin_swap -sequence sizeup -verbose
+}
+if {$::env(ECO_TREE) == 3} {
+  unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 }
 repair_timing -hold -hold_margin 0.15 -setup_margin 0.0 -verbose
 
