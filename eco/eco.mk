@@ -22,6 +22,9 @@ eco115_spef_eco115_r2 := build/signoff/eco115_r1_slack/parasitics
 # chain), while sizing alone read -0.084 ns there as the session had estimated.
 eco115_sizing_eco115_r1 := 1
 eco115_sizing_eco115_r2 := 1
+# Both also buffer or upsize the slow stages of their failing paths, as the closure's final round does.
+eco115_weak_eco115_r1 := 1
+eco115_weak_eco115_r2 := 1
 
 .PHONY: eco115 signoff-eco115 eco115-timing $(foreach round,$(ECO115_ROUNDS),$(round) signoff-$(round))
 
@@ -41,13 +44,14 @@ $(1): $(ECO115_DESIGN)/$(1)/6_final.gds
 # repair, legalization, rerouting of the changed nets and fill
 $(ECO115_DESIGN)/$(1)/6_1_fill.odb: $(ECO115_DESIGN)/$(eco115_start_$(1))/6_final.odb \
   $(call stamp,$(foreach corner,$(ECO115_CORNERS),$(eco115_spef_$(1))/$(corner).spef)) \
-  eco/eco115.tcl flow/scripts/series_buffers.tcl eco/constraints/flow.sdc eco/constraints/func.sdc
+  eco/eco115.tcl flow/scripts/series_buffers.tcl flow/scripts/eco_final.tcl eco/constraints/flow.sdc \
+  eco/constraints/func.sdc
 	@mkdir -p $$(@D)
 	cp $(ECO115_DESIGN)/$(eco115_start_$(1))/6_final.odb $$(@D)/5_eco_in.odb
 	cp eco/constraints/flow.sdc $$(@D)/5_eco_in.sdc
 	rm -f $$@
 	ECO115_SPEF_DIR=$(abspath $(eco115_spef_$(1))) ECO115_REMOVE_CHAINS=$(or $(eco115_chains_$(1)),0) \
-	  ECO115_SIZING=$(or $(eco115_sizing_$(1)),0) $(ECO115_ORFS) FLOW_VARIANT=$(1) \
+	  ECO115_SIZING=$(or $(eco115_sizing_$(1)),0) ECO115_WEAK=$(or $(eco115_weak_$(1)),0) $(ECO115_ORFS) FLOW_VARIANT=$(1) \
 	  run RUN_SCRIPT=$(abspath eco/eco115.tcl) RUN_LOG_NAME_STEM=5_eco115
 	test -f $$@
 

@@ -225,6 +225,14 @@ if {$::env(ECO115_SIZING)} {
   report_wns
 }
 
+# weak drivers of failing paths (flow/scripts/eco_final.tcl), where the round asks for it (ECO115_WEAK = 1)
+if {$::env(ECO115_WEAK)} {
+  source [file join [file dirname [file dirname [file normalize [info script]]]] flow scripts eco_final.tcl]
+  mend_weak_stages
+  report_tns
+  report_wns
+}
+
 # A sizing round resizes cells on failing paths and adds none: the buffers that the resizer strings in by estimate
 # lost more than they gained once routed (round 1 of the one-go build: -0.123 ns before, -0.809 ns after, with five
 # rebuffer chains of 46 cells), while a resized cell keeps its wires. Its margin covers only the resized cells' own

@@ -14,6 +14,12 @@ set block [ord::get_db_block]
 foreach {corner parasitics} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$parasitics.spef
 }
+# Where a round buffers (ECO_REBUFFER = 1), the nets that repair changes are estimated from placement. Without a
+# source the resizer builds no buffer tree (RSZ-0075 on every driver of the failing paths) and falls back to wire
+# load models (EST-0027).
+if {[info exists ::env(ECO_REBUFFER)] && $::env(ECO_REBUFFER)} {
+  est::set_parasitics_src placement
+}
 report_parasitic_annotation
 report_tns
 report_wns
