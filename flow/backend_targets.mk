@@ -48,7 +48,8 @@ $(FLOW_REPORTS)/backend_stage_times.txt: $(FLOW_RESULTS)/6_final.gds
 # Repair with sign-off's extraction on a copy of the routed database, in a variant of its own, then the flow's own
 # final report and GDS. Repair places new nets by estimate, and some of them run round an SRAM once routed, so a
 # later round repairs the one before from sign-off's extraction of it.
-CLOSURE_ROUNDS := closure_r1 closure_r2 closure_r3 closure_r4 closure_r5 closure_r6 closure_r7 closure_r8 closure
+CLOSURE_ROUNDS := closure_r1 closure_r2 closure_r3 closure_r4 closure_r5 closure_r6 closure_r7 closure_r8 closure_r9 \
+  closure
 closure_start_closure_r1 := base
 closure_spef_closure_r1 := build/signoff/base/parasitics
 closure_start_closure_r2 := closure_r1
@@ -75,14 +76,21 @@ closure_tree_closure_r7 := 2
 # The final rounds (flow/scripts/eco_final.tcl) take the delay cells out of data nets, resize the tree into its
 # window and mend the weak drivers of the failing paths. The one-go build of 33cd853 ended after round 7 with
 # -0.625 ns of setup, 0.935 ns of skew and one net at 2.39 ns of slew; round 8 left -0.560 ns, 0.681 ns and 0.649 ns.
-# The last round also lets the resizer buffer, with the nets that it changes estimated from placement.
+# Round 9 also lets the resizer buffer, with the nets that it changes estimated from placement (-0.445 ns, skew
+# 0.551 ns, no slew over), and the last round resizes the tree for setup within the window and removes series
+# buffers.
 closure_start_closure_r8 := closure_r7
 closure_spef_closure_r8 := build/signoff/closure_r7_slack/parasitics
 closure_tree_closure_r8 := 3
-closure_start_closure := closure_r8
-closure_spef_closure := build/signoff/closure_r8_slack/parasitics
+closure_start_closure_r9 := closure_r8
+closure_spef_closure_r9 := build/signoff/closure_r8_slack/parasitics
+closure_tree_closure_r9 := 3
+closure_rebuffer_closure_r9 := 1
+closure_start_closure := closure_r9
+closure_spef_closure := build/signoff/closure_r9_slack/parasitics
 closure_tree_closure := 3
 closure_rebuffer_closure := 1
+closure_window_setup_closure := 1
 ECO_VARIANT := closure
 CLOSURE_DESIGN := $(FLOW_WORK)/results/ihp-sg13g2/elaenia_aoi
 ECO_RESULTS := $(CLOSURE_DESIGN)/$(ECO_VARIANT)
@@ -111,19 +119,22 @@ $(eval $(call closure_extraction,closure_r5,closure_r5_slack))
 $(eval $(call closure_extraction,closure_r6,closure_r6_slack))
 $(eval $(call closure_extraction,closure_r7,closure_r7_slack))
 $(eval $(call closure_extraction,closure_r8,closure_r8_slack))
+$(eval $(call closure_extraction,closure_r9,closure_r9_slack))
 # the closure database's, from which the 115 MHz rounds start while its full sign-off runs beside them
 $(eval $(call closure_extraction,closure,closure_slack))
 
 define closure_round
 $(CLOSURE_DESIGN)/$(1)/6_1_fill.odb: $(CLOSURE_DESIGN)/$(closure_start_$(1))/6_final.odb flow/scripts/eco.tcl \
-  $(if $(closure_tree_$(1)),flow/scripts/eco_tree.tcl) $(if $(filter 3,$(closure_tree_$(1))),flow/scripts/eco_final.tcl) \
+  $(if $(closure_tree_$(1)),flow/scripts/eco_tree.tcl) $(if $(filter 3,$(closure_tree_$(1))),flow/scripts/eco_final.tcl \
+  flow/scripts/series_buffers.tcl) \
   $(call stamp,$(foreach corner,$(ECO_CORNERS),$(closure_spef_$(1))/$(corner).spef))
 	@mkdir -p $$(@D)
 	cp $(CLOSURE_DESIGN)/$(closure_start_$(1))/6_final.odb $$(@D)/5_eco_in.odb
 	cp $(CLOSURE_DESIGN)/$(closure_start_$(1))/6_final.sdc $$(@D)/5_eco_in.sdc
 	rm -f $$@
 	ECO_SPEF_DIR=$(abspath $(closure_spef_$(1))) ECO_TREE=$(or $(closure_tree_$(1)),0) \
-	  ECO_REBUFFER=$(or $(closure_rebuffer_$(1)),0) $(CLOSURE_ORFS) FLOW_VARIANT=$(1) \
+	  ECO_REBUFFER=$(or $(closure_rebuffer_$(1)),0) ECO_WINDOW_SETUP=$(or $(closure_window_setup_$(1)),0) \
+	  $(CLOSURE_ORFS) FLOW_VARIANT=$(1) \
 	  run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_eco
 	test -f $$@
 

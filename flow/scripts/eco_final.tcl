@@ -91,6 +91,36 @@ proc window_sinks {} {
   return [lsort -real -index 0 $sinks]
 }
 
+# early clocks at a gate's output
+# An early clock buffer of the tree round (eco_early) fed straight from a clock gate's output moves with every pad
+# ahead of that gate, so a pad step that takes the gate's own registers earlier would take these under the window.
+# Where the window is resized for setup, each such buffer first gets a dlygate4sd1 ahead of it, at the buffer, which
+# the window steps can then resize as they do the tree's pads.
+proc hang_early_delays {} {
+  set block [ord::get_db_block]
+  set microns [$block getDbUnitsPerMicron]
+  set hung 0
+  foreach inst [$block getInsts] {
+    if {![string match eco_early* [$inst getName]] || [string match eco_early_delay* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins [$inst getName]/A] \
+      -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+      -buffer_name eco_early_delay -net_name eco_early_delay_net
+    set delay_net [[$inst findITerm A] getNet]
+    $delay_net setSigType CLOCK
+    lappend ::rehung $delay_net
+    incr hung
+  }
+  utl::info FLW 964 "$hung early clock buffers at a gate's output get a delay cell ahead of them."
+}
+
 proc clk_wns {} {
   set path [lindex [find_timing_paths -path_delay max -path_group clk -sort_by_slack] 0]
   return [get_property $path slack]
@@ -151,7 +181,10 @@ proc window_score {low high wns ceiling skew_target} {
   expr {4.0 * (max($high - $ceiling, 0.0) + max($high - $low - $skew_target, 0.0)) + max(-$wns, 0.0)}
 }
 
-proc clock_window {ceiling skew_target} {
+proc clock_window {ceiling skew_target setup} {
+  if {$setup} {
+    hang_early_delays
+  }
   set sinks [window_sinks]
   set low [lindex $sinks 0 0]
   set high [lindex $sinks end 0]
@@ -159,7 +192,7 @@ proc clock_window {ceiling skew_target} {
   utl::info FLW 962 [format "Clock window before: %.3f to %.3f ns (skew %.3f ns), clk setup %.3f ns." \
     $low $high [expr {$high - $low}] $wns]
   for {set step 0} {$step < 60} {incr step} {
-    if {$high <= $ceiling && $high - $low <= $skew_target} {
+    if {$high <= $ceiling && $high - $low <= $skew_target && (!$setup || $wns >= 0.0)} {
       break
     }
     set moves {}
@@ -271,9 +304,19 @@ proc mend_weak_stages {} {
   utl::info FLW 963 "[dict size $stages] slow stages on failing paths: $resized cells resized, $buffered weak drivers buffered."
 }
 
+# Where the window is resized for setup (ECO_WINDOW_SETUP = 1), series buffers on the failing paths also go
+# (flow/scripts/series_buffers.tcl, as in the 115 MHz rounds): the labeler's commit paths still ran through chains
+# of buf_1 of one load each, left by the first rounds.
 proc final_round {} {
+  set setup [expr {[info exists ::env(ECO_WINDOW_SETUP)] && $::env(ECO_WINDOW_SETUP)}]
   swap_delay_buffers
   lift_across_macro
-  clock_window 2.66 0.56
+  clock_window 2.66 0.56 $setup
+  if {$setup} {
+    source [file join [file dirname [info script]] series_buffers.tcl]
+    global_route -end_incremental
+    global_route -start_incremental
+    series_buffers 0.10 1
+  }
   mend_weak_stages
 }
