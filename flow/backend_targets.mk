@@ -49,7 +49,7 @@ $(FLOW_REPORTS)/backend_stage_times.txt: $(FLOW_RESULTS)/6_final.gds
 # final report and GDS. Repair places new nets by estimate, and some of them run round an SRAM once routed, so a
 # later round repairs the one before from sign-off's extraction of it.
 CLOSURE_ROUNDS := closure_r1 closure_r2 closure_r3 closure_r4 closure_r5 closure_r6 closure_r7 closure_r8 closure_r9 \
-  closure_r10 closure
+  closure
 closure_start_closure_r1 := base
 closure_spef_closure_r1 := build/signoff/base/parasitics
 closure_start_closure_r2 := closure_r1
@@ -77,8 +77,8 @@ closure_tree_closure_r7 := 2
 # window and mend the weak drivers of the failing paths. The one-go build of 33cd853 ended after round 7 with
 # -0.625 ns of setup, 0.935 ns of skew and one net at 2.39 ns of slew; round 8 left -0.560 ns, 0.681 ns and 0.649 ns.
 # Round 9 also lets the resizer buffer, with the nets that it changes estimated from placement (-0.445 ns, skew
-# 0.551 ns, no slew over), and the last two resize the tree for setup within the window and remove series buffers
-# (round 10: -0.275 ns, skew 0.518 ns).
+# 0.551 ns, no slew over), and the last round resizes the tree for setup within the window and removes series
+# buffers.
 closure_start_closure_r8 := closure_r7
 closure_spef_closure_r8 := build/signoff/closure_r7_slack/parasitics
 closure_tree_closure_r8 := 3
@@ -86,13 +86,8 @@ closure_start_closure_r9 := closure_r8
 closure_spef_closure_r9 := build/signoff/closure_r8_slack/parasitics
 closure_tree_closure_r9 := 3
 closure_rebuffer_closure_r9 := 1
-closure_start_closure_r10 := closure_r9
-closure_spef_closure_r10 := build/signoff/closure_r9_slack/parasitics
-closure_tree_closure_r10 := 3
-closure_rebuffer_closure_r10 := 1
-closure_window_setup_closure_r10 := 1
-closure_start_closure := closure_r10
-closure_spef_closure := build/signoff/closure_r10_slack/parasitics
+closure_start_closure := closure_r9
+closure_spef_closure := build/signoff/closure_r9_slack/parasitics
 closure_tree_closure := 3
 closure_rebuffer_closure := 1
 closure_window_setup_closure := 1
@@ -125,7 +120,6 @@ $(eval $(call closure_extraction,closure_r6,closure_r6_slack))
 $(eval $(call closure_extraction,closure_r7,closure_r7_slack))
 $(eval $(call closure_extraction,closure_r8,closure_r8_slack))
 $(eval $(call closure_extraction,closure_r9,closure_r9_slack))
-$(eval $(call closure_extraction,closure_r10,closure_r10_slack))
 # the closure database's, from which the 115 MHz rounds start while its full sign-off runs beside them
 $(eval $(call closure_extraction,closure,closure_slack))
 
