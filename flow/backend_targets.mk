@@ -78,7 +78,8 @@ closure_tree_closure_r7 := 2
 # -0.625 ns of setup, 0.935 ns of skew and one net at 2.39 ns of slew; round 8 left -0.560 ns, 0.681 ns and 0.649 ns.
 # Round 9 also lets the resizer buffer, with the nets that it changes estimated from placement (-0.445 ns, skew
 # 0.551 ns, no slew over), and the last round resizes the tree for setup within the window and removes series
-# buffers.
+# buffers. A second such round after it read -0.433 ns at sign-off, against -0.206 ns by its own estimate and
+# -0.275 ns before it (nets that its buffer moves joined took long routes), so it is not part of the flow.
 closure_start_closure_r8 := closure_r7
 closure_spef_closure_r8 := build/signoff/closure_r7_slack/parasitics
 closure_tree_closure_r8 := 3
