@@ -25,8 +25,10 @@ proc swap_delay_buffers {} {
 
 # far-register buffers fed across a macro
 # A far-register buffer (eco_clock) whose driver stands across an SRAM from it takes its clock from the nearest
-# buffer up its branch on its own side. In the database before this round two of them, for slot_blob registers
-# north of blob table bank B, were fed from leaves south of it and ended 0.2 ns after the rest of their slots.
+# buffer up its branch on its own side that drives fewer than eight loads. In the database before this round two of
+# them, for slot_blob registers north of blob table bank B, were fed from leaves south of it and ended 0.2 ns after
+# the rest of their slots. Without the load count the three buffers of the first run went to branch roots of eight
+# loads, which sign-off's fanout limit of 8 then failed.
 proc lift_across_macro {} {
   set lifted 0
   foreach buffer [[ord::get_db_block] getInsts] {
@@ -52,13 +54,13 @@ proc lift_across_macro {} {
         break
       }
       lassign [$up getLocation] up_x up_y
-      if {![across_macro $x $y $up_x $up_y]} {
+      if {![across_macro $x $y $up_x $up_y] && [llength [input_loads [[$up findITerm X] getNet]]] < 8} {
         set target [[$up findITerm X] getNet]
         break
       }
     }
     if {$target eq ""} {
-      utl::info FLW 961 "[$buffer getName] is fed across a macro; no buffer up its branch stands on its side."
+      utl::info FLW 961 "[$buffer getName] is fed across a macro; no buffer up its branch with fewer than eight loads stands on its side."
       continue
     }
     set old [$input getNet]
