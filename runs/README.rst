@@ -605,3 +605,38 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - 0
      - 882,288 um2
      - release.rst
+   * - 2.0 final closure rounds 8 to 10 on the clean run's round 7 (delay cells out of data nets, tree resized into its
+       window, weak stages, resizer buffering, series buffers), in the clean run's checkout
+     - 206bad8
+     - round 8 -0.560 ns (skew 0.681 ns), round 9 -0.445 ns (0.551 ns), round 10 -0.275 ns (31 endpoints), insertion
+       2.639 ns and skew 0.518 ns by a scratch script of the clock check's method; a second round for setup read
+       -0.433 ns and is not in the flow
+     - -0.275
+     - -
+     - +0.036
+     - -
+     - -
+     - -
+     - release.rst
+   * - 2.0 ``make signoff`` of 206bad8 on those databases: the closure (round 10) at 110 MHz
+     - 206bad8
+     - full sign-off 28 passed, failed slack, electrical (fanout 9 at three clock nets) and record, 20.533 mW; own
+       scripts pass (clock 2.639/0.518 ns, reset arcs at every corner, spare distance 433.3 um)
+     - -0.275
+     - -3.116
+     - +0.036
+     - -
+     - 0
+     - 888,040 um2
+     - release.rst
+   * - 2.0 ``make signoff`` of 206bad8: 115 MHz rounds 1 and 2 from that closure
+     - 206bad8
+     - round 1 -0.844 ns by the slack check; round 2 full sign-off 29 passed, failed slack, electrical and record, frozen
+       6 of 6, 21.461 mW; own scripts pass; both rehearsals fail frozen on a stale exception (79621d0)
+     - -0.734
+     - -76.26
+     - +0.036
+     - -
+     - 0
+     - 889,180 um2
+     - release.rst
