@@ -380,8 +380,8 @@ frame and used for that whole frame, so software may write them at any time.
        not empty, bit 4 ``OUTPUT_HELD``: the output was held off since the last clear (see below). Bit 0 is set while
        a counted frame is being received, from its first beat until its last line ends. A discarded frame does not
        set it. Bit 1 is set from the time a band is complete in its live bank until its last compare read or skipped
-       tile. Bit 3 is set from a reference frame's first beat until the first band of its live frame is complete
-       and the bands before it are done, or until that live frame is cut. Bit 4 is new in revision 1.2; revisions
+       tile. Bit 3 is set from a reference frame's first beat until the bands of earlier frames are done and the first
+       band of its live frame is complete or that live frame has been cut. Bit 4 is new in revision 1.2; revisions
        1.0 and 1.1 read it as 0
    * - 0x20
      - ``FRAMES``

@@ -248,8 +248,8 @@ A restart, or a frame that ``ENABLE`` discards, cuts the frame that the live rec
 stream). The band being filled is dropped and the cut frame adds no further band, which ``pix_rx`` reports with
 ``frame_closed``. The rows that the dropped band would have needed are free as soon as the bands before it are done. A
 frame cut before its first band is complete adds no band at all, but it is counted, so its reference frame still
-arrives. ``tile_seq`` drops that reference frame's entry from the queue once the cut is known and the entry has arrived,
-and its lines go into the ring as they come. Until the cut the frame is open, and its reference is held like any other
+arrives. ``tile_seq`` drops that reference frame's entry from the queue once the cut is known, the entry has arrived and the
+bands of earlier frames are done, and its lines go into the ring as they come. Until the cut the frame is open, and its reference is held like any other
 at the row of its line 0, which its band 0 would need. For example, with ``BANDS`` 3 a frame cut 34 beats into its live
 line 12 has 64 lines of its reference in the ring by then. Its line 64 waits for the cut, and the rest follows at one
 beat per cycle a few cycles later. Live frames and reference frames are counted modulo 16 for the pairing, so the
@@ -562,7 +562,7 @@ Reference path
      - ref_rx, tile_seq (pop back)
      - Head of the 4-entry queue of reference frame starts, as line numbers. ``tile_seq`` pops one for each live frame,
        when the frame's first band is the oldest band held or, for a frame cut before its first band, once the cut is
-       known and the entry has arrived
+       known, the entry has arrived and no band is held
    * - ``ring_free_line[15:0]``
      - tile_seq, ref_rx
      - Lowest line still needed. Line *L* may be written while (*L* - ``ring_free_line``) mod 2\ :sup:`16` < 64.
