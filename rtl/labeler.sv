@@ -676,7 +676,11 @@ module labeler
   // ---------------------------------------------------------------------------------------------------------------
   // writer
 
-  logic [LABEL_BITS-1:0]      write_index;
+  logic [SLOTS-1:0]           class_select [CLASSES];
+  logic                       class_owner [CLASSES];
+  blob_t                      class_blob [CLASSES];
+  logic [3:0]                 class_edges [CLASSES];
+  logic [7:0]                 blob_count_plus [2];
   logic                       write_valid;
   logic                       write_owner;
   blob_t                      write_blob;
@@ -699,15 +703,33 @@ module labeler
     end
   end
 
+  // Each class's lowest candidate, its owner, blob and edges are found side by side, and write_class, which waits for
+  // the OR of the token class's candidates, only selects between the two results. The select is one-hot, with slot 0
+  // standing in for a class without a candidate, so that a cycle without a write registers the same address and data
+  // as a select by slot index would.
+  always_comb begin
+    for (int d = 0; d < CLASSES; d++) begin
+      class_select[d] = lowest_slot(write_candidates[d]) | SLOTS'(write_candidates[d] == '0);
+      class_owner[d] = (class_select[d] & slot_owner[d]) != '0;
+      class_blob[d] = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        class_blob[d] = class_blob[d] | (slot_blob[d][k] & {$bits(blob_t){class_select[d][k]}});
+      end
+      class_edges[d] = {class_blob[d].y_min == '0, class_blob[d].y_max == COORDINATE_BITS'(COORDINATE_MAX),
+                        class_blob[d].x_min == '0, class_blob[d].x_max == COORDINATE_BITS'(COORDINATE_MAX)};
+    end
+  end
+
   assign write_class = (write_candidates[token_class] != '0) ? token_class : ~token_class;
   assign write_slot = lowest_slot(write_candidates[write_class]);
-  assign write_valid = write_slot != '0;
-  assign write_index = slot_index(write_slot);
-  assign write_blob = slot_blob[write_class][write_index];
-  assign write_owner = slot_owner[write_class][write_index];
+  assign write_valid = (write_candidates[0] != '0) | (write_candidates[1] != '0);
+  assign write_blob = class_blob[write_class];
+  assign write_owner = class_owner[write_class];
   assign write_info = ((tail_state != TAIL_IDLE) & (write_owner == tail_parity)) ? tail_info : active_info;
-  assign write_edges = {write_blob.y_min == '0, write_blob.y_max == COORDINATE_BITS'(COORDINATE_MAX),
-                        write_blob.x_min == '0, write_blob.x_max == COORDINATE_BITS'(COORDINATE_MAX)};
+  assign write_edges = class_edges[write_class];
+
+  assign blob_count_plus[0] = blob_count[0] + 1'b1;
+  assign blob_count_plus[1] = blob_count[1] + 1'b1;
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -716,8 +738,12 @@ module labeler
       blob_count[1] <= '0;
     end else begin
       blob_write <= write_valid;
-      if (write_valid) begin
-        blob_count[write_owner] <= blob_count[write_owner] + 1'b1;
+      // Both counts are incremented ahead of the select, so that only the enable waits for write_owner.
+      if (write_valid & ~write_owner) begin
+        blob_count[0] <= blob_count_plus[0];
+      end
+      if (write_valid & write_owner) begin
+        blob_count[1] <= blob_count_plus[1];
       end
       if (load & beat.first) begin
         blob_count[load_parity] <= '0;
