@@ -92,7 +92,7 @@ eco115_signoff_log = build/signoff_$(if $(filter $(1),$(ECO115_LAST)),eco115,$(1
 define eco115_signoff
 signoff-$(1): $(ECO115_DESIGN)/$(1)/6_final.gds
 	taskset -c $$(ECO115_SIGNOFF_CPUS) signoff run signoff/elaenia_aoi_eco.toml -D round=$(1) \
-	  -j $$(ECO115_SIGNOFF_THREADS) --out $(call eco115_signoff_out,$(1)) > $(call eco115_signoff_log,$(1)).log 2>&1; \
+	  $$(SIGNOFF_RECORD) -j $$(ECO115_SIGNOFF_THREADS) --out $(call eco115_signoff_out,$(1)) > $(call eco115_signoff_log,$(1)).log 2>&1; \
 	  echo $$$$? > $(call eco115_signoff_log,$(1)).rc
 	tail -1 $(call eco115_signoff_log,$(1)).log
 endef

@@ -159,8 +159,11 @@ $(foreach round,$(CLOSURE_ROUNDS),$(eval $(call closure_round,$(round))))
 # parasitics and the reports for the next stages.
 SIGNOFF_FULL_CPUS ?= $(BACKEND_CPUS)
 SIGNOFF_FULL_THREADS ?= 8
+# SIGNOFF_RECORD = --record renews the revision's rows of runs/signoff.csv after a change that moves its figures, and
+# the file is then committed. The 115 MHz revision's sign-off takes it too.
+SIGNOFF_RECORD ?=
 signoff-full: $(ECO_RESULTS)/6_final.gds
-	taskset -c $(SIGNOFF_FULL_CPUS) signoff run signoff/elaenia_aoi.toml -j $(SIGNOFF_FULL_THREADS) --out build/signoff/full \
+	taskset -c $(SIGNOFF_FULL_CPUS) signoff run signoff/elaenia_aoi.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_FULL_THREADS) --out build/signoff/full \
 	  > build/signoff_full.log 2>&1; echo $$? > build/signoff_full.rc
 	tail -1 build/signoff_full.log
 
