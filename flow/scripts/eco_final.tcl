@@ -309,8 +309,47 @@ proc mend_weak_stages {} {
 # Where the window is resized for setup (ECO_WINDOW_SETUP = 1), series buffers on the failing paths also go
 # (flow/scripts/series_buffers.tcl, as in the 115 MHz rounds): the labeler's commit paths still ran through chains
 # of buf_1 of one load each, left by the first rounds.
+# nets open in sign-off's extraction
+# A net whose routed wire leaves one of its pins unjoined reads as partly extracted, and sign-off's parasitics check
+# fails on it. In the build of 4810342 the spare tie net spare_c19_low0 left its antenna diode unjoined from the
+# base's detailed route on (its diode's wire piece joined nothing in every round's extraction), and a round routes a
+# net again only when its pins or cells change. Each driver that the extraction leaves partly unannotated has its net
+# routed again.
+proc reroute_open_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set partial 0
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found [0-9]+ partially unannotated drivers} $line]} {
+      set partial 1
+      continue
+    }
+    if {[string match "Found *" $line]} {
+      set partial 0
+      continue
+    }
+    if {!$partial || ![regexp {^ ([^ ]+)$} $line -> driver]} {
+      continue
+    }
+    set slash [string last / $driver]
+    if {$slash < 0} {
+      utl::warn FLW 967 "Driver $driver of a partly extracted net is a port; its net is not routed again."
+      continue
+    }
+    set iterm [[block_inst [string range $driver 0 [expr {$slash - 1}]]] findITerm [string range $driver [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    lappend ::rehung $net
+    utl::info FLW 967 "[$net getName] (driven by $driver) is open in sign-off's extraction; routed again."
+    incr count
+  }
+  utl::info FLW 967 "$count nets open in sign-off's extraction routed again."
+}
+
 proc final_round {} {
   set setup [expr {[info exists ::env(ECO_WINDOW_SETUP)] && $::env(ECO_WINDOW_SETUP)}]
+  reroute_open_nets
   swap_delay_buffers
   lift_across_macro
   clock_window 2.66 0.56 $setup
