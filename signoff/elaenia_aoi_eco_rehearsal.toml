@@ -19,7 +19,7 @@ gds = "$results/$variant/6_final.gds"
 [frozen]
 start = "$results/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-except = ["spare_c01_flop"]
+except = ["spare_c02_flop"]
 reason = "the spare flop nearest read data bit 12 is joined to a leaf of the ungated clk tree, the core reset and a scan chain"
 
 # modes
