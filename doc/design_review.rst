@@ -359,7 +359,7 @@ ended with both 1.2 revisions at ``SIGNOFF PASS`` on databases of the same SHA-1
        selftest, in which a working flop with a tied clock fails (pass)
 
 The same review asked that the content stamps which replace make's dates leave out the extraction's date header.
-``scripts/content_stamp.py`` hashes each SPEF without its ``*DATE`` line, and the closure ECO, the 115 MHz rounds,
+``scripts/content_stamp.py`` hashes each SPEF without its ``*DATE`` line, and the closure ECO, both 115 MHz rounds,
 both 1.1 repair rounds and the views depend on those stamps. Sign-off run again on an unchanged database therefore
 remakes none of them: a second ``make signoff`` in the built checkout of release 1.2's clean run signed off again,
 found every stamp unchanged and rewrote no database (release record).

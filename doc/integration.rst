@@ -69,7 +69,7 @@ did; both 2.0 revisions have them at the same sites.
      - 8.696 ns (115 MHz)
      - 1.0
      - ``make eco115``
-     - ``eco115_r3``
+     - ``eco115_r2``
 
 All six have the same pins, pin order, outline, supply straps, SRAM placement and clock tree cells, so one chip
 floorplan takes any of them. The two layout revisions differ in the clock period and the port budgets that follow from it, in the

@@ -5,7 +5,7 @@ patience = 6
 
 # The round's variant, which -D round=NAME replaces for a later round
 [vars]
-round = "eco115_r3"
+round = "eco115_r2"
 results = "build/flow/results/ihp-sg13g2/elaenia_aoi"
 
 [files]

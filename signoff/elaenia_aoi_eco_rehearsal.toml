@@ -6,7 +6,7 @@ patience = 6
 # The rehearsal's variant and the routed database that it copied, which -D can point elsewhere
 [vars]
 variant = "rehearsal_eco115"
-start = "eco115_r3"
+start = "eco115_r2"
 results = "build/flow/results/ihp-sg13g2/elaenia_aoi"
 
 [files]
