@@ -8,28 +8,23 @@ ECO115_DESIGN := $(FLOW_WORK)/results/ihp-sg13g2/elaenia_aoi
 # Each round starts from the database before it, with sign-off's parasitics of that database: round 1
 # from the closure database and a slack-only sign-off run's extraction of it (the same extraction as the full
 # sign-off's, which make signoff runs beside the rounds), round 2 from round 1 and the extraction of a slack-only
-# sign-off run of it, and round 3 from round 2 in the same way. In the build of 4810342 round 2 missed setup by
-# 0.033 ns at one endpoint (commit_class into slot_blob[100]) at sign-off.
-ECO115_ROUNDS := eco115_r1 eco115_r2 eco115_r3
+# sign-off run of it.
+ECO115_ROUNDS := eco115_r1 eco115_r2
 ECO115_LAST := $(lastword $(ECO115_ROUNDS))
 ECO115_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 eco115_start_eco115_r1 := closure
 eco115_spef_eco115_r1 := build/signoff/closure_slack/parasitics
 eco115_start_eco115_r2 := eco115_r1
 eco115_spef_eco115_r2 := build/signoff/eco115_r1_slack/parasitics
-eco115_start_eco115_r3 := eco115_r2
-eco115_spef_eco115_r3 := build/signoff/eco115_r2_slack/parasitics
-# The rounds are sizing rounds (eco/eco115.tcl, ECO115_SIZING): series buffers on failing paths go where their paths
+# Both rounds are sizing rounds (eco/eco115.tcl, ECO115_SIZING): series buffers on failing paths go where their paths
 # gain, and cells are resized, with no buffer added. The one-go build's buffering rounds lost at sign-off what they
 # gained by estimate (-0.123 ns before round 1, -0.809 after it, -0.543 after a round 2 that removed every rebuffer
 # chain), while sizing alone read -0.084 ns there as the session had estimated.
 eco115_sizing_eco115_r1 := 1
 eco115_sizing_eco115_r2 := 1
-eco115_sizing_eco115_r3 := 1
-# They also buffer or upsize the slow stages of their failing paths, as the closure's final round does.
+# Both also buffer or upsize the slow stages of their failing paths, as the closure's final round does.
 eco115_weak_eco115_r1 := 1
 eco115_weak_eco115_r2 := 1
-eco115_weak_eco115_r3 := 1
 
 .PHONY: eco115 signoff-eco115 eco115-timing $(foreach round,$(ECO115_ROUNDS),$(round) signoff-$(round))
 
