@@ -640,3 +640,62 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - 0
      - 889,180 um2
      - release.rst
+   * - 2.0 final rounds 8 to 10 again on the clean run's round 7, with the lift's load limit (610a2de)
+     - 94951ee
+     - no far-register buffer fed from its side; round 8 -0.483 ns, round 9 -0.417 ns, round 10 -0.316 ns by the slack
+       check; no full sign-off (the writer's change replaced the RTL)
+     - -0.316
+     - -
+     - +0.040
+     - -
+     - -
+     - -
+     - release.rst
+   * - 2.0 labeler writer restructured (4810342): synthesis and placement in a clean clone
+     - 4810342
+     - the writer's change proven equal register by register; 45,671 cells, 6,148 flops; placed WNS -0.150 ns (was
+       -0.389 ns), ``blob_count`` +0.377 ns, ``blob_write_data`` +0.295 ns; a carry-save area sum (af181a9, not on
+       main) placed at -0.090 ns and was stopped
+     - -0.150
+     - -0.24
+     - ideal
+     - -
+     - -
+     - 576,928 um2
+     - release.rst
+   * - 2.0 build of 4810342: base and closure rounds 1 to 10 (final rounds under ae17adf)
+     - ae17adf
+     - base -2.375/-0.651 ns; round 2 +0.042 ns (full sign-off as a preview: parasitics failed on ``spare_c19_low0``);
+       rounds 6 and 7 -0.937 and -1.507 ns through delay cells taken as buffers; round 8 +0.353 ns; closure (round 10)
+       +0.270 ns by its slack check
+     - +0.270
+     - 0
+     - +0.104
+     - -
+     - 0
+     - -
+     - release.rst
+   * - 2.0 build of 4810342: the closure's full sign-off with ``--record`` and its own scripts
+     - 0c10fa8
+     - ``SIGNOFF PASS elaenia_aoi: 30 passed``, 20.071 mW; clock 2.659/0.532 ns, spare distance 418.6 um, reset arcs
+       at every corner, scan and trunk rule pass; base rehearsal passes slack, frozen 7 of 7, antenna
+       and routing once its exception names ``spare_c02_flop`` (0c10fa8)
+     - +0.270
+     - 0
+     - +0.104
+     - -
+     - 0
+     - 856,830 um2
+     - release.rst
+   * - 2.0 build of 4810342: 115 MHz rounds from that closure
+     - 5d5be1d
+     - round 1 -0.046 ns by the slack check; round 2 -0.033 ns at one endpoint in its full sign-off
+       (slack open under the pending row, the rest passing; reset arcs fail at slow by 0.191 ns); a third sizing round read
+       -0.123 ns (7 endpoints) and was taken out
+     - -0.033
+     - -0.033
+     - +0.104
+     - -
+     - not finished
+     - -
+     - release.rst

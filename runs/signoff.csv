@@ -1,19 +1,19 @@
 name,figure,value
 elaenia_aoi,bench_tile_cycles,160
-elaenia_aoi,cell_area_um2,853060
+elaenia_aoi,cell_area_um2,856830
 elaenia_aoi,core_area_um2,3.77483e+06
 elaenia_aoi,die_area_um2,3.86208e+06
 elaenia_aoi,die_aspect,1.60012
-elaenia_aoi,excepted_endpoints,16
+elaenia_aoi,excepted_endpoints,24
 elaenia_aoi,exceptions,5
-elaenia_aoi,hold_slack_ns,0.077985
+elaenia_aoi,hold_slack_ns,0.104
 elaenia_aoi,max_delays_ns,9.0909
 elaenia_aoi,period_ns,9.0909
-elaenia_aoi,power_mw,19.473
-elaenia_aoi,setup_slack_ns,0.272242
-elaenia_aoi,synth_cells,45611
-elaenia_aoi,timed_endpoints,37550
-elaenia_aoi,wire_length_um,2.96125e+06
+elaenia_aoi,power_mw,20.0709
+elaenia_aoi,setup_slack_ns,0.27049
+elaenia_aoi,synth_cells,45671
+elaenia_aoi,timed_endpoints,37858
+elaenia_aoi,wire_length_um,2.99122e+06
 elaenia_aoi_eco,bench_tile_cycles,160
 elaenia_aoi_eco,cell_area_um2,858273
 elaenia_aoi_eco,core_area_um2,3.77483e+06

@@ -5,7 +5,7 @@ tile of a line-scan camera's image with the CAD reference of the board, tracking
 marks extra and missing copper, and reports the marks as blobs on an AXI4-Stream. It is one flat block in IHP SG13G2
 with eight SRAMs, closed at 110 MHz and raised to 115 MHz by timing ECO.
 
-![Routed closure database of the repaired RTL after the final rounds, make signoff of 206bad8](runs/routed_2.0_final.png)
+![Routed closure database of the build of 4810342 (labeler writer restructured), round 10, 2026-12-28](runs/routed_2.0_final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and records in
 [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst) and the
@@ -20,7 +20,7 @@ release-1.0`, `make release-1.1` and `make release-1.2` rebuild each from its re
 (exit 0, all 14 databases equal to the list). The functional ECO of 1.1 and the metal changes of 1.1 and 1.2 are not
 part of 2.0's build; their scripts and patches stand at those release commits, where these targets run them.
 
-**Release 2.0 is in work on main and not signed off.** It is a new layout of specification revision 1.2 with the
+**Release 2.0 is in work on main and not released.** Its 110 MHz base signs off (`SIGNOFF PASS`, build of 4810342); its 115 MHz revision misses setup by 0.033 ns at one endpoint. It is a new layout of specification revision 1.2 with the
 same ports, pins, outline and SRAM placement, built to draw at least 15% less power: 133 register-bank clock gates, a
 clock tree sized by load, ring SRAM reads of only the banks that a window needs, and the spare fabric placed by the
 flow ahead of the tree. The plan and its prediction are in runs/power.rst. Its RTL also mends six defects of revision
@@ -28,54 +28,53 @@ flow ahead of the tree. The plan and its prediction are in runs/power.rst. Its R
 (runs/repairs.rst): overflow tiles slower than the camera, ring rows and reference queue entries held by frames cut by
 a restart, the mask table aliased by eight restarts, two line errors of one beat counted once, the tracking-loop
 assertion on a band cut at its deadline, and the untimed assertion of the synchronized resets, now designed out by
-masks on every value that crosses between the resets. `make signoff` builds 2.0 only.
+masks on every value that crosses between the resets. The labeler's writer finds each class's lowest candidate, its
+owner and blob side by side and selects between the two classes last (4810342), which removed the closure's setup
+misses. `make signoff` builds 2.0 only.
 
 ## Release 2.0: targets and results
 
-The figures of the repaired RTL come from the function checks of the sources and from one build. The `make
-signoff` of 33cd853 in a clean clone with an empty `build/` (2026-12-27, 18:13) built the base and closure rounds 1
-to 7. In that checkout the final rounds 8, 9 and 10 then ran from round 7, each under the commit that added it
-(7c155f5, 8ead83d, 62c6f44), whose code for it 206bad8 keeps, and `make signoff` of 206bad8 went on from there (from
-00:05 on 2026-12-28): the closure's full sign-off and own scripts, both 115 MHz rounds and their sign-off, the
-rehearsals, the views and the power groups. Rounds 1 to 7 run the same code in every one of these commits. Two
-later commits mend faults that this run found: the far-register lift of the final rounds takes only a buffer of fewer
-than eight loads (610a2de), which no layout has run with, and the rehearsals' frozen exception names the fabric's
-present spare flop (79621d0), which ran as sign-off of this run's rehearsal databases. The last column gives the
-layouts before the repairs for comparison (the one-go build of 155184a's flow and the staged build of 6f7193b's,
-recorded in runs/release.rst and runs/power.rst).
+The figures come from the function checks of the sources and from one build of 4810342, the repaired RTL with the
+labeler's writer restructured. In a clean clone with an empty `build/` (2026-12-28, from 03:02) `make place` and
+`make eco` built the base and the ten closure rounds, the final rounds 8 to 10 under ae17adf, the only commit after
+4810342 that changes what they run. In that checkout the closure's full sign-off (with `--record`), its own scripts,
+and the 115 MHz rounds with their sign-off then ran by their `make` targets, with the same cores and threads as `make
+signoff` gives them. The rehearsals, the views and the power groups were not run on this build. The last column
+gives the closure before the writer's change (the clean run of 33cd853 with the final rounds of 206bad8, recorded in
+runs/release.rst).
 
-| Target | Specification | Repaired RTL | Run | Before the repairs |
+| Target | Specification | Build of 4810342 | Run | Before the writer's change |
 |---|---|---|---|---|
-| Function | revision 1.2 with its six repairs, each with a run that fails without it | bench 15 of 15 items (12 runs, 5 mask runs, 5 runs of the held flag, `cut_frames`), `bench_tile_cycles=160`; coverage 99.7% lines, 98.3% branches (99.5% and 97.9% by the twelve alone); mutants 86.7% (bar 85%), 95.0% in control; gate-level 24 of 24; faults 22 of 22 with the release entries; all 23 runs pass at R = 2 and R = 4 | function checks of the sources; full sign-off of the closure | the same runs before the repairs fail in `dense_runs`, `line_errors`, `mask_restarts` and `cut_frames` (runs/repairs.rst) |
-| Register names | 1.2's names kept, type changes reported once per bank, removals listed with reasons | `REGISTERS PASS: 6053 registers kept, 3081 of them in 48 banks with a new cell type, 96 added, 20 removed as listed` | `make registers-r12` | 6,073 kept, 25 added |
-| Size | about 32,000 cells, ceiling 64,000 | 46,276 cell instances at synthesis, 6,149 flops and 141 clock gates among them | count of the synthesized netlist | 45,611 cells, 6,098 flops, 139 gates |
-| Power | at most 33.29 mW (110 MHz) and 34.82 mW (115 MHz) on the workload | **20.533 mW** at 110 MHz and **21.461 mW** at 115 MHz (release 1.2: 39.17 and 40.97 mW) | full sign-off of both revisions | 19.473 mW (one-go closure), 20.357 mW (staged 115 MHz round) |
-| Core clock, 110 MHz | setup and hold met at every corner | **fail**: setup -0.275 ns (31 of 12,895 endpoints, 3.116 ns in all, `commit_adjacent` into `blob_count` and `blob_write_data`), hold +0.036 ns; round 7 read -0.625 ns | full sign-off of the closure | one-go: +0.272 ns, +0.078 ns |
-| Electrical | slew, capacitance, fanout within the kit's limits | **fail**: fanout 9 (limit 8) at three slot branch roots to which round 8 moved far-register buffers (mended in 610a2de, not run); slew and capacitance pass, the `B_ADDR[5]` net that read 2.388 ns in round 7 among them | full sign-off of the closure | pass |
-| Sign-off, 110 MHz | `SIGNOFF PASS` | **fail**: `SIGNOFF FAIL elaenia_aoi (not signed off): 28 passed; failed: slack, electrical, record`. DRC (0 violations), LVS, antenna, IR, equivalence, gate-level simulation 24 of 24, faults 10 of 10 and goals pass; record fails on the figures that moved (setup, power 20.533 against 19.473 mW, cell area, excepted endpoints 8 against 16) | `signoff run signoff/elaenia_aoi.toml` in `make signoff` | one-go: `SIGNOFF PASS elaenia_aoi: 30 passed` |
-| 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | **fail**: round 1 -0.844 ns, round 2 -0.734 ns (200 of 12,895 endpoints, 76.26 ns in all, `commit_adjacent` into `blob_count`), from a closure that misses 110 MHz by 0.275 ns; its full sign-off: `SIGNOFF FAIL elaenia_aoi_eco (not signed off): 29 passed; failed: slack, electrical, record`, with frozen 6 of 6 (0.62% of cells disturbed), DRC, LVS, IR, equivalence, gate-level simulation and faults passing and the fanout failure of the closure; its own scripts all pass (clock 2.634/0.512 ns) | slack check of round 1, full sign-off of round 2 | best -0.024 ns (2 endpoints), three sizing rounds staged on the one-go closure |
-| Clock insertion, skew | at most 2.7 ns and 0.6 ns | `CLOCK TREE PASS: insertion 2.639 ns (mean 2.357), skew 0.518 ns`; round 7 read 2.952 and 0.935 ns | `make check-clock` in the own scripts | one-go 2.532/0.662 ns, staged 2.602/0.708 ns |
-| Spare flops | every register within 450 um of one | 433.3 um on the closure (34 clusters from this RTL's placed database) | `make check-spare-distance` | 432.2 um (staged), 465.8 um (one-go) |
-| Reset assertion | no register samples a value while it is cleared | designed out by masks in `csr`; `RESET ARCS PASS` at slow, typical and fast on the routed closure (worst setup +1.336 ns at slow, into a live buffer address, hold +1.027 ns at fast); round 7 failed at slow on the slow `B_ADDR[5]` net | `make check-reset-arcs` in the own scripts | -4.154 ns at the slow corner into `pix_rx` (routed base before the repairs) |
-| Scan shift, four-state reset, trunk rule | every working register on a chain; outputs known after reset; trunk ruled | 8 chains, 6,149 flops, 34 spare flops off the chains on the closure; reset pass (10 outputs); 8 trunk nets with their rule | own scripts of the closure; `make test` | 8 chains, 6,098 flops |
+| Function | revision 1.2 with its six repairs, each with a run that fails without it | bench 15 of 15 items (12 runs, 5 mask runs, 5 runs of the held flag, `cut_frames`), `bench_tile_cycles=160`; coverage 99.7% lines, 98.3% branches (99.5% and 98.0% by the design's own bench alone); mutants 86.7% (bar 85%), 95.0% in control, the same five survivors; gate-level 24 of 24; faults 10 of 10 (12 more are planted only at a release); all 23 runs pass at R = 2 and R = 4; the writer's change proven equal to the RTL before it register by register (Yosys, 4,716 of 4,716 points) | function checks of the sources; full sign-off of the closure | the same, with coverage 99.5% lines and 97.9% branches by the twelve alone |
+| Register names | 1.2's names kept, type changes reported once per bank, removals listed with reasons | `REGISTERS PASS: 6052 registers kept, 3080 of them in 48 banks with a new cell type, 96 added, 21 removed as listed` (`center_x[4]`, which always equals `center_x[3]`, is merged into it) | `make registers-r12` | 6,053 kept, 20 removed |
+| Size | about 32,000 cells, ceiling 64,000 | 45,671 cell instances at synthesis (36,455 without buffers and ties), 6,148 flops and 141 clock gates among them | count of the synthesized netlist | 46,276 cells (37,187), 6,149 flops, 141 gates |
+| Power | at most 33.29 mW (110 MHz) and 34.82 mW (115 MHz) on the workload | **20.071 mW** at 110 MHz and **20.983 mW** at 115 MHz (the sum of round 2's sign-off power table) (release 1.2: 39.17 and 40.97 mW) | full sign-off of both revisions | 20.533 mW and 21.461 mW |
+| Core clock, 110 MHz | setup and hold met at every corner | **pass**: setup +0.270 ns (`commit_adjacent` into `blob_write_data[44]`), hold +0.104 ns (round 7 read -1.507 ns, through delay cells that fanout repair had taken as buffers, which round 8 turns into `buf_4`) | full sign-off of the closure | -0.275 ns (31 endpoints), +0.036 ns |
+| Electrical | slew, capacitance, fanout within the kit's limits | **pass**: 19 of 19 items (worst fanout 7 of 8) | full sign-off of the closure | fanout 9 at three clock nets |
+| Sign-off, 110 MHz | `SIGNOFF PASS` | **`SIGNOFF PASS elaenia_aoi: 30 passed; not applicable: frozen, rebuilt, levels, record`**: DRC (862 rules, 0 violations), LVS, antenna, IR (0.042%), equivalence, gate-level simulation 24 of 24, faults 10 of 10 and goals pass; record wrote the new figures (cell area 856,830 um2) | `signoff run signoff/elaenia_aoi.toml --record` by `make signoff-full` | `SIGNOFF FAIL`, 28 passed; failed slack, electrical, record |
+| 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | **fail**: round 1 -0.046 ns by its slack check, round 2 -0.033 ns at 1 endpoint (`commit_class` into `slot_blob[100]`), hold +0.104 ns; round 2's full sign-off: every check passed except slack, which stays open under the pending list's row (parasitics, electrical with fanout at most 7 of 8, frozen 6 of 6, LVS, IR, equivalence, gate-level simulation 24 of 24 and the rest); DRC, faults, goals and record were still running when these figures were taken, so that run has no verdict here, and the 115 MHz rows of runs/signoff.csv are the earlier build's.; frozen 6 of 6; own scripts: scan, clock (2.659/0.532 ns), spare distance and trunk rule pass, **reset arcs fail at slow** (-0.191 ns, core reset into `B_MEN` of a ring SRAM; +0.204 ns at 110 MHz). A third sizing round read -0.123 ns (7 endpoints) and was taken out | slack check of round 1, full sign-off of round 2 | round 2 -0.734 ns (200 endpoints) |
+| Clock insertion, skew | at most 2.7 ns and 0.6 ns | `CLOCK TREE PASS: insertion 2.659 ns (mean 2.360), skew 0.532 ns` on the closure; round 4 read 3.217 and 1.205 ns, before the tree round | `make check-clock` in the own scripts | 2.639 and 0.518 ns |
+| Spare flops | every register within 450 um of one | `SPARE DISTANCE PASS: worst 418.6 um` on the closure (the 34 clusters chosen from the RTL before the writer's change) | `make check-spare-distance` | 433.3 um |
+| Reset assertion | no register samples a value while it is cleared | designed out by masks in `csr`; `RESET ARCS PASS` at slow, typical and fast on the routed closure (worst setup +0.204 ns at slow, into `B_MEN` of a ring SRAM from the core reset; hold +0.888 ns at fast) | `make check-reset-arcs` in the own scripts | pass, worst +1.336 ns at slow |
+| Scan shift, four-state reset, trunk rule | every working register on a chain; outputs known after reset; trunk ruled | `SCAN SHIFT PASS: 8 chains, 6148 flops, 34 spare flops`; `RESET X PASS` (10 outputs); `TRUNK RULE PASS: 8 trunk nets` | own scripts of the closure; `make test` | the same with 6,149 flops |
 | Outline, SRAMs, pins | those of 1.2 | floorplan check passes | `make check-floorplan` | the same |
-| Views, rehearsal | pins, pin order and abstract of 1.2; the metal-change rehearsal passes | `PIN ORDER PASS` and `ABSTRACT PASS` against 1.2 for both revisions, the views' bad-input cases fail as they must; both rehearsals fail, on slack only (-0.275 and -0.734 ns, the revisions' own) with frozen 7 of 7, antenna and routing passing, once their exception names the present fabric's spare flop (79621d0, sign-off rerun on the rehearsal databases of this run) | `make views views-release-1.2`, `make signoff-rehearsal_base signoff-rehearsal_eco115` | pass on the one-go closure and the third staged 115 MHz round |
+| Views, rehearsal | pins, pin order and abstract of 1.2; the metal-change rehearsal passes | base rehearsal: slack, frozen 7 of 7, antenna and routing pass once its exception names `spare_c02_flop` (0c10fa8); the 115 MHz rehearsal and the views were not run on this build (the views passed against 1.2 on the closure before the writer's change) | `make views views-release-1.2`, `make signoff-rehearsal_base signoff-rehearsal_eco115` | views pass; rehearsals fail on slack only |
 
 ## Open
 
-- Release 2.0 is not signed off, in either revision. The closure of this run (round 10) misses setup by 0.275 ns
-  (31 endpoints: the labeler's `commit_adjacent` and `commit_end` into `blob_count` and `blob_write_data`, about 50
-  stages of logic), with the commit registers at the clock window's floor and the write registers near its ceiling,
-  so useful skew has no more room. It also fails sign-off's fanout limit (9 against 8) on three clock nets that round
-  8 made. The clock tree, slew, capacitance, the reset arcs and every own script pass on it. The 115 MHz revision
-  ends at -0.734 ns. No `--release` run has been made.
-- The final rounds and the 115 MHz rounds time the nets that they change from placement, and sign-off read them
-  worse once routed: -0.275 against -0.234 ns in round 10, -0.844 against -0.69 ns in the first 115 MHz round, and
-  -0.433 against -0.206 ns in a second round for setup, which was taken out of the flow (runs/release.rst), so
-  repeating such rounds did not converge in this run.
-- 610a2de (the far-register lift takes only a buffer of fewer than eight loads) mends the fanout fault that this
-  run found; no layout has run with it. 79621d0 (the rehearsals' frozen exception names `spare_c01_flop`) was run
-  only as sign-off of this run's two rehearsal databases, where frozen passes.
+- Release 2.0 is not signed off until both revisions end in `SIGNOFF PASS`. The 110 MHz base passes (`SIGNOFF PASS elaenia_aoi: 30 passed`). The 115 MHz revision misses setup by 0.033 ns at one `slot_blob` endpoint (`commit_class` through the class select and the area sum) and its reset arcs check by 0.191 ns at slow; a third sizing round made setup worse. The views, the 115 MHz rehearsal and the power groups were not run on this build. No `--release` run
+  has been made.
+- The rounds that trim the tree (6 and 7) keep `buf_1` and `buf_2` from repair, so their fanout repair took
+  `dlygate4sd3_1` cells as buffers again and setup fell from +0.175 to -1.507 ns; the final rounds turn such cells into
+  `buf_4` (69 in round 8). Two hold cells in series (about 1.5 ns) stay on the labeler's write paths, from hold repair
+  behind the write branch's useful skew of rounds 1 to 4, which the new writer no longer needs.
+- In the final rounds of this build no far-register buffer could be fed from its own side of a macro: each of the
+  eight has only buffers of eight loads up its branch there. The clock check passes without it.
+- `spare_c19_low0` read as partly extracted (its antenna diode's wire piece joined to nothing) from the base through
+  round 8, while sign-off's LVS of round 2 passed; round 9 routed it again, after which it reads whole. The cause in
+  the router or the extraction is not found.
+- A carry-save sum of the merged blob's area for the 115 MHz `slot_blob` paths placed no better than the adder tree
+  (runs/release.rst) and is not on main.
 - The trim rounds' removal of capture `buf_4` cells (6b131ae) found none to remove in the run of 33cd853; the late branches
   are slot gates whose earliest register leaves no room and blob_table's capture branch (`blob_read_data[46]` at
   3.203 ns after round 6).
@@ -88,7 +87,7 @@ recorded in runs/release.rst and runs/power.rst).
   the next round's ceiling.
 - Series-buffer removal in the first closure rounds was tried and taken out: round 1 with it read -1.957 ns (against
   -0.325 ns without), and round 2 stopped in the timer with signal 11 after a removal. The final round for setup
-  removes series buffers again with the 115 MHz rounds' step (57 in round 10), where it gained.
+  removes series buffers again with the 115 MHz rounds' step (57 in round 10 of the 206bad8 run, none in this build), where it gained.
 - `RSZ-0074`: the resizer builds a net's tree from its detailed route, and on some nets (the labeler's select net
   `_03663_` among them) that route reaches one of its pins, also after the net was routed again; the cause inside
   the tool is not found. It stops setup repair in the later closure rounds. Up to round 8 the closure rounds set no
@@ -155,8 +154,10 @@ builds release 2.0 from a clean checkout: placement, the tree with the spare fab
 tree's late branches, and three final rounds that take delay cells out of data nets, resize the tree into its window
 and mend the slow stages of the failing paths, the last two with the resizer buffering and the last also resizing
 the tree for setup and removing series buffers), and then the two revisions side by side: the base's full sign-off, its own scripts and its
-metal-change rehearsal on cores 0 to 6, and the two 115 MHz sizing rounds (which also mend their slow stages), their sign-off, own scripts and rehearsal
+metal-change rehearsal on cores 0 to 6, and the three 115 MHz sizing rounds (which also mend their slow stages), their sign-off, own scripts and rehearsal
 on cores 7 to 14. The project's own scripts are scan shift with the spare flops listed, four-state reset, the clock
 tree, the distance to the spare flops, the trunk's rule and the reset arcs at the three corners. Then come the register comparison with 1.2, the views
 of both revisions held to 1.2's pins and abstract, and power by group. It fails unless both revisions end in
-`SIGNOFF PASS`, both rehearsals pass their checks and both revisions pass their own scripts.
+`SIGNOFF PASS`, both rehearsals pass their checks and both revisions pass their own scripts. With
+`SIGNOFF_RECORD=--record` both sign-offs write their figures to `runs/signoff.csv`, which sign-off's record check
+compares with; after a change that moves them the file is committed.
