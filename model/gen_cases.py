@@ -958,6 +958,87 @@ def sparse_rows(rng):
     return [frame]
 
 
+def ending_blobs(rng, rows=8):
+    # Copper above row 16 and bare below, as in dense_runs. Each tile has single pixels or vertical pairs, eight a
+    # row on eight neighbouring rows of each class: holes on rows 3 to 10 and copper on rows 19 to 26. Each row's
+    # pixels sit two columns away from those of the rows beside it, so every blob ends one or two rows after it
+    # starts, while the rows go on. At most 16 blobs of a class touch two neighbouring rows, but each block holds 32
+    # or 64, so the labeler must release the slots of the blobs that a row does not continue before the next rows can
+    # open theirs. Every blob is reported (both area thresholds are 1).
+    config = FrameConfig(bands=1, area_extra=1, area_missing=1)
+    reference = [LINE_MASK if y < 16 else 0 for y in range(BAND_LINES)]
+    blocks = {MISSING: range(3, 3 + rows), EXTRA: range(19, 19 + rows)}
+    extra = {}
+    missing = {}
+    for tile in range(32):
+        first = 1 if tile == 0 else 0
+        last = TILE_SIZE - 2 if tile == 31 else TILE_SIZE - 1
+        height = 1 + tile % 2
+        for mark_class, rows in blocks.items():
+            phase = (tile // 2 + mark_class) % 2
+            marks = {}
+            for index, y in enumerate(rows):
+                offset = 2 * ((index // height + phase) % 2)
+                marks[y] = sum(1 << x for x in range(offset, TILE_SIZE, 4) if first <= x <= last)
+            (missing if mark_class == MISSING else extra)[tile] = marks
+
+    extra_rows = tile_rows(extra)
+    missing_rows = tile_rows(missing)
+    live = [(reference[y] & ~missing_rows[y]) | extra_rows[y] for y in range(BAND_LINES)]
+    frame = Frame(config, grey_lines(rng, live), reference)
+    tiles = frame.compute(0)[0].tiles
+
+    require(all(tile.shift == (0, 0) for tile in tiles), "ending_blobs: a tile is not aligned at (0, 0)")
+    for tile in tiles:
+        require(tile.extra == [extra[tile.tile].get(y, 0) for y in range(BAND_LINES)]
+                and tile.missing == [missing[tile.tile].get(y, 0) for y in range(BAND_LINES)],
+                f"ending_blobs: tile {tile.tile} is not marked as drawn")
+        require(not tile.overflow and len(tile.records) == len(tile.blobs),
+                f"ending_blobs: tile {tile.tile} does not report every blob")
+        for mark_class in (EXTRA, MISSING):
+            blobs = [blob for blob in tile.blobs if blob.mark_class == mark_class]
+            require(len(blobs) > 16 and all(blob.y_max - blob.y_min == tile.tile % 2 for blob in blobs),
+                    f"ending_blobs: tile {tile.tile} does not have more than 16 short blobs of class {mark_class}")
+    return [frame]
+
+
+@dataclass
+class BandSteps:
+    """One whole-pixel displacement for each band."""
+
+    shifts: tuple
+
+    def __call__(self, x, y):
+        return self.shifts[min(y // BAND_LINES, len(self.shifts) - 1)]
+
+
+def band_centers(rng, shifts=None):
+    # A board of three bands, each displaced as a whole: band 0 by (R, -R), which its first tile reaches from
+    # (0, 0), and each band after by two pixels right and one up more. A band's first tile is searched around the
+    # clamped shift of the first tile of the band before, and its shift lies beyond the search range from (0, 0).
+    # The first tile of each band has a planted blob, so its records show the shift.
+    search_range = model.SEARCH_RANGE
+    shifts = shifts or ((search_range, -search_range), (search_range + 2, -search_range - 1),
+                        (search_range + 4, -search_range - 2))
+    config = FrameConfig(bands=len(shifts))
+    plan = Plan(BAND_LINES * config.bands, random_board(rng, BAND_LINES * config.bands), BandSteps(shifts))
+    for band in range(config.bands):
+        plant_blob(plan, rng, EXTRA, 6, at=(12, BAND_LINES * band + 12), shape={(x, y) for x in range(3) for y in range(2)})
+    plant_mix(plan, rng, 24)
+    frame = render(plan, rng, config)
+    board_case("band_centers", [frame])
+
+    for band, records in enumerate(frame.bands):
+        first = records.tiles[0]
+        require(first.shift == shifts[band], f"band_centers: tile 0 of band {band} is not found at {shifts[band]}")
+        require(len(first.records) > 0, f"band_centers: tile 0 of band {band} has no record")
+        if band > 0:
+            require(first.center == tuple(model.clamp(value) for value in shifts[band - 1])
+                    and max(abs(value) for value in first.shift) > search_range,
+                    f"band_centers: tile 0 of band {band} can be found from (0, 0)")
+    return [frame]
+
+
 def cut_frames(rng):
     # Frames for restarts and discarded frames: A and E share a three-band board, the cut frames B and C another,
     # then two one-band boards (F, also played as the discarded frame, and G) and a two-band board for a band cut at
@@ -1281,6 +1362,8 @@ CASES = {
     "near_ties": (near_ties, 19),
     "label_hazards": (label_hazards, 20),
     "sparse_rows": (sparse_rows, 21),
+    "ending_blobs": (ending_blobs, 42),
+    "band_centers": (band_centers, 43),
     "overflow_tiles": (overflow_tiles, 41),
     "mask_classes": (mask_classes, 22),
     "mask_change": (mask_change, 26),

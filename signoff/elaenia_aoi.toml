@@ -208,3 +208,13 @@ says = "the model gives 0"
 patch = "tests/faults/held_read_early.patch"
 command = "make --no-print-directory -f tests/faults/runs.mk mask-runs MASK_RUNS='held_set held_clear held_drained held_resets held_none'"
 says = "the model gives 0"
+
+# One-line faults that only the cases ending_blobs (slots of blobs that a row does not continue, in the run dense_runs)
+# and band_centers (a band's first tile beyond the search range from (0, 0), in the run odd_even) show at the ports
+[[fault]]
+patch = "tests/faults/labeler_row_slots_kept.patch"
+fails = "bench:run/test=dense_runs"
+
+[[fault]]
+patch = "tests/faults/tile_seq_band_center_unloaded.patch"
+fails = "bench:run/test=odd_even,seed=4"

@@ -224,3 +224,13 @@ max = 8.6957
 figure = "disturbed_share"
 value = "(cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 0.04
+
+# One-line faults that only the cases ending_blobs (slots of blobs that a row does not continue, in the run dense_runs)
+# and band_centers (a band's first tile beyond the search range from (0, 0), in the run odd_even) show at the ports
+[[fault]]
+patch = "tests/faults/labeler_row_slots_kept.patch"
+fails = "bench:run/test=dense_runs"
+
+[[fault]]
+patch = "tests/faults/tile_seq_band_center_unloaded.patch"
+fails = "bench:run/test=odd_even,seed=4"

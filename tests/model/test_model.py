@@ -1,6 +1,7 @@
 """Tests of the reference model on frames whose answer is worked out by hand."""
 
 import io
+import random
 import shutil
 import sys
 from pathlib import Path
@@ -286,6 +287,18 @@ def test_case_check_fails_on_swapped_masks(tmp_path):
 
 
 # STATUS.OUTPUT_HELD
+
+def test_ending_blobs_check_fails_with_few_blobs_a_class():
+    # two rows of each class hold at most 16 blobs, which the slots take without releasing any
+    with pytest.raises(SystemExit, match="more than 16 short blobs"):
+        gen_cases.ending_blobs(random.Random(42), rows=2)
+
+
+def test_band_centers_check_fails_when_a_first_tile_is_in_range():
+    # every band at (2, 2), which lies within the search range from (0, 0)
+    with pytest.raises(SystemExit, match="can be found from"):
+        gen_cases.band_centers(random.Random(43), shifts=((2, 2), (2, 2), (2, 2)))
+
 
 def test_output_held_sets_after_a_held_cycle():
     flag = model.OutputHeld()
