@@ -699,3 +699,14 @@ synthesis, and placed cell area after placement. Records of single runs are in t
      - not finished
      - -
      - release.rst
+   * - cases ``ending_blobs`` and ``band_centers`` for two one-line faults that every run missed
+     - 7602391
+     - each fault fails only its run (``dense_runs``, ``odd_even``) at R = 2 and R = 4; all 23 runs pass on the RTL
+       at both; function checks 5 passed (coverage 99.7%/98.3%, mutants 86.7%/95.0%); faults 12 of 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - one_line_faults.rst
