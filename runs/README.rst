@@ -702,11 +702,12 @@ synthesis, and placed cell area after placement. Records of single runs are in t
    * - cases ``ending_blobs`` and ``band_centers`` for two one-line faults that every run missed
      - 7602391
      - each fault fails only its run (``dense_runs``, ``odd_even``) at R = 2 and R = 4; all 23 runs pass on the RTL
-       at both; function checks 5 passed (coverage 99.7%/98.3%, mutants 86.7%/95.0%); faults 12 of 12
+       at both; function checks 5 passed (coverage 99.7%/98.3%, mutants 86.7%/95.0%); faults 12 of 12; closure
+       rebuilt, full sign-off ``SIGNOFF PASS elaenia_aoi: 31 passed`` (gate-level 24 of 24, record 17 of 17)
+     - +0.270
+     - 0
+     - +0.104
      - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - 0
+     - 856,830 um2
      - one_line_faults.rst

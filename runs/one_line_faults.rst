@@ -77,5 +77,17 @@ The generator's checks of both cases were each seen to fail once on a bad input 
 with two rows of each class (at most 16 blobs, "more than 16 short blobs"), and ``band_centers`` with every band at
 (2, 2), within the search range from (0, 0) ("can be found from (0, 0)").
 
-Not run with the new cases: gate-level simulation on the synthesized and final netlists, which belongs to the full
-sign-off of a layout build.
+Full sign-off of 7602391 on a rebuild of the closure (clean clone, ``make place`` and ``make eco`` from 17:53 to
+20:47, every round's slack check equal to the build of 4810342, then ``make signoff-full`` from 20:47 to 21:26):
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 139 s
+   PASS  gatesim      24 of 24 items passed, 595 s
+   PASS  drc          3 of 3 items passed, 2118 s
+   PASS  faults       12 of 12 items passed, 203 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=20.071 period_ns=9.0909 setup_slack_ns=0.27049 hold_slack_ns=0.104 timed_endpoints=37858
+   SIGNOFF PASS elaenia_aoi: 31 passed; not applicable: frozen, rebuilt, levels
+
+The 115 MHz revision was not rebuilt or signed off with the new cases.

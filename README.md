@@ -40,19 +40,22 @@ labeler's writer restructured. In a clean clone with an empty `build/` (2026-12-
 `make eco` built the base and the ten closure rounds, the final rounds 8 to 10 under ae17adf, the only commit after
 4810342 that changes what they run. In that checkout the closure's full sign-off (with `--record`), its own scripts,
 and the 115 MHz rounds with their sign-off then ran by their `make` targets, with the same cores and threads as `make
-signoff` gives them. The rehearsals, the views and the power groups were not run on this build. The last column
+signoff` gives them. The rehearsals, the views and the power groups were not run on this build. A clean clone of 7602391 (2026-12-28,
+17:53 to 20:47) rebuilt the base and the closure with `make place` and `make eco`: every round's slack check read
+the same figures as before (round 1 -0.305 ns to round 9 +0.327 ns), and its `make signoff-full` (without `--record`)
+gave the 110 MHz sign-off row below. The last column
 gives the closure before the writer's change (the clean run of 33cd853 with the final rounds of 206bad8, recorded in
 runs/release.rst).
 
 | Target | Specification | Build of 4810342 | Run | Before the writer's change |
 |---|---|---|---|---|
-| Function | revision 1.2 with its six repairs, each with a run that fails without it | bench 15 of 15 items (12 runs, 5 mask runs, 5 runs of the held flag, `cut_frames`), `bench_tile_cycles=160`; coverage 99.7% lines, 98.3% branches (99.5% and 98.0% by the design's own bench alone); mutants 86.7% (bar 85%), 95.0% in control, the same five survivors; faults 12 of 12 in both configurations (12 more are planted only at a release), two of them one-line faults that only the cases `ending_blobs` and `band_centers` catch (runs/one_line_faults.rst); all 23 runs pass at R = 2 and R = 4; gate-level 24 of 24 in the closure's full sign-off, which ran before those two cases; the writer's change proven equal to the RTL before it register by register (Yosys, 4,716 of 4,716 points) | function checks and `--only faults` of 7602391 (2026-12-28); full sign-off of the closure for gate-level | the same, with coverage 99.5% lines and 97.9% branches by the twelve alone |
+| Function | revision 1.2 with its six repairs, each with a run that fails without it | bench 15 of 15 items (12 runs, 5 mask runs, 5 runs of the held flag, `cut_frames`), `bench_tile_cycles=160`; coverage 99.7% lines, 98.3% branches (99.5% and 98.0% by the design's own bench alone); mutants 86.7% (bar 85%), 95.0% in control, the same five survivors; faults 12 of 12 in both configurations (12 more are planted only at a release), two of them one-line faults that only the cases `ending_blobs` and `band_centers` catch (runs/one_line_faults.rst); all 23 runs pass at R = 2 and R = 4; gate-level 24 of 24 with them (full sign-off of 7602391 on the rebuilt closure); the writer's change proven equal to the RTL before it register by register (Yosys, 4,716 of 4,716 points) | function checks and `--only faults` of 7602391 (2026-12-28); full sign-off of 7602391 for gate-level | the same, with coverage 99.5% lines and 97.9% branches by the twelve alone |
 | Register names | 1.2's names kept, type changes reported once per bank, removals listed with reasons | `REGISTERS PASS: 6052 registers kept, 3080 of them in 48 banks with a new cell type, 96 added, 21 removed as listed` (`center_x[4]`, which always equals `center_x[3]`, is merged into it) | `make registers-r12` | 6,053 kept, 20 removed |
 | Size | about 32,000 cells, ceiling 64,000 | 45,671 cell instances at synthesis (36,455 without buffers and ties), 6,148 flops and 141 clock gates among them | count of the synthesized netlist | 46,276 cells (37,187), 6,149 flops, 141 gates |
 | Power | at most 33.29 mW (110 MHz) and 34.82 mW (115 MHz) on the workload | **20.071 mW** at 110 MHz and **20.983 mW** at 115 MHz (the sum of round 2's sign-off power table) (release 1.2: 39.17 and 40.97 mW) | full sign-off of both revisions | 20.533 mW and 21.461 mW |
 | Core clock, 110 MHz | setup and hold met at every corner | **pass**: setup +0.270 ns (`commit_adjacent` into `blob_write_data[44]`), hold +0.104 ns (round 7 read -1.507 ns, through delay cells that fanout repair had taken as buffers, which round 8 turns into `buf_4`) | full sign-off of the closure | -0.275 ns (31 endpoints), +0.036 ns |
 | Electrical | slew, capacitance, fanout within the kit's limits | **pass**: 19 of 19 items (worst fanout 7 of 8) | full sign-off of the closure | fanout 9 at three clock nets |
-| Sign-off, 110 MHz | `SIGNOFF PASS` | **`SIGNOFF PASS elaenia_aoi: 30 passed; not applicable: frozen, rebuilt, levels, record`**: DRC (862 rules, 0 violations), LVS, antenna, IR (0.042%), equivalence, gate-level simulation 24 of 24, faults 10 of 10 and goals pass (before 7602391, whose two new cases and faults this run did not have); record wrote the new figures (cell area 856,830 um2) | `signoff run signoff/elaenia_aoi.toml --record` by `make signoff-full` | `SIGNOFF FAIL`, 28 passed; failed slack, electrical, record |
+| Sign-off, 110 MHz | `SIGNOFF PASS` | **`SIGNOFF PASS elaenia_aoi: 31 passed; not applicable: frozen, rebuilt, levels`** (7602391, rebuilt closure): DRC (0 violations), LVS, antenna, IR, equivalence, gate-level simulation 24 of 24 with the cases `ending_blobs` and `band_centers`, faults 12 of 12, goals, and record (17 of 17 figures within 2% of runs/signoff.csv) pass; the first sign-off of this build (with `--record`, before 7602391) passed 30 with faults 10 of 10 and wrote those figures (cell area 856,830 um2) | `signoff run signoff/elaenia_aoi.toml --record` by `make signoff-full` | `SIGNOFF FAIL`, 28 passed; failed slack, electrical, record |
 | 115 MHz revision | setup at 8.6957 ns after an ECO of at most 4% of cells | **fail**: round 1 -0.046 ns by its slack check, round 2 -0.033 ns at 1 endpoint (`commit_class` into `slot_blob[100]`), hold +0.104 ns; round 2's full sign-off: every check passed except slack, which stays open under the pending list's row (parasitics, electrical with fanout at most 7 of 8, frozen 6 of 6, LVS, IR, equivalence, gate-level simulation 24 of 24 and the rest); DRC, faults, goals and record were still running when these figures were taken, so that run has no verdict here, and the 115 MHz rows of runs/signoff.csv are the earlier build's.; frozen 6 of 6; own scripts: scan, clock (2.659/0.532 ns), spare distance and trunk rule pass, **reset arcs fail at slow** (-0.191 ns, core reset into `B_MEN` of a ring SRAM; +0.204 ns at 110 MHz). A third sizing round read -0.123 ns (7 endpoints) and was taken out | slack check of round 1, full sign-off of round 2 | round 2 -0.734 ns (200 endpoints) |
 | Clock insertion, skew | at most 2.7 ns and 0.6 ns | `CLOCK TREE PASS: insertion 2.659 ns (mean 2.360), skew 0.532 ns` on the closure; round 4 read 3.217 and 1.205 ns, before the tree round | `make check-clock` in the own scripts | 2.639 and 0.518 ns |
 | Spare flops | every register within 450 um of one | `SPARE DISTANCE PASS: worst 418.6 um` on the closure (the 34 clusters chosen from the RTL before the writer's change) | `make check-spare-distance` | 433.3 um |
@@ -63,8 +66,6 @@ runs/release.rst).
 
 ## Open
 
-- The closure's full sign-off ran before 7602391: the gate-level runs of the cases `ending_blobs` and `band_centers`
-  on the synthesized and final netlists have not been run.
 - Release 2.0 is not signed off until both revisions end in `SIGNOFF PASS`. The 110 MHz base passes (`SIGNOFF PASS elaenia_aoi: 30 passed`). The 115 MHz revision misses setup by 0.033 ns at one `slot_blob` endpoint (`commit_class` through the class select and the area sum) and its reset arcs check by 0.191 ns at slow; a third sizing round made setup worse. The views, the 115 MHz rehearsal and the power groups were not run on this build. No `--release` run
   has been made.
 - The rounds that trim the tree (6 and 7) keep `buf_1` and `buf_2` from repair, so their fanout repair took
